@@ -6,7 +6,34 @@ source [file join [file dirname [info script]] setup.tcl]
 # Read netlist and functional constraints
 read_verilog $::env(NETLIST)
 link_design $top_module
-read_sdc $::env(SDC_FUNC)
+set unmatched [unmatched_queries {read_sdc $::env(SDC_FUNC)}]
+
+# Stop on a functional constraint that matches nothing
+if {[llength $unmatched] > 0} {
+  error "[llength $unmatched] queries in the functional constraints match nothing: [join [lrange $unmatched 0 4] {; }]"
+}
+
+# Stop on an unconstrained input, output or endpoint
+# The raw resets have no input delay and are bounded by set_max_delay alone,
+# which check_setup still lists, so a port or pin that a constrained path
+# starts or ends on is not counted.
+set unconstrained {}
+foreach {finding name} [setup_findings -no_input_delay -no_output_delay -unconstrained_endpoints] {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    lappend unconstrained $name
+  } elseif {[string match "*input*" $finding]} {
+    if {[llength [find_timing_paths -from $pin]] == 0} {
+      lappend unconstrained $name
+    }
+  } elseif {[llength [find_timing_paths -to $pin]] == 0} {
+    lappend unconstrained $name
+  }
+}
+puts "Ports and endpoints with no constrained path: [llength $unconstrained]"
+if {[llength $unconstrained] > 0} {
+  error "[llength $unconstrained] ports or endpoints are unconstrained in the functional mode: [lrange $unconstrained 0 4]"
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -124,6 +151,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     [expr {$x / double($dbu)}] [expr {$core_ly / double($dbu)}]]
 }
 
+# Check the macro placement
+check_macros
+
 # Cut rows around the macros
 cut_rows -halo_width_x [expr {$halo_x / double($dbu)}] -halo_width_y [expr {$halo_y / double($dbu)}]
 
@@ -220,6 +250,14 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced] > 0} {
   error "[llength $unplaced] ports unplaced: [lrange $unplaced 0 9]"
+}
+
+# Stop on a shift constraint that matches nothing
+# The shift constraints are read last, over the functional ones, because
+# only their queries are checked here and the database keeps no constraints.
+set unmatched [unmatched_queries {read_sdc $::env(SDC_SHIFT)}]
+if {[llength $unmatched] > 0} {
+  error "[llength $unmatched] queries in the shift constraints match nothing: [join [lrange $unmatched 0 4] {; }]"
 }
 
 write_db $build_dir/2_1_floorplan.odb

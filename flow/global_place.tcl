@@ -12,5 +12,11 @@ design_settings
 # each side of every cell thins the pins out in the crossbar band.
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
+# Check the macros and supplies again on the placed cells
+# Cells are not on their rows until detailed placement, so the grid is
+# checked without them here.
+check_macros
+check_supplies -floorplanning
+
 write_db $build_dir/3_1_global_place.odb
 stage_done global_place $stage_start

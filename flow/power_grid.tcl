@@ -73,27 +73,8 @@ add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch 0.114
 
 pdngen
 
-# Check both supplies
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-# Count supply pins left off their nets
-set open_pins 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    set net [$iterm getNet]
-    if {($type eq "POWER" && ($net eq "NULL" || [$net getName] ne "VDD"))
-        || ($type eq "GROUND" && ($net eq "NULL" || [$net getName] ne "VSS"))} {
-      incr open_pins
-    }
-  }
-}
-puts "Supply pins off their nets: $open_pins"
-if {$open_pins > 0} {
-  error "$open_pins supply pins are not on VDD or VSS"
-}
+# Check both supplies and every supply pin
+check_supplies
 
 write_db $build_dir/2_4_power_grid.odb
 stage_done power_grid $stage_start

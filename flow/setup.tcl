@@ -7,6 +7,7 @@ set macro_master fakeregfile_64x64
 set macro_halo 2.16
 set_thread_count $::env(THREADS)
 file mkdir $build_dir
+source [file join [file dirname [info script]] .. tools hooks.tcl]
 
 # Read technology, cells and macro
 # Later stages read a database, which carries its own LEF data.
@@ -48,6 +49,86 @@ proc design_settings {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_wire_rc -clock -layer M5
   set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# Check that every macro is legal
+# Each macro must lie in the core, upright and flush with the south core
+# edge, on the manufacturing grid and the site grid, FIXED, and clear of
+# every other macro and its halo. The database names DEF's FIXED status FIRM.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+  set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {[$inst getOrient] ne "R0"} {
+      lappend faults "$name is [$inst getOrient], not R0"
+    }
+    if {[$box yMin] != [$core yMin]} {
+      lappend faults "$name is not flush with the south core edge"
+    }
+    if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0
+        || ([$box yMin] - [$core yMin]) % [$site getHeight] != 0} {
+      lappend faults "$name is off the site grid"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "$name is [$inst getPlacementStatus], not FIXED"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst
+          && [$box xMin] < [$other_box xMax] + $halo && [$box xMax] > [$other_box xMin] - $halo
+          && [$box yMin] < [$other_box yMax] + $halo && [$box yMax] > [$other_box yMin] - $halo} {
+        lappend faults "$name overlaps [$other getName] or its halo"
+      }
+    }
+  }
+  puts "Macros checked: [llength $macros], faults: [llength $faults]"
+  if {[llength $faults] > 0} {
+    error "[llength $faults] macro placement faults: [join [lrange $faults 0 4] {; }]"
+  }
+}
+
+# Check both supply grids and that every supply pin is on its net
+proc check_supplies {args} {
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
+      error "power grid check failed on $net: $message"
+    }
+  }
+  set open_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      set net [$iterm getNet]
+      if {($type eq "POWER" && ($net eq "NULL" || [$net getName] ne "VDD"))
+          || ($type eq "GROUND" && ($net eq "NULL" || [$net getName] ne "VSS"))} {
+        incr open_pins
+      }
+    }
+  }
+  puts "Supply pins off their nets: $open_pins"
+  if {$open_pins > 0} {
+    error "$open_pins supply pins are not on VDD or VSS"
+  }
 }
 
 # Report a stage's elapsed time
