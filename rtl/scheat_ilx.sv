@@ -1,7 +1,7 @@
 // Interlaken receive lane aggregation
 
 module scheat_ilx #(
-  parameter int XBAR_STAGES = 2
+  parameter int XBAR_STAGES = 1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -122,12 +122,28 @@ module scheat_ilx #(
   logic        snap_req_sync;
   logic [84:0] commit_data;
 
+  logic ring_domain_reset_sync;
+  logic ring_pin_reset_sync;
+
   sync_2ff u_sync_ring_in_reset (
     .clk   (core_clk),
     .rst_n (core_rst_sync_n),
     .d     (~ring_rst_sync_n),
-    .q     (ring_in_reset_sync)
+    .q     (ring_domain_reset_sync)
   );
+
+  // Watch the ring reset pin as well
+  // The ring's own reset flops are unknown until ring_clk has run with the pin
+  // low, so only the pin tells the core at power-up that ring requests are
+  // not yet valid.
+  sync_2ff u_sync_ring_reset_pin (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (~ring_rst_n),
+    .q     (ring_pin_reset_sync)
+  );
+
+  assign ring_in_reset_sync = ring_domain_reset_sync | ring_pin_reset_sync;
 
   sync_2ff u_sync_commit_req (
     .clk   (core_clk),
@@ -235,12 +251,25 @@ module scheat_ilx #(
   logic commit_ack_sync;
   logic snap_ack_sync;
 
+  logic core_domain_reset_sync;
+  logic core_pin_reset_sync;
+
   sync_2ff u_sync_core_in_reset (
     .clk   (ring_clk),
     .rst_n (ring_rst_sync_n),
     .d     (~core_rst_sync_n),
-    .q     (core_in_reset_sync)
+    .q     (core_domain_reset_sync)
   );
+
+  // Watch the core reset pin as well, for the same reason
+  sync_2ff u_sync_core_reset_pin (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_sync_n),
+    .d     (~core_rst_n),
+    .q     (core_pin_reset_sync)
+  );
+
+  assign core_in_reset_sync = core_domain_reset_sync | core_pin_reset_sync;
 
   sync_2ff u_sync_reload_request (
     .clk   (ring_clk),
