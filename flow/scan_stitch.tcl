@@ -344,6 +344,42 @@ foreach iterm [$scan_en_net getITerms] {
     lappend sinks [list $iterm $x $y]
   }
 }
+
+# Hang inferred clock gates on the tree too
+# Synthesis ties the test enable of the gates it infers low, which would keep
+# their registers from shifting. Their tie cells go once nothing else uses them.
+set freed_ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net eq $scan_en_net} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $iterm disconnect
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        lappend freed_ties [list [$driver getInst] $net]
+      }
+    }
+  }
+  lassign [instance_centre $inst] x y
+  lappend sinks [list $iterm $x $y]
+}
+set removed_ties 0
+foreach tie [lsort -unique $freed_ties] {
+  lassign $tie inst net
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_ties
+  }
+}
+puts "Moved inferred clock gates to scan_en, removed $removed_ties tie cells"
+
 set level 0
 set buffers 0
 while {[llength $sinks] > $scan_en_fanout} {
