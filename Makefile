@@ -1,0 +1,126 @@
+# Scheat-ILX build
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SIGNOFF_CONFIG := signoff/scheat_ilx.toml
+SDC_FUNC := constraints/scheat_ilx_func.sdc
+SDC_SHIFT := constraints/scheat_ilx_shift.sdc
+
+# Take the sources from the design description
+design_list = $(shell python3 -c 'import json,sys; d=json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))' '$(1)')
+RTL_FILES := $(call design_list,d["files"])
+BENCH_FILES := $(call design_list,d["bench"]["files"])
+BENCH_TOP := $(call design_list,[d["bench"]["top"]])
+
+# Leave XBAR_STAGES empty to build the RTL's own default
+XBAR_STAGES ?=
+
+# Create build as a plain folder where it is missing
+# A checkout can hold build as a link to a cache whose target is gone, so that target is made first.
+$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
+
+.PHONY: all synth layout placed equivalence equivalence-placed bench mutants early model signoff sim check-floorplan \
+  scan-sim xcheck targets clean FORCE
+.DELETE_ON_ERROR:
+
+all: synth equivalence placed equivalence-placed early
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content and not on new dates.
+define content_stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
+endef
+
+include tools/tools.mk
+include tools/sim.mk
+
+.PHONY: $(PNR_STAGES)
+
+FORCE:
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
+$(eval $(call content_stamp,floorplan,$(NETLIST) flow/setup.tcl tools/hooks.tcl flow/floorplan.tcl $(SDC_FUNC) $(SDC_SHIFT),))
+$(foreach stage,$(PNR_LATER),$(eval $(call content_stamp,$(stage),$(PNR_DIR)/$(call pnr_before,$(stage)).done flow/setup.tcl tools/hooks.tcl flow/$(stage).tcl $(SDC_FUNC) $(SDC_SHIFT),)))
+
+# Stages
+synth: $(NETLIST)
+
+layout placed: $(PLACED_DEF)
+
+$(PNR_STAGES): %: $(PNR_DIR)/%.done
+
+equivalence: $(EQ_DIR)/synth.pass
+
+equivalence-placed: $(EQ_DIR)/placed.pass
+
+# Sign-off runs, each in its own folder
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+signoff: $(PLACED_DEF) $(EQ_DIR)/synth.pass
+	signoff run $(SIGNOFF_CONFIG)
+
+# Own tests of the layout and the netlists
+# Each runs on what the variables name, so a final netlist can be given on the command line.
+TEST_DIR ?= $(BUILD)/tests
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+XCHECK_NETLIST ?= $(NETLIST)
+TARGET_DEF ?= $(PLACED_DEF)
+TARGET_NETLIST ?= $(SCAN_NETLIST)
+CLOCK_GATE_MODELS := tests/models/clock_gate_cells.v
+MACRO_MODEL := tb/fakeregfile_64x64.sv
+
+# Generate cell models from the slow Liberty of every Vt
+# read_liberty leaves out the clock gates, whose models are written in tests/models.
+CELL_LIBERTY := $(filter-out %FAKE.lib,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
+CELL_MODELS := $(TEST_DIR)/cells.v
+
+$(CELL_MODELS): $(CELL_LIBERTY)
+	@echo "cell models: $(words $(CELL_LIBERTY)) Liberty files"
+	@test -n "$(CELL_LIBERTY)" || { echo "cell models: no Liberty in $(PLATFORM_DIR)/lib/NLDM"; exit 1; }
+	@mkdir -p $(TEST_DIR)
+	TMPDIR=/tmp yosys -q -p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new'
+	@mv -f $@.new $@
+
+# Shift a pattern through every scan chain
+scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(TEST_DIR)/scan
+	python3 tests/scan_chains.py $(SCAN_CHAINS) $(TEST_DIR)/scan/scan_chains.svh
+	python3 tests/run_sim.py --name scan-sim --log $(TEST_DIR)/scan/scan_shift.log --pass-line "SCAN PASS" -- \
+	  $(call sim_command,scan_shift_tb,$(CELL_MODELS) $(CLOCK_GATE_MODELS),$(TEST_DIR)/scan,$(MACRO_MODEL) $(SCAN_NETLIST) tests/scan_shift_tb.sv)
+
+# Reset from all-X, the RTL and the synthesized netlist, with both reset orders
+# The separate runs release the core while the ring is still unknown.
+XCHECK_RUNS := rtl rtl-separate netlist netlist-separate
+xcheck_sources = $(if $(filter rtl%,$(1)),$(RTL_FILES),$(XCHECK_NETLIST))
+xcheck_libraries = $(if $(filter rtl%,$(1)),,$(CELL_MODELS)) $(CLOCK_GATE_MODELS)
+xcheck_plusargs = +ring_read $(if $(filter %-separate,$(1)),+separate)
+
+xcheck: $(XCHECK_NETLIST) $(CELL_MODELS)
+	@failed=0; \
+	$(foreach run,$(XCHECK_RUNS),python3 tests/run_sim.py --name xcheck-$(run) --log $(TEST_DIR)/xcheck/$(run).log \
+	  --pass-line "XCHECK PASS" -- $(call sim_command,reset_x_tb,$(call xcheck_libraries,$(run)),,$(MACRO_MODEL) \
+	  $(call xcheck_sources,$(run)) tests/reset_x_tb.sv,$(call xcheck_plusargs,$(run))) || failed=$$((failed + 1));) \
+	echo "xcheck: $$failed of $(words $(XCHECK_RUNS)) runs failed"; \
+	test $$failed -eq 0
+
+# Targets that sign-off does not measure
+targets: $(TARGET_DEF) $(TARGET_NETLIST)
+	python3 tests/check_targets.py --def $(TARGET_DEF) --netlist $(TARGET_NETLIST) --chains $(SCAN_CHAINS) \
+	  --lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(BUILD)/*
