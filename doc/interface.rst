@@ -1,0 +1,411 @@
+====================
+Scheat-ILX Interface
+====================
+
+Scheat-ILX takes twelve lanes from the PCS on its south edge and drives twelve slots to the NPU ingress on its
+north edge, both on ``core_clk``. The register ring and the scan ports are on the west edge, and the ring runs
+on ``ring_clk``, asynchronous to ``core_clk``. Inputs are sampled and outputs change at the rising edge of
+their clock.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 12 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 941.176 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     -
+     - core reset, asynchronous, active low
+   * - ``lane_word``
+     - in
+     - 804
+     - core
+     - lane i in bits [67i+66:67i], format in Scheat-ILX Specification, section Lane Receiver
+   * - ``lane_valid``
+     - in
+     - 12
+     - core
+     - bit i marks a word on lane i, at most 3 cycles in any 4
+   * - ``slot_data``
+     - out
+     - 768
+     - core
+     - slot s in bits [64s+63:64s], the payload after inversion and descrambling
+   * - ``slot_ctrl``
+     - out
+     - 12
+     - core
+     - 1 when the slot's word is a control word (framing 2'b10)
+   * - ``slot_valid``
+     - out
+     - 12
+     - core
+     - 1 when the slot carries a word of a row
+   * - ``slot_port``
+     - out
+     - 24
+     - core
+     - port of slot s in bits [2s+1:2s]
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 8 ns
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring reset, asynchronous, active low
+   * - ``ring_rx_valid``
+     - in
+     - 1
+     - ring
+     - a frame is on ``ring_rx_frame``
+   * - ``ring_rx_frame``
+     - in
+     - 56
+     - ring
+     - frame into this node
+   * - ``ring_tx_valid``
+     - out
+     - 1
+     - ring
+     - a frame is on ``ring_tx_frame``
+   * - ``ring_tx_frame``
+     - out
+     - 56
+     - ring
+     - frame to the next node
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 1 in shift mode and test enable of the clock gates, 0 in function
+   * - ``scan_in``
+     - in
+     - 12
+     -
+     - scan chain inputs, unconnected in the RTL
+   * - ``scan_out``
+     - out
+     - 12
+     -
+     - scan chain outputs, tied low in the RTL
+
+
+Slots
+=====
+
+A row of port p, read under a map with first slot f and n lanes, appears on slots f to f + n − 1 in one cycle,
+and slot f + k carries the word of lane[k]. In that cycle ``slot_valid`` is 1 on exactly those slots,
+``slot_port`` is p, and ``slot_ctrl`` is 1 for a word with framing 2'b10. All words read appear, the
+framing-layer words of the metaframe included, and the first row after a release is a sync row. A slot whose
+map is moved to another port, or to no port, shows no row of the old map after the last row read under it.
+
+``slot_data``, ``slot_ctrl`` and ``slot_port`` change only with a valid row and keep the last row's values
+while ``slot_valid`` is low. All four are 0 after a core reset. The latency of a row is given in Scheat-ILX
+Specification, section Core Pipeline.
+
+
+Register Ring
+=============
+
+Each node on the ring takes the requests whose hop count is 0 and passes the rest on. The ring has no
+backpressure. A frame sampled at rising edge k of ``ring_clk`` leaves on ``ring_tx_valid`` and
+``ring_tx_frame`` right after edge k + 1, so each read is answered in the same frame slot at a fixed delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Bits
+     - Field
+     - Values
+   * - 55:53
+     - op
+     - 3'b000 none, 3'b001 read request, 3'b010 write request, 3'b101 read reply, 3'b110 write reply (bit 55
+       marks a reply)
+   * - 52:49
+     - hop
+     - nodes still to pass before the target
+   * - 48:47
+     - status
+     - 0 OK, 1 core in reset, 2 bad address, 3 busy
+   * - 46:32
+     - address
+     - 15-bit register word address
+   * - 31:0
+     - data
+     - write data, or read data in a reply
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Frame sampled (``ring_rx_valid`` = 1)
+     - Frame sent
+   * - request with hop 0
+     - the reply, with op bit 55 set, hop 0, the status, and the read data or the written data echoed
+   * - request with hop above 0
+     - the same frame with hop decreased by 1
+   * - reply, op 3'b000 or any other op
+     - the same frame unchanged
+
+A cycle with ``ring_rx_valid`` at 0 gives a cycle with ``ring_tx_valid`` at 0.
+
+
+Registers
+=========
+
+Registers are 32 bits wide at word addresses. RW registers read back what was written. RO (ring) registers
+hold values of the ring node. RO (core) registers are ring-side copies of core values, refreshed all the time
+by the snapshot handshake, so a read is answered at the fixed delay and its value can be a few hundred
+nanoseconds old. Bits not listed read as 0 and are ignored on a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 19 11 48 12
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Default
+   * - 0x000
+     - ID
+     - RO (ring)
+     - [31:0] 32'h5C1A_0C12
+     - 32'h5C1A_0C12
+   * - 0x001
+     - LANE_ENABLE
+     - RW
+     - [11:0] lane enables, staging
+     - 0xFFF
+   * - 0x002
+     - MF_LENGTH
+     - RW
+     - [11:0] metaframe length in words, staging
+     - 2048
+   * - 0x003
+     - COMMIT
+     - RW
+     - On a write, [2:0] target (0 to 3 port map, 4 lane configuration). On a read, [0] busy, [1] last
+       commit refused by the core, [2] last commit aborted because the core was in reset, [6:4] last target, [8] reload in
+       progress
+     - 0
+   * - 0x004
+     - CORE_STATE
+     - RO (ring)
+     - [0] core in reset as seen by the ring, [1] reload pending
+     -
+   * - 0x010 + 4p
+     - PORTp_MAP
+     - RW
+     - [0] enable, [7:4] first slot, [11:8] lane count, staging
+     - 0
+   * - 0x011 + 4p
+     - PORTp_LANES_LO
+     - RW
+     - lane[k] in [4k+3:4k] for k = 0 to 7, staging
+     - 0
+   * - 0x012 + 4p
+     - PORTp_LANES_HI
+     - RW
+     - lane[8+k] in [4k+3:4k] for k = 0 to 3, staging
+     - 0
+   * - 0x013 + 4p
+     - PORTp_STATUS
+     - RO (core)
+     - [1:0] state (0 disabled, 1 hunt, 2 released), [2] pending swap, [31:16] alignment errors
+     - 0
+   * - 0x040 + l
+     - LANEl_STATUS
+     - RO (core)
+     - [0] locked, [31:16] lock losses
+     - 0
+   * - 0x050 + l
+     - LANEl_ERRORS
+     - RO (core)
+     - [15:0] CRC errors, [31:16] framing errors
+     - 0
+   * - 0x060
+     - COMMITTED_ENABLE
+     - RO (ring)
+     - [11:0] committed lane enables, [27:16] committed metaframe length
+     - 0xFFF, 2048
+
+Port p is 0 to 3 and lane l is 0 to 11. Addresses not in the table are unknown. An RO (core) copy reads 0
+after a ring reset until the first snapshot arrives, a few ring cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 10 35
+
+   * - Access
+     - Status
+     - Result
+   * - read of a listed register
+     - 0
+     - its value
+   * - read of an RO (core) register while CORE_STATE bit 0 is 1
+     - 1
+     - data 0
+   * - write to an RW register
+     - 0
+     - written
+   * - write to an RO or unknown register
+     - 2
+     - nothing written
+   * - read of an unknown register
+     - 2
+     - data 0
+   * - COMMIT write with target 5 to 7
+     - 2
+     - ignored
+   * - COMMIT write while busy
+     - 3
+     - ignored
+
+
+Commits
+=======
+
+To program port p, write PORTp_MAP, PORTp_LANES_LO and PORTp_LANES_HI, then write p to COMMIT. To change the
+lane enables or the metaframe length, write LANE_ENABLE and MF_LENGTH, then write 4 to COMMIT. The staging
+registers reach the core only through a commit. A commit keeps COMMIT bit 0 at 1 until the core answers. Read
+COMMIT until bit 0 is 0, then check bits 1 and 2. Bits 1, 2 and 6:4 describe the last commit started, a
+reload step included, and bits 1 and 2 are cleared when the next one starts. PORTp_STATUS bit 2 shows an accepted map that still waits
+for the port's sync row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Commit
+     - Outcome
+   * - accepted by the core
+     - The ring copies the data it sent into its committed copy, and the core applies the map as Scheat-ILX
+       Specification, section Reconfiguration states.
+   * - invalid map, a lane or slot shared with an enabled active or pending map of another port, or a
+       metaframe length below 128
+     - Bit 1 is set. The core and the committed copy keep their values.
+   * - core in reset when the commit would start, or entering reset during it
+     - The commit ends at once with bit 2 set. The committed copy keeps its value.
+
+After a core reset the core asks for a reload, and CORE_STATE bit 1 shows the request. Once the ring sees the
+core out of reset, it commits the lane configuration and then ports 0 to 3 from its committed copies, each
+through the normal checked path, with COMMIT bit 8 set. A core reset during a reload starts it again.
+
+
+Requests That Meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - two commits for different ports that share a lane or a slot
+     - The ring sends them one at a time in the order of the COMMIT writes. The second is refused if the first
+       was accepted, because the first map is then active or pending.
+   * - two commits for the same port
+     - The later replaces the pending map. A port's current maps do not refuse its commit.
+   * - a COMMIT write while a commit or a reload is busy
+     - Status 3, and the write is ignored.
+   * - a COMMIT write in the ring cycle in which a commit ends
+     - The order is free. The reply's status tells whether it was refused (3) or started (0).
+   * - a staging write while a commit is busy
+     - The commit carries the data held when it started, and the committed copy takes that data. The write
+       counts for the next commit.
+   * - a commit for a released port
+     - It is accepted as the pending map and taken at the port's next sync row. If the release ends first, it
+       is taken at once.
+   * - a commit for port p that meets p's sync row with a map pending
+     - The commit goes first. The port issues no read at the sync row until the commit has been checked and
+       applied, and then swaps to the map that is pending, the new one if it was accepted.
+   * - a commit for any port just after p's swap
+     - It is held, neither checked nor acknowledged, until the rows read under p's old map have left the slot
+       registers, and is then checked against p's maps as they stand after the swap.
+   * - a commit checked in the cycle of p's swap
+     - It is checked against p's maps as they stood before the swap, so it can be refused for lanes or slots
+       that p is leaving.
+   * - a lane configuration that disables a member lane of a port
+     - The lane loses lock, the port's release ends and the port hunts without releasing until the lane is
+       enabled again. A map that names a disabled lane is accepted with the same result.
+   * - a write to an RO (core) register and a snapshot refresh
+     - They cannot meet, because the write is answered with status 2 and writes nothing.
+   * - a read of an RO (core) register and a refresh of the same copy
+     - The order is free. The read returns the whole old value or the whole new value.
+   * - a read of an RO (core) register around a core reset
+     - While CORE_STATE bit 0 is 1 the read returns status 1 and data 0. In the few ring cycles before the
+       ring sees the reset, a read still returns the last snapshot with status 0. The copies are cleared while
+       the ring sees the reset, so after it they read 0, which is the core's value after a reset, until the
+       next snapshot arrives.
+   * - frames that arrive while the ring node is in reset
+     - They are dropped, frames for other nodes and replies included, and ``ring_tx_valid`` stays 0. The ring
+       master must time out on them.
+   * - a commit in flight when the ring node resets
+     - The order is free. The core may or may not apply it, and the ring's committed copy returns to its
+       default either way.
+
+
+Resets
+======
+
+A reset pin is counted in rising edges of its domain's clock. Let E1, E2 and E3 be the first three rising
+edges after the pin changes, with setup met. The domain's logic is reset at E3 after the pin falls and runs
+from E3 after the pin rises. Hold a reset pin low for at least three rising edges with its clock running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset alone
+     - Effect
+   * - core
+     - Lock, buffers, active and pending maps (all ports DISABLED) and counters are cleared, the lanes are
+       all enabled and the metaframe length is 2048. ``slot_valid`` is 0 and lane words are ignored. Words in
+       the core when the reset takes hold are dropped. After the reset the core asks for a reload and the
+       ring restores the committed maps, lane enables and metaframe length.
+   * - ring
+     - All ring registers return to their defaults, staging and committed copies included (all ports
+       disabled, all lanes enabled, metaframe length 2048), and frames are refused. The core keeps running on
+       its registers, since a ring reset commits nothing. Frames sampled from E2 after the pin falls are
+       dropped. The committed copies no longer match the core, so you should write the staging registers and
+       commit all ports and the lane configuration again, or a later core reset reloads the defaults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Reset pin
+     - Port
+     - Transfer at E3 after the rise
+     - Transfer at E2
+   * - ``core_rst_n``
+     - ``lane_word``, ``lane_valid``
+     - captured and processed (a sync word there counts towards lock)
+     - ignored
+   * - ``ring_rst_n``
+     - ``ring_rx_valid``, ``ring_rx_frame``
+     - taken, then forwarded or answered
+     - dropped, with nothing on ``ring_tx_valid``
+
+Ring accesses to the core follow the ring's view of a core reset. Reads of RO (core) registers return
+status 1 while CORE_STATE bit 0 is 1. A commit started while the ring still sees the core in reset ends at once
+as aborted, and a COMMIT write during the reload that follows is answered with status 3.
