@@ -38,3 +38,18 @@ proc setup_findings {args} {
   }
   return $findings
 }
+
+# Check the routed wiring and count its faults by kind
+# The router counts a ring of wire on one net as no violation, and a ring is
+# no open, so the caller may accept the kind Loop alone.
+proc wiring_faults {} {
+  with_output_to_variable report {check_wiring -verbose}
+  puts -nonewline $report
+  set faults [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\w+) \S+ [MV]\d+ \(} $line -> kind]} {
+      dict incr faults $kind
+    }
+  }
+  return $faults
+}

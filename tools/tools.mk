@@ -34,8 +34,13 @@ $(REFERENCE_NO_SCAN): $(STAMPS)/synth.sha
 	  --remove-port scan_out -o $@ $(RTL_FILES) > $(SYNTH_DIR)/reference_no_scan.log 2>&1
 
 # Place and route stages, one session each, in the order in which their databases chain
+# The placed views come from the placement stages alone, so that the flow through
+# placement stops there.
 PNR_DIR := $(BUILD)/pnr
-PNR_STAGES := floorplan scan_swap taps power_grid global_place scan_stitch clock_gates place placed_timing
+PNR_PLACE_STAGES := floorplan scan_swap taps power_grid global_place scan_stitch clock_gates place placed_timing
+PNR_ROUTE_STAGES := clock_tree route finish
+PNR_STAGES := $(PNR_PLACE_STAGES) $(PNR_ROUTE_STAGES)
+PNR_SHARED := flow/setup.tcl tools/hooks.tcl flow/stage_common.tcl flow/clock_report.tcl
 PNR_LATER := $(wordlist 2,$(words $(PNR_STAGES)),$(PNR_STAGES))
 PNR_CHAIN := $(join $(PNR_STAGES),$(addprefix :,$(PNR_LATER)))
 pnr_before = $(patsubst %:$(1),%,$(filter %:$(1),$(PNR_CHAIN)))
@@ -58,11 +63,11 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(stage))))
 PLACED_DEF := $(PNR_DIR)/placed.def
 PLACED_NETLIST := $(PNR_DIR)/placed.v
 
-$(eval $(call content_stamp,export,$(PNR_DIR)/$(lastword $(PNR_STAGES)).done tools/export.tcl,))
+$(eval $(call content_stamp,export,$(PNR_DIR)/$(lastword $(PNR_PLACE_STAGES)).done tools/export.tcl,))
 
 $(PLACED_DEF): $(STAMPS)/export.sha
 	@echo "layout: DEF and netlist of the placed design"
-	ODB=$$(ls -t $(PNR_DIR)/*.odb | head -1) DEF=$(abspath $(PLACED_DEF)) VERILOG=$(abspath $(PLACED_NETLIST)) \
+	ODB=$(abspath $(PNR_DIR)/3_place.odb) DEF=$(abspath $(PLACED_DEF)) VERILOG=$(abspath $(PLACED_NETLIST)) \
 	  $(LAYOUT) -exit -no_init -threads $(THREADS) -log $(PNR_DIR)/export.log tools/export.tcl
 
 $(PLACED_NETLIST): $(PLACED_DEF)
@@ -113,3 +118,18 @@ sim: $(SIM_DIR)/kit_cells.v
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# Hand-off timing views and abstract, one layout session for each corner
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/scheat_ilx_$(corner).lib)
+
+$(eval $(call content_stamp,views,$(PNR_DIR)/finish.done $(PNR_SHARED) flow/views.tcl $(SDC_FUNC),))
+
+$(VIEWS_DIR)/scheat_ilx_%.lib: $(STAMPS)/views.sha
+	@echo "views: $* timing view"
+	@mkdir -p $(VIEWS_DIR)
+	$(PNR_ENV) VIEW_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	  $(LAYOUT) -exit -no_init -threads $(THREADS) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
+
+$(VIEWS_DIR)/scheat_ilx.lef: $(VIEWS_DIR)/scheat_ilx_typical.lib
