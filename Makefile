@@ -19,7 +19,7 @@ XBAR_STAGES ?=
 # A checkout can hold build as a link to a cache whose target is gone, so that target is made first.
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
 
-.PHONY: all synth layout placed equivalence equivalence-placed bench mutants early model signoff sim check-floorplan \
+.PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE
 .DELETE_ON_ERROR:
 
@@ -43,7 +43,8 @@ FORCE:
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/setup.tcl tools/hooks.tcl flow/floorplan.tcl $(SDC_FUNC) $(SDC_SHIFT),))
-$(foreach stage,$(PNR_LATER),$(eval $(call content_stamp,$(stage),$(PNR_DIR)/$(call pnr_before,$(stage)).done flow/setup.tcl tools/hooks.tcl flow/$(stage).tcl $(SDC_FUNC) $(SDC_SHIFT),)))
+$(foreach stage,$(PNR_LATER),$(eval $(call content_stamp,$(stage),$(PNR_DIR)/$(call pnr_before,$(stage)).done $(PNR_SHARED) flow/$(stage).tcl $(SDC_FUNC) $(SDC_SHIFT),)))
+$(eval $(call content_stamp,gds,$(PNR_DIR)/$(lastword $(PNR_STAGES)).done flow/merge_gds.py,))
 
 # Stages
 synth: $(NETLIST)
@@ -56,6 +57,50 @@ equivalence: $(EQ_DIR)/synth.pass
 
 equivalence-placed: $(EQ_DIR)/placed.pass
 
+# Merge the routed layout with the cells' own layouts
+# The register file ships no layout, so it stays an empty cell and sign-off reads it as a black box.
+FINAL_DEF := $(PNR_DIR)/final.def
+FINAL_GDS := $(PNR_DIR)/final.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FINAL_GDS): $(STAMPS)/gds.sha
+	@echo "layout: GDS of the routed design"
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
+	  --top scheat_ilx --out $@ > $(PNR_DIR)/merge_gds.log 2>&1 || { tail -20 $(PNR_DIR)/merge_gds.log; exit 1; }
+
+final: $(FINAL_GDS)
+
+# Pictures of the routed layout and its estimated congestion
+# The router draws no picture, so OpenROAD's viewer saves them off screen.
+PICTURE_DIR := $(BUILD)/pictures
+
+picture: $(PNR_DIR)/finish.done
+	@mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(abspath $(PICTURE_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_PNG=$(abspath $(PICTURE_DIR))/final.png \
+	  openroad -exit -no_init flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 || { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }
+
+# Hand-off views of the routed design
+HANDOFF := $(VIEW_LIBERTY) $(VIEWS_DIR)/scheat_ilx.lef $(addprefix $(VIEWS_DIR)/scheat_ilx,.gds .v .spef _func.sdc _shift.sdc)
+
+$(VIEWS_DIR)/scheat_ilx.gds: $(FINAL_GDS)
+$(VIEWS_DIR)/scheat_ilx.v: $(PNR_DIR)/finish.done
+$(VIEWS_DIR)/scheat_ilx.spef: $(PNR_DIR)/finish.done
+$(VIEWS_DIR)/scheat_ilx.gds $(VIEWS_DIR)/scheat_ilx.v $(VIEWS_DIR)/scheat_ilx.spef:
+	@mkdir -p $(VIEWS_DIR)
+	cp $(PNR_DIR)/final$(suffix $@) $@
+
+$(VIEWS_DIR)/scheat_ilx_%.sdc: constraints/scheat_ilx_%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+views: $(HANDOFF)
+
 # Sign-off runs, each in its own folder
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
@@ -66,8 +111,22 @@ mutants:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-signoff: $(PLACED_DEF) $(EQ_DIR)/synth.pass
-	signoff run $(SIGNOFF_CONFIG)
+# Whole sign-off and the project's own checks on the routed design
+# Every check runs even when one before it fails, and the target fails if any did.
+FINAL_NETLIST := $(PNR_DIR)/final.v
+OWN_CHECKS := scan-sim xcheck targets
+OWN_CHECK_VARIABLES := SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST) TARGET_DEF=$(FINAL_DEF) \
+  TARGET_NETLIST=$(FINAL_NETLIST) TEST_DIR=$(BUILD)/tests-final
+
+signoff: $(HANDOFF) $(PLACED_DEF) $(EQ_DIR)/synth.pass
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check $$check on the routed design"; \
+	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARIABLES) || { echo "own check $$check: FAILED"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "sign-off and own checks: $$failed failed"; \
+	test $$failed -eq 0
 
 # Own tests of the layout and the netlists
 # Each runs on what the variables name, so a final netlist can be given on the command line.

@@ -21,10 +21,13 @@ if {![info exists read_layout_views] || $read_layout_views} {
 
 # Read timing views by corner
 # Cell libraries go first because the first one read sets the time unit (ps).
-# A picture needs no timing views.
+# A picture needs no timing views, and a hand-off timing view loads only its own corner.
 if {![info exists read_timing_views] || $read_timing_views} {
-  define_corners slow typical fast
   set corner_suffix {slow SS typical TT fast FF}
+  if {[info exists only_corner]} {
+    set corner_suffix [list $only_corner [dict get $corner_suffix $only_corner]]
+  }
+  define_corners {*}[dict keys $corner_suffix]
   foreach {corner suffix} $corner_suffix {
     foreach vt {LVT RVT SLVT} {
       foreach group {AO_%s_%s_nldm_211120 INVBUF_%s_%s_nldm_220122 OA_%s_%s_nldm_211120 SIMPLE_%s_%s_nldm_211120} {

@@ -1,0 +1,42 @@
+# Hand-off views
+
+set stage_start [clock milliseconds]
+set read_layout_views 0
+set only_corner $::env(VIEW_CORNER)
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage_common.tcl]
+read_db $build_dir/final.odb
+design_settings
+set views_dir $::env(VIEWS_DIR)
+file mkdir $views_dir
+
+# Read the functional constraints without the port drivers
+# A timing view would otherwise count the driving buffer into every arc from
+# an input, so the integrator's own driver would be counted twice.
+set sdc_in [open $::env(SDC_FUNC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set sdc_file [file join $views_dir scheat_ilx_${only_corner}_view.sdc]
+set sdc_out [open $sdc_file w]
+foreach line [split $sdc_text \n] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_out
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_spef $build_dir/final.spef
+
+# Write the timing view of this corner
+# Each corner is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output delays.
+write_timing_model -library_name scheat_ilx_$only_corner $views_dir/scheat_ilx_$only_corner.lib
+puts "Wrote the $only_corner timing view"
+
+# Write the abstract with the typical view
+if {$only_corner eq "typical"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/scheat_ilx.lef
+  puts "Wrote the abstract"
+}
+stage_done views_$only_corner $stage_start
