@@ -93,6 +93,8 @@ module lane_rx (
   logic        recv_sync;
   logic        recv_state;
   logic        recv_diag;
+  logic        after_sync;
+  logic        state_position;
   logic [57:0] scrambler;
   logic        locked_q;
   logic [1:0]  candidate;
@@ -141,7 +143,10 @@ module lane_rx (
   assign raw_framing = in_word_q[65:64];
   assign raw_control = raw_framing == 2'b10;
   assign raw_sync = raw_control && raw_payload == SYNC_WORD;
-  assign raw_state = raw_control && raw_payload[63:58] == STATE_TYPE;
+  // Take the state word only at the state position
+  // A scrambled skip or diagnostic word can show the state type in its top bits. While locked,
+  // the position counter marks position 1 even when the sync word before it was damaged.
+  assign raw_state = state_position && raw_control && raw_payload[63:58] == STATE_TYPE;
   assign raw_scrambled = !raw_sync && !raw_state;
 
   // Descramble one word
@@ -154,6 +159,15 @@ module lane_rx (
   end
 
   assign clear_payload = raw_scrambled ? raw_payload ^ keystream : raw_payload;
+
+  // Note a sync word for the next word
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      after_sync <= 1'b0;
+    end else if (in_valid_q) begin
+      after_sync <= raw_sync;
+    end
+  end
 
   // Advance or reseed the descrambler
   always_ff @(posedge gated_clk) begin
@@ -197,6 +211,14 @@ module lane_rx (
   assign lock_gain = live && !locked_q && candidate == 2'd3 && at_boundary && recv_sync;
   assign lock_loss = live && locked_q && at_boundary && !recv_sync && misses == 2'd3;
   assign metaframe_last = mf_length - 12'd1;
+
+  // Mark the state position of the word in the input register
+  // It follows a live word at the boundary. With no live word in the receive register, the counter
+  // already points at it.
+  logic position_one;
+
+  assign position_one = live ? at_boundary : remaining == metaframe_last;
+  assign state_position = (locked_q && !lock_loss) ? position_one : after_sync;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || !lane_enable) begin

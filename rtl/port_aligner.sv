@@ -112,7 +112,8 @@ module port_aligner (
                     settle_start = 1'b1;
                     state_next = pending_enable ? HUNT : DISABLED;
                 end else if (settle == 2'd0) begin
-                    if (overflow_any || (over_any && !hold_all)) begin
+                    // Let a time-out win over a release in the same status cycle
+                    if (overflow_any || over_any) begin
                         flush_next = 1'b1;
                         error_next = 1'b1;
                         settle_start = 1'b1;

@@ -87,6 +87,7 @@ module reconfig_ctrl #(
     logic [3:0][11:0]  pending_lanes;
     logic [3:0]        pending_enable;
     logic [3:0][11:0]  member_next;
+    logic [3:0][11:0]  joining_lanes;
 
     // Command fields
     logic        command_reload;
@@ -160,15 +161,18 @@ module reconfig_ctrl #(
         );
     end
 
-    // Members after this edge
+    // Members after this edge and the lanes that join with it
+    // A joining lane is flushed, so no word that it took before the join can reach a row of its new port.
     always_comb begin
         for (int port = 0; port < 4; port++) begin
             member_next[port] = take_next[port] ? pending_lanes[port] : active_lanes[port];
+            joining_lanes[port] = take_next[port] ? pending_lanes[port] & ~active_lanes[port] : 12'd0;
         end
     end
 
     // Register lane controls
-    // The lanes use these edge 5 registers in the cycle before edge 6.
+    // The lanes use these edge 5 registers in the cycle before edge 6. A disabled lane stays in
+    // its released port until the port sees the lost lock, so the rows already issued read it whole.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             lane_mode <= '0;
@@ -182,7 +186,7 @@ module reconfig_ctrl #(
                 lane_flush[lane] <= 1'b0;
                 lane_expect_sync[lane] <= 1'b0;
                 for (int port = 0; port < 4; port++) begin
-                    if (member_next[port][lane] && lane_enable[lane]) begin
+                    if (member_next[port][lane] && (lane_enable[lane] || aligner_state_next[port] == RELEASED)) begin
                         if (aligner_state_next[port] == RELEASED) begin
                             lane_mode[2*lane +: 2] <= MODE_RUN;
                         end else if (aligner_state_next[port] == HUNT) begin
@@ -191,7 +195,7 @@ module reconfig_ctrl #(
                         lane_read[lane] <= go_next[port];
                         lane_expect_sync[lane] <= expect_sync_next[port];
                     end
-                    if (active_lanes[port][lane] && flush_next[port]) begin
+                    if ((active_lanes[port][lane] && flush_next[port]) || joining_lanes[port][lane]) begin
                         lane_flush[lane] <= 1'b1;
                     end
                 end
@@ -315,6 +319,11 @@ module reconfig_ctrl #(
         accept_config = command_target == 3'd4 && config_valid;
     end
 
+    // Apply a commit in the check or apply stage
+    logic command_applied;
+
+    assign command_applied = commit_req_sync && !ring_in_reset_sync && ((stage == STAGE_CHECK && !any_guard && !accept_map) || stage == STAGE_APPLY);
+
     // Run the commit handshake
     // A commit waits while any bank that has just left service still has rows in
     // flight, so neither its own port nor another one can reuse those lanes or slots.
@@ -323,7 +332,6 @@ module reconfig_ctrl #(
             stage <= STAGE_IDLE;
             commit_ack <= 1'b0;
             commit_refused <= 1'b0;
-            reload_request <= 1'b1;
         end else begin
             case (stage)
                 STAGE_IDLE: begin
@@ -348,9 +356,6 @@ module reconfig_ctrl #(
                             stage <= STAGE_ACK;
                             commit_ack <= 1'b1;
                             commit_refused <= !accept_config;
-                            if (command_reload) begin
-                                reload_request <= 1'b0;
-                            end
                         end
                     end
                 end
@@ -361,9 +366,6 @@ module reconfig_ctrl #(
                         stage <= STAGE_ACK;
                         commit_ack <= 1'b1;
                         commit_refused <= 1'b0;
-                        if (command_reload) begin
-                            reload_request <= 1'b0;
-                        end
                     end
                 end
                 default: begin
@@ -373,6 +375,35 @@ module reconfig_ctrl #(
                     end
                 end
             endcase
+        end
+    end
+
+    // Count the reload steps applied in order
+    // The flag falls only once a whole sequence has been applied since the core reset. A ring reset or an
+    // abort can cut a sequence, which the ring then starts again from the lane configuration, so a step out
+    // of order restarts the count and a lane configuration step counts as its first step.
+    logic [2:0] reload_steps;
+    logic [2:0] reload_target;
+    logic       reload_in_order;
+
+    assign reload_target = reload_steps == 3'd0 ? 3'd4 : reload_steps - 3'd1;
+    assign reload_in_order = command_target == reload_target;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reload_steps <= 3'd0;
+            reload_request <= 1'b1;
+        end else if (command_applied && command_reload) begin
+            if (reload_in_order && reload_steps == 3'd4) begin
+                reload_steps <= 3'd0;
+                reload_request <= 1'b0;
+            end else if (reload_in_order) begin
+                reload_steps <= reload_steps + 3'd1;
+            end else if (command_target == 3'd4) begin
+                reload_steps <= 3'd1;
+            end else begin
+                reload_steps <= 3'd0;
+            end
         end
     end
 

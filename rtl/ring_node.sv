@@ -252,8 +252,11 @@ module ring_node (
   logic       reload_launch;
   logic [2:0] reload_next_target;
 
+  // Start the reload again whenever a sequence ends with the core's flag high
+  // The start waits for the last acknowledge to fall, because the flag that the core cleared with it
+  // crosses in its own synchronizer and may show a cycle later.
   assign commit_busy = ~commit_free | reload_active;
-  assign reload_start = ~reload_active & reload_request_sync & ~core_in_reset_sync & commit_free;
+  assign reload_start = ~reload_active & reload_request_sync & ~core_in_reset_sync & ~commit_ack_sync & commit_free;
   assign reload_launch = reload_start | (reload_active & commit_free);
   assign reload_next_target = (reload_target == TARGET_LANES) ? 3'd0 : reload_target + 3'd1;
 
@@ -318,6 +321,23 @@ module ring_node (
     end
   end
 
+  // Count acknowledge-low cycles after an abort
+  // The core may still apply a withdrawn request and pulse its acknowledge, so no new request
+  // rises until the acknowledge has been seen low for four cycles in a row. This also holds after a ring reset.
+
+  logic [2:0] ack_low_cycles;
+  logic       ack_settled;
+
+  assign ack_settled = ack_low_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || commit_abort) begin
+      ack_low_cycles <= 3'd0;
+    end else if (!ack_settled) begin
+      ack_low_cycles <= commit_ack_sync ? 3'd0 : ack_low_cycles + 3'd1;
+    end
+  end
+
   // Step the four-phase handshake
   // An armed commit raises its request only once the acknowledge of the one before has fallen.
 
@@ -330,7 +350,7 @@ module ring_node (
         COMMIT_ARMED: begin
           if (core_in_reset_sync) begin
             commit_phase <= COMMIT_IDLE;
-          end else if (!commit_ack_sync) begin
+          end else if (!commit_ack_sync && ack_settled) begin
             commit_phase <= COMMIT_REQUEST;
             commit_req <= 1'b1;
           end
@@ -369,7 +389,8 @@ module ring_node (
   end
 
   // Step the reload sequence
-  // An aborted step ends the sequence, which starts again once the core is out of reset.
+  // An aborted step ends the sequence, which starts again once the core is out of reset
+  // if its flag is still high.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
