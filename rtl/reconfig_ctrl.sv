@@ -295,6 +295,8 @@ module reconfig_ctrl #(
     end
 
     // Check against every other port
+    // A commit that is not a reload step is refused while the reload flag is high, because the
+    // maps that it would be checked against are not all loaded yet.
     logic [11:0] claimed_lanes;
     logic [11:0] claimed_slots;
     logic        overlap;
@@ -315,8 +317,8 @@ module reconfig_ctrl #(
             end
         end
         overlap = |(claimed_lanes & decoded_lanes) || |(claimed_slots & decoded_slots);
-        accept_map = !command_target[2] && map_valid && !overlap;
-        accept_config = command_target == 3'd4 && config_valid;
+        accept_map = !command_target[2] && map_valid && !overlap && (command_reload || !reload_request);
+        accept_config = command_target == 3'd4 && config_valid && (command_reload || !reload_request);
     end
 
     // Apply a commit in the check or apply stage
@@ -331,7 +333,6 @@ module reconfig_ctrl #(
         if (!rst_n) begin
             stage <= STAGE_IDLE;
             commit_ack <= 1'b0;
-            commit_refused <= 1'b0;
         end else begin
             case (stage)
                 STAGE_IDLE: begin
@@ -355,7 +356,6 @@ module reconfig_ctrl #(
                         end else begin
                             stage <= STAGE_ACK;
                             commit_ack <= 1'b1;
-                            commit_refused <= !accept_config;
                         end
                     end
                 end
@@ -365,7 +365,6 @@ module reconfig_ctrl #(
                     end else begin
                         stage <= STAGE_ACK;
                         commit_ack <= 1'b1;
-                        commit_refused <= 1'b0;
                     end
                 end
                 default: begin
@@ -375,6 +374,15 @@ module reconfig_ctrl #(
                     end
                 end
             endcase
+        end
+    end
+
+    // Hold the commit result through a core reset
+    // The ring reads the result without a synchronizer once its synchronized acknowledge is high,
+    // and that acknowledge may have crossed just before a core reset cleared it here.
+    always_ff @(posedge clk) begin
+        if (rst_n && command_applied) begin
+            commit_refused <= stage == STAGE_CHECK && !accept_config;
         end
     end
 
