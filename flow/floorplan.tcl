@@ -42,12 +42,15 @@ proc to_dbu {microns} {
 }
 
 # Size the core from the lane columns
-# Each lane column is 525 sites (28.35 um) wide and the core is 252 rows
-# (68.04 um) tall. The margin is a multiple of both the row height and the
-# M4 pitch, so macros flush with the core edge keep their M4 pins on tracks.
+# The outline is frozen at 45% starting utilization: the synthesized cells
+# (7,195 um2) and the twelve register files (2,809 um2) over a core of 12
+# columns of 516 sites (27.864 um) and 246 rows (66.42 um), 334.368 x 66.42
+# um and 5.03 times as long as it is tall. The margin is a multiple of both
+# the row height and the M4 pitch, so macros flush with the core edge keep
+# their M4 pins on tracks.
 set lanes 12
-set column_sites 525
-set core_rows 252
+set column_sites 516
+set core_rows 246
 set site_width [to_dbu 0.054]
 set row_height [to_dbu 0.270]
 set margin [to_dbu 2.16]
