@@ -37,7 +37,9 @@
       "+test=ring_reset",
       "+test=gating",
       "+test=ring",
-      "+test=receiver"
+      "+test=receiver",
+      "+test=lanes",
+      "+test=ports"
     ]
   },
   "spec": "doc/specification.rst",
