@@ -19,7 +19,7 @@ XBAR_STAGES ?=
 # A checkout can hold build as a link to a cache whose target is gone, so that target is made first.
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
 
-.PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants early model signoff sim check-floorplan \
+.PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE
 .DELETE_ON_ERROR:
 
@@ -108,6 +108,9 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff-mutants
 
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff-coverage
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
@@ -118,9 +121,11 @@ OWN_CHECKS := scan-sim xcheck targets
 OWN_CHECK_VARIABLES := SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST) TARGET_DEF=$(FINAL_DEF) \
   TARGET_NETLIST=$(FINAL_NETLIST) TEST_DIR=$(BUILD)/tests-final
 
+SIGNOFF_FLAGS ?=
+
 signoff: $(HANDOFF) $(PLACED_DEF) $(EQ_DIR)/synth.pass
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) || failed=$$((failed + 1)); \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	  echo "own check $$check on the routed design"; \
 	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARIABLES) || { echo "own check $$check: FAILED"; failed=$$((failed + 1)); }; \
