@@ -4,7 +4,11 @@ Scheat-ILX Design Review
 
 Before design work, the plan of Scheat-ILX went to reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and reported the faults that they could
-show. The bench runs named below are those of the testbench, and a run marked planned has not been made yet.
+show (rows R1 to R12). A second review of the revised plan found five more (rows S1 to S5). The table keeps
+every row with the run that covers it. Bench runs are named as the testbench names them. At commit d3742fd the
+bench passes all twelve runs, both protocol models pass with ``make model`` (commit eaf7e15), and the floorplan
+check passes on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -22,19 +26,19 @@ show. The bench runs named below are those of the testbench, and a run marked pl
      - serious
      - A deskew window of 56 words after the first member holds. On a time-out all members are flushed and an
        alignment error is counted. The metaframe is at least 128 words.
-     - skew at 128 words with the hunt started between the sync words, release-loop model (planned)
+     - bench skew (128-word metaframe, hunt started between the sync words), model of the release loop
    * - R2
      - At power-up a slot whose map happens to read unmapped is gated, misses the reset and keeps
        ``slot_valid`` at 1. A disabled lane keeps stale pointers and lock through a core reset.
      - serious
      - Every clock gate is open while its domain's synchronized reset is asserted.
-     - four-state reset simulation, gating (planned)
+     - four-state reset simulation (``make xcheck``), bench gating
    * - R3
      - Port 1 moves from slots 3 to 5 to slots 9 to 11, and slots 3 to 5 are gated right after a row with
        valid at 1, so the NPU takes that row in each cycle.
      - serious
-     - ``slot_valid`` is on flops that are never gated.
-     - reconfig, gating (planned)
+     - ``slot_valid`` and ``slot_port`` are on flops that are never gated.
+     - bench reconfig, gating
    * - R4
      - Port 1 on slots 3 to 5 has a move to slots 9 to 11 pending. A commit of port 2 onto slots 3 to 5 passes
        the check and swaps first, so two ports drive the same slots. A lane handed between ports fails the
@@ -42,14 +46,14 @@ show. The bench runs named below are those of the testbench, and a run marked pl
      - serious
      - One pending map per port. Each commit is checked against the active and pending maps of every other
        port, and the reload after a core reset takes the same path.
-     - commits, with overlapping commits on two ports in both swap orders (planned)
+     - bench commits (overlapping commits on two ports in both orders)
    * - R5
      - A member of port 0 loses lock, the reads stop and no sync row comes, so the commit that drops the dead
        lane never applies. A first commit to a disabled port has no boundary either.
      - serious
      - A disabled or hunting port takes a commit at once and a released port at its next sync row. The port
        status shows a pending swap.
-     - lanefail, commits (planned)
+     - bench lanefail, commits
    * - R6
      - With a toggle handshake, a ring reset returns the toggle to 0, so the core sees a request and commits
        the default map. Lane enables and metaframe length kept only on the ring side fall to their defaults
@@ -58,89 +62,80 @@ show. The bench runs named below are those of the testbench, and a run marked pl
      - The core holds all values it uses, and each reaches it only through a four-phase handshake that is
        idle on both sides in reset. Each domain's reset is passed to the other, and a ring access that waits
        on a core in reset ends with an error status.
-     - ring_reset, core_reset with a ring read outstanding (planned)
+     - bench ring_reset, core_reset (with a ring read outstanding), model of the commit handshake
    * - R7
      - The map is read at the aligner, the crossbar select and the slot stage. When it changes, the row before
        the swap gets the new map at the slot stage and is lost, and the new slots send stale data.
      - minor
      - A map-select bit travels with each row from the aligner to the slot register.
-     - reconfig (planned)
+     - bench reconfig (every row around each swap)
    * - R8
      - A reply forwarded with hop 0 is taken again by the next node, and a read handshake to the core cannot
        answer at a fixed delay on a ring without backpressure.
      - minor
      - Replies are marked and passed unchanged. Reads are answered at a fixed delay from ring-side copies that
        the snapshot handshake refreshes.
-     - ring, with back-to-back reads and frames for other nodes (planned)
+     - bench ring (back-to-back reads, frames for other nodes)
    * - R9
      - The early lane holds S + 3 entries, so the ECO 2 flag sets from S = 46 and overflow starts near
        S = 61, not just above 48.
      - minor
      - The specification states the window, the entries held and the flag threshold in those terms.
-     - skew at 45, 46, 56 and 57 words (planned)
+     - bench skew (45, 46, 56 and 57 words). The ECO 2 flag itself is not covered until ECO 2 is made.
    * - R10
      - The clock root pin sat between lanes 5 and 6, where macro 5 covers the south edge and blocks M1 to M4.
      - minor
      - ``core_clk`` and ``core_rst_n`` are at the west end of lane 6's pin span, with the root buffer just
        north of them.
-     - floorplan check script and layout picture (planned)
+     - floorplan check, layout picture
    * - R11
      - The reset synchronizer keeps the ring node in reset for two ring cycles after ``ring_rst_n`` rises, and
        the ring has no backpressure, so the first frame is lost.
      - minor
      - The interface states the first cycle after each reset in which each port accepts a transfer, and a
        transfer one cycle earlier is refused cleanly.
-     - core_reset, ring_reset, with transfers at E2 and E3 (planned)
+     - bench core_reset, ring_reset (transfers at E2 and E3)
    * - R12
      - Skip detection at the buffer head for ECO 1 needs a skip flag on each of the 768 entries, where
        detection on the read register needs far fewer cells.
      - minor
      - ECO 1 detects skip words on the read registers, estimated at about 400 new cells, and whitespace is
        kept near the read registers and entry flags.
-     - ECO 1 run record (planned)
-
-A second review of the revised plan found five more cases.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 33 8 32 22
-
-   * - Row
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
+     - not covered, because ECO 1 has not been made
    * - S1
-     - A member lane of a released port dies. The reads stop, no sync row comes and nothing ends the release,
-       so the port can never take the map that drops the lane.
+     - A member lane of a released port stops. The reads stop, no sync row comes and nothing ends the release,
+       so the port can never take the map that leaves the lane out.
      - serious
-     - A member's lock loss or overflow, a misaligned read, or 256 cycles without a read ends the release. The
-       port flushes its members, counts an alignment error and takes its pending map at once.
-     - lanefail (planned)
+     - The release ends on a lost lock, an overflow, a misaligned read or 256 cycles without a read. The port
+       then flushes its members, counts an alignment error and takes its pending map at once.
+     - bench reconfig, lanefail
    * - S2
-     - A swap to a map with an added lane is made at the sync row, but the added lane's buffer has no sync
-       word at its head, so the port reads it out of step.
+     - A swap at the sync row to a map with an added lane reads the added lane out of step, because its
+       buffer holds words from before the swap and no sync word at its head.
      - serious
-     - A port whose new map adds a lane stops before the sync row, takes the map and hunts again without a
-       flush, so the old members hold at once and the added lanes hunt.
-     - reconfig (planned)
+     - A port whose new map adds a lane reads no sync row, takes the map there and hunts again. A lane that
+       joins a port is flushed, so it hunts from words taken after the join.
+     - bench reconfig
    * - S3
      - A core reset too short for the ring's synchronizer is never seen by the ring, so no reload follows and
-       the core runs with all ports disabled.
+       the core runs with all ports disabled. A short reset inside a reload leaves the ring taking the reload
+       as done.
      - serious
-     - The core holds its reload flag high during and after a reset until the ring starts a reload.
-     - core_reset (planned)
+     - The core holds its reload flag until it has applied a whole reload in order since the reset, and the
+       ring starts a reload from that flag. Each domain also watches the other's reset pin.
+     - bench core_reset, model of the commit handshake
    * - S4
      - A commit just after a swap is written into the bank that the port has just left, while rows read under
        that bank are still in the pipeline, so they reach the wrong slots.
      - serious
-     - After a port changes its active bank, commits are held until the last row read under the old bank has
-       left the slot register.
-     - commits (planned)
+     - After a port changes its active bank, every commit is held until the last row read under the old bank
+       has left the slot register, so the old bank is written no sooner than ``XBAR_STAGES`` + 3 cycles after
+       the change.
+     - bench reconfig
    * - S5
      - After a deskew time-out the members kept the words behind their heads. A lane that then became the
        latest member was released with a backlog, and its words left more than 12 cycles after arriving.
      - serious
-     - A time-out and the end of a release flush all member buffers, so a port that hunts again starts with
-       no backlog.
-     - skew (planned)
+     - A time-out and the end of a release flush all member buffers. A row behind which every member holds
+       three newer words is read but not delivered, and the port counts it as stale.
+     - bench skew

@@ -112,9 +112,12 @@ Slots
 
 A row of port p, read under a map with first slot f and n lanes, appears on slots f to f + n − 1 in one cycle,
 and slot f + k carries the word of lane[k]. In that cycle ``slot_valid`` is 1 on exactly those slots,
-``slot_port`` is p, and ``slot_ctrl`` is 1 for a word with framing 2'b10. All words read appear, the
-framing-layer words of the metaframe included, and the first row after a release is a sync row. A slot whose
-map is moved to another port, or to no port, shows no row of the old map after the last row read under it.
+``slot_port`` is p, and ``slot_ctrl`` is 1 for a word with framing 2'b10. Every row read appears, the
+framing-layer words of the metaframe included, except a row that the stale-row rule drops (Scheat-ILX
+Specification, section Release Loop). For a dropped row ``slot_valid`` stays low, and PORTp_STATUS bits 15:8
+count it. The first row read after a release is the sync row, but that row can be dropped as stale, so the
+first row on the slots can be a later row of the same metaframe. A slot whose map is moved to another port, or
+to no port, shows no row of the old map after the last row read under it.
 
 ``slot_data``, ``slot_ctrl`` and ``slot_port`` change only with a valid row and keep the last row's values
 while ``slot_valid`` is low. All four are 0 after a core reset. The latency of a row is given in Scheat-ILX
@@ -204,13 +207,13 @@ nanoseconds old. Bits not listed read as 0 and are ignored on a write.
      - COMMIT
      - RW
      - On a write, [2:0] target (0 to 3 port map, 4 lane configuration). On a read, [0] busy, [1] last
-       commit refused by the core, [2] last commit aborted because the core was in reset, [6:4] last target, [8] reload in
-       progress
+       commit refused by the core, [2] last commit aborted because the core was in reset, [6:4] last target,
+       [8] reload in progress
      - 0
    * - 0x004
      - CORE_STATE
      - RO (ring)
-     - [0] core in reset as seen by the ring, [1] reload pending
+     - [0] core in reset as seen by the ring, [1] reload flag of the core (reload still needed)
      -
    * - 0x010 + 4p
      - PORTp_MAP
@@ -230,7 +233,8 @@ nanoseconds old. Bits not listed read as 0 and are ignored on a write.
    * - 0x013 + 4p
      - PORTp_STATUS
      - RO (core)
-     - [1:0] state (0 disabled, 1 hunt, 2 released), [2] pending swap, [31:16] alignment errors
+     - [1:0] state (0 disabled, 1 hunt, 2 released), [2] pending swap, [15:8] stale rows dropped,
+       [31:16] alignment errors
      - 0
    * - 0x040 + l
      - LANEl_STATUS
@@ -288,8 +292,8 @@ To program port p, write PORTp_MAP, PORTp_LANES_LO and PORTp_LANES_HI, then writ
 lane enables or the metaframe length, write LANE_ENABLE and MF_LENGTH, then write 4 to COMMIT. The staging
 registers reach the core only through a commit. A commit keeps COMMIT bit 0 at 1 until the core answers. Read
 COMMIT until bit 0 is 0, then check bits 1 and 2. Bits 1, 2 and 6:4 describe the last commit started, a
-reload step included, and bits 1 and 2 are cleared when the next one starts. PORTp_STATUS bit 2 shows an accepted map that still waits
-for the port's sync row.
+reload step included, and bits 1 and 2 are cleared when the next one starts. PORTp_STATUS bit 2 shows an
+accepted map that still waits for the port's sync row.
 
 .. list-table::
    :header-rows: 1
@@ -303,12 +307,22 @@ for the port's sync row.
    * - invalid map, a lane or slot shared with an enabled active or pending map of another port, or a
        metaframe length below 128
      - Bit 1 is set. The core and the committed copy keep their values.
+   * - any commit other than a reload step while the core's reload flag is high (CORE_STATE bit 1)
+     - Bit 1 is set, because the maps that the commit would be checked against are not all loaded. Commit
+       it again once CORE_STATE bit 1 reads 0.
    * - core in reset when the commit would start, or entering reset during it
-     - The commit ends at once with bit 2 set. The committed copy keeps its value.
+     - The commit ends at once with bit 2 set, and the committed copy keeps its value. The core may still
+       have applied the commit. Once CORE_STATE reads 0 and COMMIT bit 0 is 0, commit it again.
 
-After a core reset the core asks for a reload, and CORE_STATE bit 1 shows the request. Once the ring sees the
-core out of reset, it commits the lane configuration and then ports 0 to 3 from its committed copies, each
-through the normal checked path, with COMMIT bit 8 set. A core reset during a reload starts it again.
+After an aborted commit, and after a ring reset, the next commit raises its request only once the ring has
+seen the acknowledge low for some cycles (Scheat-ILX Specification, section Resets and Crossings), so COMMIT
+bit 0 then stays at 1 a few ring cycles longer.
+
+After a core reset the core raises its reload flag, which CORE_STATE bit 1 shows. The ring then commits the
+lane configuration and ports 0 to 3 from its committed copies, each through the normal checked path, with
+COMMIT bit 8 set while the reload runs. The flag falls only once the core has applied all five steps in order
+since its reset, so a core reset during a reload, seen by the ring or not, leads to a whole new reload. The
+rules are given in Scheat-ILX Specification, section Reload.
 
 
 Requests That Meet
@@ -334,18 +348,23 @@ Requests That Meet
        counts for the next commit.
    * - a commit for a released port
      - It is accepted as the pending map and taken at the port's next sync row. If the release ends first, it
-       is taken at once.
+       is taken at once. If it adds a lane, the port reads no sync row, takes the map and hunts again, and
+       the added lane is flushed as it joins.
    * - a commit for port p that meets p's sync row with a map pending
      - The commit goes first. The port issues no read at the sync row until the commit has been checked and
        applied, and then swaps to the map that is pending, the new one if it was accepted.
    * - a commit for any port just after p's swap
      - It is held, neither checked nor acknowledged, until the rows read under p's old map have left the slot
-       registers, and is then checked against p's maps as they stand after the swap.
+       registers (Scheat-ILX Specification, section Reconfiguration), and is then checked against p's maps as
+       they stand after the swap. The same holds after p takes a map by the added-lane rule or at the end of
+       a release.
    * - a commit checked in the cycle of p's swap
      - It is checked against p's maps as they stood before the swap, so it can be refused for lanes or slots
        that p is leaving.
    * - a lane configuration that disables a member lane of a port
-     - The lane loses lock, the port's release ends and the port hunts without releasing until the lane is
+     - The lane loses lock at once. If the port is released, the lane stays in it until the port ends its
+       release on the lost lock, so rows already read carry the lane's words whole. The port then hunts
+       without releasing, with an alignment error each time its deskew window runs out, until the lane is
        enabled again. A map that names a disabled lane is accepted with the same result.
    * - a write to an RO (core) register and a snapshot refresh
      - They cannot meet, because the write is answered with status 2 and writes nothing.
@@ -362,6 +381,12 @@ Requests That Meet
    * - a commit in flight when the ring node resets
      - The order is free. The core may or may not apply it, and the ring's committed copy returns to its
        default either way.
+   * - a core reset shorter than a ring cycle
+     - The ring may never see it, and reads may return status 0 throughout. The core's reload flag still
+       starts a reload, so the committed maps return.
+   * - a core reset while a reload runs
+     - If the ring sees it, the running step is aborted and the reload ends. Either way the core's flag stays
+       high, and the ring runs a whole new reload once the core is out of reset.
 
 
 Resets
@@ -380,8 +405,8 @@ from E3 after the pin rises. Hold a reset pin low for at least three rising edge
    * - core
      - Lock, buffers, active and pending maps (all ports DISABLED) and counters are cleared, the lanes are
        all enabled and the metaframe length is 2048. ``slot_valid`` is 0 and lane words are ignored. Words in
-       the core when the reset takes hold are dropped. After the reset the core asks for a reload and the
-       ring restores the committed maps, lane enables and metaframe length.
+       the core when the reset takes hold are dropped. The core raises its reload flag, and the ring restores
+       the committed maps, lane enables and metaframe length (section Commits).
    * - ring
      - All ring registers return to their defaults, staging and committed copies included (all ports
        disabled, all lanes enabled, metaframe length 2048), and frames are refused. The core keeps running on
@@ -406,6 +431,12 @@ from E3 after the pin rises. Hold a reset pin low for at least three rising edge
      - taken, then forwarded or answered
      - dropped, with nothing on ``ring_tx_valid``
 
-Ring accesses to the core follow the ring's view of a core reset. Reads of RO (core) registers return
-status 1 while CORE_STATE bit 0 is 1. A commit started while the ring still sees the core in reset ends at once
-as aborted, and a COMMIT write during the reload that follows is answered with status 3.
+Ring accesses to the core follow the ring's view of a core reset, which is CORE_STATE bit 0. The ring takes
+the core as in reset while it sees either ``core_rst_n`` low or the core's synchronized reset, each through a
+two-flop synchronizer on ``ring_clk``. The bit therefore rises about two ring edges after ``core_rst_n`` falls
+and falls about two ring edges after the core's own reset ends, and a pulse shorter than a ring cycle may not
+show at all. Reads of RO (core) registers return status 1 while the bit is 1. A commit started while the bit
+is 1 ends at once as aborted, and a COMMIT write during the reload that follows is answered with status 3.
+A commit written in the last ring cycle in which the bit is 1 can still start, and the core then refuses it
+with bit 1 because its reload flag is high. The
+core watches ``ring_rst_n`` in the same way, and ignores commit requests while it sees the ring in reset.

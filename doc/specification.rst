@@ -8,7 +8,7 @@ lanes of each bonded port and places up to four ports onto twelve output slots f
 NPU carries four copies, one per SerDes group. All data paths run on ``core_clk`` at 1.0625 GHz
 (941.176 ps), which is the lane rate of 53.125 Gb/s over 50. A register ring on a separate asynchronous
 ``ring_clk`` (125 MHz) programs the port maps and reads the error counters. The block is one flat
-hardened level in ASAP7, with about 50,000 placed cells and twelve register-file macros in a strip five
+hardened level in ASAP7, with about 55,000 placed cells and twelve register-file macros in a strip five
 times as long as it is tall.
 
 The ports, the ring frame and the registers are given in Scheat-ILX Interface.
@@ -44,11 +44,12 @@ without a gap.
    * - Port aligner
      - 4
      - ``port_aligner``
-     - Port state, release loop, deskew window and row counter
+     - Port state, release loop, deskew window, stale-row rule, row counter and port counters
    * - Reconfiguration controller
      - 1
      - ``reconfig_ctrl``
-     - Map banks, commit check, swaps, lane modes, slot selects and the core side of the commit handshake
+     - Map banks, commit check, swaps, commit guard, lane modes, slot selects, reload flag and the core side of
+       the commit handshake
    * - Crossbar
      - 1
      - ``crossbar``
@@ -62,9 +63,9 @@ without a gap.
      - ``ring_node``
      - Ring frames, registers, commit master and reload sequence
 
-The top module ``scheat_ilx`` has one parameter, ``XBAR_STAGES`` (1 to 3, default 2). Synchronizers, reset
-synchronizers, clock gates and the macro are used only through the wrappers ``sync_2ff``, ``reset_sync``,
-``clock_gate`` and ``deskew_ram``.
+The top module ``scheat_ilx`` has one parameter, ``XBAR_STAGES`` (1 to 3, default 1), and the build uses the
+default. Synchronizers, reset synchronizers, clock gates and the macro are used only through the wrappers
+``sync_2ff``, ``reset_sync``, ``clock_gate`` and ``deskew_ram``.
 
 Every accepted lane word leaves on a slot unless one of these rules drops it:
 
@@ -73,6 +74,7 @@ Every accepted lane word leaves on a slot unless one of these rules drops it:
 * the lane is hunting and the word reaches the head of the buffer ahead of a sync word,
 * the word is in a buffer that is flushed,
 * the word arrives while the buffer is full,
+* the word is in a row that the stale-row rule drops (section Release Loop),
 * the word is still in the core when a core reset takes hold.
 
 
@@ -125,6 +127,13 @@ A metaframe is ``mf_length`` words long (128 to 4095, default 2048). The sync wo
 scrambler state word at position 1 and the diagnostic word at position ``mf_length`` − 1. The others are data
 or skip words.
 
+A word is taken as the scrambler state word only at position 1, and only when it is a control word whose
+bits 63:58 are 6'b001010. While the lane is locked, position 1 comes from the metaframe position counter,
+even when the sync word before it was damaged, unless that damaged word drops the lock. While the lane is not
+locked, position 1 is the valid word right after a sync word. A word with the state type at any other
+position is descrambled like a data word, because a scrambled skip or diagnostic word can show the state
+type in its top bits.
+
 Lock is counted in valid words (cycles with the lane's ``lane_valid`` bit set). A hunting lane takes each
 sync word as a candidate and locks on the fourth of four sync words that each follow the previous one by
 exactly ``mf_length`` words. A candidate that finds another word at the expected position is dropped and
@@ -172,7 +181,8 @@ each lane's mode and sends it with the read command.
      - Used when
      - Buffer behaviour
    * - NONE
-     - the lane is disabled, is in no port's active map, or its port is disabled
+     - the lane is disabled, is in no port's active map, or its port is disabled (a lane disabled while its
+       port is released stays in RUN until the release ends)
      - every word is dropped and the buffer stays empty
    * - HUNT
      - the lane's port is hunting
@@ -212,17 +222,20 @@ Port Alignment
 
 A port is DISABLED while its active map is disabled, and otherwise in HUNT or RELEASED.
 
-In HUNT the member lanes are in mode HUNT. When all members show hold in the same status cycle, the port is
-released and its row counter starts at 0, the sync row. If a member shows over_window while some member does
-not hold, the deskew window has run out. The aligner then flushes all members, counts an alignment error and
-stays in HUNT. An overflow of a member while hunting has the same effect.
+In HUNT the member lanes are in mode HUNT, and the aligner checks their status each cycle for a time-out
+first. If any member shows over_window or overflow, the deskew window has run out. The aligner then flushes
+all members, counts an alignment error and stays in HUNT. This holds even when all members show hold in
+that same status cycle, so the time-out has priority over a release. Otherwise, when all members show hold
+in the same status cycle, the port is released and its row counter starts at 0, the sync row. A hunting
+port that has a map pending takes it at once. For three cycles after a flush or a map change the aligner
+ignores the status, which does not show the command before then.
 
 In RELEASED the member lanes are in mode RUN and the aligner reads at most one row a cycle. The row counter
 counts rows modulo ``mf_length``, and the expected sync bit sent with each read is 1 for row 0. The release
 ends when a member reports misaligned, loses lock or overflows, or when no row has been read for 256 cycles
 in a row. The aligner then flushes all members, counts an alignment error, takes a pending map at once if
-there is one, and returns to HUNT. Because a flush on a time-out or at the end of a release empties all
-member buffers, a port that hunts again starts with no backlog.
+there is one, and returns to HUNT (or to DISABLED, if that map is disabled). Because a flush on a time-out or
+at the end of a release empties all member buffers, a port that hunts again starts with no backlog.
 
 
 Release Loop
@@ -230,25 +243,35 @@ Release Loop
 
 The release loop is fixed at two cycles. In trip 1 (edge 4 to edge 5) each lane's status travels to the
 strip centre, is masked by the port's map and is AND-reduced, and the read decision is registered. In trip 2
-(edge 5 to edge 6) the read enable and address return to the member macros, which captures them, and the
+(edge 5 to edge 6) the read enable and address return to the member macros, which capture them, and the
 read pointer advances. The status that the aligner sees therefore lacks the reads it issued in the two
 previous cycles. The aligner counts these reads in flight and reads a row only when each member's count,
 less the reads in flight, is at least 1. One row a cycle is more than the 0.75 words a cycle that each lane
 brings, so the latest lane of a port does not build a backlog.
+
+A backlog can still build while a released port waits on one member, for example when a swap at the sync row
+drops the lane that held the port back. To keep the latency limit of 12 cycles, a row is read but not
+delivered when every member's count, less the reads in flight, is 4 or more. Every member then holds at least
+three newer words behind the row, so the row would reach the slots 12 or more cycles after its last word
+arrived. Such a stale row advances the read pointers and the row counter as usual, but ``slot_valid`` stays
+low for it, and its words are dropped by rule. The rule applies to every row, the sync row read at a release
+from HUNT or at a swap included. Each port counts its stale rows in an 8-bit counter that wraps and is cleared
+by a core reset (``PORTp_STATUS`` bits 15:8 in Scheat-ILX Interface).
 
 
 Deskew Window
 -------------
 
 The skew S between two members of a port is the number of words that the early lane has written behind its
-sync word before the cycle in which the late lane's sync word is written. With the over_window rule a skew
-of up to 56 words is absorbed and a skew of 57 words or more times out.
+sync word up to and including the cycle in which the late lane's sync word is written. In the next status
+cycle the late lane shows hold and the early lane shows a count of S + 1. Because over_window has priority
+over a release, a port with S of 56 or less is released and a port with S of 57 or more times out.
 
 The window also keeps a port from bonding lanes a whole metaframe apart. Suppose a hunt starts after the
 early lane's sync word has passed but before the late lane's. The late lane then holds first, and the early
-lane's next sync word arrives ``mf_length`` − S words later. A wrong bond needs this to be within the window,
-which for any S up to 56 needs ``mf_length`` of 112 words or less. The metaframe is therefore at least 128
-words long, and the testbench uses 128.
+lane's next sync word arrives about ``mf_length`` − S words later. A wrong bond needs this to be within the
+window, which needs ``mf_length`` of 112 words or less. The metaframe is therefore at least 128 words long, and
+the testbench uses 128.
 
 While it waits for the late lane and for the first reads, the early lane keeps writing, so it holds about
 S + 3 entries (59 at S = 56). That leaves 5 of the 64 entries spare at the edge of the window. Overflow would
@@ -271,33 +294,57 @@ released port takes it at its next sync row (row counter 0), and the sync row is
 new map. There are two exceptions:
 
 * If the new map names a lane that the old map does not, the port issues no read for the sync row. It takes
-  the new map there and returns to HUNT without a flush. The old members then hold on their sync words at
-  once, the added lanes hunt, and the deskew window applies as usual.
+  the new map there and returns to HUNT without a flush of the old members, which then hold on their sync
+  words at once.
 * If the new map is disabled, the port becomes DISABLED at the sync row without reading it.
 
-Lane modes follow from the active maps and the lane enables. A lane in no enabled active map, or a disabled
-lane, is in mode NONE. A lane configuration commit (lane enables and ``mf_length``) is refused if
-``mf_length`` is below 128.
+When a port takes a new map, in any state, each lane that the new map adds to the port is flushed in that
+cycle and then hunts. This also holds for a lane that moves from one port to another. No word that a lane
+took before it joined can then reach a row of its new port, and the deskew window applies to the joining lanes
+as usual.
 
-A map-select bit travels with each row. The aligner sends a go bit and the active bank index of each port
-with its read, and both are delayed alongside the row from the aligner register to the slot register. Each
-stage applies the bank of the row it holds, so a swap does not tear a row and unmapped slots carry no row
-of the old map. After a port changes its active bank, at a swap, by the added-lane rule or at the end of a
-release, the bank it left is still used by the rows in flight. The controller holds the next commit, for
-that port or any other, neither checking nor acknowledging it, until the last of those rows has left the slot
-register, about ``XBAR_STAGES`` + 3 cycles later. This keeps the old bank from being overwritten and its lanes
-and slots from being handed on while rows still use them. While a commit for a port is checked and applied,
-that port makes no swap. A released port that reaches its sync row in that time issues no read until the
-commit is done, and then swaps to the map that is pending.
+Lane modes follow from the active maps, the port states and the lane enables. A member of a hunting port is in
+mode HUNT and a member of a released port in mode RUN. A lane in no enabled active map, or a disabled lane, is
+in mode NONE, with one exception. A lane whose enable is cleared while its port is RELEASED stays in RUN and
+follows its port. Its receiver drops the lock at once, so the port ends its release, and the lane goes to NONE
+as the port leaves RELEASED. Rows already issued therefore read the lane whole, and no torn row is delivered.
+A lane configuration commit (lane enables and ``mf_length``) is refused if ``mf_length`` is below 128.
 
-The reload after a core reset uses the same checked commit path. The outcomes seen from the ring are given in
-Scheat-ILX Interface, section Commits.
+A map-select bit travels with each row. The aligner sends a go bit (low for a stale row) and the active bank
+index of each port with its read, and both are delayed alongside the row from the aligner register to the
+slot register. Each stage applies the bank of the row it holds, so a swap does not tear a row and unmapped
+slots carry no row of the old map. After a port changes its active bank, at a swap, by the added-lane rule or
+at the end of a release, the bank it left is still used by the rows in flight. The controller holds the next
+commit, for that port or any other, neither checking nor acknowledging it, until the last of those rows has
+left the slot register. The bank that the port left is therefore written no sooner than ``XBAR_STAGES`` + 3
+cycles after the bank change, and its lanes and slots are not handed on while rows still use them. While a
+commit for a port is checked and applied, that port makes no swap. A released port that reaches its sync row
+with a map pending in that time issues no read until the commit is done, and then swaps to the map that is
+pending.
+
+The outcomes seen from the ring are given in Scheat-ILX Interface, section Commits.
+
+
+Reload
+------
+
+A core reset clears the maps, so the ring commits them again from its committed copies through the same
+checked path. The core sets a reload flag at core reset and holds it high towards the ring, through a
+``sync_2ff``, until it has applied a whole reload sequence in order since that reset. The sequence is the
+lane configuration (target 4) and then ports 0, 1, 2 and 3 (targets 0 to 3). Only commits that carry the
+reload bit count, and a refused step counts as applied. A step out of order restarts the count, and a lane
+configuration step counts as the first step of a new sequence.
+
+The ring starts a reload whenever it sees the flag high, no reload running, the core out of reset, its
+acknowledge low and no commit busy. It never starts one from the sampled reset level alone, because a short
+core reset can fall between two ring edges. A core reset during a running reload clears the core's count, so
+the flag stays high and the ring runs a whole new reload once the current one ends or is aborted.
 
 
 Core Pipeline
 =============
 
-Cycle 0 is the cycle in which a word is on the lane pins. At ``XBAR_STAGES`` = 2 the registers are:
+Cycle 0 is the cycle in which a word is on the lane pins. At ``XBAR_STAGES`` = 1 the registers are:
 
 .. list-table::
    :header-rows: 1
@@ -328,21 +375,21 @@ Cycle 0 is the cycle in which a word is on the lane pins. At ``XBAR_STAGES`` = 2
      - read
      - macro data and entry flags into the read register
    * - 8
-     - crossbar
-     - lengthwise traverse and 12:1 select at the slot column
-   * - 9
      - slot
-     - valid, port tag, control flag and output register
+     - lengthwise traverse and 12:1 select at the slot column, then valid, port tag, control flag and output
+       register
 
-``XBAR_STAGES`` counts the registers from the read register to the slot pins, the slot register included. At
-1 the crossbar register is left out, and at 3 a register is added in the traverse.
+``XBAR_STAGES`` counts the registers between the read register and the slot pins, the slot register
+included. At 2 a crossbar register follows the select at the slot column, and at 3 a register is also added
+halfway along the traverse.
 
 The latency of a row runs from the cycle in which its last member lane's word is on the pins to the first
 cycle in which the row is on the slot pins. That word is written at edge 3 and seen in status at edge 4.
 Because the reads in flight are counted exactly, the aligner reads the row at edge 5 when there is no
-backlog, and the row reaches the slot register at edge 9. The latency is therefore 9 cycles at
-``XBAR_STAGES`` = 2, 8 at 1 and 10 at 3, against the limit of 12. The early lanes of a port hold more words,
-but they do not delay the row.
+backlog, and the row reaches the slot register at edge 8. The latency is therefore 8 cycles at
+``XBAR_STAGES`` = 1, 9 at 2 and 10 at 3, against the limit of 12. The early lanes of a port hold more words,
+but they do not delay the row, and the stale-row rule of section Release Loop keeps a row read from a backlog
+within the limit.
 
 
 Floorplan and Clocking
@@ -355,24 +402,31 @@ Floorplan and Clocking
    * - Item
      - Plan
    * - Outline
-     - 340 x 68 um at first synthesis, aspect 5:1, fixed at RTL freeze from a utilization of 45%
+     - core of 334.368 x 66.42 um (246 rows) inside a margin of 2.16 um, die 338.688 x 70.74 um, aspect 5.03:1,
+       fixed at RTL freeze from a starting utilization of 45%
    * - Lane columns
-     - twelve columns of 28.3 um, lane 0 at the west end in the PHY's lane order
+     - twelve columns of 27.864 um (516 sites), lane 0 at the west end in the PHY's lane order
    * - Macros
-     - macro i at the east side of column i, flush with the south core edge, upright (R0) with its pins on
-       the west face on M4, 8.36 x 28 um
+     - macro i at the east side of column i with its 2.16 um keep-out inside the column, flush with the south
+       core edge, upright (R0) with its pins on the west face on M4, 8.36 x 28 um
    * - Lane logic
      - west of its macro and above its south pins, facing the macro's write and read pins
    * - Crossbar and slots
-     - the 40 um band above the macros, each slot's select and output registers above its column
+     - the 36 um band above the macros and their keep-out, each slot's select and output registers above its column
    * - Aligners and controller
      - the strip centre, between columns 5 and 6
    * - Ring node and snapshot copies
      - the west end, beside the ring pins
    * - Signal layers
-     - M1 to M7, the lengthwise crossbar bus on M4 and M6
+     - M2 to M7 for signals and M4 to M7 for clocks (M1 holds only cell pins and rails), with the lengthwise
+       crossbar bus on M4 and M6
    * - Power grid
-     - M1 rails with via stacks to an M8 and M9 mesh, M5 straps over each macro to its M4 supply pins
+     - rails on M1 and M2 along every row, via stacks from the rails to M9 straps (a VDD and VSS pair every
+       9.45 um, a third of a column), M8 straps joined to M9 (a VDD and VSS pair every ten rows), and M5
+       straps over each macro from its M4 supply pins to M8
+
+The plan had rails on M1 alone. Each rail is doubled on M2, as in the kit's own grid, because an 18 nm M1
+rail alone drops over twice as much between straps. M8 and M9 carry only power.
 
 Lane pins are on the south edge, each lane's pins in its column west of its macro. Slot s pins are on the
 north edge above column s. The ring and scan ports are on the west edge. ``core_clk`` and ``core_rst_n``
@@ -380,9 +434,10 @@ enter at the west end of lane 6's pin span (x about 170 um), clear of macro 5, w
 south edge between lanes 5 and 6.
 
 The root buffer of ``core_clk`` sits just north of its pin and drives a balanced trunk east and west along
-the strip. The macros' ``rclk`` and ``wclk`` are leaves of the register tree. ``ring_clk`` enters on the west
-edge and stays local to the west end. Static IR drop is held to 3% of each rail (19 mV at 0.63 V), with each
-macro counted at 1.5 mW.
+the strip. Each macro's ``rclk`` and ``wclk`` hang on a clock buffer of the macro's own beside its pins.
+That buffer is a sink of the register tree, so the macros are clocked with the flops and not ahead of them.
+``ring_clk`` enters on the west edge and stays local to the west end. Static IR drop is held to 3% of each
+rail, with each macro counted at 1.5 mW.
 
 Clock gates are ``ICGx2_ASAP7_75t_L`` cells (LVT) behind the ``clock_gate`` wrapper, with ``scan_en`` as test
 enable. Each enable is ORed with the domain's synchronized reset, so a synchronous reset reaches all flops
@@ -397,19 +452,20 @@ whatever the maps held at power-up.
      - Enable
    * - Receiver and buffer control of each lane
      - core
-     - the lane's enable
-   * - Data, control and port registers of each slot
+     - the lane's enable, held until the lane has drained its words and its last read
+   * - Data and control registers of each slot
      - core
-     - an enabled map of some port, in either bank, covers the slot
-   * - Each ring register bank
+     - the slot is covered by the active map of some port, or by its pending map or a bank with rows still in
+       flight
+   * - Each group of ring registers (staging, held commit data, committed copies, read copies)
      - ring
-     - a write to the bank
+     - a write or load of that group
    * - Registers with an enable
      - both
      - inferred by synthesis
 
-``slot_valid`` is on flops that are never gated. Synthesis uses LVT for flops and clock buffers, and SLVT only
-where a path needs it, for at most 25% of the cells.
+``slot_valid`` and ``slot_port`` are on flops that are never gated. Synthesis uses LVT for flops and clock
+buffers, and SLVT only where a path needs it, for at most 25% of the cells.
 
 
 Resets and Crossings
@@ -442,16 +498,23 @@ reset does not change the core's configuration.
        held register and acknowledges, and the ring copies that register into its read copies.
    * - Reset status
      - both ways
-     - each domain's synchronized reset through ``sync_2ff``
+     - the other domain's synchronized reset and its reset pin, each through a ``sync_2ff`` of its own. A
+       domain takes the other as in reset while either shows it.
    * - Reload flag
      - core to ring
-     - through ``sync_2ff``
+     - through ``sync_2ff``, see section Reload
+
+The reset pin is watched besides the synchronized reset because, at power-up, the other domain's reset
+synchronizer is unknown until its clock has run with the pin low. Only the pin then tells a domain that the
+other's handshake signals are not yet valid.
 
 Both handshakes are idle on both sides in reset, so a reset of one side does not look like a request to the
 other. The core ignores a commit request while it sees the ring in reset. The ring ends a commit at once with
-an aborted result if it sees the core in reset when the commit would start or while it runs. During and after
-a core reset the core holds its reload flag high until the ring starts a reload, so the reload happens after a
-core reset of any length, even one that the ring never samples.
+an aborted result if it sees the core in reset when the commit would start or while it runs. An aborted
+commit may still be applied by the core, whose synchronized request can stay high after a short reset, and
+the core may then raise its acknowledge. After an abort, and after a ring reset, the ring therefore raises no
+new request until it has seen the acknowledge low for 4 ring cycles in a row. Software reads the abort status
+and commits again, as Scheat-ILX Interface, section Commits, describes.
 
 
 Scan and Test Modes
@@ -474,25 +537,30 @@ Sizes and Margins
 Area
 ----
 
-The twelve macros take 12 x 8.36 x 28 = 2,809 um². Synthesis is expected to give about 35,500 cells of logic,
-which grow to about 50,000 with scan, the clock tree, buffers and hold repair. About one cell in four or five
-is a scan flop of 0.36 um² (``SDFHx1``), and the rest average about 0.085 um², so the cells take about
-7,500 um². At 45% utilization the core needs (7,500 + 2,809) / 0.45 = 22,900 um², which at an aspect of 5:1
-is 338 x 68 um. The outline is therefore 340 x 68 um, or 251 rows of 0.27 um. The first synthesis counts the
-cells, ``XBAR_STAGES`` is set within 1 to 3 to come nearest this size, and the outline is fixed at RTL freeze
-from the count.
+The twelve macros take 12 x 8.36 x 28 = 2,809 um². The plan expected about 35,500 cells of logic and about
+50,000 placed cells, and sized a first outline of 340.2 x 68.04 um from them. The first synthesis gave 44,074
+cells at ``XBAR_STAGES`` = 1 and 45,676 at 2, and a trial placement of each gave 53,592 and 55,415 cells (run
+record First synthesis and crossbar depth). ``XBAR_STAGES`` is set to 1, which comes nearest the planned size,
+and the planned size is corrected to about 60,000 placed cells after scan, the clock tree and hold repair.
+Nothing was added or removed to reach a size.
+
+At RTL freeze the synthesized cells take 7,195 um² besides the macros. At a starting utilization of 45% the
+core needs (7,195 + 2,809) / 0.45 = 22,231 um², which at an aspect of 5:1 is about 333 x 67 um. The core is
+therefore twelve lane columns of 516 sites (27.864 um) by 246 rows of 0.27 um, which is 334.368 x 66.42 um
+(22,209 um², 45.0%), and the die adds a margin of 2.16 um on each side, 338.688 x 70.74 um (23,959 um²).
+The routed design fills 55.6% of the core (run record RTL freeze and the frozen outline).
 
 Routing Tracks
 --------------
 
 Any lane can feed any slot, so all twelve 66-bit words (792 bits) cross each vertical cut of the strip. The
-narrowest cut passes through a macro, which blocks M1 to M4 over its 28 um. The 40 um of M4 above the macro
-gives 833 tracks at 48 nm and the 68 um of M6 gives 1,062 tracks at 64 nm, about 1,900 tracks in all. The bus
-takes 42% of them before local wiring. Near the centre the release loop adds about 17 wires a lane and the
+narrowest cut passes through a macro, which blocks M1 to M4 over its 28 um. The 38.4 um of M4 above the macro
+gives 800 tracks at 48 nm and the 66.4 um of M6 gives 1,037 tracks at 64 nm, about 1,840 tracks in all. The bus
+takes 43% of them before local wiring. Near the centre the release loop adds about 17 wires a lane and the
 slot selects about 13 a slot, which brings a cut there to about 50%. The tightest cut is just east of
-column 0, where most of the 664 snapshot bits and the 85 commit bits to and from the ring node join the bus. That is
-about 1,520 wires, or 80% of the tracks, so you should check this cut first on the congestion map at global
-route.
+column 0, where most of the 696 snapshot bits and the 85 commit bits to and from the ring node join the bus.
+That is up to about 1,570 wires, or 85% of the tracks, so you should check this cut first on the congestion map
+at global route.
 
 Pins
 ----
@@ -506,13 +574,14 @@ Pins
      - Pitch
    * - South
      - 818 (68 a lane, ``core_clk``, ``core_rst_n``), on M5
-     - 68 pins in the 20 um west of each macro, 0.29 um or 6 tracks
+     - 68 pins (70 in lane 6) in the 14.2 um between the column's west edge and the macro's keep-out, 0.192 um
+       or 4 tracks
    * - North
      - 816 (68 a slot), on M5
-     - 68 pins in each 28.3 um column, 0.42 um or 8 tracks
+     - 68 pins in each 27.864 um column, 0.384 um or 8 tracks
    * - West
      - 141 (ring and scan ports), on M4
-     - 0.48 um or 10 tracks over 68 um
+     - 0.432 um or 9 tracks over 66.4 um
    * - East
      - none
      -
@@ -524,7 +593,7 @@ The macro's only timing view is typical, and its read takes 218 ps there. With t
 is 240 ps, which leaves 671 ps of the 941 ps period, after the 30 ps setup uncertainty, for the flag select,
 the short wire to the read register and its setup. Trip 2 ends at the macro's read enable and address, whose
 setup is 50 ps typical (55 ps derated). Trip 1 and trip 2 each cross up to about 170 um between the centre and
-the end lanes, and the crossbar traverse up to 340 um in one cycle. These long-wire delays, and the clock
+the end lanes, and the crossbar traverse up to 334 um in one cycle. These long-wire delays, and the clock
 insertion before the slot outputs, cannot be closed from the kit's data alone and are settled at placement
 and global route. The macro figures are estimates, because they rest on a typical-only model.
 
@@ -539,10 +608,11 @@ and scan chains.
 ECO 1 drops a row of skip words when all member lanes of the port show one at their heads, with ``slot_valid``
 low for that cycle. Its words are then dropped by rule. Detection at the buffer head would need a skip flag on
 each of the 768 entries, so the skip word is detected on each lane's read register instead. This gives the
-same result at the slot pins, since the row is read and not shown. It needs a skip compare on each read register (about 25 cells), a flag
-flop a lane at edge 8, a masked AND over each port's members under the row's bank, and a gate on the valid and
-load enables of each slot, about 400 new cells and 12 flops in all. At ``XBAR_STAGES`` = 1 the compare shares
-a cycle with the traverse and must be timed again.
+same result at the slot pins, since the row is read and not shown. It needs a skip compare on each read
+register (about 25 cells), a masked AND over each port's members under the row's bank, and a gate on the valid
+and load enables of each slot. At ``XBAR_STAGES`` = 2 a flag flop a lane at edge 8 is added, about 400 new
+cells and 12 flops in all. At 1, the build's setting, the compare, the AND and the gate share the cycle of the
+traverse before the slot register, which must then be timed again.
 
 ECO 2 adds a sticky flag for each port, set when any member lane's buffer holds more than 48 entries. It needs
 a compare on each lane's status count, a masked OR for each port, four sticky flops in the core, four more bits
@@ -553,7 +623,74 @@ Spread whitespace and headroom on the clock-gate leaves are kept near the read r
 the aligners and the ring node.
 
 
-Protocol Model Results
-======================
+What the Protocol Models Found
+==============================
 
-This section lists what the protocol models found and what had to be decided in writing them.
+Two Murphi models check the ordering rules at the smallest size at which requests collide. The first models
+the commit, abort and reload messages between the ring and the core across both resets, and any message that
+a state does not expect is an error. The second models the release loop cycle by cycle, with its two trips,
+the reads in flight, the deskew window and a swap at a sync row. Both check ownership (one owner for each lane
+and slot), data (no torn, lost or invented row or map), order (rows and commits in order, no commit applied
+twice) and deadlock. You run them with ``make model``, outside CI. ``make -C model counterexamples`` turns off
+each rule in the first table in a copy of its model and expects the checker to find a counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - Found
+     - Decided
+   * - A core reset inside a running reload left the ring believing the reload done while the core had
+       lost the steps before the reset.
+     - The core lowers its reload flag only after the lane configuration and ports 0 to 3 have been applied in
+       that order since its reset (section Reload).
+   * - A user commit that the core takes just after a reset that the ring did not see is checked against
+       empty maps and accepted, and the reload then refuses the port that it displaced.
+     - While its reload flag is high, the core refuses every commit that is not a reload step.
+   * - The ring reads the refused flag without a synchronizer once its acknowledge has crossed, and a core
+       reset just after the acknowledge cleared the flag under it.
+     - The refused flag keeps its value through a core reset.
+   * - A ring reset pulse shorter than one ring cycle is seen by the core through the pin watch but not by
+       the ring, and the core applies one commit twice.
+     - Each reset input must stay low for at least three cycles of its own clock (Scheat-ILX Interface,
+       section Resets).
+   * - A commit written in the last ring cycle in which the ring still sees the core in reset is started,
+       not aborted.
+     - The interface states it, and the refusal while reloading makes the outcome safe.
+   * - At the edge of the deskew window a time-out and a release can fall in the same status cycle, and a
+       release then bonds a torn row.
+     - The time-out has priority (sections Port Alignment and Deskew Window).
+   * - Member status read in the cycles right after a flush still shows the words that the flush removed,
+       and the port reads an empty buffer.
+     - Status is ignored for three cycles after a flush or a change of members.
+   * - A port whose new map adds a lane read the sync row from a lane that was not yet aligned.
+     - The port issues no read for that sync row and hunts again under the new map (section
+       Reconfiguration).
+
+Some rules of the design were not needed by either model, and are kept as margin: the four acknowledge-low
+cycles after an abort, the low acknowledge as a condition of the reload start, the commit guard for commits to
+other ports, and the flush of a joining lane. A lane that moves between ports spends at least one cycle in
+mode NONE, which already empties its buffer.
+
+The models are cut down to finish within five minutes. The handshake model has two targets in place of five,
+so its reload has two steps, one shared lane, one map for each port in the core, at most two core resets and
+one ring reset, one synchronizer on each domain's watch of the other's reset, and at least four core edges
+for each ring edge (eight or nine in the design). It leaves out invalid maps, the metaframe length check, the
+snapshot handshake and the ring frames. The release loop model has three lanes, two ports, one crossbar
+stage, a metaframe of four words, a window of one word, skew of up to two words and one commit from a fixed
+set. It leaves out lock loss and lane enables (so the rule for a disabled member lane), the stale-row rule,
+the wait at a sync row while a commit is checked, and any proof that a hunting port always releases. The
+Python reference model (``make -C model test``) covers the disabled member lane and the stale-row rule.
+
+.. list-table:: Model runs at commit eaf7e15, 8 threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+   * - commit_handshake
+     - 1,945,367
+     - 47 to 83 s
+   * - release_loop
+     - 2,411,434
+     - 145 to 160 s
