@@ -247,7 +247,7 @@ def main():
         for inst, pin in pins:
             net_of[(inst, pin)] = net
     def next_stage(net, chain):
-        # Search through buffers, inverters and lockup latches for the next SI or the scan output
+        # Search through buffers, inverters, lockup latches and the output gate for the next SI or the scan output
         frontier, seen = [net], set()
         while frontier:
             current = frontier.pop(0)
@@ -260,7 +260,7 @@ def main():
                 if master.startswith("SDFH") and pin == "SI":
                     return inst
             for inst, pin, master in loads.get(current, []):
-                output = {"BUF": "Y", "HB": "Y", "INV": "Y", "DLL": "Q"}.get(re.match(r"[A-Z]*", master).group(0))
+                output = {"BUF": "Y", "HB": "Y", "INV": "Y", "DLL": "Q", "AND": "Y"}.get(re.match(r"[A-Z]*", master).group(0))
                 if output and pin in ("A", "D") and (inst, output) in net_of:
                     frontier.append(net_of[(inst, output)])
         return None

@@ -12,6 +12,7 @@ set chains 12
 set balance_limit 0.10
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
+set output_gate_master [$db findMaster AND2x2_ASAP7_75t_L]
 set scan_en_fanout 48
 
 # Return an instance's centre
@@ -274,6 +275,7 @@ proc free_output_port {bterm} {
 # core_clk a DLLx1 lockup latch on the launching flop's clock holds the data
 # through the half cycle.
 set lockups 0
+set output_gates {}
 dict for {chain order} $chain_order {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -300,13 +302,25 @@ dict for {chain order} $chain_order {
     set net [output_net $inst QN]
     set previous $inst
   }
+
+  # Gate the chain output with the scan enable
+  # In the functional mode scan_out then stays low, as in the RTL, and never
+  # shows the unknown state of a data flop that has no reset.
+  set gate [odb::dbInst_create $block $output_gate_master "scan_out_gate_$chain"]
+  lassign [instance_centre $previous] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  lappend output_gates $gate
+  set net [odb::dbNet_create $block "scan_out_gate_$chain"]
+  [$gate findITerm Y] connect $net
   free_output_port $scan_out
   $scan_out connect $net
 }
-puts "Stitched $chains chains with $lockups lockup latches"
+puts "Stitched $chains chains with $lockups lockup latches and [llength $output_gates] output gates"
 
 # Build the scan enable tree
-# Every SE pin, of scan flops and clock gates, hangs on a tree of BUFx4f
+# Every SE pin of the scan flops and clock gates, and the enable of each output gate, hang on a tree of BUFx4f
 # cells, each driving at most 48 pins near its own centroid.
 proc split_by_location {items limit} {
   if {[llength $items] <= $limit} {
@@ -336,6 +350,10 @@ foreach inst $flops {
   set iterm [$inst findITerm SE]
   lassign [instance_centre $inst] x y
   lappend sinks [list $iterm $x $y]
+}
+foreach gate $output_gates {
+  lassign [instance_centre $gate] x y
+  lappend sinks [list [$gate findITerm B] $x $y]
 }
 foreach iterm [$scan_en_net getITerms] {
   if {[$iterm isInputSignal]} {
