@@ -13,6 +13,7 @@ set balance_limit 0.10
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set output_gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set scan_en_fanout 48
 
 # Return an instance's centre
@@ -312,8 +313,18 @@ dict for {chain order} $chain_order {
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $net
   lappend output_gates $gate
-  set net [odb::dbNet_create $block "scan_out_gate_$chain"]
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm Y] connect $net
+
+  # Buffer the port
+  # The port buffering of placement skips an output that is constant under
+  # case analysis, as scan_out is in the functional mode.
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm Y] connect $net
   free_output_port $scan_out
   $scan_out connect $net
 }
