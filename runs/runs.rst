@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run that decided something, with its record. Setup is the worst slack at the slow corner
+and hold the worst at the fast corner. Where a run reached sign-off, the slack is sign-off's, from extracted
+parasitics with 5% OCV. Overflow counts global-route edges above the capacity that the layer adjustments
+leave; none of them was short of real tracks. DRC counts the detailed router's violations and markers of the
+kit's deck that sign-off judges. Area is the standard-cell area without the register files, over the core
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - Crossbar depths 1, 2, 3 (First Synthesis and Crossbar Depth)
+     - before d267982's depth was set
+     - synthesis
+     - +1, +1, +5 ps (layout estimate)
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - 9,822, 10,155, 10,443 with macros
+   * - Trial placement at depths 1 and 2 (First Synthesis and Crossbar Depth)
+     - d267982
+     - placement
+     - +49.3, +46.3 ps (ideal clocks)
+     - not recorded
+     - -14.9, -13.9 ps (before hold repair)
+     - not routed
+     - not routed
+     - not recorded
+   * - First full pass (First Full Pass to GDS)
+     - f1c76b2 without the joining-lane flush
+     - GDS and whole sign-off, FAIL on mutants and record
+     - +53.5 ps
+     - 0
+     - +5.2 ps
+     - 1 edge
+     - 0
+     - 9,417 of 23,147
+   * - Frozen outline (RTL Freeze and the Frozen Outline)
+     - 12c57ed
+     - GDS and whole sign-off, PASS; own reset check failed
+     - +32.0 ps
+     - 0
+     - +5.8 ps
+     - 33 edges
+     - 0
+     - 9,424 of 22,209
+   * - Gated scan outputs (RTL Freeze and the Frozen Outline)
+     - 390347c
+     - GDS and whole sign-off, PASS; own checks pass
+     - +50.2 ps
+     - 0
+     - +4.9 ps
+     - 43 edges
+     - 0
+     - 9,416 of 22,209
+
+``signoff.csv`` holds the figures of the last whole run, written by ``make signoff SIGNOFF_FLAGS=--record``.
