@@ -122,9 +122,52 @@ Sign-off at 390347c
      - all twelve runs on the synthesized and routed netlists, from three random starts and all ones
 
 The worst setup path is the CRC check of a lane receiver, and the worst hold paths are short shift paths
-between neighbouring flops. The clock tree reached the core registers with 34.5 ps of skew at SS (mean 291 ps)
-and the register files within 16 ps of the core mean. The deck ran on 55 of the die's 272 windows, which
-sign-off draws, and its markers lie in rules that stock blocks break too.
+between neighbouring flops. The router's antenna check found no net or pin violation, and the kit has no
+antenna rules for sign-off to judge.
+
+The project's clock report (``flow/clock_report.tcl``, in the finishing stage) gave these latencies at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Mean
+     - Skew
+     - Furthest from the clock's mean
+   * - ``core_clk``, all
+     - 9,545
+     - 291.0 ps
+     - 34.5 ps
+     - 17.5 ps
+   * - lane input registers
+     - 816
+     - 288.8 ps
+     - 13.4 ps
+     - 9.6 ps
+   * - slot output registers
+     - 816
+     - 297.5 ps
+     - 28.1 ps
+     - 17.5 ps
+   * - register file clock pins
+     - 12
+     - 285.3 ps
+     - 22.7 ps
+     - 15.7 ps
+   * - ``ring_clk``, all
+     - 1,427
+     - 190.6 ps
+     - 8.9 ps
+     - 4.9 ps
+   * - ring port registers
+     - 114
+     - 191.4 ps
+     - 8.3 ps
+     - 4.9 ps
+
+The DRC deck ran on 55 of the die's 272 windows, which sign-off draws, and its markers lie in rules that stock
+blocks break too.
 
 Congestion
 ----------
