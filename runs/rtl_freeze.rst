@@ -192,7 +192,10 @@ The floorplan check was run once on a copy of the placed DEF with macro 0 turned
 Not run
 -------
 
-The ECO sign-off configurations do not exist yet, and ``signoff run --release`` was not run. The register
+The ECO sign-off configurations do not exist yet, and ``signoff run --release`` was not run. Sign-off's RTL
+check is not a full proof: 396 of its 35,519 compare points, the CRC registers of the lane receivers, rest
+on 20,000 random cycles. Its equivalence and RTL checks compare with ``scan_en`` at 0 and leave the scan
+outputs out. The register
 file's power and timing come from a typical-only view, so IR drop and paths through it are estimates. IR
 drop takes the M9 pins as ideal supplies, and the NPU's own drop adds to it.
 
