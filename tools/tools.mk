@@ -92,7 +92,7 @@ $(EQ_DIR)/placed.pass: $(STAMPS)/eqcheck_placed.sha
 # Floorplan and scan targets of the placed design
 FLOORPLAN_CHECK := $(firstword $(wildcard flow/check_floorplan.*))
 
-check-floorplan: $(PNR_DIR)/$(lastword $(PNR_STAGES)).done
+check-floorplan: $(PNR_DIR)/$(lastword $(PNR_PLACE_STAGES)).done
 	@test -n "$(FLOORPLAN_CHECK)" || { echo "check-floorplan: flow/check_floorplan.* is missing"; exit 1; }
 	$(if $(filter %.tcl,$(FLOORPLAN_CHECK)),$(PNR_ENV) $(LAYOUT) -exit -no_init -threads $(THREADS) $(FLOORPLAN_CHECK),$(PNR_ENV) python3 $(FLOORPLAN_CHECK))
 
