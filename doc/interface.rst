@@ -119,6 +119,10 @@ count it. The first row read after a release is the sync row, but that row can b
 first row on the slots can be a later row of the same metaframe. A slot whose map is moved to another port, or
 to no port, shows no row of the old map after the last row read under it.
 
+In the B stepping a row in which every word is a skip word is also dropped (Scheat-ILX Specification, section
+ECO 1, Skip Rows). ``slot_valid`` stays low on the port's slots for such a row, and no counter counts it. A row
+in which only some words are skip words appears whole.
+
 ``slot_data``, ``slot_ctrl`` and ``slot_port`` change only with a valid row and keep the last row's values
 while ``slot_valid`` is low. All four are 0 after a core reset. The latency of a row is given in Scheat-ILX
 Specification, section Core Pipeline.
@@ -233,8 +237,8 @@ nanoseconds old. Bits not listed read as 0 and are ignored on a write.
    * - 0x013 + 4p
      - PORTp_STATUS
      - RO (core)
-     - [1:0] state (0 disabled, 1 hunt, 2 released), [2] pending swap, [15:8] stale rows dropped,
-       [31:16] alignment errors
+     - [1:0] state (0 disabled, 1 hunt, 2 released), [2] pending swap, [3] high-water flag (B stepping,
+       reads 0 in revision A), [15:8] stale rows dropped, [31:16] alignment errors
      - 0
    * - 0x040 + l
      - LANEl_STATUS
@@ -318,6 +322,11 @@ After an aborted commit, and after a ring reset, the next commit raises its requ
 seen the acknowledge low for some cycles (Scheat-ILX Specification, section Resets and Crossings), so COMMIT
 bit 0 then stays at 1 a few ring cycles longer.
 
+In the B stepping, PORTp_STATUS bit 3 is set once any lane of port p's active map has held more than 48 entries
+in its deskew buffer, and stays set until the core applies an accepted commit for port p. To clear it, read
+it and commit the port's current map again. A released port takes the same map at its next sync row without a
+gap. A refused or aborted commit leaves the bit as it is.
+
 After a core reset the core raises its reload flag, which CORE_STATE bit 1 shows. The ring then commits the
 lane configuration and ports 0 to 3 from its committed copies, each through the normal checked path, with
 COMMIT bit 8 set while the reload runs. The flag falls only once the core has applied all five steps in order
@@ -366,6 +375,10 @@ Requests That Meet
        release on the lost lock, so rows already read carry the lane's words whole. The port then hunts
        without releasing, with an alignment error each time its deskew window runs out, until the lane is
        enabled again. A map that names a disabled lane is accepted with the same result.
+   * - an accepted commit for port p and a member buffer of p above 48 entries in the same cycle (B stepping)
+     - The set wins, and PORTp_STATUS bit 3 stays 1.
+   * - a write to PORTp_STATUS to clear bit 3 (B stepping)
+     - Status 2 and nothing is written, as for any RO register. Only a commit clears the bit.
    * - a write to an RO (core) register and a snapshot refresh
      - They cannot meet, because the write is answered with status 2 and writes nothing.
    * - a read of an RO (core) register and a refresh of the same copy
@@ -403,14 +416,16 @@ from E3 after the pin rises. Hold a reset pin low for at least three rising edge
    * - Reset alone
      - Effect
    * - core
-     - Lock, buffers, active and pending maps (all ports DISABLED) and counters are cleared, the lanes are
+     - Lock, buffers, active and pending maps (all ports DISABLED), counters and the high-water flags (B
+       stepping) are cleared, the lanes are
        all enabled and the metaframe length is 2048. ``slot_valid`` is 0 and lane words are ignored. Words in
        the core when the reset takes hold are dropped. The core raises its reload flag, and the ring restores
        the committed maps, lane enables and metaframe length (section Commits).
    * - ring
      - All ring registers return to their defaults, staging and committed copies included (all ports
        disabled, all lanes enabled, metaframe length 2048), and frames are refused. The core keeps running on
-       its registers, since a ring reset commits nothing. Frames sampled from E2 after the pin falls are
+       its registers, since a ring reset commits nothing, and keeps its high-water flags (B stepping), which
+       read 0 until the first snapshot after the reset and then read as the core holds them. Frames sampled from E2 after the pin falls are
        dropped. The committed copies no longer match the core, so you should write the staging registers and
        commit all ports and the lane configuration again, or a later core reset reloads the defaults.
 

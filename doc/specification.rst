@@ -598,30 +598,87 @@ insertion before the slot outputs, cannot be closed from the kit's data alone an
 and global route. The macro figures are estimates, because they rest on a typical-only model.
 
 
-ECO Provisions
-==============
+B Stepping
+==========
 
-Two functional ECOs follow the netlist freeze. Each is a script on the routed database, with the RTL change
-as a patch in eco/. Each moves at most 400 existing cells, and its new flops join existing clock-gate leaves
-and scan chains.
+Revision A is the frozen design. The B stepping adds two functional changes to it, each made as a script on
+the routed database of the revision before it, with the RTL change kept as a patch in ``eco/``. ECO 1 applies
+to revision A and ECO 2 to the result of ECO 1, so the B stepping carries both. The clock tree, macros, pins,
+power grid and outline are not changed. Each ECO moves at most 400 existing cells, and its new flops join
+existing clock-gate leaves and scan chains.
 
-ECO 1 drops a row of skip words when all member lanes of the port show one at their heads, with ``slot_valid``
-low for that cycle. Its words are then dropped by rule. Detection at the buffer head would need a skip flag on
-each of the 768 entries, so the skip word is detected on each lane's read register instead. This gives the
-same result at the slot pins, since the row is read and not shown. It needs a skip compare on each read
-register (about 25 cells), a masked AND over each port's members under the row's bank, and a gate on the valid
-and load enables of each slot. At ``XBAR_STAGES`` = 2 a flag flop a lane at edge 8 is added, about 400 new
-cells and 12 flops in all. At 1, the build's setting, the compare, the AND and the gate share the cycle of the
-traverse before the slot register, which must then be timed again.
+ECO 1, Skip Rows
+----------------
 
-ECO 2 adds a sticky flag for each port, set when any member lane's buffer holds more than 48 entries. It needs
-a compare on each lane's status count, a masked OR for each port, four sticky flops in the core, four more bits
-through the snapshot and a ring register bit, about 150 cells. ``PORTp_STATUS`` bit 3 is kept free for it.
-How the flag is cleared is settled with the ECO, once the board skew budget is known.
+A row of port p is dropped when every word in it is a skip word. A word is a skip word when it is read from
+the deskew buffer with framing 2'b10 and the payload 64'h1E1E_1E1E_1E1E_1E1E, which is the payload after the
+receiver has undone the inversion and descrambled it. This is the same word that revision A delivers on the
+slot with ``slot_ctrl`` at 1 and that payload on ``slot_data``.
 
-Spread whitespace and headroom on the clock-gate leaves are kept near the read registers, the entry flags,
-the aligners and the ring node.
+For a dropped row, ``slot_valid`` stays 0 on every slot of the port in the cycle in which the row would have
+been shown, and ``slot_data``, ``slot_ctrl`` and ``slot_port`` keep the values of the last row shown. The words
+of the row are dropped by rule. A row in which only some members show a skip word is not dropped and appears
+whole, the skip words included.
 
+The rule is applied after the buffers are read, so the release loop is unchanged:
+
+* The aligner reads a row of skip words like any other row. The row advances the read pointers and the row
+  counter, and the reads in flight are counted as before, so sync rows keep their place in the metaframe.
+* A skip word cannot be the sync row of an aligned port, because row 0 is the sync word. A port whose members
+  are misaligned reads a row in which skip words and other words can meet. Such a row is shown, and the
+  release ends on the misaligned status as in revision A.
+* The stale-row rule applies first. A stale row is not shown and counts in ``PORTp_STATUS`` bits 15:8
+  whether or not it holds skip words. A dropped skip row is not counted.
+* The deskew window, the reads that decide a release and the buffer status are unchanged, since skip words
+  stay in the buffers until they are read.
+* The latency of a row that is shown is unchanged, 8 cycles at ``XBAR_STAGES`` = 1. A dropped row has no
+  latency.
+
+The members compared are those of the map under which the row was read, from the bank that travels with the
+row. A row read under the old map just before a swap is therefore judged on the old map's lanes, and the sync
+row under the new map on the new lanes. A row of skip words on every member of the sync row cannot occur.
+
+Each buffer compares the word that its macro returns and registers a skip flag beside its read register at
+edge 7. The row's bank is delayed to edge 7 as well. In the cycle before edge 8, the crossbar reduces the
+skip flags of each port's members, masked by the row's bank, and clears the valid bit and the load enable of
+the port's slots for a row of skip words. Comparing before the read register keeps the 64-bit compare out
+of the traverse cycle, which then carries the twelve flags and the four reduced bits besides the data.
+The change adds 16 flops (a skip flag per lane and a bank bit per port).
+
+A port can only lose rows to this rule, so the bench counts a dropped skip word as delivered for
+``lane_words_per_kcycle`` and not as lost for ``words_lost``. A transmitter inserts skip words to fill gaps and
+to adjust rates, so the workload carries them and still meets the figures of the specification.
+
+ECO 2, High-Water Flag
+----------------------
+
+Each port has a sticky high-water flag, read as ``PORTp_STATUS`` bit 3. The flag is set at the core edge after a
+cycle in which the lane status of any lane in the port's active map shows more than 48 entries (a count of 49
+or more). A count of exactly 48 does not set it. Lanes of a pending map are not members until the port takes
+the map, and a DISABLED port has no members. In terms of skew, the early lane holds about S + 3 entries while
+the port waits, so the flag sets from a skew of about 46 words (section Deskew Window).
+
+The flag stays set until the core applies an accepted commit for the port, which clears it in the apply cycle.
+A reload step for the port counts as such a commit. A refused or aborted commit does not clear the flag. If a
+member still shows more than 48 entries in the cycle of the clear, the set wins and the flag stays 1, so an
+event is never lost. To clear the flag after reading it, commit the port's current map again. A released port
+takes the same map at its next sync row and goes on without a gap.
+
+The flag is a core register. It reaches the ring as four more bits of the snapshot (bits 699:696 of the
+snapshot word, one a port), so no new crossing is added. A core reset clears it, and the reload that follows
+leaves it clear. A ring reset alone does not change it. The ring's copy reads 0 while the ring is in reset and
+until the next snapshot arrives, and then shows the core's flag again. The change adds 12 flops (four flags,
+four snapshot bits and four ring copy bits).
+
+Physical Plan
+-------------
+
+The cells of both changes lie in three places. The skip compares sit beside each lane's read register, in the
+lane columns. The skip reduction, the high-water compares and flags sit near the aligners at the strip centre,
+and the slot gates above each slot column. The snapshot and ring copy bits sit at the west end. The centre east
+of column 5, above macros 6 to 8, is the congestion hot spot of revision A, where global route finds up to 110%
+of the adjusted capacity. Each ECO places its cells in the free sites nearest their logic, lets only the new and
+resized cells move during legalization, and reroutes only the nets that it touches.
 
 What the Protocol Models Found
 ==============================
