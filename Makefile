@@ -20,7 +20,7 @@ XBAR_STAGES ?=
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
 
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
-  scan-sim xcheck targets clean FORCE
+  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -185,6 +185,29 @@ targets: $(TARGET_DEF) $(TARGET_NETLIST)
 
 model:
 	$(MAKE) -C model
+
+# Patched sources of the B stepping
+# ECO 1 patches a copy of the frozen sources and ECO 2 patches a copy of ECO 1's, so rtl/ and tb/ stay as
+# revision A has them. The copy's design description names the patched files.
+ECO_REVISIONS := eco1 eco2
+eco_before = $(if $(filter eco2,$(1)),$(BUILD)/eco1/src,.)
+eco_patches = $(sort $(wildcard eco/$(1)_*.patch))
+
+define eco_sources
+$(BUILD)/$(1)/src/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(call eco_patches,$(1)) \
+  $(if $(filter eco2,$(1)),$(BUILD)/eco1/src/design.json)
+	@echo "sources: $(1) patched from $(call eco_before,$(1))"
+	rm -rf $(BUILD)/$(1)/src
+	mkdir -p $(BUILD)/$(1)/src
+	cp -r $(call eco_before,$(1))/rtl $(call eco_before,$(1))/tb $(BUILD)/$(1)/src/
+	for patch in $(call eco_patches,$(1)); do patch -s -p1 -d $(BUILD)/$(1)/src < $$$$patch || exit 1; done
+	sed -E 's#"(rtl|tb)/#"$(BUILD)/$(1)/src/\1/#g' design.json > $$@.new
+	mv -f $$@.new $$@
+
+$(1)-sources: $(BUILD)/$(1)/src/design.json
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_sources,$(revision))))
 
 clean:
 	rm -rf $(BUILD)/*
