@@ -68,7 +68,7 @@ is constant under case analysis and the gate's net shared its instance's name. C
    * - Hold WNS, FF
      - +5.8 ps
      - +4.9 ps
-   * - Cells, flow's count without taps and fill
+   * - Cells, flow's count without taps, fill and tie cells
      - 60,877
      - 60,839
    * - SLVT share
@@ -180,6 +180,36 @@ the strip centre above macros 6 to 8, where the crossbar's select logic and the 
 routing ended with 43 edges above the adjusted capacity there, the tightest at (171, 42) um at 110% of
 what detailed routing can fill, with free tracks on every edge. Detailed routing finished with no violation,
 so the macros stay flush with the south edge.
+
+Cell Count and Tie Cells
+------------------------
+
+The routed netlist of 390347c (``build/pnr/final.v``, written without taps and fill) holds 61,620 instances:
+the twelve register files and 61,608 standard cells. The documents quote 61,608 as the placed cell count of
+revision A. The flow's stage report prints 60,839, because it leaves out the 769 tie cells as well.
+
+A count of the tie cells in that netlist, and of the pins that their nets reach, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Drive
+     - Function
+   * - 768 ``TIEHIx1``
+     - the 64 ``wmask_in`` pins of each register file
+     - every write stores the whole 64-bit word, so the write mask is held high, one tie cell a pin
+   * - 1 ``TIELOx1``
+     - the inputs of 12 ``BUFx2`` whose outputs are unconnected
+     - none
+
+Synthesis drove each ``scan_out`` bit, which the RTL ties low, through a ``BUFx2`` from that tie cell, and the
+same net held the test enables of the inferred clock gates. The scan stitching reconnected the gates' test
+enables to ``scan_en`` and the ``scan_out`` ports to the chain ends, and left the tie cell and the twelve
+buffers with no load. These 13 cells serve no function in revision A. They cost 1.4 um² and no timing, and
+sign-off's structure check does not judge an undriven-output cell, so they were found only by this count.
+Revision A is frozen, so they stay there. The ECO stages remove cells without loads, and the ECO run records
+say whether these went with them.
 
 Checks seen to fail
 -------------------
