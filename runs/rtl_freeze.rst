@@ -206,7 +206,7 @@ A count of the tie cells in that netlist, and of the pins that their nets reach,
 Synthesis drove each ``scan_out`` bit, which the RTL ties low, through a ``BUFx2`` from that tie cell, and the
 same net held the test enables of the inferred clock gates. The scan stitching reconnected the gates' test
 enables to ``scan_en`` and the ``scan_out`` ports to the chain ends, and left the tie cell and the twelve
-buffers with no load. These 13 cells serve no function in revision A. They cost 1.4 um² and no timing, and
+buffers with no load. These 13 cells serve no function in revision A. They take 0.92 um² (LEF sizes) and no timing, and
 sign-off's structure check does not judge an undriven-output cell, so they were found only by this count.
 Revision A is frozen, so they stay there. The ECO stages remove cells without loads, and the ECO run records
 say whether these went with them.
