@@ -1,0 +1,102 @@
+# Scheat-ILX hand-off views
+#
+# Timing views, abstract, parasitics and reports: laypnr. Read-back: openroad and laypnr.
+
+TIMER ?= openroad
+
+HANDOFF_REVISIONS := A eco1 eco2
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_SESSION := flow/setup.tcl tools/hooks.tcl flow/stage_common.tcl
+handoff_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(1)/pnr)
+handoff_dir = $(BUILD)/views/$(1)
+handoff_env = BUILD_DIR=$(abspath $(call handoff_layout,$(1))) VIEWS_DIR=$(abspath $(call handoff_dir,$(1))) \
+  SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+.PHONY: views $(addprefix views-,$(HANDOFF_REVISIONS)) $(addprefix check-views-,$(HANDOFF_REVISIONS)) check-views-damaged
+
+# Take revision A's routed files from its finishing stage
+# The ECO revisions get theirs from the ECO rules.
+$(addprefix $(PNR_DIR)/final,.odb .def .v): $(PNR_DIR)/finish.done
+
+# Stamp what each revision's views are made from
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call content_stamp,views_$(revision),\
+  $(call handoff_layout,$(revision))/final.odb $(HANDOFF_SESSION) flow/views.tcl $(SDC_FUNC),)))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call content_stamp,reports_$(revision),\
+  $(call handoff_layout,$(revision))/final.odb $(HANDOFF_SESSION) flow/view_reports.tcl $(SDC_FUNC) $(SDC_SHIFT),)))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call content_stamp,copies_$(revision),\
+  $(call handoff_layout,$(revision))/final.gds $(call handoff_layout,$(revision))/final.v $(SDC_FUNC) $(SDC_SHIFT),)))
+
+# Write one corner's parasitics and timing view, and the abstract with the typical one
+# Each corner has a session of its own, so that no view takes another corner's delays.
+define handoff_corner
+$(call handoff_dir,$(1))/scheat_ilx_$(2).lib $(call handoff_dir,$(1))/scheat_ilx_$(2).spef \
+  $(if $(filter typical,$(2)),$(call handoff_dir,$(1))/scheat_ilx.lef) &: $(STAMPS)/views_$(1).sha
+	@echo "views $(1): $(2) corner"
+	@mkdir -p $(call handoff_dir,$(1))/logs
+	$(call handoff_env,$(1)) VIEW_CORNER=$(2) $(LAYOUT) -exit -no_init -threads $(THREADS) flow/views.tcl \
+	  > $(call handoff_dir,$(1))/logs/views_$(2).log 2>&1 || { tail -20 $(call handoff_dir,$(1))/logs/views_$(2).log; exit 1; }
+	@grep -h '^views:' $(call handoff_dir,$(1))/logs/views_$(2).log
+endef
+
+# Report the worst paths, the port timing and the port registers' clock latency of one mode and corner
+define handoff_report
+$(call handoff_dir,$(1))/reports/timing_$(2)_$(3).rpt: $(STAMPS)/reports_$(1).sha $(call handoff_dir,$(1))/scheat_ilx_$(3).spef
+	@echo "views $(1): $(2) mode timing at the $(3) corner"
+	@mkdir -p $(call handoff_dir,$(1))/logs
+	$(call handoff_env,$(1)) VIEW_MODE=$(2) VIEW_CORNER=$(3) $(LAYOUT) -exit -no_init -threads $(THREADS) flow/view_reports.tcl \
+	  > $(call handoff_dir,$(1))/logs/reports_$(2)_$(3).log 2>&1 || { tail -20 $(call handoff_dir,$(1))/logs/reports_$(2)_$(3).log; exit 1; }
+	@grep -h '^reports:' $(call handoff_dir,$(1))/logs/reports_$(2)_$(3).log
+endef
+
+# Run the read-back check in the timer and in the layout tool
+# Arguments: views folder, routed DEF, log folder. A crash or a missing
+# summary line fails like a mismatch.
+define check_views
+@mkdir -p $(3)
+@failed=0; \
+for tool in $(TIMER) $(LAYOUT); do \
+  echo "check-views: $$tool reads $(1) against $(2)"; \
+  PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_DIR=$(abspath $(1)) LAYOUT_DEF=$(abspath $(2)) CHECK_DIR=$(abspath $(3))/$$tool \
+    $$tool -exit -no_init flow/check_views.tcl > $(3)/$$tool.log 2>&1; \
+  status=$$?; \
+  grep -h '^check_views:' $(3)/$$tool.log; \
+  if [ $$status -ne 0 ] || ! grep -q '^check_views: [0-9]* passed, 0 failed$$' $(3)/$$tool.log; then \
+    echo "check-views: $$tool FAILED (exit $$status), see $(3)/$$tool.log"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+test $$failed -eq 0
+endef
+
+# Views of one revision
+define handoff_revision
+HANDOFF_$(1) := $(addprefix $(call handoff_dir,$(1))/scheat_ilx,.gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/reports/timing_$(mode)_$(corner).rpt))
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(corner))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_report,$(1),$(mode),$(corner)))))
+
+$(call handoff_dir,$(1))/scheat_ilx.gds $(call handoff_dir,$(1))/scheat_ilx.v: $(STAMPS)/copies_$(1).sha
+	@mkdir -p $$(@D)
+	cp $(call handoff_layout,$(1))/final$$(suffix $$@) $$@
+
+$(call handoff_dir,$(1))/scheat_ilx_func.sdc $(call handoff_dir,$(1))/scheat_ilx_shift.sdc: $(STAMPS)/copies_$(1).sha
+	@mkdir -p $$(@D)
+	cp $$(patsubst $(call handoff_dir,$(1))/%,constraints/%,$$@) $$@
+
+views-$(1): $$(HANDOFF_$(1))
+
+check-views-$(1): $(addprefix $(call handoff_dir,$(1))/scheat_ilx,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
+  $(call handoff_layout,$(1))/final.def
+	$$(call check_views,$(call handoff_dir,$(1)),$(call handoff_layout,$(1))/final.def,$(call handoff_dir,$(1))/check)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+views: $(addprefix views-,$(HANDOFF_REVISIONS))
+
+# Run the read-back check on a small block whose abstract lost a pin and a row of height
+# The check must fail there, and so does this target.
+check-views-damaged:
+	$(call check_views,tests/cases/views_pin_removed,tests/cases/views_pin_removed/scheat_ilx.def,$(BUILD)/views/damaged)
