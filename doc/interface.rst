@@ -210,7 +210,8 @@ nanoseconds old. Bits not listed read as 0 and are ignored on a write.
    * - 0x003
      - COMMIT
      - RW
-     - On a write, [2:0] target (0 to 3 port map, 4 lane configuration). On a read, [0] busy, [1] last
+     - On a write, [2:0] target (0 to 3 port map, 4 lane configuration, 5 flag clear in the B stepping) and,
+       for target 5, [11:8] the ports whose high-water flags are cleared. On a read, [0] busy, [1] last
        commit refused by the core, [2] last commit aborted because the core was in reset, [6:4] last target,
        [8] reload in progress
      - 0
@@ -281,7 +282,7 @@ after a ring reset until the first snapshot arrives, a few ring cycles later.
    * - read of an unknown register
      - 2
      - data 0
-   * - COMMIT write with target 5 to 7
+   * - COMMIT write with target 5 to 7 (6 to 7 in the B stepping)
      - 2
      - ignored
    * - COMMIT write while busy
@@ -323,9 +324,11 @@ seen the acknowledge low for some cycles (Scheat-ILX Specification, section Rese
 bit 0 then stays at 1 a few ring cycles longer.
 
 In the B stepping, PORTp_STATUS bit 3 is set once any lane of port p's active map has held more than 48 entries
-in its deskew buffer, and stays set until the core applies an accepted commit for port p. To clear it, read
-it and commit the port's current map again. A released port takes the same map at its next sync row without a
-gap. A refused or aborted commit leaves the bit as it is.
+in its deskew buffer, and stays set until a flag commit clears it. To clear it, write COMMIT with target 5 and
+bit 8 + p set, and wait for COMMIT bit 0 to fall as for any commit. Bit 1 then tells whether the core refused
+it, which it does while its reload flag is high. A flag commit changes no map, lane or port state, and the
+committed copies keep their values. A read of PORTp_STATUS in the first 16 ring cycles after COMMIT bit 0
+falls can still show the old value of bit 3.
 
 After a core reset the core raises its reload flag, which CORE_STATE bit 1 shows. The ring then commits the
 lane configuration and ports 0 to 3 from its committed copies, each through the normal checked path, with
@@ -375,10 +378,14 @@ Requests That Meet
        release on the lost lock, so rows already read carry the lane's words whole. The port then hunts
        without releasing, with an alignment error each time its deskew window runs out, until the lane is
        enabled again. A map that names a disabled lane is accepted with the same result.
-   * - an accepted commit for port p and a member buffer of p above 48 entries in the same cycle (B stepping)
+   * - an accepted flag commit for port p and a member buffer of p above 48 entries in the same cycle (B
+       stepping)
      - The set wins, and PORTp_STATUS bit 3 stays 1.
+   * - a flag commit and a map commit (B stepping)
+     - They are sent one at a time like any two commits. The flag commit touches no map, so neither changes
+       the other's outcome.
    * - a write to PORTp_STATUS to clear bit 3 (B stepping)
-     - Status 2 and nothing is written, as for any RO register. Only a commit clears the bit.
+     - Status 2 and nothing is written, as for any RO register. Only a flag commit clears the bit.
    * - a write to an RO (core) register and a snapshot refresh
      - They cannot meet, because the write is answered with status 2 and writes nothing.
    * - a read of an RO (core) register and a refresh of the same copy

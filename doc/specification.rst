@@ -75,7 +75,11 @@ Every accepted lane word leaves on a slot unless one of these rules drops it:
 * the word is in a buffer that is flushed,
 * the word arrives while the buffer is full,
 * the word is in a row that the stale-row rule drops (section Release Loop),
-* the word is still in the core when a core reset takes hold.
+* the word is still in the core when a core reset takes hold,
+* in the B stepping, the word is in a row of skip words (section ECO 1, Skip Rows).
+
+The testbench counts a word that one of these rules drops as delivered, and any other accepted word that does
+not reach a slot as lost.
 
 
 Lane Receiver
@@ -616,7 +620,8 @@ receiver has undone the inversion and descrambled it. This is the same word that
 slot with ``slot_ctrl`` at 1 and that payload on ``slot_data``.
 
 For a dropped row, ``slot_valid`` stays 0 on every slot of the port in the cycle in which the row would have
-been shown, and ``slot_data``, ``slot_ctrl`` and ``slot_port`` keep the values of the last row shown. The words
+been shown, and each of these slots keeps on ``slot_data``, ``slot_ctrl`` and ``slot_port`` the values of the last
+row that it showed, which can be a row of another port or the zeros after a core reset. The words
 of the row are dropped by rule. A row in which only some members show a skip word is not dropped and appears
 whole, the skip words included.
 
@@ -624,8 +629,9 @@ The rule is applied after the buffers are read, so the release loop is unchanged
 
 * The aligner reads a row of skip words like any other row. The row advances the read pointers and the row
   counter, and the reads in flight are counted as before, so sync rows keep their place in the metaframe.
-* A skip word cannot be the sync row of an aligned port, because row 0 is the sync word. A port whose members
-  are misaligned reads a row in which skip words and other words can meet. Such a row is shown, and the
+* A row of an aligned port at row counter 0 holds sync words, so it is never a skip row. A port whose members
+  are misaligned can read skip words at row counter 0, or a row in which skip words and other words meet.
+  The rule applies to the words as read: a row of skip words is dropped and any other row is shown, and the
   release ends on the misaligned status as in revision A.
 * The stale-row rule applies first. A stale row is not shown and counts in ``PORTp_STATUS`` bits 15:8
   whether or not it holds skip words. A dropped skip row is not counted.
@@ -636,14 +642,22 @@ The rule is applied after the buffers are read, so the release loop is unchanged
 
 The members compared are those of the map under which the row was read, from the bank that travels with the
 row. A row read under the old map just before a swap is therefore judged on the old map's lanes, and the sync
-row under the new map on the new lanes. A row of skip words on every member of the sync row cannot occur.
+row under the new map on the new lanes.
 
 Each buffer compares the word that its macro returns and registers a skip flag beside its read register at
 edge 7. The row's bank is delayed to edge 7 as well. In the cycle before edge 8, the crossbar reduces the
-skip flags of each port's members, masked by the row's bank, and clears the valid bit and the load enable of
-the port's slots for a row of skip words. Comparing before the read register keeps the 64-bit compare out
-of the traverse cycle, which then carries the twelve flags and the four reduced bits besides the data.
-The change adds 16 flops (a skip flag per lane and a bank bit per port).
+skip flags of each port's members, masked by the lanes of the row's bank, and clears the valid bit and the load
+enables of the port's slots for a row of skip words. The slots' data registers sit behind one clock gate a
+slot, so the reduced bit reaches four loads a slot: the gate's enable, the valid flop and the two port tag
+flops. Comparing before the read register keeps the 64-bit compare out of the traverse cycle. That cycle
+already carries the lengthwise data traverse, and the new path adds a trip from the lane to the strip centre,
+the reduction and a trip back to the slot. Revision A met the cycle with 50.2 ps of setup slack over all
+paths, so the new path is timed at placement before it is routed. The change adds 16 flops (a skip flag per
+lane and a bank bit per port).
+
+The build uses ``XBAR_STAGES`` = 1, and only that depth is built and tested. At 2 the drop acts on the crossbar
+register after the select and at 3 the flags and banks are registered with the halfway traverse, so the rule
+is applied to the row at the stage where its lane words are selected.
 
 A port can only lose rows to this rule, so the bench counts a dropped skip word as delivered for
 ``lane_words_per_kcycle`` and not as lost for ``words_lost``. A transmitter inserts skip words to fill gaps and
@@ -658,17 +672,26 @@ or more). A count of exactly 48 does not set it. Lanes of a pending map are not 
 the map, and a DISABLED port has no members. In terms of skew, the early lane holds about S + 3 entries while
 the port waits, so the flag sets from a skew of about 46 words (section Deskew Window).
 
-The flag stays set until the core applies an accepted commit for the port, which clears it in the apply cycle.
-A reload step for the port counts as such a commit. A refused or aborted commit does not clear the flag. If a
-member still shows more than 48 entries in the cycle of the clear, the set wins and the flag stays 1, so an
-event is never lost. To clear the flag after reading it, commit the port's current map again. A released port
-takes the same map at its next sync row and goes on without a gap.
+The flag records that a buffer of the port has been that full, whatever the cause. A released port with a
+skew of 46 words or more sets it, and so does a hunting port that waits for a late member, for example a lane
+that joins, relocks or hunts from the far side of its sync word, until the deskew window runs out.
 
-The flag is a core register. It reaches the ring as four more bits of the snapshot (bits 699:696 of the
-snapshot word, one a port), so no new crossing is added. A core reset clears it, and the reload that follows
-leaves it clear. A ring reset alone does not change it. The ring's copy reads 0 while the ring is in reset and
-until the next snapshot arrives, and then shows the core's flag again. The change adds 12 flops (four flags,
-four snapshot bits and four ring copy bits).
+The flag stays set until a flag commit clears it. This is a commit with target 5, whose held data carries a
+mask of the ports to clear in its four lowest lane-list bits (Scheat-ILX Interface, section Commits). The core
+checks it like any other commit: it is refused while the reload flag is high, and it waits while rows of a
+left bank are in flight. An accepted flag commit clears the named flags in the check cycle and touches no map,
+port state or lane. If a member of a named port shows more than 48 entries in that cycle, the set wins and the
+flag stays 1. A buffer that passes 48 entries between the read of the flag and its clear is merged into the
+event already read.
+
+The flag is a core register on the ungated core clock. It reaches the ring as four more bits of the snapshot
+(bits 699:696 of the snapshot word, one a port), so no new crossing is added. The snapshot takes about ten ring
+cycles to go round, so a read in the first 16 ring cycles after the flag commit ends can still return the old
+value. A core reset clears the flag, and the reload that follows leaves it clear. A commit aborted by a core
+reset therefore leaves it clear too. A ring reset alone does not change it. The ring's copy reads 0 while the
+ring is in reset and until the next snapshot arrives, and then shows the core's flag again. The change adds 12
+flops (four flags, four snapshot bits and four ring copy bits) and a decode of target 5 on both sides of the
+commit handshake.
 
 Physical Plan
 -------------

@@ -1,4 +1,4 @@
-ECO 2 RTL: sticky high-water flag of each port
+ECO 2 RTL: sticky high-water flag of each port, cleared by a flag commit
 
 diff -ruN eco1/rtl/port_aligner.sv eco2/rtl/port_aligner.sv
 --- eco1/rtl/port_aligner.sv
@@ -102,20 +102,38 @@ diff -ruN eco1/rtl/reconfig_ctrl.sv eco2/rtl/reconfig_ctrl.sv
              .state_next       (aligner_state_next[port]),
              .take_next        (take_next[port]),
              .go_next          (go_next[port]),
-@@ -461,6 +465,13 @@
-         end
+@@ -303,6 +307,7 @@
+     logic        overlap;
+     logic        accept_map;
+     logic        accept_config;
++    logic        accept_clear;
+ 
+     always_comb begin
+         claimed_lanes = '0;
+@@ -320,6 +325,7 @@
+         overlap = |(claimed_lanes & decoded_lanes) || |(claimed_slots & decoded_slots);
+         accept_map = !command_target[2] && map_valid && !overlap && (command_reload || !reload_request);
+         accept_config = command_target == 3'd4 && config_valid && (command_reload || !reload_request);
++        accept_clear = command_target == 3'd5 && !reload_request;
      end
  
-+    // Clear the high-water flag of a port whose map is accepted
-+    always_comb begin
-+        for (int port = 0; port < 4; port++) begin
-+            flag_clear[port] = apply_write && apply_port == 2'(port);
+     // Apply a commit in the check or apply stage
+@@ -383,7 +389,14 @@
+     // and that acknowledge may have crossed just before a core reset cleared it here.
+     always_ff @(posedge clk) begin
+         if (rst_n && command_applied) begin
+-            commit_refused <= stage == STAGE_CHECK && !accept_config;
++            commit_refused <= stage == STAGE_CHECK && !accept_config && !accept_clear;
 +        end
 +    end
 +
-     always_ff @(posedge clk) begin
-         if (!rst_n) begin
-             source_table <= '0;
++    // Clear the high-water flags that a flag commit names
++    always_comb begin
++        for (int port = 0; port < 4; port++) begin
++            flag_clear[port] = command_applied && stage == STAGE_CHECK && accept_clear && command_lanes[port];
+         end
+     end
+ 
 diff -ruN eco1/rtl/ring_node.sv eco2/rtl/ring_node.sv
 --- eco1/rtl/ring_node.sv
 +++ eco2/rtl/ring_node.sv
@@ -128,7 +146,34 @@ diff -ruN eco1/rtl/ring_node.sv eco2/rtl/ring_node.sv
    output logic         snap_req,
    input  logic         core_in_reset_sync,
    input  logic         reload_request_sync
-@@ -475,7 +475,7 @@
+@@ -32,6 +32,7 @@
+   localparam logic [11:0] MF_LENGTH_DEFAULT = 12'd2048;
+   localparam logic [2:0] TARGET_LANES = 3'd4;
+   localparam logic [2:0] TARGET_LAST_PORT = 3'd3;
++  localparam logic [2:0] TARGET_FLAGS = 3'd5;
+ 
+   localparam logic [1:0] COMMIT_IDLE = 2'd0;
+   localparam logic [1:0] COMMIT_ARMED = 2'd1;
+@@ -268,7 +269,7 @@
+   logic       user_launch;
+ 
+   assign write_target = rx_data[2:0];
+-  assign write_target_valid = write_target <= TARGET_LANES;
++  assign write_target_valid = write_target <= TARGET_FLAGS;
+   assign user_launch = write_commit & write_target_valid & ~commit_busy & ~reload_start;
+ 
+   // Launch data
+@@ -295,6 +296,9 @@
+     if (launch_target == TARGET_LANES) begin
+       launch_lane_enable = reload_launch ? committed_lane_enable : stage_lane_enable;
+       launch_mf_length = reload_launch ? committed_mf_length : stage_mf_length;
++    end else if (launch_target == TARGET_FLAGS) begin
++      // A flag clear is never a reload step, so its port mask comes from the COMMIT write
++      launch_lanes[3:0] = rx_data[11:8];
+     end else begin
+       launch_map = reload_launch ? committed_map[launch_target[1:0]] : stage_map[launch_target[1:0]];
+       launch_lanes = reload_launch ? committed_lanes[launch_target[1:0]] : {stage_lanes_high[launch_target[1:0]], stage_lanes_low[launch_target[1:0]]};
+@@ -475,7 +479,7 @@
    // Read copies of the core status
    // They are cleared while the core is in reset, so no value from before the reset is read after it.
  
@@ -137,7 +182,7 @@ diff -ruN eco1/rtl/ring_node.sv eco2/rtl/ring_node.sv
    logic         status_copy_clock;
  
    clock_gate u_gate_status_copy (
-@@ -503,6 +503,7 @@
+@@ -503,6 +507,7 @@
    logic [7:0]  port_stale_rows [4];
    logic        port_pending [4];
    logic [1:0]  port_state [4];
@@ -145,7 +190,7 @@ diff -ruN eco1/rtl/ring_node.sv eco2/rtl/ring_node.sv
  
    for (genvar l = 0; l < 12; l++) begin : g_lane_copy
      assign lane_framing_errors[l] = status_copy[49*l+48 : 49*l+33];
-@@ -516,6 +517,7 @@
+@@ -516,6 +521,7 @@
      assign port_stale_rows[p] = status_copy[588+27*p+10 : 588+27*p+3];
      assign port_pending[p] = status_copy[588+27*p+2];
      assign port_state[p] = status_copy[588+27*p+1 : 588+27*p];
@@ -153,7 +198,7 @@ diff -ruN eco1/rtl/ring_node.sv eco2/rtl/ring_node.sv
    end
  
    // Select the read value
-@@ -560,6 +562,7 @@
+@@ -560,6 +566,7 @@
          default: begin
            read_value[1:0] = port_state[address_port];
            read_value[2] = port_pending[address_port];
