@@ -4,7 +4,9 @@ Scheat-ILX Design Review
 
 Before design work, the plan of Scheat-ILX went to reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and reported the faults that they could
-show (rows R1 to R12). A second review of the revised plan found five more (rows S1 to S5). The table keeps
+show (rows R1 to R12). A second review of the revised plan found five more (rows S1 to S5). The plan of the B
+stepping (Scheat-ILX Specification, section B Stepping) went to a reviewer in the same way, with the
+requirements and the two documents alone, and rows E1 to E11 are the faults found there. The table keeps
 every row with the run that covers it. Bench runs are named as the testbench names them. At commit d3742fd the
 bench passes all twelve runs, both protocol models pass with ``make model`` (commit eaf7e15), and the floorplan
 check passes on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run
@@ -139,3 +141,75 @@ records.
      - A time-out and the end of a release flush all member buffers. A row behind which every member holds
        three newer words is read but not delivered, and the port counts it as stale.
      - bench skew
+   * - E1
+     - The ECO 1 drop signal goes from a lane's read register to the strip centre and back to the slot in the
+       traverse cycle, on top of the lengthwise data traverse, and fans out to every load enable of the slot.
+       The plan gave this path no budget.
+     - serious
+     - The skip compare runs on the macro output and is registered beside the read register, so the traverse
+       cycle carries only the flags and the four reduced bits. The slot data sits behind one clock gate a slot,
+       so each reduced bit reaches four loads a slot. The path is timed at placement before routing.
+     - ECO 1 run record (placed timing of the drop path), sign-off slack of ECO 1
+   * - E2
+     - Clearing the flag by committing the port's map again replaces a pending map, disables the port after a
+       ring reset has cleared the staging registers, and makes a hunting port ignore its status for three
+       cycles, which turns a skew of 54 words or more into a time-out.
+     - serious
+     - The flag is cleared by a flag commit (target 5) with a mask of ports, which touches no map, port state
+       or lane, and is refused while the reload flag is high.
+     - bench commits and ring_reset of the B stepping (flag commits while released, after a ring reset, and
+       while reloading)
+   * - E3
+     - Every deskew time-out sets the flag, whatever the skew, so "sets from a skew of 46 words" does not tell
+       what a set flag means.
+     - minor
+     - The plan states that the flag records a buffer above 48 entries whatever the cause, a waiting hunt
+       included.
+     - bench skew of the B stepping (skews of 45 and 46 words, a joining lane)
+   * - E4
+     - "An event is never lost" is false for a buffer that passes 48 entries between the read of the flag and
+       its clear.
+     - minor
+     - The plan says that such an event merges into the one already read, and that a set wins in the cycle of
+       the clear.
+     - bench commits of the B stepping (clear meeting a set)
+   * - E5
+     - After a clearing commit a read can still return 1 for a snapshot round trip, with no bound given.
+     - minor
+     - The interface gives the bound, 16 ring cycles after COMMIT bit 0 falls.
+     - bench ring of the B stepping (reads after a flag commit)
+   * - E6
+     - With the map commit as the clear, it is not defined which map's members count in the cycle of the clear.
+     - minor
+     - The clear no longer takes a map, and the set always uses the active map of its cycle.
+     - bench commits of the B stepping
+   * - E7
+     - "An aborted commit leaves the bit as it is" cannot hold, because only a core reset aborts a commit and it
+       clears the flag.
+     - minor
+     - Reworded: a commit aborted by a core reset leaves the flag clear.
+     - bench core_reset of the B stepping
+   * - E8
+     - The list of rules that drop words does not gain the skip rule, so a bench written from it counts a
+       dropped skip row as lost.
+     - minor
+     - The list gains the skip rule, and the specification says how the bench counts dropped and lost words.
+     - bench workload of the B stepping (skip words at a transmitter's rate)
+   * - E9
+     - ECO 1 was described for ``XBAR_STAGES`` = 1 only.
+     - minor
+     - The plan says where the drop acts at 2 and 3, and that only 1 is built and tested.
+     - not covered, because the bench cannot change a parameter and only ``XBAR_STAGES`` = 1 is built
+   * - E10
+     - A misaligned port can read a row of skip words at row counter 0, and a slot that last showed another
+       port's row does not hold port p's values in a dropped cycle.
+     - minor
+     - Reworded: the rule applies to the words as read, and each slot keeps the last row that it showed.
+     - bench reconfig of the B stepping (skip rows around a swap)
+   * - E11
+     - The clock-gate leaf of the four new flags was not named, and they must be clocked in every cycle in
+       which a set or a clear can happen.
+     - minor
+     - The flags are on the ungated core clock, so they take every edge, and the ECO 2 run record names the
+       leaves.
+     - ECO 2 run record, equivalence of the ECO 2 netlist
