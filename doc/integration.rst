@@ -3,11 +3,129 @@ Scheat-ILX Integration Notes
 ============================
 
 Scheat-ILX is placed four times on the NPU, once for each twelve-lane SerDes group, between the group's PCS
-to the south and the NPU ingress to the north. The four copies share one register ring and need no strap.
-The outline is 338.688 x 70.74 um (23,959 um²), a core of 334.368 x 66.42 um inside a margin of 2.16 um, fixed at RTL freeze. Lane pins sit on
-the south edge in the PHY's lane order with lane 0 at the west end, slot s sits on the north edge above lane
-column s, and the ring and scan ports are on the west edge. Ports and registers are given in Scheat-ILX
+to the south and the NPU ingress to the north. The four copies share one register ring and its clock, and need
+no strap. The block comes in three revisions. Revision A is the frozen design. ECO 1 drops rows of skip words,
+and ECO 2 adds a high-water flag on top of ECO 1, which makes it the B stepping. The outline, the pins, the
+clock tree and the power grid are the same in all three. Ports and registers are given in Scheat-ILX
 Interface.
+
+
+Views
+=====
+
+Each revision's views are built from its routed layout into a folder of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Revision
+     - Routed layout
+     - Views
+     - Make targets
+   * - A
+     - ``build/pnr``
+     - ``build/views/A``
+     - ``make views-A``, ``make check-views-A``
+   * - ECO 1
+     - ``build/eco1/pnr``
+     - ``build/views/eco1``
+     - ``make views-eco1``, ``make check-views-eco1``
+   * - ECO 2, the B stepping
+     - ``build/eco2/pnr``
+     - ``build/views/eco2``
+     - ``make views-eco2``, ``make check-views-eco2``
+
+``make views`` builds all three. A view is written again only when the content that it comes from changes,
+so you can run the target after every layout change. The views of an ECO revision need its routed layout,
+which the ECO's own rules build. No view is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``scheat_ilx.gds``
+     - Routed layout merged with the cells' layouts. The register files are empty cells, because the kit has
+       no layout for them.
+   * - ``scheat_ilx.lef``
+     - Abstract, written with the typical view. It blocks every layer from M1 to M9 over the whole outline.
+   * - ``scheat_ilx_slow.lib``, ``scheat_ilx_typical.lib``, ``scheat_ilx_fast.lib``
+     - Timing views of the functional mode at SS, TT and FF. Each corner is written in a layout session of its
+       own, because with several corners loaded the fast view takes the slow delays and hides hold misses at
+       the top. They are written from the functional constraints without their ``set_driving_cell`` lines,
+       so your own driver is not counted twice.
+   * - ``scheat_ilx.v``
+     - Routed netlist with the scan chains, lockup latches, clock trees and repair buffers, without tap and
+       filler cells
+   * - ``scheat_ilx_slow.spef``, ``scheat_ilx_typical.spef``, ``scheat_ilx_fast.spef``
+     - Parasitics, extracted in the session of each corner. The kit has one set of RC rules, so the three
+       files hold the same extraction.
+   * - ``scheat_ilx_func.sdc``, ``scheat_ilx_shift.sdc``
+     - The block's constraints of each mode. Both source the sign-off installation's ``sdc.tcl`` for the
+       reference of the port delays, so read them where it is installed.
+   * - ``reports/timing_MODE_CORNER.rpt``
+     - For each mode and corner, the worst setup and hold slack, the worst path of each port group, the clock
+       latency at the port registers, the five worst setup and hold paths, and the worst paths of each port
+       group in full
+
+Only the functional mode has a timing view. The scan outputs are held low in it and have no arc, so time the
+shift mode from its reports or from the netlist. The layout tool warns that a timing view leaves out
+exceptions with ``-to``. In these constraints those are the bounds on the crossings between ``core_clk`` and
+``ring_clk``, so a port path that ends across a crossing (``scan_in`` to a ring register) is timed tighter in
+the view than in the block.
+
+``make check-views-A`` reads the abstract and the three timing views back, once in the open timer and once in
+the layout tool. It compares the abstract's size, blockages and pins (names, directions, use, layers, edges
+and shapes) with the revision's routed DEF, and the pins of each timing view with the abstract. It then times
+a wrapper around the block through each view, where the clock-to-output time must grow from the fast to the
+slow view. Any difference, a file that cannot be read or a missing section fails the target. For revision A
+all 23 comparisons passed in both tools, and the clock-to-output time of the slot outputs was 590.8, 417.7
+and 317.5 ps at SS, TT and FF (run record Hand-off Views of Revision A).
+
+
+Outline, Pins and Keep-outs
+===========================
+
+The outline is 338.688 x 70.74 um (23,959 um²), a core of 334.368 x 66.42 um inside a margin of 2.16 um. It
+was fixed at RTL freeze. The core is twelve lane columns of 27.864 um, lane 0 at the west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 38 38
+
+   * - Edge
+     - Layer
+     - Pins
+     - Placement
+   * - South
+     - M5
+     - 818: ``lane_word``, ``lane_valid``, ``core_clk``, ``core_rst_n``
+     - Lane i's 67 word bits and its valid bit in column i, west of its register file, in bit order from the
+       west. ``core_clk`` and ``core_rst_n`` lead lane 6's span, at x 169.932 and 170.124 um.
+   * - North
+     - M5
+     - 816: ``slot_data``, ``slot_ctrl``, ``slot_valid``, ``slot_port``
+     - Slot s in column s, data bits first, then control, valid and the two port tag bits
+   * - West
+     - M4
+     - 141: ``ring_*`` and ``scan_*``
+     - From south to north: ring clock and reset, receive frame, transmit frame, then the scan ports
+   * - East
+     -
+     - none
+     -
+   * - Top
+     - M9
+     - ``VDD``, ``VSS``
+     - 36 straps of each net, 0.24 um wide, a pair every 9.288 um (a third of a column)
+
+Signal pins are 0.024 x 0.24 um on M5 and 0.24 x 0.024 um on M4, and your wires reach them from outside the
+edge on the pin's layer. The abstract blocks every layer from M1 to M9 over the whole outline, so you place
+nothing and route nothing over the block, and the M9 straps are its only supply connection. The register
+files' halo of 2.16 um and the margin between die and core lie inside the outline, and the block needs no
+keep-out outside it.
 
 
 Clocks
@@ -26,10 +144,10 @@ Clocks
        synchronous inputs, so no other clock may be used.
    * - ``ring_clk``
      - 8 ns
-     - The NPU's ring clock, shared by the four copies and asynchronous to ``core_clk``.
+     - The NPU's ring clock, shared by the four copies and asynchronous to ``core_clk``
    * - shift
      - 10 ns
-     - One tester source on both clock ports.
+     - One tester source on both clock ports
 
 The setup uncertainty is 30 ps on ``core_clk`` and 160 ps on ``ring_clk``. Hold uncertainty is 10 ps, and hold
 is also checked at the fast corner. The PCS gives each lane 50/67 of a word a cycle on average, and never more
@@ -40,39 +158,100 @@ Port Timing
 ===========
 
 External delays count from the mean arrival of the clock at the block's registers, not from the clock pin.
-The constraints take a port register near that mean as the reference, and sign-off holds the clock arrivals
-at the port registers close to it. The budgets inside the block therefore leave out the clock insertion. The
-timing views carry that insertion in their arcs from the clock pins, so you must balance the clocks of the
-PCS and of the NPU ingress against the insertion that the views report. The minimum delays are 0 ps.
+The constraints take this reference from the sign-off installation's ``sdc.tcl``. Once the clock tree is
+built, it takes the mean over the clock's rising-edge registers of each one's latency, midway between its
+early and late arrival, with the register files and clock gates left out. It then names as ``-reference_pin``
+the register whose latency is nearest that mean at every corner, and the port delays count from that
+register's clock. The budgets inside the block therefore leave out the clock insertion. The slack and latency
+below come from the reports of revision A's views (run record Hand-off Views of Revision A).
 
-.. list-table::
+.. list-table:: Budgets and slack of revision A, setup at SS and hold at FF
    :header-rows: 1
-   :widths: 22 12 33 33
+   :widths: 20 10 22 16 16 16
 
    * - Ports
      - Clock
-     - Outside the block
+     - External delay, max and min
      - Left inside the block
-   * - ``lane_*``
+     - Setup slack
+     - Hold slack
+   * - ``lane_word``, ``lane_valid``
      - core
-     - input delay of 330 ps
-     - 581 ps from the pins to the input registers
+     - 330 ps, 0 ps
+     - 581 ps
+     - 315.6 ps
+     - 6.8 ps
    * - ``slot_*``
      - core
-     - output delay of 420 ps
-     - 491 ps from the slot registers to the pins
+     - 420 ps, 0 ps
+     - 491 ps
+     - 108.1 ps
+     - 34.7 ps
    * - ``ring_rx_*``
      - ring
-     - input delay of 4 ns
+     - 4 ns, 0 ns
      - 3.84 ns
+     - 3,641.8 ps
+     - 7.9 ps
    * - ``ring_tx_*``
      - ring
-     - output delay of 4 ns
+     - 4 ns, 0 ns
      - 3.84 ns
+     - 3,572.4 ps
+     - 41.5 ps
+   * - ``scan_in``
+     - core
+     - 330 ps (``func``), 2 ns (``shift``), 0 ps
+     -
+     - 233.4 ps (``func``)
+     - 13.7 ps
+   * - ``scan_out``
+     - core
+     - 2 ns (``shift``), 0 ps
+     -
+     - 7,755.7 ps (``shift``)
+     - 44.2 ps (``shift``)
 
-Between two copies on the ring, the wire and the ``ring_clk`` skew must fit in the slack that both copies'
-timing views report at their ring ports. The reset pins are asynchronous and have no external delay. Each is
-bounded to one core period to the first flop of its synchronizer.
+The reset pins are asynchronous and have no external delay. Each is bounded to one core period up to the
+first flop of its synchronizer, with 758.9 ps of slack at SS. The minimum external delays are 0 ps, and the
+lane and ring inputs keep less than 8 ps of hold slack at FF, so their data must not change before the
+block's mean clock arrival.
+
+.. list-table:: Clock latency at the port registers of revision A (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` mean
+     - Lane input registers
+     - Slot output registers
+     - ``ring_clk`` mean
+     - Ring port registers
+   * - SS
+     - 291.0
+     - 281.4 to 294.8
+     - 280.5 to 308.5
+     - 190.6
+     - 185.7 to 194.1
+   * - TT
+     - 215.3
+     - 208.3 to 221.0
+     - 208.5 to 227.0
+     - 142.9
+     - 138.0 to 145.4
+   * - FF
+     - 172.7
+     - 165.3 to 180.8
+     - 167.5 to 181.0
+     - 116.1
+     - 110.9 to 117.6
+
+The timing views carry this insertion in their clock tree arcs, so a top timer with propagated clocks counts
+it. You must clock the PCS registers that launch the lanes and the NPU registers that capture the slots at the
+block's mean arrival, or take the difference out of the external delays.
+
+The figures above are the layout tool's timing of the routed layout. The sign-off run at commit 390347c gave
++147.2 ps of setup and +46.8 ps of hold slack at the slot outputs of revision A, where the layout tool gives
+108.1 and 34.7 ps. The timing views come from the layout tool and carry its delays.
 
 
 Resets and Reload
@@ -80,8 +259,27 @@ Resets and Reload
 
 At power-up, hold ``core_rst_n`` and ``ring_rst_n`` low for at least three rising edges of their clocks, with
 both clocks running. Release them in either order. Each domain watches the other's reset pin as well as its
-synchronized reset, so neither side acts on a handshake that the other has not yet reset. The first cycle in
-which each port accepts a transfer after its reset is given in Scheat-ILX Interface, section Resets.
+synchronized reset, so neither side acts on a handshake that the other has not yet reset.
+
+Let E1, E2 and E3 be the first three rising edges of the domain's clock after a reset pin rises. A transfer is
+accepted from E3 on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Reset pin
+     - Port
+     - Transfer at E3
+     - Transfer at E2
+   * - ``core_rst_n``
+     - ``lane_word``, ``lane_valid``
+     - captured and processed (a sync word there counts towards lock)
+     - ignored
+   * - ``ring_rst_n``
+     - ``ring_rx_valid``, ``ring_rx_frame``
+     - taken, then forwarded or answered
+     - dropped, with nothing on ``ring_tx_valid``
 
 After the resets the core's reload flag makes the ring commit its defaults, so all ports are disabled. Wait
 until CORE_STATE reads 0 and COMMIT bit 0 is 0. Then program the lane configuration and commit it, then
@@ -91,63 +289,58 @@ hold a sync word.
 
 A core reset alone needs no software. The core raises its reload flag, and the ring commits the lane
 configuration and the four port maps again from its committed copies. This also happens after a core reset
-too short for the ring to see, and a core reset during a reload leads to a whole new reload. The lanes then
-lock and the ports align as at power-up. A commit of yours that ends with COMMIT bit 2 set (aborted) may or
-may not have been applied, and the committed copies do not hold it, so commit it again once the reload is done.
+too short for the ring to see, and a core reset during a reload leads to a whole new reload. A commit of yours
+that ends with COMMIT bit 2 set (aborted) may or may not have been applied, and the committed copies do not
+hold it, so commit it again once the reload is done.
 
 A ring reset alone leaves the traffic running, but it returns the committed copies to their defaults. You
 should write the staging registers and commit the lane configuration and all ports again, or a later core
-reset will disable all ports. A node in reset drops all frames, those for other copies included, so the
-ring master must time out and retry.
+reset will disable all ports. A node in reset drops all frames, those for other copies included, so the ring
+master must time out and retry.
 
 
 Register Ring
 =============
 
-A request carries in its hop count the number of nodes it passes before its target. The first node after
-the ring master takes hop 0, so with the four copies next to each other after the master, copy k in ring order
+A request carries in its hop count the number of nodes it passes before its target. The first node after the
+ring master takes hop 0, so with the four copies next to each other after the master, copy k in ring order
 takes hop k. The 4-bit field reaches up to 16 nodes. Replies pass the remaining nodes unchanged and return to
 the master. Each node adds two ``ring_clk`` cycles between its own sample and the next node's sample, and the
 ring has no backpressure.
 
+The four copies share ``ring_clk``, and ``ring_tx_*`` of one copy drives ``ring_rx_*`` of the next. Each side
+of such a link is budgeted at 4 ns from its own copy's mean ring clock arrival, so the wire and the skew
+between the two copies' mean arrivals must fit in the slack that both sides keep. For setup that is about
+7.2 ns at SS. For hold it is 41.5 ps at the transmitting side and 7.9 ps at the receiving side at FF, so you
+must balance ``ring_clk`` between neighbouring copies to within about 49 ps plus the link's own wire delay.
 
-Hand-off Views
-==============
 
-``make views`` writes the views of the routed layout into build/views:
+Power and IR Drop
+=================
+
+The sign-off run at commit 390347c measured these figures of revision A, with the register files counted at
+1.5 mW each:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
 
-   * - View
-     - File
-     - Contents
-   * - LEF
-     - ``scheat_ilx.lef``
-     - Abstract with the signal pins on M4 (west) and M5 (north and south) and the supplies on the M9 straps.
-       Every layer that the block uses is blocked over the whole outline, so no chip wire crosses the block.
-   * - Liberty
-     - ``scheat_ilx_slow.lib``, ``scheat_ilx_typical.lib``, ``scheat_ilx_fast.lib``
-     - Timing views of the functional mode at SS, TT and FF, each written in a layout session of its own
-       with the extracted parasitics. They are written from the functional constraints without their
-       ``set_driving_cell`` lines, so your own driver is not counted twice. The register files have a typical
-       view only, so paths through them are estimates at every corner.
-   * - Netlist
-     - ``scheat_ilx.v``
-     - Routed netlist with the scan chains, lockup latches, clock trees and repair buffers, without tap and
-       filler cells
-   * - SPEF
-     - ``scheat_ilx.spef``
-     - Parasitics of the routed layout. The kit has one set of RC rules, so every corner reads this one file.
-   * - SDC
-     - ``scheat_ilx_func.sdc``, ``scheat_ilx_shift.sdc``
-     - The block's constraints for the functional and shift modes. Both read the sign-off installation's
-       ``sdc.tcl`` for the reference of the port delays, so read them where it is installed.
-   * - GDS
-     - ``scheat_ilx.gds``
-     - Routed layout merged with the cells' layouts. The register files are empty cells, because the kit has
-       no layout for them.
+   * - Figure
+     - Result
+     - Limit
+   * - Power in the workload, TT
+     - 119.9 mW
+     -
+   * - Static IR drop on VDD
+     - 1.74% (12.2 mV)
+     - 3%
+   * - Static IR drop on VSS
+     - 1.57%
+     - 3%
+
+The run record RTL Freeze and the Frozen Outline places the worst drop at register file 11. The drop is
+measured inside the block from ideal supplies at the M9 straps. The block's share of the IR-drop
+budget is the specification's 3% of each rail. The NPU's own drop from its bumps to the block's M9 straps adds
+to it, so the NPU's grid must keep its drop within what the chip's limit leaves after those 3%.
 
 
 Scan
@@ -156,23 +349,59 @@ Scan
 There are twelve chains, from ``scan_in`` bit i to ``scan_out`` bit i, balanced within 10%. In shift mode
 ``scan_en`` is 1 and both clock ports run at 10 ns from one source. All clock gates are then open. Chains that
 cross between the two clock domains do so through lockup latches. The chain lengths come from the stitched
-netlist of each revision, and the macros are not scanned.
+netlist of each revision, and the register files are not scanned.
 
 
-Power
-=====
+B Stepping
+==========
 
-Power enters through the M9 straps, a VDD and VSS pair every 9.45 um along the strip, which are the supply
-pins of the abstract. The block is signed off for a static IR drop of 3% of each rail, measured inside the
-block with each macro counted at 1.5 mW. The drop of the chip's grid to the block adds to it, so you must
-share the chip's limit out between the levels.
+The B stepping carries both ECOs. Its pins, outline, clock tree and power grid are those of revision A, so its
+abstract and pin placement do not change, and its timing views can differ only in their delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Behaviour
+     - Revision A
+     - B stepping
+   * - A row in which every word is a skip word
+     - shown on the slots with ``slot_ctrl`` at 1
+     - dropped, ``slot_valid`` stays 0 on the port's slots for that cycle, and no counter counts it
+   * - PORTp_STATUS (address 0x013 + 4p) bit 3
+     - reads 0
+     - sticky high-water flag, set once any lane of the port's active map holds more than 48 entries in its
+       deskew buffer
+   * - ID register
+     - 32'h5C1A_0C12
+     - 32'h5C1A_0C12
+
+To clear the flag, read it and commit the port's current map again. A released port takes the same map at its
+next sync row without a gap. A refused or aborted commit leaves the flag as it is, a core reset clears it, and
+it reads 0 during a ring reset until the next snapshot. The flag sets from a skew of about 46 words between the
+port's lanes. The NPU filters skip words today, so keep that filter for revision A, because ECO 1 is approved
+for the B stepping only.
+
+
+Estimates
+=========
+
+The register file has a typical view only, for its timing and its power. These figures therefore rest on it
+and are estimates:
+
+* the block's own timing of every path into and out of a register file, which is taken from the typical view
+  at every corner with a 10% derate
+* the power of the workload, which takes the register files' share from the typical view
+* the IR drop, in which each register file is counted at 1.5 mW
+
+No port path of the timing views passes through a register file, so the port arcs do not rest on its view.
 
 
 Open Items
 ==========
 
-* The block is not signed off yet, so the views can still change with the next routed revision.
-* ECO 1 (skip rows dropped, ``slot_valid`` low) is for the B stepping only, and the NPU filters skip words
-  until then.
-* ECO 2 (buffer high-water flag) waits for the board skew budget, which also decides how its flag is cleared.
+* The ECO revisions are not built yet, so their views and their read-back check have not been run.
+* The layout tool times the slot outputs of revision A 39 ps tighter for setup and 12 ps tighter for hold than
+  sign-off does, and the timing views carry the layout tool's figures.
+* ECO 2 waits for the board skew budget, which also decides how its flag is cleared.
 * The IR-drop share between the chip and the block is still to be agreed.
