@@ -372,15 +372,22 @@ abstract and pin placement do not change, and its timing views can differ only i
      - reads 0
      - sticky high-water flag, set once any lane of the port's active map holds more than 48 entries in its
        deskew buffer
+   * - COMMIT (address 0x003) write with target 5
+     - ignored, status 2
+     - flag commit, which clears the flags of the ports set in bits 11:8
    * - ID register
      - 32'h5C1A_0C12
      - 32'h5C1A_0C12
 
-To clear the flag, read it and commit the port's current map again. A released port takes the same map at its
-next sync row without a gap. A refused or aborted commit leaves the flag as it is, a core reset clears it, and
-it reads 0 during a ring reset until the next snapshot. The flag sets from a skew of about 46 words between the
-port's lanes. The NPU filters skip words today, so keep that filter for revision A, because ECO 1 is approved
-for the B stepping only.
+To clear the flag of port p, write COMMIT with target 5 and bit 8 + p set, and wait for COMMIT bit 0 to fall
+as for any commit. Bit 1 then tells whether the core refused it, which it does while its reload flag is high.
+A flag commit changes no map, lane or port state. A read of PORTp_STATUS in the first 16 ring cycles after
+COMMIT bit 0 falls can still show the old flag. A core reset clears the flag, and it reads 0 during a ring
+reset until the next snapshot. The flag sets from a skew of about 46 words between the port's lanes, and also
+while a hunting port waits for a late member.
+
+The NPU filters skip words today. Keep that filter for revision A, because ECO 1 is approved for the B stepping
+only.
 
 
 Estimates
@@ -403,5 +410,4 @@ Open Items
 * The ECO revisions are not built yet, so their views and their read-back check have not been run.
 * The layout tool times the slot outputs of revision A 39 ps tighter for setup and 12 ps tighter for hold than
   sign-off does, and the timing views carry the layout tool's figures.
-* ECO 2 waits for the board skew budget, which also decides how its flag is cleared.
 * The IR-drop share between the chip and the block is still to be agreed.
