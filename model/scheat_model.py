@@ -9,6 +9,7 @@ DEPTH = 64
 WINDOW = 56
 IDLE_LIMIT = 256
 STALE_BACKLOG = 4
+HIGH_WATER = 48
 SETTLE = 3
 MF_DEFAULT = 2048
 MF_MIN = 128
@@ -82,6 +83,10 @@ def scramble(payload, state):
     return payload, state
 
 
+def skip_word(word):
+    return word is not None and word["framing"] == FRAMING_CONTROL and word["payload"] == SKIP_WORD
+
+
 def metaframe_crc(words):
     """CRC of a list of (kind, plain payload) from the sync word to the diagnostic word."""
     crc = CRC_INIT
@@ -92,9 +97,10 @@ def metaframe_crc(words):
 
 class LaneTransmitter:
 
-    def __init__(self, mf_length, seed):
+    def __init__(self, mf_length, seed, skip_positions=(2,)):
         self.rng = random.Random(seed)
         self.mf_length = mf_length
+        self.skip_positions = set(skip_positions)
         self.state = self.rng.getrandbits(58) | 1
         self.position = 0
         self.crc = CRC_INIT
@@ -113,7 +119,7 @@ class LaneTransmitter:
             kind, plain, scrambled = "state", (STATE_TYPE << 58) | self.state, False
         elif position == self.mf_length - 1:
             kind, plain = "diag", (DIAG_TYPE << 58) | (self.diag_status << 32)
-        elif position == 2:
+        elif position in self.skip_positions:
             kind, plain = "skip", SKIP_WORD
         else:
             kind, plain, framing = "data", self.rng.getrandbits(64), FRAMING_DATA
@@ -212,9 +218,16 @@ class ScheatModel:
     """Cycle model of the core clock domain, fed with lane pins and commits."""
 
     def __init__(self, xbar_stages=2, timeout_priority=True, flush_guard=True, state_rule="position",
-                 stale_guard=True, disabled_lane_follows_port=True, commit_guard_any_port=True):
+                 stale_guard=True, disabled_lane_follows_port=True, commit_guard_any_port=True,
+                 revision="A", skip_on_row_bank=True):
         assert 1 <= xbar_stages <= 3
         assert state_rule in ("position", "after_sync", "type")
+        # Revision eco1 is revision A with ECO 1 alone, and revision B carries both ECOs
+        assert revision in ("A", "eco1", "B")
+        self.revision = revision
+        self.skip_drop = revision in ("eco1", "B")
+        self.high_water_flag = revision == "B"
+        self.skip_on_row_bank = skip_on_row_bank
         self.xbar_stages = xbar_stages
         self.state_rule = state_rule
         self.timeout_priority = timeout_priority
@@ -223,6 +236,25 @@ class ScheatModel:
         self.disabled_lane_follows_port = disabled_lane_follows_port
         self.commit_guard_any_port = commit_guard_any_port
         self.cycle = 0
+        self.commits = []
+        self.commit_results = []
+        self.releases = [0] * PORTS
+        self.stale_indices = [set() for _ in range(PORTS)]
+        self.skip_rows = [dict() for _ in range(PORTS)]
+        self.ring_reset_cycles = 0
+        self._clear_core()
+
+        # accounting
+        self.live = set()
+        self.accepted = [0] * LANES
+        self.delivered = [0] * LANES
+        self.dropped = [dict() for _ in range(LANES)]
+        self.leave_cycles = [[] for _ in range(LANES)]
+        self.rows = []
+        self.errors = []
+        self.max_count = [0] * LANES
+
+    def _clear_core(self):
         self.lane_enable = [True] * LANES
         self.mf_length = MF_DEFAULT
         self.lanes = [LaneState() for _ in range(LANES)]
@@ -236,19 +268,17 @@ class ScheatModel:
         self.guard = [0] * PORTS
         self.align_errors = [0] * PORTS
         self.stale_rows = [0] * PORTS
-        self.stale_indices = [set() for _ in range(PORTS)]
+        self.high_water = [False] * PORTS
+        self.flag_clear = [False] * PORTS
         self.read_hold = [0] * PORTS
         self.join_flush = set()
-        self.releases = [0] * PORTS
-        self.commits = []
-        self.commit_results = []
 
         # row pipeline: aligner register, read issue, read register, crossbar stages
         empty_row = ([False] * PORTS, [0] * PORTS, [False] * PORTS)
         self.row_aligner = empty_row
         self.row_issue = empty_row
         self.row_read = (empty_row, [None] * LANES)
-        self.row_xbar = [(empty_row, [None] * LANES) for _ in range(xbar_stages - 1)]
+        self.row_xbar = [(empty_row, [None] * LANES) for _ in range(self.xbar_stages - 1)]
         self.slot_rows = []
 
         self.slot_valid = [False] * SLOTS
@@ -256,15 +286,18 @@ class ScheatModel:
         self.slot_ctrl = [False] * SLOTS
         self.slot_port = [0] * SLOTS
 
-        # accounting
-        self.live = set()
-        self.accepted = [0] * LANES
-        self.delivered = [0] * LANES
-        self.dropped = [dict() for _ in range(LANES)]
-        self.leave_cycles = [[] for _ in range(LANES)]
-        self.rows = []
-        self.errors = []
-        self.max_count = [0] * LANES
+    # resets
+
+    def core_reset(self):
+        """Reset the core between two cycles; the test then reloads the maps with configure() and commit()."""
+        for tag in self.held():
+            self._drop(tag, "reset")
+        self.commits = []
+        self._clear_core()
+
+    def ring_reset(self, cycles):
+        """Hold the ring in reset, so the core takes no commit for this many cycles."""
+        self.ring_reset_cycles = cycles
 
     # commit side of the reconfiguration controller
 
@@ -317,6 +350,10 @@ class ScheatModel:
         self.guard[port] = SETTLE if active.enable and self.flush_guard else 0
 
     def _intake_commit(self):
+        # The core takes no commit while the ring is in reset
+        if self.ring_reset_cycles:
+            self.ring_reset_cycles -= 1
+            return
         if not self.commits:
             return
         # Hold every commit while a bank that left service still has rows in flight
@@ -349,6 +386,7 @@ class ScheatModel:
         self.commits.pop(0)
         self.banks[port][spare] = port_map
         self.pending[port] = True
+        self.flag_clear[port] = True
         if self.port_state[port] != PORT_RELEASED:
             self._take_pending(port)
         self.commit_results.append((self.cycle, kind, port, "accepted"))
@@ -444,6 +482,15 @@ class ScheatModel:
                         self.stale_indices[port].add(words[lane]["tag"][1])
                         self._drop(words[lane]["tag"], "stale")
                 continue
+            # Drop a row of skip words by rule, judged on the members of the map it was read under
+            if self.skip_drop:
+                judged = port_map if self.skip_on_row_bank else self.banks[port][self.bank[port]]
+                if all(skip_word(words[lane]) for lane in judged.lanes):
+                    tags = [words[lane]["tag"] for lane in port_map.lanes if words[lane] is not None]
+                    for tag in tags:
+                        self._drop(tag, "skip")
+                    self.skip_rows[port][tags[0][1]] = [tag[0] for tag in tags]
+                    continue
             row = []
             for k, lane in enumerate(port_map.lanes):
                 slot = port_map.first + k
@@ -601,7 +648,19 @@ class ScheatModel:
         self.read_hold[port] = cycles
 
     def _aligners(self):
+        # Find members above 48 entries before a commit can change the members
+        deep = [False] * PORTS
+        for port in range(PORTS):
+            if self.port_state[port] != PORT_DISABLED:
+                members = self.banks[port][self.bank[port]].lanes
+                deep[port] = any(self.lanes[lane].st_count > HIGH_WATER for lane in members)
+        self.flag_clear = [False] * PORTS
         self._intake_commit()
+
+        # Set wins over a clear in the same cycle
+        if self.high_water_flag:
+            for port in range(PORTS):
+                self.high_water[port] = deep[port] or (self.high_water[port] and not self.flag_clear[port])
         reads = [False] * LANES
         flushes = [False] * LANES
         expects = [False] * LANES
@@ -764,10 +823,12 @@ class ScheatModel:
 class Bench:
     """Drives every lane from its own transmitter, with lane lead (skew) and a valid pattern."""
 
-    def __init__(self, mf_length=128, xbar_stages=2, seed=1, **options):
+    def __init__(self, mf_length=128, xbar_stages=2, seed=1, skip_positions=None, **options):
         self.model = ScheatModel(xbar_stages=xbar_stages, **options)
         self.mf_length = mf_length
-        self.transmitters = [LaneTransmitter(mf_length, seed * 1000 + lane) for lane in range(LANES)]
+        skip_positions = skip_positions or {}
+        self.transmitters = [LaneTransmitter(mf_length, seed * 1000 + lane, skip_positions.get(lane, (2,)))
+                             for lane in range(LANES)]
         self.index = [0] * LANES
         self.expected = {}
         self.sending = [True] * LANES
@@ -832,13 +893,18 @@ class Bench:
                     errors.append("cycle %d: slot %d lane %d word %d data mismatch"
                                   % (pins_cycle, slot, lane, tag[1]))
             previous = last_index.get(port)
+            dropped = self.model.stale_indices[port] | set(self.model.skip_rows[port])
             if previous is not None:
-                while previous + 1 in self.model.stale_indices[port] and previous + 1 != index:
+                while previous + 1 in dropped and previous + 1 != index:
                     previous += 1
             if previous is not None and index != previous + 1:
                 errors.append("cycle %d: port %d row %d follows row %d" % (pins_cycle, port, index, previous))
             last_index[port] = index
             latency = max(latency, pins_cycle - max(tag[2] for _, _, tag, _, _ in row))
+        for port in range(len(self.model.skip_rows)):
+            for index, lanes in sorted(self.model.skip_rows[port].items()):
+                if any(self.expected[(lane, index)][2] != "skip" for lane in lanes):
+                    errors.append("port %d row %d dropped, but not every word of it is a skip word" % (port, index))
         return errors, latency, count
 
     def throughput(self, start, length):

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scheat_model import (  # noqa: E402
     Bench, LaneTransmitter, PortMap, metaframe_crc, crc_word, crc_word_bitwise,
-    CRC_INIT, MASK32, MASK64, PORT_RELEASED, PORT_HUNT, PORT_DISABLED, LANES,
+    CRC_INIT, MASK32, MASK64, PORT_RELEASED, PORT_HUNT, PORT_DISABLED, LANES, SKIP_WORD, SYNC_WORD,
 )
 
 MF = 128
@@ -360,6 +360,240 @@ class ContractFindings(unittest.TestCase):
         report("skew 57 with release ahead of time-out: released %d, early lane peak %d entries"
                % (bench.model.releases[0], bench.model.max_count[0]))
         self.assertEqual(bench.model.releases[0], 1)
+
+
+def port_rows(model, port):
+    return [(cycle, row) for row_port, cycle, row in model.rows if row_port == port]
+
+
+class SkipRows(unittest.TestCase):
+
+    def released(self, lanes, leads, revision="B", **options):
+        bench = locked_bench(range(LANES), leads, revision=revision, **options)
+        start_port(bench, 0, 0, lanes, reference=lanes[0])
+        bench.run(300)
+        self.assertEqual(bench.model.port_state[0], PORT_RELEASED)
+        return bench
+
+    def test_whole_skip_row_dropped(self):
+        for revision, shown in (("A", True), ("eco1", False), ("B", False)):
+            bench = self.released([0, 1], {0: 3}, revision=revision)
+            model = bench.model
+            held = []
+            for _ in range(600):
+                dropped = model.dropped[0].get("skip", 0)
+                before = (list(model.slot_data[:2]), list(model.slot_ctrl[:2]), list(model.slot_port[:2]))
+                model.step(bench.lane_inputs())
+                if model.dropped[0].get("skip", 0) > dropped:
+                    held.append(not any(model.slot_valid[:2])
+                                and before == (model.slot_data[:2], model.slot_ctrl[:2], model.slot_port[:2]))
+            positions = {row[0][2][1] % MF for _, row in port_rows(model, 0)}
+            errors, latency, count = bench.check_rows()
+            report("revision %s: rows shown at position 2 %s, skip rows dropped %d, outputs held %s, lost %d"
+                   % (revision, 2 in positions, len(held), all(held), len(model.lost())))
+            self.assertEqual(2 in positions, shown)
+            self.assertEqual(len(held) > 0, not shown)
+            self.assertTrue(all(held))
+            self.assertEqual(errors + model.errors, [])
+            self.assertEqual(len(model.lost()), 0)
+            self.assertEqual(model.stale_rows[0], 0)
+
+    def test_partial_skip_row_shown(self):
+        bench = self.released([0, 1], {0: 3}, skip_positions={0: (2, 5)})
+        model = bench.model
+        bench.run(400)
+        partial = [row for _, row in port_rows(model, 0) if row[0][2][1] % MF == 5]
+        words = {(lane, framing, payload) for row in partial for _, lane, _, framing, payload in row}
+        errors, latency, count = bench.check_rows()
+        report("rows at position 5 shown %d, lane 0 words all skip %s, skip rows dropped %d"
+               % (len(partial), all(payload == SKIP_WORD for lane, _, payload in words if lane == 0),
+                  len(model.skip_rows[0])))
+        self.assertGreater(len(partial), 0)
+        self.assertTrue(all(len(row) == 2 for row in partial))
+        self.assertTrue(all(payload == SKIP_WORD and framing == 0b10 for lane, framing, payload in words if lane == 0))
+        self.assertTrue(all(payload != SKIP_WORD for lane, _, payload in words if lane == 1))
+        self.assertTrue(all(index % MF == 2 for index in model.skip_rows[0]))
+        self.assertEqual(errors + model.errors, [])
+
+    def test_row_counter_and_sync_rows_keep_their_place(self):
+        # lanes 0 and 1 send skip words at positions 2 to 4, three dropped rows in a row
+        skips = (2, 3, 4)
+        bench = self.released([0, 1], {0: 3}, skip_positions={0: skips, 1: skips})
+        model = bench.model
+        start = model.cycle
+        bench.run(3 * MF * 4 // 3)
+        rows = port_rows(model, 0)
+        indices = [row[0][2][1] for cycle, row in rows if cycle > start]
+        syncs = [row for cycle, row in rows if cycle > start and row[0][2][1] % MF == 0]
+        expected = list(range(indices[0], indices[-1] + 1))
+        expected = [index for index in expected if index % MF not in skips]
+        errors, latency, count = bench.check_rows()
+        report("rows %d..%d shown, sync rows %d, row counter %d at index %d, alignment errors %d, latency %d"
+               % (indices[0], indices[-1], len(syncs), model.row[0], bench.index[0], model.align_errors[0], latency))
+        self.assertEqual(indices, expected)
+        self.assertGreaterEqual(len(syncs), 2)
+        self.assertTrue(all(payload == SYNC_WORD for row in syncs for _, _, _, _, payload in row))
+        self.assertEqual(model.align_errors[0], 0)
+        self.assertEqual(model.releases[0], 1)
+        self.assertEqual(errors + model.errors, [])
+        self.assertLessEqual(latency, 12)
+
+    def test_skip_row_judged_on_its_own_map(self):
+        # Rows MF-3 and MF-2 hold skip words on lanes 1 and 2 only: shown under [0, 1, 2],
+        # dropped if judged on [2, 1]
+        tail = (2, MF - 3, MF - 2)
+        for on_row_bank in (True, False):
+            bench = self.released([0, 1, 2], {0: 2, 2: 4}, skip_positions={1: tail, 2: tail},
+                                  skip_on_row_bank=on_row_bank)
+            model = bench.model
+            model.commit(0, PortMap(True, 5, [2, 1]))
+            bench.run(400)
+            rows = port_rows(model, 0)
+            swap = next(k for k, (_, row) in enumerate(rows) if row[0][0] == 5)
+            before = [row[0][2][1] % MF for _, row in rows[swap - 3:swap]]
+            errors, latency, count = bench.check_rows()
+            report("judged on the row's bank %s: last rows under the old map at positions %s, "
+                   "first under the new map at %d, row errors %d"
+                   % (on_row_bank, before, rows[swap][1][0][2][1] % MF, len(errors)))
+            self.assertEqual(rows[swap][1][0][2][1] % MF, 0)
+            self.assertEqual(before == [MF - 3, MF - 2, MF - 1], on_row_bank)
+            self.assertEqual(errors == [], on_row_bank)
+            self.assertEqual(model.errors, [])
+
+            # A port disabled at its sync row still shows the rows read before it
+            bench = self.released([6, 7], {6: 3}, skip_on_row_bank=on_row_bank)
+            model = bench.model
+            model.commit(0, PortMap())
+            bench.run(300)
+            last = port_rows(model, 0)[-1][1][0][2][1] % MF
+            report("judged on the row's bank %s: port disabled, last row shown at position %d" % (on_row_bank, last))
+            self.assertEqual(model.port_state[0], PORT_DISABLED)
+            self.assertEqual(last == MF - 1, on_row_bank)
+
+    def test_stale_rule_applies_first(self):
+        bench = locked_bench(range(LANES), {0: 3, 1: 1}, revision="B")
+        model = bench.model
+        start_port(bench, 0, 0, [0, 1, 2], reference=0)
+        bench.run(300)
+        assert bench.run_until(lambda: model.row[0] == 1)
+        model.hold_reads(0, 8)
+        bench.run(400)
+        stale = model.stale_indices[0]
+        skipped = set(model.skip_rows[0])
+        errors, latency, count = bench.check_rows()
+        report("stale rows %d at positions %s, skip rows dropped at %s, latency %d"
+               % (model.stale_rows[0], sorted(index % MF for index in stale), sorted(skipped), latency))
+        self.assertIn(2, {index % MF for index in stale})
+        self.assertEqual(model.stale_rows[0], len(stale))
+        self.assertGreaterEqual(len(skipped), 2)
+        self.assertFalse(stale & skipped)
+        self.assertEqual(errors + model.errors, [])
+        self.assertLessEqual(latency, 12)
+        self.assertEqual(len(model.lost()), 0)
+
+
+class HighWaterFlag(unittest.TestCase):
+
+    def flagged(self, skew=46, revision="B"):
+        bench = locked_bench(range(LANES), {0: skew}, revision=revision)
+        model = bench.model
+        start_port(bench, 0, 0, [0, 1], reference=0)
+        model.commit(1, PortMap(True, 4, [4, 5]))
+        bench.run(400)
+        self.assertEqual(model.port_state[0], PORT_RELEASED)
+        return bench
+
+    def drain(self, bench):
+        # Pause the early lane for 8 cycles, so it holds six words fewer and stays below 49
+        bench.sending[0] = False
+        bench.run(8)
+        bench.sending[0] = True
+        bench.run(20)
+        self.assertLess(max(bench.model.lanes[0].st_count, bench.model.lanes[1].st_count), 47)
+
+    def test_set_above_48_entries(self):
+        for skew, revision, expected in ((45, "B", False), (46, "B", True), (46, "A", False)):
+            bench = self.flagged(skew, revision)
+            model = bench.model
+            report("skew %d revision %s: early lane peak %d entries, flag %s"
+                   % (skew, revision, model.max_count[0], model.high_water[0]))
+            self.assertEqual(model.max_count[0], skew + 3)
+            self.assertEqual(model.high_water[0], expected)
+            self.assertFalse(model.high_water[1])
+
+    def test_cleared_by_accepted_commit_only(self):
+        bench = self.flagged()
+        model = bench.model
+        self.drain(bench)
+        self.assertTrue(model.high_water[0])
+
+        # refused: lane 4 belongs to port 1
+        model.commit(0, PortMap(True, 0, [0, 4]))
+        bench.run(10)
+        refused = model.commit_results[-1][3]
+        after_refused = model.high_water[0]
+
+        model.commit(0, PortMap(True, 0, [0, 1]))
+        bench.run(1)
+        accepted = model.commit_results[-1][3]
+        after_accepted = model.high_water[0]
+        bench.run(400)
+        errors, latency, count = bench.check_rows()
+        report("flag after %s commit %s, after %s commit %s, later %s, alignment errors %d"
+               % (refused, after_refused, accepted, after_accepted, model.high_water[0], model.align_errors[0]))
+        self.assertEqual((refused, accepted), ("refused", "accepted"))
+        self.assertTrue(after_refused)
+        self.assertFalse(after_accepted)
+        self.assertFalse(model.high_water[0])
+        self.assertFalse(model.high_water[1])
+        self.assertEqual(model.align_errors[0], 0)
+        self.assertEqual(errors + model.errors, [])
+
+    def test_set_wins_over_clear(self):
+        bench = self.flagged()
+        model = bench.model
+        assert bench.run_until(lambda: model.lanes[0].st_count > 48)
+        model.commit(0, PortMap(True, 0, [0, 1]))
+        cycle = model.cycle
+        entries = model.lanes[0].st_count
+        bench.run(1)
+        applied = model.commit_results[-1]
+        report("commit applied in cycle %d with lane 0 at %d entries, flag %s"
+               % (applied[0], entries, model.high_water[0]))
+        self.assertEqual((applied[0], applied[3]), (cycle, "accepted"))
+        self.assertTrue(model.high_water[0])
+
+    def test_core_reset_clears_and_ring_reset_keeps(self):
+        bench = self.flagged()
+        model = bench.model
+        self.drain(bench)
+
+        # ring reset: the commit waits for its end, and the flag holds
+        model.ring_reset(40)
+        model.commit(0, PortMap(True, 0, [0, 1]))
+        bench.run(39)
+        during = model.high_water[0]
+        bench.run(2)
+        report("ring reset: flag %s through the reset, %s after the commit that follows it"
+               % (during, model.high_water[0]))
+        self.assertTrue(during)
+        self.assertFalse(model.high_water[0])
+
+        # core reset and the reload after it
+        bench = self.flagged()
+        model = bench.model
+        model.core_reset()
+        cleared = model.high_water[0]
+        model.configure([True] * LANES, MF)
+        model.commit(0, PortMap(True, 0, [0, 1]))
+        model.commit(1, PortMap(True, 4, [4, 5]))
+        bench.run(100)
+        report("core reset: flag %s after the reset, %s after the reload, port 0 state %d"
+               % (cleared, model.high_water[0], model.port_state[0]))
+        self.assertFalse(cleared)
+        self.assertFalse(model.high_water[0])
+        self.assertEqual(model.port_state[0], PORT_HUNT)
+        self.assertEqual(len(model.lost()), 0)
 
 
 if __name__ == "__main__":
