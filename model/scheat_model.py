@@ -243,6 +243,8 @@ class ScheatModel:
         self.skip_rows = [dict() for _ in range(PORTS)]
         self.ring_reset_cycles = 0
         self._clear_core()
+        # The model starts with the maps of the power-up reload applied
+        self.reload_request = False
 
         # accounting
         self.live = set()
@@ -270,6 +272,8 @@ class ScheatModel:
         self.stale_rows = [0] * PORTS
         self.high_water = [False] * PORTS
         self.flag_clear = [False] * PORTS
+        self.reload_request = True
+        self.reload_steps = 0
         self.read_hold = [0] * PORTS
         self.join_flush = set()
 
@@ -289,7 +293,7 @@ class ScheatModel:
     # resets
 
     def core_reset(self):
-        """Reset the core between two cycles; the test then reloads the maps with configure() and commit()."""
+        """Reset the core between two cycles; the test then reloads the maps as reload steps."""
         for tag in self.held():
             self._drop(tag, "reset")
         self.commits = []
@@ -301,11 +305,26 @@ class ScheatModel:
 
     # commit side of the reconfiguration controller
 
-    def commit(self, port, port_map):
-        self.commits.append(("port", port, port_map))
+    def commit(self, port, port_map, reload=False):
+        self.commits.append(("port", port, port_map, reload))
 
-    def configure(self, lane_enable, mf_length):
-        self.commits.append(("lanes", tuple(lane_enable), mf_length))
+    def configure(self, lane_enable, mf_length, reload=False):
+        self.commits.append(("lanes", tuple(lane_enable), mf_length, reload))
+
+    def clear_flags(self, ports):
+        assert self.high_water_flag
+        self.commits.append(("flags", tuple(ports), None, False))
+
+    def _count_reload_step(self, target):
+        # Lane configuration (target 4), then ports 0 to 3, each applied or refused in order
+        expected = 4 if self.reload_steps == 0 else self.reload_steps - 1
+        if target == expected and self.reload_steps == 4:
+            self.reload_steps = 0
+            self.reload_request = False
+        elif target == expected:
+            self.reload_steps += 1
+        else:
+            self.reload_steps = 1 if target == 4 else 0
 
     def _bank_busy(self, port, bank):
         stages = [self.row_aligner, self.row_issue, self.row_read[0]]
@@ -360,9 +379,25 @@ class ScheatModel:
         if self.commit_guard_any_port:
             if any(self._bank_busy(port, 1 - self.bank[port]) for port in range(PORTS)):
                 return
-        kind, target, data = self.commits[0]
+        kind, target, data, reload = self.commits[0]
+
+        # Refuse all but reload steps until the maps are reloaded after a core reset
+        if self.reload_request and not reload:
+            self.commits.pop(0)
+            self.commit_results.append((self.cycle, kind, target, "refused"))
+            return
+
+        if kind == "flags":
+            self.commits.pop(0)
+            for port in target:
+                self.flag_clear[port] = True
+            self.commit_results.append((self.cycle, kind, target, "accepted"))
+            return
+
         if kind == "lanes":
             self.commits.pop(0)
+            if reload:
+                self._count_reload_step(4)
             if not MF_MIN <= data <= MF_MAX:
                 self.commit_results.append((self.cycle, kind, target, "refused"))
                 return
@@ -377,6 +412,8 @@ class ScheatModel:
         port, port_map = target, data
         if self._conflict(port, port_map):
             self.commits.pop(0)
+            if reload:
+                self._count_reload_step(port)
             self.commit_results.append((self.cycle, kind, port, "refused"))
             return
         # Hold the commit while rows of the bank it overwrites are still in the pipeline
@@ -384,9 +421,10 @@ class ScheatModel:
         if self._bank_busy(port, spare):
             return
         self.commits.pop(0)
+        if reload:
+            self._count_reload_step(port)
         self.banks[port][spare] = port_map
         self.pending[port] = True
-        self.flag_clear[port] = True
         if self.port_state[port] != PORT_RELEASED:
             self._take_pending(port)
         self.commit_results.append((self.cycle, kind, port, "accepted"))

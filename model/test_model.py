@@ -521,44 +521,73 @@ class HighWaterFlag(unittest.TestCase):
             self.assertEqual(model.high_water[0], expected)
             self.assertFalse(model.high_water[1])
 
-    def test_cleared_by_accepted_commit_only(self):
+    def test_cleared_by_accepted_flag_commit_only(self):
         bench = self.flagged()
         model = bench.model
         self.drain(bench)
         self.assertTrue(model.high_water[0])
 
-        # refused: lane 4 belongs to port 1
-        model.commit(0, PortMap(True, 0, [0, 4]))
+        # neither a map commit nor a flag commit for another port clears it
+        model.commit(0, PortMap(True, 0, [0, 1]))
+        model.clear_flags([1])
         bench.run(10)
+        kept = model.high_water[0]
+        self.assertEqual([result[3] for result in model.commit_results[-2:]], ["accepted", "accepted"])
+
+        model.clear_flags([0])
+        bench.run(1)
+        result = model.commit_results[-1]
+        cleared = not model.high_water[0]
+        bench.run(400)
+        errors, latency, count = bench.check_rows()
+        report("flag kept through a map commit and a clear of port 1 %s, cleared by %s %s, later %s, "
+               "alignment errors %d" % (kept, result[1:], cleared, model.high_water[0], model.align_errors[0]))
+        self.assertTrue(kept)
+        self.assertEqual(result[1:], ("flags", (0,), "accepted"))
+        self.assertTrue(cleared)
+        self.assertFalse(model.high_water[0])
+        self.assertEqual(model.port_state[0], PORT_RELEASED)
+        self.assertEqual(model.align_errors[0], 0)
+        self.assertEqual(errors + model.errors, [])
+
+    def test_refused_flag_commit_keeps_flag(self):
+        bench = self.flagged()
+        model = bench.model
+        model.core_reset()
+
+        # reload lanes and ports 0 and 1 only, so the reload flag stays high
+        model.configure([True] * LANES, MF, reload=True)
+        model.commit(0, PortMap(True, 0, [0, 1]), reload=True)
+        model.commit(1, PortMap(True, 4, [4, 5]), reload=True)
+        assert bench.run_until(lambda: model.high_water[0])
+        self.drain(bench)
+        model.clear_flags([0])
+        bench.run(1)
         refused = model.commit_results[-1][3]
         after_refused = model.high_water[0]
 
-        model.commit(0, PortMap(True, 0, [0, 1]))
-        bench.run(1)
+        model.commit(2, PortMap(), reload=True)
+        model.commit(3, PortMap(), reload=True)
+        model.clear_flags([0])
+        bench.run(3)
         accepted = model.commit_results[-1][3]
-        after_accepted = model.high_water[0]
-        bench.run(400)
-        errors, latency, count = bench.check_rows()
-        report("flag after %s commit %s, after %s commit %s, later %s, alignment errors %d"
-               % (refused, after_refused, accepted, after_accepted, model.high_water[0], model.align_errors[0]))
+        report("reload flag high: flag commit %s, flag %s; reload done: flag commit %s, flag %s"
+               % (refused, after_refused, accepted, model.high_water[0]))
         self.assertEqual((refused, accepted), ("refused", "accepted"))
         self.assertTrue(after_refused)
-        self.assertFalse(after_accepted)
         self.assertFalse(model.high_water[0])
-        self.assertFalse(model.high_water[1])
-        self.assertEqual(model.align_errors[0], 0)
-        self.assertEqual(errors + model.errors, [])
+        self.assertFalse(model.reload_request)
 
     def test_set_wins_over_clear(self):
         bench = self.flagged()
         model = bench.model
         assert bench.run_until(lambda: model.lanes[0].st_count > 48)
-        model.commit(0, PortMap(True, 0, [0, 1]))
+        model.clear_flags([0])
         cycle = model.cycle
         entries = model.lanes[0].st_count
         bench.run(1)
         applied = model.commit_results[-1]
-        report("commit applied in cycle %d with lane 0 at %d entries, flag %s"
+        report("flag commit applied in cycle %d with lane 0 at %d entries, flag %s"
                % (applied[0], entries, model.high_water[0]))
         self.assertEqual((applied[0], applied[3]), (cycle, "accepted"))
         self.assertTrue(model.high_water[0])
@@ -568,13 +597,13 @@ class HighWaterFlag(unittest.TestCase):
         model = bench.model
         self.drain(bench)
 
-        # ring reset: the commit waits for its end, and the flag holds
+        # ring reset: the flag commit waits for its end, and the flag holds
         model.ring_reset(40)
-        model.commit(0, PortMap(True, 0, [0, 1]))
+        model.clear_flags([0])
         bench.run(39)
         during = model.high_water[0]
         bench.run(2)
-        report("ring reset: flag %s through the reset, %s after the commit that follows it"
+        report("ring reset: flag %s through the reset, %s after the flag commit that follows it"
                % (during, model.high_water[0]))
         self.assertTrue(during)
         self.assertFalse(model.high_water[0])
@@ -584,17 +613,19 @@ class HighWaterFlag(unittest.TestCase):
         model = bench.model
         model.core_reset()
         cleared = model.high_water[0]
-        model.configure([True] * LANES, MF)
-        model.commit(0, PortMap(True, 0, [0, 1]))
-        model.commit(1, PortMap(True, 4, [4, 5]))
+        model.configure([True] * LANES, MF, reload=True)
+        model.commit(0, PortMap(True, 0, [0, 1]), reload=True)
+        model.commit(1, PortMap(True, 4, [4, 5]), reload=True)
+        model.commit(2, PortMap(), reload=True)
+        model.commit(3, PortMap(), reload=True)
         bench.run(100)
-        report("core reset: flag %s after the reset, %s after the reload, port 0 state %d"
-               % (cleared, model.high_water[0], model.port_state[0]))
+        report("core reset: flag %s after the reset, %s after the reload, reload flag %s, port 0 state %d"
+               % (cleared, model.high_water[0], model.reload_request, model.port_state[0]))
         self.assertFalse(cleared)
         self.assertFalse(model.high_water[0])
+        self.assertFalse(model.reload_request)
         self.assertEqual(model.port_state[0], PORT_HUNT)
         self.assertEqual(len(model.lost()), 0)
-
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
