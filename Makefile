@@ -20,7 +20,7 @@ XBAR_STAGES ?=
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
 
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
-  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources
+  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco1 eco2
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -208,6 +208,46 @@ $(1)-sources: $(BUILD)/$(1)/src/design.json
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_sources,$(revision))))
+
+# Layout of the B stepping
+# Each ECO patches the routed database of the revision before it with the cones that changed between that
+# revision's netlist and a synthesis of the patched sources.
+eco_rtl = $(patsubst rtl/%,$(BUILD)/$(1)/src/rtl/%,$(RTL_FILES))
+eco_start = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr,$(PNR_DIR))
+eco_start_done = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr/eco.done,$(PNR_DIR)/finish.done)
+
+include tools/eco.mk
+
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/scan_stitch.done
+
+define eco_layout
+$(call eco_rtl,$(1)): $(BUILD)/$(1)/src/design.json ;
+
+$(addprefix $(BUILD)/$(1)/pnr/,final.v final.def scan_chains.txt eco_placed.odb): $(BUILD)/$(1)/pnr/eco.done
+
+$(BUILD)/$(1)/pnr/patch.tcl: $(STAMPS)/$(1)_patch.sha
+	@echo "patch: $(1) against $(call eco_start,$(1))/final.v"
+	@mkdir -p $(BUILD)/$(1)/pnr
+	python3 flow/eco_patch.py --new $(BUILD)/$(1)/syn/scheat_ilx.v --start $(call eco_start,$(1))/final.v \
+	  $(addprefix --lef ,$(CELL_LEF)) --prefix $(1) --out $$@ > $(BUILD)/$(1)/pnr/patch.log 2>&1 \
+	  || { cat $(BUILD)/$(1)/pnr/patch.log; exit 1; }
+	@cat $(BUILD)/$(1)/pnr/patch.log
+
+$(BUILD)/$(1)/pnr/final.gds: $(STAMPS)/$(1)_gds.sha
+	@echo "layout: GDS of the routed $(1)"
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BUILD)/$(1)/pnr/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
+	  --top scheat_ilx --out $$@ > $(BUILD)/$(1)/pnr/merge_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/pnr/merge_gds.log; exit 1; }
+
+$(1): $(BUILD)/$(1)/pnr/final.gds $(BUILD)/$(1)/pnr/placed.def $(BUILD)/$(1)/eq/final.pass
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_patch,$(BUILD)/$(revision)/syn/scheat_ilx.v \
+  $(call eco_start_done,$(revision)) flow/eco_patch.py,)))
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_gds,$(BUILD)/$(revision)/pnr/eco.done flow/merge_gds.py,)))
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_layout,$(revision))))
+
+eco1: final
 
 clean:
 	rm -rf $(BUILD)/*
