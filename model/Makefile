@@ -6,7 +6,8 @@ LIMIT ?= 300
 MODELS := commit_handshake release_loop
 COUNTEREXAMPLES := commit_handshake:RELOAD_IN_ORDER commit_handshake:REFUSE_WHILE_RELOADING \
 	commit_handshake:KEEP_REFUSED release_loop:TIMEOUT_FIRST release_loop:FLUSH_GUARD \
-	release_loop:ADDED_LANE_HUNT
+	release_loop:ADDED_LANE_HUNT release_loop:SKIP_ON_ROW_BANK release_loop:SKIP_ALL_MEMBERS \
+	release_loop:SKIP_ROW_COUNTED
 
 .PHONY: model test counterexamples clean
 

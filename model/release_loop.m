@@ -7,7 +7,10 @@
 -- one word a cycle in any pattern, which covers the real 0.75.
 -- Lanes are always locked and enabled, so lock loss, lane enables and the disabled lane that
 -- follows its released port are not modelled. Words carry no payload, since a tag and an owner
--- identify them.
+-- identify them, only the skip flag that the read register takes from the word.
+-- Skip words sit at fixed metaframe positions of each lane (SkipWord), chosen so that every map
+-- reads rows of skip words, rows with some skip words and rows with none. Other placements of
+-- skip words are not tried.
 -- The status count saturates at three, so the stale-row drop is left out. With a window of one
 -- word no member can hold four words beyond the reads in flight in any case.
 -- A run has at most COMMITS commits, each from a fixed set: port 0 reversed, port 0 on all three
@@ -32,6 +35,9 @@ const
   TIMEOUT_FIRST: true;
   FLUSH_GUARD: true;
   ADDED_LANE_HUNT: true;
+  SKIP_ON_ROW_BANK: true;
+  SKIP_ALL_MEMBERS: true;
+  SKIP_ROW_COUNTED: true;
 
   -- rules that no run of this model needs, kept to match the design
   COMMIT_GUARD_ANY_PORT: true;
@@ -66,6 +72,7 @@ type
     valid: boolean;
     tag: Tag;
     owner: Port;
+    skip: boolean;
   end;
 
   LaneState: record
@@ -183,6 +190,18 @@ begin
   endswitch;
 end;
 
+-- lane streams: the sync word at position 0, a skip word on every lane at position 1 and on two
+-- lanes at positions 2 and 3
+function SkipWord(l: Lane; t: Tag): boolean;
+begin
+  switch t % MF
+  case 1: return true;
+  case 2: return l != 1;
+  case 3: return l != 2;
+  else return false;
+  endswitch;
+end;
+
 -- lane functions
 
 function Head(l: Lane): Tag;
@@ -216,6 +235,12 @@ begin
   return forall l: Lane do !InMap(m, l) | Available(l) endforall;
 end;
 
+function SkipFlag(l: Lane): boolean;
+begin
+  if lane[l].read_register.valid then return lane[l].read_register.skip; endif;
+  return false;
+end;
+
 function BankBusy(p: Port; b: 0..1): boolean;
 begin
   return (port[p].aligner.go & port[p].aligner.bank = b)
@@ -223,16 +248,20 @@ begin
        | (port[p].reading.go & port[p].reading.bank = b);
 end;
 
--- slot stage with XBAR_STAGES = 1: every read word leaves on exactly one slot of its port
+-- slot stage with XBAR_STAGES = 1: every read word leaves on exactly one slot of its port,
+-- unless its row is dropped as a row of skip words
 
 procedure SlotStage();
 var
   driven: array [Slot] of boolean;
   taken: array [Lane] of boolean;
   m: MapId;
+  judged: MapId;
   l: Lane;
   s: Slot;
   row_tag: Tag;
+  drop: boolean;
+  skip_row: boolean;
 begin
   for s2: Slot do driven[s2] := false; endfor;
   for l2: Lane do taken[l2] := false; endfor;
@@ -240,6 +269,16 @@ begin
     if port[p].reading.go then
       m := port[p].banks[port[p].reading.bank];
       if MapLength(m) = 0 then error "row issued under a disabled map"; endif;
+
+      -- reduce the registered skip flags over the members of the row's bank
+      if SKIP_ON_ROW_BANK then judged := m; else judged := port[p].banks[port[p].bank]; endif;
+      if SKIP_ALL_MEMBERS then
+        drop := forall l2: Lane do !InMap(judged, l2) | SkipFlag(l2) endforall;
+      else
+        drop := exists l2: Lane do InMap(judged, l2) & SkipFlag(l2) endexists;
+      endif;
+
+      skip_row := true;
       for k: 0..2 do
         if k < MapLength(m) then
           l := MapLane(m, k);
@@ -248,8 +287,9 @@ begin
           if lane[l].read_register.owner != p then error "word of another port on the slot"; endif;
           if driven[s] then error "slot driven twice"; endif;
           if taken[l] then error "lane word on two slots"; endif;
-          driven[s] := true;
+          if !drop then driven[s] := true; endif;
           taken[l] := true;
+          skip_row := skip_row & SkipWord(l, lane[l].read_register.tag);
           if k = 0 then
             row_tag := lane[l].read_register.tag;
           elsif lane[l].read_register.tag != row_tag then
@@ -257,6 +297,10 @@ begin
           endif;
         endif;
       endfor;
+
+      -- shown and dropped rows together follow the lanes' order
+      if drop & !skip_row then error "row dropped that holds a word other than a skip word"; endif;
+      if !drop & skip_row then error "row of skip words shown"; endif;
       if port[p].last_valid & row_tag != (port[p].last + 1) % TAGS then
         error "rows out of order or a word lost";
       endif;
@@ -311,7 +355,11 @@ begin
       lane[l].macro.valid := true;
       lane[l].macro.tag := Head(l);
       lane[l].macro.owner := lane[l].owner;
+      lane[l].macro.skip := SkipWord(l, Head(l));
       status[l].st_misaligned := sync_head != lane[l].expect_sync;
+      -- Lanes stay within SKEW words of one another, well inside half a metaframe, so only a row
+      -- counter out of step can expect the sync word in the wrong row.
+      if status[l].st_misaligned then error "sync row out of place"; endif;
       lane[l].count := before - 1;
     endif;
 
@@ -422,7 +470,11 @@ begin
   endfor;
   port[p].aligner.go := true;
   port[p].aligner.bank := port[p].bank;
-  port[p].row := (port[p].row + 1) % MF;
+  -- Turned off, this stands for an aligner that spots skip rows at the buffer heads and does
+  -- not count them.
+  if SKIP_ROW_COUNTED | !(forall l: Lane do !InMap(m, l) | SkipWord(l, Head(l)) endforall) then
+    port[p].row := (port[p].row + 1) % MF;
+  endif;
   port[p].idle := 0;
 end;
 
