@@ -12,8 +12,11 @@ gds = "build/eco1/pnr/final.gds"
 start = "build/pnr/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-except = []
-reason = "the clock tree, pins, outline and power grid are frozen, and the new flops join existing clock-gate leaves"
+except = [
+  "g_lane*.u_deskew_buffer.rd_skip*",
+  "u_crossbar.read_bank*",
+]
+reason = "the clock tree, pins, outline and power grid are frozen, and the new flops (the skip flag of each lane and the four read banks) are the only sinks that the tree gains, each on an existing clock-gate leaf"
 
 # Cells that the change may move
 [[goal]]

@@ -12,8 +12,18 @@ gds = "build/eco2/pnr/final.gds"
 start = "build/eco1/pnr/final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-except = []
-reason = "the clock tree, pins, outline and power grid are frozen, and the new flops join existing clock-gate leaves"
+except = [
+  "u_reconfig.g_aligner*.u_aligner.high_water*",
+  "u_snapshot.snap_data[696]*",
+  "u_snapshot.snap_data[697]*",
+  "u_snapshot.snap_data[698]*",
+  "u_snapshot.snap_data[699]*",
+  "u_ring_node.status_copy[696]*",
+  "u_ring_node.status_copy[697]*",
+  "u_ring_node.status_copy[698]*",
+  "u_ring_node.status_copy[699]*",
+]
+reason = "the clock tree, pins, outline and power grid are frozen, and the new flops (the four high-water flags, snapshot bits and ring copy bits) are the only sinks that the tree gains, each on an existing clock-gate leaf"
 
 # Cells that the change may move
 [[goal]]
