@@ -746,6 +746,18 @@ each rule in the first table in a copy of its model and expects the checker to f
    * - A port whose new map adds a lane read the sync row from a lane that was not yet aligned.
      - The port issues no read for that sync row and hunts again under the new map (section
        Reconfiguration).
+   * - In the B stepping, a row judged on the port's current bank goes wrong when the port changes map. A row
+       of skip words read just before the port takes a map that adds a lane is shown, because the added lane
+       shows no skip flag. A port disabled at its sync row loses the data rows still in flight, because a
+       disabled map has no members and the reduction over no members reads as a row of skip words.
+     - The skip flags are reduced over the lanes of the bank that travels with the row (section ECO 1, Skip
+       Rows).
+   * - A row dropped when any member shows a skip word takes the data words of the other members with it.
+     - A row is dropped only when every member of its map shows a skip word. Any other row is shown whole.
+   * - An aligner that drops rows of skip words without counting them reads the next sync word at a row
+       counter other than 0, and the release ends as misaligned.
+     - The drop is made after the read, and a dropped row advances the read pointers and the row counter like
+       any other row.
 
 Some rules of the design were not needed by either model, and are kept as margin: the four acknowledge-low
 cycles after an abort, the low acknowledge as a condition of the reload start, the commit guard for commits to
@@ -774,3 +786,36 @@ Python reference model (``make -C model test``) covers the disabled member lane 
    * - release_loop
      - 2,411,434
      - 145 to 160 s
+
+For the B stepping, each lane of the release loop model sends a fixed stream with skip words at set metaframe
+positions: at position 1 on every lane and at positions 2 and 3 on two of the three lanes. Every map therefore
+reads rows of skip words, rows in which only some members show one, and rows without any. The read register
+takes a skip flag with each word. At the slot stage the model checks that a row is dropped exactly when every
+word in it is a skip word, and that the shown and dropped rows of a port together follow the lanes' order. At
+each read it checks that the sync word is met at row counter 0 and at no other row. The rows shown are
+therefore the lanes' rows less the rows of skip words, with each sync row in its place. The drop changes no
+state of the release loop, so the model has the same states as in revision A.
+
+This model leaves out other placements of skip words and the stale-row rule together with the drop. Its lanes
+cannot drift half a metaframe apart, so a misaligned port that reads skip words is not covered either. The
+high-water flag of ECO 2 needs more than 48 entries, and the model's buffers hold six, so no protocol model
+checks the flag. The handshake model leaves out the flag commit (target 5). The reference model, run as
+revision B, covers a stale row that holds skip words, the flag's threshold, its clear by a flag commit, a set
+and a clear in one cycle, a flag commit refused during a reload, and the flag across a core reset and a ring
+reset.
+
+.. list-table:: Model runs of the B stepping at commit 99bff83, 8 threads, on a machine shared with other jobs
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+   * - commit_handshake
+     - 1,945,367
+     - 61 to 73 s
+   * - release_loop
+     - 2,411,434
+     - 173 to 242 s
+
+With the B stepping rules in the first table, ``make -C model counterexamples`` finds all nine
+counterexamples in 2 min 24 s.
