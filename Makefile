@@ -20,7 +20,7 @@ XBAR_STAGES ?=
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
 
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
-  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco1 eco2
+  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco1 eco2 eco1-picture eco2-picture
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -240,6 +240,11 @@ $(BUILD)/$(1)/pnr/final.gds: $(STAMPS)/$(1)_gds.sha
 	  --top scheat_ilx --out $$@ > $(BUILD)/$(1)/pnr/merge_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/pnr/merge_gds.log; exit 1; }
 
 $(1): $(BUILD)/$(1)/pnr/final.gds $(BUILD)/$(1)/pnr/placed.def $(BUILD)/$(1)/eq/final.pass
+
+$(1)-picture: $(BUILD)/$(1)/pnr/eco.done
+	@mkdir -p $(BUILD)/$(1)/pictures
+	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(BUILD)/$(1)/pnr/final.def $(addprefix --lef ,$(CELL_LEF)) \
+	  --cells $(BUILD)/$(1)/pnr/eco_cells.txt --out $(BUILD)/$(1)/pictures/final.png
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_patch,$(BUILD)/$(revision)/syn/scheat_ilx.v \

@@ -20,10 +20,10 @@ puts "ECO $revision from $start_dir: [llength $patch_cells] cells, [llength $pat
 # Take out the fillers
 remove_fillers
 
-# Record each cell's master, place and status
+# Record each cell's master and place
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # Index the instances by their names without escapes
@@ -85,6 +85,11 @@ proc patch_net {reference} {
   touch $net
   return $net
 }
+
+# Reserve routing room by layer as the first route did
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.10
 
 # Open an edit session of the global router
 # The router updates the routes of the nets that the edits touch when the
@@ -257,9 +262,32 @@ foreach inst $new_insts {
   }
   dict set position [$inst getName] [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
+
+# Seat each new flop beside the sibling nearest to its logic
+# The flop then joins that sibling's clock leaf without a long branch, and
+# its cone settles between the flop and the cone's other ends.
+set seated [dict create]
+foreach entry $new_flops {
+  lassign $entry inst root siblings
+  set name [$inst getName]
+  set nearest ""
+  foreach sibling $siblings {
+    set centre [instance_centre [find_instance $sibling]]
+    set gap [distance [dict get $position $name] $centre]
+    if {$nearest eq "" || $gap < $best} {
+      set nearest $centre
+      set best $gap
+    }
+  }
+  dict set position $name $nearest
+  dict set seated $name 1
+}
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $new_insts {
     set name [$inst getName]
+    if {[dict exists $seated $name]} {
+      continue
+    }
     set points [concat [dict get $fixed $name] [lmap other [dict get $links $name] {dict get $position $other}]]
     if {[llength $points] == 0} {
       continue
@@ -522,10 +550,35 @@ proc hold_unchanged {held} {
   }
 }
 
+# Return the changed endpoints and their worst setup slack
+# Pins are found anew on each call, because a resized cell gets new ones.
+proc changed_endpoints {} {
+  set endpoints {}
+  foreach sink $::patch_sinks {
+    lassign [lindex $sink 0] kind name pin
+    if {$kind eq "pin"} {
+      lappend endpoints [get_pins "[[find_instance $name] getName]/$pin"]
+    }
+  }
+  foreach entry $::new_flops {
+    lappend endpoints [get_pins "[[lindex $entry 0] getName]/D"]
+  }
+  return $endpoints
+}
+
+proc changed_logic_slack {} {
+  set worst 1e30
+  foreach pin [changed_endpoints] {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+
 # Time and repair the changed logic on the placement
 # Only the changed cells and nets may change, so the repair sizes and buffers
 # the copied cones and the flops at their ends.
 estimate_parasitics -placement
+puts [format "Changed logic before repair: worst setup slack %.1f ps" [changed_logic_slack]]
 hold_unchanged 1
 repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_cell_moves
@@ -539,26 +592,14 @@ estimate_parasitics -placement
 # The skip flags cross the strip to the port reduction and back to the slot
 # registers in one cycle, so the run stops here if that path misses by more
 # than 5% of the period.
-set endpoints {}
-foreach sink $patch_sinks {
-  lassign [lindex $sink 0] kind name pin
-  if {$kind eq "pin"} {
-    lappend endpoints [get_pins "[[find_instance $name] getName]/$pin"]
-  }
-}
-foreach entry $new_flops {
-  lappend endpoints [get_pins "[[lindex $entry 0] getName]/D"]
-}
-set eco_slack 1e30
-foreach pin $endpoints {
-  set slack [get_property $pin slack_max]
-  if {$slack < $eco_slack} {
-    set eco_slack $slack
-  }
-}
+set eco_slack [changed_logic_slack]
+set endpoints [changed_endpoints]
+set flop_pins [lmap entry $new_flops {get_pins "[[lindex $entry 0] getName]/CLK"}]
 set report_file $build_dir/eco_placed_timing.rpt
 report_checks -path_delay max -to $endpoints -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -format full_clock_expanded > $report_file
+report_checks -path_delay max -from $flop_pins -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -format full_clock_expanded >> $report_file
 report_checks -path_delay min -to $endpoints -group_path_count 5 >> $report_file
 report_stage_figures eco_placed [format "  ECO setup WNS %.1f ps" $eco_slack]
 puts [format "Changed logic at placement: worst setup slack %.1f ps over %d endpoints, report in %s" $eco_slack \
@@ -628,9 +669,16 @@ write_db $build_dir/eco_route.odb
 set violations [rule_violations $build_dir/eco_route_drc.rpt]
 set faults [wiring_faults]
 dict unset faults Loop
-check_antennas
 if {$violations > 0 || [dict size $faults] > 0} {
   error "routing left $violations rule violations and wiring faults: $faults"
+}
+
+# Check the antennas of the new wires
+# The kit has no diode cell, so the router's own cure is the only repair and
+# a violation that it leaves stops the stage.
+set antennas [check_antennas]
+if {$antennas > 0} {
+  error "routing left $antennas antenna violations"
 }
 
 # Fill every gap in the rows
@@ -655,7 +703,7 @@ if {$violations > 0 || [dict size $faults] > 0} {
 
 # Count the cells added, removed, resized and moved
 set after [dict create]
-set added 0
+set added_cells {}
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
@@ -665,7 +713,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set after $name 1
   if {![dict exists $before $name]} {
-    incr added
+    lappend added_cells $name
     continue
   }
   lassign [dict get $before $name] master location
@@ -682,7 +730,10 @@ foreach name [dict keys $before] {
     incr removed
   }
 }
-puts "Cells added $added, removed $removed, resized $resized, moved $moved; nets routed again $rerouted"
+puts "Cells added [llength $added_cells], removed $removed, resized $resized, moved $moved; nets routed again $rerouted"
+set cell_list [open $build_dir/eco_cells.txt w]
+puts $cell_list [join $added_cells \n]
+close $cell_list
 
 # Write the scan chains and the final views
 set chain_file [open $build_dir/scan_chains.txt w]
@@ -709,7 +760,7 @@ foreach corner {slow typical fast} {
 report_stage_figures final
 report_checks -scene slow -path_delay max -group_path_count 5 -format full_clock_expanded \
   > $build_dir/final_timing.rpt
-report_checks -scene slow -path_delay max -to $endpoints -group_path_count 5 -format full_clock_expanded \
+report_checks -scene slow -path_delay max -to [changed_endpoints] -group_path_count 5 -format full_clock_expanded \
   >> $build_dir/final_timing.rpt
 report_checks -scene fast -path_delay min -group_path_count 5 -format full_clock_expanded \
   >> $build_dir/final_timing.rpt
