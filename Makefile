@@ -229,7 +229,8 @@ $(BUILD)/$(1)/pnr/patch.tcl: $(STAMPS)/$(1)_patch.sha
 	@echo "patch: $(1) against $(call eco_start,$(1))/final.v"
 	@mkdir -p $(BUILD)/$(1)/pnr
 	python3 flow/eco_patch.py --new $(BUILD)/$(1)/syn/scheat_ilx.v --start $(call eco_start,$(1))/final.v \
-	  $(addprefix --lef ,$(CELL_LEF)) --prefix $(1) --out $$@ > $(BUILD)/$(1)/pnr/patch.log 2>&1 \
+	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --lib ,$(CELL_LIBERTY)) --prefix $(1) --out $$@ \
+	  > $(BUILD)/$(1)/pnr/patch.log 2>&1 \
 	  || { cat $(BUILD)/$(1)/pnr/patch.log; exit 1; }
 	@cat $(BUILD)/$(1)/pnr/patch.log
 

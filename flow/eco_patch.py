@@ -2,10 +2,16 @@
 
 import argparse
 import collections
+import gzip
+import hashlib
 import os
 import re
+import subprocess
 import sys
+import tempfile
 
+BITS = 512
+MASK = (1 << BITS) - 1
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 CLOCK_GATE = re.compile(r"^ICG")
 FLOP = re.compile(r"^(DFF|SDF)")
@@ -16,6 +22,7 @@ def parse_arguments():
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--start", required=True, help="netlist of the routed database that the ECO starts from")
     parser.add_argument("--lef", action="append", default=[], help="cell and macro LEFs, for pin directions")
+    parser.add_argument("--lib", action="append", default=[], help="cell Liberty files, for the cells' functions")
     parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets, such as eco1")
     parser.add_argument("--out", required=True, help="Tcl patch for the layout stage")
     return parser.parse_args()
@@ -41,6 +48,29 @@ def pin_directions(lef_files):
                 elif words[0] == "END" and len(words) > 1 and words[1] == master:
                     master = None
     return directions
+
+
+def cell_functions(liberty_files):
+    """Return each cell's output functions, compiled over its input pins."""
+    functions = collections.defaultdict(dict)
+    for liberty_file in liberty_files:
+        opener = gzip.open if liberty_file.endswith(".gz") else open
+        cell = None
+        pin = None
+        with opener(liberty_file, "rt") as liberty:
+            for line in liberty:
+                match = re.match(r"\s*(cell|pin)\s*\(\s*\"?([^\s\")]+)", line)
+                if match:
+                    if match.group(1) == "cell":
+                        cell = match.group(2)
+                    else:
+                        pin = match.group(2)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    functions[cell][pin] = expression
+    return functions
 
 
 def plain(name):
@@ -221,6 +251,142 @@ class Support:
         return self.memo[net]
 
 
+class Signature:
+    """Values that each net takes over random values of the boundary points, many at once as bits."""
+
+    def __init__(self, netlist, functions):
+        self.netlist = netlist
+        self.functions = {cell: {pin: compile(re.sub(r"\b1\b", "MASK", expression), f"{cell}/{pin}", "eval")
+                                 for pin, expression in pins.items()}
+                          for cell, pins in functions.items()}
+        self.memo = {}
+
+    @staticmethod
+    def random_value(key):
+        return int.from_bytes(hashlib.sha512(repr(key).encode()).digest(), "big") & MASK
+
+    def of(self, net):
+        netlist = self.netlist
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            if current not in netlist.driver:
+                self.memo[current] = 0
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            if name == "port" or netlist.is_boundary(name):
+                self.memo[current] = self.random_value(source_key(netlist, current))
+                stack.pop()
+                continue
+            pending = [net for net in netlist.inputs(name) if net not in self.memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            master, pins = netlist.instances[name]
+            values = {input_pin: self.memo[input_net] for input_pin, (input_net, direction) in pins.items() if direction != "OUTPUT"}
+            if master == "assign":
+                value = values["A"]
+            else:
+                if pin not in self.functions.get(master, {}):
+                    sys.exit(f"eco_patch: no Liberty function for {master}/{pin}")
+                value = eval(self.functions[master][pin], {"MASK": MASK}, values) & MASK
+            self.memo[current] = value
+            stack.pop()
+        return self.memo[net]
+
+
+def cone_module(netlist, functions, module, expressions, key_index):
+    """Write the combinational cones of some nets as a module of assignments over the boundary points."""
+    wires = {}
+    lines = []
+    emitted = set()
+
+    def wire(net):
+        if net not in wires:
+            wires[net] = f"w{len(wires)}"
+            stack.append(net)
+        return wires[net]
+
+    stack = []
+    outputs = []
+    for index, expression in enumerate(expressions):
+        if expression[0] == "net":
+            outputs.append(f"  assign s[{index}] = {wire(expression[1])};")
+        else:
+            _, data, enables, held = expression
+            enable = " & ".join(wire(net) for net in enables) or "1'b1"
+            outputs.append(f"  assign s[{index}] = (({enable}) & {wire(data)}) | (~({enable}) & ~{wire(held)});")
+    while stack:
+        net = stack.pop()
+        if net not in netlist.driver:
+            lines.append(f"  assign {wires[net]} = 1'b0;")
+            continue
+        name, _ = netlist.driver[net]
+        if name == "port" or netlist.is_boundary(name):
+            index = key_index.setdefault(source_key(netlist, net), len(key_index))
+            lines.append(f"  assign {wires[net]} = b[{index}];")
+            continue
+        if name in emitted:
+            continue
+        emitted.add(name)
+        master, pins = netlist.instances[name]
+        if master == "assign":
+            lines.append(f"  assign {wire(pins['Y'][0])} = {wire(pins['A'][0])};")
+            continue
+        inputs = {pin: wire(pin_net) for pin, (pin_net, direction) in pins.items() if direction != "OUTPUT"}
+        for pin, (pin_net, direction) in sorted(pins.items()):
+            if direction == "OUTPUT":
+                expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: inputs[match.group(1)], functions[master][pin])
+                expression = re.sub(r"\b([01])\b", r"1'b\1", expression)
+                lines.append(f"  assign {wire(pin_net)} = {expression};")
+    declarations = [f"  wire {name};" for name in wires.values()]
+    return module, declarations + lines + outputs
+
+
+def unproven(new, start, points, functions):
+    """Return the points whose new and start cones a SAT sweep cannot show equal."""
+    key_index = {}
+    modules = [cone_module(new, functions, "new_cones", [point[1] for point in points], key_index),
+               cone_module(start, functions, "start_cones", [point[2] for point in points], key_index)]
+    last = len(points) - 1
+    with tempfile.TemporaryDirectory(prefix="eco_patch_", dir="/tmp") as folder:
+        with open(os.path.join(folder, "miter.v"), "w") as miter:
+            for module, body in modules:
+                miter.write(f"module {module}(input [{len(key_index) - 1}:0] b, output [{last}:0] s);\n")
+                miter.write("\n".join(body) + "\nendmodule\n")
+            miter.write(f"module miter(input [{len(key_index) - 1}:0] b, output [{last}:0] x);\n"
+                        f"  wire [{last}:0] new_value, start_value;\n"
+                        "  new_cones new_cones(.b(b), .s(new_value));\n"
+                        "  start_cones start_cones(.b(b), .s(start_value));\n"
+                        "  assign x = new_value ^ start_value;\nendmodule\n")
+        commands = {
+            "yosys": ["yosys", "-q", "-p", f"read_verilog {folder}/miter.v; hierarchy -top miter; flatten; aigmap; "
+                      f"write_aiger {folder}/miter.aig"],
+            "abc": ["yosys-abc", "-c", f"&r {folder}/miter.aig; &fraig -x; &sat -a -z -C 1000; &w {folder}/swept.aig"],
+        }
+        for tool, command in commands.items():
+            result = subprocess.run(command, capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp"))
+            if result.returncode != 0:
+                sys.exit(f"eco_patch: the {tool} step of the proof failed: {(result.stderr or result.stdout)[-2000:]}")
+
+        # Read the output literals of the swept miter
+        # They follow the header and the latch lines as text, also in binary
+        # AIGER. A literal of 0 is an output proved constant false.
+        with open(os.path.join(folder, "swept.aig"), "rb") as swept:
+            header = swept.readline().split()
+            latches, outputs = int(header[3]), int(header[4])
+            for _ in range(latches):
+                swept.readline()
+            literals = [int(swept.readline()) for _ in range(outputs)]
+    if len(literals) != len(points):
+        sys.exit(f"eco_patch: the proof returned {len(literals)} outputs for {len(points)} points")
+    return {points[index][0] for index, literal in enumerate(literals) if literal != 0}
+
+
 def tcl_word(text):
     return "{" + text + "}" if re.search(r"[\s\[\]$\\{}\";]", text) else text
 
@@ -236,6 +402,9 @@ def main():
     print(f"eco_patch: {arguments.new} has {len(new.instances)} cells, {arguments.start} has {len(start.instances)}")
     new_support = Support(new)
     start_support = Support(start)
+    functions = cell_functions(arguments.lib)
+    new_signature = Signature(new, functions)
+    start_signature = Signature(start, functions)
 
     # Pair the registers by source name
     start_register = {register_base(name): name for name in start.registers()}
@@ -302,16 +471,63 @@ def main():
             sys.exit(f"eco_patch: boundary pin {name}/{key[2]} is not in the start netlist")
         return ["pin", name, key[2]]
 
-    # Compare each register's next state
+    # List the points to compare
     # The next state of a register depends on its D and on the enables of the
     # gates on its clock. Synthesis may move an enable between the two, so a
-    # register has changed only when the boundary points of both together differ.
-    def next_state_support(netlist, support, name, chain):
-        points = set(support.of(netlist.net_of(name, "D")))
-        for gate in chain:
-            points |= support.of(netlist.net_of(gate, "ENA"))
-        return points
+    # register has changed only when the next state that both give together
+    # differs. Its D and the enables are compared too, to find what to copy.
+    def next_state(netlist, name, chain):
+        return ("next", netlist.net_of(name, "D"), [netlist.net_of(gate, "ENA") for gate in chain], netlist.net_of(name, "QN"))
 
+    points = []
+    for base in sorted(set(new_register) & set(start_register)):
+        new_name, start_name = new_register[base], start_register[base]
+        points.append((("next", base), next_state(new, new_name, new_chain[base][0]),
+                       next_state(start, start_name, start_chain[base][0])))
+        points.append((("D", base), ("net", new.net_of(new_name, "D")), ("net", start.net_of(start_name, "D"))))
+    for gate, start_gate in sorted(gate_pair.items()):
+        if gate in new.instances:
+            points.append((("ENA", gate), ("net", new.net_of(gate, "ENA")), ("net", start.net_of(start_gate, "ENA"))))
+    for name, (master, pins) in sorted(new.instances.items()):
+        if master.startswith("fakeregfile"):
+            for pin, (net, direction) in sorted(pins.items()):
+                if direction == "INPUT" and "clk" not in pin:
+                    points.append((("pin", name, pin), ("net", net), ("net", start.net_of(name, pin))))
+    for port, direction in sorted(new.ports.items()):
+        if direction == "output" and not port.startswith("scan_out"):
+            points.append((("port", port), ("net", port), ("net", port)))
+
+    # Compare each point by its boundary points, by random values, and by a proof
+    # Random values show most changes at once. A change that only a rare
+    # combination of inputs shows, such as a new command code, is left to a
+    # SAT sweep of both cones, which runs on the points that look unchanged.
+    # A point that the sweep cannot decide counts as changed, and copying its
+    # cone is always safe.
+    def support_and_value(netlist, support, signature, expression):
+        if expression[0] == "net":
+            return support.of(expression[1]), signature.of(expression[1])
+        _, data, enables, held = expression
+        points = set(support.of(data))
+        enable = MASK
+        for net in enables:
+            points |= support.of(net)
+            enable &= signature.of(net)
+        value = (enable & signature.of(data)) | (~enable & ~signature.of(held) & MASK)
+        return points, value
+
+    changed_points = set()
+    look_alike = []
+    for point in points:
+        if (support_and_value(new, new_support, new_signature, point[1])
+                != support_and_value(start, start_support, start_signature, point[2])):
+            changed_points.add(point[0])
+        else:
+            look_alike.append(point)
+    proved_changed = unproven(new, start, look_alike, functions)
+    changed_points |= proved_changed
+    print(f"eco_patch: {len(changed_points)} of {len(points)} points changed, {len(proved_changed)} of them found by the proof")
+
+    # Find the changed sinks
     changed = []
     changed_gates = set()
     faults = []
@@ -319,21 +535,18 @@ def main():
         chain, root = new_chain[base]
         mapped = [gate_pair.get(gate) for gate in chain] + [root]
         if base in start_register:
-            before = next_state_support(start, start_support, start_register[base], start_chain[base][0])
-            after = next_state_support(new, new_support, new_register[base], chain)
-            if before == after:
+            if ("next", base) not in changed_points:
                 continue
             if mapped != start_chain[base][0] + [start_chain[base][1]]:
                 faults.append(f"{base} is clocked through {chain} in the new netlist and {start_chain[base][0]} in the start netlist")
                 continue
-            new_data = new.net_of(new_register[base], "D")
-            if new_support.of(new_data) != start_support.of(start.net_of(start_register[base], "D")):
-                changed.append((("pin", start_register[base], "D"), new_data))
+            if ("D", base) in changed_points:
+                changed.append((("pin", start_register[base], "D"), new.net_of(new_register[base], "D")))
         elif None in mapped:
             faults.append(f"new register {base} is clocked through {chain}, a gate that the start netlist lacks")
             continue
         for gate in chain:
-            if new_support.of(new.net_of(gate, "ENA")) == start_support.of(start.net_of(gate_pair[gate], "ENA")):
+            if ("ENA", gate) not in changed_points:
                 continue
             if new_direct[gate] - set(added) != start_direct[gate_pair[gate]]:
                 faults.append(f"gate {gate} has a new enable but clocks other registers than {gate_pair[gate]}")
@@ -345,20 +558,17 @@ def main():
             print(f"eco_patch: {fault}")
         sys.exit(f"eco_patch: {len(faults)} changed registers cannot take their new logic on the start netlist's clocks")
 
-    # Compare macro inputs and output ports
-    for name, (master, pins) in sorted(new.instances.items()):
-        if master.startswith("fakeregfile"):
-            for pin, (net, direction) in sorted(pins.items()):
-                if direction == "INPUT" and "clk" not in pin and new_support.of(net) != start_support.of(start.net_of(name, pin)):
-                    changed.append((("pin", name, pin), net))
+    # Move changed macro inputs and output ports
     # A changed output keeps its port buffer, whose input takes the new logic.
-    for port, direction in sorted(new.ports.items()):
-        if direction == "output" and not port.startswith("scan_out") and new_support.of(port) != start_support.of(port):
-            buffer, _ = start.driver[port]
-            if buffer != "port" and start.instances[buffer][0].startswith("BUF") and len(start.loads[port]) == 1:
-                changed.append((("pin", buffer, "A"), port))
-            else:
-                changed.append((("port", port), port))
+    for label in sorted(point for point in changed_points if point[0] == "pin"):
+        changed.append((label, new.net_of(label[1], label[2])))
+    for label in sorted(point for point in changed_points if point[0] == "port"):
+        port = label[1]
+        buffer, _ = start.driver[port]
+        if buffer != "port" and start.instances[buffer][0].startswith("BUF") and len(start.loads[port]) == 1:
+            changed.append((("pin", buffer, "A"), port))
+        else:
+            changed.append((("port", port), port))
     print(f"eco_patch: {len(changed)} sinks changed their fan-in")
     kinds = collections.Counter(register_base(sink[1]).rsplit(".", 1)[-1].split("[")[0] if sink[0] == "pin" else sink[0] for sink, _ in changed)
     for kind, count in sorted(kinds.items()):
