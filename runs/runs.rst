@@ -65,5 +65,14 @@ area.
      - 43 edges
      - 0
      - 9,416 of 22,209
+   * - ECO 1 on revision A (ECO 1, Skip Rows on the Routed Revision A)
+     - 59f6598
+     - routed ECO and GDS; sign-off frozen, placement, routing, equiv, slack and electrical PASS
+     - +48.5 ps
+     - 0
+     - +4.9 ps
+     - 161 edges
+     - 0
+     - 9,491 of 22,209
 
 ``signoff.csv`` holds the figures of the last whole run, written by ``make signoff SIGNOFF_FLAGS=--record``.
