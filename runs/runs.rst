@@ -74,5 +74,14 @@ area.
      - 161 edges
      - 0
      - 9,491 of 22,209
+   * - ECO 2 on ECO 1 (ECO 2, High-Water Flag on the Routed ECO 1)
+     - 59f6598
+     - routed ECO and GDS; sign-off frozen, placement, routing, equiv, slack and electrical PASS
+     - +48.4 ps
+     - 0
+     - +4.9 ps
+     - 135 edges
+     - 0
+     - 9,573 of 22,209
 
 ``signoff.csv`` holds the figures of the last whole run, written by ``make signoff SIGNOFF_FLAGS=--record``.
