@@ -10,13 +10,15 @@ Patch
 -----
 
 The patch generator pairs registers by their source names and clock gates by the registers that they clock.
-A register has changed when the boundary points of its D and of the enables on its clock path differ between
-the two netlists, so that an enable that synthesis moved between a gate and a D mux is not a change. It
-found 108 changed sinks and 16 new registers, and copied their fan-in cones back to registers, ports and
-macro pins::
+A register has changed when the next state that its D and the enables on its clock path give together
+differs between the two netlists, so that an enable that synthesis moved between a gate and a D mux is not a
+change. Points are compared by the boundary points of their cones, by random values, and by a SAT sweep of
+the cones that still look alike. It found 108 changed sinks and 16 new registers, and copied their fan-in
+cones back to registers, ports and macro pins::
 
    eco_patch: 16 new registers, 0 registers gone
    eco_patch: paired 1036 of 1062 clock gates, 26 gates clock registers that the start netlist gates otherwise
+   eco_patch: 1292 of 25557 points changed, 0 of them found by the proof
    eco_patch: 108 sinks changed their fan-in
    eco_patch:     60 clockgate
    eco_patch:     12 slot_ctrl_q
