@@ -118,18 +118,3 @@ sim: $(SIM_DIR)/kit_cells.v
 	  fi; \
 	done; \
 	test $$failed -eq 0
-
-# Hand-off timing views and abstract, one layout session for each corner
-VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
-VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/scheat_ilx_$(corner).lib)
-
-$(eval $(call content_stamp,views,$(PNR_DIR)/finish.done $(PNR_SHARED) flow/views.tcl $(SDC_FUNC),))
-
-$(VIEWS_DIR)/scheat_ilx_%.lib: $(STAMPS)/views.sha
-	@echo "views: $* timing view"
-	@mkdir -p $(VIEWS_DIR)
-	$(PNR_ENV) VIEW_CORNER=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	  $(LAYOUT) -exit -no_init -threads $(THREADS) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl
-
-$(VIEWS_DIR)/scheat_ilx.lef: $(VIEWS_DIR)/scheat_ilx_typical.lib
