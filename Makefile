@@ -36,6 +36,7 @@ endef
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/views.mk
 
 .PHONY: $(PNR_STAGES)
 
@@ -85,22 +86,6 @@ picture: $(PNR_DIR)/finish.done
 	  LAYOUT_DEF=$(abspath $(FINAL_DEF)) LAYOUT_PNG=$(abspath $(PICTURE_DIR))/final.png \
 	  openroad -exit -no_init flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 || { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }
 
-# Hand-off views of the routed design
-HANDOFF := $(VIEW_LIBERTY) $(VIEWS_DIR)/scheat_ilx.lef $(addprefix $(VIEWS_DIR)/scheat_ilx,.gds .v .spef _func.sdc _shift.sdc)
-
-$(VIEWS_DIR)/scheat_ilx.gds: $(FINAL_GDS)
-$(VIEWS_DIR)/scheat_ilx.v: $(PNR_DIR)/finish.done
-$(VIEWS_DIR)/scheat_ilx.spef: $(PNR_DIR)/finish.done
-$(VIEWS_DIR)/scheat_ilx.gds $(VIEWS_DIR)/scheat_ilx.v $(VIEWS_DIR)/scheat_ilx.spef:
-	@mkdir -p $(VIEWS_DIR)
-	cp $(PNR_DIR)/final$(suffix $@) $@
-
-$(VIEWS_DIR)/scheat_ilx_%.sdc: constraints/scheat_ilx_%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-views: $(HANDOFF)
-
 # Sign-off runs, each in its own folder
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
@@ -114,22 +99,30 @@ coverage:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-# Whole sign-off and the project's own checks on the routed design
-# Every check runs even when one before it fails, and the target fails if any did.
-FINAL_NETLIST := $(PNR_DIR)/final.v
+# Whole sign-off and the project's own checks on each routed revision
+# Every check runs even when one before it fails, and the target fails if any did. The own checks of a
+# revision take its routed netlist, DEF, scan chains and RTL.
+SIGNOFF_REVISIONS := A eco1 eco2
 OWN_CHECKS := scan-sim xcheck targets
-OWN_CHECK_VARIABLES := SCAN_NETLIST=$(FINAL_NETLIST) XCHECK_NETLIST=$(FINAL_NETLIST) TARGET_DEF=$(FINAL_DEF) \
-  TARGET_NETLIST=$(FINAL_NETLIST) TEST_DIR=$(BUILD)/tests-final
+revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
+revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(1)/pnr)
+revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
+own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
+  XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
+  TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
+  TEST_DIR=$(BUILD)/tests-$(1)
 
 SIGNOFF_FLAGS ?=
 
-signoff: $(HANDOFF) $(PLACED_DEF) $(EQ_DIR)/synth.pass
+signoff: views $(PLACED_DEF) $(EQ_DIR)/synth.pass eco1 eco2
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	for check in $(OWN_CHECKS); do \
-	  echo "own check $$check on the routed design"; \
-	  $(MAKE) --no-print-directory $$check $(OWN_CHECK_VARIABLES) || { echo "own check $$check: FAILED"; failed=$$((failed + 1)); }; \
-	done; \
+	$(foreach revision,$(SIGNOFF_REVISIONS),\
+	  echo "sign-off of revision $(revision)"; \
+	  signoff run $(call revision_config,$(revision)) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  $(foreach check,$(OWN_CHECKS) check-views-$(revision),\
+	    echo "own check $(check) on the routed $(revision)"; \
+	    $(MAKE) --no-print-directory $(check) $(call own_check_variables,$(revision)) \
+	      || { echo "own check $(check) on $(revision): FAILED"; failed=$$((failed + 1)); };)) \
 	echo "sign-off and own checks: $$failed failed"; \
 	test $$failed -eq 0
 
@@ -139,6 +132,7 @@ TEST_DIR ?= $(BUILD)/tests
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 XCHECK_NETLIST ?= $(NETLIST)
+XCHECK_RTL ?= $(RTL_FILES)
 TARGET_DEF ?= $(PLACED_DEF)
 TARGET_NETLIST ?= $(SCAN_NETLIST)
 CLOCK_GATE_MODELS := tests/models/clock_gate_cells.v
@@ -166,7 +160,7 @@ scan-sim: $(SCAN_NETLIST) $(CELL_MODELS)
 # Reset from all-X, the RTL and the synthesized netlist, with both reset orders
 # The separate runs release the core while the ring is still unknown.
 XCHECK_RUNS := rtl rtl-separate netlist netlist-separate
-xcheck_sources = $(if $(filter rtl%,$(1)),$(RTL_FILES),$(XCHECK_NETLIST))
+xcheck_sources = $(if $(filter rtl%,$(1)),$(XCHECK_RTL),$(XCHECK_NETLIST))
 xcheck_libraries = $(if $(filter rtl%,$(1)),,$(CELL_MODELS)) $(CLOCK_GATE_MODELS)
 xcheck_plusargs = +ring_read $(if $(filter %-separate,$(1)),+separate)
 
@@ -223,7 +217,7 @@ $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/scan_stitch.done
 define eco_layout
 $(call eco_rtl,$(1)): $(BUILD)/$(1)/src/design.json ;
 
-$(addprefix $(BUILD)/$(1)/pnr/,final.v final.def scan_chains.txt eco_placed.odb): $(BUILD)/$(1)/pnr/eco.done
+$(addprefix $(BUILD)/$(1)/pnr/,final.odb final.v final.def final.spef scan_chains.txt eco_placed.odb): $(BUILD)/$(1)/pnr/eco.done
 
 $(BUILD)/$(1)/pnr/patch.tcl: $(STAMPS)/$(1)_patch.sha
 	@echo "patch: $(1) against $(call eco_start,$(1))/final.v"
