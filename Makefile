@@ -20,7 +20,8 @@ XBAR_STAGES ?=
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
 
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
-  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco1 eco2 eco1-picture eco2-picture
+  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco1 eco2 eco1-picture eco2-picture \
+  $(foreach revision,eco1 eco2,$(addprefix $(revision)-,bench mutants coverage early))
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -98,6 +99,23 @@ coverage:
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+# The same function checks on the patched copies, and the early check on their synthesized netlists
+define eco_checks
+$(1)-bench: $(BUILD)/$(1)/src/design.json
+	signoff run signoff/scheat_ilx_$(1).toml --only lock,design,bench --out $(BUILD)/signoff-$(1)-bench
+
+$(1)-mutants: $(BUILD)/$(1)/src/design.json
+	signoff run signoff/scheat_ilx_$(1).toml --only mutants --out $(BUILD)/signoff-$(1)-mutants
+
+$(1)-coverage: $(BUILD)/$(1)/src/design.json
+	signoff run signoff/scheat_ilx_$(1).toml --only coverage --out $(BUILD)/signoff-$(1)-coverage
+
+$(1)-early: $(BUILD)/$(1)/syn/scheat_ilx.v
+	signoff run signoff/scheat_ilx_$(1).toml --early $(BUILD)/$(1)/syn/scheat_ilx.v --out $(BUILD)/signoff-$(1)-early
+endef
+
+$(foreach revision,eco1 eco2,$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
