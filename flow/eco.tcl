@@ -152,6 +152,52 @@ puts "Moved [llength $patch_sinks] sinks to their new logic"
 # The walk starts at the sinks' old nets and goes back through cells whose
 # every output is unread. Registers, clock gates and macros stay.
 set removed_logic 0
+
+# Start the walk at cells that the layout left without a load as well
+# Revision A's scan stitching moved scan_out from the buffers that synthesis
+# gave it to the chain ends, and left those buffers and their tie cell unread.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL|FILLER)} [$master getName]]} {
+    continue
+  }
+  set unread 1
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$pin_net getBTerms]] > 0} {
+        set unread 0
+      }
+      foreach other [$pin_net getITerms] {
+        if {[$other isInputSignal]} {
+          set unread 0
+        }
+      }
+    } else {
+      lappend inputs [$pin_net getName]
+    }
+  }
+  if {!$unread} {
+    continue
+  }
+  puts "Removing [$inst getName] ([$master getName]), which drives nothing"
+  foreach iterm [$inst getITerms] {
+    set pin_net [$iterm getNet]
+    if {$pin_net ne "NULL" && [$iterm isOutputSignal]} {
+      odb::dbNet_destroy $pin_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach input $inputs {
+    dict set ::touched $input 1
+  }
+  lappend old_nets {*}$inputs
+  incr removed_logic
+}
 while {[llength $old_nets] > 0} {
   set old_nets [lassign $old_nets name]
   set net [$block findNet $name]
@@ -175,7 +221,7 @@ while {[llength $old_nets] > 0} {
     continue
   }
   set master [$driver getMaster]
-  if {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL)} [$master getName]]} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL)} [$master getName]]} {
     continue
   }
   set outputs {}
