@@ -83,7 +83,8 @@ records.
        S = 61, not just above 48.
      - minor
      - The specification states the window, the entries held and the flag threshold in those terms.
-     - bench skew (45, 46, 56 and 57 words). The ECO 2 flag itself is not covered until ECO 2 is made.
+     - bench skew (45, 46, 56 and 57 words), and in the B stepping the flag at 48 and 49 entries (skews of 45
+       and 46 words)
    * - R10
      - The clock root pin sat between lanes 5 and 6, where macro 5 covers the south edge and blocks M1 to M4.
      - minor
@@ -103,7 +104,7 @@ records.
      - minor
      - ECO 1 detects skip words on the read registers, estimated at about 400 new cells, and whitespace is
        kept near the read registers and entry flags.
-     - not covered, because ECO 1 has not been made
+     - ECO 1 run record (16 new flops, cells added and moved)
    * - S1
      - A member lane of a released port stops. The reads stop, no sync row comes and nothing ends the release,
        so the port can never take the map that leaves the lane out.
@@ -157,8 +158,9 @@ records.
      - serious
      - The flag is cleared by a flag commit (target 5) with a mask of ports, which touches no map, port state
        or lane, and is refused while the reload flag is high.
-     - bench commits and ring_reset of the B stepping (flag commits while released, after a ring reset, and
-       while reloading)
+     - bench commits, ring_reset and core_reset of the B stepping (flag commits naming other ports, a flag
+       commit after a ring reset with no gap in the rows, a flag commit refused while reloading). A flag commit
+       during a hunt at a skew of 54 words is not tested.
    * - E3
      - Every deskew time-out sets the flag, whatever the skew, so "sets from a skew of 46 words" does not tell
        what a set flag means.
@@ -172,12 +174,13 @@ records.
      - minor
      - The plan says that such an event merges into the one already read, and that a set wins in the cycle of
        the clear.
-     - bench commits of the B stepping (clear meeting a set)
+     - flag proof (``make flag-proof``), because the ring's snapshot cannot show the one cycle in which a set
+       and a clear meet, and bench commits of the B stepping
    * - E5
      - After a clearing commit a read can still return 1 for a snapshot round trip, with no bound given.
      - minor
      - The interface gives the bound, 16 ring cycles after COMMIT bit 0 falls.
-     - bench ring of the B stepping (reads after a flag commit)
+     - bench ring of the B stepping (a read in every ring cycle after a flag commit)
    * - E6
      - With the map commit as the clear, it is not defined which map's members count in the cycle of the clear.
      - minor
@@ -188,7 +191,7 @@ records.
        clears the flag.
      - minor
      - Reworded: a commit aborted by a core reset leaves the flag clear.
-     - bench core_reset of the B stepping
+     - bench core_reset of the B stepping (a flag commit aborted by a core reset)
    * - E8
      - The list of rules that drop words does not gain the skip rule, so a bench written from it counts a
        dropped skip row as lost.
@@ -205,11 +208,12 @@ records.
        port's row does not hold port p's values in a dropped cycle.
      - minor
      - Reworded: the rule applies to the words as read, and each slot keeps the last row that it showed.
-     - bench reconfig of the B stepping (skip rows around a swap)
+     - bench reconfig of the B stepping (lane 8 into and out of port 2 with rows in flight, port 2 onto port 1's
+       old slots at a sync row of skip words), bench receiver (skip words in place of sync words)
    * - E11
      - The clock-gate leaf of the four new flags was not named, and they must be clocked in every cycle in
        which a set or a clear can happen.
      - minor
      - The flags are on the ungated core clock, so they take every edge, and the ECO 2 run record names the
        leaves.
-     - ECO 2 run record, equivalence of the ECO 2 netlist
+     - ECO 2 run record, equivalence of the ECO 2 netlist, flag proof
