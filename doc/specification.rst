@@ -8,7 +8,7 @@ lanes of each bonded port and places up to four ports onto twelve output slots f
 NPU carries four copies, one per SerDes group. All data paths run on ``core_clk`` at 1.0625 GHz
 (941.176 ps), which is the lane rate of 53.125 Gb/s over 50. A register ring on a separate asynchronous
 ``ring_clk`` (125 MHz) programs the port maps and reads the error counters. The block is one flat
-hardened level in ASAP7, with about 55,000 placed cells and twelve register-file macros in a strip five
+hardened level in ASAP7, with 61,608 placed cells in revision A and twelve register-file macros in a strip five
 times as long as it is tall.
 
 The ports, the ring frame and the registers are given in Scheat-ILX Interface.
@@ -546,7 +546,8 @@ The twelve macros take 12 x 8.36 x 28 = 2,809 um². The plan expected about 35,5
 cells at ``XBAR_STAGES`` = 1 and 45,676 at 2, and a trial placement of each gave 53,592 and 55,415 cells (run
 record First synthesis and crossbar depth). ``XBAR_STAGES`` is set to 1, which comes nearest the planned size,
 and the planned size is corrected to about 60,000 placed cells after scan, the clock tree and hold repair.
-Nothing was added or removed to reach a size.
+Nothing was added or removed to reach a size. The routed revision A holds 61,608 placed cells, sign-off's count
+of standard cells without the macros, taps and fill (run record RTL Freeze and the Frozen Outline).
 
 At RTL freeze the synthesized cells take 7,195 um² besides the macros. At a starting utilization of 45% the
 core needs (7,195 + 2,809) / 0.45 = 22,231 um², which at an aspect of 5:1 is about 333 x 67 um. The core is
