@@ -103,7 +103,8 @@ Check seen to fail
 
 ``make check-views-damaged`` runs the check on a small hand-made block in ``tests/cases/views_pin_removed``,
 whose abstract lacks ``slot_valid[1]`` and is one row (0.27 um) lower than its DEF, and whose fast view carries
-the slow delays. It failed in both tools, as it must::
+the slow delays. It failed in both tools, as it must, and the make target failed with it. The layout tool's
+session printed::
 
    check_views: FAIL  abstract size 20.160 x 9.450 um, routed die 20.160 x 9.720 um
    check_views: FAIL  pins of the routed DEF missing from the abstract: 1 {slot_valid[1]}
@@ -112,7 +113,6 @@ the slow delays. It failed in both tools, as it must::
    check_views: FAIL  pins of scheat_ilx_fast that differ from the abstract: 1 {slot_valid[1] not in the abstract}
    check_views: FAIL  clock to slot_*: slow 300.0, typical 210.0, fast 300.0 ps
    check_views: 15 passed, 8 failed
-   check-views: laypnr FAILED (exit 1), see build/views/damaged/laypnr.log
 
 Run by hand, the check stopped at the file and exited 1 on a views folder that does not exist (``cannot read
 .../scheat_ilx.lef: no such file``, in the layout tool) and on a slow view cut after 40 lines (``cannot read
