@@ -2,9 +2,10 @@ Hand-off Views of Revision A
 ============================
 
 The hand-off views of revision A were built from its routed layout in ``build/pnr`` with the new make include
-for the views of each revision, and read back with the new check. The make include is not yet included by the
-Makefile, so both ran as ``make -f Makefile -f tools/views.mk views-A check-views-A THREADS=4 -j3`` at commit
-293de43, while a whole sign-off of revision A ran beside them. Each layout session took at most 1.1 GB, and
+for the views of each revision, and read back with the new check. At commit 293de43 the Makefile did not yet
+include it, so both ran as ``make -f Makefile -f tools/views.mk views-A check-views-A THREADS=4 -j3``, while a
+whole sign-off of revision A ran beside them. From commit b3fad79 on, ``make views`` builds the views of every
+revision and ``make signoff`` reads each revision's views back. Each layout session took at most 1.1 GB, and
 three ran at once.
 
 What was built
