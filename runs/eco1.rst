@@ -31,7 +31,9 @@ The 60 clock gates are those of ``slot_data_q``, five a slot, whose enables now 
 gates clock registers that revision A's synthesis fed through a D mux instead, and none of those registers
 changed.
 
-The stage sweeps 371 cells of the old cones, seats each new flop beside its nearest sibling, places the
+The stage sweeps 384 cells: 371 of the old cones, and the 13 that revision A's scan stitching had left
+without a load, the twelve ``BUFx2`` that drove ``scan_out`` from a tie cell and that tie cell (run record RTL
+Freeze and the Frozen Outline). It then seats each new flop beside its nearest sibling, places the
 copied cells in the free sites nearest their logic with every other cell locked, and stitches each flop
 between two neighbouring flops of its own clock. The skip flags hang on their lanes' gated leaves and the
 read banks on a leaf of the ungated core clock beside slot 5:
@@ -67,15 +69,19 @@ on to routing. The skip path itself had +60.8 ps::
 
 On the global routes the changed logic read -95.6 ps, because the copied select cones of the slots take
 detours in the crowded band above the macros. A second repair on the global routes gave +21.7 ps before
-detailed routing. After extraction the worst changed endpoint had +114.2 ps (slot 1's ``slot_ctrl_q`` from
-its ``select_source``). Sign-off's worst setup path is now a lane 11 buffer count, 1.7 ps short of revision A's
-worst, and hold keeps revision A's worst path and margin::
+detailed routing. Sign-off's worst setup path is now a lane 11 buffer count, 1.8 ps short of revision A's
+worst. The worst hold path is a scan shift path between two registers of the reconfiguration controller, 0.4
+ps short of revision A's worst::
 
-   setup/func/SS  0.048456 ns, g_lane[11].u_deskew_buffer.read_pointer[1]$_SDFF_PP0_/QN to
+   setup/func/SS  0.048439 ns, g_lane[11].u_deskew_buffer.read_pointer[1]$_SDFF_PP0_/QN to
                   g_lane[11].u_deskew_buffer.count[6]$_SDFF_PP0_/D
-   hold/func/FF   0.004876 ns, g_lane[2].u_deskew_buffer.entry_flags[19][2]$_DFFE_PP_/QN to
-                  g_lane[2].u_deskew_buffer.entry_flags[44][2]$_DFFE_PP_/SI
-   output_setup/func/SS 0.15287 ns, output_hold/func/FF 0.045279 ns
+   hold/func/FF   0.004435 ns, u_reconfig.decoded_source[2]$_DFFE_PP_/QN to
+                  u_reconfig.source_table[61]$_SDFFE_PP0P_/SI
+   output_setup/func/SS 0.15243 ns, output_hold/func/FF 0.046518 ns
+
+That hold path touches no changed cell. The router moved its wires beside the copied cones, and the stage
+repairs hold only on the endpoints of the changed logic, so it was left at +4.4 ps. The margin that revision A
+kept at FF is therefore 0.5 ps smaller in ECO 1, and all hold paths still meet.
 
 .. list-table::
    :header-rows: 1
@@ -85,19 +91,22 @@ worst, and hold keeps revision A's worst path and margin::
      - ECO 1
    * - Setup WNS, sign-off, func SS
      - +50.2 ps
-     - +48.5 ps
+     - +48.4 ps
    * - Hold WNS, sign-off, FF
      - +4.9 ps
-     - +4.9 ps
+     - +4.4 ps
    * - Setup WNS and TNS, flow's extraction
      - +38.7 ps, 0
-     - +38.3 ps, 0
+     - +38.2 ps, 0
    * - Hold WNS, flow's extraction
      - +5.6 ps
-     - +5.4 ps
-   * - Cells, flow's count
+     - +4.9 ps
+   * - Cells, flow's count without taps, fill and tie cells
      - 60,839
-     - 61,715
+     - 61,703
+   * - Placed cells, sign-off's count
+     - 61,608
+     - 62,471
    * - Flops
      - 10,972
      - 10,988
@@ -111,7 +120,7 @@ worst, and hold keeps revision A's worst path and margin::
      - 0
      - 0
 
-The stage took the wires off 3,018 nets. Sign-off counts 4,707 nets whose wiring changed, because the
+The stage took the wires off 3,018 nets. Sign-off counts 4,910 nets whose wiring changed, because the
 router also moves wires of neighbouring nets.
 
 .. list-table:: Changes to revision A's layout, as sign-off counts them
@@ -123,10 +132,10 @@ router also moves wires of neighbouring nets.
      - Cells moved
      - Nets routed again
    * - 1,249
-     - 373
+     - 386
      - 354
      - 27
-     - 4,707
+     - 4,910
 
 Congestion
 ----------
@@ -158,19 +167,9 @@ What Failed on the Way
   sibling first.
 * The layout viewer drew no highlight in an off-screen picture, so the picture is drawn with KLayout.
 
-Not Checked Here
-----------------
+Sign-off
+--------
 
-Two partial sign-off runs passed on this result::
-
-   PASS  placement    4 of 4 items passed
-   PASS  frozen       7 of 7 items passed
-         note: clock_tree: frozen.except allows 16 changes
-   PASS  equiv        6 of 6 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  slack        36 of 36 items passed
-
-The equivalence tool proved the routed netlist equal to the patched RTL, and the project's scan shift check
-passed on it (``SCAN PASS``, 10,988 flops in twelve chains). The whole sign-off run, with DRC, LVS, IR drop,
-the gate-level bench, the crossing check and the ``cells_moved`` goal, was not run here.
+The whole sign-off run of ECO 1 in the clean run of release 1.0 (commit 269edd3, run record Release 1.0)
+passed every check with the release bars, and the project's scan shift, reset, target and view read-back
+checks passed on the routed netlist. Its figures are in ``runs/signoff.csv`` under ``scheat_ilx_eco1``.

@@ -61,15 +61,19 @@ Timing
 ------
 
 Placed and unrepaired, the changed logic missed by 176.7 ps. The placement repair gave +55.9 ps over its 79
-endpoints, the global routes read -73.5 ps, and the second repair gave +26.0 ps before detailed routing.
-After extraction the worst changed endpoint had +290.6 ps. At sign-off the worst setup and hold paths are
-those of ECO 1, and the hold margin of revision A is kept::
+endpoints, the design's worst slack on the global routes was -61.7 ps, and the second repair gave +26.0 ps
+before detailed routing. At sign-off the worst setup and hold paths are those of ECO 1::
 
-   setup/func/SS  0.048423 ns, g_lane[11].u_deskew_buffer.read_pointer[1]$_SDFF_PP0_/QN to
+   setup/func/SS  0.048405 ns, g_lane[11].u_deskew_buffer.read_pointer[1]$_SDFF_PP0_/QN to
                   g_lane[11].u_deskew_buffer.count[6]$_SDFF_PP0_/D
-   hold/func/FF   0.004876 ns, g_lane[2].u_deskew_buffer.entry_flags[19][2]$_DFFE_PP_/QN to
-                  g_lane[2].u_deskew_buffer.entry_flags[44][2]$_DFFE_PP_/SI
-   output_setup/func/SS 0.14542 ns, output_hold/func/FF 0.045672 ns
+   hold/func/FF   0.003892 ns, u_reconfig.decoded_source[2]$_DFFE_PP_/QN to
+                  u_reconfig.source_table[61]$_SDFFE_PP0P_/SI
+   output_setup/func/SS 0.14854 ns, output_hold/func/FF 0.04643 ns
+
+The hold path is the scan shift path that ECO 1 already left at +4.4 ps. It touches no changed cell, and the
+router moved its wires again beside ECO 2's cells near the reconfiguration registers, where the stage's hold
+repair does not look. Revision A's hold margin at FF is therefore 1.0 ps smaller in ECO 2, and all hold paths
+still meet.
 
 .. list-table::
    :header-rows: 1
@@ -78,20 +82,23 @@ those of ECO 1, and the hold margin of revision A is kept::
      - ECO 1
      - ECO 2
    * - Setup WNS, sign-off, func SS
-     - +48.5 ps
+     - +48.4 ps
      - +48.4 ps
    * - Hold WNS, sign-off, FF
-     - +4.9 ps
-     - +4.9 ps
+     - +4.4 ps
+     - +3.9 ps
    * - Setup WNS and TNS, flow's extraction
-     - +38.3 ps, 0
+     - +38.2 ps, 0
      - +38.2 ps, 0
    * - Hold WNS, flow's extraction
-     - +5.4 ps
-     - +5.6 ps
-   * - Cells, flow's count
-     - 61,715
-     - 62,570
+     - +4.9 ps
+     - +4.2 ps
+   * - Cells, flow's count without taps, fill and tie cells
+     - 61,703
+     - 62,543
+   * - Placed cells, sign-off's count
+     - 62,471
+     - 63,311
    * - Flops
      - 10,988
      - 11,000
@@ -100,7 +107,7 @@ those of ECO 1, and the hold margin of revision A is kept::
      - 5.1%
    * - Global route edges over adjusted capacity
      - 161
-     - 135, none short of tracks
+     - 129, none short of tracks
    * - Routing violations
      - 0
      - 0
@@ -113,11 +120,11 @@ those of ECO 1, and the hold margin of revision A is kept::
      - Cells resized
      - Cells moved
      - Nets routed again
-   * - 1,215
+   * - 1,200
      - 360
-     - 357
-     - 81
-     - 5,707
+     - 364
+     - 58
+     - 5,553
 
 Congestion
 ----------
@@ -128,9 +135,9 @@ Congestion
 The added cells form two groups. The high-water compares, the flags and the core's commit logic lie east of
 the centre beside the reconfiguration registers above macros 8 and 9, in the hot spot. The ring node's
 commit logic lies near x = 105 um, and a trail of snapshot and ring copy logic runs to the ring node at the
-west end. Global routing left 135 edges above the adjusted capacity, 71 of them in the hot spot and the rest
-around the ring node's group, the worst at 1.8 times its adjusted capacity. All had free tracks, and detailed
-routing finished with no violation.
+west end. Global routing left 129 edges above the adjusted capacity. In the first build of this stage, which
+left 135, 71 of them lay in the hot spot and the rest around the ring node's group, the worst at 1.8 times its
+adjusted capacity. All had free tracks, and detailed routing finished with no violation.
 
 What Failed on the Way
 ----------------------
@@ -145,19 +152,9 @@ What Failed on the Way
 * An early run seated the snapshot bits by their logic, 136 um from their siblings, and the global routes
   then read -0.6 ps of hold. Seating each flop beside a sibling cured it, as in ECO 1.
 
-Not Checked Here
-----------------
+Sign-off
+--------
 
-Two partial sign-off runs passed on this result::
-
-   PASS  placement    4 of 4 items passed
-   PASS  frozen       7 of 7 items passed
-         note: clock_tree: frozen.except allows 12 changes
-   PASS  equiv        6 of 6 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  slack        36 of 36 items passed
-
-The project's scan shift check passed on the routed netlist (``SCAN PASS``, 11,000 flops in twelve chains).
-The whole sign-off run, with DRC, LVS, IR drop, the gate-level bench, the crossing check and the
-``cells_moved`` goal, was not run here.
+The whole sign-off run of ECO 2 in the clean run of release 1.0 (run record Release 1.0) passed every check
+with the release bars, and the project's scan shift, reset, target, view read-back and flag proof checks
+passed on the routed netlist. Its figures are in ``runs/signoff.csv`` under ``scheat_ilx_eco2``.

@@ -83,5 +83,33 @@ area.
      - 135 edges
      - 0
      - 9,573 of 22,209
+   * - ECO 1 with the dead-cell sweep, recorded (Release 1.0)
+     - 7a561c3
+     - whole sign-off with ``--record``, PASS
+     - +48.4 ps
+     - 0
+     - +4.4 ps
+     - 161 edges
+     - 0
+     - 9,490 of 22,209
+   * - ECO 2 on that ECO 1, recorded (Release 1.0)
+     - 7a561c3
+     - whole sign-off with ``--record``, PASS
+     - +48.4 ps
+     - 0
+     - +3.9 ps
+     - 129 edges
+     - 0
+     - 9,572 of 22,209
+   * - Release 1.0, all three revisions from a clean checkout (Release 1.0)
+     - 269edd3
+     - ``make signoff`` with ``--release``, PASS for all three; own checks pass
+     - +50.2, +48.4, +48.4 ps
+     - 0
+     - +4.9, +4.4, +3.9 ps
+     - 43, 161, 129 edges
+     - 0
+     - as above
 
-``signoff.csv`` holds the figures of the last whole run, written by ``make signoff SIGNOFF_FLAGS=--record``.
+``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
+release bars compares its figures with them and cannot write them.
