@@ -694,6 +694,127 @@ ring is in reset and until the next snapshot arrives, and then shows the core's 
 flops (four flags, four snapshot bits and four ring copy bits) and a decode of target 5 on both sides of the
 commit handshake.
 
+Spare Cells, Revision B0
+------------------------
+
+The high-water threshold waits for the customer's board skew budget, which comes after the B stepping's base
+layers are fixed. A change of the threshold, or any other small fix found later, must then be made in metal
+and vias alone. The B stepping therefore carries a pool of spare cells, placed by a stage of its own after
+ECO 2. The B stepping with its spares is revision B0, and B0 is the B stepping that is signed off and handed
+over.
+
+The pool is built from groups. Every group holds the same cells, chosen for the changes that are likely in
+this design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cells
+     - Count
+     - Used for
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - the last, inverting gate of a compare with a constant, masks, and the ring node's register decode
+   * - ``AND2x2``, ``OR2x2``, ``AND3x1``, ``OR3x1``
+     - 1 each
+     - runs of equal bits in a compare with a constant, and wider masks and decodes
+   * - ``AO21x1``, ``OA21x2``, ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - two bits of a compare with a constant in one gate, and the and-or terms of the aligners' reductions
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - three-input decodes and the last gate of a compare
+   * - ``AO22x1``, ``AOI22x1``, ``XOR2x1``
+     - 1 each
+     - a two-way select (mux), and a compare of two registers
+   * - ``INVx1``
+     - 2
+     - polarity, because every scan flop has only an inverted output
+   * - ``BUFx2``, ``BUFx4``
+     - 2 and 1
+     - timing repair, and hold delay on a rerouted path
+   * - ``SDFHx1``
+     - 1
+     - a new register bit, such as a second flag or a threshold that the ring can program
+   * - ``TIELOx1``
+     - 1
+     - the tie of every input of the group
+
+All spare cells are LVT, like the flops and most of the logic around them. The instance names begin with
+``spare_`` (for example ``spare_g07_nand2_1``), and every sweep of the ECO stages skips cells with that
+prefix, so that a functional ECO never removes the pool. Every input of a spare is tied low to the tie cell
+of its group, and every output is left open. A spare flop has its clock, data, scan input and scan enable
+tied low. It is outside the clock tree and outside the scan chains until a change uses it. A change that uses
+a spare flop connects its clock pin to the nearest leaf of the same clock-gate enable (as ECO 1 and ECO 2 did
+for their new flops), connects its scan enable to the nearest scan flop's, and stitches it into the chain
+between two neighbouring flops of its own clock, as the ECO stage does. The chain lengths then stay within 10%.
+
+The groups stand on a grid of one group for each lane column in the lane logic below the crossbar band and one
+in the crossbar band, at the west side of each column. The strip centre east of column 5 holds the aligners,
+the skip reduction and the high-water compares, and it is also the congestion hot spot. A change of the
+compare needs up to four cells for each of the twelve lanes there, so columns 6 to 9 get extra groups in the
+crossbar band. The spare stage places each group at its grid point in the free sites nearest to it, with every
+existing cell locked, so that no cell moves. It then routes only the new tie nets, fills the rows again, and
+restores hold (section Hold Margin of the ECO Revisions). The count of spare cells and their share of the placed
+cells are given in the run record of revision B0, and the integration notes.
+
+The pool is sized from the worst case of the change it is meant for. The metal-only stage's spare assignment is
+run without routing for every threshold from 1 to 63 entries, and the run record gives, for each threshold,
+the types and counts that the change takes and the distance within which the whole change found its cells. It
+also gives the pool's reach: the largest distance from any point of the core to the nearest full group.
+
+Metal-Only Changes, Revision B1
+-------------------------------
+
+A metal-only change keeps every cell, its master, its place and its orientation, and the fill. It changes only
+wires and vias on M1 to M7. Revision B1 is made this way from B0's routed database and moves the high-water
+threshold from 48 to 40 entries, so that the flag sets at a count of 41 or more. This is a rehearsal of the
+change that the board skew budget will call for. B0 keeps 48. The threshold is the one parameter of the RTL
+patch and of the stage, so the budget's figure, when it comes, is a one-line change.
+
+The stage works in these steps:
+
+#. It finds the smallest cut that the change needs by proof. For each lane it looks for the nets through
+   which the lane's count reaches the flag only as the value of the old compare (a count above 48). Every
+   candidate is proved by evaluating its cone over all 128 count values, for every value of the cone's other
+   inputs. At a threshold change only each lane's compare changes, and the mask and reduction logic behind it
+   stays as synthesis and the ECO 2 repair sized it.
+#. It maps the new compare onto spare types. A compare with a constant M (M = threshold + 1) needs the count
+   bits from the most significant one down to the lowest one bit of M. Runs of equal bits of M become one
+   ``AND`` or ``OR`` gate, and two different bits become one ``AO21`` or ``OA21``. The registers give the inverted
+   count, so the last gate is an inverting one, or an ``INVx1`` is added, to give the polarity of the cut
+   net. The mapping is proved over all 128 count values before it is used.
+#. It assigns to each gate of the mapping the nearest free spare of that type to the cut's cells, and stops
+   if no spare of a type is left within the reach.
+#. It connects the spares: their inputs leave the tie net, their outputs drive a new net, and the sinks of the
+   cut net move to it. The old compare gates stay in place, with their inputs on the count registers, so they
+   stay in a defined state with no load.
+#. It writes the netlist, which the equivalence checker proves equal to a synthesis of the patched RTL before
+   any wire is routed.
+#. It routes the touched nets, the new ones and those whose pins changed, and keeps every other wire.
+#. It repairs timing only with spare buffers and gates and with the routes, and restores hold as below, with
+   spare buffers only.
+#. It compares the cells, their masters, places and orientations, and the fill with its start, and stops if
+   any differs.
+
+The metal-only stage shares only the routing steps with the functional ECO stage. It never removes fill,
+legalizes or resizes.
+
+Hold Margin of the ECO Revisions
+--------------------------------
+
+Each stage that routes a database again can move the wires of nets that it did not touch, and with them the
+hold slack of paths that no change reached. ECO 1 and ECO 2 in release 1.0 spent 0.5 ps and 1.0 ps of revision
+A's +4.9 ps hold margin at FF in this way. Every routing stage after release 1.0 (ECO 1, ECO 2, the spare stage
+and the metal-only stage) therefore times hold at every endpoint of both modes at the slow and fast corners on
+its start database, before any edit, and again after its last route. Every endpoint that fell below its own
+start slack, or below revision A's hold slack, is restored to that slack plus a margin that covers the
+difference between the flow's timing and sign-off's. The margin is measured on revision A by comparing both
+figures endpoint by endpoint. The functional stages restore with a delay cell next to the endpoint, and the
+metal-only stage with a spare buffer. Each ECO configuration carries revision A's hold slack (4.9 ps) as a
+goal.
+
 Physical Plan
 -------------
 
