@@ -6,7 +6,11 @@ Before design work, the plan of Scheat-ILX went to reviewers who had no part in 
 requirements and the plan. They worked concrete cases through it and reported the faults that they could
 show (rows R1 to R12). A second review of the revised plan found five more (rows S1 to S5). The plan of the B
 stepping (Scheat-ILX Specification, section B Stepping) went to a reviewer in the same way, with the
-requirements and the two documents alone, and rows E1 to E11 are the faults found there. The table keeps
+requirements and the two documents alone, and rows E1 to E11 are the faults found there. The plan for
+release 1.1, spare cells in the B stepping and a metal-only revision (Scheat-ILX Specification, sections
+Spare Cells Revision B0, Metal-Only Changes Revision B1 and Hold Margin of the ECO Revisions), was reviewed
+in its first form as rows F1 to F6, and in its detailed form by one more reviewer with the requirements and
+the specification alone, as rows G1 onward. The table keeps
 every row with the run that covers it. Bench runs are named as the testbench names them. At commit d3742fd the
 bench passes all twelve runs, both protocol models pass with ``make model`` (commit eaf7e15), and the floorplan
 check passes on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run
@@ -217,3 +221,51 @@ records.
      - The flags are on the ungated core clock, so they take every edge, and the ECO 2 run record names the
        leaves.
      - ECO 2 run record, equivalence of the ECO 2 netlist, flag proof
+   * - F1
+     - The flow's extraction reads 0.5 ps above sign-off's on the spent shift path. An endpoint pulled to
+       +5.2 ps in the flow is above a 5 ps repair margin, is left alone and lands near +4.8 ps at sign-off. The
+       repair's own reroute moves untouched wires again, and the spare ties of B0 are routed after ECO 2's
+       repair.
+     - serious
+     - Every routing stage times hold at every endpoint before its first edit and after its last route, and
+       restores each endpoint that fell to its own start slack, with a margin measured against sign-off.
+       Each ECO configuration carries ``hold_slack_ns`` of at least 0.0049 as a goal.
+     - sign-off of ECO 1, B0 and B1 with the goal, and the repaired paths in their run records
+   * - F2
+     - Copying the whole cone cannot be built from spares. ECO 2 copied 1,112 cells for 12 flops, missed setup
+       by 176.7 ps when placed and closed only by resizing 364 cells, which B1 may not do. At 40 entries only
+       each lane's compare changes (a count of at least 41, three gates a lane, 36 in all).
+     - serious
+     - The metal-only stage patches at the smallest cut that a proof finds and keeps the sized mask and
+       reduction logic. The patch is proved before routing.
+     - equivalence of B1's netlist with the patched RTL before and after routing, and the cut and cells in the
+       B1 run record
+   * - F3
+     - A pool sized to the builds at 40 and 56 is short. Both take three gates a lane, while 44 takes four of
+       another mix, and a reach given per group hides up to 48 cells needed beside the aligners.
+     - serious
+     - The stage's spare assignment runs without routing for every threshold from 1 to 63, the pool is sized
+       from the worst case, and reach is given as the distance within which a whole change finds its cells.
+     - the assignment table over all thresholds in the B0 run record
+   * - F4
+     - The ECO stage removes every cell whose outputs nothing reads, with its tie cells, and its fill removal,
+       legalization and timing repair add, move or resize cells. Run on B0 it deletes the pool and fails
+       ``base_layers``.
+     - serious
+     - The metal-only stage shares only the routing steps with the functional ECO stage. Spare names begin
+       with ``spare_``, which every sweep skips. The stage compares cells, places and fill with its start before
+       sign-off.
+     - the stage's own comparison with B0, and sign-off's frozen check of B1 (``base_layers``)
+   * - F5
+     - Sign-off's clock-tree comparison lists every cell with a clock pin, tied or not, and ECO 2's
+       configuration excepts only its 12 new flops, so the spare flops fail it.
+     - minor
+     - The spare flops are named in the except list of ECO 2's frozen table, with the reason.
+     - sign-off of B0 (``frozen``)
+   * - F6
+     - Spares change B0's recorded cell area and wire length, and B1 has no row in the record, so the record
+       check blocks the release run.
+     - minor
+     - ECO 1, B0 and B1 are recorded at the release candidate, and the rows are committed before the run with
+       the release bars.
+     - release 1.1 run record
