@@ -21,7 +21,8 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco1 eco2 eco1-picture eco2-picture \
-  $(foreach revision,eco1 eco2,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged
+  $(foreach revision,eco1 eco2,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
+  macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -221,6 +222,29 @@ flag-proof-damaged: $(BUILD)/eco2/src/design.json
 	cp $(FLAG_ALIGNER) $(BUILD)/tests-eco2/flag-damaged/rtl/port_aligner.sv
 	patch -s -p1 -d $(BUILD)/tests-eco2/flag-damaged < tests/cases/high_water_clear_wins.patch
 	$(call flag_proof,$(BUILD)/tests-eco2/flag-damaged/rtl/port_aligner.sv,$(BUILD)/tests-eco2/flag-damaged)
+
+# Compare the register file places of a revision with those of its start
+# An ECO must leave every macro where the start had it, so the two DEF files are given on the command line.
+MACRO_START ?= $(FINAL_DEF)
+MACRO_FINAL ?= $(BUILD)/eco1/pnr/final.def
+
+macro-places:
+	python3 tests/check_macros.py $(MACRO_START) $(MACRO_FINAL)
+
+# Move one macro in a copy of the start, where the comparison must fail
+MACRO_DAMAGED := $(BUILD)/tests/macro-places/moved.def
+
+macro-places-damaged:
+	@mkdir -p $(dir $(MACRO_DAMAGED))
+	@test -r $(MACRO_START) || { echo "macro-places-damaged: cannot read $(MACRO_START)"; exit 1; }
+	sed -f tests/cases/macro_moved.sed $(MACRO_START) > $(MACRO_DAMAGED)
+	@python3 tests/check_macros.py $(MACRO_START) $(MACRO_DAMAGED) > $(MACRO_DAMAGED:.def=.log); \
+	  status=$$?; rm -f $(MACRO_DAMAGED); cat $(MACRO_DAMAGED:.def=.log); \
+	  if [ $$status -ne 0 ] && grep -q 'CHANGED g_lane.*5.*u_ram' $(MACRO_DAMAGED:.def=.log); then \
+	    echo "macro-places-damaged: failed as expected on the moved macro"; \
+	  else \
+	    echo "macro-places-damaged: the moved macro was not reported"; exit 1; \
+	  fi
 
 model:
 	$(MAKE) -C model
