@@ -22,7 +22,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
-  macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged
+  macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -245,6 +245,54 @@ macro-places-damaged:
 	  else \
 	    echo "macro-places-damaged: the moved macro was not reported"; exit 1; \
 	  fi
+
+# Prove that survivor 107 of the mutants run cannot be seen
+# The mutation drops the flush term of lane 10's buffer read. The controller drives read, flush and mode
+# from registers, so a temporal induction on it shows that the read enable with and without the term is the
+# same in every cycle from reset, and the mutated design then matches the original at every port, register
+# and macro pin.
+MUTANT_PROOF_DIR := $(BUILD)/tests/mutant-proofs
+MUTANT_CONTROLLER := rtl/port_aligner.sv rtl/reconfig_ctrl.sv
+
+define mutant_read_flush_proof
+@mkdir -p $(2)
+@echo "mutant 107: induction on $(firstword $(1))"
+@TMPDIR=/tmp timeout 600 yosys -q -l $(2)/proof.log -p 'read_slang $(1) tests/mutant_read_flush_props.sv \
+  --top mutant_read_flush_props; prep -top mutant_read_flush_props; flatten; chformal -lower; async2sync; \
+  dffunmap; opt_clean; sat -tempinduct -prove-asserts -set-init-zero -set-at 1 rst_n 0 -seq 1 -maxsteps 16 \
+  -verify' > /dev/null 2>&1 \
+  && grep -q "Induction step proven: SUCCESS" $(2)/proof.log \
+  && echo "mutant 107: PASS, the read enable never differs" \
+  || { grep -h "failed\|FAIL\|ERROR\|TIMEOUT" $(2)/proof.log | head -5; \
+       echo "mutant 107: FAIL, see $(2)/proof.log"; exit 1; }
+endef
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@sed -f tests/cases/mutant_107.sed rtl/deskew_buffer.sv > $(MUTANT_PROOF_DIR)/deskew_buffer.sv
+	@test "$$(diff rtl/deskew_buffer.sv $(MUTANT_PROOF_DIR)/deskew_buffer.sv | grep -c '^>')" = 1 \
+	  || { echo "mutant 107: FAIL, the mutation no longer applies to rtl/deskew_buffer.sv"; exit 1; }
+	$(call mutant_read_flush_proof,$(MUTANT_CONTROLLER),$(MUTANT_PROOF_DIR)/107)
+
+# Run the proof on an aligner that releases in a time-out cycle, where read and flush meet
+mutant-proofs-damaged:
+	@mkdir -p $(MUTANT_PROOF_DIR)/damaged/rtl
+	cp rtl/port_aligner.sv $(MUTANT_PROOF_DIR)/damaged/rtl/port_aligner.sv
+	patch -s -p1 -d $(MUTANT_PROOF_DIR)/damaged < tests/cases/mutant_proof_timeout_and_release.patch
+	@if $(MAKE) --no-print-directory mutant-proof-run \
+	  MUTANT_CONTROLLER="$(MUTANT_PROOF_DIR)/damaged/rtl/port_aligner.sv rtl/reconfig_ctrl.sv" \
+	  MUTANT_RUN_DIR=$(MUTANT_PROOF_DIR)/damaged; then \
+	  echo "mutant-proofs-damaged: the proof passed on a damaged aligner"; exit 1; \
+	else \
+	  grep -q "Induction step proven: SUCCESS" $(MUTANT_PROOF_DIR)/damaged/proof.log \
+	    && { echo "mutant-proofs-damaged: unexpected log"; exit 1; }; \
+	  grep -q "model found for base case: FAIL" $(MUTANT_PROOF_DIR)/damaged/proof.log \
+	    || { echo "mutant-proofs-damaged: no counterexample in the log"; exit 1; }; \
+	  echo "mutant-proofs-damaged: failed as expected, with a counterexample from reset"; \
+	fi
+
+mutant-proof-run:
+	$(call mutant_read_flush_proof,$(MUTANT_CONTROLLER),$(MUTANT_RUN_DIR))
 
 model:
 	$(MAKE) -C model
