@@ -110,6 +110,15 @@ area.
      - 43, 161, 129 edges
      - 0
      - as above
+   * - Receiver case for mutant 95 on ECO 1 (Mutant 95 and the State Word After a Lost Lock)
+     - 0c3952d
+     - bench and mutants of ECO 1 and ECO 2, PASS; bench of a mutated copy FAIL as expected
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
