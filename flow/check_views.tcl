@@ -271,4 +271,114 @@ foreach {clock_name group period} {core_clk slot_* 941.176 ring_clk ring_tx_* 80
   }
 }
 
+# Compare the output arcs with the flat timing of the routed layout
+# Each view is timed in the wrapper at the load of the layout session's
+# figures, once nominal and once with the 5% derate on the block that a top
+# applies. Every slot and ring output's late and early clock-to-output time
+# must lie within the tolerance of the flat figure.
+set tolerance 2.0
+set outputs {}
+set output_names [dict create]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  if {[string match slot_* $name] || [string match ring_tx_* $name]} {
+    lappend outputs $port
+    dict set output_names $name 1
+  }
+}
+foreach corner $corners {
+  set path $views_dir/reports/port_arcs_$corner.txt
+  if {![file readable $path]} {
+    finding 0 "cannot read $path: no such file"
+    continue
+  }
+  set figures [dict create]
+  set load ""
+  set unparsed {}
+  set stream [open $path]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {[regexp {^load_ff\s+(\S+)$} $line -> value] && [string is double -strict $value]} {
+      set load $value
+    } elseif {[llength $line] == 5 && [llength [lmap value [lrange $line 1 4] {
+      if {![string is double -strict $value]} continue
+      set value
+    }]] == 4} {
+      dict set figures [lindex $line 0] [lrange $line 1 4]
+    } else {
+      lappend unparsed $line
+    }
+  }
+  close $stream
+  if {$load eq "" || [llength $unparsed] > 0} {
+    finding 0 [string trim "cannot read $path: [expr {$load eq "" ? "no load_ff line" : ""}] [llength $unparsed] unparsed lines [lrange $unparsed 0 2]"]
+    continue
+  }
+  set_load $load $outputs
+  foreach {label column early late} {nominal 0 1.0 1.0 derated 2 0.95 1.05} {
+    set_timing_derate -early -cell_delay $early
+    set_timing_derate -late -cell_delay $late
+    set differ {}
+    set largest 0.0
+    set worst_port ""
+    foreach port $outputs {
+      set name [get_full_name $port]
+      if {![dict exists $figures $name]} {
+        lappend differ "$name has no flat figure"
+        continue
+      }
+      lassign [lrange [dict get $figures $name] $column [expr {$column + 1}]] flat_late flat_early
+      set view_late ""
+      set view_early ""
+      foreach delay {max min} {
+        foreach edge {-rise_to -fall_to} {
+          set ends [find_timing_paths $edge $port -path_delay $delay -corner $corner]
+          if {[llength $ends] == 0} {
+            continue
+          }
+          set time [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+          if {$delay eq "max" && ($view_late eq "" || $time > $view_late)} {
+            set view_late $time
+          }
+          if {$delay eq "min" && ($view_early eq "" || $time < $view_early)} {
+            set view_early $time
+          }
+        }
+      }
+      if {$view_late eq "" || $view_early eq ""} {
+        lappend differ "$name has no path in the view"
+        continue
+      }
+      foreach {side view flat} [list late $view_late $flat_late early $view_early $flat_early] {
+        set difference [expr {abs($view - $flat)}]
+        if {$difference > $largest} {
+          set largest $difference
+          set worst_port "$name $side"
+        }
+        if {$difference > $tolerance} {
+          lappend differ [format "%s %s: view %.2f, flat %.2f ps" $name $side $view $flat]
+        }
+      }
+    }
+    set extra [lsort [lmap name [dict keys $figures] {
+      if {[dict exists $output_names $name]} continue
+      set name
+    }]]
+    foreach name $extra {
+      lappend differ "$name is not an output of the view"
+    }
+    set text [format "%s arcs of the %s view within %.1f ps of the flat timing at %s fF: %d outputs, largest difference %.2f ps" \
+      $label $corner $tolerance $load [llength $outputs] $largest]
+    if {$worst_port ne ""} {
+      append text " at $worst_port"
+    }
+    finding [expr {[llength $differ] == 0}] $text
+    foreach line [lrange [lsort $differ] 0 9] {
+      puts "check_views:       $line"
+    }
+  }
+}
+
 finish

@@ -13,9 +13,13 @@ file mkdir $views_dir/reports
 set report_file $views_dir/reports/timing_${mode}_$only_corner.rpt
 puts "reports: $mode mode at the $only_corner corner of $build_dir/final.odb"
 
-# Read the mode's constraints and this corner's parasitics
+# Read this corner's parasitics and the mode's constraints
 # These are the constraints as sign-off reads them, port drivers included.
+# The parasitics come first, so that the port delays count from the
+# reference register of the extracted clock tree, and again after the
+# constraints, so that the output loads reach the reduced nets.
 set ::clock_tree_built 1
+read_spef $views_dir/scheat_ilx_$only_corner.spef
 read_sdc $::env(SDC_[string toupper $mode])
 read_spef $views_dir/scheat_ilx_$only_corner.spef
 

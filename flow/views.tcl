@@ -12,9 +12,16 @@ set work_dir [file join $views_dir work]
 file mkdir $work_dir
 puts "views: $only_corner corner of $build_dir/final.odb"
 
+# Read the parasitics
+set spef_file $views_dir/scheat_ilx_$only_corner.spef
+read_spef $spef_file
+
 # Read the functional constraints without the port drivers
 # A timing view would otherwise count the driving buffer into every arc from
-# an input, so the integrator's own driver would be counted twice.
+# an input, so the integrator's own driver would be counted twice. The
+# parasitics are read before the constraints, so that the port delays count
+# from the reference register of the extracted clock tree, and again after
+# them, so that the output loads reach the reduced nets.
 set sdc_in [open $::env(SDC_FUNC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
@@ -28,22 +35,63 @@ foreach line [split $sdc_text \n] {
 close $sdc_out
 set ::clock_tree_built 1
 read_sdc $sdc_file
-
-# Extract the parasitics of this corner
-# The kit has one set of RC rules, so the SPEF of every corner holds the same
-# extraction. It is still written once a corner, so that a top reads the file
-# of the corner it times.
-set spef_file $views_dir/scheat_ilx_$only_corner.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef_file
 read_spef $spef_file
-puts "views: wrote $spef_file"
 
 # Write the timing view of this corner
 # Each corner is written in a session of its own, because with several
-# corners loaded the fast view takes the slow clock-to-output delays.
+# corners loaded the fast view takes the slow clock-to-output delays. The
+# view's delays are nominal, without the constraints' derates.
 write_timing_model -library_name scheat_ilx_$only_corner $views_dir/scheat_ilx_$only_corner.lib
 puts "views: wrote the $only_corner timing view"
+
+# Return the late and early clock-to-output time of an output port
+proc port_arrivals {port} {
+  set times {}
+  foreach delay {max min} {
+    set worst ""
+    foreach edge {-rise_to -fall_to} {
+      set ends [find_timing_paths $edge $port -path_delay $delay]
+      if {[llength $ends] == 0} {
+        continue
+      }
+      set time [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+      if {$worst eq "" || ($delay eq "max" && $time > $worst) || ($delay eq "min" && $time < $worst)} {
+        set worst $time
+      }
+    }
+    if {$worst eq ""} {
+      error "no $delay path to [get_full_name $port]"
+    }
+    lappend times $worst
+  }
+  return $times
+}
+
+# Write the flat clock-to-output times of the slot and ring outputs
+# The read-back check times the view at the same load and compares. The
+# times are taken with the constraints' derates and again without them, to
+# match the nominal view and the view under a top's derate.
+set output_load 10
+set outputs [get_ports {slot_data[*] slot_ctrl[*] slot_valid[*] slot_port[*] ring_tx_valid ring_tx_frame[*]}]
+set_load $output_load $outputs
+read_spef $spef_file
+set derated [dict create]
+foreach port $outputs {
+  dict set derated [get_full_name $port] [port_arrivals $port]
+}
+unset_timing_derate
+file mkdir $views_dir/reports
+set arcs_file $views_dir/reports/port_arcs_$only_corner.txt
+set arcs_out [open $arcs_file w]
+puts $arcs_out "# Flat clock-to-output times of the $only_corner corner in ps, written by flow/views.tcl"
+puts $arcs_out "# Columns: port, late and early nominal, late and early with the derates"
+puts $arcs_out "load_ff $output_load"
+foreach port $outputs {
+  set name [get_full_name $port]
+  puts $arcs_out [format "%s %.2f %.2f %.2f %.2f" $name {*}[port_arrivals $port] {*}[dict get $derated $name]]
+}
+close $arcs_out
+puts "views: wrote $arcs_file"
 
 # Write the abstract with the typical view
 if {$only_corner eq "typical"} {
