@@ -1,36 +1,65 @@
 # Scheat-ILX hand-off views
 #
-# Timing views, abstract, parasitics and reports: laypnr. Read-back: openroad and laypnr.
+# Timing views, abstract and reports: laypnr. Parasitics: openroad. Read-back: openroad and laypnr.
 
 TIMER ?= openroad
 
-HANDOFF_REVISIONS := A eco1 eco2
+# Set HANDOFF_SPARES=1 once the B stepping with spares (B0) and the metal-only B1 are routed
+# ECO 2's views are then taken from B0, and B1's views join as eco3.
+HANDOFF_SPARES ?= 0
+HANDOFF_REVISIONS := A eco1 eco2 $(if $(filter 1,$(HANDOFF_SPARES)),eco3)
+handoff_layout_A = $(PNR_DIR)
+handoff_layout_eco1 = $(BUILD)/eco1/pnr
+handoff_layout_eco2 = $(BUILD)/$(if $(filter 1,$(HANDOFF_SPARES)),b0,eco2)/pnr
+handoff_layout_eco3 = $(BUILD)/eco3/pnr
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SESSION := flow/setup.tcl tools/hooks.tcl flow/stage_common.tcl
-handoff_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(1)/pnr)
+handoff_layout = $(handoff_layout_$(1))
 handoff_dir = $(BUILD)/views/$(1)
 handoff_env = BUILD_DIR=$(abspath $(call handoff_layout,$(1))) VIEWS_DIR=$(abspath $(call handoff_dir,$(1))) \
   SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
-.PHONY: views $(addprefix views-,$(HANDOFF_REVISIONS)) $(addprefix check-views-,$(HANDOFF_REVISIONS)) check-views-damaged
+.PHONY: views $(addprefix views-,$(HANDOFF_REVISIONS)) $(addprefix check-views-,$(HANDOFF_REVISIONS)) check-views-damaged \
+  check-views-shifted
 
 # Take revision A's routed files from its finishing stage
 # The ECO revisions get theirs from the ECO rules.
 $(addprefix $(PNR_DIR)/final,.odb .def .v): $(PNR_DIR)/finish.done
 
 # Stamp what each revision's views are made from
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call content_stamp,parasitics_$(revision),\
+  $(call handoff_layout,$(revision))/final.def flow/view_parasitics.tcl,)))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call content_stamp,views_$(revision),\
-  $(call handoff_layout,$(revision))/final.odb $(HANDOFF_SESSION) flow/views.tcl $(SDC_FUNC),)))
+  $(call handoff_layout,$(revision))/final.odb $(call handoff_dir,$(revision))/scheat_ilx_slow.spef \
+  $(HANDOFF_SESSION) flow/views.tcl $(SDC_FUNC),)))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call content_stamp,reports_$(revision),\
-  $(call handoff_layout,$(revision))/final.odb $(HANDOFF_SESSION) flow/view_reports.tcl $(SDC_FUNC) $(SDC_SHIFT),)))
+  $(call handoff_layout,$(revision))/final.odb $(call handoff_dir,$(revision))/scheat_ilx_slow.spef \
+  $(HANDOFF_SESSION) flow/view_reports.tcl $(SDC_FUNC) $(SDC_SHIFT),)))
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call content_stamp,copies_$(revision),\
   $(call handoff_layout,$(revision))/final.gds $(call handoff_layout,$(revision))/final.v $(SDC_FUNC) $(SDC_SHIFT),)))
 
-# Write one corner's parasitics and timing view, and the abstract with the typical one
+# Extract the parasitics in the open timer, as sign-off does
+# The layout tool's own extraction gave port paths up to 26 ps apart from
+# sign-off's. The kit has one set of RC rules, so the three corners' files
+# are links to one extraction.
+define handoff_parasitics
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/scheat_ilx_$(corner).spef) &: $(STAMPS)/parasitics_$(1).sha
+	@echo "views $(1): parasitics"
+	@mkdir -p $(call handoff_dir,$(1))/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(abspath $(call handoff_layout,$(1)))/final.def \
+	  SPEF_FILE=$(abspath $(call handoff_dir,$(1)))/scheat_ilx_slow.spef \
+	  $(TIMER) -no_splash -no_init -threads $(THREADS) -exit flow/view_parasitics.tcl \
+	  > $(call handoff_dir,$(1))/logs/parasitics.log 2>&1 || { tail -20 $(call handoff_dir,$(1))/logs/parasitics.log; exit 1; }
+	@grep -h '^parasitics:' $(call handoff_dir,$(1))/logs/parasitics.log
+	ln -f $(call handoff_dir,$(1))/scheat_ilx_slow.spef $(call handoff_dir,$(1))/scheat_ilx_typical.spef
+	ln -f $(call handoff_dir,$(1))/scheat_ilx_slow.spef $(call handoff_dir,$(1))/scheat_ilx_fast.spef
+endef
+
+# Write one corner's timing view and flat port times, and the abstract with the typical one
 # Each corner has a session of its own, so that no view takes another corner's delays.
 define handoff_corner
-$(call handoff_dir,$(1))/scheat_ilx_$(2).lib $(call handoff_dir,$(1))/scheat_ilx_$(2).spef \
+$(call handoff_dir,$(1))/scheat_ilx_$(2).lib $(call handoff_dir,$(1))/reports/port_arcs_$(2).txt \
   $(if $(filter typical,$(2)),$(call handoff_dir,$(1))/scheat_ilx.lef) &: $(STAMPS)/views_$(1).sha
 	@echo "views $(1): $(2) corner"
 	@mkdir -p $(call handoff_dir,$(1))/logs
@@ -74,6 +103,7 @@ HANDOFF_$(1) := $(addprefix $(call handoff_dir,$(1))/scheat_ilx,.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/reports/timing_$(mode)_$(corner).rpt))
 
+$(eval $(call handoff_parasitics,$(1)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(corner))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_report,$(1),$(mode),$(corner)))))
 
@@ -88,7 +118,7 @@ $(call handoff_dir,$(1))/scheat_ilx_func.sdc $(call handoff_dir,$(1))/scheat_ilx
 views-$(1): $$(HANDOFF_$(1))
 
 check-views-$(1): $(addprefix $(call handoff_dir,$(1))/scheat_ilx,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
-  $(call handoff_layout,$(1))/final.def
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/reports/port_arcs_$(corner).txt) $(call handoff_layout,$(1))/final.def
 	$$(call check_views,$(call handoff_dir,$(1)),$(call handoff_layout,$(1))/final.def,$(call handoff_dir,$(1))/check)
 endef
 
@@ -100,3 +130,8 @@ views: $(addprefix views-,$(HANDOFF_REVISIONS))
 # The check must fail there, and so does this target.
 check-views-damaged:
 	$(call check_views,tests/cases/views_pin_removed,tests/cases/views_pin_removed/scheat_ilx.def,$(BUILD)/views/damaged)
+
+# Run the read-back check on a small block whose flat times lie 3 ps off one arc of its slow view
+# Everything else agrees, so the arc comparison alone must fail, and so does this target.
+check-views-shifted:
+	$(call check_views,tests/cases/views_arc_shifted,tests/cases/views_arc_shifted/scheat_ilx.def,$(BUILD)/views/shifted)
