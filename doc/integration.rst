@@ -32,11 +32,16 @@ Each revision's views are built from its routed layout into a folder of their ow
      - ``build/views/eco1``
      - ``make views-eco1``, ``make check-views-eco1``
    * - ECO 2, the B stepping
-     - ``build/eco2/pnr``
+     - ``build/eco2/pnr``, or ``build/b0/pnr`` for B0
      - ``build/views/eco2``
      - ``make views-eco2``, ``make check-views-eco2``
+   * - B1, the metal-only revision
+     - ``build/eco3/pnr``
+     - ``build/views/eco3``
+     - ``make views-eco3``, ``make check-views-eco3``
 
-``make views`` builds all three. A view is written again only when the content that it comes from changes,
+``make views`` builds the revisions of release 1.0. Once B0 and B1 are routed, ``make views HANDOFF_SPARES=1``
+takes ECO 2's views from B0, which has the spare cells, and adds the views of B1. A view is written again only when the content that it comes from changes,
 so you can run the target after every layout change. The views of an ECO revision need its routed layout,
 which the ECO's own rules build. No view is committed.
 
@@ -55,13 +60,13 @@ which the ECO's own rules build. No view is committed.
      - Timing views of the functional mode at SS, TT and FF. Each corner is written in a layout session of its
        own, because with several corners loaded the fast view takes the slow delays and hides hold misses at
        the top. They are written from the functional constraints without their ``set_driving_cell`` lines,
-       so your own driver is not counted twice.
+       so your own driver is not counted twice. Their delays are nominal, without OCV derates.
    * - ``scheat_ilx.v``
      - Routed netlist with the scan chains, lockup latches, clock trees and repair buffers, without tap and
        filler cells
    * - ``scheat_ilx_slow.spef``, ``scheat_ilx_typical.spef``, ``scheat_ilx_fast.spef``
-     - Parasitics, extracted in the session of each corner. The kit has one set of RC rules, so the three
-       files hold the same extraction.
+     - Parasitics of the routed layout, extracted by OpenROAD with the kit's rules and via resistances, as
+       sign-off extracts them. The kit has one set of RC rules, so the three names are links to one file.
    * - ``scheat_ilx_func.sdc``, ``scheat_ilx_shift.sdc``
      - The block's constraints of each mode. Both source the sign-off installation's ``sdc.tcl`` for the
        reference of the port delays, so read them where it is installed.
@@ -69,6 +74,14 @@ which the ECO's own rules build. No view is committed.
      - For each mode and corner, the worst setup and hold slack, the worst path of each port group, the clock
        latency at the port registers, the five worst setup and hold paths, and the worst paths of each port
        group in full
+   * - ``reports/port_arcs_CORNER.txt``
+     - The flat clock-to-output time of every slot and ring output at 10 fF, late and early, nominal and with
+       the constraints' derates, which the read-back compares with the view
+
+Because the views carry nominal delays, your top must apply its own OCV derate to the block's arcs, as it does
+to its own cells. A global ``set_timing_derate -cell_delay`` of 5% early and late covers the block instance,
+and with it every slot and ring output arc comes within 2 ps of the block's flat timing. Do not derate the block
+a second time in any other way.
 
 Only the functional mode has a timing view. The scan outputs are held low in it and have no arc, so time the
 shift mode from its reports or from the netlist. The layout tool warns that a timing view leaves out
@@ -80,9 +93,12 @@ the view than in the block.
 the layout tool. It compares the abstract's size, blockages and pins (names, directions, use, layers, edges
 and shapes) with the revision's routed DEF, and the pins of each timing view with the abstract. It then times
 a wrapper around the block through each view, where the clock-to-output time must grow from the fast to the
-slow view. Any difference, a file that cannot be read or a missing section fails the target. For revision A
-all 23 comparisons passed in both tools, and the clock-to-output time of the slot outputs was 590.8, 417.7
-and 317.5 ps at SS, TT and FF (run record Hand-off Views of Revision A).
+slow view. Last, it times every slot and ring output of each view at 10 fF, nominal and with a 5% derate on the
+block, and each late and early time must lie within 2 ps of the flat figure in ``reports/port_arcs_CORNER.txt``.
+Any difference, a file that cannot be read, an unparsed line or a missing section fails the target. For
+revision A all 29 comparisons passed in both tools, the clock-to-output time of the slot outputs at zero load
+was 591.4, 418.8 and 319.0 ps at SS, TT and FF, and the largest arc difference was 0.84 ps (run record Timing
+Views Against Sign-off).
 
 
 Outline, Pins and Keep-outs
@@ -163,9 +179,9 @@ built, it takes the mean over the clock's rising-edge registers of each one's la
 early and late arrival, with the register files and clock gates left out. It then names as ``-reference_pin``
 the register whose latency is nearest that mean at every corner, and the port delays count from that
 register's clock. The budgets inside the block therefore leave out the clock insertion. The slack and latency
-below come from the reports of revision A's views (run record Hand-off Views of Revision A).
+below are sign-off's, from release 1.0's sign-off run of revision A (run record Release 1.0).
 
-.. list-table:: Budgets and slack of revision A, setup at SS and hold at FF
+.. list-table:: Budgets and slack of revision A at sign-off, setup at SS and hold at FF
    :header-rows: 1
    :widths: 20 10 22 16 16 16
 
@@ -179,32 +195,32 @@ below come from the reports of revision A's views (run record Hand-off Views of 
      - core
      - 330 ps, 0 ps
      - 581 ps
-     - 315.6 ps
-     - 6.8 ps
+     - 313.0 ps
+     - 11.8 ps
    * - ``slot_*``
      - core
      - 420 ps, 0 ps
      - 491 ps
-     - 108.1 ps
-     - 34.7 ps
+     - 147.2 ps
+     - 46.8 ps
    * - ``ring_rx_*``
      - ring
      - 4 ns, 0 ns
      - 3.84 ns
-     - 3,641.8 ps
-     - 7.9 ps
+     - 3,650.0 ps
+     - 8.2 ps
    * - ``ring_tx_*``
      - ring
      - 4 ns, 0 ns
      - 3.84 ns
-     - 3,572.4 ps
-     - 41.5 ps
+     - 3,594.8 ps
+     - 51.6 ps
    * - ``scan_in``
      - core
      - 330 ps (``func``), 2 ns (``shift``), 0 ps
      -
-     - 233.4 ps (``func``)
-     - 13.7 ps
+     - 227.1 ps (``func``)
+     - 17.5 ps
    * - ``scan_out``
      - core
      - 2 ns (``shift``), 0 ps
@@ -213,11 +229,11 @@ below come from the reports of revision A's views (run record Hand-off Views of 
      - 44.2 ps (``shift``)
 
 The reset pins are asynchronous and have no external delay. Each is bounded to one core period up to the
-first flop of its synchronizer, with 758.9 ps of slack at SS. The minimum external delays are 0 ps, and the
-lane and ring inputs keep less than 8 ps of hold slack at FF, so their data must not change before the
-block's mean clock arrival.
+first flop of its synchronizer, with 764.9 ps of slack at SS in the view reports. The minimum external delays
+are 0 ps, and the lane and ring inputs keep less than 12 ps of hold slack at FF, so their data must not change
+before the block's mean clock arrival.
 
-.. list-table:: Clock latency at the port registers of revision A (ps)
+.. list-table:: Clock latency at the port registers of revision A in the view reports (ps)
    :header-rows: 1
 
    * - Corner
@@ -227,31 +243,40 @@ block's mean clock arrival.
      - ``ring_clk`` mean
      - Ring port registers
    * - SS
-     - 291.0
-     - 281.4 to 294.8
-     - 280.5 to 308.5
-     - 190.6
-     - 185.7 to 194.1
+     - 293.7
+     - 283.5 to 298.9
+     - 284.9 to 312.7
+     - 194.1
+     - 191.3 to 197.7
    * - TT
-     - 215.3
-     - 208.3 to 221.0
-     - 208.5 to 227.0
-     - 142.9
-     - 138.0 to 145.4
+     - 217.6
+     - 209.0 to 224.8
+     - 212.0 to 230.3
+     - 146.1
+     - 142.5 to 148.9
    * - FF
-     - 172.7
-     - 165.3 to 180.8
-     - 167.5 to 181.0
-     - 116.1
-     - 110.9 to 117.6
+     - 174.6
+     - 166.0 to 184.3
+     - 169.6 to 183.9
+     - 118.8
+     - 114.5 to 120.7
 
 The timing views carry this insertion in their clock tree arcs, so a top timer with propagated clocks counts
 it. You must clock the PCS registers that launch the lanes and the NPU registers that capture the slots at the
 block's mean arrival, or take the difference out of the external delays.
 
-The figures above are the layout tool's timing of the routed layout. The sign-off run at commit 390347c gave
-+147.2 ps of setup and +46.8 ps of hold slack at the slot outputs of revision A, where the layout tool gives
-108.1 and 34.7 ps. The timing views come from the layout tool and carry its delays.
+The views' own reports in ``reports/`` agree with the slack above within 1.3 ps on every input group, but read
+the outputs tighter: the slot outputs by 40.1 ps for setup at SS and 22.0 ps for hold at FF (107.1 and 24.8 ps),
+the ring outputs by 20.0 and 9.4 ps. The cause is the reference register of the output delays. Sign-off's timer
+takes that register's clock arrival on the data path's own side, late for setup and early for hold, and gives no
+reconvergence credit. The layout tool times it as a capture clock, early for setup and late for hold, and
+credits the tree that it shares with the launching register. The gap is therefore the reference register's
+spread between early and late arrival (49.3 ps at SS and 26.7 ps at FF) less that credit (9.1 and 4.8 ps).
+It is a difference of the two timers and lies in the output delays alone, which no timing view carries.
+
+Trust sign-off's figures for the block's budgets, because the specification's limits are judged on them. Trust
+the timing views for your top. Their arcs, under your 5% derate, come within 0.3 ps of sign-off's own flat
+clock-to-output times on every slot and ring output at SS (run record Timing Views Against Sign-off).
 
 
 Resets and Reload
@@ -311,8 +336,9 @@ ring has no backpressure.
 The four copies share ``ring_clk``, and ``ring_tx_*`` of one copy drives ``ring_rx_*`` of the next. Each side
 of such a link is budgeted at 4 ns from its own copy's mean ring clock arrival, so the wire and the skew
 between the two copies' mean arrivals must fit in the slack that both sides keep. For setup that is about
-7.2 ns at SS. For hold it is 41.5 ps at the transmitting side and 7.9 ps at the receiving side at FF, so you
-must balance ``ring_clk`` between neighbouring copies to within about 49 ps plus the link's own wire delay.
+7.2 ns at SS. For hold it is 51.6 ps at the transmitting side and 8.2 ps at the receiving side at FF at
+sign-off, so you must balance ``ring_clk`` between neighbouring copies to within about 59 ps plus the link's own
+wire delay.
 
 
 Power and IR Drop
@@ -407,7 +433,11 @@ No port path of the timing views passes through a register file, so the port arc
 Open Items
 ==========
 
-* The ECO revisions are not built yet, so their views and their read-back check have not been run.
-* The layout tool times the slot outputs of revision A 39 ps tighter for setup and 12 ps tighter for hold than
-  sign-off does, and the timing views carry the layout tool's figures.
+* The views' reports time the slot and ring outputs tighter than sign-off, by up to 40.1 ps, because the two
+  timers count the output delays' reference register differently (Port Timing). This cannot be removed in the
+  flow, and sign-off's figure is the one to trust for the budgets.
+* The read-back compares the output arcs alone. The setup and hold arcs of the lane, ring and scan inputs are
+  not compared with flat timing, and they carry nominal checks, which a top's ``-cell_delay`` derate does
+  not reach.
+* The views of B0 and B1 wait for their routed layouts (``HANDOFF_SPARES=1``).
 * The IR-drop share between the chip and the block is still to be agreed.
