@@ -104,6 +104,10 @@ target failed with it::
 
 A copy with the 3 ps taken out passed 29 of 29 in both tools.
 
+The views of ECO 1 and ECO 2 were then built the same way (``make views-eco1 views-eco2 THREADS=4 -j3``), and
+``make check-views-eco1 check-views-eco2`` passed 29 of 29 in both tools, with at most 0.84 ps between a view
+arc and its flat time.
+
 Not Checked
 -----------
 
