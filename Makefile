@@ -20,8 +20,8 @@ XBAR_STAGES ?=
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
 
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
-  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco1 eco2 eco1-picture eco2-picture \
-  $(foreach revision,eco1 eco2,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged
+  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
+  $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -115,7 +115,7 @@ $(1)-early: $(BUILD)/$(1)/syn/scheat_ilx.v
 	signoff run signoff/scheat_ilx_$(1).toml --early $(BUILD)/$(1)/syn/scheat_ilx.v --out $(BUILD)/signoff-$(1)-early
 endef
 
-$(foreach revision,eco1 eco2,$(eval $(call eco_checks,$(revision))))
+$(foreach revision,eco1 eco2 eco3,$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
@@ -247,6 +247,35 @@ $(1)-sources: $(BUILD)/$(1)/src/design.json
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_sources,$(revision))))
+
+# Patched sources of the metal-only revision B1
+# The patches carry a threshold of 40 entries, and the copy takes ECO3_THRESHOLD instead, so that a new figure
+# for the high-water flag changes this one line. The rule fails when the aligner or the bench lacks its line.
+ECO3_THRESHOLD ?= 40
+ECO3_ALIGNER_LINE := localparam logic \[6:0\] HIGH_WATER = 7'd
+ECO3_BENCH_LINE := localparam int HIGH_WATER =
+
+$(eval $(call content_stamp,eco3_sources,design.json $(RTL_FILES) $(BENCH_FILES) $(foreach revision,eco1 eco2 eco3,$(call eco_patches,$(revision))),ECO3_THRESHOLD=$(ECO3_THRESHOLD)))
+
+$(BUILD)/eco3/src/design.json: $(STAMPS)/eco3_sources.sha | $(BUILD)/eco2/src/design.json
+	@echo "sources: eco3 patched from $(BUILD)/eco2/src with a threshold of $(ECO3_THRESHOLD) entries"
+	@echo '$(ECO3_THRESHOLD)' | grep -qxE '[1-9]|[1-5][0-9]|6[0-3]' \
+	  || { echo "sources: ECO3_THRESHOLD must be a whole number from 1 to 63, not '$(ECO3_THRESHOLD)'"; exit 1; }
+	rm -rf $(BUILD)/eco3/src
+	mkdir -p $(BUILD)/eco3/src
+	cp -r $(BUILD)/eco2/src/rtl $(BUILD)/eco2/src/tb $(BUILD)/eco3/src/
+	for patch in $(call eco_patches,eco3); do patch -s -p1 -d $(BUILD)/eco3/src < $$patch || exit 1; done
+	@for file in rtl/port_aligner.sv:"$(ECO3_ALIGNER_LINE)" tb/scheat_ilx_tb.sv:"$(ECO3_BENCH_LINE)"; do \
+	  path=$(BUILD)/eco3/src/$${file%%:*}; line=$${file#*:}; \
+	  test "$$(grep -cE "^ *$$line *[0-9]+;$$" $$path)" -eq 1 \
+	    || { echo "sources: no single threshold line '$$line' in $$path"; exit 1; }; \
+	  sed -i -E "s/^( *$$line *)[0-9]+;$$/\1$(ECO3_THRESHOLD);/" $$path; \
+	  grep -E "^ *$$line" $$path; \
+	done
+	sed -E 's#"(rtl|tb)/#"$(BUILD)/eco3/src/\1/#g' design.json > $@.new
+	mv -f $@.new $@
+
+eco3-sources: $(BUILD)/eco3/src/design.json
 
 # Layout of the B stepping
 # Each ECO patches the routed database of the revision before it with the cones that changed between that
