@@ -21,7 +21,8 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
-  $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged
+  $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
+  flag-proof-eco3 flag-proof-threshold
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -195,17 +196,18 @@ targets: $(TARGET_DEF) $(TARGET_NETLIST)
 	python3 tests/check_targets.py --def $(TARGET_DEF) --netlist $(TARGET_NETLIST) --chains $(SCAN_CHAINS) \
 	  --lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-# Prove the rules of ECO 2's high-water flag on the patched port aligner
+# Prove the rules of the high-water flag on the patched port aligner
 # The bench sees the flag only through the ring's snapshot, which cannot show the one cycle in which a set
-# and a clear meet, so a temporal induction checks every rule of the flag from any state after a reset.
+# and a clear meet, so a temporal induction checks every rule of the flag from any state after a reset. The
+# proof takes the threshold as its own parameter, so it fails on an aligner whose threshold differs.
 FLAG_ALIGNER ?= $(BUILD)/eco2/src/rtl/port_aligner.sv
 FLAG_PROOF_DIR ?= $(BUILD)/tests-eco2/flag-proof
 
 define flag_proof
 @mkdir -p $(2)
-@echo "flag-proof: $(1)"
+@echo "flag-proof: $(1) above $(3) entries"
 @TMPDIR=/tmp yosys -q -l $(2)/proof.log -p 'read_verilog -formal -sv $(1) tests/high_water_props.sv; \
-  prep -top high_water_props; flatten; async2sync; dffunmap; select high_water_props; \
+  chparam -set THRESHOLD $(3) high_water_props; prep -top high_water_props; flatten; async2sync; dffunmap; select high_water_props; \
   sat -tempinduct -prove-asserts -set-init-zero -set-at 1 rst_n 0 -seq 1 -maxsteps 12 -verify' > /dev/null 2>&1 \
   && grep -q "Induction step proven: SUCCESS" $(2)/proof.log \
   && echo "flag-proof: PASS, every rule of the flag holds" \
@@ -213,14 +215,21 @@ define flag_proof
 endef
 
 flag-proof: $(BUILD)/eco2/src/design.json
-	$(call flag_proof,$(FLAG_ALIGNER),$(FLAG_PROOF_DIR))
+	$(call flag_proof,$(FLAG_ALIGNER),$(FLAG_PROOF_DIR),48)
+
+flag-proof-eco3: $(BUILD)/eco3/src/design.json
+	$(call flag_proof,$(BUILD)/eco3/src/rtl/port_aligner.sv,$(BUILD)/tests-eco3/flag-proof,$(ECO3_THRESHOLD))
 
 # Run the proof on an aligner in which the clear wins, where it must fail
 flag-proof-damaged: $(BUILD)/eco2/src/design.json
 	@mkdir -p $(BUILD)/tests-eco2/flag-damaged/rtl
 	cp $(FLAG_ALIGNER) $(BUILD)/tests-eco2/flag-damaged/rtl/port_aligner.sv
 	patch -s -p1 -d $(BUILD)/tests-eco2/flag-damaged < tests/cases/high_water_clear_wins.patch
-	$(call flag_proof,$(BUILD)/tests-eco2/flag-damaged/rtl/port_aligner.sv,$(BUILD)/tests-eco2/flag-damaged)
+	$(call flag_proof,$(BUILD)/tests-eco2/flag-damaged/rtl/port_aligner.sv,$(BUILD)/tests-eco2/flag-damaged,48)
+
+# Run the proof at ECO 3's threshold on ECO 2's aligner, where it must fail
+flag-proof-threshold: $(BUILD)/eco2/src/design.json
+	$(call flag_proof,$(FLAG_ALIGNER),$(BUILD)/tests-eco3/flag-threshold,$(ECO3_THRESHOLD))
 
 model:
 	$(MAKE) -C model

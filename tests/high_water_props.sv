@@ -1,6 +1,8 @@
 // High-water flag properties
 
-module high_water_props (
+module high_water_props #(
+    parameter int THRESHOLD = 48
+) (
     input logic        clk,
     input logic        rst_n,
     input logic [11:0] mf_length,
@@ -49,13 +51,13 @@ module high_water_props (
         .expect_sync_next ()
     );
 
-    // Count the members above 48 entries from the status
+    // Find members above the threshold from the status
     logic member_deep;
 
     always_comb begin
         member_deep = 1'b0;
         for (int lane = 0; lane < 12; lane++) begin
-            if (active_lanes[lane] && st_count[7*lane +: 7] >= 7'd49) begin
+            if (active_lanes[lane] && int'(st_count[7*lane +: 7]) >= THRESHOLD + 1) begin
                 member_deep = 1'b1;
             end
         end
