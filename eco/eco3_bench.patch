@@ -140,7 +140,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
        disable_ports();
        wait_position(0, 61, 61);
        pause_lanes(12'hFFF, 1'b1);
-@@ -1901,9 +1957,11 @@
+@@ -1901,11 +1957,115 @@
        end
        commit_flags(4'hF);
        for (int port = 0; port < PORTS; port++) begin
@@ -153,4 +153,108 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
 +                            skews[(3 + turn) % PORTS] + 3));
      end
      check_status("after the lane groups turned through the ports");
++    reset_core_with_peaks(skews);
++    reset_ring_with_peaks(skews);
++  endtask
++
++  // Reset the core alone with the groups at their peaks, reading every port's flag in each ring cycle across the end
++  // Every read that the ring answers after the reset must show the flags clear until the ports release again. A
++  // relock can time a port out and set its flag, so a flag commit follows before the peaks are judged.
++  task automatic reset_core_with_peaks(input int skews [PORTS]);
++    logic [55:0] reply;
++    int          ids [16];
++    int          rise;
++    int          in_reset;
++    int          after_reset;
++    rise = cycle + 4 + 200;
++    schedule_core_reset(cycle + 4, 200);
++    while (cycle < rise - 40) begin
++      @(posedge core_clk);
++    end
++    for (int item = 0; item < 16; item++) begin
++      ids[item] = ring_send(make_frame(OP_READ, 4'd0, 2'd0, port_status_address(item % PORTS), 32'd0), 1'b0,
++                            ring_cycle + 1 + item);
++    end
++    in_reset = 0;
++    after_reset = 0;
++    for (int item = 0; item < 16; item++) begin
++      ring_wait(ids[item], reply);
++      if (reply[48:47] === STATUS_CORE_RESET && reply[31:0] === 32'd0 && after_reset == 0) begin
++        in_reset += 1;
++      end else if (reply[48:47] === STATUS_OK && in_reset > 0 && reply[3] === 1'b0) begin
++        after_reset += 1;
++      end else begin
++        fail($sformatf("PORT%0d_STATUS read around the end of the core reset answered %014h", item % PORTS, reply));
++      end
++    end
++    if (in_reset == 0 || after_reset == 0) begin
++      fail($sformatf("port status reads did not straddle the end of the core reset: %0d in it, %0d after it",
++                     in_reset, after_reset));
++    end
++    note($sformatf("port status read %0d times in the core reset, then %0d times with the flags clear", in_reset,
++                   after_reset));
++
++    // Let the ports bond again with the skews of their groups, then clear the flags
++    set_after_reset_ranges();
++    wait_reload_done();
++    settle_all(4'hF, 1'b1);
++    commit_flags(4'hF);
++    for (int port = 0; port < PORTS; port++) begin
++      expect_flag[port] = skews[port] + 3 > HIGH_WATER;
++    end
++    check_flags($sformatf("after the core reset and a flag commit, peaks of %0d, %0d, %0d and %0d entries",
++                          skews[0] + 3, skews[1] + 3, skews[2] + 3, skews[3] + 3));
++    check_status("after the core reset with the groups at their peaks");
++  endtask
++
++  // Reset the ring alone with the groups at their peaks and read every port's flag from the first accepted frame
++  // The ring's copy reads 0 until the first snapshot after the reset and then shows the flags that the core kept.
++  task automatic reset_ring_with_peaks(input int skews [PORTS]);
++    logic [55:0] reply;
++    int          ids [33];
++    int          fall;
++    int          rise;
++    int          shown;
++    int          port;
++    wait_ring_cycles(6);
++    fall = ring_cycle + 4;
++    rise = fall + 20;
++    ring_fall_cycle = fall;
++    ring_rise_cycle = rise;
++    for (int item = 0; item < 33; item++) begin
++      port = (item + PORTS - 1) % PORTS;
++      ids[item] = ring_send(make_frame(OP_READ, 4'd0, 2'd0, port_status_address(port), 32'd0), item == 0,
++                            rise + 1 + item);
++    end
++    shown = -1;
++    for (int item = 1; item < 33; item++) begin
++      port = (item + PORTS - 1) % PORTS;
++      ring_wait(ids[item], reply);
++      if (reply[48:47] !== STATUS_OK) begin
++        fail($sformatf("PORT%0d_STATUS read %0d ring cycles after the ring reset answered with status %0d", port,
++                       item, reply[48:47]));
++      end else if (shown < 0 && reply[31:0] !== 32'd0) begin
++        shown = item;
++      end
++      if ((item == 1 && reply[31:0] !== 32'd0)
++          || (shown >= 0 && (reply[3] !== expect_flag[port][0] || reply[1:0] !== 2'd2))) begin
++        fail($sformatf("PORT%0d_STATUS read %0d ring cycles after the ring reset reads %08h, expected high-water flag %0d",
++                       port, item, reply[31:0], expect_flag[port]));
++      end
++    end
++    if (shown < 0 || shown > 28) begin
++      fail("port status reads did not show the core's flags after the ring reset");
++    end
++    note($sformatf("ring reset with peaks of %0d, %0d, %0d and %0d entries: E2 read 0, first snapshot %0d ring cycles later",
++                   skews[0] + 3, skews[1] + 3, skews[2] + 3, skews[3] + 3, shown));
++    for (int index = 0; index < PORTS; index++) begin
++      map_committed[index] = record_map(index, disabled_map(), 1 << 30);
++    end
++
++    // Clear every flag with the default staging registers in place
++    commit_flags(4'hF);
++    check_flags("after a flag commit that followed the ring reset");
++    check_status("after the ring reset with the groups at their peaks");
    endtask
+ 
+   // Moves, a removed lane, an added lane and commits right after swaps
