@@ -20,9 +20,9 @@ XBAR_STAGES ?=
 $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
 
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
-  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco1 eco2 eco1-picture eco2-picture \
-  $(foreach revision,eco1 eco2,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
-  macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run
+  scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
+  $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
+  flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -116,7 +116,7 @@ $(1)-early: $(BUILD)/$(1)/syn/scheat_ilx.v
 	signoff run signoff/scheat_ilx_$(1).toml --early $(BUILD)/$(1)/syn/scheat_ilx.v --out $(BUILD)/signoff-$(1)-early
 endef
 
-$(foreach revision,eco1 eco2,$(eval $(call eco_checks,$(revision))))
+$(foreach revision,eco1 eco2 eco3,$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
@@ -196,17 +196,18 @@ targets: $(TARGET_DEF) $(TARGET_NETLIST)
 	python3 tests/check_targets.py --def $(TARGET_DEF) --netlist $(TARGET_NETLIST) --chains $(SCAN_CHAINS) \
 	  --lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-# Prove the rules of ECO 2's high-water flag on the patched port aligner
+# Prove the rules of the high-water flag on the patched port aligner
 # The bench sees the flag only through the ring's snapshot, which cannot show the one cycle in which a set
-# and a clear meet, so a temporal induction checks every rule of the flag from any state after a reset.
+# and a clear meet, so a temporal induction checks every rule of the flag from any state after a reset. The
+# proof takes the threshold as its own parameter, so it fails on an aligner whose threshold differs.
 FLAG_ALIGNER ?= $(BUILD)/eco2/src/rtl/port_aligner.sv
 FLAG_PROOF_DIR ?= $(BUILD)/tests-eco2/flag-proof
 
 define flag_proof
 @mkdir -p $(2)
-@echo "flag-proof: $(1)"
+@echo "flag-proof: $(1) above $(3) entries"
 @TMPDIR=/tmp yosys -q -l $(2)/proof.log -p 'read_verilog -formal -sv $(1) tests/high_water_props.sv; \
-  prep -top high_water_props; flatten; async2sync; dffunmap; select high_water_props; \
+  chparam -set THRESHOLD $(3) high_water_props; prep -top high_water_props; flatten; async2sync; dffunmap; select high_water_props; \
   sat -tempinduct -prove-asserts -set-init-zero -set-at 1 rst_n 0 -seq 1 -maxsteps 12 -verify' > /dev/null 2>&1 \
   && grep -q "Induction step proven: SUCCESS" $(2)/proof.log \
   && echo "flag-proof: PASS, every rule of the flag holds" \
@@ -214,14 +215,21 @@ define flag_proof
 endef
 
 flag-proof: $(BUILD)/eco2/src/design.json
-	$(call flag_proof,$(FLAG_ALIGNER),$(FLAG_PROOF_DIR))
+	$(call flag_proof,$(FLAG_ALIGNER),$(FLAG_PROOF_DIR),48)
+
+flag-proof-eco3: $(BUILD)/eco3/src/design.json
+	$(call flag_proof,$(BUILD)/eco3/src/rtl/port_aligner.sv,$(BUILD)/tests-eco3/flag-proof,$(ECO3_THRESHOLD))
 
 # Run the proof on an aligner in which the clear wins, where it must fail
 flag-proof-damaged: $(BUILD)/eco2/src/design.json
 	@mkdir -p $(BUILD)/tests-eco2/flag-damaged/rtl
 	cp $(FLAG_ALIGNER) $(BUILD)/tests-eco2/flag-damaged/rtl/port_aligner.sv
 	patch -s -p1 -d $(BUILD)/tests-eco2/flag-damaged < tests/cases/high_water_clear_wins.patch
-	$(call flag_proof,$(BUILD)/tests-eco2/flag-damaged/rtl/port_aligner.sv,$(BUILD)/tests-eco2/flag-damaged)
+	$(call flag_proof,$(BUILD)/tests-eco2/flag-damaged/rtl/port_aligner.sv,$(BUILD)/tests-eco2/flag-damaged,48)
+
+# Run the proof at ECO 3's threshold on ECO 2's aligner, where it must fail
+flag-proof-threshold: $(BUILD)/eco2/src/design.json
+	$(call flag_proof,$(FLAG_ALIGNER),$(BUILD)/tests-eco3/flag-threshold,$(ECO3_THRESHOLD))
 
 # Compare the register file places of a revision with those of its start
 # An ECO must leave every macro where the start had it, so the two DEF files are given on the command line.
@@ -319,6 +327,35 @@ $(1)-sources: $(BUILD)/$(1)/src/design.json
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_sources,$(revision))))
+
+# Patched sources of the metal-only revision B1
+# The patches carry a threshold of 40 entries, and the copy takes ECO3_THRESHOLD instead, so that a new figure
+# for the high-water flag changes this one line. The rule fails when the aligner or the bench lacks its line.
+ECO3_THRESHOLD ?= 40
+ECO3_ALIGNER_LINE := localparam logic \[6:0\] HIGH_WATER = 7'd
+ECO3_BENCH_LINE := localparam int HIGH_WATER =
+
+$(eval $(call content_stamp,eco3_sources,design.json $(RTL_FILES) $(BENCH_FILES) $(foreach revision,eco1 eco2 eco3,$(call eco_patches,$(revision))),ECO3_THRESHOLD=$(ECO3_THRESHOLD)))
+
+$(BUILD)/eco3/src/design.json: $(STAMPS)/eco3_sources.sha | $(BUILD)/eco2/src/design.json
+	@echo "sources: eco3 patched from $(BUILD)/eco2/src with a threshold of $(ECO3_THRESHOLD) entries"
+	@echo '$(ECO3_THRESHOLD)' | grep -qxE '[1-9]|[1-5][0-9]|6[0-3]' \
+	  || { echo "sources: ECO3_THRESHOLD must be a whole number from 1 to 63, not '$(ECO3_THRESHOLD)'"; exit 1; }
+	rm -rf $(BUILD)/eco3/src
+	mkdir -p $(BUILD)/eco3/src
+	cp -r $(BUILD)/eco2/src/rtl $(BUILD)/eco2/src/tb $(BUILD)/eco3/src/
+	for patch in $(call eco_patches,eco3); do patch -s -p1 -d $(BUILD)/eco3/src < $$patch || exit 1; done
+	@for file in rtl/port_aligner.sv:"$(ECO3_ALIGNER_LINE)" tb/scheat_ilx_tb.sv:"$(ECO3_BENCH_LINE)"; do \
+	  path=$(BUILD)/eco3/src/$${file%%:*}; line=$${file#*:}; \
+	  test "$$(grep -cE "^ *$$line *[0-9]+;$$" $$path)" -eq 1 \
+	    || { echo "sources: no single threshold line '$$line' in $$path"; exit 1; }; \
+	  sed -i -E "s/^( *$$line *)[0-9]+;$$/\1$(ECO3_THRESHOLD);/" $$path; \
+	  grep -E "^ *$$line" $$path; \
+	done
+	sed -E 's#"(rtl|tb)/#"$(BUILD)/eco3/src/\1/#g' design.json > $@.new
+	mv -f $@.new $@
+
+eco3-sources: $(BUILD)/eco3/src/design.json
 
 # Layout of the B stepping
 # Each ECO patches the routed database of the revision before it with the cones that changed between that
