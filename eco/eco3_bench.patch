@@ -11,7 +11,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
  
    // Design ports
    logic         core_clk = 1'b0;
-@@ -1442,18 +1443,20 @@
+@@ -1454,18 +1455,20 @@
      pause_lanes(lanes, 1'b0);
    endtask
  
@@ -37,7 +37,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      end
    endtask
  
-@@ -1772,6 +1775,47 @@
+@@ -1784,6 +1787,47 @@
    endtask
  
    // Skew at the window edge with the hunt started between the sync words
@@ -85,7 +85,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
    task automatic run_skew();
      port_map_t maps [PORTS];
      int skews [PORTS];
-@@ -1843,10 +1887,13 @@
+@@ -1855,10 +1899,13 @@
      check_status("after the skew runs");
  
      // Clear every high-water flag and see which skews set it again
@@ -102,7 +102,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      check_flags("after a flag commit with skews of 45, 46, 56 and 54 words");
      check_status("after a flag commit with skews of 45, 46, 56 and 54 words");
  
-@@ -1860,8 +1907,11 @@
+@@ -1872,8 +1919,11 @@
        wait_map(port, map_total[port] - 1);
        settle(port, 1'b0, 100);
      end
@@ -115,7 +115,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      check_flags("with the late lanes of ports 0 and 1 left out");
      // The rows run on through the sync row at which the port hunts and releases, so the slots show no gap
      // beyond the wait.
-@@ -1880,14 +1930,20 @@
+@@ -1892,14 +1942,20 @@
                         map_first_index[port][map_total[port] - 1], syncs[port]));
        end
      end
@@ -140,7 +140,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
        disable_ports();
        wait_position(0, 61, 61);
        pause_lanes(12'hFFF, 1'b1);
-@@ -1901,11 +1957,115 @@
+@@ -1913,11 +1969,115 @@
        end
        commit_flags(4'hF);
        for (int port = 0; port < PORTS; port++) begin
