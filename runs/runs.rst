@@ -111,8 +111,8 @@ area.
      - 0
      - as above
    * - Receiver case for mutant 95 on ECO 1 (Mutant 95 and the State Word After a Lost Lock)
-     - 0c3952d
-     - bench and mutants of ECO 1 and ECO 2, PASS; bench of a mutated copy FAIL as expected
+     - 0c3952d, and 2c5b718 for B1
+     - bench of ECO 1, ECO 2 and B1 and mutants of ECO 1 and ECO 2, PASS; bench of a mutated copy FAIL as expected
      - not timed
      - not timed
      - not timed

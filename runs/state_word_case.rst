@@ -20,8 +20,8 @@ descrambler until lane 9 has locked again on its fourth good sync word, where po
 that metaframe must then show lane 9's words intact. Because lane 9 is port 3's first lane and now sends a
 data word at position 1, the scoreboard resolves a held sync row from the state word of any member lane.
 
-The case passes on the patched sources of ECO 1 and ECO 2 (``signoff run ... --only lock,design,bench``,
-both ``PASS bench 16 of 16 items passed``)::
+The case passes on the patched sources of ECO 1, ECO 2 and the metal-only revision B1 (``signoff run ...
+--only lock,design,bench``, each ``PASS bench 16 of 16 items passed``)::
 
    [13399.6 ns] receiver: lane 9 loses lock at row 11648, with the state word after it
    [14971.7 ns] receiver: port 3 released at sync row 12160 under map 1
