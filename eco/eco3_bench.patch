@@ -1,23 +1,61 @@
-ECO 3 bench: high-water flag cases at 40 and 41 entries in every port and around each reset
+ECO 3 bench: high-water flag cases at the threshold and one entry above it in every port and around each reset
 
 diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
 --- eco2/tb/scheat_ilx_tb.sv
 +++ eco3/tb/scheat_ilx_tb.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,15 @@
    localparam int LATENCY_FLOOR = 8;
    localparam int FIRST_INDEX = 256;
    localparam int FRAME_LIMIT = 1024;
 +  localparam int HIGH_WATER = 40;
++  localparam int WINDOW = 56;
++
++  // Thresholds that the flag cases can reach
++  // A port bonds with at most WINDOW words of skew, and its early lane then peaks at WINDOW + 3 entries, so a
++  // higher threshold cannot be passed in a bond. The ordinary traffic of the reconfiguration run reaches 13
++  // entries, where the flag must stay clear.
++  localparam int LOWEST_HIGH_WATER = 13;
++  localparam int HIGHEST_HIGH_WATER = WINDOW + 2;
  
    // Design ports
    logic         core_clk = 1'b0;
-@@ -1442,18 +1443,20 @@
+@@ -1442,18 +1451,50 @@
      pause_lanes(lanes, 1'b0);
    endtask
  
 -  // Let the lanes of each member place in turn fall 36 words behind the others and catch up again
 -  // Every lane then holds about 30 to 47 entries in its port at some point, above any lowered threshold of its
 -  // compare and below the flag's.
++  // Stop the late lanes of a released port until its early lanes lead them by a number of words
++  // The early lanes then hold between that many entries and 3 more. Stopping the early lanes for the returned
++  // number of cycles takes the lead back.
++  task automatic lead_lanes(input logic [11:0] late, input logic [11:0] early, input int words, output int cycles);
++    cycles = 0;
++    pause_lanes(late, 1'b1);
++    while (lanes_lead(late, early) < words) begin
++      @(posedge core_clk);
++      cycles += 1;
++    end
++    pause_lanes(late, 1'b0);
++  endtask
++
++  // Words by which the earliest of some lanes leads the latest of others
++  function automatic int lanes_lead(logic [11:0] late, logic [11:0] early);
++    int first;
++    int last;
++    first = 1 << 30;
++    last = -(1 << 30);
++    for (int lane = 0; lane < LANES; lane++) begin
++      if (late[lane] && tx_next[lane] < first) begin
++        first = tx_next[lane];
++      end
++      if (early[lane] && tx_next[lane] > last) begin
++        last = tx_next[lane];
++      end
++    end
++    return last - first;
++  endfunction
++
 +  // Let the lanes of each member place in turn fall behind the others and catch up again
 +  // A lane that falls 3k words behind leaves the others of its port with about 3k + 11 entries at most, so k is
 +  // chosen to stay at or below the flag's threshold and above any lowered threshold of its compare.
@@ -37,20 +75,21 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      end
    endtask
  
-@@ -1772,6 +1775,47 @@
+@@ -1771,6 +1812,57 @@
+     check_status("after the workload");
    endtask
  
-   // Skew at the window edge with the hunt started between the sync words
-+  // Change the skews of two lane groups so that their early lanes peak at HIGH_WATER and HIGH_WATER + 1 entries
-+  // A pause of the early or the late lane for 4k cycles moves the skew by exactly 3k words and keeps the lanes'
-+  // valid phases, so each peak comes from the group whose peak is a multiple of 3 away from it. The middle lane
-+  // stays between the other two, and the skew stays within the deskew window.
++  // Bring one lane group to a peak of HIGH_WATER entries and another to HIGH_WATER + 1
++  // A stop of 4k cycles moves a lane by exactly 3k words and keeps its valid phase, so each peak is taken by the
++  // nearest group whose skew is a multiple of 3 away from it. Where the early lane falls back past the middle one,
++  // the middle lane is stopped too, so that it stays between the other two.
 +  task automatic set_group_peaks(inout int skews [PORTS]);
 +    int target;
 +    int group;
 +    int change;
 +    int distance;
 +    int nearest;
++    int middle;
 +    bit used [PORTS];
 +    used = '{default: 1'b0};
 +    for (int above = 0; above < 2; above++) begin
@@ -60,7 +99,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
 +      for (int candidate = 0; candidate < PORTS; candidate++) begin
 +        change = target - skews[candidate];
 +        distance = change < 0 ? -change : change;
-+        if (!used[candidate] && change % 3 == 0 && target > skews[candidate] / 2 && target <= 56 && distance < nearest) begin
++        if (!used[candidate] && change % 3 == 0 && target <= WINDOW && distance < nearest) begin
 +          group = candidate;
 +          nearest = distance;
 +        end
@@ -70,22 +109,31 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
 +        return;
 +      end
 +      used[group] = 1'b1;
++
++      // Move the early or the late lane
 +      change = target - skews[group];
 +      if (change < 0) begin
 +        hold_lanes(12'(1 << (3 * group)), -change / 3 * 4);
 +      end else if (change > 0) begin
 +        hold_lanes(12'(1 << (3 * group + 1)), change / 3 * 4);
 +      end
-+      note($sformatf("lane group %0d moved from %0d to %0d words of skew, a peak of %0d entries", group,
-+                     skews[group], target, target + 3));
++
++      // Bring the middle lane back to about half the skew
++      middle = tx_next[3 * group + 2] - tx_next[3 * group + 1];
++      if (middle > target - 3) begin
++        hold_lanes(12'(1 << (3 * group + 2)), (middle - target / 2 + 2) / 3 * 4);
++        middle = tx_next[3 * group + 2] - tx_next[3 * group + 1];
++      end
++      note($sformatf("lane group %0d moved from %0d to %0d words of skew, middle lane %0d words ahead, a peak of %0d entries",
++                     group, skews[group], target, middle, target + 3));
 +      skews[group] = target;
 +    end
 +  endtask
 +
+   // Skew at the window edge with the hunt started between the sync words
    task automatic run_skew();
      port_map_t maps [PORTS];
-     int skews [PORTS];
-@@ -1843,10 +1887,13 @@
+@@ -1843,10 +1935,13 @@
      check_status("after the skew runs");
  
      // Clear every high-water flag and see which skews set it again
@@ -102,7 +150,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      check_flags("after a flag commit with skews of 45, 46, 56 and 54 words");
      check_status("after a flag commit with skews of 45, 46, 56 and 54 words");
  
-@@ -1860,8 +1907,11 @@
+@@ -1860,8 +1955,11 @@
        wait_map(port, map_total[port] - 1);
        settle(port, 1'b0, 100);
      end
@@ -115,7 +163,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      check_flags("with the late lanes of ports 0 and 1 left out");
      // The rows run on through the sync row at which the port hunts and releases, so the slots show no gap
      // beyond the wait.
-@@ -1880,14 +1930,20 @@
+@@ -1880,14 +1978,20 @@
                         map_first_index[port][map_total[port] - 1], syncs[port]));
        end
      end
@@ -140,7 +188,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
        disable_ports();
        wait_position(0, 61, 61);
        pause_lanes(12'hFFF, 1'b1);
-@@ -1901,11 +1957,115 @@
+@@ -1901,11 +2005,115 @@
        end
        commit_flags(4'hF);
        for (int port = 0; port < PORTS; port++) begin
@@ -258,3 +306,124 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
    endtask
  
    // Moves, a removed lane, an added lane and commits right after swaps
+@@ -2104,6 +2312,7 @@
+     int first_id;
+     int second_id;
+     int entry;
++    int stopped;
+     standard_lanes();
+     lane_setup(5, 1, 12);
+     lane_setup(8, 0, 14);
+@@ -2217,10 +2426,11 @@
+                      one_lane_drops, drops_beside_shown));
+     end
+ 
+-    // Stop lane 2, the latest of port 0, for 64 cycles, so that lanes 0 and 1 hold more than 48 entries from then on
+-    hold_lanes(12'h004, 64);
++    // Stop lane 2, the latest of port 0, so that lanes 0 and 1 hold more than HIGH_WATER entries from then on
++    // One word of lead more than the threshold keeps every count above it and short of a full buffer.
++    lead_lanes(12'h004, 12'h003, HIGH_WATER + 1, stopped);
+     expect_flag[0] = 1;
+-    check_flags("with port 0's early lanes 48 words further ahead");
++    check_flags($sformatf("with port 0's early lanes %0d words ahead after %0d cycles", HIGH_WATER + 1, stopped));
+ 
+     // Keep the flag through a refused and an accepted map commit of port 0 and a flag commit of the other ports
+     commit_port(0, make_map(0, 3, lane_list(2, 1, 6)), 1'b1);
+@@ -2230,18 +2440,18 @@
+     expect_flag[3] = 0;
+     check_flags("after map commits of port 0 and a flag commit of ports 1 to 3");
+ 
+-    // Clear port 0 while its early lanes still hold more than 48 entries, so that the set wins
++    // Clear port 0 while its early lanes still hold more than HIGH_WATER entries, so that the set wins
+     commit_flags(4'b0001);
+     check_flags("after a flag commit of port 0 that met a set", 8);
+ 
+     // Take the skew back and clear port 0 while it runs
+-    hold_lanes(12'h003, 64);
++    hold_lanes(12'h003, stopped);
+     commit_flags(4'b0001);
+     expect_flag[0] = 0;
+     check_flags("after a flag commit of port 0 with its skew taken back");
+ 
+     // Fill port 0 again and move it to lane 2 alone, whose buffer stays short
+-    hold_lanes(12'h004, 64);
++    lead_lanes(12'h004, 12'h003, HIGH_WATER + 1, stopped);
+     expect_flag[0] = 1;
+     check_flags("with port 0's early lanes ahead again");
+     commit_port(0, make_map(0, 1, lane_list(2)));
+@@ -2251,7 +2461,7 @@
+     check_flags("with port 0 on lane 2 alone");
+ 
+     // Bring lanes 0 and 1 back a few words behind lane 2, so that the port waits briefly for them in its hunt
+-    hold_lanes(12'h003, 84);
++    lead_lanes(12'h003, 12'h004, 8, stopped);
+     disrupt(0);
+     commit_port_quiet(0, make_map(0, 3, lane_list(2, 1, 0)));
+     wait_map(0, map_total[0] - 1);
+@@ -2559,13 +2769,14 @@
+     int last;
+     int in_reset;
+     int after_reset;
++    int stopped;
+     standard_lanes();
+     workload_maps(maps);
+     start_up(maps, 4'hF);
+ 
+     // Raise port 2's flag with lanes 7 and 8 ahead of lane 6 for a while, so that the reset meets it set
+-    hold_lanes(12'h040, 64);
+-    hold_lanes(12'h180, 64);
++    lead_lanes(12'h040, 12'h180, HIGH_WATER + 1, stopped);
++    hold_lanes(12'h180, stopped);
+     expect_flag[2] = 1;
+ 
+     // Count errors before the reset
+@@ -2845,10 +3056,11 @@
+     int fall;
+     int rise;
+     int shown;
++    int stopped;
+ 
+     // Raise the flag with lanes 3 and 5 ahead of lane 4 for a while
+-    hold_lanes(12'h010, 64);
+-    hold_lanes(12'h028, 64);
++    lead_lanes(12'h010, 12'h028, HIGH_WATER + 1, stopped);
++    hold_lanes(12'h028, stopped);
+     expect_flag[1] = 1;
+     check_flags("before the ring reset with port 1's flag set");
+ 
+@@ -2973,6 +3185,7 @@
+     logic [14:0] bad [7];
+     logic [14:0] read_only [7];
+     logic [31:0] patterns [12];
++    int stopped;
+     standard_lanes();
+     workload_maps(maps);
+     start_up(maps, 4'hF);
+@@ -3100,8 +3313,8 @@
+     check_status("after the ring run");
+ 
+     // Raise port 0's flag with lanes 0 and 1 ahead of lane 2 for a while, and refuse a write that would clear it
+-    hold_lanes(12'h004, 64);
+-    hold_lanes(12'h003, 64);
++    lead_lanes(12'h004, 12'h003, HIGH_WATER + 1, stopped);
++    hold_lanes(12'h003, stopped);
+     expect_flag[0] = 1;
+     write_expect(port_status_address(0), 32'h0, STATUS_BAD_ADDRESS);
+     check_flags("after a write to PORT0_STATUS");
+@@ -3921,6 +4134,16 @@
+       test_name = "workload";
+     end
+     note("start");
++
++    // Refuse a threshold that the flag cases cannot reach
++    if (HIGH_WATER < LOWEST_HIGH_WATER || HIGH_WATER > HIGHEST_HIGH_WATER) begin
++      $display("ERROR: high-water threshold %0d is outside the %0d to %0d entries that this testbench covers",
++               HIGH_WATER, LOWEST_HIGH_WATER, HIGHEST_HIGH_WATER);
++      $display("BENCH FAIL");
++      $finish;
++    end
++    note($sformatf("high-water threshold %0d entries", HIGH_WATER));
++
+     for (int index = 0; index < 12; index++) begin
+       if (run_names[index] == test_name) begin
+         run_id = index;
