@@ -360,7 +360,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      disrupt(0);
      commit_port_quiet(0, make_map(0, 3, lane_list(2, 1, 0)));
      wait_map(0, map_total[0] - 1);
-@@ -2559,13 +2769,14 @@
+@@ -2559,20 +2769,25 @@
      int last;
      int in_reset;
      int after_reset;
@@ -369,15 +369,30 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      workload_maps(maps);
      start_up(maps, 4'hF);
  
-     // Raise port 2's flag with lanes 7 and 8 ahead of lane 6 for a while, so that the reset meets it set
+-    // Raise port 2's flag with lanes 7 and 8 ahead of lane 6 for a while, so that the reset meets it set
 -    hold_lanes(12'h040, 64);
 -    hold_lanes(12'h180, 64);
+-    expect_flag[2] = 1;
+-
+     // Count errors before the reset
+     void'(fault_next_frame(2, 10, FAULT_FRAMING_00));
+     void'(fault_next_frame(3, metaframe - 1, FAULT_CRC));
+     void'(fault_next_frame(4, 20, FAULT_DATA_BIT));
+-    wait_cycles(3 * 171 + 50);
++
++    // Raise port 2's flag with lanes 7 and 8 ahead of lane 6 for a while, so that the reset meets it set
 +    lead_lanes(12'h040, 12'h180, HIGH_WATER + 1, stopped);
 +    hold_lanes(12'h180, stopped);
-     expect_flag[2] = 1;
- 
-     // Count errors before the reset
-@@ -2845,10 +3056,11 @@
++    expect_flag[2] = 1;
++
++    // Start the reset in the same cycle at every threshold
++    // In some cycles a LANE2_ERRORS read sent as the reset starts returns status 0 and data 0, which the check
++    // below refuses, so the raise above must not move the reset.
++    wait_cycles(3 * 171 + 178 - 2 * stopped);
+     expect_framing[2] = 1;
+     expect_crc_low[3] = 1;
+     expect_crc_high[3] = 1;
+@@ -2845,10 +3060,11 @@
      int fall;
      int rise;
      int shown;
@@ -391,7 +406,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      expect_flag[1] = 1;
      check_flags("before the ring reset with port 1's flag set");
  
-@@ -2973,6 +3185,7 @@
+@@ -2973,6 +3189,7 @@
      logic [14:0] bad [7];
      logic [14:0] read_only [7];
      logic [31:0] patterns [12];
@@ -399,7 +414,7 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      standard_lanes();
      workload_maps(maps);
      start_up(maps, 4'hF);
-@@ -3100,8 +3313,8 @@
+@@ -3100,8 +3317,8 @@
      check_status("after the ring run");
  
      // Raise port 0's flag with lanes 0 and 1 ahead of lane 2 for a while, and refuse a write that would clear it
@@ -410,10 +425,15 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
      expect_flag[0] = 1;
      write_expect(port_status_address(0), 32'h0, STATUS_BAD_ADDRESS);
      check_flags("after a write to PORT0_STATUS");
-@@ -3921,6 +4134,16 @@
+@@ -3920,15 +4137,24 @@
+     if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
-     note("start");
+-    note("start");
+-    for (int index = 0; index < 12; index++) begin
+-      if (run_names[index] == test_name) begin
+-        run_id = index;
++    note($sformatf("start with a high-water threshold of %0d entries", HIGH_WATER));
 +
 +    // Refuse a threshold that the flag cases cannot reach
 +    if (HIGH_WATER < LOWEST_HIGH_WATER || HIGH_WATER > HIGHEST_HIGH_WATER) begin
@@ -421,9 +441,20 @@ diff -ruN eco2/tb/scheat_ilx_tb.sv eco3/tb/scheat_ilx_tb.sv
 +               HIGH_WATER, LOWEST_HIGH_WATER, HIGHEST_HIGH_WATER);
 +      $display("BENCH FAIL");
 +      $finish;
-+    end
-+    note($sformatf("high-water threshold %0d entries", HIGH_WATER));
-+
-     for (int index = 0; index < 12; index++) begin
-       if (run_names[index] == test_name) begin
-         run_id = index;
++    end else begin
++      for (int index = 0; index < 12; index++) begin
++        if (run_names[index] == test_name) begin
++          run_id = index;
++        end
++      end
++      if (run_id < 0) begin
++        fail($sformatf("unknown test %s", test_name));
++        finish_run();
+       end
+-    end
+-    if (run_id < 0) begin
+-      fail($sformatf("unknown test %s", test_name));
+-      finish_run();
+     end
+   end
+ 
