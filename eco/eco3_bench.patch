@@ -385,8 +385,8 @@ ECO 3 bench: high-water flag cases at the threshold and one entry above it in ev
 +    expect_flag[2] = 1;
 +
 +    // Start the reset in the same cycle at every threshold
-+    // In some cycles a LANE2_ERRORS read sent as the reset starts returns status 0 and data 0, which the check
-+    // below refuses, so the raise above must not move the reset.
++    // The raise must not move it into a ring cycle in which a snapshot acknowledge is still crossing. The ring then
++    // copies the snapshot register that the reset cleared, and the read below answers status 0 and data 0.
 +    wait_cycles(3 * 171 + 178 - 2 * stopped);
      expect_framing[2] = 1;
      expect_crc_low[3] = 1;
