@@ -119,6 +119,16 @@ area.
      - not routed
      - not routed
      - not placed
+   * - Status read as the core reset takes hold (A Status Read as the Core Reset Takes Hold)
+     - 443731a
+     - bench of ECO 2 and B1, PASS; copies of revision A, ECO 2 and B1 with the reset moved answer status 0
+       and data 0 in 6, 3 and 3 placements, a design fault
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
