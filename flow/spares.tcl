@@ -1,0 +1,298 @@
+# Spare cells of revision B0
+
+set stage_start [clock milliseconds]
+set read_layout_views 0
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage_common.tcl]
+source [file join [file dirname [info script]] hold_restore.tcl]
+set start_dir $::env(START_DIR)
+read_db $start_dir/final.odb
+design_settings
+read_flow_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Take the hold table of the start
+set hold_start [hold::table $start_dir/final.odb $start_dir/final.spef start]
+
+# Time the start on its own parasitics
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $start_dir/final.spef
+}
+report_stage_figures spares_start
+
+# Record each cell's master, place and orientation
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+puts "Start: [dict size $before] cells and macros without fill"
+
+# Cells of a group
+# A plain group serves any small fix near it. A compare group carries what one
+# lane's compare with a constant takes at the worst threshold, since the
+# twelve high-water compares sit together in the hot spot east of the centre.
+set plain_group {
+  nand2 NAND2x1 2  nor2 NOR2x1 2  and2 AND2x2 1  or2 OR2x2 1  and3 AND3x1 1  or3 OR3x1 1
+  ao21 AO21x1 1  oa21 OA21x2 1  aoi21 AOI21x1 1  oai21 OAI21x1 1  nand3 NAND3x1 1  nor3 NOR3x1 1
+  ao22 AO22x1 1  aoi22 AOI22x1 1  xor2 XOR2x1 1  inv INVx1 2  buf BUFx2 2  bufx4 BUFx4 1  sdfh SDFHx1 1
+}
+set compare_group {
+  ao21 AO21x1 3  oa21 OA21x2 2  and2 AND2x2 2  or2 OR2x2 2  and3 AND3x1 2  or3 OR3x1 2
+  inv INVx1 2  nand2 NAND2x1 1  nor2 NOR2x1 1
+}
+
+# Place the groups on their grid
+# Each lane column gets a plain group in its lane logic, west of the macro,
+# and one in the crossbar band at the middle of the column. The compare
+# groups stand on two rows across the hot spot (columns 6 to 9).
+set column_width 27.864
+set core_x [expr {[$core xMin] / double($dbu)}]
+set groups {}
+for {set column 0} {$column < 12} {incr column} {
+  set west [expr {$core_x + $column * $column_width}]
+  lappend groups [list plain [expr {$west + 7.6}] 16.2]
+  lappend groups [list plain [expr {$west + 14.0}] 50.4]
+}
+foreach x {192 206 220 234 248 262} {
+  foreach y {40.5 50.0} {
+    lappend groups [list compare $x $y]
+  }
+}
+
+# Take out the fill
+# Fill is no logic cell, and it goes back after routing.
+remove_fillers
+
+# Lock every cell of the start
+# Only the spares may move in legalization, so no start cell moves.
+set unlocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+
+# Reserve routing room by layer as the first route did
+set_global_routing_layer_adjustment M2 0.20
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.10
+
+# Open an edit session of the global router
+global_route -start_incremental
+
+# Create the spares and their ties
+# Cells of a group are laid in short rows around the grid point, and the
+# legalizer then takes each to the nearest free sites.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set spares {}
+set tie_nets {}
+set seeds [dict create]
+set index 0
+foreach group $groups {
+  lassign $group kind x y
+  set prefix [format spare_g%02d $index]
+  set members [expr {$kind eq "plain" ? $plain_group : $compare_group}]
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${prefix}_tielo]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  [$tie findITerm L] connect $tie_net
+  lappend tie_nets $tie_net
+  set cells [list $tie]
+  foreach {type stem count} $members {
+    for {set k 0} {$k < $count} {incr k} {
+      set master [$db findMaster ${stem}_ASAP7_75t_L]
+      if {$master eq "NULL"} {
+        error "no master ${stem}_ASAP7_75t_L"
+      }
+      set inst [odb::dbInst_create $block $master ${prefix}_${type}_$k]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      lappend cells $inst
+    }
+  }
+  set centre_x [expr {round($x * $dbu)}]
+  set centre_y [expr {round($y * $dbu)}]
+  set row_width [expr {round(4.0 * $dbu)}]
+  set offset_x 0
+  set offset_y 0
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    if {$offset_x + $width > $row_width} {
+      set offset_x 0
+      set offset_y [expr {$offset_y <= 0 ? 1 - $offset_y : -$offset_y}]
+    }
+    set seed [list [expr {$centre_x - $row_width / 2 + $offset_x}] [expr {$centre_y + $offset_y * $row_height}]]
+    $inst setLocation {*}$seed
+    $inst setPlacementStatus PLACED
+    dict set seeds [$inst getName] $seed
+    incr offset_x $width
+    lappend spares $inst
+  }
+  incr index
+}
+puts "Created [llength $groups] groups, [llength $spares] cells with their ties"
+
+# Legalize the spares alone
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set farthest 0
+foreach inst $spares {
+  lassign [dict get $seeds [$inst getName]] seed_x seed_y
+  lassign [$inst getLocation] x y
+  set farthest [expr {max($farthest, abs($x - $seed_x) + abs($y - $seed_y))}]
+}
+puts [format "Spares legalized, the farthest %.2f um from its seed" [expr {double($farthest) / $dbu}]]
+
+# Connect the supplies of the spares
+global_connect
+
+# Route the tie nets globally
+global_route -end_incremental -congestion_report_file $build_dir/spares_congestion.rpt
+
+# Route in detail on M2 to M7
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+write_db $build_dir/spares_route.odb
+
+# Check rules, antennas and wiring
+set violations [rule_violations $build_dir/spares_route_drc.rpt]
+set faults [wiring_faults]
+dict unset faults Loop
+if {$violations > 0 || [dict size $faults] > 0} {
+  error "routing left $violations rule violations and wiring faults: $faults"
+}
+set antennas [check_antennas]
+if {$antennas > 0} {
+  error "routing left $antennas antenna violations"
+}
+
+# Fill every gap in the rows
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+
+# Check placement, wiring, rules, antennas and supplies
+check_placement -verbose
+set violations [rule_violations $build_dir/spares_final_drc.rpt]
+set faults [wiring_faults]
+dict unset faults Loop
+check_antennas
+check_supplies
+check_macros
+if {$violations > 0 || [dict size $faults] > 0} {
+  error "the final design has $violations rule violations and wiring faults: $faults"
+}
+
+# Restore hold after the last route
+set ::clock_tree_built 1
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/routed.spef
+write_db $build_dir/routed.odb
+hold::restore $hold_start $build_dir/routed.odb $build_dir/routed.spef
+
+# Count the start cells moved, resized and removed
+set moved 0
+set resized 0
+set removed 0
+set added {}
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  dict set present $name 1
+  if {![dict exists $before $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+  }
+}
+foreach name [dict keys $before] {
+  if {![dict exists $present $name]} {
+    incr removed
+  }
+}
+set spare_names [lsearch -all -inline -glob $added spare_*]
+set placed_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK" && ![regexp {^(TAPCELL|FILLER)} [$master getName]]} {
+    incr placed_cells
+  }
+}
+puts [format "Spares %d in %d groups, %.2f%% of %d placed cells; start cells moved %d, resized %d, removed %d; other cells added %d" \
+  [llength $spare_names] [llength $groups] [expr {100.0 * [llength $spare_names] / $placed_cells}] $placed_cells \
+  $moved $resized $removed [expr {[llength $added] - [llength $spare_names]}]]
+if {$moved > 0 || $resized > 0 || $removed > 0} {
+  error "the stage changed $moved placed, $resized sized and $removed removed start cells"
+}
+
+# Write the spare list, the scan chains and the final views
+set spare_list [open $build_dir/spare_cells.txt w]
+puts $spare_list [join [lsort $spare_names] \n]
+close $spare_list
+file copy -force $start_dir/scan_chains.txt $build_dir/scan_chains.txt
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
+
+# Time the extracted layout at every corner
+read_sdc $::env(SDC_FUNC)
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow typical fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+report_stage_figures final
+report_checks -scene slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $build_dir/final_timing.rpt
+report_checks -scene fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+  >> $build_dir/final_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/final_timing.rpt
+source [file join [file dirname [info script]] clock_report.tcl]
+report_design_area
+
+# Report the load of the worst tie net
+set heaviest ""
+foreach net $tie_nets {
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$heaviest eq "" || $loads > $most} {
+    set heaviest [$net getName]
+    set most $loads
+  }
+}
+puts "Heaviest tie net $heaviest with $most loads"
+report_net -corner slow $heaviest
+
+# Time hold on the shift paths and crossings too
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+report_stage_figures final_shift
+report_checks -scene fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+  >> $build_dir/final_timing.rpt
+
+stage_done spares $stage_start
