@@ -256,6 +256,7 @@ eco_start = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr,$(PNR_DIR))
 eco_start_done = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr/eco.done,$(PNR_DIR)/finish.done)
 
 include tools/eco.mk
+include tools/spares.mk
 
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/scan_stitch.done
 
