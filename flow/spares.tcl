@@ -35,35 +35,78 @@ foreach inst [$block getInsts] {
 puts "Start: [dict size $before] cells and macros without fill"
 
 # Cells of a group
-# A plain group serves any small fix near it. A compare group carries what one
-# lane's compare with a constant takes at the worst threshold, since the
-# twelve high-water compares sit together in the hot spot east of the centre.
-set plain_group {
+# A plain site holds two groups side by side, gates in one and compound
+# cells, buffers and the flop in the other, so that each tie cell drives
+# about half its load limit. A compare group holds what one lane's compare
+# with a constant takes at its worst threshold, and both polarities of the
+# last gate.
+set gate_group {
   nand2 NAND2x1 2  nor2 NOR2x1 2  and2 AND2x2 1  or2 OR2x2 1  and3 AND3x1 1  or3 OR3x1 1
-  ao21 AO21x1 1  oa21 OA21x2 1  aoi21 AOI21x1 1  oai21 OAI21x1 1  nand3 NAND3x1 1  nor3 NOR3x1 1
-  ao22 AO22x1 1  aoi22 AOI22x1 1  xor2 XOR2x1 1  inv INVx1 2  buf BUFx2 2  bufx4 BUFx4 1  sdfh SDFHx1 1
+  nand3 NAND3x1 1  nor3 NOR3x1 1  inv INVx1 2
+}
+set compound_group {
+  ao21 AO21x1 1  oa21 OA21x2 1  aoi21 AOI21x1 1  oai21 OAI21x1 1  ao22 AO22x1 1  aoi22 AOI22x1 1
+  xor2 XOR2x1 1  buf BUFx2 2  bufx4 BUFx4 1  sdfh SDFHx1 1
 }
 set compare_group {
-  ao21 AO21x1 3  oa21 OA21x2 2  and2 AND2x2 2  or2 OR2x2 2  and3 AND3x1 2  or3 OR3x1 2
-  inv INVx1 2  nand2 NAND2x1 1  nor2 NOR2x1 1
+  and2 AND2x2 1  and3 AND3x1 2  or2 OR2x2 1  or3 OR3x1 2  ao21 AO21x1 2  oa21 OA21x2 2
+  nand2 NAND2x1 1  nand3 NAND3x1 1  nor2 NOR2x1 1  nor3 NOR3x1 1  aoi21 AOI21x1 1  oai21 OAI21x1 1
+  inv INVx1 1
 }
 
-# Place the groups on their grid
-# Each lane column gets a plain group in its lane logic, west of the macro,
-# and one in the crossbar band at the middle of the column. The compare
-# groups stand on two rows across the hot spot (columns 6 to 9).
+# Place the plain sites on their grid
+# Each lane column has a site in its lane logic, west of the macro, and one
+# in the crossbar band at the middle of the column, so that the band sites
+# fall between the lane sites.
 set column_width 27.864
 set core_x [expr {[$core xMin] / double($dbu)}]
 set groups {}
 for {set column 0} {$column < 12} {incr column} {
   set west [expr {$core_x + $column * $column_width}]
-  lappend groups [list plain [expr {$west + 7.6}] 16.2]
-  lappend groups [list plain [expr {$west + 14.0}] 50.4]
-}
-foreach x {192 206 220 234 248 262} {
-  foreach y {40.5 50.0} {
-    lappend groups [list compare $x $y]
+  foreach {x y} [list [expr {$west + 7.6}] 16.2 [expr {$west + 14.0}] 50.4] {
+    lappend groups [list $gate_group [expr {$x - 2.5}] $y]
+    lappend groups [list $compound_group [expr {$x + 2.5}] $y]
   }
+}
+
+# Place a compare group at each lane's high-water compare
+# The compare is found as the cells of ECO 2 that read the lane's status
+# count, which sit between the count registers and the port flags.
+set count_registers {}
+foreach inst [$block getInsts] {
+  if {[string match *st_count* [$inst getName]] && [$inst findITerm QN] ne "NULL"} {
+    lappend count_registers $inst
+  }
+}
+set compare_sites {}
+set first_compare_group [llength $groups]
+for {set lane 0} {$lane < 12} {incr lane} {
+  set sum_x 0
+  set sum_y 0
+  set readers 0
+  set count_prefix "g_lane\[$lane\].u_deskew_buffer.st_count"
+  foreach inst $count_registers {
+    if {[string first $count_prefix [string map {\\ {}} [$inst getName]]] != 0} {
+      continue
+    }
+    foreach reader [[[$inst findITerm QN] getNet] getITerms] {
+      set cell [$reader getInst]
+      if {[string match eco2_* [$cell getName]] && [$reader isInputSignal]} {
+        lassign [$cell getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr readers
+      }
+    }
+  }
+  if {$readers == 0} {
+    error "no compare reads the status count of lane $lane"
+  }
+  set x [expr {double($sum_x) / $readers / $dbu}]
+  set y [expr {double($sum_y) / $readers / $dbu}]
+  lappend compare_sites [list $x $y]
+  lappend groups [list $compare_group $x $y]
+  puts [format "Lane %d compare at (%.1f, %.1f) um from %d pins" $lane $x $y $readers]
 }
 
 # Take out the fill
@@ -98,9 +141,8 @@ set tie_nets {}
 set seeds [dict create]
 set index 0
 foreach group $groups {
-  lassign $group kind x y
+  lassign $group members x y
   set prefix [format spare_g%02d $index]
-  set members [expr {$kind eq "plain" ? $plain_group : $compare_group}]
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${prefix}_tielo]
   set tie_net [odb::dbNet_create $block ${prefix}_tie]
   [$tie findITerm L] connect $tie_net
@@ -156,6 +198,71 @@ foreach inst $spares {
   set farthest [expr {max($farthest, abs($x - $seed_x) + abs($y - $seed_y))}]
 }
 puts [format "Spares legalized, the farthest %.2f um from its seed" [expr {double($farthest) / $dbu}]]
+
+# Measure the reach of the pool
+# The core reach is the largest distance, over the standard-cell area on a
+# 2 um grid, within which a point finds a cell of every type of a plain
+# site. The compare reach is the distance from a lane's compare to the
+# farthest cell of its compare group, which holds all that any threshold takes.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set by_type [dict create]
+foreach inst $spares {
+  dict lappend by_type [lindex [split [$inst getName] _] 2] [centre $inst]
+}
+set site_types [lsort -unique [lmap {type stem count} [concat $gate_group $compound_group] {set type}]]
+set blocked {}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set step [expr {2 * $dbu}]
+set core_reach 0
+for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    set inside 0
+    foreach box $blocked {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set point_reach 0
+    foreach type $site_types {
+      set nearest 1e12
+      foreach place [dict get $by_type $type] {
+        set nearest [expr {min($nearest, abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y))}]
+      }
+      set point_reach [expr {max($point_reach, $nearest)}]
+    }
+    if {$point_reach > $core_reach} {
+      set core_reach $point_reach
+      set farthest_point [list $x $y]
+    }
+  }
+}
+set compare_reach 0
+for {set lane 0} {$lane < 12} {incr lane} {
+  lassign [lindex $compare_sites $lane] site_x site_y
+  set prefix [format spare_g%02d [expr {$first_compare_group + $lane}]]
+  foreach inst $spares {
+    if {[string first ${prefix}_ [$inst getName]] == 0} {
+      lassign [centre $inst] x y
+      set compare_reach [expr {max($compare_reach, abs($x - $site_x * $dbu) + abs($y - $site_y * $dbu))}]
+    }
+  }
+}
+puts [format "Reach of a full plain site %.1f um (farthest at %.1f, %.1f um), of each lane's compare group %.1f um" \
+  [expr {$core_reach / double($dbu)}] [expr {[lindex $farthest_point 0] / double($dbu)}] \
+  [expr {[lindex $farthest_point 1] / double($dbu)}] [expr {$compare_reach / double($dbu)}]]
 
 # Connect the supplies of the spares
 global_connect
