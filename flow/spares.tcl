@@ -15,8 +15,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Take the hold table of the start
-set hold_start [hold::table $start_dir/final.odb $start_dir/final.spef start]
+# Start timing the start's hold in the background
+set start_timing [hold::launch start $start_dir/final.def]
 
 # Time the start on its own parasitics
 foreach corner {slow typical fast} {
@@ -286,6 +286,13 @@ if {$antennas > 0} {
   error "routing left $antennas antenna violations"
 }
 
+# Restore hold after the last route
+# Every endpoint that the tie routes pulled below its start slack gets a
+# delay cell, placed in free sites before the rows are filled again.
+set hold_start [hold::collect $start_timing]
+set hold_routed [hold::table routed]
+hold::restore $hold_start $hold_routed b0 -route {-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1}
+
 # Fill every gap in the rows
 set fillers {}
 foreach flavour {L R SL} {
@@ -305,13 +312,6 @@ check_macros
 if {$violations > 0 || [dict size $faults] > 0} {
   error "the final design has $violations rule violations and wiring faults: $faults"
 }
-
-# Restore hold after the last route
-set ::clock_tree_built 1
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/routed.spef
-write_db $build_dir/routed.odb
-hold::restore $hold_start $build_dir/routed.odb $build_dir/routed.spef
 
 # Count the start cells moved, resized and removed
 set moved 0
