@@ -1,11 +1,11 @@
-# ECO 2, high-water flag, on the routed ECO 1
+# B stepping, revision B0: ECO 2 on the routed ECO 1, with its spare cells
 include = ["signoff/scheat_ilx_eco2.limits.toml", "signoff/scheat_ilx_common.toml"]
 design = "build/eco2/src/design.json"
 
 [files]
 synth = "build/eco2/syn/scheat_ilx.v"
-def = "build/eco2/pnr/final.def"
-gds = "build/eco2/pnr/final.gds"
+def = "build/b0/pnr/final.def"
+gds = "build/b0/pnr/final.gds"
 
 # Frozen parts of the revision before
 [frozen]
@@ -22,8 +22,9 @@ except = [
   "u_ring_node.status_copy[697]*",
   "u_ring_node.status_copy[698]*",
   "u_ring_node.status_copy[699]*",
+  "spare_g*_sdfh_*",
 ]
-reason = "the clock tree, pins, outline and power grid are frozen, and the new flops (the four high-water flags, snapshot bits and ring copy bits) are the only sinks that the tree gains, each on an existing clock-gate leaf"
+reason = "the clock tree, pins, outline and power grid are frozen, and the new flops (the four high-water flags, snapshot bits and ring copy bits) are the only sinks that the tree gains, each on an existing clock-gate leaf. The spare flops of revision B0 have their clock pin tied low with their other inputs to the tie cell of their group, so they stay outside the tree and are none of its sinks until a change hangs one on a leaf."
 
 # Cells that the change may move
 [[goal]]
