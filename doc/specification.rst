@@ -699,70 +699,176 @@ Spare Cells, Revision B0
 
 The high-water threshold waits for the customer's board skew budget, which comes after the B stepping's base
 layers are fixed. A change of the threshold, or any other small fix found later, must then be made in metal
-and vias alone. The B stepping therefore carries a pool of spare cells, placed by a stage of its own after
-ECO 2. The B stepping with its spares is revision B0, and B0 is the B stepping that is signed off and handed
-over.
+and vias alone. The B stepping therefore carries a pool of spare cells, placed by a stage of its own
+(``flow/spares.tcl``, ``make b0``) on the routed ECO 2. The B stepping with its spares is revision B0, and B0
+is the B stepping that is signed off and handed over.
 
-The pool is built from groups. Every group holds the same cells, chosen for the changes that are likely in
-this design:
+Groups
+~~~~~~
+
+The pool is built from groups of three kinds. Each group has one ``TIELOx1`` cell, which ties every input of
+the group low. A plain site holds a gate group and a compound group side by side. A compare group holds what
+one lane's high-water compare takes at any threshold.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 16 10 12 12 50
 
-   * - Cells
-     - Count
+   * - Cell
+     - Gate group
+     - Compound group
+     - Compare group
      - Used for
    * - ``NAND2x1``, ``NOR2x1``
      - 2 each
-     - the last, inverting gate of a compare with a constant, masks, and the ring node's register decode
-   * - ``AND2x2``, ``OR2x2``, ``AND3x1``, ``OR3x1``
+     -
      - 1 each
-     - runs of equal bits in a compare with a constant, and wider masks and decodes
-   * - ``AO21x1``, ``OA21x2``, ``AOI21x1``, ``OAI21x1``
+     - masks, the ring node's register decode, the inverting last gate of a compare
+   * - ``AND2x2``, ``OR2x2``
      - 1 each
-     - two bits of a compare with a constant in one gate, and the and-or terms of the aligners' reductions
+     -
+     - 1 each
+     - masks and decodes, one bit of a compare with a constant
+   * - ``AND3x1``, ``OR3x1``
+     - 1 each
+     -
+     - 2 each
+     - runs of equal bits in a compare with a constant, wider masks
    * - ``NAND3x1``, ``NOR3x1``
      - 1 each
-     - three-input decodes and the last gate of a compare
-   * - ``AO22x1``, ``AOI22x1``, ``XOR2x1``
+     -
      - 1 each
-     - a two-way select (mux), and a compare of two registers
+     - three-input decodes, the inverting last gate of a compare
    * - ``INVx1``
      - 2
+     -
+     - 1
      - polarity, because every scan flop has only an inverted output
+   * - ``AO21x1``, ``OA21x2``
+     -
+     - 1 each
+     - 2 each
+     - two different bits of a compare in one gate, the and-or terms of the aligners' reductions
+   * - ``AOI21x1``, ``OAI21x1``
+     -
+     - 1 each
+     - 1 each
+     - the same with the inverting last gate
+   * - ``AO22x1``, ``AOI22x1``
+     -
+     - 1 each
+     -
+     - a two-way select (mux) in the crossbar and the aligners
+   * - ``XOR2x1``
+     -
+     - 1
+     -
+     - a compare of two registers
    * - ``BUFx2``, ``BUFx4``
+     -
      - 2 and 1
+     -
      - timing repair, and hold delay on a rerouted path
    * - ``SDFHx1``
+     -
      - 1
+     -
      - a new register bit, such as a second flag or a threshold that the ring can program
-   * - ``TIELOx1``
-     - 1
-     - the tie of every input of the group
+   * - Cells with the tie cell
+     - 13
+     - 12
+     - 18
+     -
 
-All spare cells are LVT, like the flops and most of the logic around them. The instance names begin with
-``spare_`` (for example ``spare_g07_nand2_1``), and every sweep of the ECO stages skips cells with that
-prefix, so that a functional ECO never removes the pool. Every input of a spare is tied low to the tie cell
-of its group, and every output is left open. A spare flop has its clock, data, scan input and scan enable
-tied low. It is outside the clock tree and outside the scan chains until a change uses it. A change that uses
-a spare flop connects its clock pin to the nearest leaf of the same clock-gate enable (as ECO 1 and ECO 2 did
-for their new flops), connects its scan enable to the nearest scan flop's, and stitches it into the chain
-between two neighbouring flops of its own clock, as the ECO stage does. The chain lengths then stay within 10%.
+All spare cells are LVT (``_L``), like the flops and most of the logic around them. An instance is named
+``spare_gNN_TYPE_K``: the group number, the cell's function in lower case (``nand2``, ``ao21``, ``sdfh``, and
+``bufx4`` for the ``BUFx4``), and a count from 0 within the group. The tie cell of group NN is
+``spare_gNN_tielo`` and its net ``spare_gNN_tie``. A spare is free while every input is on its group's tie net
+and its output is open. Every sweep of the ECO stages skips cells whose names begin with ``spare_``, so that a
+functional ECO never removes the pool.
 
-The groups stand on a grid of one group for each lane column in the lane logic below the crossbar band and one
-in the crossbar band, at the west side of each column. The strip centre east of column 5 holds the aligners,
-the skip reduction and the high-water compares, and it is also the congestion hot spot. A change of the
-compare needs up to four cells for each of the twelve lanes there, so columns 6 to 9 get extra groups in the
-crossbar band. The spare stage places each group at its grid point in the free sites nearest to it, with every
-existing cell locked, so that no cell moves. It then routes only the new tie nets, fills the rows again, and
-restores hold (section Hold Margin of the ECO Revisions). The count of spare cells and their share of the placed
-cells are given in the run record of revision B0, and the integration notes.
+A plain site is split into two groups so that each tie cell drives at most about three quarters of its load
+limit (46.1 fF at SS). A single group with all 23 cells would load its tie to 46.7 fF. The heaviest tie is
+that of a compare group, with 45 inputs and 35.4 fF.
 
-The pool is sized from the worst case of the change it is meant for. The metal-only stage's spare assignment is
-run without routing for every threshold from 1 to 63 entries, and the run record gives, for each threshold,
-the types and counts that the change takes and the distance within which the whole change found its cells. It
-also gives the pool's reach: the largest distance from any point of the core to the nearest full group.
+Placement
+~~~~~~~~~
+
+Each lane column has two plain sites. The one in the lane logic stands 7.6 um east of the column's west edge at
+y = 16.2 um, west of the macro. The one in the crossbar band stands at the middle of the column (14.0 um east
+of its west edge) at y = 50.4 um, so that the band sites fall between the lane sites. In a site the gate group
+is 2.5 um west of the site's point and the compound group 2.5 um east of it. Groups 0 to 47 are the plain
+sites from west to east.
+
+Groups 48 to 59 are the compare groups of lanes 0 to 11. Each is centred on its lane's high-water compare,
+which the stage finds as the cells of ECO 2 that read the lane's status count (``st_count``). The compares do
+not all lie in the hot spot east of the centre. Those of lanes 0 and 1 sit at x = 165 and 153 um in column 5,
+near the aligners, those of lanes 2 to 4 at x = 237 to 245 um in the hot spot, and those of lanes 5 to 11 at x
+= 262 to 276 um in column 9. A group at each compare keeps the new compare as short as the old one, so extra
+groups on a grid at columns 6 to 9 would serve them worse.
+
+The stage places each group's cells in short rows around its point, with every cell of the start locked, and
+legalizes the spares alone into the nearest free sites. No start cell moves. The stage then routes only the
+tie nets and keeps every other wire, restores hold (section Hold Margin of the ECO Revisions), fills the rows
+again and checks placement, rules, antennas, supplies and macros. It stops if any start cell moved, was
+resized or was removed.
+
+Size and Reach
+~~~~~~~~~~~~~~
+
+The pool is sized from the worst case of the change that it is meant for. The metal-only stage's spare
+assignment is run without routing for every threshold from 1 to 63, and its demand table gives the types that
+each threshold takes. A threshold takes at most three gates a lane (36 in all), but the mix changes with
+every threshold, and some thresholds take 24 cells of one type (``OA21`` at 10 and 42, ``AO21`` at 20 and 52,
+``OR3`` at 30 and 62, ``AND3`` at 32). Over all thresholds a lane takes at most two each of ``AND3``, ``AO21``,
+``OA21`` and ``OR3``, and one each of ``AND2``, ``OR2``, ``NAND2``, ``NAND3``, ``OAI21`` and ``INV``. The
+compare group holds exactly that, and the other polarity of each inverting last gate (``NOR2``, ``NOR3``,
+``AOI21``) for a cut of the other sense. Every threshold therefore finds a lane's whole change in that lane's
+own group, whatever the other lanes take.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure of revision B0
+     - Value
+   * - Groups
+     - 60 (24 plain sites, 12 compare groups)
+   * - Spare cells, with the 60 tie cells
+     - 816 (85.0 um²)
+   * - Share of the 64,127 placed cells
+     - 1.27%
+   * - Core reach
+     - 34.7 um
+   * - Compare reach
+     - 2.6 um
+
+The core reach is the largest distance, over the standard-cell area on a 2 um grid, within which a point finds
+a cell of every type of a plain site. It is measured along x and y, as wires run, and the farthest point lies
+at the east end of the strip beside macro 11. The compare reach is the largest distance from a lane's compare
+to the farthest cell of its compare group. The figures are from the spare stage's run (run record Revision
+B0).
+
+Spare Flops
+~~~~~~~~~~~
+
+A spare flop has its clock, data, scan input and scan enable tied low. It is outside the clock tree and the
+scan chains until a change uses it. A change that uses one connects its clock pin to the nearest leaf of the
+same clock-gate enable as the registers it works with (as ECO 1 and ECO 2 did for their new flops), connects
+its scan enable to the nearest scan flop's, and stitches it into a chain between two neighbouring flops of
+its own clock, as the ECO stage does. The leaf gains one sink and the chain one flop, and the chains, at 914
+to 922 flops, stay balanced within 10%. Hold on the new scan path is restored with a spare buffer.
+
+Sign-off of B0
+~~~~~~~~~~~~~~
+
+B0 is judged by ECO 2's configuration, with B0's DEF and GDS and ECO 2's synthesized netlist. A spare is a
+register or gate whose inputs are constant and whose output is open, and sign-off treats it so. The spare
+flops are registers on a constant clock, which the timer does not time and the clock check does not count as
+sinks. Their open outputs are no nets, so no structural or equivalence check meets them. The frozen table
+still lists every spare flop, because the clock tree comparison counts each cell with a clock pin. The tie
+nets never switch and are left out of sign-off's capacitance check, so the stage reports their load itself.
+The items and the run are in run record Revision B0.
 
 Metal-Only Changes, Revision B1
 -------------------------------
