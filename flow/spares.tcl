@@ -36,8 +36,8 @@ puts "Start: [dict size $before] cells and macros without fill"
 
 # Cells of a group
 # A plain site holds two groups side by side, gates in one and compound
-# cells, buffers and the flop in the other, so that each tie cell drives
-# about half its load limit. A compare group holds what one lane's compare
+# cells, buffers and the flop in the other, so that no tie cell drives
+# more than about three quarters of its load limit. A compare group holds what one lane's compare
 # with a constant takes at its worst threshold, and both polarities of the
 # last gate.
 set gate_group {
@@ -134,8 +134,7 @@ global_route -start_incremental
 # Create the spares and their ties
 # Cells of a group are laid in short rows around the grid point, and the
 # legalizer then takes each to the nearest free sites.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set spares {}
 set tie_nets {}
 set seeds [dict create]
