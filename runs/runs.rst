@@ -110,6 +110,15 @@ area.
      - 43, 161, 129 edges
      - 0
      - as above
+   * - Spare cells on ECO 2, revision B0 (Revision B0, Spare Cells on the Routed ECO 2)
+     - cb4ebd0, hold from a stand-in
+     - GDS, sign-off ``--only`` nine layout checks and equivalence, PASS
+     - +48.2 ps
+     - 0
+     - +3.9 ps
+     - not counted, tie nets alone rerouted
+     - 0
+     - 9,657 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
