@@ -119,11 +119,11 @@ $(foreach revision,eco1 eco2,$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
-# revision take its routed netlist, DEF, scan chains and RTL.
+# revision take its routed netlist, DEF, scan chains and RTL. The B stepping is judged as B0, with its spares.
 SIGNOFF_REVISIONS := A eco1 eco2
 OWN_CHECKS := scan-sim xcheck targets
 revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
-revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(1)/pnr)
+revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(if $(filter eco2,$(1)),$(BUILD)/b0/pnr,$(BUILD)/$(1)/pnr))
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
@@ -132,7 +132,7 @@ own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHA
 
 SIGNOFF_FLAGS ?=
 
-signoff: views $(PLACED_DEF) $(EQ_DIR)/synth.pass eco1 eco2
+signoff: views $(PLACED_DEF) $(EQ_DIR)/synth.pass eco1 eco2 b0
 	@failed=0; \
 	$(foreach revision,$(SIGNOFF_REVISIONS),\
 	  echo "sign-off of revision $(revision)"; \
