@@ -123,6 +123,16 @@ them, which shows that the entry is needed and names them as sign-off prints the
    FAIL  frozen       6 of 7 items passed, 139 s
            fail clock_tree: 24 changes: spare_g01_sdfh_0 (added), spare_g03_sdfh_0 (added), spare_g05_sdfh_0 (added), spare_g07_sdfh_0 (added), spare_g09_sdfh_0 (added) and 19 more
 
+The project's own target, scan shift and reset checks, run on B0's routed netlist, DEF and chains, passed.
+The spare flops keep an unknown state after reset, since their clock never toggles, but they drive nothing::
+
+   PASS slvt_share: 3161 SLVT of 64127 cells, 4.9% against 25%
+   PASS utilization: 12577.9 um2 of cells and macros in a 334.37 x 66.42 um core, 56.6% against 60%
+   PASS chain_spread: chains of 914 to 922 flops, 0.9% apart against 10%
+   scan-sim: scan shift: checking 11000 listed flops
+   scan-sim: SCAN PASS
+   xcheck: 0 of 4 runs failed
+
 Not Done
 --------
 
