@@ -150,7 +150,8 @@ puts "Moved [llength $patch_sinks] sinks to their new logic"
 
 # Sweep the logic that nothing reads any more
 # The walk starts at the sinks' old nets and goes back through cells whose
-# every output is unread. Registers, clock gates and macros stay.
+# every output is unread. Registers, clock gates and macros stay, and so do
+# spare cells, whose outputs are open by design.
 set removed_logic 0
 
 # Start the walk at cells that the layout left without a load as well
@@ -158,7 +159,8 @@ set removed_logic 0
 # gave it to the chain ends, and left those buffers and their tie cell unread.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL|FILLER)} [$master getName]]} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL|FILLER)} [$master getName]]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set unread 1
@@ -221,7 +223,8 @@ while {[llength $old_nets] > 0} {
     continue
   }
   set master [$driver getMaster]
-  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL)} [$master getName]]} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL)} [$master getName]]
+      || [string match spare_* [$driver getName]]} {
     continue
   }
   set outputs {}
