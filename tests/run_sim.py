@@ -2,6 +2,7 @@
 """Simulation run with a pass line."""
 
 import argparse
+import re
 import subprocess
 import sys
 import time
@@ -13,6 +14,7 @@ def main():
     parser.add_argument("--name", required=True, help="name of the run in messages")
     parser.add_argument("--log", required=True, help="log file to write")
     parser.add_argument("--pass-line", required=True, help="line that the testbench prints on success")
+    parser.add_argument("--echo", help="print only the testbench lines that match this expression")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="simulator command after --")
     arguments = parser.parse_args()
     command = arguments.command[1:] if arguments.command[:1] == ["--"] else arguments.command
@@ -25,6 +27,7 @@ def main():
     start = time.monotonic()
     print(f"{arguments.name}: running, log {arguments.log}", flush=True)
     passed = False
+    echo = re.compile(arguments.echo) if arguments.echo else None
     try:
         with open(arguments.log, "w") as log:
             process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -34,7 +37,7 @@ def main():
                 text = line.rstrip()
                 if text == arguments.pass_line:
                     passed = True
-                if "warning" not in text:
+                if "warning" not in text and (echo is None or echo.search(text)):
                     print(f"{arguments.name}: {text}", flush=True)
             status = process.wait()
     except OSError as error:
