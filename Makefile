@@ -22,7 +22,8 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
-  flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run
+  flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
+  snapshot-reset
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -301,6 +302,48 @@ mutant-proofs-damaged:
 
 mutant-proof-run:
 	$(call mutant_read_flush_proof,$(MUTANT_CONTROLLER),$(MUTANT_RUN_DIR))
+
+# Sweep the core reset of the core_reset run over one snapshot round
+# A snapshot round takes 6 ring cycles, which is exactly 51 core cycles, so delays of 1 to 51 put the reset's
+# fall at every core cycle of one round. The copy's bench prints the answer to the read sent with the reset,
+# and every answer of status 0 and data 0 counts against the check.
+SNAPSHOT_REVISION ?= A
+SNAPSHOT_DELAYS ?= $(shell seq 1 51)
+snapshot_origin = $(if $(filter A,$(1)),.,$(BUILD)/$(1)/src)
+SNAPSHOT_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_REVISION)),,-$(SNAPSHOT_REVISION))/snapshot-reset
+SNAPSHOT_BENCH := $(SNAPSHOT_DIR)/src/tb/scheat_ilx_tb.sv
+
+snapshot-reset: $(if $(filter A,$(SNAPSHOT_REVISION)),$(RTL_FILES) $(BENCH_FILES),$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json)
+	@echo "snapshot-reset: core_reset run of $(SNAPSHOT_REVISION), reset delayed by $(firstword $(SNAPSHOT_DELAYS)) to $(lastword $(SNAPSHOT_DELAYS)) cycles"
+	@test -n "$(strip $(SNAPSHOT_DELAYS))" || { echo "snapshot-reset: FAIL, no delay to run"; exit 1; }
+	rm -rf $(SNAPSHOT_DIR)
+	mkdir -p $(SNAPSHOT_DIR)/src
+	cp -r $(call snapshot_origin,$(SNAPSHOT_REVISION))/rtl $(call snapshot_origin,$(SNAPSHOT_REVISION))/tb $(SNAPSHOT_DIR)/src/
+	sed -i -f tests/cases/snapshot_reset_delay.sed $(SNAPSHOT_BENCH)
+	@test "$$(grep -c 'reset_delay=%d' $(SNAPSHOT_BENCH))" = 1 && test "$$(grep -c 'read answered status' $(SNAPSHOT_BENCH))" = 1 \
+	  || { echo "snapshot-reset: FAIL, the bench change does not apply to $(SNAPSHOT_BENCH)"; exit 1; }
+	@cleared=0; other=0; falls=""; \
+	for delay in $(SNAPSHOT_DELAYS); do \
+	  log=$(SNAPSHOT_DIR)/delay_$$delay.log; \
+	  python3 tests/run_sim.py --name "snapshot-reset +$$delay" --log $$log --pass-line "BENCH PASS" \
+	    --echo "read answered|ERROR|[Ee]rror" -- $(call sim_command,$(BENCH_TOP),$(CLOCK_GATE_MODELS),,\
+	    $(addprefix $(SNAPSHOT_DIR)/src/,$(BENCH_FILES) $(RTL_FILES)),+test=core_reset +reset_delay=$$delay); \
+	  status=$$?; \
+	  if grep -q "read answered status 0 data 00000000" $$log; then \
+	    cleared=$$((cleared + 1)); \
+	    falls="$$falls $$(sed -n 's/.*fell in core cycle \([0-9]*\),.*/\1/p' $$log)"; \
+	  elif [ $$status -ne 0 ] || ! grep -q "read answered" $$log; then \
+	    other=$$((other + 1)); \
+	  fi; \
+	done; \
+	figure="$$cleared of $(words $(SNAPSHOT_DELAYS)) reset placements answered status 0 and data 0"; \
+	if [ $$cleared -ne 0 ]; then figure="$$figure (core_rst_n fell in core cycle$$falls)"; fi; \
+	if [ $$other -ne 0 ]; then figure="$$figure, $$other runs failed otherwise"; fi; \
+	if [ $$cleared -eq 0 ] && [ $$other -eq 0 ]; then \
+	  echo "snapshot-reset: PASS on revision $(SNAPSHOT_REVISION), $$figure"; \
+	else \
+	  echo "snapshot-reset: FAIL on revision $(SNAPSHOT_REVISION), $$figure"; exit 1; \
+	fi
 
 model:
 	$(MAKE) -C model
