@@ -392,9 +392,17 @@ Requests That Meet
      - The order is free. The read returns the whole old value or the whole new value.
    * - a read of an RO (core) register around a core reset
      - While CORE_STATE bit 0 is 1 the read returns status 1 and data 0. In the few ring cycles before the
-       ring sees the reset, a read still returns the last snapshot with status 0. The copies are cleared while
-       the ring sees the reset, so after it they read 0, which is the core's value after a reset, until the
-       next snapshot arrives.
+       ring sees the reset, a read returns the last snapshot with status 0, except in the case below. The
+       copies are cleared while the ring sees the reset, so after it they read 0, which is the core's value
+       after a reset, until the next snapshot arrives.
+
+       A fault of the design can give status 0 and data 0 instead. The core's reset clears the snapshot
+       register at E3 after ``core_rst_n`` falls. When E3 falls between the ring edge at which the
+       synchronized snapshot acknowledge rises and the next ring edge, the ring copies the cleared register
+       at that next edge, before it sees the reset. A read sampled at that edge, which is the last ring edge
+       before CORE_STATE bit 0 rises, then returns status 0 and data 0 for any RO (core) register. On silicon
+       E3 can also meet that edge, and the read can then return the last snapshot with some of its set bits
+       cleared. The fault is in every revision, B0 and B1 included.
    * - frames that arrive while the ring node is in reset
      - They are dropped, frames for other nodes and replies included, and ``ring_tx_valid`` stays 0. The ring
        master must time out on them.
