@@ -318,6 +318,16 @@ too short for the ring to see, and a core reset during a reload leads to a whole
 that ends with COMMIT bit 2 set (aborted) may or may not have been applied, and the committed copies do not
 hold it, so commit it again once the reload is done.
 
+A read of an RO (core) register that the node samples in the last ring cycle before CORE_STATE bit 0 rises
+can be wrong. Because of a fault of the design, the reply then has status 0 and data 0, or on silicon the
+last snapshot with some of its set bits cleared (Scheat-ILX Interface, section Requests That Meet). If the
+chip can reset the core while software reads these registers, follow each such read with a read of
+CORE_STATE from the same copy in the next frame slot. When that read shows bit 0 at 1, treat a status-0 answer
+to the read before it as unreliable. Wait until CORE_STATE reads 0 and COMMIT bit 8 reads 0, and read the
+register again. The value read then is the core's value after the reset, because a core reset clears the
+counters. The check ``make snapshot-reset`` places the core reset at each core cycle of one snapshot round,
+and 3 of the 51 placements give status 0 and data 0 in every revision.
+
 A ring reset alone leaves the traffic running, but it returns the committed copies to their defaults. You
 should write the staging registers and commit the lane configuration and all ports again, or a later core
 reset will disable all ports. A node in reset drops all frames, those for other copies included, so the ring
@@ -441,3 +451,6 @@ Open Items
   not reach.
 * The views of B0 and B1 wait for their routed layouts (``HANDOFF_SPARES=1``).
 * The IR-drop share between the chip and the block is still to be agreed.
+* A read of an RO (core) register in the last ring cycle before CORE_STATE bit 0 rises can answer status 0
+  and data 0 (Resets and Reload). The fault is in revision A, ECO 1, ECO 2 and B1, and its fix is left to a
+  later stepping. Until then, check such reads as Resets and Reload describes.
