@@ -397,9 +397,9 @@ Requests That Meet
        after a reset, until the next snapshot arrives.
 
        A fault of the design can give status 0 and data 0 instead. The core's reset clears the snapshot
-       register at E3 after ``core_rst_n`` falls. When E3 falls between the ring edge at which the
-       synchronized snapshot acknowledge rises and the next ring edge, the ring copies the cleared register
-       at that next edge, before it sees the reset. A read sampled at that edge, which is the last ring edge
+       register at E3 after ``core_rst_n`` falls. When ``core_rst_n`` falls after the ring edge at which the
+       synchronized snapshot acknowledge rises, and E3 comes before the next ring edge, the ring copies the
+       cleared register at that next edge, before it sees the reset. A read sampled at that edge, which is the last ring edge
        before CORE_STATE bit 0 rises, then returns status 0 and data 0 for any RO (core) register. On silicon
        E3 can also meet that edge, and the read can then return the last snapshot with some of its set bits
        cleared. The fault is in every revision, B0 and B1 included.
