@@ -104,8 +104,42 @@ comment now gives the cause instead of pointing at the check. Sign-off's bench c
    PASS  bench        16 of 16 items passed, 93 s    (ECO 2)
    PASS  bench        16 of 16 items passed, 86 s    (B1)
 
+Check
+-----
+
+``make snapshot-reset`` copies a revision's sources, delays the core_reset run's reset by 1 to 51 core cycles
+(one snapshot round) and fails on every answer of status 0 and data 0. It gives the same windows as the sweep
+above::
+
+   snapshot-reset: FAIL on revision A, 3 of 51 reset placements answered status 0 and data 0 (core_rst_n fell in core cycle 4263 4264 4265)
+   snapshot-reset: FAIL on revision eco2, 3 of 51 reset placements answered status 0 and data 0 (core_rst_n fell in core cycle 4416 4417 4418)
+   snapshot-reset: FAIL on revision eco3, 3 of 51 reset placements answered status 0 and data 0 (core_rst_n fell in core cycle 4416 4417 4418)
+
+ECO 1 gives the same windows as revision A. Each sweep takes about a minute. The miss stands in
+``signoff/pending`` under ``snapshot-reset``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Status 1, data 0
+     - Status 0, last snapshot
+     - Status 0, data 0
+   * - Revision A, ECO 1, ECO 2, B1 (each)
+     - 33
+     - 15
+     - 3
+   * - Revision A with a snapshot register that the reset does not clear (build copy only)
+     - 33
+     - 18
+     - 0
+
+The second row was a trial of the check and is no proposed fix. A CORE_STATE read sent in the frame slot after
+the status read returned 3 at all 51 placements of revision A, so every status-0 answer, the wrong ones
+included, is followed by CORE_STATE bit 0 at 1.
+
 Not Covered
 -----------
 
-No bench run places the reset in a failing window, so none shows the fault. The mixed copy on silicon was not
-simulated. The lock check had nothing to compare in this checkout and was not applicable.
+The committed benches still place the reset outside the failing windows and pass. The mixed copy on silicon
+was not simulated. The lock check had nothing to compare in this checkout and was not applicable.
