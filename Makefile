@@ -255,6 +255,9 @@ eco_rtl = $(patsubst rtl/%,$(BUILD)/$(1)/src/rtl/%,$(RTL_FILES))
 eco_start = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr,$(PNR_DIR))
 eco_start_done = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr/eco.done,$(PNR_DIR)/finish.done)
 
+# Hold restore of every stage that routes a signed-off layout again
+HOLD_SCRIPTS := flow/hold_restore.tcl flow/hold_extract.tcl flow/hold_corner.tcl
+
 include tools/eco.mk
 
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/scan_stitch.done

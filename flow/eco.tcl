@@ -11,6 +11,11 @@ design_settings
 read_flow_constraints
 source $::env(ECO_PATCH)
 
+# Start the hold tables of the start layout
+# They run beside the stage and are collected after the route.
+source [file join [file dirname [info script]] hold_restore.tcl]
+set hold_start [hold::launch start $start_dir/final.def]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -150,7 +155,8 @@ puts "Moved [llength $patch_sinks] sinks to their new logic"
 
 # Sweep the logic that nothing reads any more
 # The walk starts at the sinks' old nets and goes back through cells whose
-# every output is unread. Registers, clock gates and macros stay.
+# every output is unread. Registers, clock gates, macros and spare cells
+# (named spare_*) stay, because a spare drives nothing until it is used.
 set removed_logic 0
 
 # Start the walk at cells that the layout left without a load as well
@@ -158,7 +164,8 @@ set removed_logic 0
 # gave it to the chain ends, and left those buffers and their tie cell unread.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL|FILLER)} [$master getName]]} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL|FILLER)} [$master getName]]
+      || [string match spare_* [$inst getName]]} {
     continue
   }
   set unread 1
@@ -221,7 +228,8 @@ while {[llength $old_nets] > 0} {
     continue
   }
   set master [$driver getMaster]
-  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL)} [$master getName]]} {
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} || [regexp {^(SDF|DFF|ICG|DLL|TAPCELL)} [$master getName]]
+      || [string match spare_* [$driver getName]]} {
     continue
   }
   set outputs {}
@@ -708,8 +716,19 @@ estimate_parasitics -global_routing
 report_stage_figures eco_global_repair
 
 # Route in detail on M2 to M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set route_options {-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1}
+detailed_route {*}$route_options
 write_db $build_dir/eco_route.odb
+
+# Restore hold on every endpoint that the route cost
+# The routed layout is timed as sign-off times it and compared, endpoint by
+# endpoint, with the start.
+set hold_start [hold::collect $hold_start]
+set hold_routed [hold::table routed]
+set hold_final [hold::restore $hold_start $hold_routed $revision -route $route_options \
+  -report $build_dir/eco_hold_restore.rpt]
+lassign [hold::worst_entry $hold_final] hold_pin hold_wns
+report_stage_figures eco_hold [format "  sign-off hold WNS %.3f ps" $hold_wns]
 
 # Check rules, antennas and wiring
 set violations [rule_violations $build_dir/eco_route_drc.rpt]

@@ -22,3 +22,8 @@ reason = "the clock tree, pins, outline and power grid are frozen, and the new f
 [[goal]]
 figure = "cells_moved"
 max = 400
+
+# Hold kept at revision A's worst slack, which the ECO route must not spend
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0049
