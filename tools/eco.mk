@@ -42,7 +42,8 @@ endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_synth,$(call eco_rtl,$(revision)) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES))))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_eco,$(BUILD)/$(revision)/pnr/patch.tcl \
-  $(call eco_start_done,$(revision)) $(call eco_start,$(revision))/scan_chains.txt $(PNR_SHARED) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),)))
+  $(call eco_start_done,$(revision)) $(call eco_start,$(revision))/scan_chains.txt $(PNR_SHARED) flow/eco.tcl $(HOLD_SCRIPTS) \
+  $(SDC_FUNC) $(SDC_SHIFT),)))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_export,$(BUILD)/$(revision)/pnr/eco.done tools/export.tcl,)))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_eqcheck_final,$(BUILD)/$(revision)/pnr/final.v \
   $(BUILD)/$(revision)/syn/reference_no_scan.v tools/eqcheck.sh,)))
