@@ -19,6 +19,10 @@ namespace eval hold {
   # 10 ps would have buffered 227 endpoints and 6 ps buffers 4.
   variable window 6.0
 
+  # Fall in ps below which an endpoint counts as kept
+  # Sign-off gives its slack to 0.001 ps, and a smaller fall cannot be seen there.
+  variable tolerance 0.001
+
   # Setup slack in ps that a repaired endpoint must keep at every corner
   variable setup_floor 10.0
 
@@ -68,8 +72,10 @@ proc hold::launch {label {def ""}} {
   set folder $::build_dir/hold
   file mkdir $folder
   write_gate_views $folder
+  set written ""
   if {$def eq ""} {
     set def $folder/$label.def
+    set written $def
     write_def $def
   }
   set ::env(HOLD_DEF) [file normalize $def]
@@ -80,7 +86,7 @@ proc hold::launch {label {def ""}} {
   set timer [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
   set command [list $timer -exit -no_init -threads $threads $script_dir/hold_extract.tcl]
   puts "Hold tables for $label started from $def"
-  return [list $label $folder/$label [open "|$command > $folder/$label.log 2>@1" w]]
+  return [list $label $folder/$label [open "|$command > $folder/$label.log 2>@1" w] $written]
 }
 
 # Wait for the hold tables and return each endpoint's worst hold slack
@@ -88,10 +94,13 @@ proc hold::launch {label {def ""}} {
 # and corner that gave it, and its worst setup slack in ps.
 proc hold::collect {handle} {
   variable scenes
-  lassign $handle label base channel
+  lassign $handle label base channel written
   if {[catch {close $channel} message]} {
     error "hold tables for $label failed ($message), see $base.log"
   }
+
+  # Keep the tables and logs alone, to spare the build folder
+  file delete -force $base.odb $base.spef {*}$written
   set table [dict create]
   set setup 1e30
   foreach {mode corner} $scenes {
@@ -156,6 +165,7 @@ proc hold::short_endpoints {start current} {
   variable goal
   variable window
   variable margin
+  variable tolerance
   set short {}
   dict for {pin entry} $current {
     set slack [lindex $entry 0]
@@ -163,7 +173,7 @@ proc hold::short_endpoints {start current} {
     set start_slack ""
     if {[dict exists $start $pin]} {
       set start_slack [lindex [dict get $start $pin] 0]
-      set floor [expr {max($floor, min($start_slack, $window))}]
+      set floor [expr {max($floor, min($start_slack, $window) - $tolerance)}]
     }
     if {$slack < $floor} {
       lappend short [list $pin $slack [expr {$floor + $margin}] $start_slack]
