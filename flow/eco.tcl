@@ -11,6 +11,11 @@ design_settings
 read_flow_constraints
 source $::env(ECO_PATCH)
 
+# Start the hold tables of the start layout
+# They run beside the stage and are collected after the route.
+source [file join [file dirname [info script]] hold_restore.tcl]
+set hold_start [hold::launch start $start_dir/final.def]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -711,8 +716,19 @@ estimate_parasitics -global_routing
 report_stage_figures eco_global_repair
 
 # Route in detail on M2 to M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set route_options {-bottom_routing_layer M2 -top_routing_layer M7 -verbose 1}
+detailed_route {*}$route_options
 write_db $build_dir/eco_route.odb
+
+# Restore hold on every endpoint that the route cost
+# The routed layout is timed as sign-off times it and compared, endpoint by
+# endpoint, with the start.
+set hold_start [hold::collect $hold_start]
+set hold_routed [hold::table routed]
+set hold_final [hold::restore $hold_start $hold_routed $revision -route $route_options \
+  -report $build_dir/eco_hold_restore.rpt]
+lassign [hold::worst_entry $hold_final] hold_pin hold_wns
+report_stage_figures eco_hold [format "  sign-off hold WNS %.3f ps" $hold_wns]
 
 # Check rules, antennas and wiring
 set violations [rule_violations $build_dir/eco_route_drc.rpt]
