@@ -1,0 +1,77 @@
+# Scheat-ILX tool commands of the metal-only stage
+
+ECO3_RTL = $(patsubst rtl/%,$(ECO3_BUILD)/src/rtl/%,$(RTL_FILES))
+METAL_ENV = BUILD_DIR=$(abspath $(ECO3_BUILD)/pnr) START_DIR=$(abspath $(B0_DIR)) SDC_FUNC=$(abspath $(SDC_FUNC)) \
+  SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+# Synthesis of the patched sources, for sign-off and as the reference of both proofs
+$(ECO3_RTL): $(ECO3_BUILD)/src/design.json ;
+
+$(ECO3_BUILD)/syn/scheat_ilx.v: $(STAMPS)/$(ECO3_TAG)_synth.sha
+	@echo "synthesis: $@"
+	@mkdir -p $(ECO3_BUILD)/syn
+	SYNTH_DIR=$(abspath $(ECO3_BUILD)/syn) RTL_FILES="$(ECO3_RTL)" SDC_FUNC=$(SDC_FUNC) XBAR_STAGES=$(XBAR_STAGES) \
+	  $(SYNTH) tools/synth.tcl > $(ECO3_BUILD)/syn/synth.log 2>&1 || { tail -20 $(ECO3_BUILD)/syn/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(ECO3_BUILD)/syn/synth.log
+
+$(ECO3_BUILD)/syn/reference_no_scan.v: $(STAMPS)/$(ECO3_TAG)_synth.sha
+	@mkdir -p $(ECO3_BUILD)/syn
+	$(SYNTH) ref --top scheat_ilx $(if $(XBAR_STAGES),-G XBAR_STAGES=$(XBAR_STAGES)) \
+	  $(addprefix --lib ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib) \
+	  --remove-port scan_out -o $@ $(ECO3_RTL) > $(ECO3_BUILD)/syn/reference_no_scan.log 2>&1
+
+# Spares wired on B0's database, written as a netlist for the proof
+$(ECO3_BUILD)/pnr/patched.v: $(STAMPS)/$(ECO3_TAG)_wire.sha
+	@echo "layout: spares of threshold $(ECO3_THRESHOLD) wired on $(B0_DIR)"
+	@mkdir -p $(ECO3_BUILD)/pnr
+	$(METAL_ENV) METAL_PATCH=$(abspath $(ECO3_BUILD)/pnr/patch.tcl) \
+	  $(LAYOUT) -exit -no_init -threads $(THREADS) -log $(ECO3_BUILD)/pnr/wire.log flow/metal_eco.tcl \
+	  || { grep -h "Error" $(ECO3_BUILD)/pnr/wire.log; exit 1; }
+
+$(ECO3_BUILD)/pnr/assignment.tcl $(ECO3_BUILD)/pnr/spares.rpt: $(ECO3_BUILD)/pnr/patched.v
+
+# Prove the wired netlist before any wire is routed
+$(ECO3_BUILD)/eq/patched.pass: $(STAMPS)/$(ECO3_TAG)_eqcheck_patched.sha
+	tools/eqcheck.sh $(ECO3_BUILD)/eq/patched $(ECO3_BUILD)/syn/reference_no_scan.v $(ECO3_BUILD)/pnr/patched.v \
+	  $(ECO3_BUILD)/syn/hints scan
+	@touch $@
+
+# Route the proved patch and write the final views
+$(ECO3_BUILD)/pnr/metal.done: $(STAMPS)/$(ECO3_TAG)_route.sha
+	@echo "layout: routing of the proved patch on $(B0_DIR)"
+	@touch $(ECO3_BUILD)/pnr/.metal.start
+	$(METAL_ENV) METAL_PATCH=$(abspath $(ECO3_BUILD)/pnr/patch.tcl) METAL_ASSIGNMENT=$(abspath $(ECO3_BUILD)/pnr/assignment.tcl) \
+	  METAL_PROVED=$(abspath $(ECO3_BUILD)/pnr/patched.v) \
+	  $(LAYOUT) -exit -no_init -threads $(THREADS) -log $(ECO3_BUILD)/pnr/route.log flow/metal_route.tcl \
+	  || { grep -h "Error" $(ECO3_BUILD)/pnr/route.log; exit 1; }
+	@find $(ECO3_BUILD)/pnr -maxdepth 1 -type f -newer $(ECO3_BUILD)/pnr/.metal.start ! -name '*.log' ! -name '*.done' \
+	  | sort | xargs -r sha256sum > $@
+
+$(addprefix $(ECO3_BUILD)/pnr/,final.odb final.v final.def final.spef scan_chains.txt metal_cells.txt): $(ECO3_BUILD)/pnr/metal.done
+
+# Prove the routed netlist
+$(ECO3_BUILD)/eq/final.pass: $(STAMPS)/$(ECO3_TAG)_eqcheck_final.sha
+	tools/eqcheck.sh $(ECO3_BUILD)/eq/final $(ECO3_BUILD)/syn/reference_no_scan.v $(ECO3_BUILD)/pnr/final.v \
+	  $(ECO3_BUILD)/syn/hints scan
+	@touch $@
+
+# Assign the spares of every threshold from 1 to 63 without changing the database
+$(ECO3_BUILD)/assign/assignment_sweep.txt: $(STAMPS)/$(ECO3_TAG)_assign.sha
+	@echo "layout: spare assignment of every threshold on $(B0_DIR)"
+	@mkdir -p $(ECO3_BUILD)/assign
+	$(METAL_ENV) BUILD_DIR=$(abspath $(ECO3_BUILD)/assign) METAL_SWEEP=$(abspath $(ECO3_BUILD)/assign/sweep.tcl) \
+	  $(LAYOUT) -exit -no_init -threads $(THREADS) -log $(ECO3_BUILD)/assign/assign.log flow/metal_assign.tcl \
+	  || { grep -h "Error" $(ECO3_BUILD)/assign/assign.log; exit 1; }
+
+METAL_FLOW := flow/metal_common.tcl $(PNR_SHARED) $(SDC_FUNC) $(SDC_SHIFT)
+METAL_START := $(B0_DIR)/final.odb $(B0_DIR)/final.spef $(B0_DIR)/scan_chains.txt
+
+$(eval $(call content_stamp,$(ECO3_TAG)_synth,$(ECO3_RTL) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
+$(eval $(call content_stamp,$(ECO3_TAG)_wire,$(ECO3_BUILD)/pnr/patch.tcl $(METAL_START) flow/metal_eco.tcl $(METAL_FLOW),))
+$(eval $(call content_stamp,$(ECO3_TAG)_eqcheck_patched,$(ECO3_BUILD)/pnr/patched.v $(ECO3_BUILD)/syn/reference_no_scan.v \
+  $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
+$(eval $(call content_stamp,$(ECO3_TAG)_route,$(ECO3_BUILD)/eq/patched.pass $(ECO3_BUILD)/pnr/patched.v $(ECO3_BUILD)/pnr/assignment.tcl \
+  $(ECO3_BUILD)/pnr/patch.tcl $(METAL_START) flow/metal_route.tcl flow/hold_restore.tcl $(METAL_FLOW),))
+$(eval $(call content_stamp,$(ECO3_TAG)_eqcheck_final,$(ECO3_BUILD)/pnr/final.v $(ECO3_BUILD)/syn/reference_no_scan.v \
+  $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
+$(eval $(call content_stamp,$(ECO3_TAG)_assign,$(ECO3_BUILD)/assign/sweep.tcl $(METAL_START) flow/metal_assign.tcl $(METAL_FLOW),))
