@@ -22,7 +22,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
-  flag-proof-eco3 flag-proof-threshold
+  flag-proof-eco3 flag-proof-threshold eco3 eco3-proof eco3-assign eco3-picture
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -261,30 +261,32 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_sources,$(revision))))
 # The patches carry a threshold of 40 entries, and the copy takes ECO3_THRESHOLD instead, so that a new figure
 # for the high-water flag changes this one line. The rule fails when the aligner or the bench lacks its line.
 ECO3_THRESHOLD ?= 40
+ECO3_BUILD ?= $(BUILD)/eco3
+ECO3_TAG := $(notdir $(ECO3_BUILD))
 ECO3_ALIGNER_LINE := localparam logic \[6:0\] HIGH_WATER = 7'd
 ECO3_BENCH_LINE := localparam int HIGH_WATER =
 
-$(eval $(call content_stamp,eco3_sources,design.json $(RTL_FILES) $(BENCH_FILES) $(foreach revision,eco1 eco2 eco3,$(call eco_patches,$(revision))),ECO3_THRESHOLD=$(ECO3_THRESHOLD)))
+$(eval $(call content_stamp,$(ECO3_TAG)_sources,design.json $(RTL_FILES) $(BENCH_FILES) $(foreach revision,eco1 eco2 eco3,$(call eco_patches,$(revision))),ECO3_THRESHOLD=$(ECO3_THRESHOLD)))
 
-$(BUILD)/eco3/src/design.json: $(STAMPS)/eco3_sources.sha | $(BUILD)/eco2/src/design.json
-	@echo "sources: eco3 patched from $(BUILD)/eco2/src with a threshold of $(ECO3_THRESHOLD) entries"
+$(ECO3_BUILD)/src/design.json: $(STAMPS)/$(ECO3_TAG)_sources.sha | $(BUILD)/eco2/src/design.json
+	@echo "sources: $(ECO3_TAG) patched from $(BUILD)/eco2/src with a threshold of $(ECO3_THRESHOLD) entries"
 	@echo '$(ECO3_THRESHOLD)' | grep -qxE '[1-9]|[1-5][0-9]|6[0-3]' \
 	  || { echo "sources: ECO3_THRESHOLD must be a whole number from 1 to 63, not '$(ECO3_THRESHOLD)'"; exit 1; }
-	rm -rf $(BUILD)/eco3/src
-	mkdir -p $(BUILD)/eco3/src
-	cp -r $(BUILD)/eco2/src/rtl $(BUILD)/eco2/src/tb $(BUILD)/eco3/src/
-	for patch in $(call eco_patches,eco3); do patch -s -p1 -d $(BUILD)/eco3/src < $$patch || exit 1; done
+	rm -rf $(ECO3_BUILD)/src
+	mkdir -p $(ECO3_BUILD)/src
+	cp -r $(BUILD)/eco2/src/rtl $(BUILD)/eco2/src/tb $(ECO3_BUILD)/src/
+	for patch in $(call eco_patches,eco3); do patch -s -p1 -d $(ECO3_BUILD)/src < $$patch || exit 1; done
 	@for file in rtl/port_aligner.sv:"$(ECO3_ALIGNER_LINE)" tb/scheat_ilx_tb.sv:"$(ECO3_BENCH_LINE)"; do \
-	  path=$(BUILD)/eco3/src/$${file%%:*}; line=$${file#*:}; \
+	  path=$(ECO3_BUILD)/src/$${file%%:*}; line=$${file#*:}; \
 	  test "$$(grep -cE "^ *$$line *[0-9]+;$$" $$path)" -eq 1 \
 	    || { echo "sources: no single threshold line '$$line' in $$path"; exit 1; }; \
 	  sed -i -E "s/^( *$$line *)[0-9]+;$$/\1$(ECO3_THRESHOLD);/" $$path; \
 	  grep -E "^ *$$line" $$path; \
 	done
-	sed -E 's#"(rtl|tb)/#"$(BUILD)/eco3/src/\1/#g' design.json > $@.new
+	sed -E 's#"(rtl|tb)/#"$(ECO3_BUILD)/src/\1/#g' design.json > $@.new
 	mv -f $@.new $@
 
-eco3-sources: $(BUILD)/eco3/src/design.json
+eco3-sources: $(ECO3_BUILD)/src/design.json
 
 # Layout of the B stepping
 # Each ECO patches the routed database of the revision before it with the cones that changed between that
@@ -331,6 +333,47 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_gds,
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_layout,$(revision))))
 
 eco1: final
+
+# Metal-only revision B1 on the routed B0
+# The patch rewires spares of B0 to move the high-water threshold, and is proved before it is routed. A build
+# at another threshold goes to its own folder, for example make eco3-proof ECO3_THRESHOLD=56 ECO3_BUILD=build/eco3-56.
+B0_DIR ?= $(BUILD)/b0/pnr
+
+$(ECO3_BUILD)/pnr/patch.tcl: $(STAMPS)/$(ECO3_TAG)_patch.sha
+	@echo "patch: threshold $(ECO3_THRESHOLD) against $(B0_DIR)/final.v"
+	@mkdir -p $(ECO3_BUILD)/pnr
+	python3 flow/metal_patch.py --netlist $(B0_DIR)/final.v $(addprefix --lef ,$(CELL_LEF)) $(addprefix --lib ,$(CELL_LIBERTY)) \
+	  --threshold $(ECO3_THRESHOLD) --out $@ > $(ECO3_BUILD)/pnr/patch.log 2>&1 || { cat $(ECO3_BUILD)/pnr/patch.log; exit 1; }
+	@grep -v "cut net" $(ECO3_BUILD)/pnr/patch.log
+
+$(ECO3_BUILD)/assign/sweep.tcl: $(STAMPS)/$(ECO3_TAG)_sweep.sha
+	@echo "patch: every threshold from 1 to 63 against $(B0_DIR)/final.v"
+	@mkdir -p $(ECO3_BUILD)/assign
+	python3 flow/metal_patch.py --netlist $(B0_DIR)/final.v $(addprefix --lef ,$(CELL_LEF)) $(addprefix --lib ,$(CELL_LIBERTY)) \
+	  --threshold $(ECO3_THRESHOLD) --sweep $@ --demand $(ECO3_BUILD)/assign/demand.txt > $(ECO3_BUILD)/assign/sweep.log 2>&1 \
+	  || { cat $(ECO3_BUILD)/assign/sweep.log; exit 1; }
+	@tail -2 $(ECO3_BUILD)/assign/sweep.log
+
+$(eval $(call content_stamp,$(ECO3_TAG)_patch,$(B0_DIR)/final.v flow/metal_patch.py flow/eco_patch.py,ECO3_THRESHOLD=$(ECO3_THRESHOLD)))
+$(eval $(call content_stamp,$(ECO3_TAG)_sweep,$(B0_DIR)/final.v flow/metal_patch.py flow/eco_patch.py,))
+$(eval $(call content_stamp,$(ECO3_TAG)_gds,$(ECO3_BUILD)/pnr/metal.done flow/merge_gds.py,))
+
+$(ECO3_BUILD)/pnr/final.gds: $(STAMPS)/$(ECO3_TAG)_gds.sha
+	@echo "layout: GDS of the routed $(ECO3_TAG)"
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(ECO3_BUILD)/pnr/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
+	  --top scheat_ilx --out $@ > $(ECO3_BUILD)/pnr/merge_gds.log 2>&1 || { tail -20 $(ECO3_BUILD)/pnr/merge_gds.log; exit 1; }
+
+eco3-proof: $(ECO3_BUILD)/eq/patched.pass
+
+eco3: $(ECO3_BUILD)/pnr/final.gds $(ECO3_BUILD)/eq/final.pass
+
+eco3-assign: $(ECO3_BUILD)/assign/assignment_sweep.txt
+
+eco3-picture: $(ECO3_BUILD)/pnr/metal.done
+	@mkdir -p $(ECO3_BUILD)/pictures
+	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(ECO3_BUILD)/pnr/final.def $(addprefix --lef ,$(CELL_LEF)) \
+	  --cells $(ECO3_BUILD)/pnr/metal_cells.txt --out $(ECO3_BUILD)/pictures/final.png
 
 clean:
 	rm -rf $(BUILD)/*
