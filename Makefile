@@ -370,6 +370,8 @@ eco3: $(ECO3_BUILD)/pnr/final.gds $(ECO3_BUILD)/eq/final.pass
 
 eco3-assign: $(ECO3_BUILD)/assign/assignment_sweep.txt
 
+include tools/metal.mk
+
 eco3-picture: $(ECO3_BUILD)/pnr/metal.done
 	@mkdir -p $(ECO3_BUILD)/pictures
 	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(ECO3_BUILD)/pnr/final.def $(addprefix --lef ,$(CELL_LEF)) \
