@@ -135,6 +135,7 @@ proc assign_spares {gates spares} {
 
 # Note each net whose pins change, so that its wires can be routed again
 set touched [dict create]
+set moved_loads [dict create]
 proc touch {net} {
   if {$net ne "NULL"} {
     dict set ::touched [$net getName] 1
@@ -197,24 +198,18 @@ proc apply_patch {cuts assignment} {
     if {[llength [$old getBTerms]] > 0} {
       error "cut net [$old getName] drives a port"
     }
+    set loads {}
     foreach iterm [$old getITerms] {
       if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName] [[$iterm getMTerm] getName]
         $iterm disconnect
         $iterm connect $new
       }
     }
+    dict set ::moved_loads [$old getName] $loads
     touch $old
     touch $new
   }
-}
-
-# Return the worst setup slack of the paths through some pins
-proc worst_slack_through {pins} {
-  set worst 1e30
-  foreach path [find_timing_paths -through $pins -path_delay max -group_path_count 100 -endpoint_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
 }
 
 # Write the assignment of one patch as a table
