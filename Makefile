@@ -22,7 +22,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
-  flag-proof-eco3 flag-proof-threshold eco3 eco3-proof eco3-assign eco3-picture
+  flag-proof-eco3 flag-proof-threshold eco3 eco3-proof eco3-assign eco3-picture metal-patch-merged
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -363,6 +363,17 @@ $(ECO3_BUILD)/pnr/final.gds: $(STAMPS)/$(ECO3_TAG)_gds.sha
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(ECO3_BUILD)/pnr/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
 	  --top scheat_ilx --out $@ > $(ECO3_BUILD)/pnr/merge_gds.log 2>&1 || { tail -20 $(ECO3_BUILD)/pnr/merge_gds.log; exit 1; }
+
+# Run the patch generator on a compare merged with a mask bit, which it must refuse
+metal-patch-merged:
+	@mkdir -p $(BUILD)/tests-eco3
+	@if python3 flow/metal_patch.py --netlist tests/cases/metal_merged_compare.v $(addprefix --lef ,$(CELL_LEF)) \
+	  $(addprefix --lib ,$(CELL_LIBERTY)) --threshold $(ECO3_THRESHOLD) --out $(BUILD)/tests-eco3/merged.tcl \
+	  > $(BUILD)/tests-eco3/merged.log 2>&1; then \
+	  echo "metal-patch-merged: FAIL, the generator patched a merged compare"; exit 1; fi
+	@grep -q "merge the compare with other inputs" $(BUILD)/tests-eco3/merged.log \
+	  || { cat $(BUILD)/tests-eco3/merged.log; echo "metal-patch-merged: FAIL, the generator stopped for another reason"; exit 1; }
+	@echo "metal-patch-merged: PASS, the generator refuses the merged compare"
 
 eco3-proof: $(ECO3_BUILD)/eq/patched.pass
 
