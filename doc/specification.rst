@@ -771,35 +771,52 @@ A metal-only change keeps every cell, its master, its place and its orientation,
 wires and vias on M1 to M7. Revision B1 is made this way from B0's routed database and moves the high-water
 threshold from 48 to 40 entries, so that the flag sets at a count of 41 or more. This is a rehearsal of the
 change that the board skew budget will call for. B0 keeps 48. The threshold is the one parameter of the RTL
-patch and of the stage, so the budget's figure, when it comes, is a one-line change.
+patch and of the stage (``ECO3_THRESHOLD``), so the budget's figure, when it comes, is a one-line change.
 
 The stage works in these steps:
 
-#. It finds the smallest cut that the change needs by proof. For each lane it looks for the nets through
-   which the lane's count reaches the flag only as the value of the old compare (a count above 48). Every
-   candidate is proved by evaluating its cone over all 128 count values, for every value of the cone's other
-   inputs. At a threshold change only each lane's compare changes, and the mask and reduction logic behind it
-   stays as synthesis and the ECO 2 repair sized it.
-#. It maps the new compare onto spare types. A compare with a constant M (M = threshold + 1) needs the count
-   bits from the most significant one down to the lowest one bit of M. Runs of equal bits of M become one
-   ``AND`` or ``OR`` gate, and two different bits become one ``AO21`` or ``OA21``. The registers give the inverted
-   count, so the last gate is an inverting one, or an ``INVx1`` is added, to give the polarity of the cut
-   net. The mapping is proved over all 128 count values before it is used.
-#. It assigns to each gate of the mapping the nearest free spare of that type to the cut's cells, and stops
-   if no spare of a type is left within the reach.
-#. It connects the spares: their inputs leave the tie net, their outputs drive a new net, and the sinks of the
-   cut net move to it. The old compare gates stay in place, with their inputs on the count registers, so they
-   stay in a defined state with no load.
+#. The patch generator finds the smallest cut that the change needs by proof. It walks forward from each
+   lane's seven count registers and evaluates every net that it reaches over all 128 count values, for every
+   value of the net's other inputs (at most ten). The cut is made of the first nets that depend on the count
+   only through the old compare (a count above 48). Buffers, inverter pairs and gates that the compare shares
+   with other logic are passed by proof and not by name. A net that mixes the compare with another input, such
+   as a mask bit, stops the generator. It then checks that no path from the count registers reaches a flag
+   register except through the cut. In B0 each lane's cut is the output of its last compare gate, so the mask
+   and reduction logic behind it stays as synthesis and the ECO 2 repair sized it.
+#. The generator maps the new compare onto spare types. A compare with a constant M (M = threshold + 1) needs
+   the count bits from the most significant one down to the lowest one bit of M. The registers give the
+   inverted count, and over the inverted bits "count not above the threshold" is a chain that takes an ``OR``
+   where M has a one and an ``AND`` where it has a zero. Runs of equal operations become one ``AND3`` or
+   ``OR3``, two different ones become one ``AO21`` or ``OA21``, and the chain takes the fewest gates. The cut
+   carries "above", so the last gate is the inverting twin (``NAND3``, ``NOR3``, ``AOI21``, ``OAI21`` and so
+   on), and only a threshold of 63 needs an ``INVx1``. No threshold from 1 to 63 needs more than three gates a
+   lane. Each lane's mapping is evaluated over all 128 count values with the cells' own functions before it is
+   written.
+#. The stage assigns to each gate the nearest free spare of that type, measured from the compare gate that it
+   replaces. Over all gates the shortest pair is taken first, so that no lane takes a spare that another lane
+   needs more. The stage stops if a type has no free spare within 60 um.
+#. It connects the spares: their inputs leave the tie net, their outputs drive new nets, and the loads of each
+   cut net move to the last gate of its lane. The old compare gates stay in place with their inputs on the
+   count registers, so they stay in a defined state with no load.
 #. It writes the netlist, which the equivalence checker proves equal to a synthesis of the patched RTL before
-   any wire is routed.
-#. It routes the touched nets, the new ones and those whose pins changed, and keeps every other wire.
-#. It repairs timing only with spare buffers and gates and with the routes, and restores hold as below, with
-   spare buffers only.
-#. It compares the cells, their masters, places and orientations, and the fill with its start, and stops if
+   any wire is routed. The routing step then applies the same assignment to B0 again and stops unless the
+   netlist is identical to the one that was proved.
+#. It routes the touched nets, that is the new nets and those whose pins changed, and keeps every other wire
+   where the router allows. The router can still move a neighbouring wire to make room, and the sign-off
+   figure ``nets_rerouted`` counts every net whose wires changed.
+#. It times the new compares on the extracted routes and repairs a late one with a spare buffer in front of its
+   loads. The pool holds one size of each gate, so a spare buffer is the only stronger driver. It then restores
+   hold as below, with spare buffers only.
+#. It compares every cell, its master, place, orientation and status, and the fill with its start, and stops if
    any differs.
 
 The metal-only stage shares only the routing steps with the functional ECO stage. It never removes fill,
 legalizes or resizes.
+
+You build B1 with ``make eco3``. To build at another threshold up to the proof before routing, give the
+threshold and a folder of its own, for example ``make eco3-proof ECO3_THRESHOLD=56 ECO3_BUILD=build/eco3-56``.
+``make eco3-assign`` runs the spare assignment alone for every threshold from 1 to 63 on B0 and leaves the
+database unchanged, and it fails if any threshold cannot be served within 60 um.
 
 Hold Margin of the ECO Revisions
 --------------------------------
