@@ -13,7 +13,7 @@ puts "Free spares: [join [lsort -dictionary -index 1 $pool] {, }]"
 
 # Assign each threshold
 set table [open $build_dir/assignment_sweep.txt w]
-puts $table "# Spare assignment of every threshold on [file normalize $start_dir/final.odb], within $reach_um um"
+puts $table "# Spare assignment of every threshold within $reach_um um, written by flow/metal_assign.tcl"
 puts $table [format "%-9s %-6s %-9s %s" threshold spares reach_um types]
 set unmet {}
 set widest 0.0
