@@ -110,6 +110,15 @@ area.
      - 43, 161, 129 edges
      - 0
      - as above
+   * - Metal-only B1 on an earlier B0 (ECO 3, Metal-Only Revision B1 on B0)
+     - 6b6a84b, with a hold restore that is not committed
+     - GDS, sign-off of frozen, equiv and slack only, all three PASS
+     - +48.2 ps
+     - 0
+     - +5.4 ps
+     - not recorded
+     - 0
+     - B0's cells, unchanged
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
