@@ -5,6 +5,8 @@ set read_layout_views 0
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
 set start_dir $::env(START_DIR)
+
+# Read the start database
 read_db $start_dir/final.odb
 design_settings
 read_flow_constraints
@@ -14,8 +16,8 @@ set dbu [$block getDbUnitsPerMicron]
 puts "Metal-only stage on $start_dir"
 
 # Search spares within this distance of the gate that they replace
-# 60 um is about two lane columns. A change that needs a spare from farther
-# away stops the stage, because its wires would cross the congested centre.
+# 60 um is about two lane columns, and a change that needs a spare from
+# farther away stops the stage.
 set reach_um 60.0
 
 proc instance_centre {inst} {

@@ -6,11 +6,13 @@ source [file join [file dirname [info script]] metal_common.tcl]
 source $::env(METAL_PATCH)
 puts "Patch to threshold $metal_threshold from $metal_start_threshold: [llength $metal_cuts] cuts"
 
-# Patch and write the netlist for the proof
+# Assign the spares
 lassign [assign_spares [patch_gates $metal_cuts] [free_spares]] assignment problem
 if {$problem ne ""} {
   error $problem
 }
+
+# Report each spare's distance from the gate that it replaces
 set report [open $build_dir/spares.rpt w]
 puts $report "# Spares of threshold $metal_threshold, each with its distance from the gate that it replaces"
 foreach line [assignment_lines $assignment] {
@@ -18,6 +20,8 @@ foreach line [assignment_lines $assignment] {
   puts $report $line
 }
 close $report
+
+# Write the assignment for the routing step
 set file [open $build_dir/assignment.tcl w]
 puts $file "set metal_assignment {"
 foreach entry $assignment {
@@ -25,6 +29,8 @@ foreach entry $assignment {
 }
 puts $file "}"
 close $file
+
+# Wire the spares and write the netlist for the proof
 apply_patch $metal_cuts $assignment
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/patched.v
 puts "Patched [llength $assignment] spares, [dict size $touched] nets touched"

@@ -181,11 +181,9 @@ for {set round 1} {[worst_compare_slack $slacks] < 0} {incr round} {
 }
 
 # Restore hold with spare buffers only
-# Each round's reroute moves neighbouring wires, so an endpoint or two falls
-# in every round. On B0 the restore settled after six rounds.
 set hold_start [hold::collect $hold_start_tables]
 set hold_routed [hold::table routed]
-set hold_final [hold::restore $hold_start $hold_routed metal -spares 1 -rounds 6 -route [concat $route_layers -verbose 1]]
+set hold_final [hold::restore $hold_start $hold_routed metal -spares 1 -route [concat $route_layers -verbose 1]]
 check_routing metal_final
 
 # Check placement, supplies and macros
