@@ -1,11 +1,13 @@
 ECO 3, Metal-Only Revision B1 on B0
 ===================================
 
-Revision B1 was built with ``make eco3 THREADS=4`` on a B0 database from the spare stage at commit 808c33f,
-before that stage split its groups. B1 must be built again on the final B0, and the figures below then change.
-The threshold is 40 entries. The stage found each lane's cut, wired 36 spares, proved the wired netlist equal
-to a synthesis of the patched RTL before routing, routed, restored hold with 29 spare buffers, and proved the
-routed netlist again. Its routing step took 2,130 s, most of it in the seven hold tables.
+Revision B1 was built with ``make eco3 THREADS=4`` at commit 1555936 on a B0 database from the spare stage at
+commit 808c33f, before that stage split its groups. The hold restore was the one at commit 0161ab5 of the hold
+work, which this commit does not hold yet. B1 must be built again on the final B0 with the committed hold
+restore, and the figures below then change. The threshold is 40 entries. The stage found each lane's cut, wired
+36 spares, proved the wired netlist equal to a synthesis of the patched RTL before routing, routed, restored
+hold with two spare buffers, and proved the routed netlist again. Its routing step took 541 s, most of it in the
+three hold tables, and a second build gave the same DEF and netlist.
 
 Cut and spares
 --------------
@@ -49,18 +51,13 @@ and 6, whose output carries "count above 40".
      - 25.3 um
      - 10.9 um
    * - Hold restore
-     - ``BUFx2``
-     - 20
-     - not recorded
-     - not recorded
-   * - Hold restore
      - ``BUFx4``
-     - 9
+     - 2
      - not recorded
      - not recorded
 
 Lane 0 found its cells farthest away, 24.5 to 27.2 um from its compare. The picture (``runs/eco3.png``, drawn by ``make eco3-picture``) marks all 65
-used spares in red.
+used spares in red. The 36 compare spares came from 14 groups.
 
 .. image:: eco3.png
    :alt: Revision B1 with the used spares marked, most of them near the aligners east of the strip centre
@@ -69,16 +66,18 @@ Nets rerouted
 -------------
 
 The patch touched 146 nets: the 84 count nets that gained a spare input, 36 new nets, 14 tie nets that lost
-inputs and the 12 old cut nets, which keep only their driver. The hold restore routed 76 more in its six
-rounds. The router also moves neighbouring wires to make room, so 1,115 existing nets had new wires after the
-first route and 1,493 at the end. Sign-off's ``nets_rerouted`` is 1,558, which counts the 65 new nets too.
+inputs and the 12 old cut nets, which keep only their driver. The hold restore routed 6 more. The router also
+moves neighbouring wires to make room, so 1,129 existing nets of B0 have new wires in B1. Sign-off's
+``nets_rerouted`` is 1,167, which counts the 38 new nets too.
 
 Timing
 ------
 
-The new compares had 122.6 ps of setup slack after routing and 120.2 ps at the end, so no spare buffer was
+The new compares had 122.6 ps of setup slack after routing and 122.1 ps at the end, so no spare buffer was
 needed for setup. Sign-off's figures are from ``signoff run signoff/scheat_ilx_eco3.toml --only
-frozen,equiv,slack``, which passed all three checks. B0's figures are the flow's and those of the hold tables,
+frozen,equiv,slack,goals``. Frozen, equiv and slack passed. The goals check passed the five goals of this
+configuration (hold slack and the four cell counts) and failed the four locked goals whose figures come from
+the bench and the size check, which this run left out. B0's figures are the flow's and those of the hold tables,
 which extract and time each mode and corner as sign-off does. Sign-off was not run on this B0.
 
 .. list-table::
@@ -103,7 +102,7 @@ which extract and time each mode and corner as sign-off does. Sign-off was not r
    * - Setup WNS and TNS, flow's extraction
      - +38.1 ps, 0
      - not recorded
-     - +38.0 ps, 0
+     - +38.1 ps, 0
    * - Hold WNS, flow's extraction
      - +4.2 ps
      - not recorded
@@ -113,8 +112,9 @@ Sign-off's frozen check found no cell added, removed, resized or moved, and the 
 antenna violation.
 
 The worst hold endpoint of B0, ``u_reconfig.source_table[61]$_SDFFE_PP0P_/SI`` at +3.9 ps, is the shift path
-that ECO 1 left. The route took it to +3.6 ps, and a spare ``BUFx4`` in front of it gave +32.6 ps with 760 ps of
-setup slack left. The worst hold path of B1 is now ``g_lane[9].u_deskew_buffer.entry_flags[27][0]$_DFFE_PP_/SI``
+that ECO 1 left. The route took it to +3.6 ps, and a spare ``BUFx4`` in front of it gave +32.2 ps with 761 ps of
+setup slack left. The other repair was ``g_lane[2].u_deskew_buffer.entry_flags[44][2]$_DFFE_PP_/SI``, at +4.8 ps
+in B0 and below revision A's margin, which went to +35.9 ps. The worst hold path of B1 is now ``g_lane[9].u_deskew_buffer.entry_flags[27][0]$_DFFE_PP_/SI``
 at +5.4 ps.
 
 Every threshold
@@ -133,12 +133,11 @@ routed or signed off.
 What failed on the way
 ----------------------
 
-* The hold restore first repaired every endpoint that fell at all, and 21 of the 51 that fell had moved by
-  less than 0.001 ps. Its reroutes moved more endpoints, and the 72 free spare buffers ran out in the second
-  round. The run above used a restore that leaves an endpoint alone while it stays above 4.9 ps and within
-  0.05 ps of its start slack. With three rounds two endpoints were still short, and six rounds cleared them.
-  The hold restore that this record used is therefore not the one that the stage will call, and B1 must be
-  built again with the final one.
+* An earlier version of the hold restore repaired every endpoint that fell at all, below a window of 10 ps.
+  51 endpoints fell after the route, 21 of them by less than 0.001 ps. Its reroutes moved more endpoints, and
+  the 72 free spare buffers ran out in its second round. A trial that ignored falls under 0.05 ps needed six
+  rounds and 29 buffers. The restore used above ignores falls under 0.001 ps and holds endpoints only up to
+  6 ps, and it needed one round and two buffers.
 * Keeping the wires of the count nets, which only gained a pin, changed nothing, because the router's edit
   session takes the wires off every net whose pins change.
 * An equivalence run of the 56-entry netlist against the 40-entry reference was stopped after 38 minutes

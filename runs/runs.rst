@@ -111,7 +111,7 @@ area.
      - 0
      - as above
    * - Metal-only B1 on an earlier B0 (ECO 3, Metal-Only Revision B1 on B0)
-     - 6b6a84b, with a hold restore that is not committed
+     - 1555936, with a hold restore that is not committed here
      - GDS, sign-off of frozen, equiv and slack only, all three PASS
      - +48.2 ps
      - 0
