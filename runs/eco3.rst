@@ -2,8 +2,8 @@ ECO 3, Metal-Only Revision B1 on B0
 ===================================
 
 Revision B1 was built with ``make eco3 THREADS=4`` at commit 1555936 on a B0 database from the spare stage at
-commit 808c33f, before that stage split its groups. The hold restore was the one at commit 0161ab5 of the hold
-work, which this commit does not hold yet. B1 must be built again on the final B0 with the committed hold
+commit 808c33f, before that stage split its groups. The hold restore was the one of commit 0161ab5, which is not
+merged into this commit yet. B1 must be built again on the final B0 with the committed hold
 restore, and the figures below then change. The threshold is 40 entries. The stage found each lane's cut, wired
 36 spares, proved the wired netlist equal to a synthesis of the patched RTL before routing, routed, restored
 hold with two spare buffers, and proved the routed netlist again. Its routing step took 541 s, most of it in the
@@ -12,9 +12,10 @@ three hold tables, and a second build gave the same DEF and netlist.
 Cut and spares
 --------------
 
-In every lane the cut is the output of the last compare gate, which carries "count above 48". The proof walked
-through lane 0's inverter pair and buffers and through the compare gates that lanes 0 to 3 share with the mask
-logic, and found no net that mixes the compare with another input.
+In every lane the cut is the output of the last compare gate, which carries "count above 48". Lane 0's compare
+reads four of its count bits through buffers and an inverter pair, and lane 3's is an ``AND2``, an ``AO32`` and
+an ``OAI21``. The proof passed both by their functions, and in no lane found a net that mixes the compare with
+another input, so the mask and reduction logic behind every cut stays as it was.
 
 ::
 
