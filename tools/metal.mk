@@ -71,7 +71,7 @@ $(eval $(call content_stamp,$(ECO3_TAG)_wire,$(ECO3_BUILD)/pnr/patch.tcl $(METAL
 $(eval $(call content_stamp,$(ECO3_TAG)_eqcheck_patched,$(ECO3_BUILD)/pnr/patched.v $(ECO3_BUILD)/syn/reference_no_scan.v \
   $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
 $(eval $(call content_stamp,$(ECO3_TAG)_route,$(ECO3_BUILD)/eq/patched.pass $(ECO3_BUILD)/pnr/patched.v $(ECO3_BUILD)/pnr/assignment.tcl \
-  $(ECO3_BUILD)/pnr/patch.tcl $(METAL_START) flow/metal_route.tcl flow/hold_restore.tcl $(METAL_FLOW),))
+  $(ECO3_BUILD)/pnr/patch.tcl $(METAL_START) flow/metal_route.tcl flow/hold_restore.tcl flow/hold_extract.tcl flow/hold_corner.tcl $(METAL_FLOW),))
 $(eval $(call content_stamp,$(ECO3_TAG)_eqcheck_final,$(ECO3_BUILD)/pnr/final.v $(ECO3_BUILD)/syn/reference_no_scan.v \
   $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
 $(eval $(call content_stamp,$(ECO3_TAG)_assign,$(ECO3_BUILD)/assign/sweep.tcl $(METAL_START) flow/metal_assign.tcl $(METAL_FLOW),))
