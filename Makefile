@@ -121,25 +121,30 @@ $(foreach revision,eco1 eco2 eco3,$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
-# revision take its routed netlist, DEF, scan chains and RTL. The B stepping is judged as B0, with its spares.
-SIGNOFF_REVISIONS := A eco1 eco2
+# revision take its routed netlist, DEF, scan chains and RTL. The B stepping is judged as B0, with its spares,
+# and eco3 is the metal-only revision B1 built on B0.
+SIGNOFF_REVISIONS := A eco1 eco2 eco3
 OWN_CHECKS := scan-sim xcheck targets
 revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
-revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(if $(filter eco2,$(1)),$(BUILD)/b0/pnr,$(BUILD)/$(1)/pnr))
+revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),b0,$(1))/pnr)
+revision_start = $(if $(filter eco1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
+revision_checks = $(OWN_CHECKS) check-views-$(1) $(if $(filter A,$(1)),mutant-proofs,macro-places) \
+  $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) snapshot-reset
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
-  TEST_DIR=$(BUILD)/tests-$(1)
+  MACRO_START=$(call revision_start,$(1))/final.def MACRO_FINAL=$(call revision_layout,$(1))/final.def \
+  SNAPSHOT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
 
 SIGNOFF_FLAGS ?=
 
-signoff: views $(PLACED_DEF) $(EQ_DIR)/synth.pass eco1 eco2 b0
+signoff: views $(PLACED_DEF) $(EQ_DIR)/synth.pass eco1 eco2 b0 eco3
 	@failed=0; \
 	$(foreach revision,$(SIGNOFF_REVISIONS),\
 	  echo "sign-off of revision $(revision)"; \
 	  signoff run $(call revision_config,$(revision)) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	  $(foreach check,$(OWN_CHECKS) check-views-$(revision) $(if $(filter eco2,$(revision)),flag-proof),\
+	  $(foreach check,$(call revision_checks,$(revision)),\
 	    echo "own check $(check) on the routed $(revision)"; \
 	    $(MAKE) --no-print-directory $(check) $(call own_check_variables,$(revision)) \
 	      || { echo "own check $(check) on $(revision): FAILED"; failed=$$((failed + 1)); };)) \
