@@ -4,13 +4,12 @@
 
 TIMER ?= openroad
 
-# Set HANDOFF_SPARES=1 once the B stepping with spares (B0) and the metal-only B1 are routed
-# ECO 2's views are then taken from B0, and B1's views join as eco3.
-HANDOFF_SPARES ?= 0
-HANDOFF_REVISIONS := A eco1 eco2 $(if $(filter 1,$(HANDOFF_SPARES)),eco3)
+# Views of every revision
+# ECO 2's views are those of B0, the B stepping with its spares, and B1's join as eco3.
+HANDOFF_REVISIONS := A eco1 eco2 eco3
 handoff_layout_A = $(PNR_DIR)
 handoff_layout_eco1 = $(BUILD)/eco1/pnr
-handoff_layout_eco2 = $(BUILD)/$(if $(filter 1,$(HANDOFF_SPARES)),b0,eco2)/pnr
+handoff_layout_eco2 = $(BUILD)/b0/pnr
 handoff_layout_eco3 = $(BUILD)/eco3/pnr
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
