@@ -773,7 +773,7 @@ one lane's high-water compare takes at any threshold.
      -
      - 1
      -
-     - a new register bit, such as a second flag or a threshold that the ring can program
+     - one new register bit near the group, such as a qualifier or a status bit in the core
    * - Cells with the tie cell
      - 13
      - 12
@@ -852,6 +852,11 @@ B0).
 Spare Flops
 ~~~~~~~~~~~
 
+A spare flop serves a change of a bit or two near its group. A new bit that the ring must read also needs a
+snapshot bit and a ring copy bit at the west end, where the groups of column 0 hold two spare flops, and a
+threshold that the ring can program would take about 150 gates and 12 flops. Neither fits the pool, and such
+a change needs a new stepping.
+
 A spare flop has its clock, data, scan input and scan enable tied low. It is outside the clock tree and the
 scan chains until a change uses it. A change that uses one connects its clock pin to the nearest leaf of the
 same clock-gate enable as the registers it works with (as ECO 1 and ECO 2 did for their new flops), connects
@@ -874,10 +879,15 @@ Metal-Only Changes, Revision B1
 -------------------------------
 
 A metal-only change keeps every cell, its master, its place and its orientation, and the fill. It changes only
-wires and vias on M1 to M7. Revision B1 is made this way from B0's routed database and moves the high-water
+wires and vias on M2 to M7, because M1 carries only cell pins and rails. Revision B1 is made this way from B0's routed database and moves the high-water
 threshold from 48 to 40 entries, so that the flag sets at a count of 41 or more. This is a rehearsal of the
 change that the board skew budget will call for. B0 keeps 48. The threshold is the one parameter of the RTL
 patch and of the stage (``ECO3_THRESHOLD``), so the budget's figure, when it comes, is a one-line change.
+B1 has a sign-off configuration of its own with the same limits, a frozen table against B0 and a testbench
+patch at its threshold, and it is signed off like the other revisions. It is handed over as a rehearsal, and
+B0 stays the B stepping for production until the budget's figure is known. The testbench of B1 passes at every
+threshold from 13 to 58 entries and refuses any other, because a lane cannot hold more than 59 entries inside
+the deskew window and lower thresholds are met by ordinary traffic.
 
 The stage works in these steps:
 
@@ -890,7 +900,8 @@ The stage works in these steps:
    register except through the cut. In B0 each lane's cut is the output of its last compare gate, so the mask
    and reduction logic behind it stays as synthesis and the ECO 2 repair sized it.
 #. The generator maps the new compare onto spare types. A compare with a constant M (M = threshold + 1) needs
-   the count bits from the most significant one down to the lowest one bit of M. The registers give the
+   the count bits from bit 6 down to the lowest one bit of M, so that a full buffer (a count of 64) is always
+   above the threshold. The registers give the
    inverted count, and over the inverted bits "count not above the threshold" is a chain that takes an ``OR``
    where M has a one and an ``AND`` where it has a zero. Runs of equal operations become one ``AND3`` or
    ``OR3``, two different ones become one ``AO21`` or ``OA21``, and the chain takes the fewest gates. The cut
@@ -904,8 +915,10 @@ The stage works in these steps:
 #. It connects the spares: their inputs leave the tie net, their outputs drive new nets, and the loads of each
    cut net move to the last gate of its lane. The old compare gates stay in place with their inputs on the
    count registers, so they stay in a defined state with no load.
-#. It writes the netlist, which the equivalence checker proves equal to a synthesis of the patched RTL before
-   any wire is routed. The routing step then applies the same assignment to B0 again and stops unless the
+#. It writes the netlist, which the equivalence checker proves equal to the patched RTL before any wire is
+   routed. The reference is the patched RTL as the synthesis front end reads it, without optimization, with
+   ``scan_en`` held at 0 and the scan outputs left out, as for the other revisions. Sign-off's own ``rtl``
+   check compares the routed netlist with the patched RTL once more. The routing step then applies the same assignment to B0 again and stops unless the
    netlist is identical to the one that was proved.
 #. It routes the touched nets, that is the new nets and those whose pins changed, and keeps every other wire
    where the router allows. The router can still move a neighbouring wire to make room, and the sign-off
@@ -931,12 +944,22 @@ Each stage that routes a database again can move the wires of nets that it did n
 hold slack of paths that no change reached. ECO 1 and ECO 2 in release 1.0 spent 0.5 ps and 1.0 ps of revision
 A's +4.9 ps hold margin at FF in this way. Every routing stage after release 1.0 (ECO 1, ECO 2, the spare stage
 and the metal-only stage) therefore times hold at every endpoint of both modes at the slow and fast corners on
-its start database, before any edit, and again after its last route. Every endpoint that fell below its own
-start slack, or below revision A's hold slack, is restored to that slack plus a margin that covers the
-difference between the flow's timing and sign-off's. The margin is measured on revision A by comparing both
-figures endpoint by endpoint. The functional stages restore with a delay cell next to the endpoint, and the
-metal-only stage with a spare buffer. Each ECO configuration carries revision A's hold slack (4.9 ps) as a
-goal.
+its start database, before any edit, and again after its last route (``flow/hold_restore.tcl``).
+
+The tables are timed as sign-off times the layout: the DEF is extracted by OpenROAD with the kit's rules and via
+resistances, and each mode and corner has a session of its own with the committed constraints, propagated
+clocks and 5% OCV. On revision A every endpoint's hold slack in these tables lies within 0.0006 ps of
+sign-off's, where the layout tool's own extraction differed by up to 2.3 ps, because it keeps fewer coupling
+capacitances. The correlation margin is therefore 0.1 ps.
+
+An endpoint is restored when its slack after the route is more than 0.001 ps below the smaller of its start
+slack and 6 ps, or below the goal of 4.9 ps. Its target is the larger of the two, plus the margin. Endpoints
+that start above 6 ps are held at 6 ps, since a buffer on them gains nothing, and a 10 ps window would have
+taken 227 buffers in ECO 1. A repair needs at least 35 ps of setup slack on the endpoint before it, and each
+repaired endpoint must keep at least 10 ps of setup after it. The functional stages and the spare stage
+restore with a buffer or delay cell placed next to the endpoint, with every other cell locked, and the
+metal-only stage only rewires a free spare buffer. Each ECO configuration carries revision A's hold slack,
+rounded up to 4.9 ps, as the goal ``hold_slack_ns``.
 
 Physical Plan
 -------------
