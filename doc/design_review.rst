@@ -269,3 +269,77 @@ records.
      - ECO 1, B0 and B1 are recorded at the release candidate, and the rows are committed before the run with
        the release bars.
      - release 1.1 run record
+   * - G1
+     - The plan's groups hold one cell of most types, so the twelve lanes of a threshold of 40 (three gates a
+       lane, such as ``AND3``, ``OA21`` and ``OAI21``) need twelve groups, while only five or six groups of the
+       planned grid lie within its reach of the compares.
+     - serious
+     - Each lane has a compare group of its own, centred on its compare, that holds the worst case of one lane
+       over every threshold (two each of ``AND3``, ``AO21``, ``OA21`` and ``OR3``, one of each other type). The
+       plan gives the count of groups (60) and the reach.
+     - the spare assignment of every threshold from 1 to 63 (``make eco3-assign``) in the B1 run record, and the
+       B0 run record
+   * - G2
+     - A compare built from spares far from the aligners adds up to 160 um of wire and a 14 fF branch on each
+       count net of the release loop's first trip, and the plan did not time it before the metal was committed.
+     - serious
+     - The compare groups sit on the compares, so the new compare is as long as the old one. The stage times the
+       new compares on the extracted routes and repairs a late one with a spare buffer, and sign-off times
+       every path of B1.
+     - setup of the new compares in the B1 run record, and sign-off's ``slack`` of B1
+   * - G3
+     - Restoring every endpoint that lost any slack, with no floor and no setup check, spends a spare buffer on
+       an endpoint at +120 ps that lost 0.2 ps, and a buffer on a setup-critical path can break setup.
+     - serious
+     - Endpoints are held at the smaller of their start slack and 6 ps, or at the goal of 4.9 ps. A repair needs
+       35 ps of setup slack before it and leaves at least 10 ps after it. The margin comes from the largest
+       endpoint difference between the flow's tables and sign-off on revision A.
+     - the repaired paths in the run records of ECO 1, ECO 2, B0 and B1, and sign-off's ``slack`` of each
+   * - G4
+     - "From the most significant one bit of M" leaves out count bit 6 at a threshold of 40, so a full buffer
+       (64 entries) would read as not above it. Runs of four equal bits need a four-input gate that the pool
+       lacks, and a threshold of 63 needs no gate at all.
+     - minor
+     - The mapping starts at bit 6, splits runs over the three-input types, and uses an inverter at 63. Each
+       mapping is evaluated over all 128 count values before it is written.
+     - the patch generator's proof of every threshold from 1 to 63, and equivalence of B1 and of the build at 56
+   * - G5
+     - The spare flops are unclocked and in no scan chain, so they could show as endpoints without a clock and
+       as flops outside full scan.
+     - minor
+     - The plan says that a spare flop is a register on a constant clock, outside the chains until a change
+       uses it, and how it then joins a leaf and a chain. The frozen table names them with the reason.
+     - sign-off of B0 (``constrained``, ``crossings``, ``clocks``, ``frozen``), and the scan shift and target
+       checks of B0
+   * - G6
+     - A spare flop cannot carry a second flag or a threshold that the ring can program: one flag took 12 flops,
+       8 of them at the west end, and a programmable threshold about 150 gates.
+     - minor
+     - The plan limits a spare flop to a bit or two near its group and says that larger changes need a new
+       stepping.
+     - not covered by a run, a statement of the plan
+   * - G7
+     - The plan did not say whether B1 is signed off or handed over, while its flag sets at 41 and the
+       requirements name 48.
+     - minor
+     - B1 has its own configuration, frozen table and testbench patch at its threshold, is signed off, and is
+       handed over as a rehearsal. B0 stays the B stepping.
+     - sign-off of B1 with the release bars
+   * - G8
+     - Proving B1 against a synthesis of the patched RTL trusts synthesis for the change under test, and the
+       scan enable was not held.
+     - minor
+     - The reference is the patched RTL as the synthesis front end reads it, without optimization, with
+       ``scan_en`` at 0, and sign-off's ``rtl`` check compares the routed netlist with the RTL too.
+     - equivalence of B1 before and after routing, and sign-off's ``equiv`` and ``rtl`` of B1
+   * - G9
+     - The stage was allowed wires on M1, which the floorplan keeps for cell pins and rails.
+     - minor
+     - The stage routes on M2 to M7 only.
+     - sign-off's ``routing`` and ``frozen`` of B1
+   * - G10
+     - A table over every threshold is a parameter sweep, and 816 spare cells serve no function.
+     - minor
+     - None for the table: it is the sizing run that row F3 calls for, kept in the run record and not a
+       deliverable. The plan gives the reason for the pool and counts it apart from the logic.
+     - the B0 run record
