@@ -23,7 +23,8 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
   flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
-  snapshot-reset eco3 eco3-proof eco3-assign eco3-picture metal-patch-merged
+  snapshot-reset eco3 eco3-proof eco3-assign eco3-picture metal-patch-merged \
+  $(addprefix signoff-,A eco1 eco2 eco3)
 .DELETE_ON_ERROR:
 
 all: synth equivalence placed equivalence-placed early
@@ -138,18 +139,36 @@ own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHA
   SNAPSHOT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
 
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 2
 
+# Run each revision's sign-off and own checks, two revisions at a time
+# A revision's target counts its failures into a file and never stops make, so that every check runs. Two
+# whole sign-off runs fit in memory side by side, and a third does not.
 signoff: views $(PLACED_DEF) $(EQ_DIR)/synth.pass eco1 eco2 b0 eco3
+	@rm -f $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS)))
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 	@failed=0; \
-	$(foreach revision,$(SIGNOFF_REVISIONS),\
-	  echo "sign-off of revision $(revision)"; \
-	  signoff run $(call revision_config,$(revision)) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	  $(foreach check,$(call revision_checks,$(revision)),\
-	    echo "own check $(check) on the routed $(revision)"; \
-	    $(MAKE) --no-print-directory $(check) $(call own_check_variables,$(revision)) \
-	      || { echo "own check $(check) on $(revision): FAILED"; failed=$$((failed + 1)); };)) \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  count=$$(cat $(BUILD)/signoff-$$revision.failed 2>/dev/null || echo missing); \
+	  echo "revision $$revision: $$count failed"; \
+	  case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
+	done; \
 	echo "sign-off and own checks: $$failed failed"; \
 	test $$failed -eq 0
+
+define signoff_revision
+signoff-$(1):
+	@failed=0; \
+	echo "sign-off of revision $(1)"; \
+	signoff run $(call revision_config,$(1)) $(SIGNOFF_FLAGS) || failed=$$$$((failed + 1)); \
+	$(foreach check,$(call revision_checks,$(1)),\
+	  echo "own check $(check) on the routed $(1)"; \
+	  $(MAKE) --no-print-directory $(check) $(call own_check_variables,$(1)) \
+	    || { echo "own check $(check) on $(1): FAILED"; failed=$$$$((failed + 1)); };) \
+	echo "revision $(1), sign-off and own checks: $$$$failed failed"; \
+	echo $$$$failed > $(BUILD)/signoff-$(1).failed
+endef
+
 
 # Own tests of the layout and the netlists
 # Each runs on what the variables name, so a final netlist can be given on the command line.
@@ -513,3 +532,6 @@ eco3-picture: $(ECO3_BUILD)/pnr/metal.done
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Sign-off targets of each revision, made once every name that their own checks use is set
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revision))))
