@@ -31,18 +31,18 @@ Each revision's views are built from its routed layout into a folder of their ow
      - ``build/eco1/pnr``
      - ``build/views/eco1``
      - ``make views-eco1``, ``make check-views-eco1``
-   * - ECO 2, the B stepping
-     - ``build/eco2/pnr``, or ``build/b0/pnr`` for B0
+   * - B0, the B stepping (ECO 2 with its spare cells)
+     - ``build/b0/pnr``
      - ``build/views/eco2``
      - ``make views-eco2``, ``make check-views-eco2``
-   * - B1, the metal-only revision
+   * - B1, the metal-only rehearsal
      - ``build/eco3/pnr``
      - ``build/views/eco3``
      - ``make views-eco3``, ``make check-views-eco3``
 
-``make views`` builds the revisions of release 1.0. Once B0 and B1 are routed, ``make views HANDOFF_SPARES=1``
-takes ECO 2's views from B0, which has the spare cells, and adds the views of B1. A view is written again only when the content that it comes from changes,
-so you can run the target after every layout change. The views of an ECO revision need its routed layout,
+``make views`` builds the views of all four revisions. The B stepping's views are those of B0, which carries
+the spare cells, and ECO 2 without them is not handed over. A view is written again only when the content that
+it comes from changes, so you can run the target after every layout change. The views of an ECO revision need its routed layout,
 which the ECO's own rules build. No view is committed.
 
 .. list-table::
@@ -425,6 +425,21 @@ while a hunting port waits for a late member.
 The NPU filters skip words today. Keep that filter for revision A, because ECO 1 is approved for the B stepping
 only.
 
+Spare Cells and Revision B1
+---------------------------
+
+The B stepping is handed over as revision B0, which is ECO 2 with 816 spare cells in 60 groups (1.27% of the
+placed cells) in free sites of the base layers. Spare inputs are tied low to a tie cell of each group, their
+outputs are open, and the 24 spare flops are outside the clock tree and the scan chains. They change no port,
+pin, timing arc or function, so B0's views differ from ECO 2's only in their delays. Later changes of the
+high-water threshold, and small fixes near the groups, can be made from the spares in metal and vias alone
+(Scheat-ILX Specification, sections Spare Cells Revision B0 and Metal-Only Changes Revision B1).
+
+Revision B1 is a rehearsal of such a change. It sets the high-water flag at more than 40 entries instead of 48,
+built from B0 by metal and vias only, and it is signed off like the other revisions. Do not take B1 for
+production. The threshold that your board skew budget calls for will come as a revision built the same way,
+and until then the B stepping is B0 with the flag at 48.
+
 
 Estimates
 =========
@@ -449,7 +464,6 @@ Open Items
 * The read-back compares the output arcs alone. The setup and hold arcs of the lane, ring and scan inputs are
   not compared with flat timing, and they carry nominal checks, which a top's ``-cell_delay`` derate does
   not reach.
-* The views of B0 and B1 wait for their routed layouts (``HANDOFF_SPARES=1``).
 * The IR-drop share between the chip and the block is still to be agreed.
 * A read of an RO (core) register in the last ring cycle before CORE_STATE bit 0 rises can answer status 0
   and data 0 (Resets and Reload). The fault is in revision A, ECO 1, ECO 2 and B1, and its fix is left to a
