@@ -130,21 +130,21 @@ area.
      - not routed
      - not placed
    * - Spare cells on ECO 2, revision B0 (Revision B0, Spare Cells on the Routed ECO 2)
-     - cb4ebd0, hold from a stand-in
-     - GDS, sign-off ``--only`` nine layout checks and equivalence, PASS
-     - +48.2 ps
+     - c87e949, spare stage of 7c1ef7c
+     - GDS and equivalence (sign-off figures in the run record of release 1.1)
+     - +38.1 ps (flow's)
      - 0
-     - +3.9 ps
+     - +5.9 ps (flow's), +5.518 ps (hold tables)
      - not counted, tie nets alone rerouted
      - 0
-     - 9,657 of 22,209
-   * - Metal-only B1 on an earlier B0 (ECO 3, Metal-Only Revision B1 on B0)
-     - 1555936, with a hold restore that is not committed here
-     - GDS, sign-off of frozen, equiv and slack only, all three PASS
-     - +48.2 ps
+     - 9,621.9 of 22,209 (flow's)
+   * - Metal-only B1 on B0 (ECO 3, Metal-Only Revision B1 on B0)
+     - metal-only stage of 75b9519, on the B0 above
+     - GDS and both proofs (sign-off figures in the run record of release 1.1)
+     - +38.1 ps (flow's)
      - 0
-     - +5.4 ps
-     - not recorded
+     - +5.9 ps (flow's), +5.518 ps (hold tables)
+     - not counted, 146 nets rerouted
      - 0
      - B0's cells, unchanged
 
