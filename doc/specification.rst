@@ -789,7 +789,7 @@ functional ECO never removes the pool.
 
 A plain site is split into two groups so that each tie cell drives at most about three quarters of its load
 limit (46.1 fF at SS). A single group with all 23 cells would load its tie to 46.7 fF. The heaviest tie is
-that of a compare group, with 45 inputs and 35.4 fF.
+that of a compare group, with 45 inputs and 35.6 fF.
 
 Placement
 ~~~~~~~~~
@@ -836,7 +836,7 @@ own group, whatever the other lanes take.
      - 60 (24 plain sites, 12 compare groups)
    * - Spare cells, with the 60 tie cells
      - 816 (85.0 um²)
-   * - Share of the 64,127 placed cells
+   * - Share of the 64,145 placed cells
      - 1.27%
    * - Core reach
      - 34.7 um
