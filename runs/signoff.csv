@@ -20,33 +20,50 @@ scheat_ilx_eco1,bench_cycles,7755
 scheat_ilx_eco1,bench_lane_words_per_kcycle,750
 scheat_ilx_eco1,bench_latency_cycles,8
 scheat_ilx_eco1,bench_words_lost,0
-scheat_ilx_eco1,cell_area_um2,9490.15
+scheat_ilx_eco1,cell_area_um2,9490.44
 scheat_ilx_eco1,core_area_um2,22208.7
 scheat_ilx_eco1,die_area_um2,23958.8
 scheat_ilx_eco1,excepted_endpoints,1644
 scheat_ilx_eco1,exceptions,14
-scheat_ilx_eco1,hold_slack_ns,0.004435
+scheat_ilx_eco1,hold_slack_ns,0.0055
 scheat_ilx_eco1,max_delays_ns,0.941176
 scheat_ilx_eco1,period_ns,0.941176
 scheat_ilx_eco1,power_mw,120.053
-scheat_ilx_eco1,setup_slack_ns,0.048439
+scheat_ilx_eco1,setup_slack_ns,0.048417
 scheat_ilx_eco1,synth_cells,45763
 scheat_ilx_eco1,timed_endpoints,49714
-scheat_ilx_eco1,wire_length_um,567085
+scheat_ilx_eco1,wire_length_um,567088
 scheat_ilx_eco2,bench_cycles,7755
 scheat_ilx_eco2,bench_lane_words_per_kcycle,750
 scheat_ilx_eco2,bench_latency_cycles,8
 scheat_ilx_eco2,bench_words_lost,0
-scheat_ilx_eco2,cell_area_um2,9571.9
+scheat_ilx_eco2,cell_area_um2,9658.16
 scheat_ilx_eco2,core_area_um2,22208.7
 scheat_ilx_eco2,die_area_um2,23958.8
 scheat_ilx_eco2,excepted_endpoints,1652
 scheat_ilx_eco2,exceptions,14
-scheat_ilx_eco2,hold_slack_ns,0.003892
+scheat_ilx_eco2,hold_slack_ns,0.005518
 scheat_ilx_eco2,max_delays_ns,0.941176
 scheat_ilx_eco2,period_ns,0.941176
-scheat_ilx_eco2,power_mw,120.138
-scheat_ilx_eco2,setup_slack_ns,0.048405
+scheat_ilx_eco2,power_mw,120.139
+scheat_ilx_eco2,setup_slack_ns,0.048248
 scheat_ilx_eco2,synth_cells,45702
 scheat_ilx_eco2,timed_endpoints,49762
-scheat_ilx_eco2,wire_length_um,595617
+scheat_ilx_eco2,wire_length_um,596217
+scheat_ilx_eco3,bench_cycles,7755
+scheat_ilx_eco3,bench_lane_words_per_kcycle,750
+scheat_ilx_eco3,bench_latency_cycles,8
+scheat_ilx_eco3,bench_words_lost,0
+scheat_ilx_eco3,cell_area_um2,9658.16
+scheat_ilx_eco3,core_area_um2,22208.7
+scheat_ilx_eco3,die_area_um2,23958.8
+scheat_ilx_eco3,excepted_endpoints,1652
+scheat_ilx_eco3,exceptions,14
+scheat_ilx_eco3,hold_slack_ns,0.005518
+scheat_ilx_eco3,max_delays_ns,0.941176
+scheat_ilx_eco3,period_ns,0.941176
+scheat_ilx_eco3,power_mw,120.146
+scheat_ilx_eco3,setup_slack_ns,0.047484
+scheat_ilx_eco3,synth_cells,45561
+scheat_ilx_eco3,timed_endpoints,49762
+scheat_ilx_eco3,wire_length_um,597416
