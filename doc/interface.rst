@@ -324,7 +324,8 @@ seen the acknowledge low for some cycles (Scheat-ILX Specification, section Rese
 bit 0 then stays at 1 a few ring cycles longer.
 
 In the B stepping, PORTp_STATUS bit 3 is set once any lane of port p's active map has held more than 48 entries
-in its deskew buffer, and stays set until a flag commit clears it. To clear it, write COMMIT with target 5 and
+in its deskew buffer, and stays set until a flag commit clears it. In revision B1, the metal-only rehearsal,
+the threshold is 40 entries (a count of 41 or more), and every other rule of the flag is the same. To clear it, write COMMIT with target 5 and
 bit 8 + p set, and wait for COMMIT bit 0 to fall as for any commit. Bit 1 then tells whether the core refused
 it, which it does while its reload flag is high. A flag commit changes no map, lane or port state, and the
 committed copies keep their values. A read of PORTp_STATUS in the first 16 ring cycles after COMMIT bit 0
