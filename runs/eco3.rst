@@ -138,9 +138,9 @@ spares, three a lane. The worst counts of a type are 24 ``AND3``, ``AO21``, ``OA
 and 12 of each other type.
 
 ``make eco3-proof ECO3_THRESHOLD=56 ECO3_BUILD=build/eco3-56`` built the stage at 56 entries up to the proof
-before routing, which passed. It took 12 ``AND3``, 12 ``OR3`` and 12 ``OAI21`` within 27.2 um. This build was
-made on an earlier B0, from the spare stage at commit 808c33f before that stage split its groups, and not on
-the B0 of this record. It was not routed or signed off.
+before routing on the B0 of this record, and the equivalence checker proved the wired netlist equal to the
+patched RTL at 56 entries. It took 12 ``AND3``, 12 ``OR3`` and 12 ``OAI21`` within 27.2 um and touched 146
+nets. It was not routed, and it is not signed off.
 
 What Failed on the Way
 ----------------------
