@@ -16,7 +16,7 @@ Four differences were found. Two of them offset each other on the worst slot pat
 comparison could not settle the cause.
 
 * The reference register of the port delays. The views' sessions read the constraints before the parasitics,
-  so the sign-off helper chose the reference register on an unextracted clock tree. Its latency was 288.1 ps
+  so the mean-arrival procedure of the sign-off installation chose the reference register on an unextracted clock tree. Its latency was 288.1 ps
   at SS and 165.8 ps at FF, against a mean of 293.7 and 174.6 ps on the extracted tree.
 * The extraction. The layout tool's own extraction differed from sign-off's, which OpenROAD makes with the
   kit's via resistances. With the same timer and constraints, port times moved by -23.1 to +26.2 ps between
