@@ -147,6 +147,33 @@ area.
      - not counted, 146 nets rerouted
      - 0
      - B0's cells, unchanged
+   * - ECO 1 and ECO 2 rebuilt with the hold restore (Hold Restore of the ECO Stages)
+     - c87e949
+     - GDS, equivalence and sign-off ``--only slack``, PASS
+     - +48.4, +48.4 ps
+     - 0
+     - +5.500, +5.518 ps
+     - not counted
+     - 0
+     - 9,456.9 and 9,539.5 of 22,209 (flow's)
+   * - Timing views against sign-off (Timing Views Against Sign-off)
+     - 1db1805
+     - views of revision A, ECO 1 and ECO 2 and their read-back, 29 of 29 in both tools
+     - revision A's, unchanged
+     - 0
+     - revision A's, unchanged
+     - not routed again
+     - not routed again
+     - revision A's
+   * - Records of ECO 1, B0 and B1 for release 1.1 (Release 1.1)
+     - 0e676a1
+     - whole sign-off with ``--record``, PASS for all three
+     - +48.4, +48.2, +47.5 ps
+     - 0
+     - +5.5, +5.5, +5.5 ps
+     - not counted
+     - 0
+     - 9,490.4, 9,658.2, 9,658.2 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
