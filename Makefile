@@ -139,11 +139,11 @@ own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHA
   SNAPSHOT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
 
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 1
 
-# Run each revision's sign-off and own checks, two revisions at a time
+# Run each revision's sign-off and own checks, one revision at a time
 # A revision's target counts its failures into a file and never stops make, so that every check runs. Two
-# whole sign-off runs fit in memory side by side, and a third does not.
+# whole sign-off runs that start together run out of memory when both build their simulations.
 signoff: views $(PLACED_DEF) $(EQ_DIR)/synth.pass eco1 eco2 b0 eco3
 	@rm -f $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS)))
 	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS))
