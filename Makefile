@@ -130,13 +130,13 @@ revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
 revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),b0,$(1))/pnr)
 revision_start = $(if $(filter eco1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
-revision_checks = $(OWN_CHECKS) check-views-$(1) $(if $(filter A,$(1)),mutant-proofs,macro-places) \
+revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
   $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) snapshot-reset
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
   MACRO_START=$(call revision_start,$(1))/final.def MACRO_FINAL=$(call revision_layout,$(1))/final.def \
-  SNAPSHOT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
+  SNAPSHOT_REVISION=$(1) MUTANT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
@@ -284,8 +284,12 @@ macro-places-damaged:
 # from registers, so a temporal induction on it shows that the read enable with and without the term is the
 # same in every cycle from reset, and the mutated design then matches the original at every port, register
 # and macro pin.
-MUTANT_PROOF_DIR := $(BUILD)/tests/mutant-proofs
-MUTANT_CONTROLLER := rtl/port_aligner.sv rtl/reconfig_ctrl.sv
+# A patched copy is proved with MUTANT_REVISION=eco1, eco2 or eco3, on its own buffer and controller.
+MUTANT_REVISION ?= A
+mutant_origin = $(if $(filter A,$(MUTANT_REVISION)),.,$(BUILD)/$(MUTANT_REVISION)/src)
+MUTANT_PROOF_DIR := $(BUILD)/tests$(if $(filter A,$(MUTANT_REVISION)),,-$(MUTANT_REVISION))/mutant-proofs
+MUTANT_BUFFER := $(mutant_origin)/rtl/deskew_buffer.sv
+MUTANT_CONTROLLER := $(mutant_origin)/rtl/port_aligner.sv $(mutant_origin)/rtl/reconfig_ctrl.sv
 
 define mutant_read_flush_proof
 @mkdir -p $(2)
@@ -300,11 +304,11 @@ define mutant_read_flush_proof
        echo "mutant 107: FAIL, see $(2)/proof.log"; exit 1; }
 endef
 
-mutant-proofs:
+mutant-proofs: $(if $(filter A,$(MUTANT_REVISION)),,$(BUILD)/$(MUTANT_REVISION)/src/design.json)
 	@mkdir -p $(MUTANT_PROOF_DIR)
-	@sed -f tests/cases/mutant_107.sed rtl/deskew_buffer.sv > $(MUTANT_PROOF_DIR)/deskew_buffer.sv
-	@test "$$(diff rtl/deskew_buffer.sv $(MUTANT_PROOF_DIR)/deskew_buffer.sv | grep -c '^>')" = 1 \
-	  || { echo "mutant 107: FAIL, the mutation no longer applies to rtl/deskew_buffer.sv"; exit 1; }
+	@sed -f tests/cases/mutant_107.sed $(MUTANT_BUFFER) > $(MUTANT_PROOF_DIR)/deskew_buffer.sv
+	@test "$$(diff $(MUTANT_BUFFER) $(MUTANT_PROOF_DIR)/deskew_buffer.sv | grep -c '^>')" = 1 \
+	  || { echo "mutant 107: FAIL, the mutation no longer applies to $(MUTANT_BUFFER)"; exit 1; }
 	$(call mutant_read_flush_proof,$(MUTANT_CONTROLLER),$(MUTANT_PROOF_DIR)/107)
 
 # Run the proof on an aligner that releases in a time-out cycle, where read and flush meet

@@ -1,2 +1,2 @@
 # Survivor 107: the flush term of the buffer read stuck at 1
-77s/ \&\& !flush;$/ \&\& 1'b1;/
+/assign do_read = /s/ \&\& !flush;$/ \&\& 1'b1;/
