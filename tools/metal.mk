@@ -75,3 +75,37 @@ $(eval $(call content_stamp,$(ECO3_TAG)_route,$(ECO3_BUILD)/eq/patched.pass $(EC
 $(eval $(call content_stamp,$(ECO3_TAG)_eqcheck_final,$(ECO3_BUILD)/pnr/final.v $(ECO3_BUILD)/syn/reference_no_scan.v \
   $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
 $(eval $(call content_stamp,$(ECO3_TAG)_assign,$(ECO3_BUILD)/assign/sweep.tcl $(METAL_START) flow/metal_assign.tcl $(METAL_FLOW),))
+
+# Run the metal-only route on damaged inputs, which must stop it
+# One case gives a proved netlist with one pin on another net, the other turns an unused spare flop into
+# another Vt after the start's cells are recorded.
+ECO3_DAMAGED := $(ECO3_BUILD)-damaged
+.PHONY: eco3-damaged eco3-replay-damaged eco3-cells-damaged
+eco3-damaged: eco3-replay-damaged eco3-cells-damaged
+
+define metal_route_damaged
+@mkdir -p $(ECO3_DAMAGED)/$(1)
+@rm -f $(ECO3_DAMAGED)/$(1)/route.log
+@echo "layout: metal-only route on the damaged $(1) case"
+@if $(METAL_ENV) BUILD_DIR=$(abspath $(ECO3_DAMAGED)/$(1)) METAL_PATCH=$(abspath $(ECO3_BUILD)/pnr/patch.tcl) \
+  METAL_ASSIGNMENT=$(abspath $(2)) METAL_PROVED=$(abspath $(3)) \
+  $(LAYOUT) -exit -no_init -threads $(THREADS) -log $(ECO3_DAMAGED)/$(1)/route.log flow/metal_route.tcl > /dev/null 2>&1; then \
+  echo "eco3-$(1)-damaged: the stage passed on a damaged input"; exit 1; \
+fi
+@grep -q "$(4)" $(ECO3_DAMAGED)/$(1)/route.log \
+  || { grep -h "Error" $(ECO3_DAMAGED)/$(1)/route.log | head -3; echo "eco3-$(1)-damaged: stopped without the expected error"; exit 1; }
+@grep -h "$(4)" $(ECO3_DAMAGED)/$(1)/route.log | head -1 | cut -c1-200
+@echo "eco3-$(1)-damaged: stopped as expected"
+endef
+
+eco3-replay-damaged: $(ECO3_BUILD)/eq/patched.pass
+	@mkdir -p $(ECO3_DAMAGED)/replay
+	sed -E '0,/\.B\(([^)]*)\)/s//.B(\1_damaged)/' $(ECO3_BUILD)/pnr/patched.v > $(ECO3_DAMAGED)/replay/proved.v
+	@test "$$(diff $(ECO3_BUILD)/pnr/patched.v $(ECO3_DAMAGED)/replay/proved.v | grep -c '^>')" = 1 \
+	  || { echo "eco3-replay-damaged: the damage does not apply to $(ECO3_BUILD)/pnr/patched.v"; exit 1; }
+	$(call metal_route_damaged,replay,$(ECO3_BUILD)/pnr/assignment.tcl,$(ECO3_DAMAGED)/replay/proved.v,the replayed patch differs)
+
+eco3-cells-damaged: $(ECO3_BUILD)/eq/patched.pass
+	@mkdir -p $(ECO3_DAMAGED)/cells
+	cat $(ECO3_BUILD)/pnr/assignment.tcl tools/metal_damaged_cells.tcl > $(ECO3_DAMAGED)/cells/assignment.tcl
+	$(call metal_route_damaged,cells,$(ECO3_DAMAGED)/cells/assignment.tcl,$(ECO3_BUILD)/pnr/patched.v,the metal-only stage changed cells)
