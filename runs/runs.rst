@@ -174,6 +174,16 @@ area.
      - not counted
      - 0
      - 9,490.4, 9,658.2, 9,658.2 of 22,209
+   * - Release run of release 1.1 from a clean checkout (Release 1.1)
+     - 52671f9
+     - GDS, views and whole sign-off of revision A, ECO 1, B0 and B1 with ``--release``, SIGNOFF PASS for all
+       four; own checks pass except the snapshot reset case in each
+     - +50.2, +48.4, +48.2, +47.5 ps
+     - 0
+     - +4.9, +5.5, +5.5, +5.5 ps
+     - not counted
+     - 0
+     - 9,416.4, 9,490.4, 9,658.2, 9,658.2 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
