@@ -436,7 +436,7 @@ high-water threshold, and small fixes near the groups, can be made from the spar
 (Scheat-ILX Specification, sections Spare Cells Revision B0 and Metal-Only Changes Revision B1).
 
 Revision B1 is a rehearsal of such a change. It sets the high-water flag at more than 40 entries instead of 48,
-built from B0 by metal and vias only, and it is signed off like the other revisions. Do not take B1 for
+built from B0 by metal and vias only, and sign-off judges it like the other revisions. Do not take B1 for
 production. The threshold that your board skew budget calls for will come as a revision built the same way,
 and until then the B stepping is B0 with the flag at 48.
 

@@ -701,7 +701,7 @@ The high-water threshold waits for the customer's board skew budget, which comes
 layers are fixed. A change of the threshold, or any other small fix found later, must then be made in metal
 and vias alone. The B stepping therefore carries a pool of spare cells, placed by a stage of its own
 (``flow/spares.tcl``, ``make b0``) on the routed ECO 2. The B stepping with its spares is revision B0, and B0
-is the B stepping that is signed off and handed over.
+is the B stepping that sign-off judges and that is handed over.
 
 Groups
 ~~~~~~
@@ -884,7 +884,7 @@ threshold from 48 to 40 entries, so that the flag sets at a count of 41 or more.
 change that the board skew budget will call for. B0 keeps 48. The threshold is the one parameter of the RTL
 patch and of the stage (``ECO3_THRESHOLD``), so the budget's figure, when it comes, is a one-line change.
 B1 has a sign-off configuration of its own with the same limits, a frozen table against B0 and a testbench
-patch at its threshold, and it is signed off like the other revisions. It is handed over as a rehearsal, and
+patch at its threshold, and sign-off judges it like the other revisions. It is handed over as a rehearsal, and
 B0 stays the B stepping for production until the budget's figure is known. The testbench of B1 passes at every
 threshold from 13 to 58 entries and refuses any other, because a lane cannot hold more than 59 entries inside
 the deskew window and lower thresholds are met by ordinary traffic.
