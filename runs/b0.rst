@@ -108,6 +108,36 @@ What Failed on the Way
      FAIL  frozen       6 of 7 items passed, 139 s
              fail clock_tree: 24 changes: spare_g01_sdfh_0 (added), spare_g03_sdfh_0 (added), spare_g05_sdfh_0 (added), spare_g07_sdfh_0 (added), spare_g09_sdfh_0 (added) and 19 more
 
+Register File Places
+--------------------
+
+``tests/check_macros.py`` (``make macro-places``) compared the place, status and orientation of the twelve
+register files in B0's routed DEF (``26e61991...``, the layout of the release run of release 1.1 at commit
+52671f9) with those of ECO 2, after that run ended. The release run's own check compares B0 with ECO 1, with
+the same result. Every register file is unchanged::
+
+   macro-places: 12 macros in build/eco2/pnr/final.def
+   macro-places: 12 macros in build/b0/pnr/final.def
+     same    g_lane\[0\].u_deskew_buffer.u_memory.u_ram: FIXED (19.494 2.160) N
+     same    g_lane\[10\].u_deskew_buffer.u_memory.u_ram: FIXED (298.134 2.160) N
+     same    g_lane\[11\].u_deskew_buffer.u_memory.u_ram: FIXED (325.998 2.160) N
+     same    g_lane\[1\].u_deskew_buffer.u_memory.u_ram: FIXED (47.358 2.160) N
+     same    g_lane\[2\].u_deskew_buffer.u_memory.u_ram: FIXED (75.222 2.160) N
+     same    g_lane\[3\].u_deskew_buffer.u_memory.u_ram: FIXED (103.086 2.160) N
+     same    g_lane\[4\].u_deskew_buffer.u_memory.u_ram: FIXED (130.950 2.160) N
+     same    g_lane\[5\].u_deskew_buffer.u_memory.u_ram: FIXED (158.814 2.160) N
+     same    g_lane\[6\].u_deskew_buffer.u_memory.u_ram: FIXED (186.678 2.160) N
+     same    g_lane\[7\].u_deskew_buffer.u_memory.u_ram: FIXED (214.542 2.160) N
+     same    g_lane\[8\].u_deskew_buffer.u_memory.u_ram: FIXED (242.406 2.160) N
+     same    g_lane\[9\].u_deskew_buffer.u_memory.u_ram: FIXED (270.270 2.160) N
+   macro-places: PASS, 12 macros unchanged
+
+The check was seen to fail on a copy of the start DEF in which lane 5's register file stands 1.08 um higher
+(``make macro-places-damaged``)::
+
+   CHANGED g_lane\[5\].u_deskew_buffer.u_memory.u_ram: FIXED (158.814 2.160) N -> FIXED (158.814 3.240) N
+   macro-places: FAIL, 1 of the checks differ
+
 Not Checked
 -----------
 

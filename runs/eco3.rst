@@ -158,6 +158,36 @@ These happened on scratch builds of B1 on the earlier B0.
   without an answer. A difference needs a count of 41 to 56 entries, which the search had not reached from
   reset.
 
+Register File Places
+--------------------
+
+``tests/check_macros.py`` (``make macro-places``) compared the place, status and orientation of the twelve
+register files in B1's routed DEF with those of B0, as one of B1's own checks in the release run of release
+1.1 (commit 52671f9). That run's B1 has the DEF of this record (``54a617a6...``). Every register file is
+unchanged::
+
+   macro-places: 12 macros in build/b0/pnr/final.def
+   macro-places: 12 macros in build/eco3/pnr/final.def
+     same    g_lane\[0\].u_deskew_buffer.u_memory.u_ram: FIXED (19.494 2.160) N
+     same    g_lane\[10\].u_deskew_buffer.u_memory.u_ram: FIXED (298.134 2.160) N
+     same    g_lane\[11\].u_deskew_buffer.u_memory.u_ram: FIXED (325.998 2.160) N
+     same    g_lane\[1\].u_deskew_buffer.u_memory.u_ram: FIXED (47.358 2.160) N
+     same    g_lane\[2\].u_deskew_buffer.u_memory.u_ram: FIXED (75.222 2.160) N
+     same    g_lane\[3\].u_deskew_buffer.u_memory.u_ram: FIXED (103.086 2.160) N
+     same    g_lane\[4\].u_deskew_buffer.u_memory.u_ram: FIXED (130.950 2.160) N
+     same    g_lane\[5\].u_deskew_buffer.u_memory.u_ram: FIXED (158.814 2.160) N
+     same    g_lane\[6\].u_deskew_buffer.u_memory.u_ram: FIXED (186.678 2.160) N
+     same    g_lane\[7\].u_deskew_buffer.u_memory.u_ram: FIXED (214.542 2.160) N
+     same    g_lane\[8\].u_deskew_buffer.u_memory.u_ram: FIXED (242.406 2.160) N
+     same    g_lane\[9\].u_deskew_buffer.u_memory.u_ram: FIXED (270.270 2.160) N
+   macro-places: PASS, 12 macros unchanged
+
+The check was seen to fail on a copy of the start DEF in which lane 5's register file stands 1.08 um higher
+(``make macro-places-damaged``)::
+
+   CHANGED g_lane\[5\].u_deskew_buffer.u_memory.u_ram: FIXED (158.814 2.160) N -> FIXED (158.814 3.240) N
+   macro-places: FAIL, 1 of the checks differ
+
 Not Checked
 -----------
 

@@ -107,6 +107,55 @@ The worst hold endpoint of both rebuilt revisions is now ``u_snapshot.snap_data[
 ECO stage takes about 12 minutes where it took 2, because each hold table takes about 3.5 minutes in four
 OpenROAD sessions.
 
+Register File Places
+--------------------
+
+``tests/check_macros.py`` (``make macro-places``) compared the place, status and orientation of the twelve
+register files in each rebuilt revision's routed DEF with those of the revision before. It ran on the layouts
+of the release run of release 1.1 (commit 52671f9), ECO 1 ``f8cd37a3...`` against revision A and ECO 2
+``99eb207e...`` against ECO 1, after that run ended. Every register file is unchanged in both. ECO 1 against
+revision A::
+
+   macro-places: 12 macros in build/pnr/final.def
+   macro-places: 12 macros in build/eco1/pnr/final.def
+     same    g_lane\[0\].u_deskew_buffer.u_memory.u_ram: FIXED (19.494 2.160) N
+     same    g_lane\[10\].u_deskew_buffer.u_memory.u_ram: FIXED (298.134 2.160) N
+     same    g_lane\[11\].u_deskew_buffer.u_memory.u_ram: FIXED (325.998 2.160) N
+     same    g_lane\[1\].u_deskew_buffer.u_memory.u_ram: FIXED (47.358 2.160) N
+     same    g_lane\[2\].u_deskew_buffer.u_memory.u_ram: FIXED (75.222 2.160) N
+     same    g_lane\[3\].u_deskew_buffer.u_memory.u_ram: FIXED (103.086 2.160) N
+     same    g_lane\[4\].u_deskew_buffer.u_memory.u_ram: FIXED (130.950 2.160) N
+     same    g_lane\[5\].u_deskew_buffer.u_memory.u_ram: FIXED (158.814 2.160) N
+     same    g_lane\[6\].u_deskew_buffer.u_memory.u_ram: FIXED (186.678 2.160) N
+     same    g_lane\[7\].u_deskew_buffer.u_memory.u_ram: FIXED (214.542 2.160) N
+     same    g_lane\[8\].u_deskew_buffer.u_memory.u_ram: FIXED (242.406 2.160) N
+     same    g_lane\[9\].u_deskew_buffer.u_memory.u_ram: FIXED (270.270 2.160) N
+   macro-places: PASS, 12 macros unchanged
+
+ECO 2 against ECO 1::
+
+   macro-places: 12 macros in build/eco1/pnr/final.def
+   macro-places: 12 macros in build/eco2/pnr/final.def
+     same    g_lane\[0\].u_deskew_buffer.u_memory.u_ram: FIXED (19.494 2.160) N
+     same    g_lane\[10\].u_deskew_buffer.u_memory.u_ram: FIXED (298.134 2.160) N
+     same    g_lane\[11\].u_deskew_buffer.u_memory.u_ram: FIXED (325.998 2.160) N
+     same    g_lane\[1\].u_deskew_buffer.u_memory.u_ram: FIXED (47.358 2.160) N
+     same    g_lane\[2\].u_deskew_buffer.u_memory.u_ram: FIXED (75.222 2.160) N
+     same    g_lane\[3\].u_deskew_buffer.u_memory.u_ram: FIXED (103.086 2.160) N
+     same    g_lane\[4\].u_deskew_buffer.u_memory.u_ram: FIXED (130.950 2.160) N
+     same    g_lane\[5\].u_deskew_buffer.u_memory.u_ram: FIXED (158.814 2.160) N
+     same    g_lane\[6\].u_deskew_buffer.u_memory.u_ram: FIXED (186.678 2.160) N
+     same    g_lane\[7\].u_deskew_buffer.u_memory.u_ram: FIXED (214.542 2.160) N
+     same    g_lane\[8\].u_deskew_buffer.u_memory.u_ram: FIXED (242.406 2.160) N
+     same    g_lane\[9\].u_deskew_buffer.u_memory.u_ram: FIXED (270.270 2.160) N
+   macro-places: PASS, 12 macros unchanged
+
+The check was seen to fail on a copy of the start DEF in which lane 5's register file stands 1.08 um higher
+(``make macro-places-damaged``)::
+
+   CHANGED g_lane\[5\].u_deskew_buffer.u_memory.u_ram: FIXED (158.814 2.160) N -> FIXED (158.814 3.240) N
+   macro-places: FAIL, 1 of the checks differ
+
 Not Done
 --------
 
