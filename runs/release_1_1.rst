@@ -1,10 +1,11 @@
 Release 1.1
 ===========
 
-Release 1.1 is the commit that adds this record. It holds revision A as release 1.0 signed it off, ECO 1 and the B stepping
-rebuilt with the hold restore of every routing stage, the B stepping as revision B0 with its spare cells, and
-the metal-only rehearsal B1 built from B0. Each revision has its sign-off configuration, and ECO 2's
-configuration judges B0.
+Release 1.1 holds revision A as release 1.0 signed it off, ECO 1 and the B stepping rebuilt with the hold
+restore of every routing stage, the B stepping as revision B0 with its spare cells, and the metal-only
+rehearsal B1 built from B0. Each revision has its sign-off configuration, and ECO 2's configuration judges B0.
+The release was built and judged at commit 52671f9. Its later commits change only documents, the text of the
+pending row and the metal-only route's damaged cases, which the release run does not use.
 
 Record
 ------
