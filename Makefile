@@ -118,7 +118,7 @@ $(1)-early: $(BUILD)/$(1)/syn/scheat_ilx.v
 	signoff run signoff/scheat_ilx_$(1).toml --early $(BUILD)/$(1)/syn/scheat_ilx.v --out $(BUILD)/signoff-$(1)-early
 endef
 
-$(foreach revision,eco1 eco2 eco3,$(eval $(call eco_checks,$(revision))))
+$(foreach revision,eco1 eco2 eco3 a1 b2,$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
@@ -379,13 +379,15 @@ model:
 # Patched sources of the B stepping
 # ECO 1 patches a copy of the frozen sources and ECO 2 patches a copy of ECO 1's, so rtl/ and tb/ stay as
 # revision A has them. The copy's design description names the patched files.
+# The snapshot fix, ECO 4, patches a copy of revision A's sources for A1 and a copy of ECO 2's for B2.
 ECO_REVISIONS := eco1 eco2
-eco_before = $(if $(filter eco2,$(1)),$(BUILD)/eco1/src,.)
-eco_patches = $(sort $(wildcard eco/$(1)_*.patch))
+FIX_REVISIONS := a1 b2
+eco_before = $(if $(filter eco2,$(1)),$(BUILD)/eco1/src,$(if $(filter b2,$(1)),$(BUILD)/eco2/src,.))
+eco_patches = $(sort $(wildcard eco/$(if $(filter $(FIX_REVISIONS),$(1)),eco4,$(1))_*.patch))
 
 define eco_sources
 $(BUILD)/$(1)/src/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(call eco_patches,$(1)) \
-  $(if $(filter eco2,$(1)),$(BUILD)/eco1/src/design.json)
+  $(if $(filter-out .,$(call eco_before,$(1))),$(call eco_before,$(1))/design.json)
 	@echo "sources: $(1) patched from $(call eco_before,$(1))"
 	rm -rf $(BUILD)/$(1)/src
 	mkdir -p $(BUILD)/$(1)/src
@@ -397,7 +399,7 @@ $(BUILD)/$(1)/src/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(call ec
 $(1)-sources: $(BUILD)/$(1)/src/design.json
 endef
 
-$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_sources,$(revision))))
+$(foreach revision,$(ECO_REVISIONS) $(FIX_REVISIONS),$(eval $(call eco_sources,$(revision))))
 
 # Patched sources of the metal-only revision B1
 # The patches carry a threshold of 40 entries, and the copy takes ECO3_THRESHOLD instead, so that a new figure

@@ -1,0 +1,44 @@
+--- rtl/status_snapshot.sv
++++ eco4/rtl/status_snapshot.sv
+@@ -12,22 +12,23 @@
+   logic request_seen;
+   logic request_rise;
+ 
+-  assign request_rise = snap_req_sync & ~request_seen;
++  assign request_rise = rst_n & snap_req_sync & ~request_seen;
+ 
+   // Track the request level
++  // Reset takes it as high, so after a core reset the register loads only once the request has been low.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      request_seen <= 1'b0;
++      request_seen <= 1'b1;
+     end else begin
+       request_seen <= snap_req_sync;
+     end
+   end
+ 
+   // Hold the status taken on the request edge
++  // No reset reaches it, and its inferred clock gate stays shut in reset, so a core reset never changes a
++  // register that the ring may be copying. The first load comes before the first acknowledge.
+   always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      snap_data <= '0;
+-    end else if (request_rise) begin
++    if (request_rise) begin
+       snap_data <= snap_status;
+     end
+   end
+--- rtl/ring_node.sv
++++ eco4/rtl/ring_node.sv
+@@ -462,8 +462,9 @@
+ 
+   assign snapshot_take = snap_req & snap_ack_sync;
+ 
++  // Withdraw the request while the core is in reset, so that the first copy after the reset is a new snapshot
+   always_ff @(posedge clk) begin
+-    if (!rst_n) begin
++    if (!rst_n || core_in_reset_sync) begin
+       snap_req <= 1'b0;
+     end else if (snap_req && snap_ack_sync) begin
+       snap_req <= 1'b0;
