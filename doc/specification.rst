@@ -445,7 +445,8 @@ rail, with each macro counted at 1.5 mW.
 
 Clock gates are ``ICGx2_ASAP7_75t_L`` cells (LVT) behind the ``clock_gate`` wrapper, with ``scan_en`` as test
 enable. Each enable is ORed with the domain's synchronized reset, so a synchronous reset reaches all flops
-whatever the maps held at power-up.
+whatever the maps held at power-up. In revisions A1 and B2 the gate of the core's snapshot register is the one
+exception, and it is shut in reset (section Snapshot Handshake).
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +499,9 @@ reset does not change the core's configuration.
        returns the acknowledge with a held result bit (accepted or refused).
    * - Snapshot handshake
      - core to ring
-     - four-phase, requested by the ring all the time. The core captures all counters and status into a
-       held register and acknowledges, and the ring copies that register into its read copies.
+     - four-phase, requested by the ring all the time. The core loads all counters and status into a held
+       register and acknowledges, and the ring copies that register into its read copies (section Snapshot
+       Handshake).
    * - Reset status
      - both ways
      - the other domain's synchronized reset and its reset pin, each through a ``sync_2ff`` of its own. A
@@ -519,6 +521,175 @@ commit may still be applied by the core, whose synchronized request can stay hig
 the core may then raise its acknowledge. After an abort, and after a ring reset, the ring therefore raises no
 new request until it has seen the acknowledge low for 4 ring cycles in a row. Software reads the abort status
 and commits again, as Scheat-ILX Interface, section Commits, describes.
+
+Snapshot Handshake
+------------------
+
+The ring answers each read of an RO (core) register from its read copies (``status_copy`` in ``ring_node``),
+which the snapshot handshake refreshes all the time. A snapshot holds the counters and status of every lane and
+port, 696 bits in revisions A and A1 and 700 in the B stepping, whose bits 699:696 are the high-water flags.
+This section describes revisions A1 and B2, which carry the snapshot fix (ECO 4). What differs in revision
+A, ECO 1, B0 and B1 is given at its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 26 48
+
+   * - Register
+     - Clock
+     - Reset
+     - Next value
+   * - ``snap_req``
+     - ring
+     - 0, and held at 0 while the ring sees the core in reset
+     - 1 when it and ``snap_ack_sync`` are both 0, and 0 at the copy
+   * - ``snap_req_sync``
+     - core
+     - 0
+     - ``snap_req`` through a ``sync_2ff``
+   * - ``request_seen``
+     - core
+     - 1
+     - ``snap_req_sync``
+   * - ``snap_data``
+     - core
+     - none
+     - ``snap_status`` when ``request_rise`` = ``rst_n`` & ``snap_req_sync`` & ~``request_seen`` is 1,
+       otherwise unchanged
+   * - ``snap_ack``
+     - core
+     - 0
+     - ``snap_req_sync`` & ``request_seen``
+   * - ``snap_ack_sync``
+     - ring
+     - 0
+     - ``snap_ack`` through a ``sync_2ff``
+   * - ``status_copy``
+     - ring
+     - 0, and held at 0 while the ring sees the core in reset
+     - ``snap_data`` at the copy, a ring edge after which ``snap_req`` and ``snap_ack_sync`` were both 1
+
+Here ``rst_n`` is the core's synchronized reset (``core_rst_sync_n``), and the ring sees the core in reset while
+``core_in_reset_sync`` is 1, which CORE_STATE bit 0 shows.
+
+A round starts when the ring raises ``snap_req``. The core sees the request two core edges later while
+``request_seen`` is still 0, loads ``snap_data`` at the next edge and raises ``snap_ack`` one core cycle after
+the load. The ring sees the acknowledge two ring edges after it rises and copies at the next ring edge, at
+which it also lowers the request. The core drops the acknowledge once it sees the request low, and the ring
+raises the request again at the edge after it sees the acknowledge low. A round takes six ring cycles (51 core
+cycles), and the copy comes three ring edges after the request rises, about 21 ns after the load. The
+constraints bound every path from the core to the ring to one core period, so the loaded value has settled
+long before the copy. A load closer to the copy than that bound can let the copy take a mix of old and new
+bits, which no timing check sees.
+
+The Rule
+~~~~~~~~
+
+A core reset of any length, at any phase of the ring clock, must leave ``snap_data`` unchanged, and the core
+must load it again only after it has seen the request low. The ring then never copies a register that is
+changing, and every read answers as Scheat-ILX Interface, section Requests That Meet, states. ECO 4 changes
+the handshake of revision A in four places:
+
+* ``snap_data`` has no reset. In revision A the core's reset cleared it and ``snap_ack`` at E3, while the ring
+  could still copy on its view of the acknowledge, which is two ring edges old. A register that no reset
+  reaches still holds the snapshot that a copy already due expects. It needs no reset value, because the core
+  raises the acknowledge only in the cycle after a load and the ring copies only after it has seen the
+  acknowledge. At power-up the register is unknown until its first load, and no copy takes it before then.
+* Its load enable, ``request_rise``, contains ``rst_n``. The clock gate that synthesis infers from this enable
+  is therefore shut at every core edge from E3 after ``core_rst_n`` falls to E2 after it rises. This is the
+  one exception to the rule that every gate is open while its domain's reset is asserted (section Floorplan
+  and Clocking). That rule lets a synchronous reset reach a flop whatever its enable held at power-up, and
+  this register has no reset to receive. A gate left open in reset would undo the fix even with the
+  register's reset removed, because the register would then load in reset and take the counters that the
+  reset clears at E3. The enable is 0 in reset whatever the power-up state, since ``rst_n`` is 0.
+* ``request_seen`` resets to 1, so that a request that was high before the reset does not count as a new one.
+* The ring holds ``snap_req`` low while it sees the core in reset. The core then leaves a reset that the ring
+  saw with the request low, so that its first load after the reset answers a new request and the first copy
+  is a new snapshot, and at power-up the ring raises no request until it sees the core out of reset.
+
+The acknowledge is unchanged (``snap_ack`` takes ``snap_req_sync`` & ``request_seen`` and resets to 0). Note
+that the request's synchronizer (``u_sync_snap_req``) is reset with the core. The core therefore sees the
+request low in its first cycles after every core reset, and ``request_seen`` is 0 from the first core edge
+after the reset ends. After a reset that the ring saw, this agrees with the request, which the ring holds low.
+After a reset that the ring did not see, the core loads again on the ring's standing request, which breaks the
+rule in one case (below).
+
+Core Reset
+~~~~~~~~~~
+
+The ring sees a core reset when a ring edge samples ``core_rst_n`` or ``core_rst_sync_n`` low, and CORE_STATE
+bit 0 rises at the next ring edge. Every reset that holds ``core_rst_n`` low for a whole ring cycle is seen.
+Let R be the ring edge at which ``snap_ack_sync`` rises with the request high, so that a copy is due at R + 1.
+A reset that the ring sees goes as follows:
+
+#. From E2 after ``core_rst_n`` falls the load enable is 0. At E3 the core clears ``snap_ack`` and its request
+   synchronizer and sets ``request_seen``, and ``snap_data`` keeps the last snapshot.
+#. A copy that is due takes the unchanged register, so a read before CORE_STATE bit 0 rises returns the last
+   snapshot with status 0.
+#. From the ring edge at which CORE_STATE bit 0 rises, reads return status 1 and data 0. At the next edge the
+   copies are cleared and ``snap_req`` is held low. A copy taken at the edge where the bit rises is never read,
+   so a short reset whose new load meets that copy does no harm.
+#. The core runs again from E3 after ``core_rst_n`` rises and sees the request low. CORE_STATE bit 0 falls
+   about two ring edges after ``core_rst_n`` rises, the ring raises the request at the next edge, and the core
+   loads a new snapshot. The ring copies it four ring edges after CORE_STATE bit 0 falls, and reads in between
+   return status 0 and data 0, which are the core's values after a reset.
+
+A reset shorter than a ring cycle can fall between two ring edges so that no ring edge samples either signal
+low. CORE_STATE bit 0 then stays 0 and the copies are not cleared. The core clears its request synchronizer
+and acknowledge at E3 as before and keeps ``snap_data``. It runs again from E3 after ``core_rst_n`` rises
+with ``request_seen`` at 0, and if the ring's request is still high it loads at the fifth core edge after
+``core_rst_n`` rises, that is E8 after the fall for a reset of three core edges. Otherwise it loads at the
+next request. The ring copies the new snapshot, the core's values after the reset, once it sees the
+acknowledge.
+
+The rule is broken when such a reset begins just after R and ends early enough for that load to fall within
+one core period before R + 1, where the ring copies. With the load at the fifth edge after the rise, this
+needs a reset of three core edges that falls less than about 1.4 ns after R, or one of four core edges that
+falls less than about 0.5 ns after R, at a phase of the core clock that puts the load in that period. The
+copy then meets a register that is changing. On silicon it can take a mix of the last snapshot and the values
+after the reset, which reads return with status 0 for about five ring cycles, until the next copy. A
+simulation of the RTL shows one or the other whole. The cause is that the core takes its synchronizer's reset
+value for a low request. A core reset that holds ``core_rst_n`` low for at least three ring cycles is seen
+with margin, and Scheat-ILX Interface, section Requests That Meet, states that rule.
+
+Ring Reset and Power-Up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ring reset does not reach ``snap_data``. The ring clears its copies and its request at E3 after
+``ring_rst_n`` falls, and the core drops its acknowledge once it sees the request low. The ring raises the
+request again at E3 after ``ring_rst_n`` rises, and its first copy, at E6, is a new snapshot. Reads taken
+from E3 to E5 return status 0 and data 0.
+
+At power-up ``snap_data`` is unknown. Both reset pins are held low for at least three edges of their running
+clocks (Scheat-ILX Interface, section Resets), which sets every handshake flop and shuts the register's gate.
+If ``core_rst_n`` rises first, the core runs with the request low, because the ring is still in reset, and
+loads on the ring's first request once the ring runs. If ``ring_rst_n`` rises first, the ring sees the core
+in reset and holds the request low until CORE_STATE bit 0 falls. Note that the ring's watch of the core's
+reset is itself reset with the ring, so the ring can raise its request for up to two ring cycles after its
+own reset ends, before it sees the core in reset. The core neither loads nor acknowledges while it is in
+reset, so nothing is copied. In either order the first copy follows the first load, and reads return data 0
+until then, with status 1 while CORE_STATE bit 0 is 1.
+
+Checks
+~~~~~~
+
+The rule is checked by a formal proof on the patched sources (``make snapshot-proof``), over core resets from
+three core edges to beyond two ring cycles at every phase of the ring clock, and by the bench's reset sweep
+(``make snapshot-reset``), which places core resets over one snapshot round and short ones at several ring
+phases. A simulation cannot show a mixed copy, so only the proof can find a load that meets a copy. The
+results are in the run records of A1 and B2.
+
+Revision A, ECO 1, B0 and B1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These revisions keep revision A's handshake. ``snap_data`` is cleared at E3 and its gate is open in reset,
+``request_seen`` resets to 0, and the ring's request does not follow the core's reset. When ``core_rst_n``
+falls after R and E3 comes before R + 1, the ring copies the cleared register at R + 1, before it sees the
+reset, and a read taken there returns status 0 and data 0. On silicon E3 can meet R + 1, and the copy can then
+take the last snapshot with some of its set bits cleared. A reset that the ring does not see can give the same
+copies while CORE_STATE bit 0 stays 0. The fault stands as an erratum of these revisions (run record A Status
+Read as the Core Reset Takes Hold), and Scheat-ILX Interface, section Requests That Meet, gives its
+workaround.
 
 
 Scan and Test Modes
@@ -700,8 +871,9 @@ Spare Cells, Revision B0
 The high-water threshold waits for the customer's board skew budget, which comes after the B stepping's base
 layers are fixed. A change of the threshold, or any other small fix found later, must then be made in metal
 and vias alone. The B stepping therefore carries a pool of spare cells, placed by a stage of its own
-(``flow/spares.tcl``, ``make b0``) on the routed ECO 2. The B stepping with its spares is revision B0, and B0
-is the B stepping that sign-off judges and that is handed over.
+(``flow/spares.tcl``, ``make b0``) on the routed ECO 2. The B stepping with its spares is revision B0, which
+release 1.1 judged and handed over as the B stepping. From release 1.2 on, B0 is the start database of B2
+(section Snapshot Fix, Revisions A1 and B2).
 
 Groups
 ~~~~~~
@@ -884,8 +1056,8 @@ threshold from 48 to 40 entries, so that the flag sets at a count of 41 or more.
 change that the board skew budget will call for. B0 keeps 48. The threshold is the one parameter of the RTL
 patch and of the stage (``ECO3_THRESHOLD``), so the budget's figure, when it comes, is a one-line change.
 B1 has a sign-off configuration of its own with the same limits, a frozen table against B0 and a testbench
-patch at its threshold, and sign-off judges it like the other revisions. It is handed over as a rehearsal, and
-B0 stays the B stepping for production until the budget's figure is known. The testbench of B1 passes at every
+patch at its threshold, and release 1.1 judged it like the other revisions and handed it over as a rehearsal.
+From release 1.2 on, B1 is not handed over, and the threshold change is rehearsed on B2. The testbench of B1 passes at every
 threshold from 13 to 58 entries and refuses any other, because a lane cannot hold more than 59 entries inside
 the deskew window and lower thresholds are met by ordinary traffic.
 
@@ -970,6 +1142,83 @@ and the slot gates above each slot column. The snapshot and ring copy bits sit a
 of column 5, above macros 6 to 8, is the congestion hot spot of revision A, where global route finds up to 110%
 of the adjusted capacity. Each ECO places its cells in the free sites nearest their logic, lets only the new and
 resized cells move during legalization, and reroutes only the nets that it touches.
+
+Snapshot Fix, Revisions A1 and B2
+=================================
+
+The snapshot fix, ECO 4, is an RTL patch in ``eco/`` that applies to revision A's sources and on top of ECO
+2's. ``make build/a1/src/design.json`` and ``make build/b2/src/design.json`` make the patched copies. It is
+built twice, as revision A1 on revision A's routed database and as revision B2 on B0's. The handshake that it
+gives is described in section Snapshot Handshake.
+
+From release 1.2 on, A1 is the base revision and B2 the B stepping. They are the revisions handed over, and
+the only ones that ``make signoff`` judges and builds views for. Revision A, ECO 1, ECO 2 and B0 are built as
+the start databases of A1 and B2, and each routed DEF is compared with its SHA-256 in the record of release
+1.1. B1 leaves the hand-off. Revision A, ECO 1, B0 and B1 stay buildable as released, and they carry the
+snapshot fault as an erratum.
+
+The Cut
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Net
+     - Revision A and B0
+     - A1 and B2
+   * - Enable of the clock gates of ``snap_data``
+     - ``request_rise`` or the core's reset
+     - ``rst_n`` & ``snap_req_sync`` & ~``request_seen``
+   * - Next state of ``request_seen``
+     - 0 in reset, else ``snap_req_sync``
+     - 1 in reset, else ``snap_req_sync``
+   * - Next state of ``snap_req`` in the ring node
+     - 0 in the ring's reset, else the handshake
+     - also 0 while the ring sees the core in reset
+
+These three nets are the cut of the change. The data inputs of ``snap_data`` keep their reset terms, one for
+each of the 696 bits (700 in the B stepping). ``rst_n`` is 1 whenever the gate opens, so each term passes
+``snap_status`` unchanged, and the register's next state is that of the patched RTL. Cutting those terms
+instead would tie an input of each of about 700 cells to a constant. The only constants in B0 are the 60
+``TIELOx1`` cells of the spare groups, none of them a tie-high, each loaded to between a half and three quarters
+of its 46.1 fF limit, and together they have room for about 200 more loads.
+
+Revision A1
+-----------
+
+A1 is a functional ECO on revision A's routed database, under the frozen rules of every functional ECO. The
+clock tree, macros, pins, power grid and outline stay as they are, and at most 400 existing cells move. The fix
+adds no flop, so no clock-gate leaf gains a sink and the scan chains are unchanged. Revision A has no spare cells,
+so the ECO stage places new cells beside the cut and reroutes the nets that it touches. It patches the cut
+that a proof finds, where ECO 1 and ECO 2 copied the whole fan-in cone of each changed register. It then
+restores hold as section Hold Margin of the ECO Revisions describes, and the routed netlist is proved
+equivalent to revision A's sources with ECO 4. A1's sign-off configuration has the specification's limits, a
+frozen table against revision A (pins, pin order, outline, clock tree, M8 and M9), and as goals at most 400
+cells moved and a hold slack of at least 4.9 ps.
+
+Revision B2
+-----------
+
+B2 is made from B0's routed database by the metal-only stage, under the rules of B1 (section Metal-Only
+Changes, Revision B1). No cell is added, removed, moved or resized, the fill stays, and only wires and vias on
+M2 to M7 change. The new logic of the cut comes from the spares of the plain sites (groups 0 to 47). The
+twelve compare groups stay free for the change of the high-water threshold, whose reach rests on them, and B2
+keeps the threshold at 48.
+
+The cut and a spare assignment are run on B0 without routing before B2 is built. They check the constants
+that the change needs, the added load on each tie cell, the distance from each spare to its cut net, and the
+spare buffers left near the snapshot, which also serve its hold endpoints. The stage then proves the patched
+netlist equal to the sources of ECO 2 with ECO 4 before routing, routes only the touched nets, restores hold
+with spare buffers, and compares every cell, its master, place and orientation, and the fill with B0. A metal-only revision changes as few mask layers as it
+can, and B2's run record lists each metal and via layer that the change touches. B2's sign-off configuration
+has the specification's limits, a frozen table against B0 (base layers, pins, pin order, outline, clock tree,
+M8 and M9), and as goals no cell added, removed, resized or moved and a hold slack of at least 4.9 ps.
+
+The threshold change that the board skew budget calls for will be made on B2. It is rehearsed there at 40
+entries up to its proof, and the spare assignment for every threshold from 1 to 63 runs again on the pool that
+B2 leaves.
+
 
 What the Protocol Models Found
 ==============================
