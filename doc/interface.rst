@@ -7,6 +7,10 @@ north edge, both on ``core_clk``. The register ring and the scan ports are on th
 on ``ring_clk``, asynchronous to ``core_clk``. Inputs are sampled and outputs change at the rising edge of
 their clock.
 
+The interface is common to every revision, and a sentence that holds only for some of them names them. The B
+stepping (B0, B1 and B2) carries ECO 1 and ECO 2, and the revision ECO 1 carries only the first, the drop of
+skip rows. Revision A1 is revision A with the snapshot fix, and B2 is B0 with it.
+
 
 Ports
 =====
@@ -392,18 +396,34 @@ Requests That Meet
    * - a read of an RO (core) register and a refresh of the same copy
      - The order is free. The read returns the whole old value or the whole new value.
    * - a read of an RO (core) register around a core reset
-     - While CORE_STATE bit 0 is 1 the read returns status 1 and data 0. In the few ring cycles before the
-       ring sees the reset, a read returns the last snapshot with status 0, except in the case below. The
-       copies are cleared while the ring sees the reset, so after it they read 0, which is the core's value
-       after a reset, until the next snapshot arrives.
+     - In A1 and B2, a read taken before the ring sees the reset returns the last snapshot with status 0, and
+       a read taken while CORE_STATE bit 0 is 1 returns status 1 and data 0. The copies are cleared while the
+       ring sees the reset, so after CORE_STATE bit 0 falls they read 0, which is the core's value after a
+       reset, until the first snapshot after the reset arrives. A core reset that the ring does not see leaves
+       CORE_STATE bit 0 at 0, and reads keep status 0 and return the last snapshot until a snapshot taken
+       after the reset arrives.
 
-       A fault of the design can give status 0 and data 0 instead. The core's reset clears the snapshot
-       register at E3 after ``core_rst_n`` falls. When ``core_rst_n`` falls after the ring edge at which the
-       synchronized snapshot acknowledge rises, and E3 comes before the next ring edge, the ring copies the
-       cleared register at that next edge, before it sees the reset. A read sampled at that edge, which is the last ring edge
-       before CORE_STATE bit 0 rises, then returns status 0 and data 0 for any RO (core) register. On silicon
-       E3 can also meet that edge, and the read can then return the last snapshot with some of its set bits
-       cleared. The fault is in every revision, B0 and B1 included.
+       A1 and B2 do not cover one such unseen reset. A core reset of three or four core edges that begins just
+       after the ring edge at which the ring sees the snapshot acknowledge can make the core load the snapshot
+       register again as the ring copies it (Scheat-ILX Specification, section Snapshot Handshake). On silicon
+       the reads then return a mix of the last snapshot and the values after the reset, with status 0, for
+       about five ring cycles. The rule for ``core_rst_n`` in section Resets excludes this reset.
+
+       In revision A, ECO 1, B0 and B1, a fault gives status 0 and data 0 instead of the last snapshot. The
+       core's reset clears the snapshot register at E3 after ``core_rst_n`` falls. When ``core_rst_n`` falls
+       after the ring edge at which the synchronized snapshot acknowledge rises, and E3 comes before the next
+       ring edge, the ring copies the cleared register at that next edge, before it sees the reset. A read
+       taken at that edge, the last before CORE_STATE bit 0 rises, then returns status 0 and data 0 for any RO
+       (core) register. On silicon E3 can also meet that edge, and the read can then return the last snapshot
+       with some of its set bits cleared. A core reset that the ring does not see can give the same answers
+       while CORE_STATE bit 0 stays 0. Otherwise these revisions answer as A1 and B2 do.
+
+       The workaround in revision A, ECO 1, B0 and B1 is to send a read of CORE_STATE to the same copy in the
+       frame slot after each read of an RO (core) register. If it returns bit 0 at 1, discard the answer to the
+       read before it, wait until CORE_STATE reads 0 and COMMIT bit 8 reads 0, and read the register again.
+       The value read then is the core's value after the reset. This covers every core reset that the ring
+       sees, and it holds only under the rule for ``core_rst_n`` in section Resets. A shorter core reset that
+       the ring never sees shows in no read, and the answers around it rest on timing.
    * - frames that arrive while the ring node is in reset
      - They are dropped, frames for other nodes and replies included, and ``ring_tx_valid`` stays 0. The ring
        master must time out on them.
@@ -411,8 +431,9 @@ Requests That Meet
      - The order is free. The core may or may not apply it, and the ring's committed copy returns to its
        default either way.
    * - a core reset shorter than a ring cycle
-     - The ring may never see it, and reads may return status 0 throughout. The core's reload flag still
-       starts a reload, so the committed maps return.
+     - The ring may never see it. CORE_STATE bit 0 then stays 0, and reads return status 0 throughout, as the
+       row on reads around a core reset gives. The core's reload flag still starts a reload, so the committed
+       maps return.
    * - a core reset while a reload runs
      - If the ring sees it, the running step is aborted and the reload ends. Either way the core's flag stays
        high, and the ring runs a whole new reload once the core is out of reset.
@@ -424,6 +445,9 @@ Resets
 A reset pin is counted in rising edges of its domain's clock. Let E1, E2 and E3 be the first three rising
 edges after the pin changes, with setup met. The domain's logic is reset at E3 after the pin falls and runs
 from E3 after the pin rises. Hold a reset pin low for at least three rising edges with its clock running.
+Hold ``core_rst_n`` low for at least three ring cycles (24 ns) as well, with both clocks running, so that the
+ring sees every core reset. Reads of RO (core) registers around a shorter core reset rest on timing in every
+revision (section Requests That Meet).
 
 .. list-table::
    :header-rows: 1
