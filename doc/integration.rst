@@ -4,9 +4,10 @@ Scheat-ILX Integration Notes
 
 Scheat-ILX is placed four times on the NPU, once for each twelve-lane SerDes group, between the group's PCS
 to the south and the NPU ingress to the north. The four copies share one register ring and its clock, and need
-no strap. The block comes in three revisions. Revision A is the frozen design. ECO 1 drops rows of skip words,
-and ECO 2 adds a high-water flag on top of ECO 1, which makes it the B stepping. The outline, the pins, the
-clock tree and the power grid are the same in all three. Ports and registers are given in Scheat-ILX
+no strap. Revision A is the frozen design. ECO 1 drops rows of skip words, and ECO 2 adds a high-water flag
+on top of ECO 1, which makes it the B stepping. Release 1.2 hands over two revisions that carry the snapshot
+fix: A1, which is revision A with it, and B2, the B stepping (section Errata). The outline, the pins, the
+clock tree and the power grid are the same in every revision. Ports and registers are given in Scheat-ILX
 Interface.
 
 
@@ -318,15 +319,16 @@ too short for the ring to see, and a core reset during a reload leads to a whole
 that ends with COMMIT bit 2 set (aborted) may or may not have been applied, and the committed copies do not
 hold it, so commit it again once the reload is done.
 
-A read of an RO (core) register that the node samples in the last ring cycle before CORE_STATE bit 0 rises
-can be wrong. Because of a fault of the design, the reply then has status 0 and data 0, or on silicon the
-last snapshot with some of its set bits cleared (Scheat-ILX Interface, section Requests That Meet). If the
-chip can reset the core while software reads these registers, follow each such read with a read of
-CORE_STATE from the same copy in the next frame slot. When that read shows bit 0 at 1, treat a status-0 answer
-to the read before it as unreliable. Wait until CORE_STATE reads 0 and COMMIT bit 8 reads 0, and read the
-register again. The value read then is the core's value after the reset, because a core reset clears the
-counters. The check ``make snapshot-reset`` places the core reset at each core cycle of one snapshot round,
-and 3 of the 51 placements give status 0 and data 0 in every revision.
+Your reset logic must hold ``core_rst_n`` low for as long as Scheat-ILX Interface, section Resets, asks, so
+that the ring sees every core reset. Reads of RO (core) registers around a shorter core reset rest on timing
+in every revision, A1 and B2 included (section Errata).
+
+In revision A, ECO 1, B0 and B1 a read of an RO (core) register that the node samples in the last ring cycle
+before CORE_STATE bit 0 rises can be wrong (section Errata). If the chip can reset the core while software
+reads these registers, follow each such read with a read of CORE_STATE from the same copy in the next frame
+slot. When that read shows bit 0 at 1, discard the answer to the read before it. Wait until CORE_STATE reads
+0 and COMMIT bit 8 reads 0, and read the register again. The value read then is the core's value after the
+reset, because a core reset clears the counters. A1 and B2 need no such read.
 
 A ring reset alone leaves the traffic running, but it returns the committed copies to their defaults. You
 should write the staging registers and commit the lane configuration and all ports again, or a later core
@@ -422,23 +424,73 @@ COMMIT bit 0 falls can still show the old flag. A core reset clears the flag, an
 reset until the next snapshot. The flag sets from a skew of about 46 words between the port's lanes, and also
 while a hunting port waits for a late member.
 
-The NPU filters skip words today. Keep that filter for revision A, because ECO 1 is approved for the B stepping
-only.
+The NPU filters skip words today. Keep that filter for revisions A and A1, because ECO 1 is approved for the B
+stepping only.
 
-Spare Cells and Revision B1
----------------------------
+Spare Cells and Revisions B1 and B2
+-----------------------------------
 
-The B stepping is handed over as revision B0, which is ECO 2 with 816 spare cells in 60 groups (1.27% of the
-placed cells) in free sites of the base layers. Spare inputs are tied low to a tie cell of each group, their
-outputs are open, and the 24 spare flops are outside the clock tree and the scan chains. They change no port,
+B0, the B stepping of release 1.1, is ECO 2 with 816 spare cells in 60 groups (1.27% of the placed cells) in
+free sites of the base layers. Spare inputs are tied low to a tie cell of each group, their outputs are open, and the 24 spare flops are outside the clock tree and the scan chains. They change no port,
 pin, timing arc or function, so B0's views differ from ECO 2's only in their delays. Later changes of the
 high-water threshold, and small fixes near the groups, can be made from the spares in metal and vias alone
 (Scheat-ILX Specification, sections Spare Cells Revision B0 and Metal-Only Changes Revision B1).
 
 Revision B1 is a rehearsal of such a change. It sets the high-water flag at more than 40 entries instead of 48,
-built from B0 by metal and vias only, and sign-off judges it like the other revisions. Do not take B1 for
-production. The threshold that your board skew budget calls for will come as a revision built the same way,
-and until then the B stepping is B0 with the flag at 48.
+built from B0 by metal and vias only, and release 1.1 judged it like the other revisions. Do not take B1 for
+production. B2 is made from B0 in the same way, with the snapshot fix built from spares of the plain sites, and
+it keeps the compare groups free. The threshold that your board skew budget calls for will come as a revision
+built the same way from B2, and until then the B stepping is B2 with the flag at 48.
+
+
+Errata
+======
+
+The release run of release 1.1 found a fault in revision A's RTL that every revision up to B1 carries. A core
+reset clears the core's snapshot register while the ring can still copy it into the read copies of the RO
+(core) registers, before the ring sees the reset. A read can then answer status 0 with data 0, or on silicon with the last
+snapshot partly cleared, which is a wrong counter value with status OK (run record A Status Read as the Core
+Reset Takes Hold). The snapshot fix keeps the register through a core reset and loads it again only on a new
+request (Scheat-ILX Specification, section Snapshot Handshake). Scheat-ILX Interface, section Requests That
+Meet, gives the answers of each revision and the workaround.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Revision
+     - Snapshot fault
+     - From release 1.2
+   * - A
+     - present
+     - Buildable as released, and the start database of A1. Not handed over.
+   * - ECO 1
+     - present
+     - Buildable as released, and the start database of ECO 2. Not handed over.
+   * - B0
+     - present
+     - The B stepping of release 1.1. Buildable as released from ECO 2, and the start database of B2. Not
+       handed over.
+   * - B1
+     - present
+     - The metal-only rehearsal of release 1.1 at 40 entries. Buildable as released, and no longer handed
+       over. The threshold change is rehearsed on B2 instead.
+   * - A1
+     - fixed, but for a core reset that the ring never sees (below)
+     - The base revision, revision A with the fix as a functional ECO
+   * - B2
+     - fixed, but for a core reset that the ring never sees (below)
+     - The B stepping, B0 with the fix in metal and vias alone and the high-water threshold at 48
+
+Take B2 for the B stepping, and A1 wherever the NPU needs revision A. Both have revision A's outline, pins,
+clock tree and power grid, so they fit the same place on the NPU. B2 has B0's base layers, and A1 differs from
+revision A only in the cells and wires of the fix and of its hold repair.
+
+A1 and B2 leave one case open. A core reset of three or four core edges that the ring never sees, placed just
+after the ring has seen the snapshot acknowledge, can make the core load the register again as the ring copies
+it, and on silicon a read can then return a mix of old and new values with status 0. The rule for
+``core_rst_n`` in Scheat-ILX Interface, section Resets, excludes it, because the ring sees every core reset
+that keeps to the rule. Hold core resets to that rule in every revision.
 
 
 Estimates
@@ -465,6 +517,6 @@ Open Items
   not compared with flat timing, and they carry nominal checks, which a top's ``-cell_delay`` derate does
   not reach.
 * The IR-drop share between the chip and the block is still to be agreed.
-* A read of an RO (core) register in the last ring cycle before CORE_STATE bit 0 rises can answer status 0
-  and data 0 (Resets and Reload). The fault is in revision A, ECO 1, ECO 2 and B1, and its fix is left to a
-  later stepping. Until then, check such reads as Resets and Reload describes.
+* Revision A, ECO 1, B0 and B1 carry the snapshot fault, and A1 and B2 leave one unseen core reset uncovered
+  (section Errata). Hold every core reset as long as Scheat-ILX Interface, section Resets, asks, and in the
+  older revisions check reads of RO (core) registers as section Resets and Reload describes.
