@@ -10,7 +10,10 @@ requirements and the two documents alone, and rows E1 to E11 are the faults foun
 release 1.1, spare cells in the B stepping and a metal-only revision (Scheat-ILX Specification, sections
 Spare Cells Revision B0, Metal-Only Changes Revision B1 and Hold Margin of the ECO Revisions), was reviewed
 in its first form as rows F1 to F6, and in its detailed form by one more reviewer with the requirements and
-the specification alone, as rows G1 onward. The table keeps
+the specification alone, as rows G1 onward. The plan for release 1.2, the snapshot fix in revisions A1 and B2
+(Scheat-ILX Specification, sections Snapshot Handshake and Snapshot Fix Revisions A1 and B2), was read by one
+reviewer against the requirements and the design as built at release 1.1, as rows H1 to H4. That reviewer had
+no netlist or routed database, so the count of reset pins behind each reset buffer was not read. The table keeps
 every row with the run that covers it. Bench runs are named as the testbench names them. At commit d3742fd the
 bench passes all twelve runs, both protocol models pass with ``make model`` (commit eaf7e15), and the floorplan
 check passes on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run
@@ -343,3 +346,51 @@ records.
      - None for the table: it is the sizing run that row F3 calls for, kept in the run record and not a
        deliverable. The plan gives the reason for the pool and counts it apart from the logic.
      - the B0 run record
+   * - H1
+     - ``make signoff`` judges revision A, ECO 1, B0 and B1 and runs the snapshot reset check on each. They keep
+       the fault, so the four failures of release 1.1 come back whatever A1 and B2 do, and the release cannot
+       pass.
+     - serious
+     - A1 and B2 are the base and ECO revisions handed over, and the only ones that ``make signoff`` judges and
+       builds views for. Revision A, ECO 1, ECO 2 and B0 are built as start databases and compared by SHA-256
+       with release 1.1, and B1 leaves the hand-off.
+     - release 1.2 run record
+   * - H2
+     - A fix on the data inputs of ``snap_data`` does not fit the spare pool. Without a flop with an
+       asynchronous reset, the register's reset is one input a bit, about 700 pins. B0's only constants are its
+       60 ``TIELOx1`` cells, each loaded to between a half and three quarters of 46.1 fF and none of them a
+       tie-high, so together they take about 200 more loads. The spare buffers near the snapshot are few and
+       also serve its hold endpoint, and cells taken from a compare group break the reach of the threshold
+       change.
+     - serious
+     - The fix is chosen so that its cut is the register's load enable (its clock gate) and the handshake flops.
+       The cut and a spare assignment run on B0 before B2 is built (constants, tie loads, reach, buffers for
+       hold). B2 uses spares of the plain sites only, and the assignment for every threshold from 1 to 63 runs
+       again on B2. If the cut does not fit, B2 becomes a functional ECO on new base layers, and its record
+       gives the reason.
+     - the assignment report and the B2 run record
+   * - H3
+     - ``snap_data`` has no reset, and the handshake flops still reset. ``core_rst_n`` falls 1.4 ns after ring
+       edge R, at which the acknowledge is seen and a copy falls due at R + 1, and stays low for three core
+       edges. The core runs again about 4.7 ns after the fall, takes the old request for a new rise and loads
+       again about 6.6 ns after the fall, at R + 1. No ring edge sees the reset, so the ring copies a mixed
+       register and answers with status 0 until the next copy. The sweep with a 600-cycle reset passes.
+     - serious
+     - The rule requires that a core reset leaves the register unchanged and that the core loads again only
+       after it has seen the request low. Its proof covers resets from three core edges to beyond two ring
+       cycles, at every phase of the ring clock.
+     - formal proof of the rule (``make snapshot-proof``), and bench cases with short core resets at several
+       ring phases (``make snapshot-reset``)
+   * - H4
+     - If the snapshot's clock gate stays open in reset, as row R2 asks of every gate, and only the reset terms
+       of the data inputs are cut, the register loads at E3 and takes the cleared counters at E4.
+     - minor
+     - The snapshot register's gate is an exception to R2's rule, written in the specification with its
+       reason, and the gate's enable is part of the cut.
+     - the reset sweep (``make snapshot-reset``), and the equivalence proofs of A1 and B2
+
+The fix as built leaves row H3's case open for resets of three or four core edges. The core's request
+synchronizer is reset with the core, so after a reset that no ring edge sees the core takes the request as low
+and loads again on the ring's standing request, at the ring's copy edge in the case of row H3 (Scheat-ILX
+Specification, section Snapshot Handshake). A simulation of the RTL shows a whole old or new copy there, so
+only the proof of row H3 can fail on it.
