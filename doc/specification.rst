@@ -716,7 +716,7 @@ The twelve macros take 12 x 8.36 x 28 = 2,809 um². The plan expected about 35,5
 50,000 placed cells, and sized a first outline of 340.2 x 68.04 um from them. The first synthesis gave 44,074
 cells at ``XBAR_STAGES`` = 1 and 45,676 at 2, and a trial placement of each gave 53,592 and 55,415 cells (run
 record First synthesis and crossbar depth). ``XBAR_STAGES`` is set to 1, which comes nearest the planned size,
-and the planned size is corrected to about 60,000 placed cells after scan, the clock tree and hold repair.
+and the planned size is corrected to about 61,000 placed cells after scan, the clock tree and hold repair.
 Nothing was added or removed to reach a size. The routed revision A holds 61,608 placed cells, sign-off's count
 of standard cells without the macros, taps and fill (run record RTL Freeze and the Frozen Outline).
 
