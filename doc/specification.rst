@@ -545,7 +545,7 @@ A, ECO 1, B0 and B1 is given at its end.
      - 1 when it and ``snap_ack_sync`` are both 0, and 0 at the copy
    * - ``snap_req_sync``
      - core
-     - 0
+     - none, it follows ``snap_req`` through a core reset
      - ``snap_req`` through a ``sync_2ff``
    * - ``request_seen``
      - core
@@ -588,13 +588,14 @@ The Rule
 A core reset of any length, at any phase of the ring clock, must leave ``snap_data`` unchanged, and the core
 must load it again only after it has seen the request low. The ring then never copies a register that is
 changing, and every read answers as Scheat-ILX Interface, section Requests That Meet, states. ECO 4 changes
-the handshake of revision A in four places:
+the handshake of revision A in five places:
 
 * ``snap_data`` has no reset. In revision A the core's reset cleared it and ``snap_ack`` at E3, while the ring
   could still copy on its view of the acknowledge, which is two ring edges old. A register that no reset
-  reaches still holds the snapshot that a copy already due expects. It needs no reset value, because the core
-  raises the acknowledge only in the cycle after a load and the ring copies only after it has seen the
-  acknowledge. At power-up the register is unknown until its first load, and no copy takes it before then.
+  reaches still holds the snapshot that a copy already due expects. It needs no reset value, because no copy
+  takes it before its first load. The core acknowledges a register that it did not load only after a core
+  reset in which the request stayed high, and at power-up the ring's reset and its hold of the request keep
+  such an acknowledge from being copied (section Ring Reset and Power-Up below).
 * Its load enable, ``request_rise``, contains ``rst_n``. The clock gate that synthesis infers from this enable
   is therefore shut at every core edge from E3 after ``core_rst_n`` falls to E2 after it rises. This is the
   one exception to the rule that every gate is open while its domain's reset is asserted (section Floorplan
@@ -602,17 +603,22 @@ the handshake of revision A in four places:
   this register has no reset to receive. A gate left open in reset would undo the fix even with the
   register's reset removed, because the register would then load in reset and take the counters that the
   reset clears at E3. The enable is 0 in reset whatever the power-up state, since ``rst_n`` is 0.
-* ``request_seen`` resets to 1, so that a request that was high before the reset does not count as a new one.
+* The request's synchronizer (``u_sync_snap_req``) has no reset, so it carries the ring's request level through
+  a core reset. With a reset value of 0 it would look like the request low, and after a reset of three or four
+  core edges that begins just after the ring has seen the acknowledge, the core would load again on the
+  ring's standing request at the edge at which the ring copies. At power-up it is unknown until it has
+  sampled the ring's request, which the ring's reset holds low.
+* ``request_seen`` resets to 1, so that a request that is high when the reset ends does not count as a new one.
+  The core loads again only after it has seen the request low.
 * The ring holds ``snap_req`` low while it sees the core in reset. The core then leaves a reset that the ring
   saw with the request low, so that its first load after the reset answers a new request and the first copy
   is a new snapshot, and at power-up the ring raises no request until it sees the core out of reset.
 
-The acknowledge is unchanged (``snap_ack`` takes ``snap_req_sync`` & ``request_seen`` and resets to 0). Note
-that the request's synchronizer (``u_sync_snap_req``) is reset with the core. The core therefore sees the
-request low in its first cycles after every core reset, and ``request_seen`` is 0 from the first core edge
-after the reset ends. After a reset that the ring saw, this agrees with the request, which the ring holds low.
-After a reset that the ring did not see, the core loads again on the ring's standing request, which breaks the
-rule in one case (below).
+The acknowledge is unchanged (``snap_ack`` takes ``snap_req_sync`` & ``request_seen`` and resets to 0). After a
+short reset with the request still high, the core therefore acknowledges the unchanged register without
+loading it, and a copy then takes the last snapshot. The core loads only in the cycle after it sees the request
+rise, about three core cycles after the ring raises it, and the ring copies three ring edges after raising it,
+so no load can meet a copy.
 
 Core Reset
 ~~~~~~~~~~
@@ -622,35 +628,28 @@ bit 0 rises at the next ring edge. Every reset that holds ``core_rst_n`` low for
 Let R be the ring edge at which ``snap_ack_sync`` rises with the request high, so that a copy is due at R + 1.
 A reset that the ring sees goes as follows:
 
-#. From E2 after ``core_rst_n`` falls the load enable is 0. At E3 the core clears ``snap_ack`` and its request
-   synchronizer and sets ``request_seen``, and ``snap_data`` keeps the last snapshot.
+#. From E2 after ``core_rst_n`` falls the load enable is 0. At E3 the core clears ``snap_ack`` and sets
+   ``request_seen``, and ``snap_data`` keeps the last snapshot.
 #. A copy that is due takes the unchanged register, so a read before CORE_STATE bit 0 rises returns the last
    snapshot with status 0.
 #. From the ring edge at which CORE_STATE bit 0 rises, reads return status 1 and data 0. At the next edge the
-   copies are cleared and ``snap_req`` is held low. A copy taken at the edge where the bit rises is never read,
-   so a short reset whose new load meets that copy does no harm.
-#. The core runs again from E3 after ``core_rst_n`` rises and sees the request low. CORE_STATE bit 0 falls
-   about two ring edges after ``core_rst_n`` rises, the ring raises the request at the next edge, and the core
-   loads a new snapshot. The ring copies it four ring edges after CORE_STATE bit 0 falls, and reads in between
-   return status 0 and data 0, which are the core's values after a reset.
+   copies are cleared and ``snap_req`` is held low. A copy taken at the edge where the bit rises is never read.
+#. The core runs again from E3 after ``core_rst_n`` rises. If the ring has not yet withdrawn its request, the
+   core loads nothing and may acknowledge the unchanged register, which the ring does not copy while it sees
+   the core in reset. Once the core sees the request low, ``request_seen`` falls and the acknowledge drops.
+#. CORE_STATE bit 0 falls about two ring edges after ``core_rst_n`` rises. The ring raises the request once it
+   also sees the acknowledge low, and the core loads a new snapshot. The ring copies it four ring edges after
+   CORE_STATE bit 0 falls, or five after some short resets, and reads in between return status 0 and data 0,
+   which are the core's values after a reset.
 
 A reset shorter than a ring cycle can fall between two ring edges so that no ring edge samples either signal
-low. CORE_STATE bit 0 then stays 0 and the copies are not cleared. The core clears its request synchronizer
-and acknowledge at E3 as before and keeps ``snap_data``. It runs again from E3 after ``core_rst_n`` rises
-with ``request_seen`` at 0, and if the ring's request is still high it loads at the fifth core edge after
-``core_rst_n`` rises, that is E8 after the fall for a reset of three core edges. Otherwise it loads at the
-next request. The ring copies the new snapshot, the core's values after the reset, once it sees the
-acknowledge.
-
-The rule is broken when such a reset begins just after R and ends early enough for that load to fall within
-one core period before R + 1, where the ring copies. With the load at the fifth edge after the rise, this
-needs a reset of three core edges that falls less than about 1.4 ns after R, or one of four core edges that
-falls less than about 0.5 ns after R, at a phase of the core clock that puts the load in that period. The
-copy then meets a register that is changing. On silicon it can take a mix of the last snapshot and the values
-after the reset, which reads return with status 0 for about five ring cycles, until the next copy. A
-simulation of the RTL shows one or the other whole. The cause is that the core takes its synchronizer's reset
-value for a low request. A core reset that holds ``core_rst_n`` low for at least three ring cycles is seen
-with margin, and Scheat-ILX Interface, section Requests That Meet, states that rule.
+low. CORE_STATE bit 0 then stays 0 and the copies are not cleared. The core clears its acknowledge and sets
+``request_seen`` at E3 as before, keeps ``snap_data``, and runs again from E3 after ``core_rst_n`` rises. If
+the request is high, the core loads nothing and acknowledges the unchanged register again, so a copy that is
+due at R + 1, or the next one, takes the last snapshot. Once the ring has lowered the request, the core sees it
+low and loads a snapshot of its values after the reset at the next request. If the request is low when the
+reset ends, the core loads at the next request. Reads therefore return the last snapshot with status 0 until
+the first snapshot after the reset arrives.
 
 Ring Reset and Power-Up
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -660,15 +659,18 @@ A ring reset does not reach ``snap_data``. The ring clears its copies and its re
 request again at E3 after ``ring_rst_n`` rises, and its first copy, at E6, is a new snapshot. Reads taken
 from E3 to E5 return status 0 and data 0.
 
-At power-up ``snap_data`` is unknown. Both reset pins are held low for at least three edges of their running
-clocks (Scheat-ILX Interface, section Resets), which sets every handshake flop and shuts the register's gate.
-If ``core_rst_n`` rises first, the core runs with the request low, because the ring is still in reset, and
-loads on the ring's first request once the ring runs. If ``ring_rst_n`` rises first, the ring sees the core
-in reset and holds the request low until CORE_STATE bit 0 falls. Note that the ring's watch of the core's
-reset is itself reset with the ring, so the ring can raise its request for up to two ring cycles after its
-own reset ends, before it sees the core in reset. The core neither loads nor acknowledges while it is in
-reset, so nothing is copied. In either order the first copy follows the first load, and reads return data 0
-until then, with status 1 while CORE_STATE bit 0 is 1.
+At power-up ``snap_data`` and the request's synchronizer are unknown. Both reset pins are held low for at
+least three edges of their running clocks (Scheat-ILX Interface, section Resets), which sets the other
+handshake flops, holds the ring's request low and shuts the register's gate. If ``core_rst_n`` rises first,
+the core runs with the request low and loads on the ring's first request once the ring runs. An acknowledge
+that the core raises on an unknown request before the ring's reset acts falls again while the ring is still in
+reset. If ``ring_rst_n`` rises first, the ring sees the core in reset and holds the request low until
+CORE_STATE bit 0 falls. Note that the ring's watch of the core's reset is itself reset with the ring, so the
+ring can raise its request for up to two ring cycles after its own reset ends, before it sees the core in
+reset. The core does not load in reset. If it leaves reset in that time, it may acknowledge the register that
+it never loaded, but the ring then sees the core in reset, holds the request low and copies nothing until it
+has seen the acknowledge low and raised a new request. In either order the first copy follows the first load,
+and reads return data 0 until then, with status 1 while CORE_STATE bit 0 is 1.
 
 Checks
 ~~~~~~
@@ -683,7 +685,8 @@ Revision A, ECO 1, B0 and B1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 These revisions keep revision A's handshake. ``snap_data`` is cleared at E3 and its gate is open in reset,
-``request_seen`` resets to 0, and the ring's request does not follow the core's reset. When ``core_rst_n``
+``request_seen`` and the request's synchronizer reset to 0, and the ring's request does not follow the core's
+reset. When ``core_rst_n``
 falls after R and E3 comes before R + 1, the ring copies the cleared register at R + 1, before it sees the
 reset, and a read taken there returns status 0 and data 0. On silicon E3 can meet R + 1, and the copy can then
 take the last snapshot with some of its set bits cleared. A reset that the ring does not see can give the same
@@ -1173,11 +1176,14 @@ The Cut
    * - Next state of ``request_seen``
      - 0 in reset, else ``snap_req_sync``
      - 1 in reset, else ``snap_req_sync``
+   * - Data inputs of the two flops of ``u_sync_snap_req``
+     - 0 in the core's reset, else ``snap_req`` and the first flop
+     - ``snap_req`` and the first flop, also in reset
    * - Next state of ``snap_req`` in the ring node
      - 0 in the ring's reset, else the handshake
      - also 0 while the ring sees the core in reset
 
-These three nets are the cut of the change. The data inputs of ``snap_data`` keep their reset terms, one for
+These nets are the cut of the change. The data inputs of ``snap_data`` keep their reset terms, one for
 each of the 696 bits (700 in the B stepping). ``rst_n`` is 1 whenever the gate opens, so each term passes
 ``snap_status`` unchanged, and the register's next state is that of the patched RTL. Cutting those terms
 instead would tie an input of each of about 700 cells to a constant. The only constants in B0 are the 60
