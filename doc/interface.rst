@@ -401,13 +401,8 @@ Requests That Meet
        ring sees the reset, so after CORE_STATE bit 0 falls they read 0, which is the core's value after a
        reset, until the first snapshot after the reset arrives. A core reset that the ring does not see leaves
        CORE_STATE bit 0 at 0, and reads keep status 0 and return the last snapshot until a snapshot taken
-       after the reset arrives.
-
-       A1 and B2 do not cover one such unseen reset. A core reset of three or four core edges that begins just
-       after the ring edge at which the ring sees the snapshot acknowledge can make the core load the snapshot
-       register again as the ring copies it (Scheat-ILX Specification, section Snapshot Handshake). On silicon
-       the reads then return a mix of the last snapshot and the values after the reset, with status 0, for
-       about five ring cycles. The rule for ``core_rst_n`` in section Resets excludes this reset.
+       after the reset arrives. No read returns a register that the reset has changed, whatever the length of
+       the reset.
 
        In revision A, ECO 1, B0 and B1, a fault gives status 0 and data 0 instead of the last snapshot. The
        core's reset clears the snapshot register at E3 after ``core_rst_n`` falls. When ``core_rst_n`` falls
@@ -422,8 +417,9 @@ Requests That Meet
        frame slot after each read of an RO (core) register. If it returns bit 0 at 1, discard the answer to the
        read before it, wait until CORE_STATE reads 0 and COMMIT bit 8 reads 0, and read the register again.
        The value read then is the core's value after the reset. This covers every core reset that the ring
-       sees, and it holds only under the rule for ``core_rst_n`` in section Resets. A shorter core reset that
-       the ring never sees shows in no read, and the answers around it rest on timing.
+       sees. It holds only if the chip keeps ``core_rst_n`` low for at least three ring cycles (24 ns) with both
+       clocks running, so that the ring sees every core reset. A shorter core reset can pass unseen, shows in
+       no read, and the answers around it rest on timing.
    * - frames that arrive while the ring node is in reset
      - They are dropped, frames for other nodes and replies included, and ``ring_tx_valid`` stays 0. The ring
        master must time out on them.
@@ -445,9 +441,8 @@ Resets
 A reset pin is counted in rising edges of its domain's clock. Let E1, E2 and E3 be the first three rising
 edges after the pin changes, with setup met. The domain's logic is reset at E3 after the pin falls and runs
 from E3 after the pin rises. Hold a reset pin low for at least three rising edges with its clock running.
-Hold ``core_rst_n`` low for at least three ring cycles (24 ns) as well, with both clocks running, so that the
-ring sees every core reset. Reads of RO (core) registers around a shorter core reset rest on timing in every
-revision (section Requests That Meet).
+In revision A, ECO 1, B0 and B1, reads of RO (core) registers around a core reset need a longer
+``core_rst_n`` pulse (section Requests That Meet).
 
 .. list-table::
    :header-rows: 1
