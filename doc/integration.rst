@@ -319,16 +319,14 @@ too short for the ring to see, and a core reset during a reload leads to a whole
 that ends with COMMIT bit 2 set (aborted) may or may not have been applied, and the committed copies do not
 hold it, so commit it again once the reload is done.
 
-Your reset logic must hold ``core_rst_n`` low for as long as Scheat-ILX Interface, section Resets, asks, so
-that the ring sees every core reset. Reads of RO (core) registers around a shorter core reset rest on timing
-in every revision, A1 and B2 included (section Errata).
-
 In revision A, ECO 1, B0 and B1 a read of an RO (core) register that the node samples in the last ring cycle
 before CORE_STATE bit 0 rises can be wrong (section Errata). If the chip can reset the core while software
 reads these registers, follow each such read with a read of CORE_STATE from the same copy in the next frame
 slot. When that read shows bit 0 at 1, discard the answer to the read before it. Wait until CORE_STATE reads
 0 and COMMIT bit 8 reads 0, and read the register again. The value read then is the core's value after the
-reset, because a core reset clears the counters. A1 and B2 need no such read.
+reset, because a core reset clears the counters. This holds only if your reset logic keeps every core reset
+as long as the workaround in Scheat-ILX Interface, section Requests That Meet, asks, so that the ring sees it.
+A1 and B2 need neither the read nor the longer reset.
 
 A ring reset alone leaves the traffic running, but it returns the committed copies to their defaults. You
 should write the staging registers and commit the lane configuration and all ports again, or a later core
@@ -476,21 +474,17 @@ Meet, gives the answers of each revision and the workaround.
      - The metal-only rehearsal of release 1.1 at 40 entries. Buildable as released, and no longer handed
        over. The threshold change is rehearsed on B2 instead.
    * - A1
-     - fixed, but for a core reset that the ring never sees (below)
+     - fixed
      - The base revision, revision A with the fix as a functional ECO
    * - B2
-     - fixed, but for a core reset that the ring never sees (below)
+     - fixed
      - The B stepping, B0 with the fix in metal and vias alone and the high-water threshold at 48
 
 Take B2 for the B stepping, and A1 wherever the NPU needs revision A. Both have revision A's outline, pins,
 clock tree and power grid, so they fit the same place on the NPU. B2 has B0's base layers, and A1 differs from
-revision A only in the cells and wires of the fix and of its hold repair.
-
-A1 and B2 leave one case open. A core reset of three or four core edges that the ring never sees, placed just
-after the ring has seen the snapshot acknowledge, can make the core load the register again as the ring copies
-it, and on silicon a read can then return a mix of old and new values with status 0. The rule for
-``core_rst_n`` in Scheat-ILX Interface, section Resets, excludes it, because the ring sees every core reset
-that keeps to the rule. Hold core resets to that rule in every revision.
+revision A only in the cells and wires of the fix and of its hold repair. In A1 and B2 a core reset of any
+length leaves the register unchanged, including one too short for the ring to see, so their reads need no
+workaround.
 
 
 Estimates
@@ -517,6 +511,5 @@ Open Items
   not compared with flat timing, and they carry nominal checks, which a top's ``-cell_delay`` derate does
   not reach.
 * The IR-drop share between the chip and the block is still to be agreed.
-* Revision A, ECO 1, B0 and B1 carry the snapshot fault, and A1 and B2 leave one unseen core reset uncovered
-  (section Errata). Hold every core reset as long as Scheat-ILX Interface, section Resets, asks, and in the
-  older revisions check reads of RO (core) registers as section Resets and Reload describes.
+* Revision A, ECO 1, B0 and B1 carry the snapshot fault (section Errata). In those revisions, check reads of
+  RO (core) registers as section Resets and Reload describes.
