@@ -378,7 +378,8 @@ records.
      - serious
      - The rule requires that a core reset leaves the register unchanged and that the core loads again only
        after it has seen the request low. Its proof covers resets from three core edges to beyond two ring
-       cycles, at every phase of the ring clock.
+       cycles, at every phase of the ring clock. The request's synchronizer keeps the ring's level through a
+       core reset, so that the core does not take its reset value for the request low.
      - formal proof of the rule (``make snapshot-proof``), and bench cases with short core resets at several
        ring phases (``make snapshot-reset``)
    * - H4
@@ -388,9 +389,3 @@ records.
      - The snapshot register's gate is an exception to R2's rule, written in the specification with its
        reason, and the gate's enable is part of the cut.
      - the reset sweep (``make snapshot-reset``), and the equivalence proofs of A1 and B2
-
-The fix as built leaves row H3's case open for resets of three or four core edges. The core's request
-synchronizer is reset with the core, so after a reset that no ring edge sees the core takes the request as low
-and loads again on the ring's standing request, at the ring's copy edge in the case of row H3 (Scheat-ILX
-Specification, section Snapshot Handshake). A simulation of the RTL shows a whole old or new copy there, so
-only the proof of row H3 can fail on it.
