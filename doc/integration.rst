@@ -40,9 +40,18 @@ Each revision's views are built from its routed layout into a folder of their ow
      - ``build/eco3/pnr``
      - ``build/views/eco3``
      - ``make views-eco3``, ``make check-views-eco3``
+   * - A1, the base revision with the snapshot fix
+     - ``build/a1/pnr``
+     - ``build/views/a1``
+     - ``make views-a1``, ``make check-views-a1``
+   * - B2, the B stepping with the snapshot fix
+     - ``build/b2/pnr``
+     - ``build/views/b2``
+     - ``make views-b2``, ``make check-views-b2``
 
-``make views`` builds the views of all four revisions. The B stepping's views are those of B0, which carries
-the spare cells, and ECO 2 without them is not handed over. A view is written again only when the content that
+``make views`` builds the views of A1 and B2, which release 1.2 hands over. The other revisions keep their own
+targets, and the views of release 1.1's B stepping are those of B0, which carries the spare cells. ECO 2 without
+them is not handed over. A view is written again only when the content that
 it comes from changes, so you can run the target after every layout change. The views of an ECO revision need its routed layout,
 which the ECO's own rules build. No view is committed.
 
