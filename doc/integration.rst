@@ -455,9 +455,9 @@ Errata
 
 The release run of release 1.1 found a fault in revision A's RTL that every revision up to B1 carries. A core
 reset clears the core's snapshot register while the ring can still copy it into the read copies of the RO
-(core) registers, before the ring sees the reset. A read can then answer status 0 with data 0, or on silicon with the last
-snapshot partly cleared, which is a wrong counter value with status OK (run record A Status Read as the Core
-Reset Takes Hold). The snapshot fix keeps the register through a core reset and loads it again only on a new
+(core) registers, before the ring sees the reset. A read can then answer status 0 with data 0, or on silicon
+with the last snapshot partly cleared, which is a wrong counter value with status OK (run record A Status Read
+as the Core Reset Takes Hold). The snapshot fix keeps the register through a core reset and loads it again only on a new
 request (Scheat-ILX Specification, section Snapshot Handshake). Scheat-ILX Interface, section Requests That
 Meet, gives the answers of each revision and the workaround.
 
