@@ -612,7 +612,7 @@ the handshake of revision A in five places:
   The core loads again only after it has seen the request low.
 * The ring holds ``snap_req`` low while it sees the core in reset. The core then leaves a reset that the ring
   saw with the request low, so that its first load after the reset answers a new request and the first copy
-  is a new snapshot, and at power-up the ring raises no request until it sees the core out of reset.
+  is a new snapshot, and at power-up the ring raises no request while it sees the core in reset.
 
 The acknowledge is unchanged (``snap_ack`` takes ``snap_req_sync`` & ``request_seen`` and resets to 0). After a
 short reset with the request still high, the core therefore acknowledges the unchanged register without
