@@ -514,13 +514,15 @@ The reset pin is watched besides the synchronized reset because, at power-up, th
 synchronizer is unknown until its clock has run with the pin low. Only the pin then tells a domain that the
 other's handshake signals are not yet valid.
 
-Both handshakes are idle on both sides in reset, so a reset of one side does not look like a request to the
-other. The core ignores a commit request while it sees the ring in reset. The ring ends a commit at once with
-an aborted result if it sees the core in reset when the commit would start or while it runs. An aborted
-commit may still be applied by the core, whose synchronized request can stay high after a short reset, and
-the core may then raise its acknowledge. After an abort, and after a ring reset, the ring therefore raises no
-new request until it has seen the acknowledge low for 4 ring cycles in a row. Software reads the abort status
-and commits again, as Scheat-ILX Interface, section Commits, describes.
+The commit handshake is idle on both sides in reset, so a reset of one side does not look like a request to
+the other. So is the snapshot handshake of revision A. In A1 and B2 the core's side of the snapshot handshake
+has no reset, and it keeps its state through a core reset until it sees the ring's request low (section
+Snapshot Handshake). The core ignores a commit request while it sees the ring in reset. The ring ends a commit
+at once with an aborted result if it sees the core in reset when the commit would start or while it runs. An
+aborted commit may still be applied by the core, whose synchronized request can stay high after a short reset,
+and the core may then raise its acknowledge. After an abort, and after a ring reset, the ring therefore raises
+no new request until it has seen the acknowledge low for 4 ring cycles in a row. Software reads the abort
+status and commits again, as Scheat-ILX Interface, section Commits, describes.
 
 Snapshot Handshake
 ------------------
@@ -533,7 +535,7 @@ A, ECO 1, B0 and B1 is given at its end.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 8 26 48
+   :widths: 18 8 20 54
 
    * - Register
      - Clock
@@ -541,16 +543,17 @@ A, ECO 1, B0 and B1 is given at its end.
      - Next value
    * - ``snap_req``
      - ring
-     - 0, and held at 0 while the ring sees the core in reset
-     - 1 when it and ``snap_ack_sync`` are both 0, and 0 at the copy
+     - 0
+     - 0 while the ring sees the core in reset, and 0 at the copy. Otherwise 1 when it and ``snap_ack_sync``
+       are both 0.
    * - ``snap_req_sync``
      - core
-     - none, it follows ``snap_req`` through a core reset
-     - ``snap_req`` through a ``sync_2ff``
+     - none
+     - ``snap_req`` through ``u_sync_snap_req``, a ``sync_2ff`` whose reset input is tied high
    * - ``request_seen``
      - core
-     - 1
-     - ``snap_req_sync``
+     - none
+     - ``snap_req_sync`` & (``request_seen`` | ``rst_n``)
    * - ``snap_data``
      - core
      - none
@@ -558,7 +561,7 @@ A, ECO 1, B0 and B1 is given at its end.
        otherwise unchanged
    * - ``snap_ack``
      - core
-     - 0
+     - none
      - ``snap_req_sync`` & ``request_seen``
    * - ``snap_ack_sync``
      - ring
@@ -567,7 +570,7 @@ A, ECO 1, B0 and B1 is given at its end.
    * - ``status_copy``
      - ring
      - 0, and held at 0 while the ring sees the core in reset
-     - ``snap_data`` at the copy, a ring edge after which ``snap_req`` and ``snap_ack_sync`` were both 1
+     - ``snap_data`` at the copy, a ring edge before which ``snap_req`` and ``snap_ack_sync`` are both 1
 
 Here ``rst_n`` is the core's synchronized reset (``core_rst_sync_n``), and the ring sees the core in reset while
 ``core_in_reset_sync`` is 1, which CORE_STATE bit 0 shows.
@@ -586,113 +589,153 @@ The Rule
 ~~~~~~~~
 
 A core reset of any length, at any phase of the ring clock, must leave ``snap_data`` unchanged, and the core
-must load it again only after it has seen the request low. The ring then never copies a register that is
-changing, and every read answers as Scheat-ILX Interface, section Requests That Meet, states. ECO 4 changes
-the handshake of revision A in five places:
+must load it again only after it has seen the request low. The ring then copies only a register that holds
+still, and every read answers as Scheat-ILX Interface, section Requests That Meet, states. ECO 4 takes every
+flop of the core's side of the handshake out of the core's reset and makes the ring's request follow that
+reset:
 
-* ``snap_data`` has no reset. In revision A the core's reset cleared it and ``snap_ack`` at E3, while the ring
-  could still copy on its view of the acknowledge, which is two ring edges old. A register that no reset
-  reaches still holds the snapshot that a copy already due expects. It needs no reset value, because no copy
-  takes it before its first load. The core acknowledges a register that it did not load only after a core
-  reset in which the request stayed high, and at power-up the ring's reset and its hold of the request keep
-  such an acknowledge from being copied (section Ring Reset and Power-Up below).
-* Its load enable, ``request_rise``, contains ``rst_n``. The clock gate that synthesis infers from this enable
-  is therefore shut at every core edge from E3 after ``core_rst_n`` falls to E2 after it rises. This is the
-  one exception to the rule that every gate is open while its domain's reset is asserted (section Floorplan
-  and Clocking). That rule lets a synchronous reset reach a flop whatever its enable held at power-up, and
-  this register has no reset to receive. A gate left open in reset would undo the fix even with the
-  register's reset removed, because the register would then load in reset and take the counters that the
-  reset clears at E3. The enable is 0 in reset whatever the power-up state, since ``rst_n`` is 0.
+* ``snap_data`` has no reset. In revision A the core's reset cleared it at E3, while the ring could still copy
+  it on its view of the acknowledge, which is two ring edges old. A register that no reset reaches still holds
+  the snapshot that a copy already due expects. It needs no reset value, because the core loads it before its
+  first acknowledge.
+* ``request_rise`` contains ``rst_n``, so the clock gate that synthesis infers from this enable is shut at
+  every core edge from E3 after ``core_rst_n`` falls to E2 after it rises.
+* ``request_seen`` has no reset. While it is 0 its next state is ``request_rise``, so it rises only with a
+  load, and never in reset. While it is 1 it follows ``snap_req_sync``, in reset too, so it falls once the
+  core sees the request low. A request that the core has served stays marked through a reset, and the core
+  does not load again for it. A request that rises during a reset stays unmarked until the core loads for it.
+* ``snap_ack`` has no reset. It rises one core cycle after a load and falls once the core sees the request
+  low, whatever the core's reset does. A short reset therefore cannot drop an acknowledge that the ring may
+  still act on, nor raise one for a register that was not loaded for the request.
 * The request's synchronizer (``u_sync_snap_req``) has no reset, so it carries the ring's request level through
   a core reset. With a reset value of 0 it would look like the request low, and after a reset of three or four
   core edges that begins just after the ring has seen the acknowledge, the core would load again on the
   ring's standing request at the edge at which the ring copies. At power-up it is unknown until it has
   sampled the ring's request, which the ring's reset holds low.
-* ``request_seen`` resets to 1, so that a request that is high when the reset ends does not count as a new one.
-  The core loads again only after it has seen the request low.
-* The ring holds ``snap_req`` low while it sees the core in reset. The core then leaves a reset that the ring
-  saw with the request low, so that its first load after the reset answers a new request and the first copy
-  is a new snapshot, and at power-up the ring raises no request while it sees the core in reset.
+* The ring holds ``snap_req`` low while it sees the core in reset. The core sees the request low and drops
+  ``request_seen`` and ``snap_ack`` during the reset, so it leaves a reset that the ring saw with no request
+  served. Its first load after the reset answers a new request, and the first copy is a snapshot of the core's
+  values after the reset.
 
-The acknowledge is unchanged (``snap_ack`` takes ``snap_req_sync`` & ``request_seen`` and resets to 0). After a
-short reset with the request still high, the core therefore acknowledges the unchanged register without
-loading it, and a copy then takes the last snapshot. The core loads only in the cycle after it sees the request
-rise, about three core cycles after the ring raises it, and the ring copies three ring edges after raising it,
-so no load can meet a copy.
+The gate of ``snap_data`` is the one exception to the rule that every clock gate is open while its domain's
+reset is asserted (section Floorplan and Clocking). That rule lets a synchronous reset reach a flop whatever
+its enable held at power-up, and this register has no reset to receive. A gate left open in reset would undo
+the fix even with the register's reset removed, because the register would load at E3 and take the counters
+that the reset clears at E4. The enable is 0 in reset whatever the power-up state, since ``rst_n`` is 0.
+
+The core loads only in the cycle after it sees a request rise that it has not served, and it acknowledges only
+after that load. The ring copies on the acknowledge of its current request, which it sees two ring edges after
+the acknowledge rises, so each copy comes more than two ring cycles after the load that it takes, and no load
+can meet a copy.
 
 Core Reset
 ~~~~~~~~~~
 
-The ring sees a core reset when a ring edge samples ``core_rst_n`` or ``core_rst_sync_n`` low, and CORE_STATE
-bit 0 rises at the next ring edge. Every reset that holds ``core_rst_n`` low for a whole ring cycle is seen.
-Let R be the ring edge at which ``snap_ack_sync`` rises with the request high, so that a copy is due at R + 1.
-A reset that the ring sees goes as follows:
+The ring sees a core reset when a ring edge samples ``core_rst_n`` or ``core_rst_sync_n`` low. Each reaches
+CORE_STATE bit 0 through a ``sync_2ff`` of its own on ``ring_clk``. The figures below are derived from the RTL
+at the nominal clocks, with the edges of each clock counted from the change of ``core_rst_n`` and setup met at
+the first of them.
 
-#. From E2 after ``core_rst_n`` falls the load enable is 0. At E3 the core clears ``snap_ack`` and sets
-   ``request_seen``, and ``snap_data`` keeps the last snapshot.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Ring edge or length
+   * - CORE_STATE bit 0 rises, after ``core_rst_n`` falls
+     - second edge
+   * - CORE_STATE bit 0 falls, after ``core_rst_n`` rises
+     - second or third edge
+   * - First copy after a reset that the ring sees, after CORE_STATE bit 0 falls
+     - fourth to sixth edge
+   * - Longest ``core_rst_n`` pulse that the ring can miss
+     - about 6.1 to 7.1 ns
+
+The first ring edge after a change of ``core_rst_n`` samples the pin, and the pin's synchronizer passes it on
+at the second. ``core_rst_sync_n`` changes at E2, 0.94 to 1.88 ns after the pin, and its synchronizer passes
+the change on at the second ring edge after E2. After a rise, that is the third ring edge after the pin when
+the first ring edge falls between the pin and E2. After a fall the pin's synchronizer is the earlier, so
+CORE_STATE bit 0 rises at the second edge.
+
+The pin is low from its fall to its rise, and ``core_rst_sync_n`` from E2 after the fall to E2 after the rise.
+A pulse of three core edges or more is longer than the delay to E2, so the two spans overlap, and together they
+last the pulse's length plus 0.94 to 1.88 ns. The ring misses the reset only if no ring edge falls in that
+span, which needs a pulse shorter than the 8 ns ring cycle less that delay. The delay depends on the core
+clock's phase at the rise. Every pulse of about 7.1 ns or more is seen, and a shorter one may or may not be.
+
+A reset that the ring sees goes as follows. Let S be the ring edge at which CORE_STATE bit 0 rises and F the
+edge at which it falls.
+
+#. From E3 after ``core_rst_n`` falls the load enable is 0. ``snap_data``, ``request_seen`` and ``snap_ack``
+   keep their values.
 #. A copy that is due takes the unchanged register, so a read before CORE_STATE bit 0 rises returns the last
    snapshot with status 0.
-#. From the ring edge at which CORE_STATE bit 0 rises, reads return status 1 and data 0. At the next edge the
-   copies are cleared and ``snap_req`` is held low. A copy taken at the edge where the bit rises is never read.
-#. The core runs again from E3 after ``core_rst_n`` rises. If the ring has not yet withdrawn its request, the
-   core loads nothing and may acknowledge the unchanged register, which the ring does not copy while it sees
-   the core in reset. Once the core sees the request low, ``request_seen`` falls and the acknowledge drops.
-#. CORE_STATE bit 0 falls about two ring edges after ``core_rst_n`` rises. The ring raises the request once it
-   also sees the acknowledge low, and the core loads a new snapshot. The ring copies it four ring edges after
-   CORE_STATE bit 0 falls, or five after some short resets, and reads in between return status 0 and data 0,
-   which are the core's values after a reset.
+#. From S, reads return status 1 and data 0. The ring clears the copies and holds ``snap_req`` low from S + 1.
+   A copy taken at S is never read.
+#. The core sees the request low about three core cycles after S + 1 and drops ``request_seen`` and
+   ``snap_ack``, in reset or not, so ``snap_ack_sync`` is 0 from S + 3 on at the latest. If the core runs
+   again before it has seen the request low, it loads nothing for a request that it served before the reset,
+   and it loads once for one that it had not served.
+#. After F the ring raises the request at the first edge at which it and ``snap_ack_sync`` are both 0. That is
+   F + 1 when CORE_STATE bit 0 was 1 for three ring cycles or more, and S + 4 at the latest after a shorter
+   time. The core loads a snapshot of its values after the reset, and the ring copies it three ring edges
+   after the request rises, at F + 4, F + 5 or F + 6 (six to nine ring edges after ``core_rst_n`` rises).
+   Reads in between return status 0 and data 0, which are the core's values after a reset.
 
-A reset shorter than a ring cycle can fall between two ring edges so that no ring edge samples either signal
-low. CORE_STATE bit 0 then stays 0 and the copies are not cleared. The core clears its acknowledge and sets
-``request_seen`` at E3 as before, keeps ``snap_data``, and runs again from E3 after ``core_rst_n`` rises. If
-the request is high, the core loads nothing and acknowledges the unchanged register again, so a copy that is
-due at R + 1, or the next one, takes the last snapshot. Once the ring has lowered the request, the core sees it
-low and loads a snapshot of its values after the reset at the next request. If the request is low when the
-reset ends, the core loads at the next request. Reads therefore return the last snapshot with status 0 until
-the first snapshot after the reset arrives.
+A reset that the ring misses leaves CORE_STATE bit 0 at 0 and the copies as they are. The core keeps
+``snap_data``, ``request_seen`` and ``snap_ack`` through it and runs again from E3 after ``core_rst_n`` rises.
+A copy that is due takes the last snapshot. A request that the core served before the reset is not served
+again, and one that it had not served is served once the core runs. The first snapshot taken after the reset
+is therefore copied at the latest in the round after the one under way, nine ring edges after ``core_rst_n``
+rises. Reads return the last snapshot with status 0 until then.
 
 Ring Reset and Power-Up
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A ring reset does not reach ``snap_data``. The ring clears its copies and its request at E3 after
-``ring_rst_n`` falls, and the core drops its acknowledge once it sees the request low. The ring raises the
-request again at E3 after ``ring_rst_n`` rises, and its first copy, at E6, is a new snapshot. Reads taken
+A ring reset does not reach the core's side of the handshake. The ring clears its copies and its request at E3
+after ``ring_rst_n`` falls, and the core drops its acknowledge once it sees the request low. The ring raises
+the request again at E3 after ``ring_rst_n`` rises, and its first copy, at E6, is a new snapshot. Reads taken
 from E3 to E5 return status 0 and data 0.
 
-At power-up ``snap_data`` and the request's synchronizer are unknown. Both reset pins are held low for at
-least three edges of their running clocks (Scheat-ILX Interface, section Resets), which sets the other
-handshake flops, holds the ring's request low and shuts the register's gate. If ``core_rst_n`` rises first,
-the core runs with the request low and loads on the ring's first request once the ring runs. An acknowledge
-that the core raises on an unknown request before the ring's reset acts falls again while the ring is still in
-reset. If ``ring_rst_n`` rises first, the ring sees the core in reset and holds the request low until
-CORE_STATE bit 0 falls. Note that the ring's watch of the core's reset is itself reset with the ring, so the
-ring can raise its request for up to two ring cycles after its own reset ends, before it sees the core in
-reset. The core does not load in reset. If it leaves reset in that time, it may acknowledge the register that
-it never loaded, but the ring then sees the core in reset, holds the request low and copies nothing until it
-has seen the acknowledge low and raised a new request. In either order the first copy follows the first load,
-and reads return data 0 until then, with status 1 while CORE_STATE bit 0 is 1.
+At power-up ``snap_data``, the request's synchronizer, ``request_seen`` and ``snap_ack`` are unknown. Both
+reset pins are held low for at least three edges of their running clocks (Scheat-ILX Interface, section
+Resets). The ring's reset holds its request low, and three core edges after the request is low
+``request_seen`` and ``snap_ack`` are 0, in reset or not. The core's reset shuts the register's gate.
+Any acknowledge that the core raises on an unknown request before the ring's reset acts falls again while the
+ring is still in reset, so the ring never acts on it. If ``core_rst_n`` rises first, the core runs with the
+request low and loads on the ring's first request once the ring runs. If ``ring_rst_n`` rises first, the ring
+can raise its request for up to two ring cycles after its own reset ends, because its watch of the core's
+reset is reset with it. A core in reset neither loads nor sets ``request_seen`` for that request, so it does
+not acknowledge it. The ring then sees the core in reset and holds the request low until CORE_STATE bit 0
+falls. In either order the first copy follows the first load, and reads return data 0 until then, with status
+1 while CORE_STATE bit 0 is 1.
 
 Checks
 ~~~~~~
 
-The rule is checked by a formal proof on the patched sources (``make snapshot-proof``), over core resets from
-three core edges to beyond two ring cycles at every phase of the ring clock, and by the bench's reset sweep
-(``make snapshot-reset``), which places core resets over one snapshot round and short ones at several ring
-phases. A simulation cannot show a mixed copy, so only the proof can find a load that meets a copy. The
-results are in the run records of A1 and B2.
+``make snapshot-proof`` proves the rule on the patched sources of A1 or B2 (``SNAPSHOT_REVISION``), with
+free clocks at any phase and core resets of any length from three core edges. It shows that from the core's
+acknowledge until the core sees the request low, the register keeps its value and no load happens. ``make
+snapshot-first-load`` proves that the ring copies only a register that the core has loaded. ``make
+snapshot-reset`` runs the bench's reset sweep, with core resets placed over a whole snapshot round, short
+ones at several ring phases, ring resets and power-up. A simulation cannot show a mixed copy, so only the
+proof can exclude a load that meets a copy. Each check has a damaged case that must fail:
+``snapshot-proof-damaged`` runs the proof on revision A, and ``snapshot-reset-damaged`` sweeps the short
+resets on A1 with ``request_seen`` cleared by the reset again. Their results are listed in Scheat-ILX Design
+Review, rows H3, J1, J2, J4 and J5.
 
 Revision A, ECO 1, B0 and B1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These revisions keep revision A's handshake. ``snap_data`` is cleared at E3 and its gate is open in reset,
-``request_seen`` and the request's synchronizer reset to 0, and the ring's request does not follow the core's
-reset. When ``core_rst_n``
-falls after R and E3 comes before R + 1, the ring copies the cleared register at R + 1, before it sees the
-reset, and a read taken there returns status 0 and data 0. On silicon E3 can meet R + 1, and the copy can then
-take the last snapshot with some of its set bits cleared. A reset that the ring does not see can give the same
-copies while CORE_STATE bit 0 stays 0. The fault stands as an erratum of these revisions (run record A Status
-Read as the Core Reset Takes Hold), and Scheat-ILX Interface, section Requests That Meet, gives its
-workaround.
+These revisions keep revision A's handshake. The core's reset clears ``snap_data``, ``request_seen``,
+``snap_ack`` and the request's synchronizer at E3, the register's gate is open in reset, and the ring's
+request does not follow the core's reset. When ``core_rst_n`` falls after the ring edge R at which
+``snap_ack_sync`` rises with the request high, and E3 comes before R + 1, the ring copies the cleared register
+at R + 1, before it sees the reset, and a read taken there returns status 0 and data 0. On silicon E3 can meet
+R + 1, and the copy can then take the last snapshot with some of its set bits cleared. A reset that the ring
+does not see can give the same copies while CORE_STATE bit 0 stays 0. The fault stands as an erratum of these
+revisions (run record A Status Read as the Core Reset Takes Hold), and Scheat-ILX Interface, section Requests
+That Meet, gives its workaround.
 
 
 Scan and Test Modes
@@ -1170,12 +1213,15 @@ The Cut
    * - Net
      - Revision A and B0
      - A1 and B2
-   * - Enable of the clock gates of ``snap_data``
+   * - Enable of the clock gate of ``snap_data``
      - ``request_rise`` or the core's reset
      - ``rst_n`` & ``snap_req_sync`` & ~``request_seen``
-   * - Next state of ``request_seen``
-     - 0 in reset, else ``snap_req_sync``
-     - 1 in reset, else ``snap_req_sync``
+   * - Data input of ``request_seen``
+     - 0 in the core's reset, else ``snap_req_sync``
+     - ``snap_req_sync`` & (``request_seen`` | ``rst_n``)
+   * - Data input of ``snap_ack``
+     - 0 in the core's reset, else ``snap_req_sync`` & ``request_seen``
+     - ``snap_req_sync`` & ``request_seen``, also in reset
    * - Data inputs of the two flops of ``u_sync_snap_req``
      - 0 in the core's reset, else ``snap_req`` and the first flop
      - ``snap_req`` and the first flop, also in reset
@@ -1183,43 +1229,54 @@ The Cut
      - 0 in the ring's reset, else the handshake
      - also 0 while the ring sees the core in reset
 
-These nets are the cut of the change. The data inputs of ``snap_data`` keep their reset terms, one for
-each of the 696 bits (700 in the B stepping). ``rst_n`` is 1 whenever the gate opens, so each term passes
-``snap_status`` unchanged, and the register's next state is that of the patched RTL. Cutting those terms
-instead would tie an input of each of about 700 cells to a constant. The only constants in B0 are the 60
-``TIELOx1`` cells of the spare groups, none of them a tie-high, each loaded to between a half and three quarters
-of its 46.1 fF limit, and together they have room for about 200 more loads.
+These six nets are the cut of the change. The data inputs of ``snap_data`` keep their reset terms, one for
+each of the 696 bits (700 in the B stepping). The gate is shut whenever ``rst_n`` is 0, so each term passes
+``snap_status`` unchanged at every load, and the register's next state is that of the patched RTL. Cutting
+those terms instead would tie an input of each of about 700 cells to a constant. The only constants in B0 are
+the 60 ``TIELOx1`` cells of the spare groups, none of them a tie-high, each loaded to between a half and three
+quarters of its 46.1 fF limit, and together they have room for about 200 more loads. The cut above needs no
+constant.
 
 Revision A1
 -----------
 
 A1 is a functional ECO on revision A's routed database, under the frozen rules of every functional ECO. The
 clock tree, macros, pins, power grid and outline stay as they are, and at most 400 existing cells move. The fix
-adds no flop, so no clock-gate leaf gains a sink and the scan chains are unchanged. Revision A has no spare cells,
-so the ECO stage places new cells beside the cut and reroutes the nets that it touches. It patches the cut
-that a proof finds, where ECO 1 and ECO 2 copied the whole fan-in cone of each changed register. It then
-restores hold as section Hold Margin of the ECO Revisions describes, and the routed netlist is proved
-equivalent to revision A's sources with ECO 4. A1's sign-off configuration has the specification's limits, a
-frozen table against revision A (pins, pin order, outline, clock tree, M8 and M9), and as goals at most 400
-cells moved and a hold slack of at least 4.9 ps.
+adds no flop, so no clock-gate leaf gains a sink and the scan chains are unchanged. Revision A has no spare
+cells, so the ECO stage places new cells beside the cut and reroutes only the nets that it touches. It
+patches the six nets of the cut, where ECO 1 and ECO 2 copied the whole fan-in cone of each changed register.
+It then restores hold as section Hold Margin of the ECO Revisions describes, and the routed netlist is proved
+equivalent to revision A's sources with ECO 4.
+
+A1's sign-off configuration has the specification's limits, a frozen table against revision A (pins, pin
+order, outline, clock tree, M8 and M9), and as goals at most 400 cells moved and a hold slack of at least 4.9
+ps. Sign-off's frozen table keeps the macros only as part of the whole placement, which A1 may change, so the
+twelve register files are held by the project's own check instead. ``make macro-places`` compares the place
+and orientation of each register file in A1's routed DEF with revision A's (``MACRO_FINAL`` names the DEF).
 
 Revision B2
 -----------
 
 B2 is made from B0's routed database by the metal-only stage, under the rules of B1 (section Metal-Only
-Changes, Revision B1). No cell is added, removed, moved or resized, the fill stays, and only wires and vias on
-M2 to M7 change. The new logic of the cut comes from the spares of the plain sites (groups 0 to 47). The
-twelve compare groups stay free for the change of the high-water threshold, whose reach rests on them, and B2
-keeps the threshold at 48.
+Changes, Revision B1). No cell is added, removed, moved or resized, and the fill stays. The new logic of the
+cut comes from the spares of the plain sites (groups 0 to 47). The twelve compare groups stay free for the
+change of the high-water threshold, whose reach rests on them, and B2 keeps the threshold at 48.
 
-The cut and a spare assignment are run on B0 without routing before B2 is built. They check the constants
-that the change needs, the added load on each tie cell, the distance from each spare to its cut net, and the
-spare buffers left near the snapshot, which also serve its hold endpoints. The stage then proves the patched
-netlist equal to the sources of ECO 2 with ECO 4 before routing, routes only the touched nets, restores hold
-with spare buffers, and compares every cell, its master, place and orientation, and the fill with B0. A metal-only revision changes as few mask layers as it
-can, and B2's run record lists each metal and via layer that the change touches. B2's sign-off configuration
-has the specification's limits, a frozen table against B0 (base layers, pins, pin order, outline, clock tree,
-M8 and M9), and as goals no cell added, removed, resized or moved and a hold slack of at least 4.9 ps.
+A metal-only revision is paid for by the mask layers that it changes. B2 may change wires on M2 to M7 and
+vias on V1 to V6, and it touches M1 and V1 only at the pins of the spares that it uses. M8 and M9 and the base
+layers stay as in B0. The stage keeps the wires of every net that it does not route, and ``make mask-layers``
+lists each metal and via layer in which B2 differs from B0. B2's run record gives that list, with the reason
+for each layer, and the same list for B1 against B0.
+
+The cut and a spare assignment are run on B0 without routing before B2 is built. They report the constants
+that the change needs, the load left on the tie cell of each spare's group for each cut net, the distance from
+each spare to its cut net, and the spare buffers left near the snapshot, which also serve its hold endpoints.
+The stage then proves the patched netlist equal to the sources of ECO 2 with ECO 4 before routing, routes only
+the touched nets, restores hold with spare buffers, and compares every cell, its master, place and orientation,
+and the fill with B0. The routed netlist, after the hold repair, is proved equal to the same sources again, and
+that is the netlist that sign-off judges. B2's sign-off configuration has the specification's limits, a frozen
+table against B0 (base layers, pins, pin order, outline, clock tree, M8 and M9), and as goals no cell added,
+removed, resized or moved and a hold slack of at least 4.9 ps.
 
 The threshold change that the board skew budget calls for will be made on B2. It is rehearsed there at 40
 entries up to its proof, and the spare assignment for every threshold from 1 to 63 runs again on the pool that
