@@ -396,40 +396,43 @@ Requests That Meet
    * - a read of an RO (core) register and a refresh of the same copy
      - The order is free. The read returns the whole old value or the whole new value.
    * - a read of an RO (core) register around a core reset
-     - In A1 and B2, a read taken before the ring sees the reset returns the last snapshot with status 0, and
-       a read taken while CORE_STATE bit 0 is 1 returns status 1 and data 0. The copies are cleared while the
-       ring sees the reset, so after CORE_STATE bit 0 falls they read 0, which is the core's value after a
-       reset, until the first snapshot after the reset arrives. A core reset that the ring does not see leaves
-       CORE_STATE bit 0 at 0, and reads keep status 0 and return the last snapshot until a snapshot taken
-       after the reset arrives. No read returns a register that the reset has changed, whatever the length of
-       the reset.
+     - In A1 and B2 a core reset of any length leaves the snapshot as it is. A read taken before the ring sees
+       the reset returns the last snapshot with status 0, and a read taken while CORE_STATE bit 0 is 1 returns
+       status 1 and data 0. The copies are cleared while the ring sees the reset, so from the fall of
+       CORE_STATE bit 0 until the first snapshot after the reset arrives, reads return status 0 and data 0,
+       which are the core's values after a reset. A core reset that the ring misses leaves CORE_STATE bit 0 at
+       0, and reads return the last snapshot with status 0 until the first snapshot taken after the reset
+       arrives. Scheat-ILX Specification, section Core Reset, gives the ring edges of both cases.
 
-       In revision A, ECO 1, B0 and B1, a fault gives status 0 and data 0 instead of the last snapshot. The
-       core's reset clears the snapshot register at E3 after ``core_rst_n`` falls. When ``core_rst_n`` falls
-       after the ring edge at which the synchronized snapshot acknowledge rises, and E3 comes before the next
-       ring edge, the ring copies the cleared register at that next edge, before it sees the reset. A read
-       taken at that edge, the last before CORE_STATE bit 0 rises, then returns status 0 and data 0 for any RO
-       (core) register. On silicon E3 can also meet that edge, and the read can then return the last snapshot
-       with some of its set bits cleared. A core reset that the ring does not see can give the same answers
-       while CORE_STATE bit 0 stays 0. Otherwise these revisions answer as A1 and B2 do.
+       Revision A, ECO 1, B0 and B1 carry a fault, which stands as an erratum. Their core reset clears the
+       snapshot register at E3 after ``core_rst_n`` falls. When ``core_rst_n`` falls after the ring edge at
+       which the synchronized snapshot acknowledge rises, and E3 comes before the next ring edge, the ring
+       copies the cleared register at that next edge, before it sees the reset. A read sampled at that edge,
+       the last before CORE_STATE bit 0 rises, then returns status 0 and data 0 for any RO (core) register.
+       On silicon E3 can also meet that edge, and the read can then return the last snapshot with some of its
+       set bits cleared, a wrong value with status 0. A short core reset that the ring misses can give the same
+       answers while CORE_STATE bit 0 stays 0. Otherwise these revisions answer as A1 and B2 do.
 
-       The workaround in revision A, ECO 1, B0 and B1 is to send a read of CORE_STATE to the same copy in the
-       frame slot after each read of an RO (core) register. If it returns bit 0 at 1, discard the answer to the
-       read before it, wait until CORE_STATE reads 0 and COMMIT bit 8 reads 0, and read the register again.
-       The value read then is the core's value after the reset. This covers every core reset that the ring
-       sees. It holds only if the chip keeps ``core_rst_n`` low for at least three ring cycles (24 ns) with both
-       clocks running, so that the ring sees every core reset. A shorter core reset can pass unseen, shows in
-       no read, and the answers around it rest on timing.
+       The workaround in revision A, ECO 1, B0 and B1 is to read CORE_STATE at the same copy in each of the
+       two frame slots after every read of an RO (core) register. Take the answer only if both CORE_STATE
+       reads return bits 1:0 at 0. Otherwise discard it and read the register again in the same way. A core
+       reset that the ring sees sets bit 0 by the first of the two slots. Every core reset, seen or missed,
+       raises the core's reload flag at the edge that clears the register, and bit 1 shows the flag in the
+       second slot and until the reload after the reset has ended. The bench case ``make
+       snapshot-workaround`` shows on revision A that every answer of status 0 and data 0 taken before the
+       ring saw the reset is discarded, for long and short core resets. A mixed copy cannot be simulated, so
+       its discard rests on timing. The flag and the register change at the same core edge, and both cross to
+       the ring within one core period, so the ring samples the flag at the edge that takes the copy or at
+       the next one.
    * - frames that arrive while the ring node is in reset
      - They are dropped, frames for other nodes and replies included, and ``ring_tx_valid`` stays 0. The ring
        master must time out on them.
    * - a commit in flight when the ring node resets
      - The order is free. The core may or may not apply it, and the ring's committed copy returns to its
        default either way.
-   * - a core reset shorter than a ring cycle
-     - The ring may never see it. CORE_STATE bit 0 then stays 0, and reads return status 0 throughout, as the
-       row on reads around a core reset gives. The core's reload flag still starts a reload, so the committed
-       maps return.
+   * - a core reset too short for the ring to see (Scheat-ILX Specification, section Core Reset)
+     - CORE_STATE bit 0 stays 0, and reads return status 0 throughout, as the row on reads around a core
+       reset gives. The core's reload flag still starts a reload, so the committed maps return.
    * - a core reset while a reload runs
      - If the ring sees it, the running step is aborted and the reload ends. Either way the core's flag stays
        high, and the ring runs a whole new reload once the core is out of reset.
@@ -441,8 +444,6 @@ Resets
 A reset pin is counted in rising edges of its domain's clock. Let E1, E2 and E3 be the first three rising
 edges after the pin changes, with setup met. The domain's logic is reset at E3 after the pin falls and runs
 from E3 after the pin rises. Hold a reset pin low for at least three rising edges with its clock running.
-In revision A, ECO 1, B0 and B1, reads of RO (core) registers around a core reset need a longer
-``core_rst_n`` pulse (section Requests That Meet).
 
 .. list-table::
    :header-rows: 1
@@ -483,10 +484,10 @@ In revision A, ECO 1, B0 and B1, reads of RO (core) registers around a core rese
 
 Ring accesses to the core follow the ring's view of a core reset, which is CORE_STATE bit 0. The ring takes
 the core as in reset while it sees either ``core_rst_n`` low or the core's synchronized reset, each through a
-two-flop synchronizer on ``ring_clk``. The bit therefore rises about two ring edges after ``core_rst_n`` falls
-and falls about two ring edges after the core's own reset ends, and a pulse shorter than a ring cycle may not
-show at all. Reads of RO (core) registers return status 1 while the bit is 1. A commit started while the bit
-is 1 ends at once as aborted, and a COMMIT write during the reload that follows is answered with status 3.
-A commit written in the last ring cycle in which the bit is 1 can still start, and the core then refuses it
-with bit 1 because its reload flag is high. The
-core watches ``ring_rst_n`` in the same way, and ignores commit requests while it sees the ring in reset.
+two-flop synchronizer on ``ring_clk``. The bit therefore follows ``core_rst_n`` two or three ring edges late,
+and a short pulse may not show at all. Scheat-ILX Specification, section Core Reset,
+derives the edges and the longest pulse that the ring can miss. Reads of RO (core) registers return status 1
+while the bit is 1. A commit started while the bit is 1 ends at once as aborted, and a COMMIT write during the
+reload that follows is answered with status 3. A commit written in the last ring cycle in which the bit is 1
+can still start, and the core then refuses it with bit 1 because its reload flag is high. The core watches
+``ring_rst_n`` in the same way, and ignores commit requests while it sees the ring in reset.
