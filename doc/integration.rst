@@ -328,14 +328,13 @@ too short for the ring to see, and a core reset during a reload leads to a whole
 that ends with COMMIT bit 2 set (aborted) may or may not have been applied, and the committed copies do not
 hold it, so commit it again once the reload is done.
 
-In revision A, ECO 1, B0 and B1 a read of an RO (core) register that the node samples in the last ring cycle
-before CORE_STATE bit 0 rises can be wrong (section Errata). If the chip can reset the core while software
-reads these registers, follow each such read with a read of CORE_STATE from the same copy in the next frame
-slot. When that read shows bit 0 at 1, discard the answer to the read before it. Wait until CORE_STATE reads
-0 and COMMIT bit 8 reads 0, and read the register again. The value read then is the core's value after the
-reset, because a core reset clears the counters. This holds only if your reset logic keeps every core reset
-as long as the workaround in Scheat-ILX Interface, section Requests That Meet, asks, so that the ring sees it.
-A1 and B2 need neither the read nor the longer reset.
+In revision A, ECO 1, B0 and B1 a read of an RO (core) register around a core reset can be wrong (section
+Errata). If the chip can reset the core while software reads these registers, follow each such read with two
+reads of CORE_STATE from the same copy, in the next two frame slots. Take the answer only when both show bits
+1:0 at 0, and otherwise discard it and read the register again in the same way. Once the reload after the
+reset has ended, the value read is the core's value after the reset, because a core reset clears the
+counters. Scheat-ILX Interface, section Requests That Meet, gives the reason and what the workaround rests on.
+A1 and B2 need no workaround.
 
 A ring reset alone leaves the traffic running, but it returns the committed copies to their defaults. You
 should write the staging registers and commit the lane configuration and all ports again, or a later core
@@ -457,9 +456,10 @@ The release run of release 1.1 found a fault in revision A's RTL that every revi
 reset clears the core's snapshot register while the ring can still copy it into the read copies of the RO
 (core) registers, before the ring sees the reset. A read can then answer status 0 with data 0, or on silicon
 with the last snapshot partly cleared, which is a wrong counter value with status OK (run record A Status Read
-as the Core Reset Takes Hold). The snapshot fix keeps the register through a core reset and loads it again only on a new
-request (Scheat-ILX Specification, section Snapshot Handshake). Scheat-ILX Interface, section Requests That
-Meet, gives the answers of each revision and the workaround.
+as the Core Reset Takes Hold). The snapshot fix, ECO 4, keeps the register and the core's side of the snapshot
+handshake through a core reset, and the core loads the register again only for a new request (Scheat-ILX
+Specification, section Snapshot Handshake). Scheat-ILX Interface, section Requests That Meet, gives the
+answers of each revision and the workaround.
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +474,10 @@ Meet, gives the answers of each revision and the workaround.
    * - ECO 1
      - present
      - Buildable as released, and the start database of ECO 2. Not handed over.
+   * - ECO 2
+     - present
+     - The start database of B0, built as in release 1.1 and checked against its recorded SHA-256. Not
+       handed over.
    * - B0
      - present
      - The B stepping of release 1.1. Buildable as released from ECO 2, and the start database of B2. Not
@@ -489,11 +493,11 @@ Meet, gives the answers of each revision and the workaround.
      - fixed
      - The B stepping, B0 with the fix in metal and vias alone and the high-water threshold at 48
 
-Take B2 for the B stepping, and A1 wherever the NPU needs revision A. Both have revision A's outline, pins,
-clock tree and power grid, so they fit the same place on the NPU. B2 has B0's base layers, and A1 differs from
-revision A only in the cells and wires of the fix and of its hold repair. In A1 and B2 a core reset of any
-length leaves the register unchanged, including one too short for the ring to see, so their reads need no
-workaround.
+Take B2 for the B stepping and A1 for the A stepping. Both have revision A's outline, pins, clock tree and power
+grid, so they fit the same place on the NPU. B2 has B0's base layers, and A1 differs from revision A only in
+the cells and wires of the fix and of its hold repair. In A1 and B2 a core reset of any length leaves the
+register unchanged, one too short for the ring to see included, so their reads need no workaround. If your
+NPU still carries revision A, ECO 1, B0 or B1, apply the workaround of section Resets and Reload.
 
 
 Estimates
