@@ -13,8 +13,10 @@ in its first form as rows F1 to F6, and in its detailed form by one more reviewe
 the specification alone, as rows G1 onward. The plan for release 1.2, the snapshot fix in revisions A1 and B2
 (Scheat-ILX Specification, sections Snapshot Handshake and Snapshot Fix Revisions A1 and B2), was read by one
 reviewer against the requirements and the design as built at release 1.1, as rows H1 to H4. That reviewer had
-no netlist or routed database, so the count of reset pins behind each reset buffer was not read. The table keeps
-every row with the run that covers it. Bench runs are named as the testbench names them. At commit d3742fd the
+no netlist or routed database, so the count of reset pins behind each reset buffer was not read. The detailed
+text of that fix in the same two sections was then read by one more reviewer with the requirements and that
+text alone, as rows J1 to J9. The table keeps every row with the run that covers it, and a row whose check has
+not yet run on the sources of release 1.2 says so. Bench runs are named as the testbench names them. At commit d3742fd the
 bench passes all twelve runs, both protocol models pass with ``make model`` (commit eaf7e15), and the floorplan
 check passes on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run
 records.
@@ -354,7 +356,7 @@ records.
      - A1 and B2 are the base and ECO revisions handed over, and the only ones that ``make signoff`` judges and
        builds views for. Revision A, ECO 1, ECO 2 and B0 are built as start databases and compared by SHA-256
        with release 1.1, and B1 leaves the hand-off.
-     - release 1.2 run record
+     - release 1.2 run record (``make signoff`` with the release bars), not yet run
    * - H2
      - A fix on the data inputs of ``snap_data`` does not fit the spare pool. Without a flop with an
        asynchronous reset, the register's reset is one input a bit, about 700 pins. B0's only constants are its
@@ -368,7 +370,8 @@ records.
        hold). B2 uses spares of the plain sites only, and the assignment for every threshold from 1 to 63 runs
        again on B2. If the cut does not fit, B2 becomes a functional ECO on new base layers, and its record
        gives the reason.
-     - the assignment report and the B2 run record
+     - the cut and spare assignment on B0, the assignment of every threshold on B2, and the B2 run record, not
+       yet run
    * - H3
      - ``snap_data`` has no reset, and the handshake flops still reset. ``core_rst_n`` falls 1.4 ns after ring
        edge R, at which the acknowledge is seen and a copy falls due at R + 1, and stays low for three core
@@ -378,14 +381,96 @@ records.
      - serious
      - The rule requires that a core reset leaves the register unchanged and that the core loads again only
        after it has seen the request low. Its proof covers resets from three core edges to beyond two ring
-       cycles, at every phase of the ring clock. The request's synchronizer keeps the ring's level through a
-       core reset, so that the core does not take its reset value for the request low.
-     - formal proof of the rule (``make snapshot-proof``), and bench cases with short core resets at several
-       ring phases (``make snapshot-reset``)
+       cycles, at every phase of the ring clock. The request's synchronizer, ``request_seen`` and ``snap_ack``
+       have no reset, so the core neither takes its reset for the request low nor loads again for a request
+       that it has served.
+     - formal proof of the rule on A1 and B2 (``make snapshot-proof``, which must fail on revision A as
+       ``make snapshot-proof-damaged``), and bench cases with short core resets at several ring phases (``make
+       snapshot-reset``, and ``make snapshot-reset-damaged`` with ``request_seen`` reset again), not yet run
    * - H4
      - If the snapshot's clock gate stays open in reset, as row R2 asks of every gate, and only the reset terms
        of the data inputs are cut, the register loads at E3 and takes the cleared counters at E4.
      - minor
      - The snapshot register's gate is an exception to R2's rule, written in the specification with its
        reason, and the gate's enable is part of the cut.
-     - the reset sweep (``make snapshot-reset``), and the equivalence proofs of A1 and B2
+     - the reset sweep (``make snapshot-reset``), the proof of the rule (``make snapshot-proof``), and the
+       equivalence proofs of A1 and B2, not yet run
+   * - J1
+     - With ``snap_ack`` cleared and ``request_seen`` set by the core's reset, a reset of a few core edges that
+       the ring misses, taken while the request is high and acknowledged, drops the acknowledge and raises it
+       again without a load once the core runs. The ring can take the copy that was due, lower its request and
+       raise the next one while the re-raised acknowledge of the old request is still in its synchronizer. It
+       then copies on that stale acknowledge without waiting for the load of its own request.
+     - serious
+     - ``snap_ack`` and ``request_seen`` have no reset and keep their levels through a core reset.
+       ``request_seen`` rises only with a load, and ``snap_ack`` is ``snap_req_sync`` & ``request_seen``, so
+       no acknowledge rises without a load for the request.
+     - ``make snapshot-proof`` on A1 and B2, and the short core resets of ``make snapshot-reset``, not yet run
+   * - J2
+     - With ``request_seen`` set by the core's reset, the ring raises its first request at power-up while the
+       core is still in a short reset. The core leaves the reset with ``request_seen`` at 1 and the request
+       high, acknowledges without loading, and the ring copies a register that was never loaded.
+     - serious
+     - ``request_seen`` has no reset and rises only with a load, and a core in reset does not set it. The first
+       acknowledge therefore follows the first load.
+     - ``make snapshot-first-load`` (the ring copies only a register that the core has loaded) on A1 and B2,
+       and the power-up cases of ``make snapshot-reset``, not yet run
+   * - J3
+     - The specification's Core Reset figures were wrong. It had CORE_STATE bit 0 falling about two ring
+       edges after ``core_rst_n`` rises, the first copy four or five ring edges after that, and every reset of
+       a whole ring cycle seen. The synchronizer of ``core_rst_sync_n`` clears one ring edge later when a ring
+       edge falls between the pin's rise and E2, the request waits for the acknowledge of a withdrawn request
+       to fall, and the bound on a missed reset is set by the delay to E2.
+     - minor
+     - The figures are derived from the two synchronizers and the handshake of the RTL in Scheat-ILX
+       Specification, section Core Reset.
+     - ``make snapshot-reset`` (resets from three core edges to several ring cycles at several ring phases),
+       not yet run
+   * - J4
+     - The checks placed one core reset over a snapshot round and short resets at a few ring phases. A fault
+       that needs a ring reset alone, a ring and a core reset that overlap in either order, power-up from an
+       unknown state, two resets back to back, or a synchronizer that samples a change one edge late passes
+       them, and no check asks that each copy follow an acknowledge of the same request.
+     - serious
+     - The sweep gains ring resets alone, overlapping resets in both orders, power-up, back-to-back resets and
+       late synchronizer samples, and the proof checks that every copy follows an acknowledge of the request
+       that it answers.
+     - ``make snapshot-reset``, ``make snapshot-proof`` and ``make snapshot-first-load`` on A1 and B2, not yet
+       run
+   * - J5
+     - 17 core periods of 941.176 ps are exactly 16 ns, two ring cycles, so at the nominal clocks the core's
+       edges fall at only two phases of the ring clock. A bench that starts both clocks at fixed times, or a
+       proof with fixed clocks, sees those two phases alone, and the failing case of row H3 needs others.
+     - serious
+     - The proof takes both clocks as free inputs at any phase and lets each synchronizer resolve a change at
+       its sampling edge either way. The bench steps the ring clock's start over a core period, for example in
+       eight steps of 118 ps.
+     - ``make snapshot-proof`` and ``make snapshot-reset``, not yet run
+   * - J6
+     - A1's frozen table cannot hold the macros. Sign-off keeps them only as part of the whole placement, and
+       A1 may move up to 400 cells, so a moved register file would pass sign-off.
+     - minor
+     - The register files of A1 are held by the project's own check, which compares the place and orientation
+       of each with revision A's routed DEF.
+     - ``make macro-places`` on A1 (and ``make macro-places-damaged``), not yet run
+   * - J7
+     - The plan said only that a metal-only revision changes as few mask layers as it can. It named no layer,
+       so the mask cost of B2 could not be checked against anything.
+     - minor
+     - B2 may change wires on M2 to M7 and vias on V1 to V6, and M1 and V1 only at the pins of the spares that
+       it uses. The record lists each layer that B2 changes against B0, and the same for B1.
+     - ``make mask-layers`` on B2 and B1, not yet run
+   * - J8
+     - Row H2 gives the tie cells' loads only as a range over the pool, so the text could not show, for the cut
+       that was chosen, that no tie cell passes its 46.1 fF limit.
+     - minor
+     - The B2 stage reports the constants that the cut needs and, for each cut net, the load left on the tie
+       cell of its spare's group.
+     - the tie-load report of B2's stage, not yet run
+   * - J9
+     - The text named a proof of B2's patched netlist before routing only. The netlist that goes to the masks is
+       the one after the route and the hold repair with spare buffers, and nothing said that it is proved.
+     - minor
+     - B2's routed netlist, after the hold repair, is proved equal to ECO 2's sources with ECO 4, and sign-off
+       judges that netlist.
+     - the equivalence proof of B2's routed netlist (part of ``make b2``), not yet run
