@@ -15,11 +15,13 @@ the specification alone, as rows G1 onward. The plan for release 1.2, the snapsh
 reviewer against the requirements and the design as built at release 1.1, as rows H1 to H4. That reviewer had
 no netlist or routed database, so the count of reset pins behind each reset buffer was not read. The detailed
 text of that fix in the same two sections was then read by one more reviewer with the requirements and that
-text alone, as rows J1 to J9. The table keeps every row with the run that covers it, and a row whose check has
-not yet run on the sources of release 1.2 says so. Bench runs are named as the testbench names them. At commit d3742fd the
-bench passes all twelve runs, both protocol models pass with ``make model`` (commit eaf7e15), and the floorplan
-check passes on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run
-records.
+text alone, as rows J1 to J9. Row J10 was found afterwards, while the specification was brought to the final
+RTL of the fix, by a simulation of the handshake's RTL alone over short core resets at many phases, which is
+not one of the project's checks, and was then worked through edge by edge. The table keeps every row with the
+run that covers it, and a row whose check has not yet run on the sources of release 1.2 says so. Bench runs
+are named as the testbench names them. At commit d3742fd the bench passes all twelve runs, both protocol
+models pass with ``make model`` (commit eaf7e15), and the floorplan check passes on the frozen outline (``make
+check-floorplan``, commit 01fce47). The layout picture is in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -474,3 +476,21 @@ records.
      - B2's routed netlist, after the hold repair, is proved equal to ECO 2's sources with ECO 4, and sign-off
        judges that netlist.
      - the equivalence proof of B2's routed netlist (part of ``make b2``), not yet run
+   * - J10
+     - A core reset of three core edges ends so that no ring edge samples ``core_rst_n`` low and one ring edge
+       samples ``core_rst_sync_n`` low, so CORE_STATE bit 0 is 1 from ring edge S to S + 1 only. The ring raised
+       its request at S, and the core, running again, loads and acknowledges it before S + 1. At S + 1 the ring
+       withdraws the request with the acknowledge in the first flop of its synchronizer, at S + 2 it raises a
+       new request because ``snap_ack_sync`` still reads 0, and at S + 3 it copies on the old acknowledge. From
+       then on each request is paired with the acknowledge of the one before. A later core reset that the ring
+       misses, which holds the core in reset when a request rises and ends just before the next ring edge,
+       makes the core load in the last core cycle before the ring copies, and a read can return a mixed copy
+       with status 0. The core keeps the rule of row H3 throughout, so a proof of that rule alone does not see
+       the case.
+     - serious
+     - Open. The ring must not raise a request while an acknowledge of a request that it withdrew can still
+       cross, for example by waiting, after it last sees the core in reset, until ``snap_ack_sync`` has been
+       low at two ring edges in a row. Until it is fixed, the workaround of the older revisions also covers A1
+       and B2 (Scheat-ILX Interface, section Requests That Meet).
+     - not covered yet. The proof property of row J4, that every copy follows an acknowledge of the request
+       that it answers, fails on this case.

@@ -402,7 +402,10 @@ Requests That Meet
        CORE_STATE bit 0 until the first snapshot after the reset arrives, reads return status 0 and data 0,
        which are the core's values after a reset. A core reset that the ring misses leaves CORE_STATE bit 0 at
        0, and reads return the last snapshot with status 0 until the first snapshot taken after the reset
-       arrives. Scheat-ILX Specification, section Core Reset, gives the ring edges of both cases.
+       arrives. Scheat-ILX Specification, section Core Reset, gives the ring edges of both cases. A fault of
+       A1 and B2 is still open (Scheat-ILX Design Review, row J10). After a core reset that the ring sees for a
+       single ring cycle, a later core reset that the ring misses can give the erratum's mixed answer below,
+       and the workaround covers it in A1 and B2 too.
 
        Revision A, ECO 1, B0 and B1 carry a fault, which stands as an erratum. Their core reset clears the
        snapshot register at E3 after ``core_rst_n`` falls. When ``core_rst_n`` falls after the ring edge at

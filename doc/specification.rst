@@ -624,9 +624,9 @@ the fix even with the register's reset removed, because the register would load 
 that the reset clears at E4. The enable is 0 in reset whatever the power-up state, since ``rst_n`` is 0.
 
 The core loads only in the cycle after it sees a request rise that it has not served, and it acknowledges only
-after that load. The ring copies on the acknowledge of its current request, which it sees two ring edges after
-the acknowledge rises, so each copy comes more than two ring cycles after the load that it takes, and no load
-can meet a copy.
+after that load. While the ring copies on the acknowledge of its current request, which it sees two ring edges
+after the acknowledge rises, each copy comes more than two ring cycles after the load that it takes, and no
+load can meet a copy. Section Core Reset gives the one case in which the ring copies on an older acknowledge.
 
 Core Reset
 ~~~~~~~~~~
@@ -647,7 +647,7 @@ the first of them.
    * - CORE_STATE bit 0 falls, after ``core_rst_n`` rises
      - second or third edge
    * - First copy after a reset that the ring sees, after CORE_STATE bit 0 falls
-     - fourth to sixth edge
+     - fourth to sixth edge (second in the case given at the end of this section)
    * - Longest ``core_rst_n`` pulse that the ring can miss
      - about 6.1 to 7.1 ns
 
@@ -688,6 +688,17 @@ A copy that is due takes the last snapshot. A request that the core served befor
 again, and one that it had not served is served once the core runs. The first snapshot taken after the reset
 is therefore copied at the latest in the round after the one under way, nine ring edges after ``core_rst_n``
 rises. Reads return the last snapshot with status 0 until then.
+
+A reset that the ring sees for a single ring cycle (F = S + 1) can leave the ring one acknowledge behind. If
+the ring raised its request at S and the core, running again, acknowledged it before S + 1, the ring withdraws
+the request at S + 1 with that acknowledge in the first flop of its synchronizer. At S + 2 it no longer sees
+the reset and ``snap_ack_sync`` still reads 0, so it raises a new request, and the old acknowledge reaches
+``snap_ack_sync`` at the same edge. At S + 3 the ring copies on it. The core loaded for the new request more
+than 5 ns before, so this copy is whole, but from then on the ring pairs each request with the acknowledge of
+the one before, and a round takes two ring cycles. A later core reset that the ring misses can then hold the
+core's load back until just before a ring edge at which the ring copies on the old acknowledge, and that copy
+can be mixed. A core reset that the ring sees for three ring cycles or more, or a ring reset, ends this state.
+The fault is open (Scheat-ILX Design Review, row J10).
 
 Ring Reset and Power-Up
 ~~~~~~~~~~~~~~~~~~~~~~~
