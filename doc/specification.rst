@@ -724,16 +724,18 @@ falls. In either order the first copy follows the first load, and reads return d
 Checks
 ~~~~~~
 
-``make snapshot-proof`` proves the rule on the patched sources of A1 or B2 (``SNAPSHOT_REVISION``), with
-free clocks at any phase and core resets of any length from three core edges. It shows that from the core's
+``make snapshot-proof`` proves the rule on the patched sources of A1 or B2 (``SNAPSHOT_REVISION``), with free
+clocks at any phase and core resets of any length from three core edges. It shows that from the core's
 acknowledge until the core sees the request low, the register keeps its value and no load happens. ``make
 snapshot-first-load`` proves that the ring copies only a register that the core has loaded. ``make
-snapshot-reset`` runs the bench's reset sweep, with core resets placed over a whole snapshot round, short
-ones at several ring phases, ring resets and power-up. A simulation cannot show a mixed copy, so only the
-proof can exclude a load that meets a copy. Each check has a damaged case that must fail:
-``snapshot-proof-damaged`` runs the proof on revision A, and ``snapshot-reset-damaged`` sweeps the short
-resets on A1 with ``request_seen`` cleared by the reset again. Their results are listed in Scheat-ILX Design
-Review, rows H3, J1, J2, J4 and J5.
+snapshot-reset`` runs the bench's reset sweep, with core resets placed over a whole snapshot round, short ones
+at several ring phases, ring resets and power-up. A simulation cannot show a mixed copy, so only a proof can
+exclude a load that meets a copy. The rule concerns the core's side alone, and the case of Scheat-ILX Design
+Review, row J10, keeps it, so that proof also needs the property of row J4, that every copy follows an
+acknowledge of the request that it answers. Each check has a damaged case that must fail. ``make
+snapshot-proof-damaged`` runs the proof on revision A, and ``make snapshot-reset-damaged`` sweeps the short
+resets on A1 with ``request_seen`` cleared by the reset again. Their results are listed in the same document,
+rows H3, J1, J2, J4 and J5.
 
 Revision A, ECO 1, B0 and B1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
