@@ -530,8 +530,8 @@ Snapshot Handshake
 The ring answers each read of an RO (core) register from its read copies (``status_copy`` in ``ring_node``),
 which the snapshot handshake refreshes all the time. A snapshot holds the counters and status of every lane and
 port, 696 bits in revisions A and A1 and 700 in the B stepping, whose bits 699:696 are the high-water flags.
-This section describes revisions A1 and B2, which carry the snapshot fix (ECO 4). What differs in revision
-A, ECO 1, B0 and B1 is given at its end.
+This section describes revisions A1 and B2, which carry the snapshot fix (ECO 4). What differs in the
+revisions without it is given at its end.
 
 .. list-table::
    :header-rows: 1
@@ -544,8 +544,8 @@ A, ECO 1, B0 and B1 is given at its end.
    * - ``snap_req``
      - ring
      - 0
-     - 0 while the ring sees the core in reset, and 0 at the copy. Otherwise 1 when it and ``snap_ack_sync``
-       are both 0.
+     - 0 at the copy, 1 when it and ``snap_ack_sync`` are both 0, otherwise unchanged. The core's reset does
+       not reach it.
    * - ``snap_req_sync``
      - core
      - none
@@ -569,8 +569,9 @@ A, ECO 1, B0 and B1 is given at its end.
      - ``snap_ack`` through a ``sync_2ff``
    * - ``status_copy``
      - ring
-     - 0, and held at 0 while the ring sees the core in reset
-     - ``snap_data`` at the copy, a ring edge before which ``snap_req`` and ``snap_ack_sync`` are both 1
+     - 0
+     - 0 at every ring edge before which the ring sees the core in reset, otherwise ``snap_data`` at the copy,
+       a ring edge before which ``snap_req`` and ``snap_ack_sync`` are both 1
 
 Here ``rst_n`` is the core's synchronized reset (``core_rst_sync_n``), and the ring sees the core in reset while
 ``core_in_reset_sync`` is 1, which CORE_STATE bit 0 shows.
@@ -590,9 +591,9 @@ The Rule
 
 A core reset of any length, at any phase of the ring clock, must leave ``snap_data`` unchanged, and the core
 must load it again only after it has seen the request low. The ring then copies only a register that holds
-still, and every read answers as Scheat-ILX Interface, section Requests That Meet, states. ECO 4 takes every
-flop of the core's side of the handshake out of the core's reset and makes the ring's request follow that
-reset:
+still, and every read answers as Scheat-ILX Interface, section Requests That Meet, states. ECO 4 changes only
+the core's side of the handshake. It takes every flop there out of the core's reset and shuts the register's
+clock gate in reset:
 
 * ``snap_data`` has no reset. In revision A the core's reset cleared it at E3, while the ring could still copy
   it on its view of the acknowledge, which is two ring edges old. A register that no reset reaches still holds
@@ -612,10 +613,10 @@ reset:
   core edges that begins just after the ring has seen the acknowledge, the core would load again on the
   ring's standing request at the edge at which the ring copies. At power-up it is unknown until it has
   sampled the ring's request, which the ring's reset holds low.
-* The ring holds ``snap_req`` low while it sees the core in reset. The core sees the request low and drops
-  ``request_seen`` and ``snap_ack`` during the reset, so it leaves a reset that the ring saw with no request
-  served. Its first load after the reset answers a new request, and the first copy is a snapshot of the core's
-  values after the reset.
+* The ring's side is revision A's. Its request is a plain four-phase handshake that the core's reset does not
+  reach. While the ring sees the core in reset it only clears its copies, and a clear takes priority over a
+  copy. A request that the ring withdrew at a core reset could leave an acknowledge on its way, which the ring
+  would then pair with its next request (Scheat-ILX Design Review, row J10).
 
 The gate of ``snap_data`` is the one exception to the rule that every clock gate is open while its domain's
 reset is asserted (section Floorplan and Clocking). That rule lets a synchronous reset reach a flop whatever
@@ -624,9 +625,10 @@ the fix even with the register's reset removed, because the register would load 
 that the reset clears at E4. The enable is 0 in reset whatever the power-up state, since ``rst_n`` is 0.
 
 The core loads only in the cycle after it sees a request rise that it has not served, and it acknowledges only
-after that load. While the ring copies on the acknowledge of its current request, which it sees two ring edges
-after the acknowledge rises, each copy comes more than two ring cycles after the load that it takes, and no
-load can meet a copy. Section Core Reset gives the one case in which the ring copies on an older acknowledge.
+after that load. The ring raises a request only once it has seen the acknowledge of the one before fall, so
+every copy follows the acknowledge of its own request. The ring sees that acknowledge two ring edges after it
+rises, so each copy comes more than two ring cycles after the load that it takes. The next load waits until
+the core has seen the request low, which the copy itself brings about. No load can therefore meet a copy.
 
 Core Reset
 ~~~~~~~~~~
@@ -634,28 +636,37 @@ Core Reset
 The ring sees a core reset when a ring edge samples ``core_rst_n`` or ``core_rst_sync_n`` low. Each reaches
 CORE_STATE bit 0 through a ``sync_2ff`` of its own on ``ring_clk``. The figures below are derived from the RTL
 at the nominal clocks, with the edges of each clock counted from the change of ``core_rst_n`` and setup met at
-the first of them.
+the first of them. Those marked as simulated were also seen in the sweeps at the end of this section.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 30 18
 
    * - Event
      - Ring edge or length
+     - Source
    * - CORE_STATE bit 0 rises, after ``core_rst_n`` falls
-     - second edge
+     - second edge, or third for a pulse that only ``core_rst_sync_n`` shows
+     - derived
    * - CORE_STATE bit 0 falls, after ``core_rst_n`` rises
      - second or third edge
+     - derived, simulated
    * - First copy after a reset that the ring sees, after CORE_STATE bit 0 falls
-     - fourth to sixth edge (second in the case given at the end of this section)
+     - first to sixth edge
+     - derived, simulated
+   * - First copy of a snapshot taken after the reset, after ``core_rst_n`` rises, seen or missed
+     - third to ninth edge
+     - derived, simulated
    * - Longest ``core_rst_n`` pulse that the ring can miss
      - about 6.1 to 7.1 ns
+     - derived, simulated
 
 The first ring edge after a change of ``core_rst_n`` samples the pin, and the pin's synchronizer passes it on
 at the second. ``core_rst_sync_n`` changes at E2, 0.94 to 1.88 ns after the pin, and its synchronizer passes
 the change on at the second ring edge after E2. After a rise, that is the third ring edge after the pin when
 the first ring edge falls between the pin and E2. After a fall the pin's synchronizer is the earlier, so
-CORE_STATE bit 0 rises at the second edge.
+CORE_STATE bit 0 rises at the second edge. A pulse that has ended before the first ring edge, but not before
+E2, shows only on ``core_rst_sync_n``, and the bit can then rise at the third edge.
 
 The pin is low from its fall to its rise, and ``core_rst_sync_n`` from E2 after the fall to E2 after the rise.
 A pulse of three core edges or more is longer than the delay to E2, so the two spans overlap, and together they
@@ -666,39 +677,83 @@ clock's phase at the rise. Every pulse of about 7.1 ns or more is seen, and a sh
 A reset that the ring sees goes as follows. Let S be the ring edge at which CORE_STATE bit 0 rises and F the
 edge at which it falls.
 
-#. From E3 after ``core_rst_n`` falls the load enable is 0. ``snap_data``, ``request_seen`` and ``snap_ack``
-   keep their values.
-#. A copy that is due takes the unchanged register, so a read before CORE_STATE bit 0 rises returns the last
-   snapshot with status 0.
-#. From S, reads return status 1 and data 0. The ring clears the copies and holds ``snap_req`` low from S + 1.
-   A copy taken at S is never read.
-#. The core sees the request low about three core cycles after S + 1 and drops ``request_seen`` and
-   ``snap_ack``, in reset or not, so ``snap_ack_sync`` is 0 from S + 3 on at the latest. If the core runs
-   again before it has seen the request low, it loads nothing for a request that it served before the reset,
-   and it loads once for one that it had not served.
-#. After F the ring raises the request at the first edge at which it and ``snap_ack_sync`` are both 0. That is
-   F + 1 when CORE_STATE bit 0 was 1 for three ring cycles or more, and S + 4 at the latest after a shorter
-   time. The core loads a snapshot of its values after the reset, and the ring copies it three ring edges
-   after the request rises, at F + 4, F + 5 or F + 6 (six to nine ring edges after ``core_rst_n`` rises).
-   Reads in between return status 0 and data 0, which are the core's values after a reset.
+#. From E3 after ``core_rst_n`` falls the load enable is 0. ``snap_data`` keeps its value. ``request_seen``
+   and ``snap_ack`` cannot rise, and they fall only once the core sees the request low.
+#. A copy that falls due before S takes the unchanged register, so a read before CORE_STATE bit 0 rises
+   returns the last snapshot with status 0.
+#. From S, reads return status 1 and data 0. The ring clears its copies at every edge from S + 1 to F. The
+   handshake runs on meanwhile. A copy that falls due at those edges clears instead, and the ring lowers its
+   request as after any copy.
+#. A core in reset serves no new request. A request that it sees rise during the reset waits, with no
+   acknowledge, until the core runs again.
+#. The core runs again from E3 after ``core_rst_n`` rises. It loads for a waiting request at E3 and
+   acknowledges at E4, and the ring copies that snapshot at the third or fourth ring edge after the rise,
+   which is F + 1 or F + 2. If no request was waiting, the first copy comes in a later round, at F + 6 at the
+   latest, because a round takes six ring cycles and a copy that falls due at F clears. Reads between F and
+   that copy return status 0 and data 0, which are the core's values after a reset.
 
 A reset that the ring misses leaves CORE_STATE bit 0 at 0 and the copies as they are. The core keeps
 ``snap_data``, ``request_seen`` and ``snap_ack`` through it and runs again from E3 after ``core_rst_n`` rises.
-A copy that is due takes the last snapshot. A request that the core served before the reset is not served
+A copy that falls due takes the last snapshot. A request that the core served before the reset is not served
 again, and one that it had not served is served once the core runs. The first snapshot taken after the reset
 is therefore copied at the latest in the round after the one under way, nine ring edges after ``core_rst_n``
 rises. Reads return the last snapshot with status 0 until then.
 
-A reset that the ring sees for a single ring cycle (F = S + 1) can leave the ring one acknowledge behind. If
-the ring raised its request at S and the core, running again, acknowledged it before S + 1, the ring withdraws
-the request at S + 1 with that acknowledge in the first flop of its synchronizer. At S + 2 it no longer sees
-the reset and ``snap_ack_sync`` still reads 0, so it raises a new request, and the old acknowledge reaches
-``snap_ack_sync`` at the same edge. At S + 3 the ring copies on it. The core loaded for the new request more
-than 5 ns before, so this copy is whole, but from then on the ring pairs each request with the acknowledge of
-the one before, and a round takes two ring cycles. A later core reset that the ring misses can then hold the
-core's load back until just before a ring edge at which the ring copies on the old acknowledge, and that copy
-can be mixed. A core reset that the ring sees for three ring cycles or more, or a ring reset, ends this state.
-The fault is open (Scheat-ILX Design Review, row J10).
+The first copy after F can also be the last snapshot from before the reset. That happens when the core loaded
+it before E3 of the reset's fall, and the ring first samples its acknowledge at F - 1 and copies on it at
+F + 1. A running core loads two to three core cycles after the ring raises a request. A reset that takes hold
+after that load has therefore fallen after the request rose, and the ring samples it at the next ring edge at
+the earliest. For a single reset F then comes no earlier than the edge at which the copy of that load falls
+due, and that copy clears. The case needs a load that a core reset has held back from its request, followed
+within a few nanoseconds by a second core reset that the ring sees for one or two ring cycles. The copy is
+whole, because it comes more than two ring cycles after the load, and it answers with status 0. The next copy,
+six ring edges later, takes a snapshot from after the reset.
+
+The simulated figures come from two sweeps of the handshake's RTL alone (``status_snapshot``, ``ring_node``,
+both reset synchronizers and the ``sync_2ff`` of the handshake and of the core's reset) at the nominal clocks.
+They are not among the committed tests. The sweep of single resets placed 12,800 core resets of 1.9 to
+29.5 ns at 64 points over two ring cycles, once with and once without a long core reset before each of them.
+The sweep of reset pairs placed 9,216 pairs of short core resets, 0.3 to 2.8 ns apart, over a whole snapshot
+round. Neither sweep moves the two clocks against each other, so the core's edges fall at only two phases of
+the ring clock (Scheat-ILX Design Review, row J5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Result
+     - Single resets, without and with the long reset
+     - Reset pairs
+   * - Resets, or pairs, that the ring sees
+     - 10,926 and 10,939
+     - 8,670
+   * - Of those, CORE_STATE bit 0 falls at the second edge after the rise
+     - 8,737 and 8,732
+     - not counted
+   * - Of those, CORE_STATE bit 0 falls at the third edge after the rise
+     - 2,189 and 2,207
+     - not counted
+   * - First copy after CORE_STATE bit 0 falls
+     - first to sixth edge
+     - not counted
+   * - First copy of a snapshot taken after the last rise
+     - third to ninth edge
+     - third to ninth edge
+   * - First copy after CORE_STATE bit 0 falls that takes a snapshot from before the reset
+     - 0
+     - 47, all at F + 1, with the pair 2.3 or 2.8 ns apart
+   * - Copies that follow the acknowledge of an earlier request
+     - 0
+     - 0
+   * - Shortest time from a load to the copy that takes it
+     - 16.94 ns
+     - 16.96 ns
+   * - Loads while the core is in reset
+     - 0
+     - not counted
+   * - Longest pulse that the ring missed
+     - 6.85 and 6.65 ns
+     - not counted
 
 Ring Reset and Power-Up
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -715,11 +770,10 @@ Resets). The ring's reset holds its request low, and three core edges after the 
 Any acknowledge that the core raises on an unknown request before the ring's reset acts falls again while the
 ring is still in reset, so the ring never acts on it. If ``core_rst_n`` rises first, the core runs with the
 request low and loads on the ring's first request once the ring runs. If ``ring_rst_n`` rises first, the ring
-can raise its request for up to two ring cycles after its own reset ends, because its watch of the core's
-reset is reset with it. A core in reset neither loads nor sets ``request_seen`` for that request, so it does
-not acknowledge it. The ring then sees the core in reset and holds the request low until CORE_STATE bit 0
-falls. In either order the first copy follows the first load, and reads return data 0 until then, with status
-1 while CORE_STATE bit 0 is 1.
+raises its request at E3 after the rise. A core in reset neither loads nor sets ``request_seen`` for that
+request, so the request waits without an acknowledge until the core runs, and the core then loads for it. In
+either order the first copy follows the first load, and reads return data 0 until then, with status 1 while
+CORE_STATE bit 0 is 1.
 
 Checks
 ~~~~~~
@@ -730,19 +784,20 @@ acknowledge until the core sees the request low, the register keeps its value an
 snapshot-first-load`` proves that the ring copies only a register that the core has loaded. ``make
 snapshot-reset`` runs the bench's reset sweep, with core resets placed over a whole snapshot round, short ones
 at several ring phases, ring resets and power-up. A simulation cannot show a mixed copy, so only a proof can
-exclude a load that meets a copy. The rule concerns the core's side alone, and the case of Scheat-ILX Design
-Review, row J10, keeps it, so that proof also needs the property of row J4, that every copy follows an
-acknowledge of the request that it answers. Each check has a damaged case that must fail. ``make
+exclude a load that meets a copy. The rule concerns the core's side alone. A ring that paired a request with
+the acknowledge of an earlier one would keep the rule and still let a load meet a copy, as in Scheat-ILX
+Design Review, row J10, so the proof also checks the property of row J4, that every copy follows an
+acknowledge of its own request. Each check has a damaged case that must fail. ``make
 snapshot-proof-damaged`` runs the proof on revision A, and ``make snapshot-reset-damaged`` sweeps the short
 resets on A1 with ``request_seen`` cleared by the reset again. Their results are listed in the same document,
-rows H3, J1, J2, J4 and J5.
+rows H3, J1, J2, J4, J5 and J10.
 
-Revision A, ECO 1, B0 and B1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Revisions Without the Fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These revisions keep revision A's handshake. The core's reset clears ``snap_data``, ``request_seen``,
-``snap_ack`` and the request's synchronizer at E3, the register's gate is open in reset, and the ring's
-request does not follow the core's reset. When ``core_rst_n`` falls after the ring edge R at which
+Revision A, ECO 1, ECO 2, B0 and B1 keep revision A's handshake, whose ring side A1 and B2 share. The core's
+reset clears ``snap_data``, ``request_seen``, ``snap_ack`` and the request's synchronizer at E3, and the
+register's gate is open in reset. When ``core_rst_n`` falls after the ring edge R at which
 ``snap_ack_sync`` rises with the request high, and E3 comes before R + 1, the ring copies the cleared register
 at R + 1, before it sees the reset, and a read taken there returns status 0 and data 0. On silicon E3 can meet
 R + 1, and the copy can then take the last snapshot with some of its set bits cleared. A reset that the ring
@@ -1226,7 +1281,7 @@ The Cut
    * - Net
      - Revision A and B0
      - A1 and B2
-   * - Enable of the clock gate of ``snap_data``
+   * - Enable root of the clock gate of ``snap_data``
      - ``request_rise`` or the core's reset
      - ``rst_n`` & ``snap_req_sync`` & ~``request_seen``
    * - Data input of ``request_seen``
@@ -1238,11 +1293,9 @@ The Cut
    * - Data inputs of the two flops of ``u_sync_snap_req``
      - 0 in the core's reset, else ``snap_req`` and the first flop
      - ``snap_req`` and the first flop, also in reset
-   * - Next state of ``snap_req`` in the ring node
-     - 0 in the ring's reset, else the handshake
-     - also 0 while the ring sees the core in reset
 
-These six nets are the cut of the change. The data inputs of ``snap_data`` keep their reset terms, one for
+These five nets are the cut of the change. ECO 4 changes only a comment in the ring node, so nothing in the
+ring is cut. The data inputs of ``snap_data`` keep their reset terms, one for
 each of the 696 bits (700 in the B stepping). The gate is shut whenever ``rst_n`` is 0, so each term passes
 ``snap_status`` unchanged at every load, and the register's next state is that of the patched RTL. Cutting
 those terms instead would tie an input of each of about 700 cells to a constant. The only constants in B0 are
@@ -1257,7 +1310,7 @@ A1 is a functional ECO on revision A's routed database, under the frozen rules o
 clock tree, macros, pins, power grid and outline stay as they are, and at most 400 existing cells move. The fix
 adds no flop, so no clock-gate leaf gains a sink and the scan chains are unchanged. Revision A has no spare
 cells, so the ECO stage places new cells beside the cut and reroutes only the nets that it touches. It
-patches the six nets of the cut, where ECO 1 and ECO 2 copied the whole fan-in cone of each changed register.
+patches the five nets of the cut, where ECO 1 and ECO 2 copied the whole fan-in cone of each changed register.
 It then restores hold as section Hold Margin of the ECO Revisions describes, and the routed netlist is proved
 equivalent to revision A's sources with ECO 4.
 
