@@ -396,28 +396,31 @@ Requests That Meet
    * - a read of an RO (core) register and a refresh of the same copy
      - The order is free. The read returns the whole old value or the whole new value.
    * - a read of an RO (core) register around a core reset
-     - In A1 and B2 a core reset of any length leaves the snapshot as it is. A read taken before the ring sees
-       the reset returns the last snapshot with status 0, and a read taken while CORE_STATE bit 0 is 1 returns
-       status 1 and data 0. The copies are cleared while the ring sees the reset, so from the fall of
-       CORE_STATE bit 0 until the first snapshot after the reset arrives, reads return status 0 and data 0,
-       which are the core's values after a reset. A core reset that the ring misses leaves CORE_STATE bit 0 at
-       0, and reads return the last snapshot with status 0 until the first snapshot taken after the reset
-       arrives. Scheat-ILX Specification, section Core Reset, gives the ring edges of both cases. A fault of
-       A1 and B2 is still open (Scheat-ILX Design Review, row J10). After a core reset that the ring sees for a
-       single ring cycle, a later core reset that the ring misses can give the erratum's mixed answer below,
-       and the workaround covers it in A1 and B2 too.
+     - In A1 and B2 a core reset of any length, long or short, seen by the ring or not, leaves the snapshot as
+       it is. Every answer is a whole snapshot that the core took while it ran with status 0, status 1 with
+       data 0, or the cleared copy with status 0 and data 0.
 
-       Revision A, ECO 1, B0 and B1 carry a fault, which stands as an erratum. Their core reset clears the
-       snapshot register at E3 after ``core_rst_n`` falls. When ``core_rst_n`` falls after the ring edge at
-       which the synchronized snapshot acknowledge rises, and E3 comes before the next ring edge, the ring
+       A read taken before the ring sees the reset returns the last snapshot with status 0, and a read taken
+       while CORE_STATE bit 0 is 1 returns status 1 and data 0. The copies are cleared while the ring sees the
+       reset, so after CORE_STATE bit 0 falls, reads return status 0 and data 0 until the first copy arrives.
+       That copy is normally the first snapshot taken after the reset. It can instead be the last snapshot
+       from before the reset, with status 0, when two core resets follow each other within a few nanoseconds
+       and the ring sees the second for one or two ring cycles. The next copy then brings the first snapshot
+       taken after the reset. A core reset that the ring misses leaves CORE_STATE bit 0 at 0, and reads return
+       the last snapshot with status 0 until the first snapshot taken after the reset arrives. Scheat-ILX
+       Specification, section Core Reset, gives the ring edges of each case.
+
+       Revision A, ECO 1, ECO 2, B0 and B1 carry a fault, which stands as an erratum. Their core reset clears
+       the snapshot register at E3 after ``core_rst_n`` falls. When ``core_rst_n`` falls after the ring edge
+       at which the synchronized snapshot acknowledge rises, and E3 comes before the next ring edge, the ring
        copies the cleared register at that next edge, before it sees the reset. A read sampled at that edge,
        the last before CORE_STATE bit 0 rises, then returns status 0 and data 0 for any RO (core) register.
        On silicon E3 can also meet that edge, and the read can then return the last snapshot with some of its
        set bits cleared, a wrong value with status 0. A short core reset that the ring misses can give the same
        answers while CORE_STATE bit 0 stays 0. Otherwise these revisions answer as A1 and B2 do.
 
-       The workaround in revision A, ECO 1, B0 and B1 is to read CORE_STATE at the same copy in each of the
-       two frame slots after every read of an RO (core) register. Take the answer only if both CORE_STATE
+       The workaround in revision A, ECO 1, ECO 2, B0 and B1 is to read CORE_STATE at the same copy in each of
+       the two frame slots after every read of an RO (core) register. Take the answer only if both CORE_STATE
        reads return bits 1:0 at 0. Otherwise discard it and read the register again in the same way. A core
        reset that the ring sees sets bit 0 by the first of the two slots. Every core reset, seen or missed,
        raises the core's reload flag at the edge that clears the register, and bit 1 shows the flag in the
