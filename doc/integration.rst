@@ -328,13 +328,16 @@ too short for the ring to see, and a core reset during a reload leads to a whole
 that ends with COMMIT bit 2 set (aborted) may or may not have been applied, and the committed copies do not
 hold it, so commit it again once the reload is done.
 
-In revision A, ECO 1, B0 and B1 a read of an RO (core) register around a core reset can be wrong (section
-Errata). If the chip can reset the core while software reads these registers, follow each such read with two
-reads of CORE_STATE from the same copy, in the next two frame slots. Take the answer only when both show bits
-1:0 at 0, and otherwise discard it and read the register again in the same way. Once the reload after the
-reset has ended, the value read is the core's value after the reset, because a core reset clears the
-counters. Scheat-ILX Interface, section Requests That Meet, gives the reason and what the workaround rests on.
-A1 and B2 need it only until row J10 of Scheat-ILX Design Review is fixed.
+In revision A, ECO 1, ECO 2, B0 and B1 a read of an RO (core) register around a core reset can be wrong
+(section Errata). If the chip can reset the core while software reads these registers, follow each such read
+with two reads of CORE_STATE from the same copy, in the next two frame slots. Take the answer only when both
+show bits 1:0 at 0, and otherwise discard it and read the register again in the same way. Once the reload
+after the reset has ended, the value read is the core's value after the reset, because a core reset clears
+the counters. Scheat-ILX Interface, section Requests That Meet, gives the reason and what the workaround rests on.
+
+A1 and B2 need no workaround, because every answer there is whole. A read soon after a core reset can still
+return a value from before it, as the same section says, so take a counter as the core's value after a reset
+only once the reload after it has ended (CORE_STATE bit 1 back at 0).
 
 A ring reset alone leaves the traffic running, but it returns the committed copies to their defaults. You
 should write the staging registers and commit the lane configuration and all ports again, or a later core
@@ -496,10 +499,8 @@ answers of each revision and the workaround.
 Take B2 for the B stepping and A1 for the A stepping. Both have revision A's outline, pins, clock tree and power
 grid, so they fit the same place on the NPU. B2 has B0's base layers, and A1 differs from revision A only in
 the cells and wires of the fix and of its hold repair. In A1 and B2 a core reset of any length leaves the
-register unchanged, one too short for the ring to see included. If your NPU still carries revision A, ECO 1,
-B0 or B1, apply the workaround of section Resets and Reload. A fault of the fix itself is still open, in which
-two short core resets can give a mixed answer in A1 and B2 (Scheat-ILX Design Review, row J10). Until it is
-fixed, apply the same workaround to them.
+register unchanged, one too short for the ring to see included, and no workaround is needed. If your NPU still
+carries revision A, ECO 1, ECO 2, B0 or B1, apply the workaround of section Resets and Reload.
 
 
 Estimates
@@ -526,7 +527,5 @@ Open Items
   not compared with flat timing, and they carry nominal checks, which a top's ``-cell_delay`` derate does
   not reach.
 * The IR-drop share between the chip and the block is still to be agreed.
-* Revision A, ECO 1, B0 and B1 carry the snapshot fault (section Errata). In those revisions, check reads of
-  RO (core) registers as section Resets and Reload describes.
-* The snapshot fix of A1 and B2 can still give a mixed answer after two short core resets (Scheat-ILX Design
-  Review, row J10). Until the ring's request is changed, check their reads in the same way.
+* Revision A, ECO 1, ECO 2, B0 and B1 carry the snapshot fault (section Errata). In those revisions, check
+  reads of RO (core) registers as section Resets and Reload describes.
