@@ -15,13 +15,12 @@ the specification alone, as rows G1 onward. The plan for release 1.2, the snapsh
 reviewer against the requirements and the design as built at release 1.1, as rows H1 to H4. That reviewer had
 no netlist or routed database, so the count of reset pins behind each reset buffer was not read. The detailed
 text of that fix in the same two sections was then read by one more reviewer with the requirements and that
-text alone, as rows J1 to J9. Row J10 was found afterwards, while the specification was brought to the final
-RTL of the fix, by a simulation of the handshake's RTL alone over short core resets at many phases, which is
-not one of the project's checks, and was then worked through edge by edge. The table keeps every row with the
-run that covers it, and a row whose check has not yet run on the sources of release 1.2 says so. Bench runs
-are named as the testbench names them. At commit d3742fd the bench passes all twelve runs, both protocol
-models pass with ``make model`` (commit eaf7e15), and the floorplan check passes on the frozen outline (``make
-check-floorplan``, commit 01fce47). The layout picture is in the run records.
+text alone, as rows J1 to J9. Row J10 was found afterwards, while the Core Reset figures of the specification
+were derived from the RTL of the fix, and a sweep of the handshake's RTL alone, which is not one of the
+project's checks, showed it. The table keeps every row with the run that covers it, and a row whose check has
+not yet run on the sources of release 1.2 says so. Bench runs are named as the testbench names them. At
+commit d3742fd the bench passes all twelve runs, both protocol models pass with ``make model`` (commit
+eaf7e15), and the floorplan check passes on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -421,11 +420,13 @@ check-floorplan``, commit 01fce47). The layout picture is in the run records.
      - The specification's Core Reset figures were wrong. It had CORE_STATE bit 0 falling about two ring
        edges after ``core_rst_n`` rises, the first copy four or five ring edges after that, and every reset of
        a whole ring cycle seen. The synchronizer of ``core_rst_sync_n`` clears one ring edge later when a ring
-       edge falls between the pin's rise and E2, the request waits for the acknowledge of a withdrawn request
-       to fall, and the bound on a missed reset is set by the delay to E2.
+       edge falls between the pin's rise and E2, the first copy waited for the acknowledge of the request that
+       the ring then withdrew at a core reset to fall, and the bound on a missed reset is set by the delay to
+       E2.
      - minor
      - The figures are derived from the two synchronizers and the handshake of the RTL in Scheat-ILX
-       Specification, section Core Reset.
+       Specification, section Core Reset. They were derived again when the withdrawal was removed (row J10),
+       and that section marks which of them its sweeps of the handshake's RTL also showed.
      - ``make snapshot-reset`` (resets from three core edges to several ring cycles at several ring phases),
        not yet run
    * - J4
@@ -477,20 +478,29 @@ check-floorplan``, commit 01fce47). The layout picture is in the run records.
        judges that netlist.
      - the equivalence proof of B2's routed netlist (part of ``make b2``), not yet run
    * - J10
-     - A core reset of three core edges ends so that no ring edge samples ``core_rst_n`` low and one ring edge
-       samples ``core_rst_sync_n`` low, so CORE_STATE bit 0 is 1 from ring edge S to S + 1 only. The ring raised
-       its request at S, and the core, running again, loads and acknowledges it before S + 1. At S + 1 the ring
-       withdraws the request with the acknowledge in the first flop of its synchronizer, at S + 2 it raises a
-       new request because ``snap_ack_sync`` still reads 0, and at S + 3 it copies on the old acknowledge. From
-       then on each request is paired with the acknowledge of the one before. A later core reset that the ring
-       misses, which holds the core in reset when a request rises and ends just before the next ring edge,
-       makes the core load in the last core cycle before the ring copies, and a read can return a mixed copy
-       with status 0. The core keeps the rule of row H3 throughout, so a proof of that rule alone does not see
-       the case.
+     - In the fix's RTL before commit 869f246 the ring withdrew its request while it saw the core in reset. A
+       core reset of three core edges ends so that no ring edge samples ``core_rst_n`` low and one ring edge
+       samples ``core_rst_sync_n`` low, so CORE_STATE bit 0 is 1 from ring edge S to S + 1 only. The ring
+       raised its request at S, and the core, running again, loads and acknowledges it before S + 1. At S + 1
+       the ring withdraws the request with the acknowledge in the first flop of its synchronizer, at S + 2 it
+       raises a new request because ``snap_ack_sync`` still reads 0, and at S + 3 it copies on the old
+       acknowledge. From then on each request is paired with the acknowledge of the one before. A later core
+       reset that the ring misses, which holds the core in reset when a request rises and ends just before the
+       next ring edge, makes the core load in the last core cycle before the ring copies, and a read can return
+       a mixed copy with status 0. The core keeps the rule of row H3 throughout, so a proof of that rule alone
+       does not see the case. Run on that RTL with a long core reset before each pulse, the sweep of single
+       resets in Scheat-ILX Specification, section Core Reset, left the ring in that state after 1,307 of the
+       10,939 resets that it saw. Without the long resets the state lasted from one reset to the next, and 11
+       copies that a read could return with status 0 came less than one core period after a load.
      - serious
-     - Open. The ring must not raise a request while an acknowledge of a request that it withdrew can still
-       cross, for example by waiting, after it last sees the core in reset, until ``snap_ack_sync`` has been
-       low at two ring edges in a row. Until it is fixed, the workaround of the older revisions also covers A1
-       and B2 (Scheat-ILX Interface, section Requests That Meet).
-     - not covered yet. The proof property of row J4, that every copy follows an acknowledge of the request
-       that it answers, fails on this case.
+     - Fixed in commit 869f246. The ring's request is revision A's four-phase handshake again, which the
+       core's reset does not reach. While the ring sees the core in reset it only clears its copies, and the
+       clear takes priority over a copy. The ring raises a request only after it has seen the acknowledge of
+       the one before fall, so every copy follows the acknowledge of its own request. The first copy after a
+       reset that the ring sees can then be the last snapshot from before it, which Scheat-ILX Interface,
+       section Requests That Meet, now allows.
+     - ``make snapshot-reset`` on A1 and B2 with the ring phases stepped, and the pairing property of ``make
+       snapshot-proof`` (every copy follows an acknowledge of its own request), which must fail on the ring
+       node before 869f246, not yet run. The sweeps of the handshake's RTL in Scheat-ILX Specification,
+       section Core Reset, found no mispaired copy after the fix. On the RTL before 869f246 the sweep of reset
+       pairs counts 25,865 mispaired copies, the nearest 9 ps after a load.
