@@ -20,7 +20,8 @@ were derived from the RTL of the fix, and a sweep of the handshake's RTL alone, 
 project's checks, showed it. The table keeps every row with the run that covers it, and a row whose check has
 not yet run on the sources of release 1.2 says so. Bench runs are named as the testbench names them. At
 commit d3742fd the bench passes all twelve runs, both protocol models pass with ``make model`` (commit
-eaf7e15), and the floorplan check passes on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run records.
+eaf7e15), and the floorplan check passes on the frozen outline (``make check-floorplan``, commit 01fce47).
+The layout picture is in the run records.
 
 .. list-table::
    :header-rows: 1
