@@ -627,7 +627,7 @@ that the reset clears at E4. The enable is 0 in reset whatever the power-up stat
 The core loads only in the cycle after it sees a request rise that it has not served, and it acknowledges only
 after that load. The ring raises a request only once it has seen the acknowledge of the one before fall, so
 every copy follows the acknowledge of its own request. The ring sees that acknowledge two ring edges after it
-rises, so each copy comes more than two ring cycles after the load that it takes. The next load waits until
+rises and copies at the next edge, so each copy comes more than two ring cycles after the load that it takes. The next load waits until
 the core has seen the request low, which the copy itself brings about. No load can therefore meet a copy.
 
 Core Reset
@@ -712,7 +712,7 @@ six ring edges later, takes a snapshot from after the reset.
 The simulated figures come from two sweeps of the handshake's RTL alone (``status_snapshot``, ``ring_node``,
 both reset synchronizers and the ``sync_2ff`` of the handshake and of the core's reset) at the nominal clocks.
 They are not among the committed tests. The sweep of single resets placed 12,800 core resets of 1.9 to
-29.5 ns at 64 points over two ring cycles, once with and once without a long core reset before each of them.
+29.5 ns at 64 points over two ring cycles, once without and once with a long core reset before each of them.
 The sweep of reset pairs placed 9,216 pairs of short core resets, 0.3 to 2.8 ns apart, over a whole snapshot
 round. Neither sweep moves the two clocks against each other, so the core's edges fall at only two phases of
 the ring clock (Scheat-ILX Design Review, row J5).
