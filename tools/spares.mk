@@ -4,10 +4,10 @@
 B0_START := $(BUILD)/eco2/pnr
 B0_PNR := $(BUILD)/b0/pnr
 B0_EQ := $(BUILD)/b0/eq
-HOLD_SCRIPTS := $(sort flow/hold_restore.tcl $(wildcard flow/hold_*.tcl))
 
+# The stamp lists the hold scripts in name order, as it did when B0 was built, so that its content stays the same.
 $(eval $(call content_stamp,b0_spares,$(B0_START)/eco.done $(B0_START)/scan_chains.txt $(PNR_SHARED) flow/spares.tcl \
-  $(HOLD_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT),))
+  $(sort $(HOLD_SCRIPTS)) $(SDC_FUNC) $(SDC_SHIFT),))
 $(eval $(call content_stamp,b0_gds,$(B0_PNR)/spares.done flow/merge_gds.py,))
 $(eval $(call content_stamp,b0_eqcheck_final,$(B0_PNR)/final.v $(BUILD)/eco2/syn/reference_no_scan.v tools/eqcheck.sh,))
 
