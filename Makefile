@@ -22,7 +22,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
-  flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
+  flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mask-layers mask-layers-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
   snapshot-reset eco3 eco3-proof eco3-assign eco3-picture metal-patch-merged \
   $(addprefix signoff-,A eco1 eco2 eco3)
 .DELETE_ON_ERROR:
@@ -278,6 +278,36 @@ macro-places-damaged:
 	  else \
 	    echo "macro-places-damaged: the moved macro was not reported"; exit 1; \
 	  fi
+
+# List the metal and via layers whose shapes a metal-only revision changes against its start
+# Every layer in the list is a mask of the revision, with the count of nets whose shapes changed on it.
+MASK_START ?= $(BUILD)/b0/pnr/final.def
+MASK_FINAL ?= $(BUILD)/eco3/pnr/final.def
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+mask-layers:
+	python3 flow/mask_layers.py --lef $(TECH_LEF) $(MASK_START) $(MASK_FINAL)
+
+# Give the comparison a missing start and a start with one point cut short, where each must fail
+MASK_DAMAGED := $(BUILD)/tests/mask-layers
+
+mask-layers-damaged:
+	@mkdir -p $(MASK_DAMAGED)
+	@test -r $(MASK_START) || { echo "mask-layers-damaged: cannot read $(MASK_START)"; exit 1; }
+	sed -f tests/cases/mask_layers_point.sed $(MASK_START) > $(MASK_DAMAGED)/point.def
+	@test "$$(cmp -l $(MASK_START) $(MASK_DAMAGED)/point.def 2>/dev/null | wc -l)" -gt 0 \
+	  || { echo "mask-layers-damaged: the damage does not apply to $(MASK_START)"; exit 1; }
+	@failed=0; \
+	for start in $(MASK_DAMAGED)/missing.def $(MASK_DAMAGED)/point.def; do \
+	  if python3 flow/mask_layers.py --lef $(TECH_LEF) $$start $(MASK_FINAL) > $(MASK_DAMAGED)/run.log 2>&1; then \
+	    echo "mask-layers-damaged: passed on $$start"; failed=1; \
+	  else \
+	    grep -h "ERROR" $(MASK_DAMAGED)/run.log; \
+	  fi; \
+	done; \
+	rm -f $(MASK_DAMAGED)/point.def; \
+	if [ $$failed -ne 0 ]; then echo "mask-layers-damaged: FAIL"; exit 1; fi; \
+	echo "mask-layers-damaged: failed as expected on both inputs"
 
 # Prove that survivor 107 of the mutants run cannot be seen
 # The mutation drops the flush term of lane 10's buffer read. The controller drives read, flush and mode
