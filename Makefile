@@ -512,6 +512,19 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_layout,$(revision))))
 
 eco1: final
 
+# Routing of the ECO stages
+# With ECO_ROUTING=held a stage routes only the nets whose wires it took off, in a session in which every
+# other wire is held, so that the wires of untouched nets stay as the start had them. The default is the
+# router's own incremental route, with which every released revision was built.
+ECO_ROUTING ?= incremental
+ifeq ($(filter incremental held,$(ECO_ROUTING)),)
+$(error ECO_ROUTING must be incremental or held, not '$(ECO_ROUTING)')
+endif
+HELD_ROUTE := flow/held_stage.tcl flow/held_route.tcl flow/held_route_scratch.tcl flow/splice_nets.py flow/mask_layers.py
+held_route_files = $(if $(filter held,$(ECO_ROUTING)),$(HELD_ROUTE))
+held_route_tag = $(if $(filter held,$(ECO_ROUTING)),ECO_ROUTING=held)
+stage_script = $(if $(filter held,$(ECO_ROUTING)),HELD_STAGE=$(abspath $(1)) $(2) flow/held_stage.tcl,$(2) $(1))
+
 # Metal-only revision B1 on the routed B0
 # The patch rewires spares of B0 to move the high-water threshold, and is proved before it is routed. A build
 # at another threshold goes to its own folder, for example make eco3-proof ECO3_THRESHOLD=56 ECO3_BUILD=build/eco3-56.
