@@ -42,12 +42,27 @@ $(ECO3_BUILD)/pnr/metal.done: $(STAMPS)/$(ECO3_TAG)_route.sha
 	@touch $(ECO3_BUILD)/pnr/.metal.start
 	$(METAL_ENV) METAL_PATCH=$(abspath $(ECO3_BUILD)/pnr/patch.tcl) METAL_ASSIGNMENT=$(abspath $(ECO3_BUILD)/pnr/assignment.tcl) \
 	  METAL_PROVED=$(abspath $(ECO3_BUILD)/pnr/patched.v) \
-	  $(LAYOUT) -exit -no_init -threads $(THREADS) -log $(ECO3_BUILD)/pnr/route.log flow/metal_route.tcl \
+	  $(call stage_script,flow/metal_route.tcl,$(LAYOUT) -exit -no_init -threads $(THREADS) -log $(ECO3_BUILD)/pnr/route.log) \
 	  || { grep -h "Error" $(ECO3_BUILD)/pnr/route.log; exit 1; }
 	@find $(ECO3_BUILD)/pnr -maxdepth 1 -type f -newer $(ECO3_BUILD)/pnr/.metal.start ! -name '*.log' ! -name '*.done' \
 	  | sort | xargs -r sha256sum > $@
 
 $(addprefix $(ECO3_BUILD)/pnr/,final.odb final.v final.def final.spef scan_chains.txt metal_cells.txt): $(ECO3_BUILD)/pnr/metal.done
+
+# Route a patched layout's changed nets with every other wire held
+# HELD_INPUT is the patched DEF or database and HELD_CHANGED lists the nets that its stage changed, one a line.
+HELD_BUILD ?= $(BUILD)/held-route
+
+.PHONY: held-route
+held-route:
+	@test -r "$(HELD_INPUT)" && test -r "$(HELD_CHANGED)" \
+	  || { echo "held-route: HELD_INPUT and HELD_CHANGED must name readable files"; exit 1; }
+	@mkdir -p $(HELD_BUILD)
+	BUILD_DIR=$(abspath $(HELD_BUILD)) HELD_INPUT=$(abspath $(HELD_INPUT)) HELD_CHANGED=$(abspath $(HELD_CHANGED)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  $(LAYOUT) -exit -no_init -threads $(THREADS) -log $(HELD_BUILD)/held_route.log flow/held_route_run.tcl \
+	  || { grep -h "Error" $(HELD_BUILD)/held_route.log; exit 1; }
+	@grep -h "nets routed" $(HELD_BUILD)/held_route.log | tail -1
 
 # Prove the routed netlist
 $(ECO3_BUILD)/eq/final.pass: $(STAMPS)/$(ECO3_TAG)_eqcheck_final.sha
@@ -71,7 +86,8 @@ $(eval $(call content_stamp,$(ECO3_TAG)_wire,$(ECO3_BUILD)/pnr/patch.tcl $(METAL
 $(eval $(call content_stamp,$(ECO3_TAG)_eqcheck_patched,$(ECO3_BUILD)/pnr/patched.v $(ECO3_BUILD)/syn/reference_no_scan.v \
   $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
 $(eval $(call content_stamp,$(ECO3_TAG)_route,$(ECO3_BUILD)/eq/patched.pass $(ECO3_BUILD)/pnr/patched.v $(ECO3_BUILD)/pnr/assignment.tcl \
-  $(ECO3_BUILD)/pnr/patch.tcl $(METAL_START) flow/metal_route.tcl flow/hold_restore.tcl flow/hold_extract.tcl flow/hold_corner.tcl $(METAL_FLOW),))
+  $(ECO3_BUILD)/pnr/patch.tcl $(METAL_START) flow/metal_route.tcl flow/hold_restore.tcl flow/hold_extract.tcl flow/hold_corner.tcl $(METAL_FLOW) \
+  $(held_route_files),$(held_route_tag)))
 $(eval $(call content_stamp,$(ECO3_TAG)_eqcheck_final,$(ECO3_BUILD)/pnr/final.v $(ECO3_BUILD)/syn/reference_no_scan.v \
   $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
 $(eval $(call content_stamp,$(ECO3_TAG)_assign,$(ECO3_BUILD)/assign/sweep.tcl $(METAL_START) flow/metal_assign.tcl $(METAL_FLOW),))
