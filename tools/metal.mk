@@ -93,11 +93,13 @@ $(eval $(call content_stamp,$(ECO3_TAG)_eqcheck_final,$(ECO3_BUILD)/pnr/final.v 
 $(eval $(call content_stamp,$(ECO3_TAG)_assign,$(ECO3_BUILD)/assign/sweep.tcl $(METAL_START) flow/metal_assign.tcl $(METAL_FLOW),))
 
 # Run the metal-only route on damaged inputs, which must stop it
-# One case gives a proved netlist with one pin on another net, the other turns an unused spare flop into
-# another Vt after the start's cells are recorded.
+# The replay case gives a proved netlist with one pin on another net. Each other case adds a script of
+# tests/cases to the assignment, which damages the layout after the start's cells are recorded or just
+# before one of the stage's checks, and names the message with which the stage must stop.
 ECO3_DAMAGED := $(ECO3_BUILD)-damaged
-.PHONY: eco3-damaged eco3-replay-damaged eco3-cells-damaged
-eco3-damaged: eco3-replay-damaged eco3-cells-damaged
+METAL_DAMAGED_CASES := cells routing placement supplies macros
+.PHONY: eco3-damaged eco3-replay-damaged $(foreach case,$(METAL_DAMAGED_CASES),eco3-$(case)-damaged)
+eco3-damaged: eco3-replay-damaged $(foreach case,$(METAL_DAMAGED_CASES),eco3-$(case)-damaged)
 
 define metal_route_damaged
 @mkdir -p $(ECO3_DAMAGED)/$(1)
@@ -109,7 +111,8 @@ define metal_route_damaged
   echo "eco3-$(1)-damaged: the stage passed on a damaged input"; exit 1; \
 fi
 @grep -q "$(4)" $(ECO3_DAMAGED)/$(1)/route.log \
-  || { grep -h "Error" $(ECO3_DAMAGED)/$(1)/route.log | head -3; echo "eco3-$(1)-damaged: stopped without the expected error"; exit 1; }
+  || { grep -h "Error\|ERROR" $(ECO3_DAMAGED)/$(1)/route.log | head -3; echo "eco3-$(1)-damaged: stopped without the expected error"; exit 1; }
+@grep -h "Damaged input" $(ECO3_DAMAGED)/$(1)/route.log | head -1 | cut -c1-200
 @grep -h "$(4)" $(ECO3_DAMAGED)/$(1)/route.log | head -1 | cut -c1-200
 @echo "eco3-$(1)-damaged: stopped as expected"
 endef
@@ -121,7 +124,15 @@ eco3-replay-damaged: $(ECO3_BUILD)/eq/patched.pass
 	  || { echo "eco3-replay-damaged: the damage does not apply to $(ECO3_BUILD)/pnr/patched.v"; exit 1; }
 	$(call metal_route_damaged,replay,$(ECO3_BUILD)/pnr/assignment.tcl,$(ECO3_DAMAGED)/replay/proved.v,the replayed patch differs)
 
-eco3-cells-damaged: $(ECO3_BUILD)/eq/patched.pass
-	@mkdir -p $(ECO3_DAMAGED)/cells
-	cat $(ECO3_BUILD)/pnr/assignment.tcl tools/metal_damaged_cells.tcl > $(ECO3_DAMAGED)/cells/assignment.tcl
-	$(call metal_route_damaged,cells,$(ECO3_DAMAGED)/cells/assignment.tcl,$(ECO3_BUILD)/pnr/patched.v,the metal-only stage changed cells)
+define metal_case_damaged
+eco3-$(1)-damaged: $(ECO3_BUILD)/eq/patched.pass
+	@mkdir -p $(ECO3_DAMAGED)/$(1)
+	cat $(ECO3_BUILD)/pnr/assignment.tcl $(2) > $(ECO3_DAMAGED)/$(1)/assignment.tcl
+	$$(call metal_route_damaged,$(1),$(ECO3_DAMAGED)/$(1)/assignment.tcl,$(ECO3_BUILD)/pnr/patched.v,$(3))
+endef
+
+$(eval $(call metal_case_damaged,cells,tests/cases/metal_cells_swapped.tcl,the metal-only stage changed cells))
+$(eval $(call metal_case_damaged,routing,tests/cases/metal_route_short.tcl,metal_route left [1-9][0-9]* rule violations))
+$(eval $(call metal_case_damaged,placement,tests/cases/metal_placement_off_site.tcl,DPL-0033. detailed placement checks failed))
+$(eval $(call metal_case_damaged,supplies,tests/cases/metal_supply_open.tcl,[1-9][0-9]* supply pins are not on VDD or VSS))
+$(eval $(call metal_case_damaged,macros,tests/cases/metal_macro_unfixed.tcl,macro placement faults: .*is PLACED. not FIXED))

@@ -41,4 +41,22 @@ b0-picture: $(B0_PNR)/spares.done
 	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(B0_PNR)/final.def $(addprefix --lef ,$(CELL_LEF)) \
 	  --cells $(B0_PNR)/spare_cells.txt --out $(BUILD)/b0/pictures/final.png
 
-.PHONY: b0 b0-picture
+# Run the spare stage with one start cell resized, one moved and one removed, where it must stop
+B0_DAMAGED := $(BUILD)/b0-damaged
+B0_DAMAGED_STOP := the stage changed 1 placed, 1 sized and 1 removed start cells
+
+b0-damaged: $(B0_START)/eco.done
+	@mkdir -p $(B0_DAMAGED)
+	@rm -f $(B0_DAMAGED)/spares.log
+	@echo "layout: spare stage on the damaged start cells case"
+	@if BUILD_DIR=$(abspath $(B0_DAMAGED)) START_DIR=$(abspath $(B0_START)) SDC_FUNC=$(abspath $(SDC_FUNC)) \
+	  SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SPARES_SCRIPT=$(abspath flow/spares.tcl) \
+	  $(LAYOUT) -exit -no_init -threads $(THREADS) -log $(B0_DAMAGED)/spares.log tests/cases/spares_changed_cells.tcl > /dev/null 2>&1; then \
+	  echo "b0-damaged: the stage passed with changed start cells"; exit 1; \
+	fi
+	@grep -q "$(B0_DAMAGED_STOP)" $(B0_DAMAGED)/spares.log \
+	  || { grep -h "Error\|ERROR" $(B0_DAMAGED)/spares.log | head -3; echo "b0-damaged: stopped without the expected error"; exit 1; }
+	@grep -h "Damaged input\|$(B0_DAMAGED_STOP)" $(B0_DAMAGED)/spares.log | head -2 | cut -c1-200
+	@echo "b0-damaged: stopped as expected"
+
+.PHONY: b0 b0-picture b0-damaged
