@@ -22,7 +22,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
-  flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mask-layers mask-layers-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
+  flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mask-layers mask-layers-damaged mask-layers-stage-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
   snapshot-reset eco3 eco3-proof eco3-assign eco3-picture metal-patch-merged \
   $(addprefix signoff-,A eco1 eco2 eco3)
 .DELETE_ON_ERROR:
@@ -281,12 +281,14 @@ macro-places-damaged:
 
 # List the metal and via layers whose shapes a metal-only revision changes against its start
 # Every layer in the list is a mask of the revision, with the count of nets whose shapes changed on it.
+# MASK_STAGE_NETS can name the nets that the stage took the wires off, and a changed net outside it fails.
 MASK_START ?= $(BUILD)/b0/pnr/final.def
 MASK_FINAL ?= $(BUILD)/eco3/pnr/final.def
+MASK_STAGE_NETS ?=
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 mask-layers:
-	python3 flow/mask_layers.py --lef $(TECH_LEF) $(MASK_START) $(MASK_FINAL)
+	python3 flow/mask_layers.py --lef $(TECH_LEF) $(if $(MASK_STAGE_NETS),--stage-nets $(MASK_STAGE_NETS)) $(MASK_START) $(MASK_FINAL)
 
 # Give the comparison a missing start and a start with one point cut short, where each must fail
 MASK_DAMAGED := $(BUILD)/tests/mask-layers
@@ -308,6 +310,23 @@ mask-layers-damaged:
 	rm -f $(MASK_DAMAGED)/point.def; \
 	if [ $$failed -ne 0 ]; then echo "mask-layers-damaged: FAIL"; exit 1; fi; \
 	echo "mask-layers-damaged: failed as expected on both inputs"
+
+# Give the comparison a list of the stage's nets that lacks one changed net, where it must fail
+mask-layers-stage-damaged:
+	@mkdir -p $(MASK_DAMAGED)
+	python3 flow/mask_layers.py --lef $(TECH_LEF) --nets $(MASK_DAMAGED)/changed.txt $(MASK_START) $(MASK_FINAL) \
+	  > $(MASK_DAMAGED)/changed.log 2>&1 || { tail -3 $(MASK_DAMAGED)/changed.log; exit 1; }
+	@test -s $(MASK_DAMAGED)/changed.txt || { echo "mask-layers-stage-damaged: $(MASK_FINAL) changes no net"; exit 1; }
+	tail -n +2 $(MASK_DAMAGED)/changed.txt > $(MASK_DAMAGED)/stage_nets.txt
+	@missing=$$(head -1 $(MASK_DAMAGED)/changed.txt); \
+	if python3 flow/mask_layers.py --lef $(TECH_LEF) --stage-nets $(MASK_DAMAGED)/stage_nets.txt $(MASK_START) $(MASK_FINAL) \
+	  > $(MASK_DAMAGED)/stage.log 2>&1; then \
+	  echo "mask-layers-stage-damaged: FAIL, passed with $$missing left out of the stage's nets"; exit 1; \
+	fi; \
+	grep -h "ERROR" $(MASK_DAMAGED)/stage.log; \
+	grep -qF "ERROR 1 nets changed that the stage did not route: $$missing" $(MASK_DAMAGED)/stage.log \
+	  || { echo "mask-layers-stage-damaged: FAIL, stopped without naming $$missing"; exit 1; }; \
+	echo "mask-layers-stage-damaged: failed as expected on $$missing"
 
 # Prove that survivor 107 of the mutants run cannot be seen
 # The mutation drops the flush term of lane 10's buffer read. The controller drives read, flush and mode

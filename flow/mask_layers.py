@@ -260,10 +260,20 @@ def main():
     parser.add_argument("final", help="DEF of the metal-only revision")
     parser.add_argument("--lef", required=True, help="technology LEF, for the layers of its vias")
     parser.add_argument("--nets", help="file to take the names of the changed nets")
+    parser.add_argument("--stage-nets", help="nets whose wires the stage took off or routed, one a line; "
+                        "a changed net outside this list fails the comparison")
     arguments = parser.parse_args()
 
-    # Read both layouts
+    # Read both layouts and the stage's nets
+    stage_nets = None
     try:
+        if arguments.stage_nets:
+            try:
+                with open(arguments.stage_nets, encoding="ascii") as handle:
+                    stage_nets = {line.split()[0] for line in handle if line.strip()}
+            except OSError as error:
+                raise DefError(f"{arguments.stage_nets}: cannot read ({error.strerror})")
+            print(f"mask-layers: {len(stage_nets)} nets taken off or routed by the stage in {arguments.stage_nets}")
         tech_vias = read_tech_vias(arguments.lef)
         print(f"mask-layers: reading {arguments.start}", flush=True)
         start = read_layout(arguments.start, tech_vias)
@@ -311,6 +321,18 @@ def main():
     print(f"mask-layers: unchanged layers with shapes: {' '.join(unchanged) if unchanged else 'none'}")
     listed = " ".join(sorted(changed, key=layer_order)) if changed else "none"
     print(f"mask-layers: {len(changed)} layers changed: {listed}")
+
+    # Hold the changed nets to the stage's own list
+    if stage_nets is not None:
+        same = sorted(stage_nets - nets_changed)
+        if same:
+            print(f"mask-layers: {len(same)} of the stage's nets have the start's shapes: {' '.join(same[:20])}")
+        outside = sorted(nets_changed - stage_nets)
+        if outside:
+            print(f"mask-layers: ERROR {len(outside)} nets changed that the stage did not route: {' '.join(outside[:20])}")
+            print("mask-layers: FAIL, wires outside the stage's nets changed")
+            return 1
+        print(f"mask-layers: PASS, every one of the {len(nets_changed)} changed nets is one of the stage's")
     return 0
 
 
