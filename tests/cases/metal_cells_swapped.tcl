@@ -1,4 +1,4 @@
-# Damaged input of the metal-only stage
+# Damaged cells of the metal-only stage
 
 # Swap the places of two unused spares of one group and master
 # Their pins sit on the same tie net, so the layout stays legal and routed, and only the compare can see it.
