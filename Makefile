@@ -23,7 +23,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
   flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mask-layers mask-layers-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
-  snapshot-reset eco3 eco3-proof eco3-assign eco3-picture metal-patch-merged \
+  snapshot-reset eco3 eco3-proof eco3-assign eco3-picture metal-patch-merged a1 a1-picture \
   $(addprefix signoff-,A eco1 eco2 eco3)
 .DELETE_ON_ERROR:
 
@@ -524,6 +524,35 @@ HELD_ROUTE := flow/held_stage.tcl flow/held_route.tcl flow/held_route_scratch.tc
 held_route_files = $(if $(filter held,$(ECO_ROUTING)),$(HELD_ROUTE))
 held_route_tag = $(if $(filter held,$(ECO_ROUTING)),ECO_ROUTING=held)
 stage_script = $(if $(filter held,$(ECO_ROUTING)),HELD_STAGE=$(abspath $(1)) $(2) flow/held_stage.tcl,$(2) $(1))
+
+# Revision A1, the snapshot fix on revision A's routed database
+# The patch re-drives the smallest cut that a proof accepts and adds no flop. A1 keeps the wires of every net
+# that its stage does not route, so its stage takes the held route unless A1_ROUTING is incremental.
+A1_ROUTING ?= held
+ifeq ($(filter incremental held,$(A1_ROUTING)),)
+$(error A1_ROUTING must be incremental or held, not '$(A1_ROUTING)')
+endif
+
+$(call eco_rtl,a1): $(BUILD)/a1/src/design.json ;
+
+include tools/fix.mk
+
+$(eval $(call content_stamp,a1_gds,$(BUILD)/a1/pnr/fix.done flow/merge_gds.py,))
+
+$(BUILD)/a1/pnr/final.gds: $(STAMPS)/a1_gds.sha
+	@echo "layout: GDS of the routed a1"
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(BUILD)/a1/pnr/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
+	  --top scheat_ilx --out $@ > $(BUILD)/a1/pnr/merge_gds.log 2>&1 || { tail -20 $(BUILD)/a1/pnr/merge_gds.log; exit 1; }
+
+a1: $(BUILD)/a1/pnr/final.gds $(BUILD)/a1/pnr/placed.def $(BUILD)/a1/eq/final.pass
+
+# Mark the cells that the stage added or moved
+a1-picture: $(BUILD)/a1/pnr/fix.done
+	@mkdir -p $(BUILD)/a1/pictures
+	cut -d' ' -f1 $(BUILD)/a1/pnr/eco_cells.txt $(BUILD)/a1/pnr/eco_moved.txt | sort -u > $(BUILD)/a1/pictures/marked.txt
+	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(BUILD)/a1/pnr/final.def $(addprefix --lef ,$(CELL_LEF)) \
+	  --cells $(BUILD)/a1/pictures/marked.txt --out $(BUILD)/a1/pictures/final.png
 
 # Metal-only revision B1 on the routed B0
 # The patch rewires spares of B0 to move the high-water threshold, and is proved before it is routed. A build
