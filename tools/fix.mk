@@ -84,11 +84,12 @@ $(A1_BUILD)/eq/final.pass: $(STAMPS)/a1_eqcheck_final.sha $(A1_HINTS)/ladder.txt
 	tools/eqcheck.sh $(A1_BUILD)/eq/final $(A1_BUILD)/syn/reference_no_scan.v $(A1_BUILD)/pnr/final.v $(A1_HINTS) scan
 	@touch $@
 
-# Run the patch generator on a start netlist whose acknowledge flop runs on the ring clock
-# The generator compares next states alone, so only the proof can refuse every cut of this start.
+# Run the patch generator on a start netlist whose ring_tx_valid flop runs on the core clock
+# The generator compares next states alone, so only the proof can refuse every cut of this start, and it
+# must refuse each with a difference.
 a1-patch-damaged: $(A1_BUILD)/syn/reference_no_scan.v $(A1_HINTS)/ladder.txt
 	@mkdir -p $(A1_BUILD)/damaged
-	sed -f tests/cases/fix_ack_ring_clock.sed $(PNR_DIR)/final.v > $(A1_BUILD)/damaged/final.v
+	sed -f tests/cases/fix_output_core_clock.sed $(PNR_DIR)/final.v > $(A1_BUILD)/damaged/final.v
 	@test "$$(diff $(PNR_DIR)/final.v $(A1_BUILD)/damaged/final.v | grep -c '^>')" -ge 1 \
 	  || { echo "a1-patch-damaged: the damage does not apply to $(PNR_DIR)/final.v"; exit 1; }
 	@if python3 flow/fix_patch.py --new $(A1_BUILD)/syn/scheat_ilx.v --start $(A1_BUILD)/damaged/final.v \
@@ -99,6 +100,8 @@ a1-patch-damaged: $(A1_BUILD)/syn/reference_no_scan.v $(A1_HINTS)/ladder.txt
 	@grep -q "none of the .* cuts proves" $(A1_BUILD)/damaged/patch.log \
 	  || { tail -5 $(A1_BUILD)/damaged/patch.log; echo "a1-patch-damaged: FAIL, the generator stopped for another reason"; exit 1; }
 	@grep "cut [0-9]*: exit" $(A1_BUILD)/damaged/patch.log
+	@if grep "cut [0-9]*: exit" $(A1_BUILD)/damaged/patch.log | grep -qv "exit 1 after .*NOT-EQUIVALENT"; then \
+	  echo "a1-patch-damaged: FAIL, the proof gave no difference for a cut"; exit 1; fi
 	@echo "a1-patch-damaged: PASS, the proof refused every cut of the damaged start"
 
 $(eval $(call content_stamp,a1_synth,$(A1_RTL) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
