@@ -184,6 +184,15 @@ area.
      - not counted
      - 0
      - 9,416.4, 9,490.4, 9,658.2, 9,658.2 of 22,209
+   * - Revision A1, the snapshot fix on revision A (Revision A1, the Snapshot Fix on the Routed Revision A)
+     - 6465dbf
+     - GDS, routed proof and whole sign-off, every check passed but the missing record row
+     - +50.2 ps
+     - 0
+     - +5.379 ps
+     - not counted, 23 nets rerouted
+     - 0
+     - 9,416.4 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
