@@ -324,6 +324,13 @@ proc held_route::note_taken_off {command operation} {
 }
 trace add execution odb::dbWire_destroy enter held_route::note_taken_off
 
+# Note every net that the stage removes
+# A swept net has no wires left to compare, and counts as changed by the stage.
+proc held_route::note_removed {command operation} {
+  dict set ::held_route::taken_off [[lindex $command 1] getName] 1
+}
+trace add execution odb::dbNet_destroy enter held_route::note_removed
+
 # Write the nets that every held route of the session routed
 proc held_route::write_routed {file} {
   set list [open $file w]
