@@ -184,6 +184,24 @@ area.
      - not counted
      - 0
      - 9,416.4, 9,490.4, 9,658.2, 9,658.2 of 22,209
+   * - B1 with the incremental and the held route (Held Route of the Metal-Only Stage on B1)
+     - 0088087
+     - GDS, sign-off ``--only frozen``, PASS for both; 729 and 209 nets rerouted
+     - +38.1, +33.9 ps (flow's)
+     - 0
+     - +5.518, +5.518 ps (hold tables)
+     - not counted
+     - 0
+     - B0's cells, unchanged
+   * - Damaged inputs of the metal-only and spare stages (Damaged Inputs of the Metal-Only and Spare Stages)
+     - 0088087
+     - six metal-only routes and one spare stage, each stopped with its expected message
+     - not timed
+     - not timed
+     - not timed
+     - not counted
+     - 6 in the routing case, by design
+     - B0's and ECO 2's cells
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
