@@ -2,9 +2,10 @@ Held Route of the Metal-Only Stage on B1
 ========================================
 
 Revision B1 was built twice on 4 threads from the B0 of release 1.1 (routed DEF ``26e61991...``, unchanged),
-once with the router's incremental route (``make eco3``) and once with the held route (``make eco3
-ECO_ROUTING=held``), at commit 0088087. The incremental build gave B1's released DEF again, SHA-256
-``54a617a6...``, so B1 as released keeps its route. The held build gave ``84654238...`` in both of its runs.
+once with the router's incremental route (``make eco3`` at commit c4d7326) and once with the held route
+(``make eco3 ECO_ROUTING=held`` at 0088087). The incremental build gave B1's released DEF again, SHA-256
+``54a617a6...``, so B1 as released keeps its route. The held build gave ``84654238...``, as did a first held
+run at c4d7326 without the stage's list of nets, on whose DEF sign-off's frozen check ran.
 
 Cause
 -----

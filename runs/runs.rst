@@ -185,7 +185,7 @@ area.
      - 0
      - 9,416.4, 9,490.4, 9,658.2, 9,658.2 of 22,209
    * - B1 with the incremental and the held route (Held Route of the Metal-Only Stage on B1)
-     - 0088087
+     - c4d7326 and 0088087
      - GDS, sign-off ``--only frozen``, PASS for both; 729 and 209 nets rerouted
      - +38.1, +33.9 ps (flow's)
      - 0
