@@ -878,8 +878,9 @@ The items and the run are in run record Revision B0.
 Metal-Only Changes, Revision B1
 -------------------------------
 
-A metal-only change keeps every cell, its master, its place and its orientation, and the fill. It changes only
-wires and vias on M2 to M7, because M1 carries only cell pins and rails. Revision B1 is made this way from B0's routed database and moves the high-water
+A metal-only change keeps every cell, its master, its place and its orientation, and the fill. It draws wires
+on M2 to M7 only, because M1 carries only cell pins and rails, but each via from a cell pin (V1) also changes
+the M1 mask through its landing pad. Revision B1 is made this way from B0's routed database and moves the high-water
 threshold from 48 to 40 entries, so that the flag sets at a count of 41 or more. This is a rehearsal of the
 change that the board skew budget will call for. B0 keeps 48. The threshold is the one parameter of the RTL
 patch and of the stage (``ECO3_THRESHOLD``), so the budget's figure, when it comes, is a one-line change.
@@ -936,6 +937,23 @@ You build B1 with ``make eco3``. To build at another threshold up to the proof b
 threshold and a folder of its own, for example ``make eco3-proof ECO3_THRESHOLD=56 ECO3_BUILD=build/eco3-56``.
 ``make eco3-assign`` runs the spare assignment alone for every threshold from 1 to 63 on B0 and leaves the
 database unchanged, and it fails if any threshold cannot be served within 60 um.
+
+Held Route
+~~~~~~~~~~
+
+With ``ECO_ROUTING=held`` every detailed route of the stage (its own route, its repairs and the hold restore)
+routes only the nets that have lost their wires, and every other net keeps its wires exactly. The patched
+layout is written as DEF and routed in a second layout session in which every other net is a special net with
+its shapes, which the router neither moves nor rips up. Where the router finds no access to a pin or leaves a
+violation, the held nets near that place are released and routed too, in up to five rounds, each looking 0.2 um
+farther. The new wires are then read back into the stage's database. The stage lists every net whose wires it
+took off, released nets included, and after its last step compares its DEF with the start's. It stops if a net
+outside its list changed. The default is the router's incremental route, with which B1 was released. On B1 the
+held route changes 209 nets against the incremental route's 729 (run record Held Route of the Metal-Only
+Stage on B1), on the same layers.
+
+You can also route a patched DEF or database with its own list of changed nets in this way, with ``make
+held-route HELD_INPUT=FILE HELD_CHANGED=LIST``.
 
 Hold Margin of the ECO Revisions
 --------------------------------
