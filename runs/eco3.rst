@@ -72,6 +72,22 @@ no cell or fill changed::
    Cells compared with the start: 347064, differences: 0
    Spares used: 36, nets routed again: 146
 
+Mask Layers
+-----------
+
+``make mask-layers`` compared B1's DEF with B0's on a rebuild of B1 whose DEF has the SHA-256 of release 1.1
+(``54a617a6...``, 4 threads, run record Held Route of the Metal-Only Stage on B1). B1 changes 13 layers, M1 to
+M7 and V1 to V6, on 729 nets, which equals sign-off's ``nets_rerouted``. M8, M9, V7, V8 and every base layer
+are as B0 has them::
+
+   mask-layers: components changed 0, pins changed 0
+   mask-layers: 729 nets with changed shapes
+   mask-layers: unchanged layers with shapes: M8 M9 V7 V8
+   mask-layers: 13 layers changed: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+
+M2 to M7 and V2 to V6 carry the routes. V1 joins each wire to its cell pins on M1, and its landing pads change
+the M1 mask, although no M1 wire is drawn.
+
 Timing
 ------
 

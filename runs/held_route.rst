@@ -69,7 +69,8 @@ Mask Layers
 
 Both routes change the same 13 layers, M1 to M7 and V1 to V6, and leave M8, M9, V7 and V8 and every base layer
 as B0 has them. A via counts on its cut layer and on both metal layers that it joins. M1 and V1 change
-because every routed net reaches its cell pins on M1 through a ``VIA12``.
+because every routed net reaches its cell pins on M1 through a ``VIA12``, whose landing pad is an M1
+shape. Neither build draws an M1 wire.
 
 .. list-table:: Nets changed on each layer against B0, ``make mask-layers``
    :header-rows: 1
