@@ -143,5 +143,6 @@ Not Checked
 
 * The tie route stored no congestion markers of its own, and its congestion report holds the 111 markers of an
   earlier global route, so overflow was not counted.
-* The stage's stop on a moved, resized or removed start cell has not been seen to fail.
+* The stage's stop on a moved, resized or removed start cell was not seen to fail in this record's runs. Run
+  record Damaged Inputs of the Metal-Only and Spare Stages shows it stopping on such a case.
 * Sign-off, the DRC and LVS of the GDS and the project's own checks were not run for this record.

@@ -207,8 +207,9 @@ The check was seen to fail on a copy of the start DEF in which lane 5's register
 Not Checked
 -----------
 
-* The stage's comparison of cells and fill with the start has not been seen to fail, because no run changed a
-  cell. The patch generator's refusal of a compare merged with a mask bit is shown by ``make
+* No run of this record changed a cell, so the stage's comparison of cells and fill with the start was not seen
+  to fail here. Run record Damaged Inputs of the Metal-Only and Spare Stages shows it and the stage's routing,
+  placement, supply and macro checks each stopping on a damaged input. The patch generator's refusal of a compare merged with a mask bit is shown by ``make
   metal-patch-merged`` on ``tests/cases/metal_merged_compare.v``.
 * The metal-only route stored no congestion markers of its own, so overflow was not counted.
 * Sign-off, the testbench and gate-level simulation of B1 and the project's own checks were not run for this
