@@ -311,20 +311,21 @@ mask-layers-damaged:
 	if [ $$failed -ne 0 ]; then echo "mask-layers-damaged: FAIL"; exit 1; fi; \
 	echo "mask-layers-damaged: failed as expected on both inputs"
 
-# Give the comparison a list of the stage's nets that lacks one changed net, where it must fail
+# Give the comparison the stage's routed nets less one that changed, where it must fail
 mask-layers-stage-damaged:
+	@test -r "$(MASK_STAGE_NETS)" || { echo "mask-layers-stage-damaged: MASK_STAGE_NETS must name the stage's routed nets"; exit 1; }
 	@mkdir -p $(MASK_DAMAGED)
 	python3 flow/mask_layers.py --lef $(TECH_LEF) --nets $(MASK_DAMAGED)/changed.txt $(MASK_START) $(MASK_FINAL) \
 	  > $(MASK_DAMAGED)/changed.log 2>&1 || { tail -3 $(MASK_DAMAGED)/changed.log; exit 1; }
-	@test -s $(MASK_DAMAGED)/changed.txt || { echo "mask-layers-stage-damaged: $(MASK_FINAL) changes no net"; exit 1; }
-	tail -n +2 $(MASK_DAMAGED)/changed.txt > $(MASK_DAMAGED)/stage_nets.txt
-	@missing=$$(head -1 $(MASK_DAMAGED)/changed.txt); \
+	@missing=$$(grep -Fx -f $(MASK_STAGE_NETS) $(MASK_DAMAGED)/changed.txt | head -1); \
+	test -n "$$missing" || { echo "mask-layers-stage-damaged: no routed net of $(MASK_STAGE_NETS) changed"; exit 1; }; \
+	grep -Fxv "$$missing" $(MASK_STAGE_NETS) > $(MASK_DAMAGED)/stage_nets.txt; \
 	if python3 flow/mask_layers.py --lef $(TECH_LEF) --stage-nets $(MASK_DAMAGED)/stage_nets.txt $(MASK_START) $(MASK_FINAL) \
 	  > $(MASK_DAMAGED)/stage.log 2>&1; then \
 	  echo "mask-layers-stage-damaged: FAIL, passed with $$missing left out of the stage's nets"; exit 1; \
 	fi; \
 	grep -h "ERROR" $(MASK_DAMAGED)/stage.log; \
-	grep -qF "ERROR 1 nets changed that the stage did not route: $$missing" $(MASK_DAMAGED)/stage.log \
+	grep -qF "ERROR 1 nets with wires changed that the stage did not route: $$missing" $(MASK_DAMAGED)/stage.log \
 	  || { echo "mask-layers-stage-damaged: FAIL, stopped without naming $$missing"; exit 1; }; \
 	echo "mask-layers-stage-damaged: failed as expected on $$missing"
 

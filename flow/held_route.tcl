@@ -303,7 +303,6 @@ proc held_route::load_wiring {def names} {
 # of those steps still run, and their guides are not used.
 set ::held_route::routed_nets [dict create]
 set ::held_route::released {}
-set ::held_route::taken_off [dict create]
 rename ::detailed_route ::held_route::router_detailed_route
 proc ::detailed_route {args} {
   set label route[incr ::held_route::calls]
@@ -314,16 +313,6 @@ proc ::detailed_route {args} {
   }
 }
 
-# Note every net whose wires the stage takes off
-# A net that the stage leaves with a single pin, such as a cut net that kept
-# only its driver, loses its wires and is never routed again, so the routed
-# nets alone do not cover every net that the stage changes.
-proc held_route::note_taken_off {command operation} {
-  set net [[lindex $command 1] getNet]
-  dict set ::held_route::taken_off [$net getName] 1
-}
-trace add execution odb::dbWire_destroy enter held_route::note_taken_off
-
 # Write the nets that every held route of the session routed
 proc held_route::write_routed {file} {
   set list [open $file w]
@@ -331,20 +320,4 @@ proc held_route::write_routed {file} {
   close $list
   puts "Held route: [dict size $::held_route::routed_nets] nets routed in [set ::held_route::calls] routes,\
     [llength [lsort -unique $::held_route::released]] of them held nets near a failed place, list in $file"
-}
-
-# Write every net whose wires the stage took off or routed
-# These are the only nets whose shapes may differ from the start.
-proc held_route::write_stage_nets {file} {
-  set nets [dict merge $::held_route::taken_off $::held_route::routed_nets]
-  set unrouted 0
-  foreach name [dict keys $::held_route::taken_off] {
-    if {![dict exists $::held_route::routed_nets $name]} {
-      incr unrouted
-    }
-  }
-  set list [open $file w]
-  puts $list [join [lsort [dict keys $nets]] \n]
-  close $list
-  puts "Held route: [dict size $nets] nets lost their wires in the stage, $unrouted of them not routed again, list in $file"
 }

@@ -3,11 +3,10 @@
 source [file join [file dirname [info script]] held_route.tcl]
 source $::env(HELD_STAGE)
 held_route::write_routed $build_dir/held_routed_nets.txt
-held_route::write_stage_nets $build_dir/stage_nets.txt
 
 # Count the nets whose shapes differ from the start
-# The comparison stops the stage if a net outside its own list changed,
-# which only a held wire that moved can cause.
+# The comparison stops the stage if a net that still has wires changed
+# without being routed, which only a held wire that moved can cause.
 exec python3 [file join [file dirname [info script]] mask_layers.py] --lef $platform_dir/lef/asap7_tech_1x_201209.lef \
-  --nets $build_dir/changed_nets.txt --stage-nets $build_dir/stage_nets.txt \
+  --nets $build_dir/changed_nets.txt --stage-nets $build_dir/held_routed_nets.txt \
   $start_dir/final.def $build_dir/final.def >@ stdout 2>@ stderr

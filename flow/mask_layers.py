@@ -260,8 +260,8 @@ def main():
     parser.add_argument("final", help="DEF of the metal-only revision")
     parser.add_argument("--lef", required=True, help="technology LEF, for the layers of its vias")
     parser.add_argument("--nets", help="file to take the names of the changed nets")
-    parser.add_argument("--stage-nets", help="nets whose wires the stage took off or routed, one a line; "
-                        "a changed net outside this list fails the comparison")
+    parser.add_argument("--stage-nets", help="nets that the stage routed, one a line; a changed net that is "
+                        "outside this list and still has wires fails the comparison")
     arguments = parser.parse_args()
 
     # Read both layouts and the stage's nets
@@ -273,7 +273,7 @@ def main():
                     stage_nets = {line.split()[0] for line in handle if line.strip()}
             except OSError as error:
                 raise DefError(f"{arguments.stage_nets}: cannot read ({error.strerror})")
-            print(f"mask-layers: {len(stage_nets)} nets taken off or routed by the stage in {arguments.stage_nets}")
+            print(f"mask-layers: {len(stage_nets)} nets routed by the stage in {arguments.stage_nets}")
         tech_vias = read_tech_vias(arguments.lef)
         print(f"mask-layers: reading {arguments.start}", flush=True)
         start = read_layout(arguments.start, tech_vias)
@@ -322,17 +322,23 @@ def main():
     listed = " ".join(sorted(changed, key=layer_order)) if changed else "none"
     print(f"mask-layers: {len(changed)} layers changed: {listed}")
 
-    # Hold the changed nets to the stage's own list
+    # Hold the changed nets to the stage's routed nets
+    # A net that the stage left without wires, or removed, needs no route.
     if stage_nets is not None:
+        unwired = sorted(name for name in nets_changed - stage_nets
+                         if not final["nets"].get(name) and not final["specialnets"].get(name))
+        if unwired:
+            print(f"mask-layers: {len(unwired)} nets lost their wires without a new route: {' '.join(unwired[:20])}")
         same = sorted(stage_nets - nets_changed)
         if same:
-            print(f"mask-layers: {len(same)} of the stage's nets have the start's shapes: {' '.join(same[:20])}")
-        outside = sorted(nets_changed - stage_nets)
+            print(f"mask-layers: {len(same)} of the stage's routed nets have the start's shapes: {' '.join(same[:20])}")
+        outside = sorted(nets_changed - stage_nets - set(unwired))
         if outside:
-            print(f"mask-layers: ERROR {len(outside)} nets changed that the stage did not route: {' '.join(outside[:20])}")
-            print("mask-layers: FAIL, wires outside the stage's nets changed")
+            print(f"mask-layers: ERROR {len(outside)} nets with wires changed that the stage did not route: "
+                  f"{' '.join(outside[:20])}")
+            print("mask-layers: FAIL, wires of nets that the stage did not route changed")
             return 1
-        print(f"mask-layers: PASS, every one of the {len(nets_changed)} changed nets is one of the stage's")
+        print(f"mask-layers: PASS, each of the {len(nets_changed)} changed nets was routed by the stage or lost its wires")
     return 0
 
 
