@@ -946,9 +946,9 @@ routes only the nets that have lost their wires, and every other net keeps its w
 layout is written as DEF and routed in a second layout session in which every other net is a special net with
 its shapes, which the router neither moves nor rips up. Where the router finds no access to a pin or leaves a
 violation, the held nets near that place are released and routed too, in up to five rounds, each looking 0.2 um
-farther. The new wires are then read back into the stage's database. The stage lists every net whose wires it
-took off, released nets included, and after its last step compares its DEF with the start's. It stops if a net
-outside its list changed. The default is the router's incremental route, with which B1 was released. On B1 the
+farther. The new wires are then read back into the stage's database. After its last step the stage compares
+its DEF with the start's and stops if a net that still has wires changed without being routed, which only a
+held wire that moved can cause. The default is the router's incremental route, with which B1 was released. On B1 the
 held route changes 209 nets against the incremental route's 729 (run record Held Route of the Metal-Only
 Stage on B1), on the same layers.
 

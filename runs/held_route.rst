@@ -3,9 +3,10 @@ Held Route of the Metal-Only Stage on B1
 
 Revision B1 was built twice on 4 threads from the B0 of release 1.1 (routed DEF ``26e61991...``, unchanged),
 once with the router's incremental route (``make eco3`` at commit c4d7326) and once with the held route
-(``make eco3 ECO_ROUTING=held`` at 0088087). The incremental build gave B1's released DEF again, SHA-256
-``54a617a6...``, so B1 as released keeps its route. The held build gave ``84654238...``, as did a first held
-run at c4d7326 without the stage's list of nets, on whose DEF sign-off's frozen check ran.
+(``make eco3 ECO_ROUTING=held`` at 6926ab2). The incremental build gave B1's released DEF again, SHA-256
+``54a617a6...``, so B1 as released keeps its route. The held build gave ``84654238...``, as did two earlier
+held runs at c4d7326 and 0088087 without the stage's final comparison. Sign-off's frozen check ran on that
+DEF.
 
 Cause
 -----
@@ -28,15 +29,16 @@ and two more rounds released 67 held nets near the places where the router faile
    Held route route1 round 2: 140 nets to route, all other wires held
    Held route route1: 61 held nets near 20 places where the route failed are routed as well: _000245_ _000334_ ...
    Held route route1 round 3: 201 nets to route, all other wires held
-   splice: 201 nets routed, 197 of them with other wiring than the patched DEF, 66298 kept, written to ...
-   Held route: 213 nets lost their wires in the stage, 12 of them not routed again, list in .../stage_nets.txt
+   Held route: 201 nets routed in 1 routes, 67 of them held nets near a failed place, list in .../held_routed_nets.txt
    mask-layers: 209 nets with changed shapes
-   mask-layers: 4 of the stage's nets have the start's shapes: _016482_ _041198_ _041199_ _041256_
-   mask-layers: PASS, every one of the 209 changed nets is one of the stage's
+   mask-layers: 12 nets lost their wires without a new route: eco2_n1028 eco2_n1031 ... eco2_n1068
+   mask-layers: 4 of the stage's routed nets have the start's shapes: _016482_ _041198_ _041199_ _041256_
+   mask-layers: PASS, each of the 209 changed nets was routed by the stage or lost its wires
 
-The stage's own list of 213 nets is the 146 that it touched and the 67 held nets that it released. Four of
-the released nets were routed back onto the wires that they had, so 209 nets changed. Sign-off's frozen
-check counts the same 209, and the difference from the stage's list is those four nets.
+The held route routed the 134 nets and the 67 released ones. Four of the released nets came back on the wires
+that they had, so 197 routed nets changed, and with the 12 cut nets that makes 209. Sign-off's frozen check
+counts the same 209. Against the stage's own figure of 146 nets routed again, the difference is the 67
+released nets less the four named above, and the 12 cut nets are in both.
 
 .. list-table:: Nets changed against B0
    :header-rows: 1
@@ -47,9 +49,9 @@ check counts the same 209, and the difference from the stage's list is those fou
    * - Nets that the stage touched (``nets routed again``)
      - 146
      - 146
-   * - Nets that lost their wires in the stage, held nets released included
-     - not counted
-     - 213
+   * - Held nets released near a failed place and routed, of them with the start's shapes
+     - none
+     - 67, 4
    * - Nets with changed shapes, ``make mask-layers``
      - 729
      - 209
@@ -57,11 +59,16 @@ check counts the same 209, and the difference from the stage's list is those fou
      - 729 (``build/signoff-eco3-incremental``)
      - 209 (``build/signoff-eco3-held``)
 
-The held stage compares its list with the changed nets itself and stops when a net outside the list changed.
-``make mask-layers-stage-damaged`` gives that comparison a list without the first changed net, where it must
-fail::
+After its last step the held stage compares its DEF with B0's and stops when a net that still has wires
+changed without being routed, which only a held wire that moved can cause. The same comparison fails on the
+incremental build, with B1's 146 nets as the routed list::
 
-   mask-layers: ERROR 1 nets changed that the stage did not route: _000063_
+   mask-layers: ERROR 583 nets with wires changed that the stage did not route: _000063_ _000096_ ...
+
+``make mask-layers-stage-damaged MASK_STAGE_NETS=build/eco3/pnr/held_routed_nets.txt`` gives it the held
+build's routed nets less the first one that changed, where it must fail::
+
+   mask-layers: ERROR 1 nets with wires changed that the stage did not route: _000063_
    mask-layers-stage-damaged: failed as expected on _000063_
 
 Mask Layers
@@ -129,7 +136,7 @@ Timing
      - 0
    * - Routing step
      - 612.2 s
-     - 494.7 s
+     - 326.6 to 494.7 s over three runs
 
 With the held route the worst setup path of the flow ends on ``clockgate$_932/ENA`` from lane 1's
 ``st_count[5]``, the enable that the spare inputs on the count nets already slowed in the incremental build.
