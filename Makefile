@@ -141,6 +141,41 @@ own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHA
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
 
+.PHONY: start-databases start-databases-damaged
+
+# Start databases of release 1.2
+# A1 is built on revision A's routed database and B2 on B0's, which ECO 1 and ECO 2 lead to. Each routed DEF
+# must be the one that release 1.1 built, so its hash is checked against that release's record.
+RELEASE_HASHES := signoff/release_1_1.sha256
+START_DEFS := $(PNR_DIR)/final.def $(BUILD)/eco1/pnr/final.def $(BUILD)/eco2/pnr/final.def $(BUILD)/b0/pnr/final.def
+
+# Compare each DEF with its line in a hash file
+# A DEF that is missing, or that has no line in the file, fails like one whose hash differs.
+define check_release_hashes
+@echo "start-databases: $(words $(2)) routed DEFs against $(1)"
+@failed=0; \
+for def in $(2); do \
+  line=$$(grep -E "^[0-9a-f]{64}  $$def$$" $(1)); \
+  if [ -z "$$line" ]; then \
+    echo "$$def: no hash in $(1)"; failed=$$((failed + 1)); \
+  elif ! echo "$$line" | sha256sum --check --strict; then \
+    failed=$$((failed + 1)); \
+  fi; \
+done; \
+if [ $$failed -eq 0 ]; then \
+  echo "start-databases: PASS, every DEF is the one of release 1.1"; \
+else \
+  echo "start-databases: FAIL, $$failed of $(words $(2)) DEFs missing or changed"; exit 1; \
+fi
+endef
+
+start-databases: $(START_DEFS)
+	$(call check_release_hashes,$(RELEASE_HASHES),$(START_DEFS))
+
+# Check the start databases against hashes in which ECO 1's is damaged, where the check must fail
+start-databases-damaged: $(START_DEFS)
+	$(call check_release_hashes,tests/cases/release_1_1_eco1_changed.sha256,$(START_DEFS))
+
 # Run each revision's sign-off and own checks, one revision at a time
 # A revision's target counts its failures into a file and never stops make, so that every check runs. Two
 # whole sign-off runs that start together run out of memory when both build their simulations.
