@@ -5,12 +5,16 @@
 TIMER ?= openroad
 
 # Views of every revision
-# ECO 2's views are those of B0, the B stepping with its spares, and B1's join as eco3.
-HANDOFF_REVISIONS := A eco1 eco2 eco3
+# make views builds those of A1 and B2, which release 1.2 hands over. The released revisions keep their own
+# targets: ECO 2's views are those of B0, the B stepping with its spares, and B1's join as eco3.
+HANDOFF_RELEASE := a1 b2
+HANDOFF_REVISIONS := A eco1 eco2 eco3 $(HANDOFF_RELEASE)
 handoff_layout_A = $(PNR_DIR)
 handoff_layout_eco1 = $(BUILD)/eco1/pnr
 handoff_layout_eco2 = $(BUILD)/b0/pnr
 handoff_layout_eco3 = $(BUILD)/eco3/pnr
+handoff_layout_a1 = $(BUILD)/a1/pnr
+handoff_layout_b2 = $(BUILD)/b2/pnr
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SESSION := flow/setup.tcl tools/hooks.tcl flow/stage_common.tcl
@@ -123,7 +127,7 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
-views: $(addprefix views-,$(HANDOFF_REVISIONS))
+views: $(addprefix views-,$(HANDOFF_RELEASE))
 
 # Run the read-back check on a small block whose abstract lost a pin and a row of height
 # The check must fail there, and so does this target.
