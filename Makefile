@@ -122,26 +122,30 @@ $(foreach revision,eco1 eco2 eco3 a1 b2,$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
-# revision take its routed netlist, DEF, scan chains and RTL. The B stepping is judged as B0, with its spares,
-# and eco3 is the metal-only revision B1 built on B0.
-SIGNOFF_REVISIONS := A eco1 eco2 eco3
+# revision take its routed netlist, DEF, scan chains and RTL. make signoff judges A1 and B2, the revisions of
+# release 1.2. The released revisions keep their targets (signoff-A, signoff-eco1, signoff-eco2 for B0 with its
+# spares, signoff-eco3 for B1), and their verdict stays that of the release that judged them.
+SIGNOFF_REVISIONS := a1 b2
+RELEASED_REVISIONS := A eco1 eco2 eco3
 OWN_CHECKS := scan-sim xcheck targets
 revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
 revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),b0,$(1))/pnr)
-revision_start = $(if $(filter eco1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
+revision_start = $(if $(filter eco1 a1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
 revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
-  $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) snapshot-reset
+  $(if $(filter eco2 b2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) \
+  $(if $(filter $(FIX_REVISIONS),$(1)),snapshot-proof) snapshot-reset
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
   MACRO_START=$(call revision_start,$(1))/final.def MACRO_FINAL=$(call revision_layout,$(1))/final.def \
+  $(if $(filter eco2 b2,$(1)),FLAG_ALIGNER=$(BUILD)/$(1)/src/rtl/port_aligner.sv FLAG_PROOF_DIR=$(BUILD)/tests-$(1)/flag-proof) \
   SNAPSHOT_REVISION=$(1) MUTANT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
 
-.PHONY: start-databases start-databases-damaged
+.PHONY: start-databases start-databases-damaged $(addprefix signoff-,$(SIGNOFF_REVISIONS) $(RELEASED_REVISIONS))
 
 # Start databases of release 1.2
 # A1 is built on revision A's routed database and B2 on B0's, which ECO 1 and ECO 2 lead to. Each routed DEF
@@ -176,10 +180,15 @@ start-databases: $(START_DEFS)
 start-databases-damaged: $(START_DEFS)
 	$(call check_release_hashes,tests/cases/release_1_1_eco1_changed.sha256,$(START_DEFS))
 
-# Run each revision's sign-off and own checks, one revision at a time
-# A revision's target counts its failures into a file and never stops make, so that every check runs. Two
-# whole sign-off runs that start together run out of memory when both build their simulations.
-signoff: views $(PLACED_DEF) $(EQ_DIR)/synth.pass eco1 eco2 b0 eco3
+# Release run
+# The start databases are built and checked first, then A1 and B2 with their views, then each revision's
+# sign-off and own checks, one revision at a time. Each step is a make call of its own, so that even under -j
+# nothing is built on a start database before its check has passed. A revision's target counts its failures
+# into a file and never stops make, so that every check runs. Two whole sign-off runs that start together run
+# out of memory when both build their simulations.
+signoff:
+	@$(MAKE) --no-print-directory start-databases
+	@$(MAKE) --no-print-directory $(SIGNOFF_REVISIONS) $(addprefix views-,$(SIGNOFF_REVISIONS))
 	@rm -f $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS)))
 	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 	@failed=0; \
@@ -575,4 +584,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Sign-off targets of each revision, made once every name that their own checks use is set
-$(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revision))))
+$(foreach revision,$(SIGNOFF_REVISIONS) $(RELEASED_REVISIONS),$(eval $(call signoff_revision,$(revision))))
