@@ -1,3 +1,19 @@
+--- rtl/scheat_ilx.sv
++++ eco4/rtl/scheat_ilx.sv
+@@ -152,9 +152,12 @@
+     .q     (commit_req_sync)
+   );
+ 
++  // Keep the request's synchronizer out of the core reset
++  // A reset value of 0 would look like the request low, and the core would load again after a short reset
++  // while the ring still copies.
+   sync_2ff u_sync_snap_req (
+     .clk   (core_clk),
+-    .rst_n (core_rst_sync_n),
++    .rst_n (1'b1),
+     .d     (snap_req),
+     .q     (snap_req_sync)
+   );
 --- rtl/status_snapshot.sv
 +++ eco4/rtl/status_snapshot.sv
 @@ -12,22 +12,23 @@
