@@ -24,7 +24,7 @@ handoff_env = BUILD_DIR=$(abspath $(call handoff_layout,$(1))) VIEWS_DIR=$(abspa
   SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 .PHONY: views $(addprefix views-,$(HANDOFF_REVISIONS)) $(addprefix check-views-,$(HANDOFF_REVISIONS)) check-views-damaged \
-  check-views-shifted
+  check-views-shifted check-views-fast-slow check-views-run
 
 # Take revision A's routed files from its finishing stage
 # The ECO revisions get theirs from the ECO rules.
@@ -138,3 +138,25 @@ check-views-damaged:
 # Everything else agrees, so the arc comparison alone must fail, and so does this target.
 check-views-shifted:
 	$(call check_views,tests/cases/views_arc_shifted,tests/cases/views_arc_shifted/scheat_ilx.def,$(BUILD)/views/shifted)
+
+# Run the read-back check on a small block whose fast view carries the slow clock-to-output
+# A fast view written in a session with the slow corner loaded as well looks like this. Everything else
+# agrees, so both tools must fail on the order of the corners alone, and this target passes only then.
+FAST_SLOW_CASE := tests/cases/views_fast_slow
+FAST_SLOW_LOGS := $(BUILD)/views/fast-slow
+
+check-views-run:
+	$(call check_views,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_DEF),$(CHECK_VIEWS_LOGS))
+
+check-views-fast-slow:
+	@if $(MAKE) --no-print-directory check-views-run CHECK_VIEWS_DIR=$(FAST_SLOW_CASE) \
+	  CHECK_VIEWS_DEF=$(FAST_SLOW_CASE)/scheat_ilx.def CHECK_VIEWS_LOGS=$(FAST_SLOW_LOGS); then \
+	  echo "check-views-fast-slow: FAIL, the read-back passed a fast view with the slow delays"; exit 1; \
+	fi
+	@for tool in $(TIMER) $(LAYOUT); do \
+	  log=$(FAST_SLOW_LOGS)/$$tool.log; \
+	  grep -q '^check_views: [0-9]* passed, 2 failed$$' $$log \
+	    && test "$$(grep '^check_views: FAIL' $$log | grep -vc 'FAIL  clock to .*, fast ')" = 0 \
+	    || { echo "check-views-fast-slow: FAIL, $$tool did not fail on the corner order alone, see $$log"; exit 1; }; \
+	done
+	@echo "check-views-fast-slow: failed as expected in both tools, on the order of the corners alone"
