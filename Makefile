@@ -134,7 +134,7 @@ revision_start = $(if $(filter eco1 a1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter e
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
 revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
   $(if $(filter eco2 b2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) \
-  $(if $(filter $(FIX_REVISIONS),$(1)),snapshot-proof) snapshot-reset
+  $(if $(filter $(FIX_REVISIONS),$(1)),snapshot-proof snapshot-first-load) snapshot-reset
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
@@ -176,6 +176,10 @@ endef
 start-databases: $(START_DEFS)
 	$(call check_release_hashes,$(RELEASE_HASHES),$(START_DEFS))
 
+# Build the start databases with the thread count of release 1.1
+# Release 1.1 routed with 8 threads, and only the same count is known to give the same DEF bit for bit.
+START_THREADS := 8
+
 # Check the start databases against hashes in which ECO 1's is damaged, where the check must fail
 start-databases-damaged: $(START_DEFS)
 	$(call check_release_hashes,tests/cases/release_1_1_eco1_changed.sha256,$(START_DEFS))
@@ -183,21 +187,26 @@ start-databases-damaged: $(START_DEFS)
 # Release run
 # The start databases are built and checked first, then A1 and B2 with their views, then each revision's
 # sign-off and own checks, one revision at a time. Each step is a make call of its own, so that even under -j
-# nothing is built on a start database before its check has passed. A revision's target counts its failures
-# into a file and never stops make, so that every check runs. Two whole sign-off runs that start together run
-# out of memory when both build their simulations.
+# nothing is built on a start database before its check has passed. A1 and B2 are built with -k, so that one
+# that fails to build leaves the other to be judged, and a revision that did not build is still judged and
+# fails there. A revision's target counts its failures into a file and never stops make, so that every check
+# runs. Two whole sign-off runs that start together run out of memory when both build their simulations.
 signoff:
-	@$(MAKE) --no-print-directory start-databases
-	@$(MAKE) --no-print-directory $(SIGNOFF_REVISIONS) $(addprefix views-,$(SIGNOFF_REVISIONS))
-	@rm -f $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS)))
+	@echo "release run: start databases with $(START_THREADS) threads"
+	@$(MAKE) --no-print-directory start-databases THREADS=$(START_THREADS)
+	@rm -f $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,build $(SIGNOFF_REVISIONS)))
+	@echo "release run: $(SIGNOFF_REVISIONS) and their views"
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_REVISIONS) $(addprefix views-,$(SIGNOFF_REVISIONS)) \
+	  && echo 0 > $(BUILD)/signoff-build.failed || echo 1 > $(BUILD)/signoff-build.failed
+	@echo "release run: sign-off $(SIGNOFF_FLAGS) and own checks of $(SIGNOFF_REVISIONS)"
 	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 	@failed=0; \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	  count=$$(cat $(BUILD)/signoff-$$revision.failed 2>/dev/null || echo missing); \
-	  echo "revision $$revision: $$count failed"; \
+	for part in build $(SIGNOFF_REVISIONS); do \
+	  count=$$(cat $(BUILD)/signoff-$$part.failed 2>/dev/null || echo missing); \
+	  echo "$$part: $$count failed"; \
 	  case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
 	done; \
-	echo "sign-off and own checks: $$failed failed"; \
+	echo "release run: $$failed failed"; \
 	test $$failed -eq 0
 
 define signoff_revision
