@@ -212,7 +212,7 @@ signoff:
 define signoff_revision
 signoff-$(1):
 	@failed=0; \
-	echo "sign-off of revision $(1)"; \
+	echo "sign-off of revision $(1) on $(call revision_layout,$(1))$(if $(filter-out A,$(1)), from $(call revision_start,$(1)))"; \
 	signoff run $(call revision_config,$(1)) $(SIGNOFF_FLAGS) || failed=$$$$((failed + 1)); \
 	$(foreach check,$(call revision_checks,$(1)),\
 	  echo "own check $(check) on the routed $(1)"; \
