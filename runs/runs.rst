@@ -184,6 +184,15 @@ area.
      - not counted
      - 0
      - 9,416.4, 9,490.4, 9,658.2, 9,658.2 of 22,209
+   * - Timing views one corner a session (Timing Views One Corner a Session)
+     - 96ce4a5
+     - views of revision A, their read-back (29 of 29 in both tools) and sign-off ``--only parasitics``, PASS
+     - revision A's, unchanged
+     - 0
+     - revision A's, unchanged
+     - not routed again
+     - not routed again
+     - revision A's
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
