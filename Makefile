@@ -187,29 +187,43 @@ start-databases-damaged: $(START_DEFS)
 # Release run
 # The start databases are built and checked first, then A1 and B2 with their views, then each revision's
 # sign-off and own checks, one revision at a time. Each step is a make call of its own, so that even under -j
-# nothing is built on a start database before its check has passed. A1 and B2 are built with -k, so that one
-# that fails to build leaves the other to be judged, and a revision that did not build is still judged and
-# fails there. A revision's target counts its failures into a file and never stops make, so that every check
-# runs. Two whole sign-off runs that start together run out of memory when both build their simulations.
+# nothing is built on a start database before its check has passed. A revision that fails to build leaves the
+# other to be built and judged. Its own sign-off and checks are then not run, because each of them would start
+# the failed stage again, and they count as failed. A revision's target counts its failures into a file and
+# never stops make, so that every check runs. Two whole sign-off runs that start together run out of memory
+# when both build their simulations.
+UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
+
 signoff:
 	@echo "release run: start databases with $(START_THREADS) threads"
 	@$(MAKE) --no-print-directory start-databases THREADS=$(START_THREADS)
-	@rm -f $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,build $(SIGNOFF_REVISIONS)))
-	@echo "release run: $(SIGNOFF_REVISIONS) and their views"
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_REVISIONS) $(addprefix views-,$(SIGNOFF_REVISIONS)) \
-	  && echo 0 > $(BUILD)/signoff-build.failed || echo 1 > $(BUILD)/signoff-build.failed
-	@echo "release run: sign-off $(SIGNOFF_FLAGS) and own checks of $(SIGNOFF_REVISIONS)"
-	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+	@rm -f $(UNBUILT_FILE) $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS)))
+	@touch $(UNBUILT_FILE)
+	@for revision in $(SIGNOFF_REVISIONS); do \
+	  echo "release run: $$revision and its views"; \
+	  $(MAKE) --no-print-directory $$revision views-$$revision \
+	    || { echo "release run: $$revision did not build"; printf "%s " $$revision >> $(UNBUILT_FILE); }; \
+	done
+	@echo "release run: sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS)) and own checks of $(SIGNOFF_REVISIONS)"
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS)) \
+	  UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE))"
 	@failed=0; \
-	for part in build $(SIGNOFF_REVISIONS); do \
-	  count=$$(cat $(BUILD)/signoff-$$part.failed 2>/dev/null || echo missing); \
-	  echo "$$part: $$count failed"; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  count=$$(cat $(BUILD)/signoff-$$revision.failed 2>/dev/null || echo missing); \
+	  echo "revision $$revision: $$count failed"; \
 	  case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
 	done; \
 	echo "release run: $$failed failed"; \
 	test $$failed -eq 0
 
+UNBUILT_REVISIONS ?=
+
 define signoff_revision
+ifneq ($(filter $(1),$(UNBUILT_REVISIONS)),)
+signoff-$(1):
+	@echo "revision $(1) did not build: sign-off and $(words $(call revision_checks,$(1))) own checks FAILED, not run"
+	@echo $(words x $(call revision_checks,$(1))) > $(BUILD)/signoff-$(1).failed
+else
 signoff-$(1):
 	@failed=0; \
 	echo "sign-off of revision $(1) on $(call revision_layout,$(1))$(if $(filter-out A,$(1)), from $(call revision_start,$(1)))"; \
@@ -220,6 +234,7 @@ signoff-$(1):
 	    || { echo "own check $(check) on $(1): FAILED"; failed=$$$$((failed + 1)); };) \
 	echo "revision $(1), sign-off and own checks: $$$$failed failed"; \
 	echo $$$$failed > $(BUILD)/signoff-$(1).failed
+endif
 endef
 
 
