@@ -47,12 +47,11 @@ check that per corner, sign-off's extraction was run on the same DEF (``signoff 
 views' file, byte for byte below the date line.
 
 The views of A1 were then built and checked the same way, from the layout of A1's stage at commit 6465dbf
-(routed DEF ``d7b1b707...``). ``make check-views-a1`` passed 29 of 29 in both tools, with every fast view
-arc within 0.46 ps of the flat times and the corner order slow 591.4, typical 418.8 and fast 319.0 ps to the
-slot outputs. The one-corner timer session on A1's fast corner agreed with the
-view session's flat times within 0.15 ps, and sign-off's SS, TT and FF parasitics of A1 (``signoff run
-signoff/scheat_ilx_a1.toml --only parasitics``, PASS 3 of 3) equalled the views' one extraction below the date
-line.
+(routed DEF ``d7b1b707...``). ``make check-views-a1`` passed 29 of 29 in both tools, with every fast view arc
+within 0.46 ps of the flat times and the corner order slow 591.4, typical 418.8 and fast 319.0 ps to the slot
+outputs. The one-corner timer session on A1's fast corner agreed with the view session's flat times within
+0.15 ps, and sign-off's SS, TT and FF parasitics of A1 (``signoff run signoff/scheat_ilx_a1.toml --only
+parasitics``, PASS 3 of 3) equalled the views' one extraction below the date line.
 
 What Several Corners Do
 -----------------------
