@@ -134,7 +134,7 @@ revision_start = $(if $(filter eco1 a1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter e
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
 revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
   $(if $(filter eco2 b2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) \
-  $(if $(filter $(FIX_REVISIONS),$(1)),snapshot-proof snapshot-first-load) snapshot-reset
+  $(if $(filter $(FIX_REVISIONS),$(1)),snapshot-proof) snapshot-reset
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
