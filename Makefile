@@ -122,44 +122,111 @@ $(foreach revision,eco1 eco2 eco3 a1 b2,$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
-# revision take its routed netlist, DEF, scan chains and RTL. The B stepping is judged as B0, with its spares,
-# and eco3 is the metal-only revision B1 built on B0.
-SIGNOFF_REVISIONS := A eco1 eco2 eco3
+# revision take its routed netlist, DEF, scan chains and RTL. make signoff judges A1 and B2, the revisions of
+# release 1.2. The released revisions keep their targets (signoff-A, signoff-eco1, signoff-eco2 for B0 with its
+# spares, signoff-eco3 for B1), and their verdict stays that of the release that judged them.
+SIGNOFF_REVISIONS := a1 b2
+RELEASED_REVISIONS := A eco1 eco2 eco3
 OWN_CHECKS := scan-sim xcheck targets
 revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
 revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),b0,$(1))/pnr)
-revision_start = $(if $(filter eco1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
+revision_start = $(if $(filter eco1 a1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
 revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
-  $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) snapshot-reset
+  $(if $(filter eco2 b2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) \
+  $(if $(filter $(FIX_REVISIONS),$(1)),snapshot-proof) snapshot-reset
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
   MACRO_START=$(call revision_start,$(1))/final.def MACRO_FINAL=$(call revision_layout,$(1))/final.def \
+  $(if $(filter eco2 b2,$(1)),FLAG_ALIGNER=$(BUILD)/$(1)/src/rtl/port_aligner.sv FLAG_PROOF_DIR=$(BUILD)/tests-$(1)/flag-proof) \
   SNAPSHOT_REVISION=$(1) MUTANT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
 
-# Run each revision's sign-off and own checks, one revision at a time
-# A revision's target counts its failures into a file and never stops make, so that every check runs. Two
-# whole sign-off runs that start together run out of memory when both build their simulations.
-signoff: views $(PLACED_DEF) $(EQ_DIR)/synth.pass eco1 eco2 b0 eco3
-	@rm -f $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS)))
-	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS))
+.PHONY: start-databases start-databases-damaged $(addprefix signoff-,$(SIGNOFF_REVISIONS) $(RELEASED_REVISIONS))
+
+# Start databases of release 1.2
+# A1 is built on revision A's routed database and B2 on B0's, which ECO 1 and ECO 2 lead to. Each routed DEF
+# must be the one that release 1.1 built, so its hash is checked against that release's record.
+RELEASE_HASHES := signoff/release_1_1.sha256
+START_DEFS := $(PNR_DIR)/final.def $(BUILD)/eco1/pnr/final.def $(BUILD)/eco2/pnr/final.def $(BUILD)/b0/pnr/final.def
+
+# Compare each DEF with its line in a hash file
+# A DEF that is missing, or that has no line in the file, fails like one whose hash differs.
+define check_release_hashes
+@echo "start-databases: $(words $(2)) routed DEFs against $(1)"
+@failed=0; \
+for def in $(2); do \
+  line=$$(grep -E "^[0-9a-f]{64}  $$def$$" $(1)); \
+  if [ -z "$$line" ]; then \
+    echo "$$def: no hash in $(1)"; failed=$$((failed + 1)); \
+  elif ! echo "$$line" | sha256sum --check --strict; then \
+    failed=$$((failed + 1)); \
+  fi; \
+done; \
+if [ $$failed -eq 0 ]; then \
+  echo "start-databases: PASS, every DEF is the one of release 1.1"; \
+else \
+  echo "start-databases: FAIL, $$failed of $(words $(2)) DEFs missing or changed"; exit 1; \
+fi
+endef
+
+start-databases: $(START_DEFS)
+	$(call check_release_hashes,$(RELEASE_HASHES),$(START_DEFS))
+
+# Build the start databases with the thread count of release 1.1
+# Release 1.1 routed with 8 threads, and only the same count is known to give the same DEF bit for bit.
+START_THREADS := 8
+
+# Check the start databases against hashes in which ECO 1's is damaged, where the check must fail
+start-databases-damaged: $(START_DEFS)
+	$(call check_release_hashes,tests/cases/release_1_1_eco1_changed.sha256,$(START_DEFS))
+
+# Release run
+# The start databases are built and checked first, then A1 and B2 with their views, then each revision's
+# sign-off and own checks, one revision at a time. Each step is a make call of its own, so that even under -j
+# nothing is built on a start database before its check has passed. A revision that fails to build leaves the
+# other to be built and judged. Its own sign-off and checks are then not run, because each of them would start
+# the failed stage again, and they count as failed. A revision's target counts its failures into a file and
+# never stops make, so that every check runs. Two whole sign-off runs that start together run out of memory
+# when both build their simulations.
+UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
+
+signoff:
+	@echo "release run: start databases with $(START_THREADS) threads"
+	@$(MAKE) --no-print-directory start-databases THREADS=$(START_THREADS)
+	@rm -f $(UNBUILT_FILE) $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS)))
+	@touch $(UNBUILT_FILE)
+	@for revision in $(SIGNOFF_REVISIONS); do \
+	  echo "release run: $$revision and its views"; \
+	  $(MAKE) --no-print-directory $$revision views-$$revision \
+	    || { echo "release run: $$revision did not build"; printf "%s " $$revision >> $(UNBUILT_FILE); }; \
+	done
+	@echo "release run: sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS)) and own checks of $(SIGNOFF_REVISIONS)"
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS)) \
+	  UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE))"
 	@failed=0; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  count=$$(cat $(BUILD)/signoff-$$revision.failed 2>/dev/null || echo missing); \
 	  echo "revision $$revision: $$count failed"; \
 	  case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
 	done; \
-	echo "sign-off and own checks: $$failed failed"; \
+	echo "release run: $$failed failed"; \
 	test $$failed -eq 0
 
+UNBUILT_REVISIONS ?=
+
 define signoff_revision
+ifneq ($(filter $(1),$(UNBUILT_REVISIONS)),)
+signoff-$(1):
+	@echo "revision $(1) did not build: sign-off and $(words $(call revision_checks,$(1))) own checks FAILED, not run"
+	@echo $(words x $(call revision_checks,$(1))) > $(BUILD)/signoff-$(1).failed
+else
 signoff-$(1):
 	@failed=0; \
-	echo "sign-off of revision $(1)"; \
+	echo "sign-off of revision $(1) on $(call revision_layout,$(1))$(if $(filter-out A,$(1)), from $(call revision_start,$(1)))"; \
 	signoff run $(call revision_config,$(1)) $(SIGNOFF_FLAGS) || failed=$$$$((failed + 1)); \
 	$(foreach check,$(call revision_checks,$(1)),\
 	  echo "own check $(check) on the routed $(1)"; \
@@ -167,6 +234,7 @@ signoff-$(1):
 	    || { echo "own check $(check) on $(1): FAILED"; failed=$$$$((failed + 1)); };) \
 	echo "revision $(1), sign-off and own checks: $$$$failed failed"; \
 	echo $$$$failed > $(BUILD)/signoff-$(1).failed
+endif
 endef
 
 
@@ -632,4 +700,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Sign-off targets of each revision, made once every name that their own checks use is set
-$(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revision))))
+$(foreach revision,$(SIGNOFF_REVISIONS) $(RELEASED_REVISIONS),$(eval $(call signoff_revision,$(revision))))

@@ -5,12 +5,16 @@
 TIMER ?= openroad
 
 # Views of every revision
-# ECO 2's views are those of B0, the B stepping with its spares, and B1's join as eco3.
-HANDOFF_REVISIONS := A eco1 eco2 eco3
+# make views builds those of A1 and B2, which release 1.2 hands over. The released revisions keep their own
+# targets: ECO 2's views are those of B0, the B stepping with its spares, and B1's join as eco3.
+HANDOFF_RELEASE := a1 b2
+HANDOFF_REVISIONS := A eco1 eco2 eco3 $(HANDOFF_RELEASE)
 handoff_layout_A = $(PNR_DIR)
 handoff_layout_eco1 = $(BUILD)/eco1/pnr
 handoff_layout_eco2 = $(BUILD)/b0/pnr
 handoff_layout_eco3 = $(BUILD)/eco3/pnr
+handoff_layout_a1 = $(BUILD)/a1/pnr
+handoff_layout_b2 = $(BUILD)/b2/pnr
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SESSION := flow/setup.tcl tools/hooks.tcl flow/stage_common.tcl
@@ -20,7 +24,7 @@ handoff_env = BUILD_DIR=$(abspath $(call handoff_layout,$(1))) VIEWS_DIR=$(abspa
   SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 
 .PHONY: views $(addprefix views-,$(HANDOFF_REVISIONS)) $(addprefix check-views-,$(HANDOFF_REVISIONS)) check-views-damaged \
-  check-views-shifted
+  check-views-shifted check-views-fast-slow check-views-run
 
 # Take revision A's routed files from its finishing stage
 # The ECO revisions get theirs from the ECO rules.
@@ -123,7 +127,7 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
-views: $(addprefix views-,$(HANDOFF_REVISIONS))
+views: $(addprefix views-,$(HANDOFF_RELEASE))
 
 # Run the read-back check on a small block whose abstract lost a pin and a row of height
 # The check must fail there, and so does this target.
@@ -134,3 +138,25 @@ check-views-damaged:
 # Everything else agrees, so the arc comparison alone must fail, and so does this target.
 check-views-shifted:
 	$(call check_views,tests/cases/views_arc_shifted,tests/cases/views_arc_shifted/scheat_ilx.def,$(BUILD)/views/shifted)
+
+# Run the read-back check on a small block whose fast view carries the slow clock-to-output
+# A fast view written in a session with the slow corner loaded as well looks like this. Everything else
+# agrees, so both tools must fail on the order of the corners alone, and this target passes only then.
+FAST_SLOW_CASE := tests/cases/views_fast_slow
+FAST_SLOW_LOGS := $(BUILD)/views/fast-slow
+
+check-views-run:
+	$(call check_views,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_DEF),$(CHECK_VIEWS_LOGS))
+
+check-views-fast-slow:
+	@if $(MAKE) --no-print-directory check-views-run CHECK_VIEWS_DIR=$(FAST_SLOW_CASE) \
+	  CHECK_VIEWS_DEF=$(FAST_SLOW_CASE)/scheat_ilx.def CHECK_VIEWS_LOGS=$(FAST_SLOW_LOGS); then \
+	  echo "check-views-fast-slow: FAIL, the read-back passed a fast view with the slow delays"; exit 1; \
+	fi
+	@for tool in $(TIMER) $(LAYOUT); do \
+	  log=$(FAST_SLOW_LOGS)/$$tool.log; \
+	  grep -q '^check_views: [0-9]* passed, 2 failed$$' $$log \
+	    && test "$$(grep '^check_views: FAIL' $$log | grep -vc 'FAIL  clock to .*, fast ')" = 0 \
+	    || { echo "check-views-fast-slow: FAIL, $$tool did not fail on the corner order alone, see $$log"; exit 1; }; \
+	done
+	@echo "check-views-fast-slow: failed as expected in both tools, on the order of the corners alone"
