@@ -185,55 +185,85 @@ start-databases-damaged: $(START_DEFS)
 	$(call check_release_hashes,tests/cases/release_1_1_eco1_changed.sha256,$(START_DEFS))
 
 # Release run
-# The start databases are built and checked first, then A1 and B2 with their views, then each revision's
-# sign-off and own checks, one revision at a time. Each step is a make call of its own, so that even under -j
-# nothing is built on a start database before its check has passed. A revision that fails to build leaves the
-# other to be built and judged. Its own sign-off and checks are then not run, because each of them would start
-# the failed stage again, and they count as failed. A revision's target counts its failures into a file and
-# never stops make, so that every check runs. Two whole sign-off runs that start together run out of memory
-# when both build their simulations.
+# The start databases are built and checked first, so that nothing is built on a start database before its
+# check has passed. A1 and B2 are then built with their views side by side, each in a make call of its own,
+# and a revision that fails to build leaves the other to be built and judged. Its sign-off and own checks are
+# not run, because each of them would start the failed stage again, and they count as failed. The whole
+# sign-off runs of A1 and B2 then run one after the other, because two that start together run out of memory
+# when both build their simulations, and the own checks of A1 and then B2 run beside them. Every check runs
+# even when one before it fails, and each line counts its failures into a file.
 UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
+RELEASE_BUILD_JOBS ?= 2
 
 signoff:
 	@echo "release run: start databases with $(START_THREADS) threads"
 	@$(MAKE) --no-print-directory start-databases THREADS=$(START_THREADS)
-	@rm -f $(UNBUILT_FILE) $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS)))
+	@rm -f $(UNBUILT_FILE) $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS))) \
+	  $(BUILD)/signoff-runs.failed $(BUILD)/own-checks.failed
 	@touch $(UNBUILT_FILE)
-	@for revision in $(SIGNOFF_REVISIONS); do \
-	  echo "release run: $$revision and its views"; \
-	  $(MAKE) --no-print-directory $$revision views-$$revision \
-	    || { echo "release run: $$revision did not build"; printf "%s " $$revision >> $(UNBUILT_FILE); }; \
-	done
+	@$(MAKE) --no-print-directory -j$(RELEASE_BUILD_JOBS) $(addprefix release-build-,$(SIGNOFF_REVISIONS))
 	@echo "release run: sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS)) and own checks of $(SIGNOFF_REVISIONS)"
-	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_REVISIONS)) \
-	  UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE))"
+	@$(MAKE) --no-print-directory -j2 release-signoff-runs release-own-checks UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE))"
 	@failed=0; \
 	for revision in $(SIGNOFF_REVISIONS); do \
-	  count=$$(cat $(BUILD)/signoff-$$revision.failed 2>/dev/null || echo missing); \
-	  echo "revision $$revision: $$count failed"; \
-	  case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
+	  for part in signoff own; do \
+	    count=$$(cat $(BUILD)/$$part-$$revision.failed 2>/dev/null || echo missing); \
+	    echo "revision $$revision, $$part: $$count failed"; \
+	    case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
+	  done; \
 	done; \
 	echo "release run: $$failed failed"; \
 	test $$failed -eq 0
+
+# Build one revision of the release and its views
+define release_build
+release-build-$(1):
+	@echo "release run: $(1) and its views"
+	@$(MAKE) --no-print-directory $(1) views-$(1) \
+	  || { echo "release run: $(1) did not build"; printf "%s " $(1) >> $(UNBUILT_FILE); }
+endef
+
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call release_build,$(revision))))
+
+release-signoff-runs:
+	@for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-run-$$revision; \
+	done
+
+release-own-checks:
+	@for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory own-checks-$$revision; \
+	done
+
+.PHONY: release-signoff-runs release-own-checks $(addprefix release-build-,$(SIGNOFF_REVISIONS)) \
+  $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) $(addprefix own-checks-,$(SIGNOFF_REVISIONS))
 
 UNBUILT_REVISIONS ?=
 
 define signoff_revision
 ifneq ($(filter $(1),$(UNBUILT_REVISIONS)),)
-signoff-$(1):
+signoff-$(1) signoff-run-$(1) own-checks-$(1):
 	@echo "revision $(1) did not build: sign-off and $(words $(call revision_checks,$(1))) own checks FAILED, not run"
-	@echo $(words x $(call revision_checks,$(1))) > $(BUILD)/signoff-$(1).failed
+	@echo 1 > $(BUILD)/signoff-$(1).failed
+	@echo $(words $(call revision_checks,$(1))) > $(BUILD)/own-$(1).failed
 else
-signoff-$(1):
+signoff-$(1): signoff-run-$(1) own-checks-$(1)
+
+signoff-run-$(1):
 	@failed=0; \
 	echo "sign-off of revision $(1) on $(call revision_layout,$(1))$(if $(filter-out A,$(1)), from $(call revision_start,$(1)))"; \
-	signoff run $(call revision_config,$(1)) $(SIGNOFF_FLAGS) || failed=$$$$((failed + 1)); \
+	signoff run $(call revision_config,$(1)) $(SIGNOFF_FLAGS) || failed=1; \
+	echo "revision $(1), sign-off: $$$$failed failed"; \
+	echo $$$$failed > $(BUILD)/signoff-$(1).failed
+
+own-checks-$(1):
+	@failed=0; \
 	$(foreach check,$(call revision_checks,$(1)),\
 	  echo "own check $(check) on the routed $(1)"; \
 	  $(MAKE) --no-print-directory $(check) $(call own_check_variables,$(1)) \
 	    || { echo "own check $(check) on $(1): FAILED"; failed=$$$$((failed + 1)); };) \
-	echo "revision $(1), sign-off and own checks: $$$$failed failed"; \
-	echo $$$$failed > $(BUILD)/signoff-$(1).failed
+	echo "revision $(1), own checks: $$$$failed failed"; \
+	echo $$$$failed > $(BUILD)/own-$(1).failed
 endif
 endef
 
