@@ -18,6 +18,8 @@ COPY = re.compile(r"^(BUF|INV)")
 # Registers whose outputs the old and the new functions read, by source name
 SIGNALS = {
     "seen": r"^u_snapshot\.request_seen\$",
+    "snap_req": r"^u_ring_node\.snap_req\$",
+    "metastable": r"^u_sync_snap_req\.metastable\$",
     "sync": r"^u_sync_snap_req\.q\$",
     "core_reset_n": r"^u_core_reset\.reset_out_n\$",
     "ack_sync": r"^u_sync_snap_ack\.q\$",
@@ -52,10 +54,22 @@ CHANGES = {
         "new": ("~ack_sync & ring_reset_n & ~core_in_reset",
                 lambda v: ~v["ack_sync"] & v["ring_reset_n"] & ~v["core_in_reset"]),
     },
+    "sync_first": {
+        "what": "first flop of the core's request synchronizer, now without reset",
+        "register": r"^u_sync_snap_req\.metastable\$",
+        "old": ("snap_req & core_reset_n", lambda v: v["snap_req"] & v["core_reset_n"]),
+        "new": ("snap_req", lambda v: v["snap_req"]),
+    },
+    "sync_second": {
+        "what": "second flop of the core's request synchronizer, now without reset",
+        "register": r"^u_sync_snap_req\.q\$",
+        "old": ("metastable & core_reset_n", lambda v: v["metastable"] & v["core_reset_n"]),
+        "new": ("metastable", lambda v: v["metastable"]),
+    },
 }
 
 # Combinational types of a plain spare site, simplest first
-FAMILIES = ("AND2", "OR2", "NAND2", "NOR2", "AND3", "OR3", "NAND3", "NOR3", "AO21", "OA21", "AOI21", "OAI21",
+FAMILIES = ("INV", "AND2", "OR2", "NAND2", "NOR2", "AND3", "OR3", "NAND3", "NOR3", "AO21", "OA21", "AOI21", "OAI21",
             "AO22", "AOI22", "XOR2")
 
 
@@ -254,14 +268,21 @@ def main():
     say(f"enable: {count} snapshot registers behind {len(gates)} clock gates, whose enable tree starts at {root} "
         f"({netlist.driver[root][0]}, {netlist.instances[netlist.driver[root][0]][0]}), {len(loads)} loads")
     cuts["enable"] = (root, list(loads))
-    for name in ("seen", "request"):
+    for name in [change for change in CHANGES if "register" in CHANGES[change]]:
         register = find_register(netlist, CHANGES[name]["register"])
         net = netlist.net_of(register, "D")
-        # Move the register's own pin alone where the net has other loads, which keep the old function
-        others = [load for load in netlist.loads[net] if load != (register, "D")]
-        say(f"{name}: {register}/D on {net} ({netlist.driver[net][0]}, {netlist.instances[netlist.driver[net][0]][0]}), "
-            f"{len(others)} other loads")
-        cuts[name] = (net, [(register, "D")])
+        moved = [(register, "D")]
+
+        # Cut ahead of a chain of hold buffers that serves the input alone, so that the chain stays
+        while len(netlist.loads[net]) == 1 and BUFFER.match(netlist.instances[netlist.driver[net][0]][0]):
+            moved = [(netlist.driver[net][0], "A")]
+            net = netlist.inputs(netlist.driver[net][0])[0]
+        if len(netlist.loads[net]) == 1:
+            moved = list(netlist.loads[net])
+        driver = netlist.driver[net][0]
+        say(f"{name}: {register}/D from {net} ({driver}, {netlist.instances[driver][0]}) through "
+            f"{moved[0][0]}/{moved[0][1]}, {len(netlist.loads[net]) - 1} other loads keep the old function")
+        cuts[name] = (net, moved)
 
     # Check the old function of each cut and map the new one
     cone_nets = set()
