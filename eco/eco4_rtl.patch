@@ -16,27 +16,28 @@
    );
 --- rtl/status_snapshot.sv
 +++ eco4/rtl/status_snapshot.sv
-@@ -12,22 +12,23 @@
+@@ -12,33 +12,26 @@
    logic request_seen;
    logic request_rise;
  
 -  assign request_rise = snap_req_sync & ~request_seen;
 +  assign request_rise = rst_n & snap_req_sync & ~request_seen;
  
-   // Track the request level
-+  // Reset takes it as high, so after a core reset the register loads only once the request has been low.
+-  // Track the request level
++  // Track the request taken
++  // No reset reaches the handshake flops or the register. A core reset then neither drops an acknowledge that
++  // the ring may still act on nor raises one for a register that was never loaded, and the register is loaded
++  // once for each request, only while the core runs.
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
+-    if (!rst_n) begin
 -      request_seen <= 1'b0;
-+      request_seen <= 1'b1;
-     end else begin
-       request_seen <= snap_req_sync;
-     end
+-    end else begin
+-      request_seen <= snap_req_sync;
+-    end
++    request_seen <= snap_req_sync & (request_seen | rst_n);
    end
  
    // Hold the status taken on the request edge
-+  // No reset reaches it, and its inferred clock gate stays shut in reset, so a core reset never changes a
-+  // register that the ring may be copying. The first load comes before the first acknowledge.
    always_ff @(posedge clk) begin
 -    if (!rst_n) begin
 -      snap_data <= '0;
@@ -45,6 +46,18 @@
        snap_data <= snap_status;
      end
    end
+ 
+   // Acknowledge one cycle after the load and drop with the request
+   always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      snap_ack <= 1'b0;
+-    end else begin
+-      snap_ack <= snap_req_sync & request_seen;
+-    end
++    snap_ack <= snap_req_sync & request_seen;
+   end
+ 
+ endmodule
 --- rtl/ring_node.sv
 +++ eco4/rtl/ring_node.sv
 @@ -462,8 +462,9 @@
