@@ -440,15 +440,21 @@ ECO3_TAG := $(notdir $(ECO3_BUILD))
 ECO3_ALIGNER_LINE := localparam logic \[6:0\] HIGH_WATER = 7'd
 ECO3_BENCH_LINE := localparam int HIGH_WATER =
 
-$(eval $(call content_stamp,$(ECO3_TAG)_sources,design.json $(RTL_FILES) $(BENCH_FILES) $(foreach revision,eco1 eco2 eco3,$(call eco_patches,$(revision))),ECO3_THRESHOLD=$(ECO3_THRESHOLD)))
+# The threshold change goes on B0 by default. ECO3_ON=b2 puts it on B2 instead, from ECO 2's sources with the
+# snapshot fix and from B2's routed database, whose used spares are no longer free.
+ECO3_ON ?= b0
+ECO3_BASE := $(if $(filter b2,$(ECO3_ON)),$(BUILD)/b2/src,$(BUILD)/eco2/src)
 
-$(ECO3_BUILD)/src/design.json: $(STAMPS)/$(ECO3_TAG)_sources.sha | $(BUILD)/eco2/src/design.json
-	@echo "sources: $(ECO3_TAG) patched from $(BUILD)/eco2/src with a threshold of $(ECO3_THRESHOLD) entries"
+$(eval $(call content_stamp,$(ECO3_TAG)_sources,design.json $(RTL_FILES) $(BENCH_FILES) $(foreach revision,eco1 eco2 eco3 \
+  $(filter b2,$(ECO3_ON)),$(call eco_patches,$(revision))),ECO3_THRESHOLD=$(ECO3_THRESHOLD)$(if $(filter b2,$(ECO3_ON)), ECO3_ON=b2)))
+
+$(ECO3_BUILD)/src/design.json: $(STAMPS)/$(ECO3_TAG)_sources.sha | $(ECO3_BASE)/design.json
+	@echo "sources: $(ECO3_TAG) patched from $(ECO3_BASE) with a threshold of $(ECO3_THRESHOLD) entries"
 	@echo '$(ECO3_THRESHOLD)' | grep -qxE '[1-9]|[1-5][0-9]|6[0-3]' \
 	  || { echo "sources: ECO3_THRESHOLD must be a whole number from 1 to 63, not '$(ECO3_THRESHOLD)'"; exit 1; }
 	rm -rf $(ECO3_BUILD)/src
 	mkdir -p $(ECO3_BUILD)/src
-	cp -r $(BUILD)/eco2/src/rtl $(BUILD)/eco2/src/tb $(ECO3_BUILD)/src/
+	cp -r $(ECO3_BASE)/rtl $(ECO3_BASE)/tb $(ECO3_BUILD)/src/
 	for patch in $(call eco_patches,eco3); do patch -s -p1 -d $(ECO3_BUILD)/src < $$patch || exit 1; done
 	@for file in rtl/port_aligner.sv:"$(ECO3_ALIGNER_LINE)" tb/scheat_ilx_tb.sv:"$(ECO3_BENCH_LINE)"; do \
 	  path=$(ECO3_BUILD)/src/$${file%%:*}; line=$${file#*:}; \
@@ -528,7 +534,8 @@ stage_script = $(if $(filter held,$(ECO_ROUTING)),HELD_STAGE=$(abspath $(1)) $(2
 # Metal-only revision B1 on the routed B0
 # The patch rewires spares of B0 to move the high-water threshold, and is proved before it is routed. A build
 # at another threshold goes to its own folder, for example make eco3-proof ECO3_THRESHOLD=56 ECO3_BUILD=build/eco3-56.
-B0_DIR ?= $(BUILD)/b0/pnr
+# With ECO3_ON=b2 the start is B2's routed database.
+B0_DIR ?= $(BUILD)/$(ECO3_ON)/pnr
 
 $(ECO3_BUILD)/pnr/patch.tcl: $(STAMPS)/$(ECO3_TAG)_patch.sha
 	@echo "patch: threshold $(ECO3_THRESHOLD) against $(B0_DIR)/final.v"
@@ -573,6 +580,70 @@ eco3: $(ECO3_BUILD)/pnr/final.gds $(ECO3_BUILD)/eq/final.pass
 eco3-assign: $(ECO3_BUILD)/assign/assignment_sweep.txt
 
 include tools/metal.mk
+
+# Metal-only revision B2, the snapshot fix on the routed B0
+# The generator finds the cut of the snapshot fix in B0's netlist, and the stage wires it from plain-site
+# spares, proves it and routes it. Each smaller cut is wired in a folder of its own, where its proof must fail.
+comma := ,
+space := $(subst ,, )
+B2_BUILD := $(BUILD)/b2
+B2_START := $(BUILD)/b0/pnr
+B2_RTL := $(call eco_rtl,b2)
+B2_START_FILES := $(B2_START)/final.odb $(B2_START)/final.def $(B2_START)/final.spef $(B2_START)/scan_chains.txt
+B2_FLOW := flow/snapshot_metal.tcl flow/metal_common.tcl $(PNR_SHARED) $(SDC_FUNC) $(SDC_SHIFT)
+B2_TRIAL_BUILD := $(BUILD)/b2-trials
+B2_CHANGES := enable seen ack request sync_first sync_second
+B2_TRIALS := $(addprefix without-,$(B2_CHANGES))
+B2_ECO3_BUILD := $(BUILD)/b2-eco3
+
+define b2_patch
+$(1)/pnr/patch.tcl: $(STAMPS)/$(2)_patch.sha
+	@echo "patch: snapshot fix ($(3)) against $(B2_START)/final.v"
+	@mkdir -p $(1)/pnr
+	python3 flow/snapshot_patch.py --netlist $(B2_START)/final.v $(addprefix --lef ,$(CELL_LEF)) \
+	  $(addprefix --lib ,$(CELL_LIBERTY)) --changes $(subst $(space),$(comma),$(3)) --out $$@ > $(1)/pnr/patch.log 2>&1 \
+	  || { cat $(1)/pnr/patch.log; exit 1; }
+	@grep -v "signal" $(1)/pnr/patch.log
+
+$(eval $(call content_stamp,$(2)_patch,$(B2_START)/final.v flow/snapshot_patch.py flow/metal_patch.py flow/eco_patch.py,changes=$(3)))
+endef
+
+$(eval $(call b2_patch,$(B2_BUILD),b2,$(B2_CHANGES)))
+$(foreach change,$(B2_CHANGES),$(eval $(call b2_patch,$(B2_TRIAL_BUILD)/without-$(change),b2_trial_without-$(change),\
+  $(filter-out $(change),$(B2_CHANGES)))))
+
+include tools/b2.mk
+
+$(eval $(call content_stamp,b2_gds,$(B2_BUILD)/pnr/metal.done flow/merge_gds.py,))
+
+$(B2_BUILD)/pnr/final.gds: $(STAMPS)/b2_gds.sha
+	@echo "layout: GDS of the routed B2"
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(B2_BUILD)/pnr/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
+	  --top scheat_ilx --out $@ > $(B2_BUILD)/pnr/merge_gds.log 2>&1 || { tail -20 $(B2_BUILD)/pnr/merge_gds.log; exit 1; }
+
+.PHONY: b2 b2-assign b2-proof b2-cut-trials b2-picture b2-eco3-proof b2-eco3-assign $(addprefix b2-trial-,$(B2_TRIALS))
+
+b2-assign: $(B2_BUILD)/pnr/pool.rpt
+	@cat $(B2_BUILD)/pnr/spares.rpt $(B2_BUILD)/pnr/pool.rpt
+
+b2-proof: $(B2_BUILD)/eq/patched.pass
+
+b2-cut-trials: $(addprefix b2-trial-,$(B2_TRIALS))
+
+b2: $(B2_BUILD)/pnr/final.gds $(B2_BUILD)/eq/final.pass
+
+b2-picture: $(B2_BUILD)/pnr/metal.done
+	@mkdir -p $(B2_BUILD)/pictures
+	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(B2_BUILD)/pnr/final.def $(addprefix --lef ,$(CELL_LEF)) \
+	  --cells $(B2_BUILD)/pnr/metal_cells.txt --out $(B2_BUILD)/pictures/final.png
+
+# The threshold change on B2, built up to its proof, and the assignment of every threshold on B2's pool
+b2-eco3-proof: $(B2_BUILD)/pnr/metal.done
+	$(MAKE) --no-print-directory eco3-proof ECO3_ON=b2 ECO3_BUILD=$(B2_ECO3_BUILD)
+
+b2-eco3-assign: $(B2_BUILD)/pnr/metal.done
+	$(MAKE) --no-print-directory eco3-assign ECO3_ON=b2 ECO3_BUILD=$(B2_ECO3_BUILD)
 
 eco3-picture: $(ECO3_BUILD)/pnr/metal.done
 	@mkdir -p $(ECO3_BUILD)/pictures

@@ -34,7 +34,7 @@ TERMS = {
                       lambda v: v["core_in_reset_domain"] | v["core_in_reset_pin"]),
 }
 
-# The three changes of the fix, each with the function that B0 holds and the new one
+# The changes of the fix, each with the function that B0 holds and the new one
 CHANGES = {
     "enable": {
         "what": "load enable of the snapshot register, at the root of its clock gates' enable tree",
@@ -42,10 +42,16 @@ CHANGES = {
         "new": ("core_reset_n & sync & ~seen", lambda v: v["core_reset_n"] & v["sync"] & ~v["seen"]),
     },
     "seen": {
-        "what": "next state of request_seen, which now resets to 1",
+        "what": "next state of request_seen, which now holds through a core reset while the request stays high",
         "register": r"^u_snapshot\.request_seen\$",
         "old": ("sync & core_reset_n", lambda v: v["sync"] & v["core_reset_n"]),
-        "new": ("sync | ~core_reset_n", lambda v: v["sync"] | ~v["core_reset_n"]),
+        "new": ("sync & (seen | core_reset_n)", lambda v: v["sync"] & (v["seen"] | v["core_reset_n"])),
+    },
+    "ack": {
+        "what": "next state of snap_ack, now without reset",
+        "register": r"^u_snapshot\.snap_ack\$",
+        "old": ("sync & seen & core_reset_n", lambda v: v["sync"] & v["seen"] & v["core_reset_n"]),
+        "new": ("sync & seen", lambda v: v["sync"] & v["seen"]),
     },
     "request": {
         "what": "next state of the ring's snap_req, held low while the core is in reset",

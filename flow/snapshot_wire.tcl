@@ -44,6 +44,17 @@ close $file
 # Measure what the fix takes from the pool
 # Ties only lose loads, because the patch needs no constant. The spare buffers
 # near the snapshot register are what a metal-only hold repair there can use.
+proc tie_load_ff {net} {
+  set total 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      set total [expr {$total + [get_property $pin capacitance]}]
+    }
+  }
+  return $total
+}
+
 set lines {}
 set tie_highs 0
 set heaviest 0
@@ -61,22 +72,21 @@ foreach inst [$block getInsts] {
   }
 }
 lappend lines "constants needed: $snapshot_constants, tie-high cells in the pool: $tie_highs"
-set used_groups [lsort -unique [lmap entry $assignment {spare_group [lindex $entry 2]}]]
-foreach group $used_groups {
-  set tie [$block findNet ${group}_tie]
-  set loads [expr {[llength [$tie getITerms]] - 1}]
-  set taken [llength [lsearch -all -index 2 -glob $assignment ${group}_*]]
-  set inputs 0
-  foreach entry $assignment {
-    if {[spare_group [lindex $entry 2]] eq $group} {
-      foreach iterm [[find_instance [lindex $entry 2]] getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr inputs
-        }
-      }
-    }
+
+# List each cut with the tie net that its spare leaves
+foreach cut $metal_cuts {
+  foreach gate [dict get $cut gates] {
+    set entry [lsearch -inline -index 0 $assignment [lindex $gate 0]]
+    set spare [find_instance [lindex $entry 2]]
+    set group [spare_group [$spare getName]]
+    set tie [$block findNet ${group}_tie]
+    set loads [expr {[llength [$tie getITerms]] - 1}]
+    set inputs [llength [lsearch -all [lmap iterm [$spare getITerms] {$iterm isInputSignal}] 1]]
+    set tied [expr {$inputs - [dict size [lindex $gate 2]]}]
+    lappend lines [format "cut %-11s %-24s %s %-5s inputs left on the tie (low): %d, tie-high loads: 0;\
+      ${group}_tie (TIELO) %d loads (%.1f fF) before, %d after" [dict get $cut change] [dict get $cut cut] \
+      [$spare getName] [lindex $gate 1] $tied $loads [tie_load_ff $tie] [expr {$loads - $inputs + $tied}]]
   }
-  lappend lines "tie ${group}_tie: $loads loads before, [expr {$loads - $inputs}] after, $taken spares taken"
 }
 lappend lines "heaviest tie net in the pool: $heaviest loads"
 set reach 0.0
