@@ -19,6 +19,14 @@ $(B2_BUILD)/syn/reference_no_scan.v: $(STAMPS)/b2_synth.sha
 	  $(addprefix --lib ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib) \
 	  --remove-port scan_out -o $@ $(B2_RTL) > $(B2_BUILD)/syn/reference_no_scan.log 2>&1
 
+# Hints with the registers named as B0 names them
+# The snapshot register and the request synchronizer keep B0's instances, whose names carry the suffix of
+# their old kind, and eqcheck pairs registers through the hints by name.
+B2_HINTS := $(B2_BUILD)/syn/hints_start
+
+$(B2_HINTS)/ladder.txt: $(STAMPS)/b2_synth.sha $(B2_BUILD)/syn/scheat_ilx.v $(B2_START)/final.v tools/start_hints.py
+	python3 tools/start_hints.py --hints $(B2_BUILD)/syn/hints --netlist $(B2_START)/final.v --out $(B2_HINTS)
+
 # Wire the spares of one patch on B0 and prove the wired netlist
 # B2 itself and each smaller trial cut run these, in their own folders.
 define b2_wire_tools
@@ -39,7 +47,7 @@ $(foreach trial,$(B2_TRIALS),$(eval $(call b2_wire_tools,$(B2_TRIAL_BUILD)/$(tri
 
 $(B2_BUILD)/eq/patched.pass: $(STAMPS)/b2_eqcheck_patched.sha
 	tools/eqcheck.sh $(B2_BUILD)/eq/patched $(B2_BUILD)/syn/reference_no_scan.v $(B2_BUILD)/pnr/patched.v \
-	  $(B2_BUILD)/syn/hints scan
+	  $(B2_HINTS) scan
 	@touch $@
 
 # Route the proved patch with every other wire held and write the final views
@@ -61,17 +69,17 @@ $(addprefix $(B2_BUILD)/pnr/,final.odb final.v final.def final.spef scan_chains.
 # Prove the routed netlist
 $(B2_BUILD)/eq/final.pass: $(STAMPS)/b2_eqcheck_final.sha
 	tools/eqcheck.sh $(B2_BUILD)/eq/final $(B2_BUILD)/syn/reference_no_scan.v $(B2_BUILD)/pnr/final.v \
-	  $(B2_BUILD)/syn/hints scan
+	  $(B2_HINTS) scan
 	@touch $@
 
 # Prove each smaller cut, which must fail as not equivalent
 # Exit 1 is the checker's answer that the netlists differ. Any other failure, an
 # undecided run included, fails the target.
 define b2_trial_proof
-b2-trial-$(1): $(B2_TRIAL_BUILD)/$(1)/pnr/patched.v $(B2_BUILD)/syn/reference_no_scan.v $(B2_BUILD)/syn/scheat_ilx.v
+b2-trial-$(1): $(B2_TRIAL_BUILD)/$(1)/pnr/patched.v $(B2_BUILD)/syn/reference_no_scan.v $(B2_HINTS)/ladder.txt
 	@echo "b2-trial-$(1): proof of the cut $(1)"
 	@status=0; tools/eqcheck.sh $(B2_TRIAL_BUILD)/$(1)/eq $(B2_BUILD)/syn/reference_no_scan.v \
-	  $(B2_TRIAL_BUILD)/$(1)/pnr/patched.v $(B2_BUILD)/syn/hints scan > $(B2_TRIAL_BUILD)/$(1)/eq.log 2>&1 || status=$$$$?; \
+	  $(B2_TRIAL_BUILD)/$(1)/pnr/patched.v $(B2_HINTS) scan > $(B2_TRIAL_BUILD)/$(1)/eq.log 2>&1 || status=$$$$?; \
 	grep -h "Verdict" $(B2_TRIAL_BUILD)/$(1)/eq/eqcheck.log | cut -c1-160; \
 	if [ $$$$status -eq 1 ]; then echo "b2-trial-$(1): not equivalent, as expected"; \
 	elif [ $$$$status -eq 0 ]; then echo "b2-trial-$(1): FAIL, the smaller cut was proved"; exit 1; \
@@ -82,8 +90,8 @@ $(foreach trial,$(B2_TRIALS),$(eval $(call b2_trial_proof,$(trial))))
 
 $(eval $(call content_stamp,b2_synth,$(B2_RTL) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
 $(eval $(call content_stamp,b2_eqcheck_patched,$(B2_BUILD)/pnr/patched.v $(B2_BUILD)/syn/reference_no_scan.v \
-  $(B2_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
+  $(B2_HINTS)/ladder.txt tools/eqcheck.sh,))
 $(eval $(call content_stamp,b2_route,$(B2_BUILD)/eq/patched.pass $(B2_BUILD)/pnr/patched.v $(B2_BUILD)/pnr/assignment.tcl \
   $(B2_BUILD)/pnr/patch.tcl $(B2_START_FILES) flow/snapshot_route.tcl $(HOLD_SCRIPTS) $(HELD_ROUTE) $(B2_FLOW),))
 $(eval $(call content_stamp,b2_eqcheck_final,$(B2_BUILD)/pnr/final.v $(B2_BUILD)/syn/reference_no_scan.v \
-  $(B2_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
+  $(B2_HINTS)/ladder.txt tools/eqcheck.sh,))
