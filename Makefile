@@ -592,7 +592,7 @@ B2_RTL := $(call eco_rtl,b2)
 B2_START_FILES := $(B2_START)/final.odb $(B2_START)/final.def $(B2_START)/final.spef $(B2_START)/scan_chains.txt
 B2_FLOW := flow/snapshot_metal.tcl flow/metal_common.tcl $(PNR_SHARED) $(SDC_FUNC) $(SDC_SHIFT)
 B2_TRIAL_BUILD := $(BUILD)/b2-trials
-B2_CHANGES := enable seen ack request sync_first sync_second
+B2_CHANGES := enable seen ack sync_first sync_second
 B2_TRIALS := $(addprefix without-,$(B2_CHANGES))
 B2_ECO3_BUILD := $(BUILD)/b2-eco3
 
@@ -622,7 +622,7 @@ $(B2_BUILD)/pnr/final.gds: $(STAMPS)/b2_gds.sha
 	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
 	  --top scheat_ilx --out $@ > $(B2_BUILD)/pnr/merge_gds.log 2>&1 || { tail -20 $(B2_BUILD)/pnr/merge_gds.log; exit 1; }
 
-.PHONY: b2 b2-assign b2-proof b2-cut-trials b2-picture b2-eco3-proof b2-eco3-assign $(addprefix b2-trial-,$(B2_TRIALS))
+.PHONY: b2 b2-assign b2-proof b2-cut-trials b2-picture b2-mask-layers b2-eco3-proof b2-eco3-assign $(addprefix b2-trial-,$(B2_TRIALS))
 
 b2-assign: $(B2_BUILD)/pnr/pool.rpt
 	@cat $(B2_BUILD)/pnr/spares.rpt $(B2_BUILD)/pnr/pool.rpt
@@ -637,6 +637,9 @@ b2-picture: $(B2_BUILD)/pnr/metal.done
 	@mkdir -p $(B2_BUILD)/pictures
 	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(B2_BUILD)/pnr/final.def $(addprefix --lef ,$(CELL_LEF)) \
 	  --cells $(B2_BUILD)/pnr/metal_cells.txt --out $(B2_BUILD)/pictures/final.png
+
+b2-mask-layers: $(B2_BUILD)/pnr/metal.done
+	$(MAKE) --no-print-directory mask-layers MASK_FINAL=$(B2_BUILD)/pnr/final.def
 
 # The threshold change on B2, built up to its proof, and the assignment of every threshold on B2's pool
 b2-eco3-proof: $(B2_BUILD)/pnr/metal.done

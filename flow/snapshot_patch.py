@@ -22,16 +22,6 @@ SIGNALS = {
     "metastable": r"^u_sync_snap_req\.metastable\$",
     "sync": r"^u_sync_snap_req\.q\$",
     "core_reset_n": r"^u_core_reset\.reset_out_n\$",
-    "ack_sync": r"^u_sync_snap_ack\.q\$",
-    "ring_reset_n": r"^u_ring_reset\.reset_out_n\$",
-    "core_in_reset_domain": r"^u_sync_core_in_reset\.q\$",
-    "core_in_reset_pin": r"^u_sync_core_reset_pin\.q\$",
-}
-
-# Terms that the new functions read as one input, each the function of some registers above
-TERMS = {
-    "core_in_reset": (("core_in_reset_domain", "core_in_reset_pin"),
-                      lambda v: v["core_in_reset_domain"] | v["core_in_reset_pin"]),
 }
 
 # The changes of the fix, each with the function that B0 holds and the new one
@@ -52,13 +42,6 @@ CHANGES = {
         "register": r"^u_snapshot\.snap_ack\$",
         "old": ("sync & seen & core_reset_n", lambda v: v["sync"] & v["seen"] & v["core_reset_n"]),
         "new": ("sync & seen", lambda v: v["sync"] & v["seen"]),
-    },
-    "request": {
-        "what": "next state of the ring's snap_req, held low while the core is in reset",
-        "register": r"^u_ring_node\.snap_req\$",
-        "old": ("~ack_sync & ring_reset_n", lambda v: ~v["ack_sync"] & v["ring_reset_n"]),
-        "new": ("~ack_sync & ring_reset_n & ~core_in_reset",
-                lambda v: ~v["ack_sync"] & v["ring_reset_n"] & ~v["core_in_reset"]),
     },
     "sync_first": {
         "what": "first flop of the core's request synchronizer, now without reset",
@@ -190,33 +173,6 @@ def copies(netlist, net, inverted):
     return found
 
 
-def term_nets(netlist, evaluator, leaves, registers, function):
-    """Return the nets, near the registers, that carry a term or its complement, with their polarity."""
-    names = sorted(registers)
-    patterns, mask = variable_patterns(names)
-    wanted = function(patterns) & mask
-    starts = {leaf for leaf, name in leaves.items() if name in registers}
-    values = {leaf: mask ^ patterns[leaves[leaf]] for leaf in starts}
-    found = {}
-    level = set(starts)
-    for _ in range(3):
-        following = set()
-        for net in level:
-            for name, _ in netlist.loads[net]:
-                if name == "port" or evaluator.is_boundary(name):
-                    continue
-                following.update(output for output, direction in netlist.instances[name][1].values()
-                                 if direction == "OUTPUT")
-        for net in following:
-            if support(netlist, evaluator, net) != starts:
-                continue
-            held = evaluator.evaluate(net, values, mask)
-            if held in (wanted, mask ^ wanted):
-                found[net] = held != wanted
-        level = following
-    return found
-
-
 def map_function(functions, variables, wanted, literal_nets, preferred):
     """Find one spare gate whose inputs, taken from existing nets, give the wanted function.
 
@@ -309,12 +265,6 @@ def main():
     for net, name in leaves.items():
         for copy, inverted in copies(netlist, net, True).items():
             literal_nets[(name, inverted)].append(copy)
-    for term, (term_registers, function) in TERMS.items():
-        for net, inverted in term_nets(netlist, evaluator, leaves, term_registers, function).items():
-            for copy, polarity in copies(netlist, net, inverted).items():
-                literal_nets[(term, polarity)].append(copy)
-        say(f"term {term}: {len(literal_nets[(term, False)])} nets carry it and "
-            f"{len(literal_nets[(term, True)])} its complement")
 
     patch = []
     constants = 0

@@ -49,7 +49,7 @@ proc tie_load_ff {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set pin [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-      set total [expr {$total + [get_property $pin capacitance]}]
+      set total [expr {$total + [get_property [get_property $pin liberty_port] capacitance]}]
     }
   }
   return $total
@@ -74,6 +74,13 @@ foreach inst [$block getInsts] {
 lappend lines "constants needed: $snapshot_constants, tie-high cells in the pool: $tie_highs"
 
 # List each cut with the tie net that its spare leaves
+# A tie whose group gives several spares loses the inputs of all of them.
+set inputs_taken [dict create]
+foreach entry $assignment {
+  set spare [find_instance [lindex $entry 2]]
+  set count [llength [lsearch -all [lmap iterm [$spare getITerms] {$iterm isInputSignal}] 1]]
+  dict incr inputs_taken [spare_group [$spare getName]] $count
+}
 foreach cut $metal_cuts {
   foreach gate [dict get $cut gates] {
     set entry [lsearch -inline -index 0 $assignment [lindex $gate 0]]
@@ -83,9 +90,10 @@ foreach cut $metal_cuts {
     set loads [expr {[llength [$tie getITerms]] - 1}]
     set inputs [llength [lsearch -all [lmap iterm [$spare getITerms] {$iterm isInputSignal}] 1]]
     set tied [expr {$inputs - [dict size [lindex $gate 2]]}]
+    set after [expr {$loads - [dict get $inputs_taken $group] + $tied}]
     lappend lines [format "cut %-11s %-24s %s %-5s inputs left on the tie (low): %d, tie-high loads: 0;\
       ${group}_tie (TIELO) %d loads (%.1f fF) before, %d after" [dict get $cut change] [dict get $cut cut] \
-      [$spare getName] [lindex $gate 1] $tied $loads [tie_load_ff $tie] [expr {$loads - $inputs + $tied}]]
+      [$spare getName] [lindex $gate 1] $tied $loads [tie_load_ff $tie] $after]
   }
 }
 lappend lines "heaviest tie net in the pool: $heaviest loads"
@@ -129,6 +137,20 @@ dict for {type list} $pool {
     }
   }
 }
+set change_points [lmap gate [snapshot_gates $metal_cuts] {lindex $gate 2}]
+set near_changes 0
+foreach spare [expr {[dict exists $pool BUF] ? [dict get $pool BUF] : {}}] {
+  lassign $spare name centre
+  if {$name in $used} {
+    continue
+  }
+  foreach point $change_points {
+    if {[distance_um $point $centre] <= $reach_um} {
+      incr near_changes
+      break
+    }
+  }
+}
 lappend lines "spare buffers: $buffers_before free before, $buffers_after after"
 lappend lines "spare buffers within $reach_um um of a snapshot register ([llength $snapshot_points] registers):\
   $near_before before, $near_after after"
@@ -140,7 +162,11 @@ dict for {type list} $free_all {
     }
   }
 }
-lappend lines "compare groups: [llength $compare] groups, $compare_free spares free, none taken"
+lappend lines "spare buffers within $reach_um um of the loads of a cut, after: $near_changes"
+set compare_taken [llength [lmap entry $assignment {
+  expr {[spare_group [lindex $entry 2]] in $compare ? 1 : [continue]}
+}]]
+lappend lines "compare groups: [llength $compare] groups, $compare_free spares free, $compare_taken taken"
 set report [open $build_dir/pool.rpt w]
 puts $report "# What the snapshot fix takes from B0's pool, written by flow/snapshot_wire.tcl"
 foreach line $lines {
