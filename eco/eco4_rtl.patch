@@ -60,14 +60,10 @@
  endmodule
 --- rtl/ring_node.sv
 +++ eco4/rtl/ring_node.sv
-@@ -462,8 +462,9 @@
+@@ -475,3 +475,5 @@
+   // Read copies of the core status
+-  // They are cleared while the core is in reset, so no value from before the reset is read after it.
++  // They are cleared while the ring sees the core in reset. The request is never withdrawn, because an
++  // acknowledge still on its way would then pair with the next request, so the first copy after a short
++  // reset can be the snapshot that the core took before it.
  
-   assign snapshot_take = snap_req & snap_ack_sync;
- 
-+  // Withdraw the request while the core is in reset, so that the first copy after the reset is a new snapshot
-   always_ff @(posedge clk) begin
--    if (!rst_n) begin
-+    if (!rst_n || core_in_reset_sync) begin
-       snap_req <= 1'b0;
-     end else if (snap_req && snap_ack_sync) begin
-       snap_req <= 1'b0;
