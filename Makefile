@@ -131,7 +131,7 @@ revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$
 revision_start = $(if $(filter eco1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
 revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
-  $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) snapshot-reset
+  $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) snapshot-reset snapshot-proof
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
@@ -372,6 +372,73 @@ snapshot-reset: $(if $(filter A,$(SNAPSHOT_REVISION)),$(RTL_FILES) $(BENCH_FILES
 	else \
 	  echo "snapshot-reset: FAIL on revision $(SNAPSHOT_REVISION), $$figure"; exit 1; \
 	fi
+
+# Prove the snapshot rules on a revision's core register, synchronizers and ring request
+# The harness takes the revision's own instances and request logic. Both clocks are free at 8 or 9 core edges
+# a ring cycle, a synchronizer's first stage may settle either way when its input has just changed, and each
+# reset pin is low from power-on and later low for any length from three edges of its clock. The hold rule:
+# from the core's acknowledge until the core acts on the ring's request seen low, the register keeps its value
+# and no load happens. The copy rule: every copy that the ring takes follows a load made for its request and an
+# acknowledge after that load, and the register has not changed since the load. The covers reach a copy, and a
+# copy after a core reset inside the hold window. A proof that fails, times out or leaves a cover unreached
+# fails the target.
+SNAPSHOT_PROOF_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_REVISION)),,-$(SNAPSHOT_REVISION))/snapshot-proof
+SNAPSHOT_PROOF_FILES := tests/snapshot_path.py tests/snapshot_props.sv tests/snapshot_rules.v tests/snapshot_proof.sby
+SNAPSHOT_PROOF_SECONDS ?= 1800
+
+# $(1) source folder, $(2) proof folder, $(3) task (prove or cover)
+define snapshot_proof
+@echo "snapshot-proof: $(3) on $(1)"
+rm -rf $(2)
+mkdir -p $(2)
+python3 tests/snapshot_path.py $(1)/rtl $(2)/snapshot_path.sv
+cp $(1)/rtl/status_snapshot.sv $(1)/rtl/sync_2ff.sv $(1)/rtl/reset_sync.sv tests/snapshot_props.sv tests/snapshot_rules.v $(2)/
+@width=$$(sed -n 's/^ *input *logic \[\([0-9]*\):0\] *snap_status,$$/\1/p' $(2)/snapshot_path.sv); \
+  test -n "$$width" || { echo "snapshot-proof: FAIL, no register width in $(2)/snapshot_path.sv"; exit 1; }; \
+  sed 's/@WIDTH@/'$$((width + 1))'/' tests/snapshot_proof.sby > $(2)/snapshot_proof.sby
+@cd $(2) && timeout $(SNAPSHOT_PROOF_SECONDS) sby -f snapshot_proof.sby $(3) > sby.log 2>&1; \
+  status=$$?; test $$status -ne 124 || echo "snapshot-proof: timed out after $(SNAPSHOT_PROOF_SECONDS) s"; \
+  grep -h "failed assertion\|reached cover\|Unreached cover\|DONE\|Elapsed clock" sby.log \
+  | sed 's/^SBY [0-9:]* \[[^]]*\] /snapshot-proof: /'
+endef
+
+snapshot_proof_verdict = grep -q 'DONE (PASS' $(1)/sby.log \
+  && echo "snapshot-proof: PASS, $(2) on revision $(SNAPSHOT_REVISION)" \
+  || { echo "snapshot-proof: FAIL, $(2) on revision $(SNAPSHOT_REVISION), see $(1)/sby.log"; exit 1; }
+
+.PHONY: snapshot-proof snapshot-proof-damaged
+
+snapshot-proof: $(if $(filter A,$(SNAPSHOT_REVISION)),,$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json) $(SNAPSHOT_PROOF_FILES)
+	$(call snapshot_proof,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_PROOF_DIR)/prove,prove)
+	@$(call snapshot_proof_verdict,$(SNAPSHOT_PROOF_DIR)/prove,the hold and copy rules hold)
+	$(call snapshot_proof,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_PROOF_DIR)/cover,cover)
+	@$(call snapshot_proof_verdict,$(SNAPSHOT_PROOF_DIR)/cover,every cover is reached)
+
+# Run the proof on two damaged revisions, where it must fail with a counterexample
+# Revision A's core reset clears the register. The second copy of A1 has the ring withdraw its request while it
+# sees the core in reset, so an acknowledge on its way pairs with the next request.
+SNAPSHOT_PROOF_DAMAGED := $(BUILD)/tests/snapshot-proof-damaged
+
+define snapshot_proof_damaged
+$(call snapshot_proof,$(1),$(SNAPSHOT_PROOF_DAMAGED)/$(2),prove)
+@log=$(SNAPSHOT_PROOF_DAMAGED)/$(2)/sby.log; \
+if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion' $$log \
+  && test -s $(SNAPSHOT_PROOF_DAMAGED)/$(2)/snapshot_proof_prove/engine_0/trace.vcd; then \
+  echo "snapshot-proof-damaged: failed as expected on $(3), with a counterexample"; \
+else \
+  echo "snapshot-proof-damaged: the proof did not fail with a counterexample on $(3), see $$log"; exit 1; \
+fi
+endef
+
+snapshot-proof-damaged: $(BUILD)/a1/src/design.json $(SNAPSHOT_PROOF_FILES) tests/cases/snapshot_request_withdrawn.sed
+	$(call snapshot_proof_damaged,.,revision-a,revision A)
+	rm -rf $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source
+	mkdir -p $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source
+	cp -r $(BUILD)/a1/src/rtl $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source/
+	sed -i -f tests/cases/snapshot_request_withdrawn.sed $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source/rtl/ring_node.sv
+	@test "$$(diff $(BUILD)/a1/src/rtl/ring_node.sv $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source/rtl/ring_node.sv | grep -c '^>')" = 1 \
+	  || { echo "snapshot-proof-damaged: FAIL, the withdrawal does not apply to A1's ring_node"; exit 1; }
+	$(call snapshot_proof_damaged,$(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source,withdrawn,A1 with the request withdrawn)
 
 model:
 	$(MAKE) -C model
