@@ -22,7 +22,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
-  flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
+  flag-proof-eco3 flag-proof-b2 flag-proof-threshold macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
   snapshot-reset eco3 eco3-proof eco3-assign eco3-picture metal-patch-merged \
   $(addprefix signoff-,A eco1 eco2 eco3)
 .DELETE_ON_ERROR:
@@ -131,7 +131,8 @@ revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$
 revision_start = $(if $(filter eco1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
 revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
-  $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) snapshot-reset snapshot-proof
+  $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) $(if $(filter b2,$(1)),flag-proof-b2) \
+  snapshot-reset snapshot-proof
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
@@ -244,6 +245,9 @@ flag-proof: $(BUILD)/eco2/src/design.json
 
 flag-proof-eco3: $(BUILD)/eco3/src/design.json
 	$(call flag_proof,$(BUILD)/eco3/src/rtl/port_aligner.sv,$(BUILD)/tests-eco3/flag-proof,$(ECO3_THRESHOLD))
+
+flag-proof-b2: $(BUILD)/b2/src/design.json
+	$(call flag_proof,$(BUILD)/b2/src/rtl/port_aligner.sv,$(BUILD)/tests-b2/flag-proof,48)
 
 # Run the proof on an aligner in which the clear wins, where it must fail
 flag-proof-damaged: $(BUILD)/eco2/src/design.json
