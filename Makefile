@@ -22,7 +22,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
-  flag-proof-eco3 flag-proof-b2 flag-proof-threshold macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
+  flag-proof-eco3 flag-proof-b2 flag-proof-threshold macro-places macro-places-damaged mutant-proofs mutant-proofs-damaged \
   snapshot-reset eco3 eco3-proof eco3-assign eco3-picture metal-patch-merged \
   $(addprefix signoff-,A eco1 eco2 eco3)
 .DELETE_ON_ERROR:
@@ -284,56 +284,55 @@ macro-places-damaged:
 	  fi
 
 # Prove that survivor 107 of the mutants run cannot be seen
-# The mutation drops the flush term of lane 10's buffer read. The controller drives read, flush and mode
-# from registers, so a temporal induction on it shows that the read enable with and without the term is the
-# same in every cycle from reset, and the mutated design then matches the original at every port, register
-# and macro pin.
-# A patched copy is proved with MUTANT_REVISION=eco1, eco2 or eco3, on its own buffer and controller.
+# The mutation drops the flush term of lane 10's buffer read. The real controller runs with the original
+# buffer in its loop and the mutated buffer beside it on the same inputs, and a k-induction shows that the
+# two buffers' outputs and register file pins match in every cycle from reset, whatever the other lanes, the
+# receiver and the ring do. The mutated buffer in the loop then gives the controller the same status, so the
+# whole design behaves alike. A proof that fails, times out or cannot be read fails the target.
+# A patched copy is proved with MUTANT_REVISION=eco1, eco2, eco3, a1 or b2, on its own buffer and controller.
 MUTANT_REVISION ?= A
 mutant_origin = $(if $(filter A,$(MUTANT_REVISION)),.,$(BUILD)/$(MUTANT_REVISION)/src)
 MUTANT_PROOF_DIR := $(BUILD)/tests$(if $(filter A,$(MUTANT_REVISION)),,-$(MUTANT_REVISION))/mutant-proofs
 MUTANT_BUFFER := $(mutant_origin)/rtl/deskew_buffer.sv
 MUTANT_CONTROLLER := $(mutant_origin)/rtl/port_aligner.sv $(mutant_origin)/rtl/reconfig_ctrl.sv
+MUTANT_PROOF_FILES := tests/mutant_read_flush_miter.sv tests/mutant_clock.v tests/mutant_read_flush.sby \
+  tests/cases/mutant_107.sed $(CLOCK_GATE_MODELS)
 
+# $(1) buffer, $(2) aligner and controller, $(3) proof folder, $(4) task (prove, or bmc for a trace from reset)
 define mutant_read_flush_proof
-@mkdir -p $(2)
-@echo "mutant 107: induction on $(firstword $(1))"
-@TMPDIR=/tmp timeout 600 yosys -q -l $(2)/proof.log -p 'read_slang $(1) tests/mutant_read_flush_props.sv \
-  --top mutant_read_flush_props; prep -top mutant_read_flush_props; flatten; chformal -lower; async2sync; \
-  dffunmap; opt_clean; sat -tempinduct -prove-asserts -set-init-zero -set-at 1 rst_n 0 -seq 1 -maxsteps 16 \
-  -verify' > /dev/null 2>&1 \
-  && grep -q "Induction step proven: SUCCESS" $(2)/proof.log \
-  && echo "mutant 107: PASS, the read enable never differs" \
-  || { grep -h "failed\|FAIL\|ERROR\|TIMEOUT" $(2)/proof.log | head -5; \
-       echo "mutant 107: FAIL, see $(2)/proof.log"; exit 1; }
+@echo "mutant 107: miter of $(1) and its mutation"
+rm -rf $(3)
+mkdir -p $(3)
+cp $(1) $(3)/deskew_buffer.sv
+cp $(2) $(dir $(1))clock_gate.sv $(MUTANT_PROOF_FILES) $(3)/
+sed -f tests/cases/mutant_107.sed $(1) | sed 's/^module deskew_buffer (/module deskew_buffer_mutated (/' > $(3)/deskew_buffer_mutated.sv
+@test "$$(diff $(1) $(3)/deskew_buffer_mutated.sv | grep -c '^>')" = 2 \
+  || { echo "mutant 107: FAIL, the mutation no longer applies to $(1)"; exit 1; }
+@cd $(3) && timeout 900 sby -f mutant_read_flush.sby $(4) > sby.log 2>&1; \
+  status=$$?; test $$status -ne 124 || echo "mutant 107: timed out after 900 s"; \
+  grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /mutant 107: /'
 endef
 
-mutant-proofs: $(if $(filter A,$(MUTANT_REVISION)),,$(BUILD)/$(MUTANT_REVISION)/src/design.json)
-	@mkdir -p $(MUTANT_PROOF_DIR)
-	@sed -f tests/cases/mutant_107.sed $(MUTANT_BUFFER) > $(MUTANT_PROOF_DIR)/deskew_buffer.sv
-	@test "$$(diff $(MUTANT_BUFFER) $(MUTANT_PROOF_DIR)/deskew_buffer.sv | grep -c '^>')" = 1 \
-	  || { echo "mutant 107: FAIL, the mutation no longer applies to $(MUTANT_BUFFER)"; exit 1; }
-	$(call mutant_read_flush_proof,$(MUTANT_CONTROLLER),$(MUTANT_PROOF_DIR)/107)
+mutant-proofs: $(if $(filter A,$(MUTANT_REVISION)),,$(BUILD)/$(MUTANT_REVISION)/src/design.json) $(MUTANT_PROOF_FILES)
+	$(call mutant_read_flush_proof,$(MUTANT_BUFFER),$(MUTANT_CONTROLLER),$(MUTANT_PROOF_DIR)/107,prove)
+	@grep -q 'DONE (PASS' $(MUTANT_PROOF_DIR)/107/sby.log && grep -q 'successful proof by k-induction' $(MUTANT_PROOF_DIR)/107/sby.log \
+	  && echo "mutant 107: PASS, the mutated buffer matches the original in every cycle on revision $(MUTANT_REVISION)" \
+	  || { echo "mutant 107: FAIL on revision $(MUTANT_REVISION), see $(MUTANT_PROOF_DIR)/107/sby.log"; exit 1; }
 
-# Run the proof on an aligner that releases in a time-out cycle, where read and flush meet
-mutant-proofs-damaged:
-	@mkdir -p $(MUTANT_PROOF_DIR)/damaged/rtl
-	cp rtl/port_aligner.sv $(MUTANT_PROOF_DIR)/damaged/rtl/port_aligner.sv
-	patch -s -p1 -d $(MUTANT_PROOF_DIR)/damaged < tests/cases/mutant_proof_timeout_and_release.patch
-	@if $(MAKE) --no-print-directory mutant-proof-run \
-	  MUTANT_CONTROLLER="$(MUTANT_PROOF_DIR)/damaged/rtl/port_aligner.sv rtl/reconfig_ctrl.sv" \
-	  MUTANT_RUN_DIR=$(MUTANT_PROOF_DIR)/damaged; then \
-	  echo "mutant-proofs-damaged: the proof passed on a damaged aligner"; exit 1; \
+# Run the proof with an aligner that releases in a time-out cycle, where read and flush meet and the buffers part
+mutant-proofs-damaged: $(MUTANT_PROOF_FILES) tests/cases/mutant_proof_timeout_and_release.patch
+	rm -rf $(MUTANT_PROOF_DIR)/damaged-source
+	mkdir -p $(MUTANT_PROOF_DIR)/damaged-source/rtl
+	cp $(mutant_origin)/rtl/port_aligner.sv $(MUTANT_PROOF_DIR)/damaged-source/rtl/port_aligner.sv
+	patch -s -p1 -d $(MUTANT_PROOF_DIR)/damaged-source < tests/cases/mutant_proof_timeout_and_release.patch
+	$(call mutant_read_flush_proof,$(MUTANT_BUFFER),$(MUTANT_PROOF_DIR)/damaged-source/rtl/port_aligner.sv $(mutant_origin)/rtl/reconfig_ctrl.sv,$(MUTANT_PROOF_DIR)/damaged,bmc)
+	@log=$(MUTANT_PROOF_DIR)/damaged/sby.log; \
+	if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion mutant_read_flush_miter.outputs_match at .* step [0-9]' $$log \
+	  && test -s $(MUTANT_PROOF_DIR)/damaged/mutant_read_flush_bmc/engine_0/trace.vcd; then \
+	  echo "mutant-proofs-damaged: failed as expected, with a counterexample from reset in which the buffers part"; \
 	else \
-	  grep -q "Induction step proven: SUCCESS" $(MUTANT_PROOF_DIR)/damaged/proof.log \
-	    && { echo "mutant-proofs-damaged: unexpected log"; exit 1; }; \
-	  grep -q "model found for base case: FAIL" $(MUTANT_PROOF_DIR)/damaged/proof.log \
-	    || { echo "mutant-proofs-damaged: no counterexample in the log"; exit 1; }; \
-	  echo "mutant-proofs-damaged: failed as expected, with a counterexample from reset"; \
+	  echo "mutant-proofs-damaged: the miter did not part the buffers from reset, see $$log"; exit 1; \
 	fi
-
-mutant-proof-run:
-	$(call mutant_read_flush_proof,$(MUTANT_CONTROLLER),$(MUTANT_RUN_DIR))
 
 # Sweep the core reset of the core_reset run over one snapshot round
 # A snapshot round takes 6 ring cycles, which is exactly 51 core cycles, so delays of 1 to 51 put the reset's
