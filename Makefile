@@ -334,47 +334,104 @@ mutant-proofs-damaged: $(MUTANT_PROOF_FILES) tests/cases/mutant_proof_timeout_an
 	  echo "mutant-proofs-damaged: the miter did not part the buffers from reset, see $$log"; exit 1; \
 	fi
 
-# Sweep the core reset of the core_reset run over one snapshot round
-# A snapshot round takes 6 ring cycles, which is exactly 51 core cycles, so delays of 1 to 51 put the reset's
-# fall at every core cycle of one round. The copy's bench prints the answer to the read sent with the reset,
-# and every answer of status 0 and data 0 counts against the check.
+# Sweep core resets, ring resets and power-on across one snapshot round
+# Each line of the case list gives a group of core_reset runs: core resets from three core edges to 600
+# cycles at core cycles across a round of 51 core cycles (6 ring cycles) and at ring phases a core cycle
+# apart, ring resets alone, core and ring resets that overlap in both orders, back-to-back core resets and
+# power-on in both orders. A run reads LANE2_ERRORS in every frame slot around its resets and fails on any
+# answer that the interface does not allow there. Status 0 and data 0 before the ring sees a core reset,
+# the fault of revision A, is counted apart.
 SNAPSHOT_REVISION ?= A
-SNAPSHOT_DELAYS ?= $(shell seq 1 51)
+SNAPSHOT_CASES ?= tests/cases/snapshot_reset_cases.txt
+SNAPSHOT_BENCH_FILES := tests/snapshot_cases.py tests/snapshot_sweep.svh tests/cases/snapshot_reset_sweep.sed
 snapshot_origin = $(if $(filter A,$(1)),.,$(BUILD)/$(1)/src)
 SNAPSHOT_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_REVISION)),,-$(SNAPSHOT_REVISION))/snapshot-reset
-SNAPSHOT_BENCH := $(SNAPSHOT_DIR)/src/tb/scheat_ilx_tb.sv
 
-snapshot-reset: $(if $(filter A,$(SNAPSHOT_REVISION)),$(RTL_FILES) $(BENCH_FILES),$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json)
-	@echo "snapshot-reset: core_reset run of $(SNAPSHOT_REVISION), reset delayed by $(firstword $(SNAPSHOT_DELAYS)) to $(lastword $(SNAPSHOT_DELAYS)) cycles"
-	@test -n "$(strip $(SNAPSHOT_DELAYS))" || { echo "snapshot-reset: FAIL, no delay to run"; exit 1; }
-	rm -rf $(SNAPSHOT_DIR)
-	mkdir -p $(SNAPSHOT_DIR)/src
-	cp -r $(call snapshot_origin,$(SNAPSHOT_REVISION))/rtl $(call snapshot_origin,$(SNAPSHOT_REVISION))/tb $(SNAPSHOT_DIR)/src/
-	sed -i -f tests/cases/snapshot_reset_delay.sed $(SNAPSHOT_BENCH)
-	@test "$$(grep -c 'reset_delay=%d' $(SNAPSHOT_BENCH))" = 1 && test "$$(grep -c 'read answered status' $(SNAPSHOT_BENCH))" = 1 \
-	  || { echo "snapshot-reset: FAIL, the bench change does not apply to $(SNAPSHOT_BENCH)"; exit 1; }
-	@cleared=0; other=0; falls=""; \
-	for delay in $(SNAPSHOT_DELAYS); do \
-	  log=$(SNAPSHOT_DIR)/delay_$$delay.log; \
-	  python3 tests/run_sim.py --name "snapshot-reset +$$delay" --log $$log --pass-line "BENCH PASS" \
-	    --echo "read answered|ERROR|[Ee]rror" -- $(call sim_command,$(BENCH_TOP),$(CLOCK_GATE_MODELS),,\
-	    $(addprefix $(SNAPSHOT_DIR)/src/,$(BENCH_FILES) $(RTL_FILES)),+test=core_reset +reset_delay=$$delay); \
-	  status=$$?; \
-	  if grep -q "read answered status 0 data 00000000" $$log; then \
-	    cleared=$$((cleared + 1)); \
-	    falls="$$falls $$(sed -n 's/.*fell in core cycle \([0-9]*\),.*/\1/p' $$log)"; \
-	  elif [ $$status -ne 0 ] || ! grep -q "read answered" $$log; then \
-	    other=$$((other + 1)); \
-	  fi; \
-	done; \
-	figure="$$cleared of $(words $(SNAPSHOT_DELAYS)) reset placements answered status 0 and data 0"; \
-	if [ $$cleared -ne 0 ]; then figure="$$figure (core_rst_n fell in core cycle$$falls)"; fi; \
-	if [ $$other -ne 0 ]; then figure="$$figure, $$other runs failed otherwise"; fi; \
-	if [ $$cleared -eq 0 ] && [ $$other -eq 0 ]; then \
-	  echo "snapshot-reset: PASS on revision $(SNAPSHOT_REVISION), $$figure"; \
+# $(1) source folder, $(2) run folder, $(3) case list, $(4) revision in messages, $(5) check in messages,
+# $(6) plusargs added to every run
+define snapshot_sweep
+@echo "$(5): core_reset runs of $(4) with the cases of $(3)"
+rm -rf $(2)
+mkdir -p $(2)/src
+cp -r $(1)/rtl $(1)/tb $(2)/src/
+sed -i -f tests/cases/snapshot_reset_sweep.sed $(2)/src/tb/scheat_ilx_tb.sv
+@bench=$(2)/src/tb/scheat_ilx_tb.sv; \
+  for marker in 'ring_phase_ns=%f' 'include "snapshot_sweep.svh"' '      sweep_reset();' '      sweep_power_on();' \
+    'core_run_time = $$realtime;' 'ring_edge_time\[ring_cycle\] = $$realtime;'; do \
+    test "$$(grep -c "$$marker" $$bench)" = 1 \
+      || { echo "$(5): FAIL, the sweep does not apply to $$bench ($$marker)"; exit 1; }; \
+  done
+python3 tests/snapshot_cases.py $(3) > $(2)/runs.txt
+@runs=0; failed=0; cleared=0; aside=0; failures=""; clears=""; start=$$(date +%s); \
+while read -r name plusargs; do \
+  runs=$$((runs + 1)); \
+  python3 tests/run_sim.py --name "$(5) $$name" --log $(2)/$$name.log --pass-line "BENCH PASS" \
+    --echo "ERROR" -- $(call sim_command,$(BENCH_TOP),$(CLOCK_GATE_MODELS),tests,$(addprefix $(2)/src/,$(BENCH_FILES) $(RTL_FILES)),\
+    +test=core_reset $$plusargs $(6)) < /dev/null || { failed=$$((failed + 1)); failures="$$failures $$name"; }; \
+  if grep -qE "before the ring saw the reset|read across the core reset answered [0-9a-f][02468ace][0-7][0-9a-f]{3}0{8}$$" \
+    $(2)/$$name.log; then cleared=$$((cleared + 1)); clears="$$clears $$name"; fi; \
+  if grep -q "set aside status 0 and data 0" $(2)/$$name.log; then aside=$$((aside + 1)); fi; \
+done < $(2)/runs.txt; \
+figure="$$failed of $$runs runs failed, $$cleared of them with status 0 and data 0 before the ring saw the reset, in $$(( $$(date +%s) - start )) s"; \
+if [ $$aside -ne 0 ]; then figure="$$figure, and $$aside runs set such an answer aside"; fi; \
+if [ $$failed -eq 0 ]; then \
+  echo "$(5): PASS on $(4), $$figure"; \
+else \
+  echo "$(5): failed runs:$$failures"; \
+  if [ $$cleared -ne 0 ]; then echo "$(5): status 0 and data 0 before the ring saw the reset:$$clears"; fi; \
+  echo "$(5): FAIL on $(4), $$figure"; exit 1; \
+fi
+endef
+
+snapshot-reset: $(if $(filter A,$(SNAPSHOT_REVISION)),$(RTL_FILES) $(BENCH_FILES),$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json) \
+  $(SNAPSHOT_CASES) $(SNAPSHOT_BENCH_FILES)
+	$(call snapshot_sweep,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_DIR),$(SNAPSHOT_CASES),revision $(SNAPSHOT_REVISION),snapshot-reset)
+
+# Sweep the short core resets on A1 with request_seen reset to 0 again, where the sweep must fail
+SNAPSHOT_DAMAGED_DIR := $(BUILD)/tests-a1/snapshot-reset-damaged
+
+snapshot-reset-damaged: $(BUILD)/a1/src/design.json $(SNAPSHOT_CASES) $(SNAPSHOT_BENCH_FILES) tests/cases/snapshot_request_seen_cleared.sed
+	rm -rf $(SNAPSHOT_DAMAGED_DIR)
+	mkdir -p $(SNAPSHOT_DAMAGED_DIR)/source
+	cp -r $(BUILD)/a1/src/rtl $(BUILD)/a1/src/tb $(SNAPSHOT_DAMAGED_DIR)/source/
+	sed -i -f tests/cases/snapshot_request_seen_cleared.sed $(SNAPSHOT_DAMAGED_DIR)/source/rtl/status_snapshot.sv
+	@test "$$(diff $(BUILD)/a1/src/rtl/status_snapshot.sv $(SNAPSHOT_DAMAGED_DIR)/source/rtl/status_snapshot.sv | grep -c '^>')" = 1 \
+	  || { echo "snapshot-reset-damaged: FAIL, the damage does not apply to A1's status_snapshot"; exit 1; }
+	grep -E '^core [34] ' $(SNAPSHOT_CASES) > $(SNAPSHOT_DAMAGED_DIR)/cases.txt
+	@if $(MAKE) --no-print-directory snapshot-sweep-run SWEEP_SOURCE=$(SNAPSHOT_DAMAGED_DIR)/source \
+	  SWEEP_DIR=$(SNAPSHOT_DAMAGED_DIR)/runs SWEEP_CASES=$(SNAPSHOT_DAMAGED_DIR)/cases.txt SWEEP_NAME="damaged A1"; then \
+	  echo "snapshot-reset-damaged: the sweep passed on A1 with request_seen reset to 0"; exit 1; \
 	else \
-	  echo "snapshot-reset: FAIL on revision $(SNAPSHOT_REVISION), $$figure"; exit 1; \
+	  echo "snapshot-reset-damaged: failed as expected on A1 with request_seen reset to 0"; \
 	fi
+
+snapshot-sweep-run:
+	$(call snapshot_sweep,$(SWEEP_SOURCE),$(SWEEP_DIR),$(SWEEP_CASES),$(SWEEP_NAME),$(or $(SWEEP_CHECK),snapshot-reset),$(SWEEP_PLUSARGS))
+
+# Read status with the software workaround of the fault on a revision that keeps it (A by default)
+# The workaround takes a status answer only when CORE_STATE reads bits 1:0 at 0 in both of the next two frame
+# slots. A mixed copy cannot be simulated, so its discard rests on timing.
+SNAPSHOT_WORKAROUND_CASES ?= tests/cases/snapshot_workaround_cases.txt
+
+snapshot-workaround: $(if $(filter A,$(SNAPSHOT_REVISION)),$(RTL_FILES) $(BENCH_FILES),$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json) \
+  $(SNAPSHOT_WORKAROUND_CASES) $(SNAPSHOT_BENCH_FILES)
+	$(call snapshot_sweep,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_DIR:reset=workaround),$(SNAPSHOT_WORKAROUND_CASES),revision $(SNAPSHOT_REVISION),snapshot-workaround)
+
+# Take every status 0 answer in the long resets of the workaround's cases on revision A, where the check must fail
+SNAPSHOT_WORKAROUND_DAMAGED := $(BUILD)/tests/snapshot-workaround-damaged
+
+snapshot-workaround-damaged: $(RTL_FILES) $(BENCH_FILES) $(SNAPSHOT_WORKAROUND_CASES) $(SNAPSHOT_BENCH_FILES)
+	mkdir -p $(SNAPSHOT_WORKAROUND_DAMAGED)
+	grep -E '^workaround 600 ' $(SNAPSHOT_WORKAROUND_CASES) > $(SNAPSHOT_WORKAROUND_DAMAGED)/cases.txt
+	@if $(MAKE) --no-print-directory snapshot-sweep-run SWEEP_SOURCE=. SWEEP_DIR=$(SNAPSHOT_WORKAROUND_DAMAGED)/runs \
+	  SWEEP_CASES=$(SNAPSHOT_WORKAROUND_DAMAGED)/cases.txt SWEEP_NAME="revision A, every answer taken" \
+	  SWEEP_CHECK=snapshot-workaround SWEEP_PLUSARGS=+take_all; then \
+	  echo "snapshot-workaround-damaged: the check passed on revision A with every answer taken"; exit 1; \
+	else \
+	  echo "snapshot-workaround-damaged: failed as expected on revision A with every answer taken"; \
+	fi
+
+.PHONY: snapshot-reset-damaged snapshot-sweep-run snapshot-workaround snapshot-workaround-damaged
 
 # Prove the snapshot rules on a revision's core register, synchronizers and ring request
 # The harness takes the revision's own instances and request logic. Both clocks are free at 8 or 9 core edges
