@@ -22,7 +22,7 @@ $(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BU
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
-  flag-proof-eco3 flag-proof-threshold macro-places macro-places-damaged mask-layers mask-layers-damaged mask-layers-stage-damaged mutant-proofs mutant-proofs-damaged mutant-proof-run \
+  flag-proof-eco3 flag-proof-b2 flag-proof-threshold macro-places macro-places-damaged mask-layers mask-layers-damaged mask-layers-stage-damaged mutant-proofs mutant-proofs-damaged \
   snapshot-reset eco3 eco3-proof eco3-assign eco3-picture metal-patch-merged a1 a1-picture \
   $(addprefix signoff-,A eco1 eco2 eco3)
 .DELETE_ON_ERROR:
@@ -133,7 +133,7 @@ revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$
 revision_start = $(if $(filter eco1 a1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
 revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
-  $(if $(filter eco2 b2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) \
+  $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) $(if $(filter b2,$(1)),flag-proof-b2) \
   $(if $(filter $(FIX_REVISIONS),$(1)),snapshot-proof) snapshot-reset
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
@@ -343,6 +343,9 @@ flag-proof: $(BUILD)/eco2/src/design.json
 flag-proof-eco3: $(BUILD)/eco3/src/design.json
 	$(call flag_proof,$(BUILD)/eco3/src/rtl/port_aligner.sv,$(BUILD)/tests-eco3/flag-proof,$(ECO3_THRESHOLD))
 
+flag-proof-b2: $(BUILD)/b2/src/design.json
+	$(call flag_proof,$(BUILD)/b2/src/rtl/port_aligner.sv,$(BUILD)/tests-b2/flag-proof,48)
+
 # Run the proof on an aligner in which the clear wins, where it must fail
 flag-proof-damaged: $(BUILD)/eco2/src/design.json
 	@mkdir -p $(BUILD)/tests-eco2/flag-damaged/rtl
@@ -428,98 +431,221 @@ mask-layers-stage-damaged:
 	echo "mask-layers-stage-damaged: failed as expected on $$missing"
 
 # Prove that survivor 107 of the mutants run cannot be seen
-# The mutation drops the flush term of lane 10's buffer read. The controller drives read, flush and mode
-# from registers, so a temporal induction on it shows that the read enable with and without the term is the
-# same in every cycle from reset, and the mutated design then matches the original at every port, register
-# and macro pin.
-# A patched copy is proved with MUTANT_REVISION=eco1, eco2 or eco3, on its own buffer and controller.
+# The mutation drops the flush term of lane 10's buffer read. The real controller runs with the original
+# buffer in its loop and the mutated buffer beside it on the same inputs, and a k-induction shows that the
+# two buffers' outputs and register file pins match in every cycle from reset, whatever the other lanes, the
+# receiver and the ring do. The mutated buffer in the loop then gives the controller the same status, so the
+# whole design behaves alike. A proof that fails, times out or cannot be read fails the target.
+# A patched copy is proved with MUTANT_REVISION=eco1, eco2, eco3, a1 or b2, on its own buffer and controller.
 MUTANT_REVISION ?= A
 mutant_origin = $(if $(filter A,$(MUTANT_REVISION)),.,$(BUILD)/$(MUTANT_REVISION)/src)
 MUTANT_PROOF_DIR := $(BUILD)/tests$(if $(filter A,$(MUTANT_REVISION)),,-$(MUTANT_REVISION))/mutant-proofs
 MUTANT_BUFFER := $(mutant_origin)/rtl/deskew_buffer.sv
 MUTANT_CONTROLLER := $(mutant_origin)/rtl/port_aligner.sv $(mutant_origin)/rtl/reconfig_ctrl.sv
+MUTANT_PROOF_FILES := tests/mutant_read_flush_miter.sv tests/mutant_clock.v tests/mutant_read_flush.sby \
+  tests/cases/mutant_107.sed $(CLOCK_GATE_MODELS)
 
+# $(1) buffer, $(2) aligner and controller, $(3) proof folder, $(4) task (prove, or bmc for a trace from reset)
 define mutant_read_flush_proof
-@mkdir -p $(2)
-@echo "mutant 107: induction on $(firstword $(1))"
-@TMPDIR=/tmp timeout 600 yosys -q -l $(2)/proof.log -p 'read_slang $(1) tests/mutant_read_flush_props.sv \
-  --top mutant_read_flush_props; prep -top mutant_read_flush_props; flatten; chformal -lower; async2sync; \
-  dffunmap; opt_clean; sat -tempinduct -prove-asserts -set-init-zero -set-at 1 rst_n 0 -seq 1 -maxsteps 16 \
-  -verify' > /dev/null 2>&1 \
-  && grep -q "Induction step proven: SUCCESS" $(2)/proof.log \
-  && echo "mutant 107: PASS, the read enable never differs" \
-  || { grep -h "failed\|FAIL\|ERROR\|TIMEOUT" $(2)/proof.log | head -5; \
-       echo "mutant 107: FAIL, see $(2)/proof.log"; exit 1; }
+@echo "mutant 107: miter of $(1) and its mutation"
+rm -rf $(3)
+mkdir -p $(3)
+cp $(1) $(3)/deskew_buffer.sv
+cp $(2) $(dir $(1))clock_gate.sv $(MUTANT_PROOF_FILES) $(3)/
+sed -f tests/cases/mutant_107.sed $(1) | sed 's/^module deskew_buffer (/module deskew_buffer_mutated (/' > $(3)/deskew_buffer_mutated.sv
+@test "$$(diff $(1) $(3)/deskew_buffer_mutated.sv | grep -c '^>')" = 2 \
+  || { echo "mutant 107: FAIL, the mutation no longer applies to $(1)"; exit 1; }
+@cd $(3) && timeout 900 sby -f mutant_read_flush.sby $(4) > sby.log 2>&1; \
+  status=$$?; test $$status -ne 124 || echo "mutant 107: timed out after 900 s"; \
+  grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /mutant 107: /'
 endef
 
-mutant-proofs: $(if $(filter A,$(MUTANT_REVISION)),,$(BUILD)/$(MUTANT_REVISION)/src/design.json)
-	@mkdir -p $(MUTANT_PROOF_DIR)
-	@sed -f tests/cases/mutant_107.sed $(MUTANT_BUFFER) > $(MUTANT_PROOF_DIR)/deskew_buffer.sv
-	@test "$$(diff $(MUTANT_BUFFER) $(MUTANT_PROOF_DIR)/deskew_buffer.sv | grep -c '^>')" = 1 \
-	  || { echo "mutant 107: FAIL, the mutation no longer applies to $(MUTANT_BUFFER)"; exit 1; }
-	$(call mutant_read_flush_proof,$(MUTANT_CONTROLLER),$(MUTANT_PROOF_DIR)/107)
+mutant-proofs: $(if $(filter A,$(MUTANT_REVISION)),,$(BUILD)/$(MUTANT_REVISION)/src/design.json) $(MUTANT_PROOF_FILES)
+	$(call mutant_read_flush_proof,$(MUTANT_BUFFER),$(MUTANT_CONTROLLER),$(MUTANT_PROOF_DIR)/107,prove)
+	@grep -q 'DONE (PASS' $(MUTANT_PROOF_DIR)/107/sby.log && grep -q 'successful proof by k-induction' $(MUTANT_PROOF_DIR)/107/sby.log \
+	  && echo "mutant 107: PASS, the mutated buffer matches the original in every cycle on revision $(MUTANT_REVISION)" \
+	  || { echo "mutant 107: FAIL on revision $(MUTANT_REVISION), see $(MUTANT_PROOF_DIR)/107/sby.log"; exit 1; }
 
-# Run the proof on an aligner that releases in a time-out cycle, where read and flush meet
-mutant-proofs-damaged:
-	@mkdir -p $(MUTANT_PROOF_DIR)/damaged/rtl
-	cp rtl/port_aligner.sv $(MUTANT_PROOF_DIR)/damaged/rtl/port_aligner.sv
-	patch -s -p1 -d $(MUTANT_PROOF_DIR)/damaged < tests/cases/mutant_proof_timeout_and_release.patch
-	@if $(MAKE) --no-print-directory mutant-proof-run \
-	  MUTANT_CONTROLLER="$(MUTANT_PROOF_DIR)/damaged/rtl/port_aligner.sv rtl/reconfig_ctrl.sv" \
-	  MUTANT_RUN_DIR=$(MUTANT_PROOF_DIR)/damaged; then \
-	  echo "mutant-proofs-damaged: the proof passed on a damaged aligner"; exit 1; \
+# Run the proof with an aligner that releases in a time-out cycle, where read and flush meet and the buffers part
+mutant-proofs-damaged: $(MUTANT_PROOF_FILES) tests/cases/mutant_proof_timeout_and_release.patch
+	rm -rf $(MUTANT_PROOF_DIR)/damaged-source
+	mkdir -p $(MUTANT_PROOF_DIR)/damaged-source/rtl
+	cp $(mutant_origin)/rtl/port_aligner.sv $(MUTANT_PROOF_DIR)/damaged-source/rtl/port_aligner.sv
+	patch -s -p1 -d $(MUTANT_PROOF_DIR)/damaged-source < tests/cases/mutant_proof_timeout_and_release.patch
+	$(call mutant_read_flush_proof,$(MUTANT_BUFFER),$(MUTANT_PROOF_DIR)/damaged-source/rtl/port_aligner.sv $(mutant_origin)/rtl/reconfig_ctrl.sv,$(MUTANT_PROOF_DIR)/damaged,bmc)
+	@log=$(MUTANT_PROOF_DIR)/damaged/sby.log; \
+	if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion mutant_read_flush_miter.outputs_match at .* step [0-9]' $$log \
+	  && test -s $(MUTANT_PROOF_DIR)/damaged/mutant_read_flush_bmc/engine_0/trace.vcd; then \
+	  echo "mutant-proofs-damaged: failed as expected, with a counterexample from reset in which the buffers part"; \
 	else \
-	  grep -q "Induction step proven: SUCCESS" $(MUTANT_PROOF_DIR)/damaged/proof.log \
-	    && { echo "mutant-proofs-damaged: unexpected log"; exit 1; }; \
-	  grep -q "model found for base case: FAIL" $(MUTANT_PROOF_DIR)/damaged/proof.log \
-	    || { echo "mutant-proofs-damaged: no counterexample in the log"; exit 1; }; \
-	  echo "mutant-proofs-damaged: failed as expected, with a counterexample from reset"; \
+	  echo "mutant-proofs-damaged: the miter did not part the buffers from reset, see $$log"; exit 1; \
 	fi
 
-mutant-proof-run:
-	$(call mutant_read_flush_proof,$(MUTANT_CONTROLLER),$(MUTANT_RUN_DIR))
-
-# Sweep the core reset of the core_reset run over one snapshot round
-# A snapshot round takes 6 ring cycles, which is exactly 51 core cycles, so delays of 1 to 51 put the reset's
-# fall at every core cycle of one round. The copy's bench prints the answer to the read sent with the reset,
-# and every answer of status 0 and data 0 counts against the check.
+# Sweep core resets, ring resets and power-on across one snapshot round
+# Each line of the case list gives a group of core_reset runs: core resets from three core edges to 600
+# cycles at core cycles across a round of 51 core cycles (6 ring cycles) and at ring phases a core cycle
+# apart, ring resets alone, core and ring resets that overlap in both orders, back-to-back core resets and
+# power-on in both orders. A run reads LANE2_ERRORS in every frame slot around its resets and fails on any
+# answer that the interface does not allow there. Status 0 and data 0 before the ring sees a core reset,
+# the fault of revision A, is counted apart.
 SNAPSHOT_REVISION ?= A
-SNAPSHOT_DELAYS ?= $(shell seq 1 51)
+SNAPSHOT_CASES ?= tests/cases/snapshot_reset_cases.txt
+SNAPSHOT_BENCH_FILES := tests/snapshot_cases.py tests/snapshot_sweep.svh tests/cases/snapshot_reset_sweep.sed
 snapshot_origin = $(if $(filter A,$(1)),.,$(BUILD)/$(1)/src)
 SNAPSHOT_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_REVISION)),,-$(SNAPSHOT_REVISION))/snapshot-reset
-SNAPSHOT_BENCH := $(SNAPSHOT_DIR)/src/tb/scheat_ilx_tb.sv
 
-snapshot-reset: $(if $(filter A,$(SNAPSHOT_REVISION)),$(RTL_FILES) $(BENCH_FILES),$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json)
-	@echo "snapshot-reset: core_reset run of $(SNAPSHOT_REVISION), reset delayed by $(firstword $(SNAPSHOT_DELAYS)) to $(lastword $(SNAPSHOT_DELAYS)) cycles"
-	@test -n "$(strip $(SNAPSHOT_DELAYS))" || { echo "snapshot-reset: FAIL, no delay to run"; exit 1; }
-	rm -rf $(SNAPSHOT_DIR)
-	mkdir -p $(SNAPSHOT_DIR)/src
-	cp -r $(call snapshot_origin,$(SNAPSHOT_REVISION))/rtl $(call snapshot_origin,$(SNAPSHOT_REVISION))/tb $(SNAPSHOT_DIR)/src/
-	sed -i -f tests/cases/snapshot_reset_delay.sed $(SNAPSHOT_BENCH)
-	@test "$$(grep -c 'reset_delay=%d' $(SNAPSHOT_BENCH))" = 1 && test "$$(grep -c 'read answered status' $(SNAPSHOT_BENCH))" = 1 \
-	  || { echo "snapshot-reset: FAIL, the bench change does not apply to $(SNAPSHOT_BENCH)"; exit 1; }
-	@cleared=0; other=0; falls=""; \
-	for delay in $(SNAPSHOT_DELAYS); do \
-	  log=$(SNAPSHOT_DIR)/delay_$$delay.log; \
-	  python3 tests/run_sim.py --name "snapshot-reset +$$delay" --log $$log --pass-line "BENCH PASS" \
-	    --echo "read answered|ERROR|[Ee]rror" -- $(call sim_command,$(BENCH_TOP),$(CLOCK_GATE_MODELS),,\
-	    $(addprefix $(SNAPSHOT_DIR)/src/,$(BENCH_FILES) $(RTL_FILES)),+test=core_reset +reset_delay=$$delay); \
-	  status=$$?; \
-	  if grep -q "read answered status 0 data 00000000" $$log; then \
-	    cleared=$$((cleared + 1)); \
-	    falls="$$falls $$(sed -n 's/.*fell in core cycle \([0-9]*\),.*/\1/p' $$log)"; \
-	  elif [ $$status -ne 0 ] || ! grep -q "read answered" $$log; then \
-	    other=$$((other + 1)); \
-	  fi; \
-	done; \
-	figure="$$cleared of $(words $(SNAPSHOT_DELAYS)) reset placements answered status 0 and data 0"; \
-	if [ $$cleared -ne 0 ]; then figure="$$figure (core_rst_n fell in core cycle$$falls)"; fi; \
-	if [ $$other -ne 0 ]; then figure="$$figure, $$other runs failed otherwise"; fi; \
-	if [ $$cleared -eq 0 ] && [ $$other -eq 0 ]; then \
-	  echo "snapshot-reset: PASS on revision $(SNAPSHOT_REVISION), $$figure"; \
+# $(1) source folder, $(2) run folder, $(3) case list, $(4) revision in messages, $(5) check in messages,
+# $(6) plusargs added to every run
+define snapshot_sweep
+@echo "$(5): core_reset runs of $(4) with the cases of $(3)"
+rm -rf $(2)
+mkdir -p $(2)/src
+cp -r $(1)/rtl $(1)/tb $(2)/src/
+sed -i -f tests/cases/snapshot_reset_sweep.sed $(2)/src/tb/scheat_ilx_tb.sv
+@bench=$(2)/src/tb/scheat_ilx_tb.sv; \
+  for marker in 'ring_phase_ns=%f' 'include "snapshot_sweep.svh"' '      sweep_reset();' '      sweep_power_on();' \
+    'core_run_time = $$realtime;' 'ring_edge_time\[ring_cycle\] = $$realtime;'; do \
+    test "$$(grep -c "$$marker" $$bench)" = 1 \
+      || { echo "$(5): FAIL, the sweep does not apply to $$bench ($$marker)"; exit 1; }; \
+  done
+python3 tests/snapshot_cases.py $(3) > $(2)/runs.txt
+@runs=0; failed=0; cleared=0; aside=0; failures=""; clears=""; start=$$(date +%s); \
+while read -r name plusargs; do \
+  runs=$$((runs + 1)); \
+  python3 tests/run_sim.py --name "$(5) $$name" --log $(2)/$$name.log --pass-line "BENCH PASS" \
+    --echo "ERROR" -- $(call sim_command,$(BENCH_TOP),$(CLOCK_GATE_MODELS),tests,$(addprefix $(2)/src/,$(BENCH_FILES) $(RTL_FILES)),\
+    +test=core_reset $$plusargs $(6)) < /dev/null || { failed=$$((failed + 1)); failures="$$failures $$name"; }; \
+  if grep -qE "before the ring saw the reset|read across the core reset answered [0-9a-f][02468ace][0-7][0-9a-f]{3}0{8}$$" \
+    $(2)/$$name.log; then cleared=$$((cleared + 1)); clears="$$clears $$name"; fi; \
+  if grep -q "set aside status 0 and data 0" $(2)/$$name.log; then aside=$$((aside + 1)); fi; \
+done < $(2)/runs.txt; \
+figure="$$failed of $$runs runs failed, $$cleared of them with status 0 and data 0 before the ring saw the reset, in $$(( $$(date +%s) - start )) s"; \
+if [ $$aside -ne 0 ]; then figure="$$figure, and $$aside runs set such an answer aside"; fi; \
+if [ $$failed -eq 0 ]; then \
+  echo "$(5): PASS on $(4), $$figure"; \
+else \
+  echo "$(5): failed runs:$$failures"; \
+  if [ $$cleared -ne 0 ]; then echo "$(5): status 0 and data 0 before the ring saw the reset:$$clears"; fi; \
+  echo "$(5): FAIL on $(4), $$figure"; exit 1; \
+fi
+endef
+
+snapshot-reset: $(if $(filter A,$(SNAPSHOT_REVISION)),$(RTL_FILES) $(BENCH_FILES),$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json) \
+  $(SNAPSHOT_CASES) $(SNAPSHOT_BENCH_FILES)
+	$(call snapshot_sweep,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_DIR),$(SNAPSHOT_CASES),revision $(SNAPSHOT_REVISION),snapshot-reset)
+
+# Sweep the short core resets on A1 with request_seen reset to 0 again, where the sweep must fail
+SNAPSHOT_DAMAGED_DIR := $(BUILD)/tests-a1/snapshot-reset-damaged
+
+snapshot-reset-damaged: $(BUILD)/a1/src/design.json $(SNAPSHOT_CASES) $(SNAPSHOT_BENCH_FILES) tests/cases/snapshot_request_seen_cleared.sed
+	rm -rf $(SNAPSHOT_DAMAGED_DIR)
+	mkdir -p $(SNAPSHOT_DAMAGED_DIR)/source
+	cp -r $(BUILD)/a1/src/rtl $(BUILD)/a1/src/tb $(SNAPSHOT_DAMAGED_DIR)/source/
+	sed -i -f tests/cases/snapshot_request_seen_cleared.sed $(SNAPSHOT_DAMAGED_DIR)/source/rtl/status_snapshot.sv
+	@test "$$(diff $(BUILD)/a1/src/rtl/status_snapshot.sv $(SNAPSHOT_DAMAGED_DIR)/source/rtl/status_snapshot.sv | grep -c '^>')" = 1 \
+	  || { echo "snapshot-reset-damaged: FAIL, the damage does not apply to A1's status_snapshot"; exit 1; }
+	grep -E '^core [34] ' $(SNAPSHOT_CASES) > $(SNAPSHOT_DAMAGED_DIR)/cases.txt
+	@if $(MAKE) --no-print-directory snapshot-sweep-run SWEEP_SOURCE=$(SNAPSHOT_DAMAGED_DIR)/source \
+	  SWEEP_DIR=$(SNAPSHOT_DAMAGED_DIR)/runs SWEEP_CASES=$(SNAPSHOT_DAMAGED_DIR)/cases.txt SWEEP_NAME="damaged A1"; then \
+	  echo "snapshot-reset-damaged: the sweep passed on A1 with request_seen reset to 0"; exit 1; \
 	else \
-	  echo "snapshot-reset: FAIL on revision $(SNAPSHOT_REVISION), $$figure"; exit 1; \
+	  echo "snapshot-reset-damaged: failed as expected on A1 with request_seen reset to 0"; \
 	fi
+
+snapshot-sweep-run:
+	$(call snapshot_sweep,$(SWEEP_SOURCE),$(SWEEP_DIR),$(SWEEP_CASES),$(SWEEP_NAME),$(or $(SWEEP_CHECK),snapshot-reset),$(SWEEP_PLUSARGS))
+
+# Read status with the software workaround of the fault on a revision that keeps it (A by default)
+# The workaround takes a status answer only when CORE_STATE reads bits 1:0 at 0 in both of the next two frame
+# slots. A mixed copy cannot be simulated, so its discard rests on timing.
+SNAPSHOT_WORKAROUND_CASES ?= tests/cases/snapshot_workaround_cases.txt
+
+snapshot-workaround: $(if $(filter A,$(SNAPSHOT_REVISION)),$(RTL_FILES) $(BENCH_FILES),$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json) \
+  $(SNAPSHOT_WORKAROUND_CASES) $(SNAPSHOT_BENCH_FILES)
+	$(call snapshot_sweep,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_DIR:reset=workaround),$(SNAPSHOT_WORKAROUND_CASES),revision $(SNAPSHOT_REVISION),snapshot-workaround)
+
+# Take every status 0 answer in the long resets of the workaround's cases on revision A, where the check must fail
+SNAPSHOT_WORKAROUND_DAMAGED := $(BUILD)/tests/snapshot-workaround-damaged
+
+snapshot-workaround-damaged: $(RTL_FILES) $(BENCH_FILES) $(SNAPSHOT_WORKAROUND_CASES) $(SNAPSHOT_BENCH_FILES)
+	mkdir -p $(SNAPSHOT_WORKAROUND_DAMAGED)
+	grep -E '^workaround 600 ' $(SNAPSHOT_WORKAROUND_CASES) > $(SNAPSHOT_WORKAROUND_DAMAGED)/cases.txt
+	@if $(MAKE) --no-print-directory snapshot-sweep-run SWEEP_SOURCE=. SWEEP_DIR=$(SNAPSHOT_WORKAROUND_DAMAGED)/runs \
+	  SWEEP_CASES=$(SNAPSHOT_WORKAROUND_DAMAGED)/cases.txt SWEEP_NAME="revision A, every answer taken" \
+	  SWEEP_CHECK=snapshot-workaround SWEEP_PLUSARGS=+take_all; then \
+	  echo "snapshot-workaround-damaged: the check passed on revision A with every answer taken"; exit 1; \
+	else \
+	  echo "snapshot-workaround-damaged: failed as expected on revision A with every answer taken"; \
+	fi
+
+.PHONY: snapshot-reset-damaged snapshot-sweep-run snapshot-workaround snapshot-workaround-damaged
+
+# Prove the snapshot rules on a revision's core register, synchronizers and ring request
+# The harness takes the revision's own instances and request logic. Both clocks are free at 8 or 9 core edges
+# a ring cycle, a synchronizer's first stage may settle either way when its input has just changed, and each
+# reset pin is low from power-on and later low for any length from three edges of its clock. The hold rule:
+# from the core's acknowledge until the core acts on the ring's request seen low, the register keeps its value
+# and no load happens. The copy rule: every copy that the ring takes follows a load made for its request and an
+# acknowledge after that load, and the register has not changed since the load. The covers reach a copy, and a
+# copy after a core reset inside the hold window. A proof that fails, times out or leaves a cover unreached
+# fails the target.
+SNAPSHOT_PROOF_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_REVISION)),,-$(SNAPSHOT_REVISION))/snapshot-proof
+SNAPSHOT_PROOF_FILES := tests/snapshot_path.py tests/snapshot_props.sv tests/snapshot_rules.v tests/snapshot_proof.sby
+SNAPSHOT_PROOF_SECONDS ?= 1800
+
+# $(1) source folder, $(2) proof folder, $(3) task (prove or cover)
+define snapshot_proof
+@echo "snapshot-proof: $(3) on $(1)"
+rm -rf $(2)
+mkdir -p $(2)
+python3 tests/snapshot_path.py $(1)/rtl $(2)/snapshot_path.sv
+cp $(1)/rtl/status_snapshot.sv $(1)/rtl/sync_2ff.sv $(1)/rtl/reset_sync.sv tests/snapshot_props.sv tests/snapshot_rules.v $(2)/
+@width=$$(sed -n 's/^ *input *logic \[\([0-9]*\):0\] *snap_status,$$/\1/p' $(2)/snapshot_path.sv); \
+  test -n "$$width" || { echo "snapshot-proof: FAIL, no register width in $(2)/snapshot_path.sv"; exit 1; }; \
+  sed 's/@WIDTH@/'$$((width + 1))'/' tests/snapshot_proof.sby > $(2)/snapshot_proof.sby
+@cd $(2) && timeout $(SNAPSHOT_PROOF_SECONDS) sby -f snapshot_proof.sby $(3) > sby.log 2>&1; \
+  status=$$?; test $$status -ne 124 || echo "snapshot-proof: timed out after $(SNAPSHOT_PROOF_SECONDS) s"; \
+  grep -h "failed assertion\|reached cover\|Unreached cover\|DONE\|Elapsed clock" sby.log \
+  | sed 's/^SBY [0-9:]* \[[^]]*\] /snapshot-proof: /'
+endef
+
+snapshot_proof_verdict = grep -q 'DONE (PASS' $(1)/sby.log \
+  && echo "snapshot-proof: PASS, $(2) on revision $(SNAPSHOT_REVISION)" \
+  || { echo "snapshot-proof: FAIL, $(2) on revision $(SNAPSHOT_REVISION), see $(1)/sby.log"; exit 1; }
+
+.PHONY: snapshot-proof snapshot-proof-damaged
+
+snapshot-proof: $(if $(filter A,$(SNAPSHOT_REVISION)),,$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json) $(SNAPSHOT_PROOF_FILES)
+	$(call snapshot_proof,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_PROOF_DIR)/prove,prove)
+	@$(call snapshot_proof_verdict,$(SNAPSHOT_PROOF_DIR)/prove,the hold and copy rules hold)
+	$(call snapshot_proof,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_PROOF_DIR)/cover,cover)
+	@$(call snapshot_proof_verdict,$(SNAPSHOT_PROOF_DIR)/cover,every cover is reached)
+
+# Run the proof on two damaged revisions, where it must fail with a counterexample
+# Revision A's core reset clears the register. The second copy of A1 has the ring withdraw its request while it
+# sees the core in reset, so an acknowledge on its way pairs with the next request.
+SNAPSHOT_PROOF_DAMAGED := $(BUILD)/tests/snapshot-proof-damaged
+
+define snapshot_proof_damaged
+$(call snapshot_proof,$(1),$(SNAPSHOT_PROOF_DAMAGED)/$(2),prove)
+@log=$(SNAPSHOT_PROOF_DAMAGED)/$(2)/sby.log; \
+if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion' $$log \
+  && test -s $(SNAPSHOT_PROOF_DAMAGED)/$(2)/snapshot_proof_prove/engine_0/trace.vcd; then \
+  echo "snapshot-proof-damaged: failed as expected on $(3), with a counterexample"; \
+else \
+  echo "snapshot-proof-damaged: the proof did not fail with a counterexample on $(3), see $$log"; exit 1; \
+fi
+endef
+
+snapshot-proof-damaged: $(BUILD)/a1/src/design.json $(SNAPSHOT_PROOF_FILES) tests/cases/snapshot_request_withdrawn.sed
+	$(call snapshot_proof_damaged,.,revision-a,revision A)
+	rm -rf $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source
+	mkdir -p $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source
+	cp -r $(BUILD)/a1/src/rtl $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source/
+	sed -i -f tests/cases/snapshot_request_withdrawn.sed $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source/rtl/ring_node.sv
+	@test "$$(diff $(BUILD)/a1/src/rtl/ring_node.sv $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source/rtl/ring_node.sv | grep -c '^>')" = 1 \
+	  || { echo "snapshot-proof-damaged: FAIL, the withdrawal does not apply to A1's ring_node"; exit 1; }
+	$(call snapshot_proof_damaged,$(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source,withdrawn,A1 with the request withdrawn)
 
 model:
 	$(MAKE) -C model
