@@ -455,12 +455,13 @@ def main():
 
     # Prove every cut with one group fewer
     # Each must be refused. One that proves is smaller and takes the place of
-    # the chosen cut, and one without an answer leaves the cut unshown to be
-    # the smallest, which stops the generator.
+    # the chosen cut. One without an answer leaves the cut unshown to be the
+    # smallest, which stops the generator once the others are proved.
     if arguments.check_smaller:
         smaller = True
         while smaller:
             smaller = False
+            undecided = []
             chosen = proved[2]
             for group in chosen:
                 rest = tuple(other for other in chosen if other is not group)
@@ -469,14 +470,17 @@ def main():
                 cells, sinks = build_cut(rest)
                 verdict = prove(rest, cells, sinks, "one group fewer")
                 if verdict == "undecided":
-                    write_answers()
-                    fail(f"the cut without the group '{group.label}' has no answer, see {arguments.work}/proofs.txt")
+                    undecided.append(group.label)
                 if verdict == "equal":
                     say(f"the cut without the group '{group.label}' proves and is taken instead")
                     proved = (len(sinks), len(cells), rest, cells, sinks)
                     smaller = True
                     break
-        say(f"every cut with one group fewer than the chosen one is refused by the proof")
+        if undecided:
+            write_answers()
+            fail(f"{len(undecided)} cuts with one group fewer have no answer, without the groups "
+                 f"'{', '.join(undecided)}', see {arguments.work}/proofs.txt")
+        say("every cut with one group fewer than the chosen one is refused by the proof")
     write_answers()
 
     # Write the patch
