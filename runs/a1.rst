@@ -186,9 +186,10 @@ What Failed on the Way
 ----------------------
 
 * The generator first tried every set of groups smallest first. With the ring's request still in the cut
-  there were seven groups, and the first set that lacked one group (the ring's ``snap_req``) had no answer
-  from the proof after 8 minutes. The generator now tries only the cuts that give every changed register a
-  new input, and the proofs of the cuts one group smaller moved to their own target, ``make a1-cut-smaller``.
+  there were seven groups, and the first set that lacked one group (the ring's ``snap_req``) still had no
+  answer from the proof after 8 minutes. The generator now tries only the cuts that give every changed
+  register a new input, and the proofs of the cuts one group smaller moved to their own target, ``make
+  a1-cut-smaller``.
 * The first damaged start clocked ``u_snapshot.snap_ack`` from the ring clock. The proof had no answer after 9
   minutes, because a difference needs a whole snapshot request from reset. The damaged start now moves
   ``ring_tx_valid``, whose difference shows a few ring cycles after the reset.
@@ -198,8 +199,12 @@ What Failed on the Way
 Not Checked
 -----------
 
-* ``make a1-cut-smaller``, which proves that every cut one group smaller than the chosen one is refused, had
-  not finished for this record.
+* ``make a1-cut-smaller`` did not show that every cut one group smaller than the chosen one is refused. The
+  proofs of the cuts without ``request_seen``'s and without ``snap_ack``'s new input each ended with no answer
+  when their search budget ran out (exit 2 after 2,423 s and 2,376 s). A difference of such a cut needs a
+  whole snapshot handshake around a core reset. The run was stopped before the three cuts without an input of
+  the synchronizer or without the new enable, so that the chosen cut rests on its own proof and on the rule
+  that every register whose next state changed takes a new input.
 * The record row of A1 and a sign-off run with the release bars were not made.
 * The snapshot reset sweep, the proof of the snapshot rule and the mutant proofs on A1's sources are not part
   of this record.
