@@ -100,7 +100,11 @@ gave it::
    mask-layers: 13 layers changed: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
 Of the 86 components that differ, 13 are the cells added and removed and the rest are fill, which the stage
-takes out before it places and puts back after the route.
+takes out before it places and puts back after the route. The comparison of commit 6926ab2, which also
+holds every changed net to the stage's list of routed nets, was run by hand on the two DEF files and passed::
+
+   mask-layers: 6 nets lost their wires without a new route: _016375_ _038995_ _038996_ _039648_ _039703_ _039704_
+   mask-layers: PASS, each of the 23 changed nets was routed by the stage or lost its wires
 
 Timing
 ------
