@@ -184,6 +184,16 @@ area.
      - not counted
      - 0
      - 9,416.4, 9,490.4, 9,658.2, 9,658.2 of 22,209
+   * - Checks of the snapshot fix on the sources of A1 and B2 (Checks of the Snapshot Fix in A1 and B2)
+     - 5f2d7d3 to 9358633
+     - snapshot proof, reset sweep, bench, mutants and coverage of A1 and B2, PASS; revision A and the damaged
+       copies FAIL as expected
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
