@@ -180,14 +180,22 @@ Function Checks
    * - ``make flag-proof-b2``
      - not applicable
      - PASS at 48 entries
+   * - ``make scan-sim`` on the routed netlist
+     - PASS, 12 chains, longest 915 flops
+     - PASS, 12 chains, longest 922 flops
+   * - ``make xcheck`` on the RTL and the routed netlist, both reset orders
+     - PASS, 0 of 4 runs failed
+     - PASS, 0 of 4 runs failed
 
-The status snapshot's lines and branches are all covered in both.
+The status snapshot's lines and branches are all covered in both. The scan shift and the four-state reset ran
+on copies of the routed netlists and scan chain lists that the stages of A1 and B2 wrote at about 16:20
+(``final.v`` SHA-256 ``df87681d...`` for A1 and ``27af0c79...`` for B2), with ``SCAN_NETLIST``,
+``SCAN_CHAINS``, ``XCHECK_NETLIST`` and ``XCHECK_RTL`` set as ``make signoff`` sets them.
 
 Not Checked
 -----------
 
-The four-state reset (``make xcheck``) and the scan shift (``make scan-sim``) need the routed netlists of A1
-and B2, which the stages of A1 and B2 give later, so they were not run. The proof takes the ring's copy from
+No whole sign-off run of A1 or B2 was made here. The proof takes the ring's copy from
 two lines of ``ring_node.sv`` that the generator matches as text, so a change there stops the generator
 instead of being proved. The miter of mutant 107 starts both buffers from zeros and reads an unknown
 constant of the RTL as 0 on both sides.
