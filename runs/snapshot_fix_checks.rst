@@ -188,7 +188,7 @@ Function Checks
      - PASS, 0 of 4 runs failed
 
 The status snapshot's lines and branches are all covered in both. The scan shift and the four-state reset ran
-on copies of the routed netlists and scan chain lists that the stages of A1 and B2 wrote at about 16:20
+on copies of the routed netlists and scan chain lists that the stages of A1 and B2 wrote
 (``final.v`` SHA-256 ``df87681d...`` for A1 and ``27af0c79...`` for B2), with ``SCAN_NETLIST``,
 ``SCAN_CHAINS``, ``XCHECK_NETLIST`` and ``XCHECK_RTL`` set as ``make signoff`` sets them.
 
