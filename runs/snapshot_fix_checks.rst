@@ -140,7 +140,7 @@ lane 10's original buffer in its loop and the mutated buffer beside it on the sa
 is cut at its pins, the clock gate is the kit cell's latch model, and the other lanes, the receiver and the
 ring are free. A k-induction of depth 24 (12 clock cycles) proves that both buffers' outputs and register file
 pins match in every cycle from reset, with the disjoint port maps, the controller never reading and flushing
-lane 10 together while it runs, and equal buffer states as helper assertions, each proved as well.
+lane 10 together while it runs, and equal buffer states as supporting assertions, each proved as well.
 
 .. list-table::
    :header-rows: 1
