@@ -589,16 +589,17 @@ bits, which no timing check sees.
 The Rule
 ~~~~~~~~
 
-A core reset of any length, at any phase of the ring clock, must leave ``snap_data`` unchanged, and the core
-must load it again only after it has seen the request low. The ring then copies only a register that holds
-still, and every read answers as Scheat-ILX Interface, section Requests That Meet, states. ECO 4 changes only
+A core reset of any length from three core edges, at any phase of the ring clock, must leave ``snap_data``
+unchanged, and the core must load it again only after it has seen the request low. The ring then copies only a
+register that holds still, and every read answers as Scheat-ILX Interface, section Requests That Meet, states.
+Three core edges is the shortest reset that Scheat-ILX Interface, section Resets, allows. ECO 4 changes only
 the core's side of the handshake. It takes every flop there out of the core's reset and shuts the register's
 clock gate in reset:
 
 * ``snap_data`` has no reset. In revision A the core's reset cleared it at E3, while the ring could still copy
   it on its view of the acknowledge, which is two ring edges old. A register that no reset reaches still holds
   the snapshot that a copy already due expects. It needs no reset value, because the core loads it before its
-  first acknowledge.
+  first acknowledge once the clock rule of section Ring Reset and Power-Up is met.
 * ``request_rise`` contains ``rst_n``, so the clock gate that synthesis infers from this enable is shut at
   every core edge from E3 after ``core_rst_n`` falls to E2 after it rises.
 * ``request_seen`` has no reset. While it is 0 its next state is ``request_rise``, so it rises only with a
@@ -621,176 +622,201 @@ clock gate in reset:
 The gate of ``snap_data`` is the one exception to the rule that every clock gate is open while its domain's
 reset is asserted (section Floorplan and Clocking). That rule lets a synchronous reset reach a flop whatever
 its enable held at power-up, and this register has no reset to receive. A gate left open in reset would undo
-the fix even with the register's reset removed, because the register would load at E3 and take the counters
-that the reset clears at E4. The enable is 0 in reset whatever the power-up state, since ``rst_n`` is 0.
+the fix even with the register's reset removed, because the register would then load at every core edge of
+the reset, at E3 with the counters as they stood before it and from E4 with the counters that the reset
+cleared at E3. The enable is 0 in reset whatever the power-up state, since ``rst_n`` is 0.
 
 The core loads only in the cycle after it sees a request rise that it has not served, and it acknowledges only
 after that load. The ring raises a request only once it has seen the acknowledge of the one before fall, so
-every copy follows the acknowledge of its own request. The ring sees that acknowledge two ring edges after it
-rises and copies at the next edge, so each copy comes more than two ring cycles after the load that it takes. The next load waits until
-the core has seen the request low, which the copy itself brings about. No load can therefore meet a copy.
+the acknowledge on which the ring copies rose after the request that the copy answers. The ring first samples
+that acknowledge at least one core cycle after the load, sees it at the next ring edge and copies at the one
+after, so each copy comes more than two ring cycles after the load that it takes. The next load waits until
+the core has seen the request low, which the copy itself brings about. No load can therefore come between the
+ring's first sample of an acknowledge and the copy that uses it, and no load can meet a copy.
+
+The core's side works through a core reset, but it accepts no transfer while the core is in reset, as the
+reset rule of Scheat-ILX Interface, section Resets, asks of every port. In reset the core neither loads nor
+raises an acknowledge for a request that it has not served, because ``request_rise`` contains ``rst_n`` and
+``request_seen`` cannot rise. What it keeps through the reset only ends a round that it took while it ran. An
+acknowledge that is high stays high until the request falls, and the copy that the ring takes on it holds a
+register that the core loaded before the reset and that the reset does not change. Such copies come before
+CORE_STATE bit 0 rises, or during a reset that the ring misses. The ring's port is not in the core's reset. It
+answers every read, from its copies or with status 1 while it sees the core in reset.
 
 Core Reset
 ~~~~~~~~~~
 
 The ring sees a core reset when a ring edge samples ``core_rst_n`` or ``core_rst_sync_n`` low. Each reaches
 CORE_STATE bit 0 through a ``sync_2ff`` of its own on ``ring_clk``. The figures below are derived from the RTL
-at the nominal clocks, with the edges of each clock counted from the change of ``core_rst_n`` and setup met at
-the first of them. Those marked as simulated were also seen in the sweeps at the end of this section.
+at the nominal clocks for pulses of three core edges or more. E1, E2 and E3 are core edges and rk is the k-th
+ring edge, both counted from the change of ``core_rst_n``, with setup met at the first of them. A synchronizer
+flop that samples its input as it changes can settle either way, and this moves a figure by one ring edge. No
+committed test has checked these figures yet (section Checks).
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 30 18
+   :widths: 60 40
 
    * - Event
      - Ring edge or length
-     - Source
    * - CORE_STATE bit 0 rises, after ``core_rst_n`` falls
-     - second edge, or third for a pulse that only ``core_rst_sync_n`` shows
-     - derived
+     - r2
    * - CORE_STATE bit 0 falls, after ``core_rst_n`` rises
-     - second or third edge
-     - derived, simulated
+     - r2 or r3
    * - First copy after a reset that the ring sees, after CORE_STATE bit 0 falls
-     - first to sixth edge
-     - derived, simulated
+     - first to sixth ring edge
    * - First copy of a snapshot taken after the reset, after ``core_rst_n`` rises, seen or missed
-     - third to ninth edge
-     - derived, simulated
+     - r3 to r9
    * - Longest ``core_rst_n`` pulse that the ring can miss
      - about 6.1 to 7.1 ns
-     - derived, simulated
 
-The first ring edge after a change of ``core_rst_n`` samples the pin, and the pin's synchronizer passes it on
-at the second. ``core_rst_sync_n`` changes at E2, 0.94 to 1.88 ns after the pin, and its synchronizer passes
-the change on at the second ring edge after E2. After a rise, that is the third ring edge after the pin when
-the first ring edge falls between the pin and E2. After a fall the pin's synchronizer is the earlier, so
-CORE_STATE bit 0 rises at the second edge. A pulse that has ended before the first ring edge, but not before
-E2, shows only on ``core_rst_sync_n``, and the bit can then rise at the third edge.
+The first ring edge after a change of ``core_rst_n`` (r1) samples the pin, and the pin's synchronizer passes it
+on at r2. ``core_rst_sync_n`` changes at E2, 0.94 to 1.88 ns after the pin, and its synchronizer passes the
+change on at the second ring edge after E2. After a fall the pin's synchronizer is never the later one, so
+CORE_STATE bit 0 rises at r2. A pulse that has ended before r1 shows only on ``core_rst_sync_n``, which is low
+from E2 after the fall to E2 after the rise. That span ends less than 1.88 ns after the pin rose, so the only
+ring edge that it can hold is r1, and the bit then rises at r2 as well. After a rise the bit falls at r3 when r1
+comes between the pin and E2, and at r2 otherwise.
 
-The pin is low from its fall to its rise, and ``core_rst_sync_n`` from E2 after the fall to E2 after the rise.
 A pulse of three core edges or more is longer than the delay to E2, so the two spans overlap, and together they
 last the pulse's length plus 0.94 to 1.88 ns. The ring misses the reset only if no ring edge falls in that
 span, which needs a pulse shorter than the 8 ns ring cycle less that delay. The delay depends on the core
 clock's phase at the rise. Every pulse of about 7.1 ns or more is seen, and a shorter one may or may not be.
 
-A reset that the ring sees goes as follows. Let S be the ring edge at which CORE_STATE bit 0 rises and F the
-edge at which it falls.
+A read that the ring samples at a ring edge is answered from the values after that edge (Scheat-ILX Interface,
+section Register Ring). A reset that the ring sees goes as follows. Let S be the ring edge at which CORE_STATE
+bit 0 rises and F the edge at which it falls.
 
-#. From E3 after ``core_rst_n`` falls the load enable is 0. ``snap_data`` keeps its value. ``request_seen``
-   and ``snap_ack`` cannot rise, and they fall only once the core sees the request low.
-#. A copy that falls due before S takes the unchanged register, so a read before CORE_STATE bit 0 rises
-   returns the last snapshot with status 0.
-#. From S, reads return status 1 and data 0. The ring clears its copies at every edge from S + 1 to F. The
-   handshake runs on meanwhile. A copy that falls due at those edges clears instead, and the ring lowers its
-   request as after any copy.
+#. From E3 after ``core_rst_n`` falls the load enable is 0, and ``snap_data`` keeps its value.
+   ``request_seen`` cannot rise. ``snap_ack`` rises at E3 only after a load at E2, where ``rst_n`` is still 1,
+   and it cannot rise later in the reset. Both fall only once the core sees the request low.
+#. A copy that falls due before S takes the unchanged register, so a read sampled before S returns the last
+   snapshot with status 0.
+#. While ``core_in_reset_sync`` is 1 the read path answers every RO (core) register with status 1 and data 0,
+   whatever the copies hold, so reads sampled from S to F - 1 return status 1 and data 0. The copies are
+   cleared at every edge from S + 1 to F, the edges before which the ring sees the reset. The handshake runs
+   on meanwhile. A copy that falls due at those edges clears instead, and the ring lowers its request as after
+   any copy.
 #. A core in reset serves no new request. A request that it sees rise during the reset waits, with no
    acknowledge, until the core runs again.
 #. The core runs again from E3 after ``core_rst_n`` rises. It loads for a waiting request at E3 and
-   acknowledges at E4, and the ring copies that snapshot at the third or fourth ring edge after the rise,
-   which is F + 1 or F + 2. If no request was waiting, the first copy comes in a later round, at F + 6 at the
-   latest, because a round takes six ring cycles and a copy that falls due at F clears. Reads between F and
-   that copy return status 0 and data 0, which are the core's values after a reset.
+   acknowledges at E4, and the ring copies that snapshot at r3 or r4, which is F + 1 or F + 2. If no request
+   was waiting, the first copy comes in a later round, at F + 6 at the latest, because a round takes six ring
+   cycles and a copy that falls due at F clears. Reads sampled from F until that copy return status 0 and data
+   0 from the cleared copies. Every field of the snapshot is also 0 in the core's reset (the counters, lock,
+   port state DISABLED, the pending swap and the high-water flag).
 
 A reset that the ring misses leaves CORE_STATE bit 0 at 0 and the copies as they are. The core keeps
 ``snap_data``, ``request_seen`` and ``snap_ack`` through it and runs again from E3 after ``core_rst_n`` rises.
 A copy that falls due takes the last snapshot. A request that the core served before the reset is not served
-again, and one that it had not served is served once the core runs. The first snapshot taken after the reset
-is therefore copied at the latest in the round after the one under way, nine ring edges after ``core_rst_n``
-rises. Reads return the last snapshot with status 0 until then.
+again, and one that it had not served is served once the core runs. The last load for a request served before
+the reset comes at E2 of the fall at the latest, and its acknowledge by E3 of the fall, while the pin is still
+low. The ring therefore copies that snapshot by r3, and the first snapshot taken after the reset one round
+later, by r9. Reads return the last snapshot with status 0 until then. A pulse of one or two core edges, which
+the interface does not allow, can rise before E3 of its fall and then delay that copy to r10.
 
 The first copy after F can also be the last snapshot from before the reset. That happens when the core loaded
-it before E3 of the reset's fall, and the ring first samples its acknowledge at F - 1 and copies on it at
-F + 1. A running core loads two to three core cycles after the ring raises a request. A reset that takes hold
-after that load has therefore fallen after the request rose, and the ring samples it at the next ring edge at
-the earliest. For a single reset F then comes no earlier than the edge at which the copy of that load falls
-due, and that copy clears. The case needs a load that a core reset has held back from its request, followed
-within a few nanoseconds by a second core reset that the ring sees for one or two ring cycles. The copy is
-whole, because it comes more than two ring cycles after the load, and it answers with status 0. The next copy,
-six ring edges later, takes a snapshot from after the reset.
-
-The simulated figures come from two sweeps of the handshake's RTL alone (``status_snapshot``, ``ring_node``,
-both reset synchronizers and the ``sync_2ff`` of the handshake and of the core's reset) at the nominal clocks.
-They are not among the committed tests. The sweep of single resets placed 12,800 core resets of 1.9 to
-29.5 ns at 64 points over two ring cycles, once without and once with a long core reset before each of them.
-The sweep of reset pairs placed 9,216 pairs of short core resets, 0.3 to 2.8 ns apart, over a whole snapshot
-round. Neither sweep moves the two clocks against each other, so the core's edges fall at only two phases of
-the ring clock (Scheat-ILX Design Review, row J5).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - Result
-     - Single resets, without and with the long reset
-     - Reset pairs
-   * - Resets, or pairs, that the ring sees
-     - 10,926 and 10,939
-     - 8,670
-   * - Of those, CORE_STATE bit 0 falls at the second edge after the rise
-     - 8,737 and 8,732
-     - not counted
-   * - Of those, CORE_STATE bit 0 falls at the third edge after the rise
-     - 2,189 and 2,207
-     - not counted
-   * - First copy after CORE_STATE bit 0 falls
-     - first to sixth edge
-     - not counted
-   * - First copy of a snapshot taken after the last rise
-     - third to ninth edge
-     - third to ninth edge
-   * - First copy after CORE_STATE bit 0 falls that takes a snapshot from before the reset
-     - 0
-     - 47, all at F + 1, with the pair 2.3 or 2.8 ns apart
-   * - Copies that follow the acknowledge of an earlier request
-     - 0
-     - 0
-   * - Shortest time from a load to the copy that takes it
-     - 16.94 ns
-     - 16.96 ns
-   * - Loads while the core is in reset
-     - 0
-     - not counted
-   * - Longest pulse that the ring missed
-     - 6.85 and 6.65 ns
-     - not counted
+it before E3 of the fall of the reset that the ring sees, and the ring first samples its acknowledge at F - 1
+and copies on it at F + 1. A single reset cannot do this. A running core loads two to three core cycles after
+the ring raises a request, so a reset that takes hold after that load fell after the request rose, and the
+ring samples it at the next ring edge at the earliest. F then comes no earlier than the edge at which the copy
+of that load falls due, and that copy clears. The case needs a load that a first core reset held back from its
+request, made once the core runs again and before E3 of the fall of a second core reset, which the ring sees
+for one or two ring cycles. The second reset's pin can fall before or after that load. The copy is whole,
+because it comes more than two ring cycles after the load, and it answers with status 0. The next copy, six
+ring edges later and by r9 after the second reset rises, takes a snapshot from after the reset.
 
 Ring Reset and Power-Up
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A ring reset does not reach the core's side of the handshake. The ring clears its copies and its request at E3
-after ``ring_rst_n`` falls, and the core drops its acknowledge once it sees the request low. The ring raises
-the request again at E3 after ``ring_rst_n`` rises, and its first copy, at E6, is a new snapshot. Reads taken
-from E3 to E5 return status 0 and data 0.
+In this section the edges are those of ``ring_clk``, counted from the change of ``ring_rst_n``. A ring reset
+does not reach the core's side of the handshake. At the third ring edge after ``ring_rst_n`` falls the ring
+clears its copies and its request, and the core drops its acknowledge at the third core edge after that. The
+ring's reset also clears both synchronizers of the core's reset status. At the third ring edge after
+``ring_rst_n`` rises the ring raises its request again, its synchronizer takes its first sample of the
+acknowledge, and CORE_STATE bit 0 still reads 0. From the fourth ring edge the bit follows the core again. With
+the core running, the first copy, at the sixth ring edge, is a new snapshot. Reads of RO (core) registers
+sampled at the third ring edge return status 0 and data 0, and those sampled at the fourth and fifth return
+data 0 with CORE_STATE bit 0 as their status. A core in reset leaves the request waiting until it runs, as in
+section Core Reset.
 
-At power-up ``snap_data``, the request's synchronizer, ``request_seen`` and ``snap_ack`` are unknown. Both
-reset pins are held low for at least three edges of their running clocks (Scheat-ILX Interface, section
-Resets). The ring's reset holds its request low, and three core edges after the request is low
-``request_seen`` and ``snap_ack`` are 0, in reset or not. The core's reset shuts the register's gate.
-Any acknowledge that the core raises on an unknown request before the ring's reset acts falls again while the
-ring is still in reset, so the ring never acts on it. If ``core_rst_n`` rises first, the core runs with the
-request low and loads on the ring's first request once the ring runs. If ``ring_rst_n`` rises first, the ring
-raises its request at E3 after the rise. A core in reset neither loads nor sets ``request_seen`` for that
-request, so the request waits without an acknowledge until the core runs, and the core then loads for it. In
-either order the first copy follows the first load, and reads return data 0 until then, with status 1 while
-CORE_STATE bit 0 is 1.
+After its reset the ring does not wait to see the acknowledge low, because its synchronizer reads 0 by reset.
+It relies on the core having dropped the acknowledge before the third ring edge after ``ring_rst_n`` rises,
+which is at least three ring cycles after the request fell, since the pin is held for three ring edges. The
+core needs four edges in that span. The first two take the low request through its synchronizer, the third
+drops ``request_seen`` and ``snap_ack``, and one more is needed when the first synchronizer flop samples the
+request as it falls. The fourth must come at least one core period before the ring's sample, which is the
+bound of the path from ``snap_ack`` to the ring. A running core clock gives about 25 edges in that span. A
+stopped or much slower core clock would leave the old acknowledge high, and the ring would pair it with its new
+request and copy an old register, as in Scheat-ILX Design Review, row J10.
+
+At power-up ``snap_data``, the request's synchronizer, ``request_seen`` and ``snap_ack`` are unknown, and so is
+the ring's request until the ring's reset takes hold at the third ring edge with ``ring_rst_n`` low. The same
+four core edges are needed after that ring edge. Core edges before it do not count, because the request can
+still be high. The core clock may start late at power-up, so ``ring_rst_n`` must stay low until ``core_clk``
+has given at least four rising edges after the third rising edge of ``ring_clk`` (Scheat-ILX Integration
+Notes, section Resets and Reload). The rule meets the bound above with room to spare, because the ring's
+first sample comes at the third ring edge after the pin rises, at least two ring cycles later. Three core edges
+are enough only when the first synchronizer flop samples the low request cleanly. After the four edges
+``request_seen`` and ``snap_ack`` are 0, in reset or not, and the core's reset shuts the register's gate.
+
+If ``core_rst_n`` rises first, the core runs with the request low and loads on the ring's first request once the
+ring runs. If ``ring_rst_n`` rises first, the ring raises its request at the third ring edge after the rise. A
+core in reset neither loads nor sets ``request_seen`` for that request, so the request waits without an
+acknowledge until the core runs, and the core then loads for it. In either order the first copy follows the
+first load, and reads return data 0 until then, with status 1 while CORE_STATE bit 0 is 1.
+
+Without the rule the ring can run and raise its request before the core clock has cleared the handshake. A
+``request_seen`` that powered up at 1 then follows the high request through a short core reset, the core
+acknowledges without a load, and once CORE_STATE bit 0 has fallen the ring copies a register that was never
+loaded, with status 0 (Scheat-ILX Design Review, row K1). A scan test can leave the same state, so after it the
+ring must be reset as well as the core, with ``core_clk`` running.
 
 Checks
 ~~~~~~
 
-``make snapshot-proof`` proves the rule on the patched sources of A1 or B2 (``SNAPSHOT_REVISION``), with free
-clocks at any phase and core resets of any length from three core edges. It shows that from the core's
-acknowledge until the core sees the request low, the register keeps its value and no load happens. ``make
-snapshot-first-load`` proves that the ring copies only a register that the core has loaded. ``make
-snapshot-reset`` runs the bench's reset sweep, with core resets placed over a whole snapshot round, short ones
-at several ring phases, ring resets and power-up. A simulation cannot show a mixed copy, so only a proof can
-exclude a load that meets a copy. The rule concerns the core's side alone. A ring that paired a request with
-the acknowledge of an earlier one would keep the rule and still let a load meet a copy, as in Scheat-ILX
-Design Review, row J10, so the proof also checks the property of row J4, that every copy follows an
-acknowledge of its own request. Each check has a damaged case that must fail. ``make
-snapshot-proof-damaged`` runs the proof on revision A, and ``make snapshot-reset-damaged`` sweeps the short
-resets on A1 with ``request_seen`` cleared by the reset again. Their results are listed in the same document,
-rows H3, J1, J2, J4, J5 and J10.
+None of the checks below has yet run on the sources of release 1.2. Scheat-ILX Design Review, rows H3 to K17,
+lists what each must show.
+
+``make snapshot-proof`` proves these properties on the patched sources of A1 or B2 (``SNAPSHOT_REVISION``):
+
+* the rule: from the core's acknowledge until the core sees the request low, ``snap_data`` keeps its value and
+  no load happens
+* on the ring's side: between the ring's first sample of the acknowledge that a copy uses and that copy,
+  ``snap_data`` does not change
+* pairing: the acknowledge on which the ring copies rose after the request that the copy answers rose
+* first load: the ring copies only a register that the core has loaded since power-up
+
+The proof starts from free values of ``snap_data``, the request's synchronizer, ``request_seen`` and
+``snap_ack``, with the ring in reset, and assumes the clock rule of section Ring Reset and Power-Up. Both clocks
+are otherwise free and at any phase, every synchronizer flop that samples a change may settle either way, and
+core resets of three core edges or more and ring resets of three ring edges or more come at any time, alone or
+overlapping. The rule concerns the core's side alone. A request synchronizer that the core's reset clears
+can keep the rule and the pairing property and still let the core load again just before a copy, and only the
+ring-side property sees that.
+
+Each of these damaged sources must make the proof fail: revision A (``make snapshot-proof-damaged``), A1 with
+the snapshot's gate open in reset, A1 with ``request_seen``, ``snap_ack`` or ``u_sync_snap_req`` reset by the
+core again, and A1 with the ring's withdrawal of its request at a core reset, as the ring node had it before
+commit 869f246. The first-load property must fail without the clock rule.
+
+``make snapshot-reset`` runs the bench's reset sweep on A1 or B2. It places core resets of three core edges to
+several ring cycles over a whole snapshot round at several ring phases, and it adds ring resets alone,
+overlapping core and ring resets in both orders, back-to-back core resets and power-up in either order under
+the clock rule. Each case reads RO (core) registers and CORE_STATE around the reset, among them a read in the
+first accepted cycle after each reset (sampled at F, and at the third ring edge after ``ring_rst_n`` rises).
+The sweep fails on any of these:
+
+* a read answer or CORE_STATE value that sections Core Reset and Ring Reset and Power-Up do not give for the
+  ring edge at which the read was sampled
+* a load while the core is in reset
+* a load between the ring's first sample of an acknowledge and the copy that uses it
+* a copy on an acknowledge that rose before the request that the copy answers
+* a case that does not end with the bench's pass line
+
+A simulation cannot show a mixed copy, so only the proof excludes one, but the sweep does check that no load
+comes inside the window before a copy. ``make snapshot-reset-damaged`` sweeps A1 with ``request_seen`` cleared
+by the reset again and must fail.
 
 Revisions Without the Fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -801,9 +827,17 @@ register's gate is open in reset. When ``core_rst_n`` falls after the ring edge 
 ``snap_ack_sync`` rises with the request high, and E3 comes before R + 1, the ring copies the cleared register
 at R + 1, before it sees the reset, and a read taken there returns status 0 and data 0. On silicon E3 can meet
 R + 1, and the copy can then take the last snapshot with some of its set bits cleared. A reset that the ring
-does not see can give the same copies while CORE_STATE bit 0 stays 0. The fault stands as an erratum of these
-revisions (run record A Status Read as the Core Reset Takes Hold), and Scheat-ILX Interface, section Requests
-That Meet, gives its workaround.
+does not see can give the same copies while CORE_STATE bit 0 stays 0.
+
+A reset too short for the ring to see gives a second case. The cleared synchronizer makes the core take the
+ring's standing request for a new one, and it loads the register again at E5 after ``core_rst_n`` rises. That
+load can come within one core period of the copy at R + 1, and on silicon the copy can then mix the cleared
+register with the new snapshot, with status 0.
+
+The fault stands as an erratum of these revisions (run record A Status Read as the Core Reset Takes Hold), and
+Scheat-ILX Interface, section Requests That Meet, gives its workaround. The workaround covers both cases,
+because the core's reload flag rises at E3 after ``core_rst_n`` falls, at the edge that clears the register and
+before the second load.
 
 
 Scan and Test Modes
@@ -1261,15 +1295,19 @@ Snapshot Fix, Revisions A1 and B2
 =================================
 
 The snapshot fix, ECO 4, is an RTL patch in ``eco/`` that applies to revision A's sources and on top of ECO
-2's. ``make build/a1/src/design.json`` and ``make build/b2/src/design.json`` make the patched copies. It is
-built twice, as revision A1 on revision A's routed database and as revision B2 on B0's. The handshake that it
-gives is described in section Snapshot Handshake.
+2's. ECO 2's sources contain ECO 1, because ECO 2 patches a copy of ECO 1's sources, so B2 carries ECO 1, ECO
+2 and ECO 4. ``make build/a1/src/design.json`` and ``make build/b2/src/design.json`` make the patched copies.
+The fix is built twice, as revision A1 on revision A's routed database and as revision B2 on B0's. The
+handshake that it gives is described in section Snapshot Handshake.
 
-From release 1.2 on, A1 is the base revision and B2 the B stepping. They are the revisions handed over, and
-the only ones that ``make signoff`` judges and builds views for. Revision A, ECO 1, ECO 2 and B0 are built as
-the start databases of A1 and B2, and each routed DEF is compared with its SHA-256 in the record of release
-1.1. B1 leaves the hand-off. Revision A, ECO 1, B0 and B1 stay buildable as released, and they carry the
-snapshot fault as an erratum.
+From release 1.2 on, A1 is the base revision and B2 the ECO revision, the B stepping. They are the revisions
+handed over, and the only ones that ``make signoff`` judges and builds views for. ECO 1 and ECO 2 keep the
+sign-off of the releases that judged them and are not judged again, because B2 carries both. Revision A, ECO
+1, ECO 2 and B0 are built as the start databases of A1 and B2, with the thread count of release 1.1, and each
+routed DEF is compared with its SHA-256 in the record of release 1.1. A DEF whose hash differs stops the
+release run before A1 or B2 is built on it, because it is then not the database that release 1.1 signed off.
+Revision A, ECO 1, ECO 2, B0 and B1 carry the snapshot fault as an erratum. B1 leaves the hand-off, and
+revision A, ECO 1, B0 and B1 stay buildable as released.
 
 The Cut
 -------
@@ -1281,7 +1319,7 @@ The Cut
    * - Net
      - Revision A and B0
      - A1 and B2
-   * - Enable root of the clock gate of ``snap_data``
+   * - Enable root of the clock gates of ``snap_data``
      - ``request_rise`` or the core's reset
      - ``rst_n`` & ``snap_req_sync`` & ~``request_seen``
    * - Data input of ``request_seen``
@@ -1295,13 +1333,29 @@ The Cut
      - ``snap_req`` and the first flop, also in reset
 
 These five nets are the cut of the change. ECO 4 changes only a comment in the ring node, so nothing in the
-ring is cut. The data inputs of ``snap_data`` keep their reset terms, one for
-each of the 696 bits (700 in the B stepping). The gate is shut whenever ``rst_n`` is 0, so each term passes
-``snap_status`` unchanged at every load, and the register's next state is that of the patched RTL. Cutting
-those terms instead would tie an input of each of about 700 cells to a constant. The only constants in B0 are
-the 60 ``TIELOx1`` cells of the spare groups, none of them a tie-high, each loaded to between a half and three
-quarters of its 46.1 fF limit, and together they have room for about 200 more loads. The cut above needs no
-constant.
+ring is cut. The cut is complete because the patched netlist is proved equal to the patched sources, before
+the route and again after it, and not because of any assumption about the loads of these nets. In the RTL
+``request_seen`` and ``snap_req_sync`` are read only inside ``status_snapshot``, ``snap_ack`` only by its
+synchronizer to the ring, and no counter or flag is cleared by a snapshot. In revision A the 696 flops of
+``snap_data`` hang on 47 clock gates, whose enables come from one buffer tree, and the cut takes the root of
+that tree (run record Revision A1). The gates' test enable is ``scan_en`` alone and the open-in-reset term is
+part of the enable, so shutting the gates in reset needs no other net. B2's run record gives the same for B0.
+
+The data inputs of ``snap_data`` keep their reset terms, one for each of the 696 bits (700 in the B stepping).
+The gate is shut whenever ``rst_n`` is 0, so each term passes ``snap_status`` unchanged at every load, and the
+register's next state is that of the patched RTL. Cutting those terms would change about 700 more nets, each
+a change of the metal layers in B2, against the five of this cut. A term can be bypassed without a constant,
+and one kept with its reset input tied to 1 would need a tie-high cell, which B0 does not have.
+
+A1 removes the cells of the old logic that lose every load. B2 cannot remove a cell, so its old gates stay in
+place with defined inputs and no load, as B1's old compare gates do. A cell that is left in a path instead
+must keep its function there, for example a reset gate with both inputs on the same net.
+
+The second flop of ``u_sync_snap_req`` takes the first flop's output through the cut. A metastable first flop
+settles in what is left of the core period after that path, so no hold buffer or delay cell is placed between
+the two flops, and the cell of the cut that drives the second flop sits beside them. In A1 that cell is one
+``INVx1`` on the first flop's ``QN``, and the hold restore placed nothing there (run record Revision A1). No
+bound on the distance between the two flops is set.
 
 Revision A1
 -----------
@@ -1316,9 +1370,17 @@ equivalent to revision A's sources with ECO 4.
 
 A1's sign-off configuration has the specification's limits, a frozen table against revision A (pins, pin
 order, outline, clock tree, M8 and M9), and as goals at most 400 cells moved and a hold slack of at least 4.9
-ps. Sign-off's frozen table keeps the macros only as part of the whole placement, which A1 may change, so the
-twelve register files are held by the project's own check instead. ``make macro-places`` compares the place
-and orientation of each register file in A1's routed DEF with revision A's (``MACRO_FINAL`` names the DEF).
+ps. That goal is revision A's hold margin at FF, which every ECO configuration keeps (section Hold Margin of
+the ECO Revisions), and it comes on top of the 10 ps hold uncertainty. Sign-off's frozen table compares every
+wire of a layer that it names, so it can hold only M8 and M9, which carry nothing but the grid. The rails on
+M1 and the via stacks down to them are held by the stage itself. It compares every net of its DEF with the
+start's, supply nets included, and stops if a net outside its own list has changed. New cells sit in the rows
+and meet the rails by abutment.
+
+Sign-off's frozen table keeps the macros only as part of the whole placement, which A1 may change, so the
+twelve SRAM macros of the deskew buffers are held by the project's own check instead. ``make macro-places``
+compares the place and orientation of each macro in A1's routed DEF with revision A's (``MACRO_FINAL`` names
+the DEF), and ``make signoff`` runs it among the own checks of A1 and B2.
 
 Revision B2
 -----------
@@ -1328,8 +1390,9 @@ Changes, Revision B1). No cell is added, removed, moved or resized, and the fill
 cut comes from the spares of the plain sites (groups 0 to 47). The twelve compare groups stay free for the
 change of the high-water threshold, whose reach rests on them, and B2 keeps the threshold at 48.
 
-A metal-only revision is paid for by the mask layers that it changes. B2 may change wires on M2 to M7 and
-vias on V1 to V6, and it touches M1 and V1 only at the pins of the spares that it uses. M8 and M9 and the base
+A metal-only revision is paid for by the mask layers that it changes. B2 draws wires on M2 to M7 and vias on V1
+to V6. M1 changes only at the V1 landing pads on the pins that the cut connects anew, which are the pins of the
+spares that it uses and the input pins of existing cells whose nets it changes. V7, V8, M8, M9 and the base
 layers stay as in B0. The stage keeps the wires of every net that it does not route, and ``make mask-layers``
 lists each metal and via layer in which B2 differs from B0. B2's run record gives that list, with the reason
 for each layer, and the same list for B1 against B0.
@@ -1342,7 +1405,8 @@ the touched nets, restores hold with spare buffers, and compares every cell, its
 and the fill with B0. The routed netlist, after the hold repair, is proved equal to the same sources again, and
 that is the netlist that sign-off judges. B2's sign-off configuration has the specification's limits, a frozen
 table against B0 (base layers, pins, pin order, outline, clock tree, M8 and M9), and as goals no cell added,
-removed, resized or moved and a hold slack of at least 4.9 ps.
+removed, resized or moved and a hold slack of at least 4.9 ps. The base layers hold the macros as well, since
+they keep every cell in its place.
 
 The threshold change that the board skew budget calls for will be made on B2. It is rehearsed there at 40
 entries up to its proof, and the spare assignment for every threshold from 1 to 63 runs again on the pool that
