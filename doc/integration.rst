@@ -293,8 +293,19 @@ Resets and Reload
 =================
 
 At power-up, hold ``core_rst_n`` and ``ring_rst_n`` low for at least three rising edges of their clocks, with
-both clocks running. Release them in either order. Each domain watches the other's reset pin as well as its
-synchronized reset, so neither side acts on a handshake that the other has not yet reset.
+both clocks running. Keep ``ring_rst_n`` low also until ``core_clk`` has given at least four rising edges after
+the third rising edge of ``ring_clk``. Release the two pins in either order. Each domain watches the other's
+reset pin as well as its synchronized reset, so neither side acts on a handshake that the other has not yet
+reset.
+
+The rule on ``ring_rst_n`` is needed because the core's side of the snapshot handshake has no reset in A1 and
+B2. Its flops power up in any state and are cleared only when the core clock takes the ring's request, which
+the ring's reset holds low, through its synchronizer. If the ring runs before that, it can copy a snapshot
+register that the core never loaded, and a read of an RO (core) register then returns that content with status
+0. The four edges include one for a synchronizer flop that samples the request as it falls. Scheat-ILX
+Specification, section Ring Reset and Power-Up, derives the figure. The same holds for every ring reset, so
+``core_clk`` must run whenever ``ring_rst_n`` is low. A scan test leaves these flops in any state as well, so
+after a scan test reset the ring as well as the core, with ``core_clk`` running.
 
 Let E1, E2 and E3 be the first three rising edges of the domain's clock after a reset pin rises. A transfer is
 accepted from E3 on:
@@ -335,7 +346,8 @@ show bits 1:0 at 0, and otherwise discard it and read the register again in the 
 after the reset has ended, the value read is the core's value after the reset, because a core reset clears
 the counters. Scheat-ILX Interface, section Requests That Meet, gives the reason and what the workaround rests on.
 
-A1 and B2 need no workaround, because every answer there is whole. A read soon after a core reset can still
+A1 and B2 need no workaround, because every answer there is whole for core resets of three core edges or
+more. A read soon after a core reset can still
 return a value from before it, as the same section says, so take a counter as the core's value after a reset
 only once the reload after it has ended (CORE_STATE bit 1 back at 0).
 
@@ -459,10 +471,12 @@ The release run of release 1.1 found a fault in revision A's RTL that every revi
 reset clears the core's snapshot register while the ring can still copy it into the read copies of the RO
 (core) registers, before the ring sees the reset. A read can then answer status 0 with data 0, or on silicon
 with the last snapshot partly cleared, which is a wrong counter value with status OK (run record A Status Read
-as the Core Reset Takes Hold). The snapshot fix, ECO 4, keeps the register and the core's side of the snapshot
-handshake through a core reset, and the core loads the register again only for a new request (Scheat-ILX
-Specification, section Snapshot Handshake). Scheat-ILX Interface, section Requests That Meet, gives the
-answers of each revision and the workaround.
+as the Core Reset Takes Hold). A core reset too short for the ring to see can also make the core load the
+register again on the ring's standing request just before the ring copies it, and on silicon that copy can mix
+the cleared register with the new snapshot. The snapshot fix, ECO 4, keeps the register and the core's side of
+the snapshot handshake through a core reset, and the core loads the register again only for a new request
+(Scheat-ILX Specification, section Snapshot Handshake). Scheat-ILX Interface, section Requests That Meet,
+gives the answers of each revision and the workaround.
 
 .. list-table::
    :header-rows: 1
@@ -498,8 +512,9 @@ answers of each revision and the workaround.
 
 Take B2 for the B stepping and A1 for the A stepping. Both have revision A's outline, pins, clock tree and power
 grid, so they fit the same place on the NPU. B2 has B0's base layers, and A1 differs from revision A only in
-the cells and wires of the fix and of its hold repair. In A1 and B2 a core reset of any length leaves the
-register unchanged, one too short for the ring to see included, and no workaround is needed. If your NPU still
+the cells and wires of the fix and of its hold repair. In A1 and B2 a core reset of three core edges or more
+leaves the register unchanged, one too short for the ring to see included, and no workaround is needed, as
+long as the reset rule of section Resets and Reload is kept. If your NPU still
 carries revision A, ECO 1, ECO 2, B0 or B1, apply the workaround of section Resets and Reload.
 
 

@@ -396,13 +396,15 @@ Requests That Meet
    * - a read of an RO (core) register and a refresh of the same copy
      - The order is free. The read returns the whole old value or the whole new value.
    * - a read of an RO (core) register around a core reset
-     - In A1 and B2 a core reset of any length, long or short, seen by the ring or not, leaves the snapshot as
-       it is. Every answer is a whole snapshot that the core took while it ran with status 0, status 1 with
-       data 0, or the cleared copy with status 0 and data 0.
+     - In A1 and B2 a core reset of any length from three core edges, long or short, seen by the ring or not,
+       leaves the snapshot as it is. Every answer is a whole snapshot that the core took while it ran with
+       status 0, status 1 with data 0, or the cleared copy with status 0 and data 0.
 
-       A read taken before the ring sees the reset returns the last snapshot with status 0, and a read taken
-       while CORE_STATE bit 0 is 1 returns status 1 and data 0. The copies are cleared while the ring sees the
-       reset, so after CORE_STATE bit 0 falls, reads return status 0 and data 0 until the first copy arrives.
+       A read sampled before the ring sees the reset returns the last snapshot with status 0. A read sampled
+       while CORE_STATE bit 0 is 1 returns status 1 and data 0 whatever the copies hold, because the ring
+       answers every RO (core) register so while it sees the core in reset. The copies are cleared while the
+       ring sees the reset, so after CORE_STATE bit 0 falls, reads return status 0 and data 0 until the first
+       copy arrives.
        That copy is normally the first snapshot taken after the reset. It can instead be the last snapshot
        from before the reset, with status 0, when two core resets follow each other within a few nanoseconds
        and the ring sees the second for one or two ring cycles. The next copy then brings the first snapshot
@@ -417,7 +419,10 @@ Requests That Meet
        the last before CORE_STATE bit 0 rises, then returns status 0 and data 0 for any RO (core) register.
        On silicon E3 can also meet that edge, and the read can then return the last snapshot with some of its
        set bits cleared, a wrong value with status 0. A short core reset that the ring misses can give the same
-       answers while CORE_STATE bit 0 stays 0. Otherwise these revisions answer as A1 and B2 do.
+       answers while CORE_STATE bit 0 stays 0. Such a reset also clears the core's synchronizer of the
+       snapshot request, so the core loads the register again on the standing request, and the load can come
+       within one core period of that copy. On silicon the copy can then mix the cleared register with the new
+       snapshot. Otherwise these revisions answer as A1 and B2 do.
 
        The workaround in revision A, ECO 1, ECO 2, B0 and B1 is to read CORE_STATE at the same copy in each of
        the two frame slots after every read of an RO (core) register. Take the answer only if both CORE_STATE
@@ -429,7 +434,8 @@ Requests That Meet
        ring saw the reset is discarded, for long and short core resets. A mixed copy cannot be simulated, so
        its discard rests on timing. The flag and the register change at the same core edge, and both cross to
        the ring within one core period, so the ring samples the flag at the edge that takes the copy or at
-       the next one.
+       the next one. A load on the standing request after a short reset comes later than the flag, so its
+       copy is discarded as well.
    * - frames that arrive while the ring node is in reset
      - They are dropped, frames for other nodes and replies included, and ``ring_tx_valid`` stays 0. The ring
        master must time out on them.
@@ -450,6 +456,8 @@ Resets
 A reset pin is counted in rising edges of its domain's clock. Let E1, E2 and E3 be the first three rising
 edges after the pin changes, with setup met. The domain's logic is reset at E3 after the pin falls and runs
 from E3 after the pin rises. Hold a reset pin low for at least three rising edges with its clock running.
+``ring_rst_n`` has a further rule at power-up, which Scheat-ILX Integration Notes, section Resets and Reload,
+gives.
 
 .. list-table::
    :header-rows: 1
@@ -467,9 +475,12 @@ from E3 after the pin rises. Hold a reset pin low for at least three rising edge
      - All ring registers return to their defaults, staging and committed copies included (all ports
        disabled, all lanes enabled, metaframe length 2048), and frames are refused. The core keeps running on
        its registers, since a ring reset commits nothing, and keeps its high-water flags (B stepping), which
-       read 0 until the first snapshot after the reset and then read as the core holds them. Frames sampled from E2 after the pin falls are
-       dropped. The committed copies no longer match the core, so you should write the staging registers and
-       commit all ports and the lane configuration again, or a later core reset reloads the defaults.
+       read 0 until the first snapshot after the reset and then read as the core holds them. Frames sampled
+       from E2 after the pin falls are dropped. In the first accepted cycle (E3) CORE_STATE bit 0 reads 0
+       whatever the core's state, and reads of RO (core) registers return status 0 and data 0. From E4 the bit
+       follows the core again. The committed copies no longer match the core, so you should write the staging
+       registers and commit all ports and the lane configuration again, or a later core reset reloads the
+       defaults.
 
 .. list-table::
    :header-rows: 1
