@@ -3,25 +3,28 @@ Scheat-ILX Design Review
 ========================
 
 Before design work, the plan of Scheat-ILX went to reviewers who had no part in it and had only the
-requirements and the plan. They worked concrete cases through it and reported the faults that they could
-show (rows R1 to R12). A second review of the revised plan found five more (rows S1 to S5). The plan of the B
+requirements and the plan. They worked concrete cases through it and reported the faults that they could show
+(rows R1 to R12). A second review of the revised plan found five more (rows S1 to S5). The plan of the B
 stepping (Scheat-ILX Specification, section B Stepping) went to a reviewer in the same way, with the
-requirements and the two documents alone, and rows E1 to E11 are the faults found there. The plan for
-release 1.1, spare cells in the B stepping and a metal-only revision (Scheat-ILX Specification, sections
-Spare Cells Revision B0, Metal-Only Changes Revision B1 and Hold Margin of the ECO Revisions), was reviewed
-in its first form as rows F1 to F6, and in its detailed form by one more reviewer with the requirements and
-the specification alone, as rows G1 onward. The plan for release 1.2, the snapshot fix in revisions A1 and B2
+requirements and the two documents alone, and rows E1 to E11 are the faults found there. The plan for release
+1.1, spare cells in the B stepping and a metal-only revision (Scheat-ILX Specification, sections Spare Cells
+Revision B0, Metal-Only Changes Revision B1 and Hold Margin of the ECO Revisions), was reviewed in its first
+form as rows F1 to F6, and in its detailed form by one more reviewer with the requirements and the
+specification alone, as rows G1 onward. The plan for release 1.2, the snapshot fix in revisions A1 and B2
 (Scheat-ILX Specification, sections Snapshot Handshake and Snapshot Fix Revisions A1 and B2), was read by one
 reviewer against the requirements and the design as built at release 1.1, as rows H1 to H4. That reviewer had
 no netlist or routed database, so the count of reset pins behind each reset buffer was not read. The detailed
 text of that fix in the same two sections was then read by one more reviewer with the requirements and that
 text alone, as rows J1 to J9. Row J10 was found afterwards, while the Core Reset figures of the specification
 were derived from the RTL of the fix, and a sweep of the handshake's RTL alone, which is not one of the
-project's checks, showed it. The table keeps every row with the run that covers it, and a row whose check has
-not yet run on the sources of release 1.2 says so. Bench runs are named as the testbench names them. At
-commit d3742fd the bench passes all twelve runs, both protocol models pass with ``make model`` (commit
-eaf7e15), and the floorplan check passes on the frozen outline (``make check-floorplan``, commit 01fce47).
-The layout picture is in the run records.
+project's checks, showed it. Rows K1 to K17 come from a second independent review of the fix's text as it
+stood at commit d662ae4, by a reviewer who had no part in the fix and read the requirements and that text
+alone. They keep the reviewer's order and severities, and each finding was checked against the RTL before it
+was acted on. The table keeps every row with the run that covers it, and a row whose check has not yet run on
+the sources of release 1.2 says so. Bench runs are named as the testbench names them. At commit d3742fd the
+bench passes all twelve runs, both protocol models pass with ``make model`` (commit eaf7e15), and the
+floorplan check passes on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is
+in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +418,9 @@ The layout picture is in the run records.
      - serious
      - ``request_seen`` has no reset and rises only with a load, and a core in reset does not set it. The first
        acknowledge therefore follows the first load.
-     - ``make snapshot-first-load`` (the ring copies only a register that the core has loaded) on A1 and B2,
-       and the power-up cases of ``make snapshot-reset``, not yet run
+     - the first-load property of ``make snapshot-proof`` (the ring copies only a register that the core has
+       loaded) on A1 and B2, and the power-up cases of ``make snapshot-reset``, not yet run. Row K1 adds the
+       clock rule that this fix needs at power-up.
    * - J3
      - The specification's Core Reset figures were wrong. It had CORE_STATE bit 0 falling about two ring
        edges after ``core_rst_n`` rises, the first copy four or five ring edges after that, and every reset of
@@ -426,8 +430,8 @@ The layout picture is in the run records.
        E2.
      - minor
      - The figures are derived from the two synchronizers and the handshake of the RTL in Scheat-ILX
-       Specification, section Core Reset. They were derived again when the withdrawal was removed (row J10),
-       and that section marks which of them its sweeps of the handshake's RTL also showed.
+       Specification, section Core Reset. They were derived again when the withdrawal was removed (row J10).
+       The figures of the sweeps of the handshake's RTL were later dropped (row K8).
      - ``make snapshot-reset`` (resets from three core edges to several ring cycles at several ring phases),
        not yet run
    * - J4
@@ -438,9 +442,9 @@ The layout picture is in the run records.
      - serious
      - The sweep gains ring resets alone, overlapping resets in both orders, power-up, back-to-back resets and
        late synchronizer samples, and the proof checks that every copy follows an acknowledge of the request
-       that it answers.
-     - ``make snapshot-reset``, ``make snapshot-proof`` and ``make snapshot-first-load`` on A1 and B2, not yet
-       run
+       that it answers. Row K3 gives that property in its strict form and adds one on the ring's side.
+     - ``make snapshot-reset`` and ``make snapshot-proof``, with its first-load property, on A1 and B2, not
+       yet run
    * - J5
      - 17 core periods of 941.176 ps are exactly 16 ns, two ring cycles, so at the nominal clocks the core's
        edges fall at only two phases of the ring clock. A bench that starts both clocks at fixed times, or a
@@ -489,10 +493,8 @@ The layout picture is in the run records.
        reset that the ring misses, which holds the core in reset when a request rises and ends just before the
        next ring edge, makes the core load in the last core cycle before the ring copies, and a read can return
        a mixed copy with status 0. The core keeps the rule of row H3 throughout, so a proof of that rule alone
-       does not see the case. Run on that RTL with a long core reset before each pulse, the sweep of single
-       resets in Scheat-ILX Specification, section Core Reset, left the ring in that state after 1,307 of the
-       10,939 resets that it saw. Without the long resets the state lasted from one reset to the next, and 11
-       copies that a read could return with status 0 came less than one core period after a load.
+       does not see the case. A sweep of the handshake's RTL alone, which was not committed, showed the
+       state and such copies.
      - serious
      - Fixed in commit 869f246. The ring's request is revision A's four-phase handshake again, which the
        core's reset does not reach. While the ring sees the core in reset it only clears its copies, and the
@@ -502,6 +504,233 @@ The layout picture is in the run records.
        section Requests That Meet, now allows.
      - ``make snapshot-reset`` on A1 and B2 with the ring phases stepped, and the pairing property of ``make
        snapshot-proof`` (every copy follows an acknowledge of its own request), which must fail on the ring
-       node before 869f246, not yet run. The sweeps of the handshake's RTL in Scheat-ILX Specification,
-       section Core Reset, found no mispaired copy after the fix. On the RTL before 869f246 the sweep of reset
-       pairs counts 25,865 mispaired copies, the nearest 9 ps after a load.
+       node before 869f246, not yet run
+   * - K1
+     - Nothing required the core clock to run while the ring's reset holds the request low. Ring edges at 0,
+       8 and 16 ns, ``ring_rst_n`` rises at 30.5 ns, and the ring raises its request at 48 ns. ``core_clk``
+       starts at 48.30 ns with the request's synchronizer at 1, ``request_seen`` at 1 and ``snap_ack`` at 0,
+       and ``core_rst_n`` rises after three core edges. At the first core edge ``snap_ack`` rises without a
+       load, and ``request_seen`` stays 1 through the reset because it follows the high request. The ring
+       samples the acknowledge at 56 ns, CORE_STATE bit 0 falls at 64 ns, and at 72 ns the ring copies a
+       ``snap_data`` that was never loaded. Reads return it with status 0 until the copy of the first load at
+       120 ns. A scan test can leave the same state.
+     - serious
+     - No RTL change. ``ring_rst_n`` must stay low until ``core_clk`` has given at least four rising edges
+       after the third rising edge of ``ring_clk`` (Scheat-ILX Integration Notes, section Resets and Reload).
+       Scheat-ILX Specification, section Ring Reset and Power-Up, derives the figure from the RTL. Core edges
+       count only after the ring's reset has taken hold. Two take the low request through the synchronizer,
+       the third clears ``request_seen`` and ``snap_ack``, and a fourth covers a first sample taken as the
+       request falls. After a scan test the ring is reset as well, with ``core_clk`` running. The proof and
+       the bench assume the rule. The proof starts from free values of the unreset flops under it, and the
+       power-up cases of the sweep meet it.
+     - the first-load property of ``make snapshot-proof`` under the rule, which must fail without it, and
+       the power-up cases of ``make snapshot-reset`` on A1 and B2, not yet run
+   * - K2
+     - The text had the copies cleared from S + 1 and reads returning status 1 and data 0 from S, which
+       reads as one ring cycle in which a read returns status 1 with the last snapshot. A bench written from
+       the text would expect the wrong answer there.
+     - serious as given, though only the text was wrong, because the RTL has no such window
+     - No design change. While ``core_in_reset_sync`` is 1 the ring's read path answers every RO (core)
+       register with status 1 and data 0, whatever the copies hold. A read sampled at a ring edge is answered
+       from the values after it, so reads sampled from S to F - 1 return status 1 and data 0, and the copies
+       are cleared at S + 1 to F. Scheat-ILX Specification, section Core Reset, and the interface's row for a
+       read around a core reset now say so.
+     - the read answers of ``make snapshot-reset``, checked against section Core Reset at the ring edge of
+       each read, not yet run
+   * - K3
+     - With ``u_sync_snap_req`` still reset by the core, the fault that ECO 4 removes, the ring raises its
+       request at R0, the core loads at C3 and acknowledges at C4, and the ring samples the acknowledge at
+       R0 + 1 and sees it at R0 + 2. A core reset of three core edges that falls 0.5 to 1.4 ns after R0 + 2,
+       and that the ring misses, clears ``snap_req_sync`` at E3. The core has then seen the request low and
+       drops ``request_seen`` and ``snap_ack``. Once it runs it takes the standing request for a new one and
+       loads at E8, less than one core period before the copy at R0 + 3. The rule holds, and so does the
+       pairing property if it only asks for some acknowledge of the request.
+     - serious
+     - The proof gains a property on the ring's side, that ``snap_data`` does not change between the ring's
+       first sample of the acknowledge that a copy uses and that copy. The pairing property of row J4 is
+       stated in its strict form, that the acknowledge rose after the request that the copy answers rose
+       (Scheat-ILX Specification, section Checks).
+     - ``make snapshot-proof`` with the ring-side property, and its damaged case with ``u_sync_snap_req``
+       reset by the core, which must fail, not yet run
+   * - K4
+     - In revision A the core's reset also clears the request's synchronizer. With ring edges at multiples of
+       8 ns and core edges at 0.47 ns plus whole core periods, the request rises at 152 ns, the core loads at
+       154.82 ns and acknowledges at 155.76 ns, and ``snap_ack_sync`` rises at 168 ns. ``core_rst_n`` is low
+       from 168.85 to 170.85 ns, and the ring misses it. The register is cleared at 170.82 ns, the core loads
+       again on the standing request at 175.53 ns, and the ring copies at 176 ns with status 0, 0.47 ns after
+       that load. On silicon the copy can mix the cleared register with the new snapshot. The erratum named
+       only the copy of the cleared register, and one list of the revisions with the fault left out ECO 2.
+     - minor, and serious for users of those revisions if the workaround missed the case
+     - The erratum in Scheat-ILX Specification, section Revisions Without the Fix, the interface's row for a
+       read around a core reset, the integration notes and the run record A Status Read as the Core Reset
+       Takes Hold give the second case. The workaround covers it, because the core's reload flag rises at E3
+       of the fall, before the second load, and CORE_STATE bit 1 shows it by the second frame slot after the
+       read. ECO 2 is now listed in section Snapshot Fix, Revisions A1 and B2.
+     - ``make snapshot-workaround`` on revision A with core resets that the ring misses, not yet run. A mixed
+       copy cannot be simulated, and its discard rests on the timing given in the interface.
+   * - K5
+     - The text had CORE_STATE bit 0 rise at the third ring edge for a pulse that only ``core_rst_sync_n``
+       shows. Such a pulse has ended before r1, and ``core_rst_sync_n`` is low from E2 of the fall to E2 of
+       the rise, less than 1.88 ns after the pin rose. Only r1 can fall in that span, so the bit rises at r2,
+       or the ring misses the pulse.
+     - minor
+     - The row gives r2. Scheat-ILX Specification, section Core Reset, also says that a synchronizer flop that
+       samples a change can settle either way and move any of its figures by one ring edge.
+     - the CORE_STATE reads of ``make snapshot-reset``, checked against section Core Reset, not yet run
+   * - K6
+     - When the last of two core resets covers only one or two core edges and the first held back a load, the
+       first copy of a snapshot taken after the reset comes at r10, not by r9. With ring edges at multiples of
+       8 ns, a reset from 184.75 to 188.75 ns and one from 191.05 to 191.65 ns, both missed, give a load at
+       191.53 ns, a copy of it at 216 ns, and the copy of the next request at 264 ns.
+     - minor
+     - The figures of section Core Reset are given for pulses of three core edges or more, the shortest that
+       Scheat-ILX Interface, section Resets, allows. For those the bound of r9 holds, because the last load for
+       a request served before the reset comes by E2 of the fall and its acknowledge by E3, while the pin is
+       still low. The section says that a pulse of one or two core edges can delay that copy to r10.
+     - ``make snapshot-reset`` with core resets from three core edges, not yet run. No check covers pulses
+       shorter than the interface allows.
+   * - K7
+     - The text defined the stale first copy after F by a load before E3 of the reset's fall, but limited it
+       to pairs of resets 2.3 or 2.8 ns apart, a figure of the uncommitted sweep. Under the text's own
+       definition the case also arises at the other gaps, with the load after the second reset's pin fell and
+       before its E3.
+     - minor
+     - The gap figure is dropped with the other sweep figures (row K8). The text defines the case by the load,
+       which comes once the core runs after a first reset and before E3 of the fall of a second one that the
+       ring sees. The second reset's pin can fall before or after that load.
+     - the back-to-back core resets of ``make snapshot-reset``, whose read answers must be those of section
+       Core Reset, not yet run
+   * - K8
+     - The figures of the two sweeps in Scheat-ILX Specification, section Core Reset, could not all hold at
+       one clock phase. A shortest load-to-copy time of 16.94 ns needs core edges almost on ring edges, while
+       2,189 of 10,926 seen resets with CORE_STATE bit 0 falling at r3 needs them about 0.35 ns apart. The
+       grid and the ordering of coincident edges were not given.
+     - minor
+     - The sweeps were never committed tests. Their core clock was 941.176 ps, so 17 of its periods came
+       8 fs short of two ring cycles, and over a run of several milliseconds its edges drifted by nanoseconds
+       against the ring's, through every phase and through coincident edges, where the simulator's event
+       order decided. Their figures cannot be tied to a phase, so the specification no longer gives them, and
+       every figure of section Core Reset is derived from the RTL alone.
+     - ``make snapshot-reset``, which steps the ring clock's start over a core period (row J5), not yet run
+   * - K9
+     - Four statements were wrong. ``snap_ack`` can rise at E3, after a load at E2 where ``rst_n`` is still 1.
+       An open gate would load at E3 and again from E4, and the counters are cleared at E3, not E4. E3 meant a
+       ring edge in section Ring Reset and Power-Up and a core edge elsewhere. "status 0 and data 0, which are
+       the core's values after a reset" holds only if every snapshot bit resets to 0.
+     - minor
+     - All four are corrected in Scheat-ILX Specification, section Snapshot Handshake. Section Ring Reset and
+       Power-Up names ``ring_clk`` for its edges, and section Core Reset lists the snapshot's fields, each of
+       which is 0 in the core's reset.
+     - the rule of ``make snapshot-proof`` for the first two, not yet run. The others are text only.
+   * - K10
+     - Reads from E3 to E5 of a ring reset return status 0 and data 0 only while the core runs, and the text
+       did not say that the ring's reset clears both synchronizers of the core's reset status. After its
+       reset the ring raises its request at once, because ``snap_ack_sync`` reads 0 by reset. With a core
+       clock that is stopped, or too slow to drop its acknowledge during the ring's reset, the old acknowledge
+       is still high, and the ring pairs it with the new request and copies an old snapshot, the case of row
+       J10. A proof with free clocks would find this unless it bounds them.
+     - minor
+     - The ring's reset clears both synchronizers, so CORE_STATE bit 0 reads 0 at E3 of ``ring_clk`` and
+       follows the core from E4, and reads at E4 and E5 take that bit as their status (Scheat-ILX
+       Specification, section Ring Reset and Power-Up, and Scheat-ILX Interface, section Resets). The ring
+       gets no wait. The handshake relies on the core giving four edges between the ring's reset taking hold
+       and its first sample, at least three ring cycles later, which a running core clock meets with about
+       25. This is the rule of row K1, and the proof bounds the clocks by it alone.
+     - ``make snapshot-proof`` under the clock rule, and the ring resets of ``make snapshot-reset``, not yet
+       run
+   * - K11
+     - The checks did not cover what they claimed. The proof began at three core edges while the rule claimed
+       any length, and neither the proof nor the sweep stated its initial values, clock ratio, metastability
+       or ring resets. The only damaged case of the proof, revision A, breaks every property at once.
+       ``make snapshot-first-load`` had no damaged case, the sweep's pass criteria were not given, the read
+       answers were derived only, and no check made an access in the first cycle after each reset.
+     - minor
+     - The rule is stated from three core edges. Scheat-ILX Specification, section Checks, gives the proof's
+       environment (free initial values under the clock rule, free clocks at any phase otherwise, either
+       settling of each synchronizer flop, and core and ring resets of their shortest allowed length or more
+       at any time, alone or overlapping). It asks for one damaged case per mechanism: revision A, the gate
+       open in reset, ``request_seen``, ``snap_ack`` or ``u_sync_snap_req`` reset by the core, the ring's
+       withdrawal of its request before commit 869f246, and the first-load property without the clock rule.
+       It gives the sweep's pass criteria, among them that no load comes between the ring's first sample of
+       an acknowledge and the copy, and a read in the first accepted cycle after each reset.
+     - ``make snapshot-proof`` with each damaged case, and ``make snapshot-reset`` with its pass criteria and
+       ``make snapshot-reset-damaged``, on A1 and B2, not yet run
+   * - K12
+     - The cut connects the second flop of ``u_sync_snap_req`` to the first flop's output without the reset
+       gate. A hold repair could then put a buffer between the two flops and shorten the time in which a
+       metastable first flop settles. In B2 the old gate stays and loads the first flop's output. No placement
+       or delay rule was given for the pair.
+     - minor
+     - No hold buffer or delay cell is placed between the two flops of a synchronizer, and the cut's cell that
+       drives the second flop sits beside them. In A1 that cell is one ``INVx1`` on the first flop's ``QN``,
+       and the hold restore placed nothing there. B2 may keep its old gate in the path with both inputs on
+       the first flop's output, which keeps B0's delay and needs no constant. No bound on the distance is
+       set.
+     - run record Revision A1 (the cut's cells and the two hold buffers, neither between the flops). B2's
+       run record, and a check that the hold restore refuses a cell between the two flops, not yet run.
+   * - K13
+     - The five nets are a complete cut only if the handshake nets have no other loads, if the 696 flops sit
+       behind one enable net, and if the open-in-reset term is not on the gates' test enable. Nothing said
+       what A1 does with cells that lose their loads. The argument about tie cells did not hold, because a
+       bypass of each reset term needs no constant.
+     - minor
+     - The cut's completeness rests on the proof of the patched netlist against the patched sources, before
+       the route and after it. Scheat-ILX Specification, section The Cut, gives the loads in the RTL, the 47
+       clock gates of ``snap_data`` in revision A with the root of their one enable tree cut, the test enable
+       on ``scan_en`` alone, and what becomes of the cells that lose their loads (A1 removes them, and B2
+       keeps them with defined inputs). The reason for keeping the reset terms is the 700 more nets that
+       cutting them would change.
+     - the patch generator's groups and the equivalence proof of A1's routed netlist (run record Revision A1),
+       and B2's proofs, not yet run
+   * - K14
+     - The rule that B2 touches M1 and V1 only at the pins of the spares that it uses cannot hold. The cut
+       reconnects pins of existing cells (the D pins of ``request_seen``, ``snap_ack`` and the two
+       synchronizer flops, and the enable root of the gates), which are on M1 and reached through V1. V7 and
+       V8 were not named.
+     - minor
+     - B2 draws wires on M2 to M7 and vias on V1 to V6. M1 changes only at the V1 landing pads on the pins
+       that the cut connects anew, those of the spares and those of existing cells. V7, V8, M8, M9 and the
+       base layers stay as in B0.
+     - ``make mask-layers`` on B2 against B0, not yet run
+   * - K15
+     - The frozen tables of A1 and B2 hold only M8 and M9, not the rails and via stacks of the grid. The text
+       did not say that ``make signoff`` runs ``make macro-places`` or which check holds B2's macros, called
+       the macros register files, gave no source for the 4.9 ps hold goal, and did not say what happens when
+       a start database's SHA-256 differs.
+     - minor
+     - Sign-off's frozen table compares every wire of a layer that it names, so it can hold only the two
+       layers that carry nothing but the grid. The held stage compares every net of its DEF with the start's,
+       supply nets included, and stops if one outside its own list changed. ``make signoff`` runs ``make
+       macro-places`` on A1 and B2, and B2's base layers hold its macros too. The macros are the twelve SRAM
+       macros of the deskew buffers. The 4.9 ps goal is revision A's hold margin at FF (row F1). A start DEF
+       whose hash differs stops the release run before A1 or B2 is built on it.
+     - A1's held stage (23 nets changed, the 17 that it routed and the 6 outputs of removed cells, so no
+       supply net, run record Revision A1). ``make macro-places`` and the start databases' check in the
+       release run, and B2's held stage, not yet run.
+   * - K16
+     - The requirements ask for the base and ECO revisions and for each ECO to be signed off again, but only
+       A1 and B2 are signed off. It was not said that ECO 2's sources contain ECO 1, nor how the core's side,
+       which works through a core reset, meets the rule that no port accepts a transfer while the logic
+       behind it is in reset. No test made an access in the first cycle after each reset.
+     - serious for the hand-off and sign-off, minor for the rest
+     - As row H1 decides. A1 is the base revision and B2 the ECO revision, and they are the only
+       ones that ``make signoff`` judges. ECO 2 patches a copy of ECO 1's sources, so B2 carries ECO 1, ECO 2
+       and ECO 4, and ECO 1 and ECO 2 keep the sign-off of the releases that judged them. Revision A, ECO 1,
+       ECO 2 and B0 are start databases compared by SHA-256 with release 1.1. Scheat-ILX Specification,
+       section The Rule, explains the reset rule. In reset the core neither loads nor acknowledges a request
+       that it has not served, and what it keeps only ends a round taken while it ran, with a register that
+       the reset does not change. The bench makes the first accepted transfer after each reset on the ports
+       (the lane word at E3 in the core_reset run and the ring frame at E3 in the ring_reset run), but no case
+       reads an RO (core) register in the first cycle after either reset.
+     - release 1.2 run record (``make signoff`` with the release bars), not yet run. The read in the first
+       accepted cycle after each reset is a case of ``make snapshot-reset``, not yet run.
+   * - K17
+     - The reviewer found these correct: the round of six ring cycles and the load two to three core cycles
+       after the request, the shortest load-to-copy time of two ring cycles and one core cycle, the delay of
+       ``core_rst_sync_n``, the longest missed pulse, the first copies after a seen or a single reset, revision
+       A's copy at R + 1, the ring reset figures with a running core, the kept reset terms of ``snap_data``
+       under a shut gate, and the counts of five cut nets and 60 tie cells.
+     - no fault
+     - None
+     - the figures stand, derived, in Scheat-ILX Specification, sections Snapshot Handshake and Core Reset,
+       and ``make snapshot-reset`` is to check them, not yet run

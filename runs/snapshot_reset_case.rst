@@ -143,3 +143,9 @@ Not Covered
 
 The committed benches still place the reset outside the failing windows and pass. The mixed copy on silicon
 was not simulated. The lock check had nothing to compare in this checkout and was not applicable.
+
+A core reset too short for the ring to see gives a second case of the same fault, found later from the RTL
+(Scheat-ILX Design Review, row K4). The reset also clears the core's synchronizer of the snapshot request, so
+the core loads the register again on the standing request at E5 after ``core_rst_n`` rises, and that load can
+come within one core period of the copy. The 600-cycle reset of this run cannot show the case, and no run here
+placed a short one.
