@@ -456,8 +456,8 @@ Resets
 A reset pin is counted in rising edges of its domain's clock. Let E1, E2 and E3 be the first three rising
 edges after the pin changes, with setup met. The domain's logic is reset at E3 after the pin falls and runs
 from E3 after the pin rises. Hold a reset pin low for at least three rising edges with its clock running.
-``ring_rst_n`` has a further rule at power-up, which Scheat-ILX Integration Notes, section Resets and Reload,
-gives.
+Scheat-ILX Integration Notes, section Resets and Reload, gives a further rule for ``ring_rst_n`` at power-up and
+after a scan test.
 
 .. list-table::
    :header-rows: 1
