@@ -33,7 +33,7 @@ nothing to damage.
      - metal_route left 6 rule violations and wiring faults: DeadEnd 1
    * - ``eco3-placement-damaged``
      - ``spare_g01_buf_0`` moves by half a site before the placement check
-     - DPL-0033, with the site alignment check failed on ``spare_g01_buf_0``
+     - the placement check fails, its site alignment check on ``spare_g01_buf_0``
    * - ``eco3-supplies-damaged``
      - the VDD pin of ``spare_g00_inv_0`` leaves its net before the supply check
      - 1 supply pins are not on VDD or VSS
