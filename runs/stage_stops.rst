@@ -30,7 +30,7 @@ nothing to damage.
    * - ``eco3-routing-damaged``
      - a wire of a new net ``damaged_short`` lies over the M2 wire of ``_008191_`` before the first
        routing check
-     - metal_route left 6 rule violations and wiring faults: DeadEnd 1
+     - metal_route left 6 rule violations and one wiring fault
    * - ``eco3-placement-damaged``
      - ``spare_g01_buf_0`` moves by half a site before the placement check
      - the placement check fails, its site alignment check on ``spare_g01_buf_0``
@@ -48,7 +48,7 @@ nothing to damage.
 The spare stage's own count, the line before its stop, shows each of the three changes::
 
    Spares 816 in 60 groups, 1.27% of 64145 placed cells; start cells moved 1, resized 1, removed 1; other cells added 0
-   Error: spares_changed_cells.tcl, 42 the stage changed 1 placed, 1 sized and 1 removed start cells
+   the stage changed 1 placed, 1 sized and 1 removed start cells
    b0-damaged: stopped as expected
 
 ``make eco3-damaged`` took 31 min 28 s for its six cases and ``make b0-damaged`` 6 min 21 s.
