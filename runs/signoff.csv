@@ -16,6 +16,23 @@ scheat_ilx,setup_slack_ns,0.050209
 scheat_ilx,synth_cells,44907
 scheat_ilx,timed_endpoints,49650
 scheat_ilx,wire_length_um,546451
+scheat_ilx_a1,bench_cycles,7755
+scheat_ilx_a1,bench_lane_words_per_kcycle,750
+scheat_ilx_a1,bench_latency_cycles,8
+scheat_ilx_a1,bench_words_lost,0
+scheat_ilx_a1,cell_area_um2,9416.39
+scheat_ilx_a1,core_area_um2,22208.7
+scheat_ilx_a1,die_area_um2,23958.8
+scheat_ilx_a1,excepted_endpoints,1644
+scheat_ilx_a1,exceptions,14
+scheat_ilx_a1,hold_slack_ns,0.005379
+scheat_ilx_a1,max_delays_ns,0.941176
+scheat_ilx_a1,period_ns,0.941176
+scheat_ilx_a1,power_mw,119.889
+scheat_ilx_a1,setup_slack_ns,0.050249
+scheat_ilx_a1,synth_cells,44886
+scheat_ilx_a1,timed_endpoints,49650
+scheat_ilx_a1,wire_length_um,546469
 scheat_ilx_eco1,bench_cycles,7755
 scheat_ilx_eco1,bench_lane_words_per_kcycle,750
 scheat_ilx_eco1,bench_latency_cycles,8
