@@ -20,6 +20,15 @@ $(ECO3_BUILD)/syn/reference_no_scan.v: $(STAMPS)/$(ECO3_TAG)_synth.sha
 	  $(addprefix --lib ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib) \
 	  --remove-port scan_out -o $@ $(ECO3_RTL) > $(ECO3_BUILD)/syn/reference_no_scan.log 2>&1
 
+# Hints of the proofs
+# On B2 the snapshot register and its synchronizer keep B0's instances, whose names carry the suffix of their
+# old kind, so the hints take the start's register names.
+ECO3_HINTS := $(if $(filter b2,$(ECO3_ON)),$(ECO3_BUILD)/syn/hints_start,$(ECO3_BUILD)/syn/hints)
+
+$(ECO3_BUILD)/syn/hints_start/ladder.txt: $(STAMPS)/$(ECO3_TAG)_synth.sha $(ECO3_BUILD)/syn/scheat_ilx.v $(B0_DIR)/final.v \
+  tools/start_hints.py
+	python3 tools/start_hints.py --hints $(ECO3_BUILD)/syn/hints --netlist $(B0_DIR)/final.v --out $(ECO3_BUILD)/syn/hints_start
+
 # Spares wired on B0's database, written as a netlist for the proof
 $(ECO3_BUILD)/pnr/patched.v: $(STAMPS)/$(ECO3_TAG)_wire.sha
 	@echo "layout: spares of threshold $(ECO3_THRESHOLD) wired on $(B0_DIR)"
@@ -33,7 +42,7 @@ $(ECO3_BUILD)/pnr/assignment.tcl $(ECO3_BUILD)/pnr/spares.rpt: $(ECO3_BUILD)/pnr
 # Prove the wired netlist before any wire is routed
 $(ECO3_BUILD)/eq/patched.pass: $(STAMPS)/$(ECO3_TAG)_eqcheck_patched.sha
 	tools/eqcheck.sh $(ECO3_BUILD)/eq/patched $(ECO3_BUILD)/syn/reference_no_scan.v $(ECO3_BUILD)/pnr/patched.v \
-	  $(ECO3_BUILD)/syn/hints scan
+	  $(ECO3_HINTS) scan
 	@touch $@
 
 # Route the proved patch and write the final views
@@ -67,7 +76,7 @@ held-route:
 # Prove the routed netlist
 $(ECO3_BUILD)/eq/final.pass: $(STAMPS)/$(ECO3_TAG)_eqcheck_final.sha
 	tools/eqcheck.sh $(ECO3_BUILD)/eq/final $(ECO3_BUILD)/syn/reference_no_scan.v $(ECO3_BUILD)/pnr/final.v \
-	  $(ECO3_BUILD)/syn/hints scan
+	  $(ECO3_HINTS) scan
 	@touch $@
 
 # Assign the spares of every threshold from 1 to 63 without changing the database
@@ -84,12 +93,12 @@ METAL_START := $(B0_DIR)/final.odb $(B0_DIR)/final.spef $(B0_DIR)/scan_chains.tx
 $(eval $(call content_stamp,$(ECO3_TAG)_synth,$(ECO3_RTL) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
 $(eval $(call content_stamp,$(ECO3_TAG)_wire,$(ECO3_BUILD)/pnr/patch.tcl $(METAL_START) flow/metal_eco.tcl $(METAL_FLOW),))
 $(eval $(call content_stamp,$(ECO3_TAG)_eqcheck_patched,$(ECO3_BUILD)/pnr/patched.v $(ECO3_BUILD)/syn/reference_no_scan.v \
-  $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
+  $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh $(if $(filter b2,$(ECO3_ON)),$(ECO3_HINTS)/ladder.txt),))
 $(eval $(call content_stamp,$(ECO3_TAG)_route,$(ECO3_BUILD)/eq/patched.pass $(ECO3_BUILD)/pnr/patched.v $(ECO3_BUILD)/pnr/assignment.tcl \
   $(ECO3_BUILD)/pnr/patch.tcl $(METAL_START) flow/metal_route.tcl flow/hold_restore.tcl flow/hold_extract.tcl flow/hold_corner.tcl $(METAL_FLOW) \
   $(held_route_files),$(held_route_tag)))
 $(eval $(call content_stamp,$(ECO3_TAG)_eqcheck_final,$(ECO3_BUILD)/pnr/final.v $(ECO3_BUILD)/syn/reference_no_scan.v \
-  $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh,))
+  $(ECO3_BUILD)/syn/scheat_ilx.v tools/eqcheck.sh $(if $(filter b2,$(ECO3_ON)),$(ECO3_HINTS)/ladder.txt),))
 $(eval $(call content_stamp,$(ECO3_TAG)_assign,$(ECO3_BUILD)/assign/sweep.tcl $(METAL_START) flow/metal_assign.tcl $(METAL_FLOW),))
 
 # Run the metal-only route on damaged inputs, which must stop it
