@@ -2,29 +2,32 @@
 Scheat-ILX Design Review
 ========================
 
-Before design work, the plan of Scheat-ILX went to reviewers who had no part in it and had only the
-requirements and the plan. They worked concrete cases through it and reported the faults that they could show
-(rows R1 to R12). A second review of the revised plan found five more (rows S1 to S5). The plan of the B
-stepping (Scheat-ILX Specification, section B Stepping) went to a reviewer in the same way, with the
-requirements and the two documents alone, and rows E1 to E11 are the faults found there. The plan for release
-1.1, spare cells in the B stepping and a metal-only revision (Scheat-ILX Specification, sections Spare Cells
-Revision B0, Metal-Only Changes Revision B1 and Hold Margin of the ECO Revisions), was reviewed in its first
-form as rows F1 to F6, and in its detailed form by one more reviewer with the requirements and the
-specification alone, as rows G1 onward. The plan for release 1.2, the snapshot fix in revisions A1 and B2
-(Scheat-ILX Specification, sections Snapshot Handshake and Snapshot Fix Revisions A1 and B2), was read by one
-reviewer against the requirements and the design as built at release 1.1, as rows H1 to H4. That reviewer had
-no netlist or routed database, so the count of reset pins behind each reset buffer was not read. The detailed
-text of that fix in the same two sections was then read by one more reviewer with the requirements and that
-text alone, as rows J1 to J9. Row J10 was found afterwards, while the Core Reset figures of the specification
-were derived from the RTL of the fix, and a sweep of the handshake's RTL alone, which is not one of the
-project's checks, showed it. Rows K1 to K17 come from a second independent review of the fix's text as it
-stood at commit d662ae4, by a reviewer who had no part in the fix and read the requirements and that text
-alone. They keep the reviewer's order and severities, and each finding was checked against the RTL before it
-was acted on. The table keeps every row with the run that covers it, and a row whose check has not yet run on
-the sources of release 1.2 says so. Bench runs are named as the testbench names them. At commit d3742fd the
-bench passes all twelve runs, both protocol models pass with ``make model`` (commit eaf7e15), and the
-floorplan check passes on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is
-in the run records.
+Before design work, the plan of Scheat-ILX went to reviewers who had no part in it and had only the requirements
+and the plan. They worked concrete cases through it and reported the faults that they could show (rows R1 to
+R12). A second review of the revised plan found five more (rows S1 to S5). The plan of the B stepping (Scheat-ILX
+Specification, section B Stepping) went to a reviewer in the same way, with the requirements and the two
+documents alone, and rows E1 to E11 are the faults found there. The plan for release 1.1, spare cells in the B
+stepping and a metal-only revision (Scheat-ILX Specification, sections Spare Cells Revision B0, Metal-Only
+Changes Revision B1 and Hold Margin of the ECO Revisions), was reviewed in its first form as rows F1 to F6, and
+in its detailed form by one more reviewer with the requirements and the specification alone, as rows G1 onward.
+The plan for release 1.2, the snapshot fix in revisions A1 and B2 (Scheat-ILX Specification, sections Snapshot
+Handshake and Snapshot Fix Revisions A1 and B2), was read by one reviewer against the requirements and the design
+as built at release 1.1, as rows H1 to H4. That reviewer had no netlist or routed database, so the count of reset
+pins behind each reset buffer was not read. The detailed text of that fix in the same two sections was then read
+by one more reviewer with the requirements and that text alone, as rows J1 to J9. Row J10 was found afterwards,
+while the Core Reset figures of the specification were derived from the RTL of the fix, and a sweep of the
+handshake's RTL alone, which is not one of the project's checks, showed it. Rows K1 to K17 come from a second
+independent review of the fix's text as it stood at commit d662ae4, by a reviewer who had no part in the fix and
+read the requirements and that text alone. They keep the reviewer's order and severities, and each finding was
+checked against the RTL before it was acted on. The table keeps every row with the run that covers it. A row
+whose check has not yet run on the sources of release 1.2 says so, and so does a row that no check covers yet.
+A1's whole sign-off run with ``--record``, on A1 as ``make a1`` builds it, gave SIGNOFF PASS with 29 checks, and
+B2's has not yet given a verdict. The reset sweep (``make snapshot-reset``) reads LANE2_ERRORS and judges each
+answer by the classes and order that Scheat-ILX Interface, section Requests That Meet, allows. It does not read
+CORE_STATE, compare an answer with the ring edge that Scheat-ILX Specification, section Core Reset, gives for it,
+or watch the core's loads. Bench runs are named as the testbench names them. At commit d3742fd the bench passes
+all twelve runs, both protocol models pass with ``make model`` (commit eaf7e15), and the floorplan check passes
+on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -389,17 +392,20 @@ in the run records.
        cycles, at every phase of the ring clock. The request's synchronizer, ``request_seen`` and ``snap_ack``
        have no reset, so the core neither takes its reset for the request low nor loads again for a request
        that it has served.
-     - formal proof of the rule on A1 and B2 (``make snapshot-proof``, which must fail on revision A as
-       ``make snapshot-proof-damaged``), and bench cases with short core resets at several ring phases (``make
-       snapshot-reset``, and ``make snapshot-reset-damaged`` with ``request_seen`` reset again), not yet run
+     - ``make snapshot-proof`` passed on A1 and B2, and ``make snapshot-proof-damaged`` failed on revision A at
+       step 139. ``make snapshot-reset`` passed on A1 and B2 with 0 of 1043 runs failed on each, 272 of them core
+       resets of 3 and 4 cycles at eight ring phases, and ``make snapshot-reset-damaged`` failed as expected on
+       A1 with ``request_seen`` reset again, in 12 of 272 runs (run record Checks of the Snapshot Fix in A1 and
+       B2).
    * - H4
      - If the snapshot's clock gate stays open in reset, as row R2 asks of every gate, and only the reset terms
        of the data inputs are cut, the register loads at E3 and takes the cleared counters at E4.
      - minor
      - The snapshot register's gate is an exception to R2's rule, written in the specification with its
        reason, and the gate's enable is part of the cut.
-     - the reset sweep (``make snapshot-reset``), the proof of the rule (``make snapshot-proof``), and the
-       equivalence proofs of A1 and B2, not yet run
+     - ``make snapshot-reset`` and ``make snapshot-proof`` passed on A1 and B2 (run record Checks of the Snapshot
+       Fix in A1 and B2). A1's routed netlist was proved equal to its patched RTL (run record Revision A1), and
+       ``equiv`` and ``rtl`` passed in A1's whole sign-off run. B2's equivalence proofs, not yet run.
    * - J1
      - With ``snap_ack`` cleared and ``request_seen`` set by the core's reset, a reset of a few core edges that
        the ring misses, taken while the request is high and acknowledged, drops the acknowledge and raises it
@@ -410,7 +416,8 @@ in the run records.
      - ``snap_ack`` and ``request_seen`` have no reset and keep their levels through a core reset.
        ``request_seen`` rises only with a load, and ``snap_ack`` is ``snap_req_sync`` & ``request_seen``, so
        no acknowledge rises without a load for the request.
-     - ``make snapshot-proof`` on A1 and B2, and the short core resets of ``make snapshot-reset``, not yet run
+     - ``make snapshot-proof`` passed on A1 and B2, and so did the core resets of 3 and 4 cycles in ``make
+       snapshot-reset`` (run record Checks of the Snapshot Fix in A1 and B2).
    * - J2
      - With ``request_seen`` set by the core's reset, the ring raises its first request at power-up while the
        core is still in a short reset. The core leaves the reset with ``request_seen`` at 1 and the request
@@ -418,9 +425,10 @@ in the run records.
      - serious
      - ``request_seen`` has no reset and rises only with a load, and a core in reset does not set it. The first
        acknowledge therefore follows the first load.
-     - the first-load property of ``make snapshot-proof`` (the ring copies only a register that the core has
-       loaded) on A1 and B2, and the power-up cases of ``make snapshot-reset``, not yet run. Row K1 adds the
-       clock rule that this fix needs at power-up.
+     - the first-load property passed on A1 and B2 as ``copy_loaded`` of ``make snapshot-proof``, which asks that
+       every copy follow a load made after its request rose, from power-on with every flop unknown. The 31
+       power-up runs of ``make snapshot-reset`` passed on both (run record Checks of the Snapshot Fix in A1 and
+       B2). Row K1 adds the clock rule that this fix needs at power-up.
    * - J3
      - The specification's Core Reset figures were wrong. It had CORE_STATE bit 0 falling about two ring
        edges after ``core_rst_n`` rises, the first copy four or five ring edges after that, and every reset of
@@ -432,8 +440,9 @@ in the run records.
      - The figures are derived from the two synchronizers and the handshake of the RTL in Scheat-ILX
        Specification, section Core Reset. They were derived again when the withdrawal was removed (row J10).
        The figures of the sweeps of the handshake's RTL were later dropped (row K8).
-     - ``make snapshot-reset`` (resets from three core edges to several ring cycles at several ring phases),
-       not yet run
+     - ``make snapshot-reset`` passed on A1 and B2, with resets from 3 to 600 core cycles at four or eight ring
+       phases (run record Checks of the Snapshot Fix in A1 and B2). No check compares the figures of section Core
+       Reset yet.
    * - J4
      - The checks placed one core reset over a snapshot round and short resets at a few ring phases. A fault
        that needs a ring reset alone, a ring and a core reset that overlap in either order, power-up from an
@@ -443,8 +452,10 @@ in the run records.
      - The sweep gains ring resets alone, overlapping resets in both orders, power-up, back-to-back resets and
        late synchronizer samples, and the proof checks that every copy follows an acknowledge of the request
        that it answers. Row K3 gives that property in its strict form and adds one on the ring's side.
-     - ``make snapshot-reset`` and ``make snapshot-proof``, with its first-load property, on A1 and B2, not
-       yet run
+     - ``make snapshot-reset`` and ``make snapshot-proof`` passed on A1 and B2 (run record Checks of the Snapshot
+       Fix in A1 and B2). The sweep holds ring resets alone, overlapping resets in both orders, back-to-back core
+       resets and power-up. Late synchronizer samples are covered by the proof alone, in which a first stage that
+       samples a change may settle either way.
    * - J5
      - 17 core periods of 941.176 ps are exactly 16 ns, two ring cycles, so at the nominal clocks the core's
        edges fall at only two phases of the ring clock. A bench that starts both clocks at fixed times, or a
@@ -453,21 +464,26 @@ in the run records.
      - The proof takes both clocks as free inputs at any phase and lets each synchronizer resolve a change at
        its sampling edge either way. The bench steps the ring clock's start over a core period, for example in
        eight steps of 118 ps.
-     - ``make snapshot-proof`` and ``make snapshot-reset``, not yet run
+     - ``make snapshot-proof``, with both clocks free at any phase, and ``make snapshot-reset``, which steps the
+       first ring edge by 117.6 ps over a core period, passed on A1 and B2 (run record Checks of the Snapshot Fix
+       in A1 and B2).
    * - J6
      - A1's frozen table cannot hold the macros. Sign-off keeps them only as part of the whole placement, and
        A1 may move up to 400 cells, so a moved register file would pass sign-off.
      - minor
      - The register files of A1 are held by the project's own check, which compares the place and orientation
        of each with revision A's routed DEF.
-     - ``make macro-places`` on A1 (and ``make macro-places-damaged``), not yet run
+     - ``make macro-places`` on A1 passed with 12 macros unchanged (run record Revision A1). ``make
+       macro-places-damaged`` was seen to fail on a moved register file in run record Revision B0, Spare Cells on
+       the Routed ECO 2, and was not run on A1's start.
    * - J7
      - The plan said only that a metal-only revision changes as few mask layers as it can. It named no layer,
        so the mask cost of B2 could not be checked against anything.
      - minor
      - B2 may change wires on M2 to M7 and vias on V1 to V6, and M1 and V1 only at the pins of the spares that
        it uses. The record lists each layer that B2 changes against B0, and the same for B1.
-     - ``make mask-layers`` on B2 and B1, not yet run
+     - ``make mask-layers`` on B1 found M1 to M7 and V1 to V6 changed by both routes, and M8, M9, V7, V8 and the
+       base layers as in B0 (run record Held Route of the Metal-Only Stage on B1). On B2, not yet run.
    * - J8
      - Row H2 gives the tie cells' loads only as a range over the pool, so the text could not show, for the cut
        that was chosen, that no tie cell passes its 46.1 fF limit.
@@ -502,9 +518,10 @@ in the run records.
        the one before fall, so every copy follows the acknowledge of its own request. The first copy after a
        reset that the ring sees can then be the last snapshot from before it, which Scheat-ILX Interface,
        section Requests That Meet, now allows.
-     - ``make snapshot-reset`` on A1 and B2 with the ring phases stepped, and the pairing property of ``make
-       snapshot-proof`` (every copy follows an acknowledge of its own request), which must fail on the ring
-       node before 869f246, not yet run
+     - ``make snapshot-reset`` with the ring phases stepped passed on A1 and B2. The pairing property
+       (``copy_acknowledged`` of ``make snapshot-proof``) holds on both, and ``make snapshot-proof-damaged``
+       failed on the ring node before 869f246 at step 153, on ``copy_loaded``, ``copy_acknowledged`` and
+       ``copy_kept`` (run record Checks of the Snapshot Fix in A1 and B2).
    * - K1
      - Nothing required the core clock to run while the ring's reset holds the request low. Ring edges at 0,
        8 and 16 ns, ``ring_rst_n`` rises at 30.5 ns, and the ring raises its request at 48 ns. ``core_clk``
@@ -523,8 +540,10 @@ in the run records.
        request falls. After a scan test the ring is reset as well, with ``core_clk`` running. The proof and
        the bench assume the rule. The proof starts from free values of the unreset flops under it, and the
        power-up cases of the sweep meet it.
-     - the first-load property of ``make snapshot-proof`` under the rule, which must fail without it, and
-       the power-up cases of ``make snapshot-reset`` on A1 and B2, not yet run
+     - the first-load property (``copy_loaded`` of ``make snapshot-proof``) and the 31 power-up runs of ``make
+       snapshot-reset`` passed on A1 and B2 (run record Checks of the Snapshot Fix in A1 and B2). The proof's
+       core clock gives 8 or 9 edges in every ring cycle from power-on, so the rule always holds there. No check
+       runs the proof without the rule yet, where it must fail.
    * - K2
      - The text had the copies cleared from S + 1 and reads returning status 1 and data 0 from S, which
        reads as one ring cycle in which a read returns status 1 with the last snapshot. A bench written from
@@ -535,8 +554,9 @@ in the run records.
        from the values after it, so reads sampled from S to F - 1 return status 1 and data 0, and the copies
        are cleared at S + 1 to F. Scheat-ILX Specification, section Core Reset, and the interface's row for a
        read around a core reset now say so.
-     - the read answers of ``make snapshot-reset``, checked against section Core Reset at the ring edge of
-       each read, not yet run
+     - ``make snapshot-reset`` passed on A1 and B2, and it fails any status 1 answer whose data is not 0 (run
+       record Checks of the Snapshot Fix in A1 and B2). No check compares each answer with the ring edge that
+       section Core Reset gives for it yet.
    * - K3
      - With ``u_sync_snap_req`` still reset by the core, the fault that ECO 4 removes, the ring raises its
        request at R0, the core loads at C3 and acknowledges at C4, and the ring samples the acknowledge at
@@ -550,8 +570,11 @@ in the run records.
        first sample of the acknowledge that a copy uses and that copy. The pairing property of row J4 is
        stated in its strict form, that the acknowledge rose after the request that the copy answers rose
        (Scheat-ILX Specification, section Checks).
-     - ``make snapshot-proof`` with the ring-side property, and its damaged case with ``u_sync_snap_req``
-       reset by the core, which must fail, not yet run
+     - ``make snapshot-proof`` passed on A1 and B2 (run record Checks of the Snapshot Fix in A1 and B2). Its
+       ``copy_kept`` holds ``snap_data`` from the load to the copy, which covers the ring-side property because
+       the load comes before the acknowledge, and ``copy_acknowledged`` is the strict pairing property. No check
+       has the damaged case with ``u_sync_snap_req`` alone reset by the core yet. Revision A, which resets it
+       with the other flops, fails the proof.
    * - K4
      - In revision A the core's reset also clears the request's synchronizer. With ring edges at multiples of
        8 ns and core edges at 0.47 ns plus whole core periods, the request rises at 152 ns, the core loads at
@@ -566,8 +589,11 @@ in the run records.
        Takes Hold give the second case. The workaround covers it, because the core's reload flag rises at E3
        of the fall, before the second load, and CORE_STATE bit 1 shows it by the second frame slot after the
        read. ECO 2 is now listed in section Snapshot Fix, Revisions A1 and B2.
-     - ``make snapshot-workaround`` on revision A with core resets that the ring misses, not yet run. A mixed
-       copy cannot be simulated, and its discard rests on the timing given in the interface.
+     - ``make snapshot-workaround`` passed on revision A with 0 of 591 runs failed, among them core resets of 3
+       and 4 cycles that the ring can miss, and 26 runs set aside an answer of status 0 and data 0. ``make
+       snapshot-workaround-damaged`` failed as expected in 9 of 234 runs (run record Checks of the Snapshot Fix
+       in A1 and B2). A mixed copy cannot be simulated, and its discard rests on the timing given in the
+       interface.
    * - K5
      - The text had CORE_STATE bit 0 rise at the third ring edge for a pulse that only ``core_rst_sync_n``
        shows. Such a pulse has ended before r1, and ``core_rst_sync_n`` is low from E2 of the fall to E2 of
@@ -576,7 +602,7 @@ in the run records.
      - minor
      - The row gives r2. Scheat-ILX Specification, section Core Reset, also says that a synchronizer flop that
        samples a change can settle either way and move any of its figures by one ring edge.
-     - the CORE_STATE reads of ``make snapshot-reset``, checked against section Core Reset, not yet run
+     - no check does this yet, because ``make snapshot-reset`` reads LANE2_ERRORS alone and never CORE_STATE
    * - K6
      - When the last of two core resets covers only one or two core edges and the first held back a load, the
        first copy of a snapshot taken after the reset comes at r10, not by r9. With ring edges at multiples of
@@ -587,8 +613,8 @@ in the run records.
        Scheat-ILX Interface, section Resets, allows. For those the bound of r9 holds, because the last load for
        a request served before the reset comes by E2 of the fall and its acknowledge by E3, while the pin is
        still low. The section says that a pulse of one or two core edges can delay that copy to r10.
-     - ``make snapshot-reset`` with core resets from three core edges, not yet run. No check covers pulses
-       shorter than the interface allows.
+     - ``make snapshot-reset`` passed on A1 and B2, with core resets from 3 core cycles up (run record Checks of
+       the Snapshot Fix in A1 and B2). No check covers pulses shorter than the interface allows.
    * - K7
      - The text defined the stale first copy after F by a load before E3 of the reset's fall, but limited it
        to pairs of resets 2.3 or 2.8 ns apart, a figure of the uncommitted sweep. Under the text's own
@@ -598,8 +624,9 @@ in the run records.
      - The gap figure is dropped with the other sweep figures (row K8). The text defines the case by the load,
        which comes once the core runs after a first reset and before E3 of the fall of a second one that the
        ring sees. The second reset's pin can fall before or after that load.
-     - the back-to-back core resets of ``make snapshot-reset``, whose read answers must be those of section
-       Core Reset, not yet run
+     - the 90 back-to-back core resets of ``make snapshot-reset`` passed on A1 and B2 (run record Checks of the
+       Snapshot Fix in A1 and B2). The sweep allows the last snapshot once, in the first copy after the second
+       reset. No check compares the answers with the ring edges of section Core Reset yet.
    * - K8
      - The figures of the two sweeps in Scheat-ILX Specification, section Core Reset, could not all hold at
        one clock phase. A shortest load-to-copy time of 16.94 ns needs core edges almost on ring edges, while
@@ -611,7 +638,8 @@ in the run records.
        against the ring's, through every phase and through coincident edges, where the simulator's event
        order decided. Their figures cannot be tied to a phase, so the specification no longer gives them, and
        every figure of section Core Reset is derived from the RTL alone.
-     - ``make snapshot-reset``, which steps the ring clock's start over a core period (row J5), not yet run
+     - ``make snapshot-reset``, which steps the ring clock's start over a core period (row J5), passed on A1 and
+       B2 (run record Checks of the Snapshot Fix in A1 and B2)
    * - K9
      - Four statements were wrong. ``snap_ack`` can rise at E3, after a load at E2 where ``rst_n`` is still 1.
        An open gate would load at E3 and again from E4, and the counters are cleared at E3, not E4. E3 meant a
@@ -621,7 +649,8 @@ in the run records.
      - All four are corrected in Scheat-ILX Specification, section Snapshot Handshake. Section Ring Reset and
        Power-Up names ``ring_clk`` for its edges, and section Core Reset lists the snapshot's fields, each of
        which is 0 in the core's reset.
-     - the rule of ``make snapshot-proof`` for the first two, not yet run. The others are text only.
+     - the rule of ``make snapshot-proof`` for the first two, passed on A1 and B2 (run record Checks of the
+       Snapshot Fix in A1 and B2). The others are text only.
    * - K10
      - Reads from E3 to E5 of a ring reset return status 0 and data 0 only while the core runs, and the text
        did not say that the ring's reset clears both synchronizers of the core's reset status. After its
@@ -636,8 +665,10 @@ in the run records.
        gets no wait. The handshake relies on the core giving four edges between the ring's reset taking hold
        and its first sample, at least three ring cycles later, which a running core clock meets with about
        25. This is the rule of row K1, and the proof bounds the clocks by it alone.
-     - ``make snapshot-proof`` under the clock rule, and the ring resets of ``make snapshot-reset``, not yet
-       run
+     - ``make snapshot-proof`` passed on A1 and B2, and so did the 196 runs of ``make snapshot-reset`` with ring
+       resets, 42 alone and 154 overlapping a core reset (run record Checks of the Snapshot Fix in A1 and B2).
+       The proof bounds the clocks more tightly than the rule, at 8 or 9 core edges in every ring cycle. No check
+       runs it under the rule alone or with a stopped core clock yet.
    * - K11
      - The checks did not cover what they claimed. The proof began at three core edges while the rule claimed
        any length, and neither the proof nor the sweep stated its initial values, clock ratio, metastability
@@ -653,8 +684,14 @@ in the run records.
        withdrawal of its request before commit 869f246, and the first-load property without the clock rule.
        It gives the sweep's pass criteria, among them that no load comes between the ring's first sample of
        an acknowledge and the copy, and a read in the first accepted cycle after each reset.
-     - ``make snapshot-proof`` with each damaged case, and ``make snapshot-reset`` with its pass criteria and
-       ``make snapshot-reset-damaged``, on A1 and B2, not yet run
+     - ``make snapshot-proof`` and ``make snapshot-reset`` passed on A1 and B2. ``make snapshot-proof-damaged``
+       failed on revision A and on the ring's withdrawal, and ``make snapshot-reset-damaged`` failed on A1 (run
+       record Checks of the Snapshot Fix in A1 and B2). The sweep reads LANE2_ERRORS, an RO (core) register, in
+       every frame slot around each core reset and from E3 of each ring reset, the first frame that the ring node
+       answers. No check does the following yet: the proof's damaged cases with the gate open in reset, with
+       ``request_seen``, ``snap_ack`` or ``u_sync_snap_req`` reset by the core, and without the clock rule, and
+       the sweep's CORE_STATE reads and its watch for a load in reset or between the ring's first sample of an
+       acknowledge and the copy.
    * - K12
      - The cut connects the second flop of ``u_sync_snap_req`` to the first flop's output without the reset
        gate. A hold repair could then put a buffer between the two flops and shorten the time in which a
@@ -666,8 +703,8 @@ in the run records.
        and the hold restore placed nothing there. B2 may keep its old gate in the path with both inputs on
        the first flop's output, which keeps B0's delay and needs no constant. No bound on the distance is
        set.
-     - run record Revision A1 (the cut's cells and the two hold buffers, neither between the flops). B2's
-       run record, and a check that the hold restore refuses a cell between the two flops, not yet run.
+     - run record Revision A1 (the cut's cells and the two hold buffers, neither between the flops). B2's run
+       record, not yet run. No check makes the hold restore refuse a cell between the two flops yet.
    * - K13
      - The five nets are a complete cut only if the handshake nets have no other loads, if the 696 flops sit
        behind one enable net, and if the open-in-reset term is not on the gates' test enable. Nothing said
@@ -681,7 +718,7 @@ in the run records.
        keeps them with defined inputs). The reason for keeping the reset terms is the 700 more nets that
        cutting them would change.
      - the patch generator's groups and the equivalence proof of A1's routed netlist (run record Revision A1),
-       and B2's proofs, not yet run
+       and ``equiv`` and ``rtl`` in A1's whole sign-off run, passed. B2's proofs, not yet run.
    * - K14
      - The rule that B2 touches M1 and V1 only at the pins of the spares that it uses cannot hold. The cut
        reconnects pins of existing cells (the D pins of ``request_seen``, ``snap_ack`` and the two
@@ -723,7 +760,7 @@ in the run records.
        (the lane word at E3 in the core_reset run and the ring frame at E3 in the ring_reset run), but no case
        reads an RO (core) register in the first cycle after either reset.
      - release 1.2 run record (``make signoff`` with the release bars), not yet run. The read in the first
-       accepted cycle after each reset is a case of ``make snapshot-reset``, not yet run.
+       accepted cycle after each reset passed in ``make snapshot-reset`` on A1 and B2 (row K11).
    * - K17
      - The reviewer found these correct: the round of six ring cycles and the load two to three core cycles
        after the request, the shortest load-to-copy time of two ring cycles and one core cycle, the delay of
@@ -732,5 +769,6 @@ in the run records.
        under a shut gate, and the counts of five cut nets and 60 tie cells.
      - no fault
      - None
-     - the figures stand, derived, in Scheat-ILX Specification, sections Snapshot Handshake and Core Reset,
-       and ``make snapshot-reset`` is to check them, not yet run
+     - the figures stand, derived, in Scheat-ILX Specification, sections Snapshot Handshake and Core Reset.
+       ``make snapshot-reset`` passed on A1 and B2 (run record Checks of the Snapshot Fix in A1 and B2), but no
+       check compares these figures yet.
