@@ -33,6 +33,23 @@ scheat_ilx_a1,setup_slack_ns,0.050249
 scheat_ilx_a1,synth_cells,44886
 scheat_ilx_a1,timed_endpoints,49650
 scheat_ilx_a1,wire_length_um,546469
+scheat_ilx_b2,bench_cycles,7755
+scheat_ilx_b2,bench_lane_words_per_kcycle,750
+scheat_ilx_b2,bench_latency_cycles,8
+scheat_ilx_b2,bench_words_lost,0
+scheat_ilx_b2,cell_area_um2,9658.16
+scheat_ilx_b2,core_area_um2,22208.7
+scheat_ilx_b2,die_area_um2,23958.8
+scheat_ilx_b2,excepted_endpoints,1652
+scheat_ilx_b2,exceptions,14
+scheat_ilx_b2,hold_slack_ns,0.005791
+scheat_ilx_b2,max_delays_ns,0.941176
+scheat_ilx_b2,period_ns,0.941176
+scheat_ilx_b2,power_mw,120.135
+scheat_ilx_b2,setup_slack_ns,0.048248
+scheat_ilx_b2,synth_cells,45439
+scheat_ilx_b2,timed_endpoints,49762
+scheat_ilx_b2,wire_length_um,596405
 scheat_ilx_eco1,bench_cycles,7755
 scheat_ilx_eco1,bench_lane_words_per_kcycle,750
 scheat_ilx_eco1,bench_latency_cycles,8
