@@ -230,6 +230,15 @@ area.
      - not routed
      - not routed
      - not placed
+   * - Records of A1 and B2 for release 1.2 (Release 1.2)
+     - 10d937b and 60fb4ee
+     - whole sign-off with ``--record``, PASS for both
+     - +50.2, +48.2 ps
+     - 0
+     - +5.4, +5.8 ps
+     - not counted, 23 and 38 nets rerouted
+     - 0
+     - 9,416.4, 9,658.2 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.

@@ -1,0 +1,57 @@
+Release 1.2
+===========
+
+Release 1.2 holds the snapshot fix, ECO 4, in both steppings. Revision A1 is revision A with the fix, made by
+a functional ECO on revision A's routed database, and B2 is B0 with the fix, made in metal and vias alone
+from B0's spare cells. A1 and B2 are the revisions handed over and the only ones that ``make signoff``
+judges. Revision A, ECO 1, ECO 2 and B0 are built again as their start databases and must match release 1.1
+bit for bit. The released revisions A, ECO 1, B0 and B1 keep the sign-off of release 1.1 and the snapshot
+fault as an erratum.
+
+Record
+------
+
+A1 and B2 were each given one whole sign-off run with ``--record`` in the working copy, on the layout files
+that ``make a1`` and ``make b2`` had built there on 8 threads, and their figures went into
+``runs/signoff.csv`` in commits 10d937b (A1) and 60fb4ee (B2) before the run with the release bars. The lock
+check compared the project with the locked limits in each::
+
+   SIGNOFF PASS scheat_ilx_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scheat_ilx_b2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A1's layout files were built at commit 76684ea and again after every later merge, and its routed DEF stayed
+the same (SHA-256 ``d7b1b707...``). B2's DEF was built on the working copy's merge of the metal-only stage
+at 9f426bc (SHA-256 ``93b6565b...``), the same DEF as the stage's own build on 4 threads.
+
+.. list-table:: Figures of the recording runs
+   :header-rows: 1
+
+   * - Figure
+     - A1
+     - B2
+   * - Setup WNS and TNS, func SS
+     - +50.2 ps, 0
+     - +48.2 ps, 0
+   * - Hold WNS, func FF
+     - +5.379 ps
+     - +5.791 ps
+   * - Cells added, removed, resized, moved
+     - 7, 6, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted, sign-off and the stage's comparison
+     - 23, 23
+     - 38, 38
+   * - Placed cells
+     - 61,609
+     - 64,145
+   * - Static IR drop
+     - 1.74%
+     - 1.74%
+   * - Lines and branches covered, mutants caught (all, control)
+     - 98.8%, 97.8%, 100%, 90%
+     - 98.9%, 97.9%, 100%, 95%
+
+Release Run
+-----------
+
+RELEASE_RUN_TEXT
