@@ -147,6 +147,16 @@ area.
      - not counted, 146 nets rerouted
      - 0
      - B0's cells, unchanged
+   * - Metal-only B2 on B0, the snapshot fix (Revision B2, the Snapshot Fix in Metal Only on B0)
+     - 507d5a4
+     - GDS, both proofs and whole sign-off, 29 checks passed and the missing record row failed; with
+       ``--record`` on the same DEF, SIGNOFF PASS
+     - +48.2 ps
+     - 0
+     - +5.791 ps
+     - not counted, 38 nets rerouted
+     - 0
+     - B0's cells, unchanged (9,658.2 of 22,209)
    * - ECO 1 and ECO 2 rebuilt with the hold restore (Hold Restore of the ECO Stages)
      - c87e949
      - GDS, equivalence and sign-off ``--only slack``, PASS
