@@ -73,12 +73,12 @@ $(B2_BUILD)/eq/final.pass: $(STAMPS)/b2_eqcheck_final.sha
 	@touch $@
 
 # Prove each smaller cut, which the same job must refuse
-# Exit 1 is the checker's answer that the netlists differ. A difference that
-# needs a long reset sequence can also end the hour with no relation found
-# (exit 2), which refuses the cut as well, because the full cut proves in
-# about 20 s. A proof of the smaller cut, or a job or input that the checker
-# refuses (exit 3 to 5), fails the target. Each verdict is kept beside the
-# trial's netlist so that a trial runs again only when its inputs change.
+# Exit 1 is the checker's answer that the netlists differ, and only that
+# refuses the cut. A job that ends its budget with no relation found (exit 2)
+# has not decided, so the trial fails as undecided, as does a proof of the
+# smaller cut or a job or input that the checker refuses (exit 3 to 5). Each
+# verdict is kept beside the trial's netlist so that a trial runs again only
+# when its inputs change.
 define b2_trial_proof
 $(B2_TRIAL_BUILD)/$(1)/refused.txt: $(STAMPS)/b2_trial_$(1)_proof.sha
 	@echo "b2-trial-$(1): proof of the cut $(1)"
@@ -87,7 +87,7 @@ $(B2_TRIAL_BUILD)/$(1)/refused.txt: $(STAMPS)/b2_trial_$(1)_proof.sha
 	verdict=$$$$(grep -h "Verdict" $(B2_TRIAL_BUILD)/$(1)/eq/eqcheck.log | sed 's/.*Verdict: //' | cut -c1-200); \
 	echo "b2-trial-$(1): $$$$verdict"; \
 	if [ $$$$status -eq 1 ]; then echo "refused: $$$$verdict" > $$@; \
-	elif [ $$$$status -eq 2 ] && echo "$$$$verdict" | grep -q "budget-exhausted"; then echo "refused: $$$$verdict" > $$@; \
+	elif [ $$$$status -eq 2 ]; then echo "b2-trial-$(1): FAIL, undecided, the proof ended with no answer"; exit 1; \
 	elif [ $$$$status -eq 0 ]; then echo "b2-trial-$(1): FAIL, the smaller cut was proved"; exit 1; \
 	else echo "b2-trial-$(1): FAIL, the checker refused the job or could not run (exit $$$$status)"; exit 1; fi
 
