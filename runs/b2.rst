@@ -103,8 +103,9 @@ The same wired netlist with the plain hints had no answer after 15 minutes, and 
 
 ``make b2-cut-trials`` wires each cut with one change left out (``without-enable``, ``without-seen``,
 ``without-ack``, ``without-sync_first``, ``without-sync_second``) in a folder of its own and gives it the
-same job. A trial passes when the job refuses the cut. ``without-enable`` ended with no relation found after
-2,687 s (exit 2), where the full cut proves in 20 s::
+same job. A trial passes only when the job refuses the cut with a difference (exit 1). ``without-enable``
+ended with no relation found after 2,687 s (exit 2), where the full cut proves in 20 s. That answer is
+undecided, so the trial fails, and no smaller cut has been shown to be wrong by proof::
 
    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2687 s; no-proof no relation between the registers was found
 
@@ -259,7 +260,9 @@ Not Checked
 -----------
 
 * The cut trials other than ``without-enable`` had not ended when this record was written, and no trial has
-  shown a difference as such (exit 1).
+  shown a difference (exit 1). ``without-enable`` ended undecided, which ``make b2-cut-trials`` counts as a
+  failure since commit 7b030d4, so that the cut is the smallest rests on the rule that every register whose
+  next state changed needs a new input, not on a proof.
 * Of the project's own checks, the scan shift through all twelve chains (SCAN PASS, 11,000 flops), the
   four-state reset (4 of 4 runs) and the targets (3 of 3) passed on B2's routed netlist and DEF. The view
   read-back and the mutant proof were not run for this record, and the snapshot reset sweep runs on the
