@@ -775,8 +775,9 @@ ring must be reset as well as the core, with ``core_clk`` running.
 Checks
 ~~~~~~
 
-None of the checks below has yet run on the sources of release 1.2. Scheat-ILX Design Review, rows H3 to K17,
-lists what each must show.
+The checks below ran on the sources of release 1.2, and their results are in run record Checks of the
+Snapshot Fix in A1 and B2. Scheat-ILX Design Review, rows H3 to K17, lists what each must show and which parts
+no check makes yet.
 
 ``make snapshot-proof`` proves these properties on the patched sources of A1 or B2 (``SNAPSHOT_REVISION``):
 
@@ -788,35 +789,28 @@ lists what each must show.
 * first load: the ring copies only a register that the core has loaded since power-up
 
 The proof starts from free values of ``snap_data``, the request's synchronizer, ``request_seen`` and
-``snap_ack``, with the ring in reset, and assumes the clock rule of section Ring Reset and Power-Up. Both clocks
-are otherwise free and at any phase, every synchronizer flop that samples a change may settle either way, and
-core resets of three core edges or more and ring resets of three ring edges or more come at any time, alone or
-overlapping. The rule concerns the core's side alone. A request synchronizer that the core's reset clears
-can keep the rule and the pairing property and still let the core load again just before a copy, and only the
-ring-side property sees that.
+``snap_ack``, with the ring in reset. Both clocks are free at any phase, with 8 or 9 core edges in every ring
+cycle from power-up, which is tighter than the clock rule of section Ring Reset and Power-Up. A synchronizer's
+first flop may settle either way when its input changed in the step before the sampling edge. Core resets of
+three core edges or more and ring resets of three ring edges or more come at any time, alone or overlapping.
+The rule concerns the core's side alone. A request synchronizer that the core's reset clears can keep the rule
+and the pairing property and still let the core load again just before a copy, and only the ring-side property
+sees that.
 
-Each of these damaged sources must make the proof fail: revision A (``make snapshot-proof-damaged``), A1 with
-the snapshot's gate open in reset, A1 with ``request_seen``, ``snap_ack`` or ``u_sync_snap_req`` reset by the
-core again, and A1 with the ring's withdrawal of its request at a core reset, as the ring node had it before
-commit 869f246. The first-load property must fail without the clock rule.
+Two damaged sources must make the proof fail, and do (``make snapshot-proof-damaged``): revision A, and A1 with
+the ring's withdrawal of its request at a core reset, as the ring node had it before commit 869f246. Damaged
+sources with the snapshot's gate open in reset, or with one of ``request_seen``, ``snap_ack`` and
+``u_sync_snap_req`` alone reset by the core, and a run without the clock rule, are not yet checked.
 
-``make snapshot-reset`` runs the bench's reset sweep on A1 or B2. It places core resets of three core edges to
-several ring cycles over a whole snapshot round at several ring phases, and it adds ring resets alone,
-overlapping core and ring resets in both orders, back-to-back core resets and power-up in either order under
-the clock rule. Each case reads RO (core) registers and CORE_STATE around the reset, among them a read in the
-first accepted cycle after each reset (sampled at F, and at the third ring edge after ``ring_rst_n`` rises).
-The sweep fails on any of these:
-
-* a read answer or CORE_STATE value that sections Core Reset and Ring Reset and Power-Up do not give for the
-  ring edge at which the read was sampled
-* a load while the core is in reset
-* a load between the ring's first sample of an acknowledge and the copy that uses it
-* a copy on an acknowledge that rose before the request that the copy answers
-* a case that does not end with the bench's pass line
-
-A simulation cannot show a mixed copy, so only the proof excludes one, but the sweep does check that no load
-comes inside the window before a copy. ``make snapshot-reset-damaged`` sweeps A1 with ``request_seen`` cleared
-by the reset again and must fail.
+``make snapshot-reset`` runs the bench's reset sweep on A1 or B2 (1043 runs). It places core resets of three
+core edges to 600 cycles over a whole snapshot round at eight ring phases 117.6 ps apart, and it adds ring
+resets alone, overlapping core and ring resets in both orders, back-to-back core resets and power-up in either
+order under the clock rule. Each run reads an RO (core) register (``LANE2_ERRORS``) in every frame slot around
+its reset, the first frame that the ring answers after a ring reset among them, and fails on an answer that
+the interface does not allow there or in that order, or when it does not end with the bench's pass line. The
+sweep does not read CORE_STATE, compare the ring edges of its answers with section Core Reset, or watch the
+core's loads. A simulation cannot show a mixed copy, so only the proof excludes one. ``make
+snapshot-reset-damaged`` sweeps A1 with ``request_seen`` cleared by the reset again and must fail, and does.
 
 Revisions Without the Fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
