@@ -54,4 +54,30 @@ at 9f426bc (SHA-256 ``93b6565b...``), the same DEF as the stage's own build on 4
 Release Run
 -----------
 
-RELEASE_RUN_TEXT
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout of commit 60fb4ee, with an empty build
+folder and the locked limits beside the checkout, as CI has them, from 17:22. It built revision A, ECO 1, ECO 2
+and B0 on 8 threads and checked their routed DEFs against release 1.1's SHA-256, which all four matched::
+
+   build/pnr/final.def: OK
+   build/eco1/pnr/final.def: OK
+   build/eco2/pnr/final.def: OK
+   build/b0/pnr/final.def: OK
+   start-databases: PASS, every DEF is the one of release 1.1
+
+It then built A1 and B2 side by side with their views, each stage's comparison with its start passing::
+
+   mask-layers: PASS, each of the 23 changed nets was routed by the stage or lost its wires
+   mask-layers: PASS, each of the 38 changed nets was routed by the stage or lost its wires
+
+A1's and B2's routed DEFs are the same as in the working copy (``d7b1b707...`` and ``93b6565b...``). The
+whole sign-off runs of A1 and then B2 ran with the release bars, with the own checks of A1 and then B2 beside
+them. The lock check compared the project with the locked limits, and the record check compared A1's figures
+with ``runs/signoff.csv``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS scheat_ilx_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   snapshot-reset: PASS on revision a1, 0 of 1043 runs failed, 0 of them with status 0 and data 0 before the ring saw the reset, in 762 s
+   revision a1, own checks: 0 failed
+
+B2's whole sign-off run and own checks had not ended when this record was written.
