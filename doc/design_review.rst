@@ -364,7 +364,8 @@ on the frozen outline (``make check-floorplan``, commit 01fce47). The layout pic
      - A1 and B2 are the base and ECO revisions handed over, and the only ones that ``make signoff`` judges and
        builds views for. Revision A, ECO 1, ECO 2 and B0 are built as start databases and compared by SHA-256
        with release 1.1, and B1 leaves the hand-off.
-     - release 1.2 run record (``make signoff`` with the release bars), not yet run
+     - release 1.2 run record: ``make signoff`` judged only A1 and B2, both SIGNOFF PASS with the release bars and
+       every own check passed, after the four start databases matched release 1.1
    * - H2
      - A fix on the data inputs of ``snap_data`` does not fit the spare pool. Without a flop with an
        asynchronous reset, the register's reset is one input a bit, about 700 pins. B0's only constants are its
@@ -759,7 +760,7 @@ on the frozen outline (``make check-floorplan``, commit 01fce47). The layout pic
        the reset does not change. The bench makes the first accepted transfer after each reset on the ports
        (the lane word at E3 in the core_reset run and the ring frame at E3 in the ring_reset run), but no case
        reads an RO (core) register in the first cycle after either reset.
-     - release 1.2 run record (``make signoff`` with the release bars), not yet run. The read in the first
+     - release 1.2 run record, SIGNOFF PASS for A1 and B2 with the release bars. The read in the first
        accepted cycle after each reset passed in ``make snapshot-reset`` on A1 and B2 (row K11).
    * - K17
      - The reviewer found these correct: the round of six ring cycles and the load two to three core cycles

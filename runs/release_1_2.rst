@@ -80,4 +80,60 @@ with ``runs/signoff.csv``::
    snapshot-reset: PASS on revision a1, 0 of 1043 runs failed, 0 of them with status 0 and data 0 before the ring saw the reset, in 762 s
    revision a1, own checks: 0 failed
 
-B2's whole sign-off run and own checks had not ended when this record was written.
+B2's sign-off with the release bars and own checks passed as well, and the run ended at 19:21, in 1 hour 59
+minutes, with no failure::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS scheat_ilx_b2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   snapshot-reset: PASS on revision b2, 0 of 1043 runs failed, 0 of them with status 0 and data 0 before the ring saw the reset, in 682 s
+   revision b2, own checks: 0 failed
+   release run: 0 failed
+
+Release 1.2 is therefore signed off: A1 and B2 give SIGNOFF PASS with the release bars, every own check
+passes on each, and nothing is open for either in ``signoff/pending``. Its one row keeps the snapshot fault of
+the released revisions, which this run does not judge.
+
+.. list-table:: The project's own checks in the release run
+   :header-rows: 1
+
+   * - Check
+     - A1
+     - B2
+   * - Scan shift through all twelve chains
+     - SCAN PASS
+     - SCAN PASS
+   * - Four-state reset
+     - XCHECK PASS
+     - XCHECK PASS
+   * - Targets (SLVT share, utilization, chain spread)
+     - 3.9%, 55.6%, 914 to 915 flops
+     - 4.9%, 56.6%, 914 to 922 flops
+   * - View read-back
+     - 29 of 29
+     - 29 of 29
+   * - Register file places against the start
+     - 12 unchanged
+     - 12 unchanged
+   * - High-water flag proof at 48 entries
+     -
+     - PASS
+   * - Mutant 107, miter of the buffer and its mutation
+     - PASS
+     - PASS
+   * - Snapshot proof, rule, ring side, pairing and first load, with covers
+     - PASS
+     - PASS
+   * - Snapshot reset sweep
+     - 0 of 1043 runs failed
+     - 0 of 1043 runs failed
+
+Not Checked
+-----------
+
+* The released revisions A, ECO 1, B0 and B1 were not judged again, and their snapshot fault stands as an
+  erratum with its workaround. A, ECO 1, ECO 2 and B0 were only rebuilt and compared by SHA-256, and B1 was
+  rebuilt in the working copy to the same DEF (``54a617a6...``), not in the release run.
+* The checks that rows K3, K5, K11 and K12 of Scheat-ILX Design Review name as not yet made are not part of
+  the run.
+* The test command ran on a clean clone of 60fb4ee beside the release run and passed 23 of 23 steps in 49
+  minutes 7 seconds.

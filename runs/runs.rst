@@ -249,6 +249,16 @@ area.
      - not counted, 23 and 38 nets rerouted
      - 0
      - 9,416.4, 9,658.2 of 22,209
+   * - Release run of release 1.2 from a clean checkout (Release 1.2)
+     - 60fb4ee
+     - start databases checked, GDS, views and whole sign-off of A1 and B2 with ``--release``, SIGNOFF PASS
+       for both; every own check passed
+     - +50.2, +48.2 ps
+     - 0
+     - +5.4, +5.8 ps
+     - not counted, 23 and 38 nets rerouted
+     - 0
+     - 9,416.4, 9,658.2 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
