@@ -104,9 +104,8 @@ The same wired netlist with the plain hints had no answer after 15 minutes, and 
 ``make b2-cut-trials`` wires each cut with one change left out in a folder of its own and gives it the same
 job. A trial passes when the job refuses the cut, either with a difference (exit 1) or with no relation found
 within the hour (exit 2). Every trial was refused in the second way, after 2,389 to 2,771 s, where the full
-cut proves in 20 s. No
-trial showed the difference itself, which needs a core reset in a sequence from reset that the search did not
-reach::
+cut proves in 20 s. No trial showed the difference itself, which needs a core reset in a sequence from reset
+that the search did not reach::
 
    b2-trial-without-seen: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2646 s; no-proof no relation between the registers was found
 
