@@ -57,7 +57,7 @@ it. Nothing in the ring changes.
    * - Hold restore of ``u_snapshot.snap_data[206]/SI``
      - ``spare_g11_bufx4_0`` (``BUFx4``)
      - (72.0, 51.0) um
-     - about 20 um
+     - 20.3 um
 
 All six spares lie in plain sites of the crossbar band. The picture, drawn from B2's DEF by ``make
 b2-picture``, marks them in red.
@@ -102,10 +102,11 @@ hold-restored netlist in 22.1 s::
 The same wired netlist with the plain hints had no answer after 15 minutes, and that run was stopped.
 
 ``make b2-cut-trials`` wires each cut with one change left out in a folder of its own and gives it the same
-job. A trial passes when the job refuses the cut, either with a difference (exit 1) or with no relation found
-within the hour (exit 2). Every trial was refused in the second way, after 2,389 to 2,771 s, where the full
-cut proves in 20 s. No trial showed the difference itself, which needs a core reset in a sequence from reset
-that the search did not reach::
+job. A trial passes only when the job refuses the cut with a difference (exit 1). Every trial ended with no
+relation found after 2,389 to 2,771 s (exit 2), where the full cut proves in 20 s. These answers are
+undecided, so all five trials fail, and no smaller cut has been shown to be wrong by proof. A difference at
+the ports would need a load of a changing status, a core reset and a ring read in one sequence from reset,
+and the search did not find one::
 
    b2-trial-without-seen: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2646 s; no-proof no relation between the registers was found
 
@@ -117,19 +118,19 @@ that the search did not reach::
      - Verdict
    * - ``without-enable``
      - 4
-     - no relation found, 2,389 s
+     - undecided, 2,389 s
    * - ``without-seen``
      - 4
-     - no relation found, 2,646 s
+     - undecided, 2,646 s
    * - ``without-ack``
      - 4
-     - no relation found, 2,642 s
+     - undecided, 2,642 s
    * - ``without-sync_first``
      - 4
-     - no relation found, 2,771 s
+     - undecided, 2,771 s
    * - ``without-sync_second``
      - 4
-     - no relation found, 2,433 s
+     - undecided, 2,433 s
 
 Nets Rerouted and Mask Layers
 -----------------------------
@@ -281,8 +282,9 @@ What Failed on the Way
 Not Checked
 -----------
 
-* No cut trial showed a difference as such (exit 1), so the trials show that the proof refuses each smaller
-  cut, not where the smaller cut fails.
+* No cut trial showed a difference (exit 1). All five ended undecided, which ``make b2-cut-trials`` counts as
+  failures, so that the cut is the smallest rests on the rule that every register whose next state changed
+  needs a new input, not on a proof.
 * Of the project's own checks, the scan shift through all twelve chains (SCAN PASS, 11,000 flops), the
   four-state reset (4 of 4 runs) and the targets (3 of 3) passed on B2's routed netlist and DEF. The view
   read-back and the mutant proof were not run for this record, and the snapshot reset sweep runs on the
