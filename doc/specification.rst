@@ -1425,6 +1425,100 @@ entries up to its proof, and the spare assignment for every threshold from 1 to 
 B2 leaves.
 
 
+C Stepping, Revision C0
+=======================
+
+Revision C0 is the C stepping. It does exactly what B2 does (ECO 1, ECO 2 at 48 entries and ECO 4), but it is
+built from one source tree, ``rtl_c0/``, on new base layers, to take less power. Revision A's die, core, pins
+and pin order stay, so the NPU's abstract of the block does not change, and the register files keep their
+places. ``rtl/`` and ``eco/`` stay as they are, so every released revision still builds. A1 and B2 remain the
+revisions of the A and B steppings, and C0 is offered as the C stepping.
+
+Power Target
+------------
+
+C0 must take at most 110.0 mW in the workload (the whole ``+test=workload`` run of 7,755 cycles, mode
+``func``, corner TT, each register file at the specification's 1.5 mW). B2 takes 120.135 mW in the same run.
+Sign-off adds the twelve register files' 18.0 mW to its per-instance table, whose total for B2 is 102.1 mW.
+That total is not all logic. The register file's Liberty view charges 1.345 pJ on each edge of ``rclk`` and of
+``wclk``, and in B2 both clocks run every core cycle, so the twelve register files take 70.5 mW of the 102.1
+mW. The logic (clock tree, flops and gates) takes 31.6 mW. Because the register file has a typical view only,
+every figure that rests on its clock energy is an estimate.
+
+.. list-table:: Where B2's power goes (release 1.2 run, TT, workload)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Register files, the specification's 12 x 1.5 mW
+     - 18.0 mW
+   * - Register files, their Liberty view (clock pins, inputs, leakage)
+     - 70.5 mW
+   * - Clock tree buffers
+     - 7.5 mW
+   * - Flops, clock gates and logic, hold and repair buffers
+     - 24.1 mW
+
+Power Measures
+--------------
+
+Each measure names the figure that it lowers. It is judged at placement and clock tree with the flow's power
+estimate, which is first correlated with sign-off's power on a baseline C0 built from the merged sources with no
+measure, and it is kept only for a saving that the estimate shows. The baseline must land within about 0.3 mW
+of B2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Measure
+     - Figure it lowers
+     - Expected saving
+   * - Gate each register file's read clock with its read enable and its write clock with its write enable
+     - the register files' clock energy, 70.5 mW in B2, where the read and write enables are high in about
+       57% and 58% of the workload's cycles
+     - about 29 mW (estimate), for 24 clock gates
+
+The register file does nothing on a clock edge whose enable is low, and holds its read data, so the two gates
+change nothing at its pins that the logic can see. Each gate follows the rules of every other gate: it is
+opened by ``scan_en`` and while the core's synchronized reset is asserted. The gates sit beside the register
+file's clock pins and are sinks of the register tree, like the other clock gates. The enables reach the gates
+from the same registers as ``wen_in`` and ``ren_in``, so the gates add a clock-gating check on the read path of
+the release loop. The measure alone covers the 10.1 mW that the target asks for. The logic's own measures
+(data held still in the crossbar and slot registers while valid is low, finer gating of the lane registers)
+are kept in reserve, with their estimates in the power analysis run record.
+
+Function of C0
+--------------
+
+C0's function is shown equal to B2's patched sources in three ways. The equivalence checker proves C0's
+sources equal to B2's register by register, with clock gates proved as enables. Where a power change alters a
+register's next state in cycles whose value is unused, or a unit's clocking, that unit is proved at its outputs
+by a miter of B2's and C0's unit under the real controllers, and an undecided proof is a miss. The miter is seen
+to fail on a damaged C0 that holds a register in the cycle of a map swap. A lock-step run of both sources at the
+ports, over every run of the testbench, adds to the proofs.
+
+The testbench is not changed. ``make`` builds C0's copy from revision A's ``tb/`` and the bench patches of ECO 1
+and ECO 2 alone, as B2's copy is built, and fails if the two copies differ. Coverage and mutants run on C0's
+sources, and C0's own surviving mutants are killed by a new test in a new file or proved unseen on C0's text.
+
+Layout of C0
+------------
+
+C0 is implemented from its sources by revision A's flow: the same synthesis settings, floorplan, register file
+places, power grid, scan chains and clock structure. A spare pool is then placed as in B0, with plain-site groups
+and twelve compare groups, so that the change of the high-water threshold stays metal-only on C0. The spare
+assignment for every threshold from 1 to 63 runs on C0's pool, with its widest reach. C0's sign-off
+configuration has the specification's limits, the power goal, and a frozen table against revision A's routed
+DEF that keeps its pins, pin order and outline. Every mission target holds as for revision A, hold and the SLVT
+share included.
+
+Every own check of B2 runs on C0: scan shift through the twelve chains, four-state reset, targets, view
+read-back, register file places, the flag proof at 48 entries, the snapshot proof and the reset sweep, with the
+checks of the snapshot fix that were missing (CORE_STATE reads and load watching in the sweep, damaged proofs,
+the proof without the clock rule) and a check that no cell sits between the two flops of any synchronizer in
+the routed netlist.
+
 What the Protocol Models Found
 ==============================
 
