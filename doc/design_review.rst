@@ -773,3 +773,134 @@ on the frozen outline (``make check-floorplan``, commit 01fce47). The layout pic
      - the figures stand, derived, in Scheat-ILX Specification, sections Snapshot Handshake and Core Reset.
        ``make snapshot-reset`` passed on A1 and B2 (run record Checks of the Snapshot Fix in A1 and B2), but no
        check compares these figures yet.
+
+Review of the C Stepping
+========================
+
+The plan for release 1.3, the C stepping (revision C0, for power), was first read against the requirements, the
+locked limits and the run records of release 1.2 for its budgets and checks, as rows P1 to P6. The detailed plan
+of C0 (Scheat-ILX Specification, section C Stepping, Revision C0, at commit 6067bca) was then read by one more
+reviewer who had no part in it, with the requirements, the plan, the project's sources and B2's sign-off report
+of release 1.2, as rows L1 to L8. That reviewer ran small timing reports on B2's routed database, one proof of a
+gated copy of the register file wrapper and one compile of two source trees, and no layout or sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - B2's 120.135 mW holds 18.0 mW of register files that no measure changes, so 108 mW asked 11.9% of
+       the rest. The copied ECO cones cost only about 0.24 mW (revision A 119.895 mW, B2 120.135 mW), and in
+       the workload every lane is mapped, so the existing gates never close.
+     - serious
+     - The goal is 110.0 mW. The cones are dropped as a power source, the power analysis names the figure that
+       each measure lowers, and a baseline C0 without measures goes to sign-off's power first and correlates
+       the flow's estimate.
+     - run record Power of B2, baseline C0 in run record Revision C0
+   * - P2
+     - C0's own configuration could add a late ``from_ns`` and leave out the start-up cycles, and the lock
+       compares ``tb/`` but not C0's bench copy.
+     - serious
+     - The locked limits pin ``from_ns`` at 0, ``bench_cycles`` at 7755 and ``workload_ns`` at 7000 or
+       more. C0's configuration sets no other power key. ``make`` builds C0's bench copy from the locked files
+       alone and fails if it differs from B2's.
+     - ``make build/c0/src/design.json`` and its damaged case, C0's sign-off figures
+   * - P3
+     - A pending row ``*`` was read as a project key.
+     - minor (not a fault)
+     - A locked ``*`` row accepts C0's goal keys and the project's own rows. It stays.
+     - lock check in every sign-off run of C0
+   * - P4
+     - The NPU team approves ECO 1's skip-word drop for the B stepping only, and C0 carries it.
+     - serious
+     - C0 carries ECO 1 as the B stepping's successor. Scheat-ILX Integration Notes, section C Stepping, says
+       that its use in the C stepping needs the NPU team's acceptance, and the README lists it as open.
+     - integration notes and README (open until the NPU team accepts it)
+   * - P5
+     - Data held still changes a register's next state in unused cycles, where a register-by-register proof
+       against B2 gives up, and a lock-step comparison sees only the states that the runs reach.
+     - serious
+     - Such registers are proved at their unit's outputs by a miter of B2's and C0's unit under the real
+       controllers. An undecided proof is a miss, and the lock-step run only adds.
+     - ``make c0-lane-miter`` (measure 2) and the register file wrapper's miter (measure 1), each with damaged
+       cases, ``make c0-lockstep``
+   * - P6
+     - Mutant 107's proof edits a line of revision A's deskew buffer, the guard against a cell between the two
+       flops of a synchronizer would live in the ECO hold restore, which C0's flow does not run, and release
+       1.2's DEF hashes are given only in short form.
+     - minor
+     - C0's own surviving mutants are killed or proved on C0's text. C0's routed netlist is checked for a cell
+       between the two flops of every synchronizer, seen failing on a damaged netlist. The full SHA-256 of A1's
+       and B2's routed DEFs is committed and checked in the release run.
+     - C0's mutants run, ``make sync-cells``, ``make start-databases`` with its damaged case
+   * - L1
+     - Measure 1 removes clock edges of the register files alone. In B2 the clock, sequential and
+       combinational groups are 31.62 mW and the register files 88.52 mW (70.52 mW from their Liberty view and
+       18.0 mW from the specification's figure). The gates save about 31.0 mW, all of it on the register files'
+       clock pins, so C0 would meet 110.0 mW with the logic unchanged, while the locked goal's comment speaks of
+       10% off the power outside the register files.
+     - serious
+     - The plan states that measure 1 lowers the register files' clock energy of their typical-only view, so
+       its saving is an estimate, and every report gives the logic's groups beside ``power_mw``. A logic
+       measure (data held still in the lane receivers) is applied as well. Read as the goal's comment reads,
+       the target asks 10.1 mW of the logic's 31.6 mW (32%), which no measure of the plan reaches. This is
+       given in the README as open.
+     - run record Power of B2 and run record Revision C0, with the groups before and after
+   * - L2
+     - The tree stage moves every register file's ``rclk`` and ``wclk`` onto one buffer from ``core_clk``, so
+       in C0 the 24 gates would drive nothing and the power would return to about 120 mW. With the gate behind
+       that buffer, one more stage reaches the register file's pins, whose hold slack at FF in B2 is only 12.6
+       to 24.1 ps.
+     - serious
+     - C0's tree stage places each register file's two gates beside its clock pins, where revision A's flow
+       puts the buffer, and leaves each pin on its own gate's net.
+     - C0's sign-off power and hold at FF (run record Revision C0)
+   * - L3
+     - The equivalence checker compares a macro's clock pin and knows nothing of its enable. On B2's wrapper
+       against a gated copy it reports a difference at ``u_ram.rclk``, and the same for a copy whose read gate is
+       tied closed.
+     - serious
+     - The design-wide proof takes the register file wrapper as a box with the same pins on both sides, and the
+       two wrappers are proved equal by a miter with the register file's model.
+     - ``make c0-equivalence`` and the wrapper's miter
+   * - L4
+     - A miter of the two wrappers with the register file's model fails induction for every depth, because the
+       two memories can differ at an address that is not read for k cycles. The planned damaged case never
+       reaches the gates.
+     - serious
+     - The miter asserts that the two memories and read registers are equal as invariants, and it must fail on
+       a wrapper whose read gate is enabled by the write enable and on one whose enable comes a cycle late.
+     - the wrapper's miter and its damaged cases
+   * - L5
+     - The spare stage finds each lane's compare group from cells that the ECO 2 script named, which C0's
+       merged synthesis does not have, so it stops on C0. In C0 each lane's compare sits in the aligners, where
+       its count also feeds the ready and backlog compares.
+     - serious
+     - C0's spare stage finds each lane's compare as the fan-in of the high-water flags that lies in the fan-out
+       of that lane's count, and reports each group's reach.
+     - C0's spare stage and the assignment for every threshold from 1 to 63 on C0
+   * - L6
+     - B2's copy and ``rtl_c0/`` define the same module names, and both simulators keep only one of two
+       definitions, so a lock-step run in one simulation compares one tree with itself.
+     - minor
+     - The lock-step run renames B2's modules in a make step and fails on any duplicate module.
+     - ``make c0-lockstep`` and its damaged case
+   * - L7
+     - The enable duties were quoted from lanes 0 to 2. Over all twelve lanes they are 54.2% (read) and 55.4%
+       (write), so the expected saving is 31.0 mW.
+     - minor
+     - The plan quotes the twelve-lane means.
+     - run record Power of B2
+   * - L8
+     - The flow's power estimate takes a gate's output activity from its enable. In the baseline every register
+       file clock pin toggles every cycle, so the correlation says nothing about the enables' duty, and an error
+       of 0.1 in it moves the estimated saving by 6.9 mW.
+     - minor
+     - The flow's estimate is annotated with the workload's own activity, and measure 1 is judged by sign-off's
+       power on the routed C0 as well.
+     - run record Revision C0
