@@ -1463,9 +1463,10 @@ Power Measures
 --------------
 
 Each measure names the figure that it lowers. It is judged at placement and clock tree with the flow's power
-estimate, which is first correlated with sign-off's power on a baseline C0 built from the merged sources with no
-measure, and it is kept only for a saving that the estimate shows. The baseline must land within about 0.3 mW
-of B2.
+estimate, annotated with the workload's own activity and first correlated with sign-off's power on a baseline
+C0 built from the merged sources with no measure, and it is kept only for a saving that the estimate shows. The
+baseline must land within about 0.3 mW of B2. A measure whose saving rests on enable duties is judged by
+sign-off's power on the routed C0 as well.
 
 .. list-table::
    :header-rows: 1
@@ -1474,29 +1475,42 @@ of B2.
    * - Measure
      - Figure it lowers
      - Expected saving
-   * - Gate each register file's read clock with its read enable and its write clock with its write enable
-     - the register files' clock energy, 70.5 mW in B2, where the read and write enables are high in about
-       57% and 58% of the workload's cycles
-     - about 29 mW (estimate), for 24 clock gates
+   * - 1. Gate each register file's read clock with its read enable and its write clock with its write enable
+     - the register files' clock energy, 68.5 mW in B2, where the read and write enables are high in 54.2% and
+       55.4% of the workload's cycles (means over the twelve lanes)
+     - about 31 mW (estimate), for 24 clock gates
+   * - 2. Load the lane receivers' input and receive registers only with a valid word
+     - the lane receivers' flops, 6.8 mW in B2, which load in every cycle, also in the quarter of cycles with
+       no valid word
+     - under 1 mW
 
 The register file does nothing on a clock edge whose enable is low, and holds its read data, so the two gates
-change nothing at its pins that the logic can see. Each gate follows the rules of every other gate: it is
-opened by ``scan_en`` and while the core's synchronized reset is asserted. The gates sit beside the register
-file's clock pins and are sinks of the register tree, like the other clock gates. The enables reach the gates
-from the same registers as ``wen_in`` and ``ren_in``, so the gates add a clock-gating check on the read path of
-the release loop. The measure alone covers the 10.1 mW that the target asks for. The logic's own measures
-(data held still in the crossbar and slot registers while valid is low, finer gating of the lane registers)
-are kept in reserve, with their estimates in the power analysis run record.
+of measure 1 change nothing at its pins that the logic can see. Each gate follows the rules of every other
+gate: it is opened by ``scan_en`` and while the core's synchronized reset is asserted. The tree stage places the
+two gates beside the register file's clock pins, where revision A's flow puts the register file's clock buffer,
+and leaves each pin on its own gate's net, so the gates are sinks of the register tree like the other clock
+gates. The enables reach the gates from the same registers as ``wen_in`` and ``ren_in``.
+
+Measure 1 lowers the register files' own figure of their typical-only view, so its saving is an estimate. It
+covers the 10.1 mW that the target asks for. The goal's own comment speaks of 10% off the power outside the
+register files, which was taken as 102.1 mW of logic. That figure holds the register files' 70.5 mW, and the
+logic (clock tree, flops, clock gates and gates) takes 31.6 mW, so 10.1 mW would be 32% of it. Measure 2 is the
+logic's share of the plan. Every report gives the clock, sequential and combinational groups beside
+``power_mw``, so that the logic's saving can be read apart from the register files'.
 
 Function of C0
 --------------
 
 C0's function is shown equal to B2's patched sources in three ways. The equivalence checker proves C0's
-sources equal to B2's register by register, with clock gates proved as enables. Where a power change alters a
+sources equal to B2's register by register, with clock gates proved as enables. It compares a macro's clock
+pin without its enable, so it takes the register file wrapper as a box of the same pins on both sides, and a
+miter proves the two wrappers equal with the register file's model, holding the two memories equal as an
+invariant. Where a power change alters a
 register's next state in cycles whose value is unused, or a unit's clocking, that unit is proved at its outputs
 by a miter of B2's and C0's unit under the real controllers, and an undecided proof is a miss. The miter is seen
 to fail on a damaged C0 that holds a register in the cycle of a map swap. A lock-step run of both sources at the
-ports, over every run of the testbench, adds to the proofs.
+ports, over every run of the testbench, adds to the proofs. B2's modules are renamed for it, because a
+simulator keeps only one of two modules of the same name.
 
 The testbench is not changed. ``make`` builds C0's copy from revision A's ``tb/`` and the bench patches of ECO 1
 and ECO 2 alone, as B2's copy is built, and fails if the two copies differ. Coverage and mutants run on C0's
@@ -1507,7 +1521,9 @@ Layout of C0
 
 C0 is implemented from its sources by revision A's flow: the same synthesis settings, floorplan, register file
 places, power grid, scan chains and clock structure. A spare pool is then placed as in B0, with plain-site groups
-and twelve compare groups, so that the change of the high-water threshold stays metal-only on C0. The spare
+and twelve compare groups, so that the change of the high-water threshold stays metal-only on C0. C0's merged
+synthesis has no cells named by the ECO 2 script, so each lane's compare is found as the fan-in of the
+high-water flags that lies in the fan-out of that lane's entry count. The spare
 assignment for every threshold from 1 to 63 runs on C0's pool, with its widest reach. C0's sign-off
 configuration has the specification's limits, the power goal, and a frozen table against revision A's routed
 DEF that keeps its pins, pin order and outline. Every mission target holds as for revision A, hold and the SLVT
