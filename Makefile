@@ -675,6 +675,62 @@ endef
 
 $(foreach revision,$(ECO_REVISIONS) $(FIX_REVISIONS),$(eval $(call eco_sources,$(revision))))
 
+# C stepping sources
+# Revision C0 builds from its own RTL tree. Its bench is built from the locked bench and the bench patches of
+# ECO 1 and ECO 2 alone, as B2's is, and must match B2's copy file for file.
+C0_RTL := $(patsubst rtl/%,rtl_c0/%,$(RTL_FILES))
+C0_SRC := $(BUILD)/c0/src
+C0_BENCH_PATCHES := eco/eco1_bench.patch eco/eco2_bench.patch
+B2_BENCH := $(BUILD)/b2/src/tb
+
+# Compare a bench copy with B2's
+# $(1) bench copy, $(2) log of the differences
+define c0_bench_compare
+@echo "c0-bench-copy: $(1) against $(B2_BENCH)"
+@if diff -r $(B2_BENCH) $(1) > $(2) 2>&1; then \
+  echo "c0-bench-copy: PASS, $$(ls $(1) | wc -l) files match B2's bench copy"; \
+else \
+  diff -rq $(B2_BENCH) $(1) | sed 's/^/c0-bench-copy: /'; \
+  echo "c0-bench-copy: FAIL, the bench copy differs from B2's, see $(2)"; exit 1; \
+fi
+endef
+
+$(C0_SRC)/design.json: design.json $(C0_RTL) $(BENCH_FILES) $(C0_BENCH_PATCHES) $(BUILD)/b2/src/design.json
+	@echo "sources: c0 from rtl_c0 and the patched bench"
+	rm -rf $(C0_SRC)
+	mkdir -p $(C0_SRC)
+	cp -r tb $(C0_SRC)/
+	for patch in $(C0_BENCH_PATCHES); do patch -s -p1 -d $(C0_SRC) < $$patch || exit 1; done
+	$(call c0_bench_compare,$(C0_SRC)/tb,$(C0_SRC)/bench.diff)
+	sed -E -e 's#"rtl/#"rtl_c0/#g' -e 's#"tb/#"$(C0_SRC)/tb/#g' design.json > $@.new
+	mv -f $@.new $@
+
+c0-sources: $(C0_SRC)/design.json
+
+# Compare a bench copy with B2's, by default C0's own
+C0_BENCH_COPY ?= $(C0_SRC)/tb
+
+c0-bench-copy: $(C0_SRC)/design.json
+	$(call c0_bench_compare,$(C0_BENCH_COPY),$(BUILD)/tests-c0/bench-copy.diff)
+
+# Loosen the latency limit in a copy of C0's bench, where the comparison must fail
+C0_BENCH_DAMAGED := $(BUILD)/tests-c0/bench-copy-damaged
+
+c0-bench-copy-damaged: $(C0_SRC)/design.json tests/cases/c0_bench_changed.sed
+	rm -rf $(C0_BENCH_DAMAGED)
+	mkdir -p $(C0_BENCH_DAMAGED)
+	cp -r $(C0_SRC)/tb $(C0_BENCH_DAMAGED)/
+	sed -i -f tests/cases/c0_bench_changed.sed $(C0_BENCH_DAMAGED)/tb/scheat_ilx_tb.sv
+	@test "$$(diff $(C0_SRC)/tb/scheat_ilx_tb.sv $(C0_BENCH_DAMAGED)/tb/scheat_ilx_tb.sv | grep -c '^>')" = 1 \
+	  || { echo "c0-bench-copy-damaged: FAIL, the change does not apply to C0's bench"; exit 1; }
+	@if $(MAKE) --no-print-directory c0-bench-copy C0_BENCH_COPY=$(C0_BENCH_DAMAGED)/tb; then \
+	  echo "c0-bench-copy-damaged: FAIL, the comparison passed on a changed bench"; exit 1; \
+	else \
+	  echo "c0-bench-copy-damaged: PASS, the comparison failed as expected on a changed bench"; \
+	fi
+
+.PHONY: c0-sources c0-bench-copy c0-bench-copy-damaged
+
 # Patched sources of the metal-only revision B1
 # The patches carry a threshold of 40 entries, and the copy takes ECO3_THRESHOLD instead, so that a new figure
 # for the high-water flag changes this one line. The rule fails when the aligner or the bench lacks its line.

@@ -1,0 +1,2 @@
+# Latency limit raised by one cycle
+s/^\( *localparam int LATENCY_LIMIT = \)12;$/\113;/
