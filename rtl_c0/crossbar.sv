@@ -24,34 +24,25 @@ module crossbar #(
   localparam int LANES = 12;
   localparam int SLOTS = 12;
 
-  // Delay row commands to the read issue
+  // Delay row commands to the read issue and the read register
   logic [3:0] issue_go;
   logic [3:0] issue_bank;
+  logic [3:0] read_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_go <= 4'd0;
       issue_bank <= 4'd0;
+      read_bank <= 4'd0;
     end else begin
       issue_go <= row_go;
       issue_bank <= row_bank;
-    end
-  end
-
-  // Delay the row banks to the read register
-  logic [3:0] read_bank;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_bank <= 4'd0;
-    end else begin
       read_bank <= issue_bank;
     end
   end
 
-  // Lane words at the select
+  // Lane words, skip flags and row banks at the select
   logic [65:0] lane_words [LANES];
-
   logic [11:0] lane_skip;
   logic [3:0]  lane_bank;
 

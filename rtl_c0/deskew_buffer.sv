@@ -139,14 +139,9 @@ module deskew_buffer (
   end
 
   // Read register
+  // The skip compare runs on the macro output, so the traverse cycle after the read register carries only the flag.
   always_ff @(posedge gated_clk) begin
     rd_word <= {read_framing, read_data};
-  end
-
-  // Mark a skip word in the read register
-  // The compare runs on the macro output so that the traverse cycle after the read register
-  // carries only the flag.
-  always_ff @(posedge gated_clk) begin
     rd_skip <= read_framing == 2'b10 && read_data == SKIP_PAYLOAD;
   end
 

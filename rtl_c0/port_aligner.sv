@@ -32,6 +32,7 @@ module port_aligner (
     localparam logic [1:0] DISABLED = 2'd0;
     localparam logic [1:0] HUNT = 2'd1;
     localparam logic [1:0] RELEASED = 2'd2;
+    localparam logic [6:0] HIGH_WATER = 7'd48;
 
     logic        go_previous;
     logic [11:0] row_count;
@@ -84,10 +85,10 @@ module port_aligner (
         end
     end
 
-    // Find member buffers above 48 entries
+    // Find member buffers above the high-water mark
     always_comb begin
         for (int lane = 0; lane < 12; lane++) begin
-            deep[lane] = st_count[7*lane +: 7] > 7'd48;
+            deep[lane] = st_count[7*lane +: 7] > HIGH_WATER;
         end
     end
 

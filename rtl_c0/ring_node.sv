@@ -30,8 +30,8 @@ module ring_node (
   localparam logic [31:0] ID_VALUE = 32'h5C1A_0C12;
   localparam logic [11:0] LANE_ENABLE_DEFAULT = 12'hFFF;
   localparam logic [11:0] MF_LENGTH_DEFAULT = 12'd2048;
-  localparam logic [2:0] TARGET_LANES = 3'd4;
   localparam logic [2:0] TARGET_LAST_PORT = 3'd3;
+  localparam logic [2:0] TARGET_LANES = 3'd4;
   localparam logic [2:0] TARGET_FLAGS = 3'd5;
 
   localparam logic [1:0] COMMIT_IDLE = 2'd0;

@@ -245,9 +245,8 @@ module scheat_ilx #(
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port_status
     assign snap_status[588 + 27*p +: 27] = {port_align_errors[16*p +: 16], port_stale_rows[8*p +: 8], port_pending[p], port_state[2*p +: 2]};
+    assign snap_status[696 + p] = port_high_water[p];
   end
-
-  assign snap_status[699:696] = port_high_water;
 
   status_snapshot u_snapshot (
     .clk           (core_clk),
