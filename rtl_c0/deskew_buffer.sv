@@ -115,6 +115,8 @@ module deskew_buffer (
   // Payload memory
   deskew_ram u_memory (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write         (do_write),
     .write_address (write_pointer),
     .write_data    (buf_word[63:0]),
