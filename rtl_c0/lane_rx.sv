@@ -125,7 +125,9 @@ module lane_rx (
   end
 
   always_ff @(posedge gated_clk) begin
-    in_word_q <= in_word;
+    if (in_valid) begin
+      in_word_q <= in_word;
+    end
   end
 
   // Undo inversion and classify
@@ -190,11 +192,13 @@ module lane_rx (
   end
 
   always_ff @(posedge gated_clk) begin
-    recv_framing <= raw_framing;
-    recv_payload <= clear_payload;
-    recv_sync <= raw_sync;
-    recv_state <= raw_state;
-    recv_diag <= raw_control && clear_payload[63:58] == DIAG_TYPE;
+    if (in_valid_q) begin
+      recv_framing <= raw_framing;
+      recv_payload <= clear_payload;
+      recv_sync <= raw_sync;
+      recv_state <= raw_state;
+      recv_diag <= raw_control && clear_payload[63:58] == DIAG_TYPE;
+    end
   end
 
   // Track metaframe position
