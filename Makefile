@@ -731,6 +731,102 @@ c0-bench-copy-damaged: $(C0_SRC)/design.json tests/cases/c0_bench_changed.sed
 
 .PHONY: c0-sources c0-bench-copy c0-bench-copy-damaged
 
+# Prove the lane receiver's held registers at the outputs
+# The lane miter runs B2's and C0's lane receivers on the same free inputs, which stand for any controller,
+# and proves by k-induction that buf_write, locked and the three error counters are equal in every cycle and
+# buf_word and buf_sync whenever buf_write is high. The buffer miter runs two copies of C0's deskew buffer
+# with the register file's model, whose words differ only in cycles without buf_write, and proves that their
+# registers, memories, outputs and register file pins stay equal. A proof that fails, times out or cannot be
+# read fails the target.
+C0_MITER_DIR := $(BUILD)/tests-c0/lane-miter
+C0_MITER_SECONDS ?= 1800
+C0_MITER_COMMON := tests/mutant_clock.v $(CLOCK_GATE_MODELS) rtl_c0/clock_gate.sv
+C0_LANE_MITER_FILES := tests/c0_lane_miter.sv tests/c0_lane_miter.sby $(C0_MITER_COMMON)
+C0_BUFFER_MITER_FILES := tests/c0_buffer_miter.sv tests/c0_buffer_miter.sby $(C0_MITER_COMMON) \
+  rtl_c0/deskew_ram.sv $(C0_SRC)/tb/fakeregfile_64x64.sv
+C0_MITER_CASES := tests/cases/c0_lane_input_late.sed tests/cases/c0_lane_sync_held.sed \
+  tests/cases/c0_buffer_flush_writes.sed
+
+# $(1) folder, $(2) C0 lane receiver
+define c0_lane_miter_setup
+rm -rf $(1)
+mkdir -p $(1)
+cp $(2) $(1)/lane_rx.sv
+sed 's/^module lane_rx (/module lane_rx_b2 (/' $(BUILD)/b2/src/rtl/lane_rx.sv > $(1)/lane_rx_b2.sv
+cp $(C0_LANE_MITER_FILES) $(1)/
+endef
+
+# $(1) folder, $(2) C0 deskew buffer
+define c0_buffer_miter_setup
+rm -rf $(1)
+mkdir -p $(1)
+cp $(2) $(1)/deskew_buffer.sv
+cp $(C0_BUFFER_MITER_FILES) $(1)/
+endef
+
+# $(1) folder, $(2) proof file, $(3) task (prove, or bmc for a trace from reset), $(4) name in messages
+define c0_miter_run
+@echo "$(4): $(3) of $(2) in $(1)"
+@cd $(1) && timeout $(C0_MITER_SECONDS) sby -f $(2) $(3) > sby.log 2>&1; \
+  status=$$?; test $$status -ne 124 || echo "$(4): timed out after $(C0_MITER_SECONDS) s"; \
+  grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /$(4): /'
+endef
+
+# $(1) folder, $(2) name in messages
+define c0_miter_pass
+@grep -q 'DONE (PASS' $(1)/sby.log && grep -q 'successful proof by k-induction' $(1)/sby.log \
+  && echo "$(2): PASS" || { echo "$(2): FAIL, see $(1)/sby.log"; exit 1; }
+endef
+
+# $(1) folder, $(2) miter module, $(3) name in messages
+define c0_miter_fails
+@if grep -q 'DONE (FAIL' $(1)/sby.log \
+  && grep -q 'failed assertion $(2)\.\(outputs_match\|written_word_match\|write_data_match\) at .* step [0-9]' $(1)/sby.log; then \
+  echo "$(3): failed as expected, with a counterexample from reset at the outputs"; \
+else \
+  echo "$(3): FAIL, the miter did not part the outputs from reset, see $(1)/sby.log"; exit 1; \
+fi
+endef
+
+# $(1) source, $(2) case, $(3) damaged copy, $(4) name in messages
+define c0_miter_damage
+@mkdir -p $(dir $(3))
+sed -f $(2) $(1) > $(3)
+@test "$$(diff $(1) $(3) | grep -c '^>')" = 1 \
+  || { echo "$(4): FAIL, $(2) no longer applies to $(1)"; exit 1; }
+endef
+
+c0-lane-miter: $(BUILD)/b2/src/design.json $(C0_SRC)/design.json rtl_c0/lane_rx.sv rtl_c0/deskew_buffer.sv \
+  $(C0_LANE_MITER_FILES) $(C0_BUFFER_MITER_FILES)
+	$(call c0_lane_miter_setup,$(C0_MITER_DIR)/lane,rtl_c0/lane_rx.sv)
+	$(call c0_miter_run,$(C0_MITER_DIR)/lane,c0_lane_miter.sby,prove,c0-lane-miter lane)
+	$(call c0_miter_pass,$(C0_MITER_DIR)/lane,c0-lane-miter lane)
+	$(call c0_buffer_miter_setup,$(C0_MITER_DIR)/buffer,rtl_c0/deskew_buffer.sv)
+	$(call c0_miter_run,$(C0_MITER_DIR)/buffer,c0_buffer_miter.sby,prove,c0-lane-miter buffer)
+	$(call c0_miter_pass,$(C0_MITER_DIR)/buffer,c0-lane-miter buffer)
+	@echo "c0-lane-miter: PASS, both proofs closed"
+
+# Run each miter on a damaged C0 unit, where it must find a trace from reset that parts the outputs
+C0_MITER_DAMAGED := $(C0_MITER_DIR)/damaged
+
+c0-lane-miter-damaged: $(BUILD)/b2/src/design.json $(C0_SRC)/design.json rtl_c0/lane_rx.sv rtl_c0/deskew_buffer.sv \
+  $(C0_LANE_MITER_FILES) $(C0_BUFFER_MITER_FILES) $(C0_MITER_CASES)
+	$(call c0_miter_damage,rtl_c0/lane_rx.sv,tests/cases/c0_lane_input_late.sed,$(C0_MITER_DAMAGED)/input_late.sv,c0-lane-miter-damaged input_late)
+	$(call c0_lane_miter_setup,$(C0_MITER_DAMAGED)/input_late,$(C0_MITER_DAMAGED)/input_late.sv)
+	$(call c0_miter_run,$(C0_MITER_DAMAGED)/input_late,c0_lane_miter.sby,bmc,c0-lane-miter-damaged input_late)
+	$(call c0_miter_fails,$(C0_MITER_DAMAGED)/input_late,c0_lane_miter,c0-lane-miter-damaged input_late)
+	$(call c0_miter_damage,rtl_c0/lane_rx.sv,tests/cases/c0_lane_sync_held.sed,$(C0_MITER_DAMAGED)/sync_held.sv,c0-lane-miter-damaged sync_held)
+	$(call c0_lane_miter_setup,$(C0_MITER_DAMAGED)/sync_held,$(C0_MITER_DAMAGED)/sync_held.sv)
+	$(call c0_miter_run,$(C0_MITER_DAMAGED)/sync_held,c0_lane_miter.sby,bmc,c0-lane-miter-damaged sync_held)
+	$(call c0_miter_fails,$(C0_MITER_DAMAGED)/sync_held,c0_lane_miter,c0-lane-miter-damaged sync_held)
+	$(call c0_miter_damage,rtl_c0/deskew_buffer.sv,tests/cases/c0_buffer_flush_writes.sed,$(C0_MITER_DAMAGED)/flush_writes.sv,c0-lane-miter-damaged flush_writes)
+	$(call c0_buffer_miter_setup,$(C0_MITER_DAMAGED)/flush_writes,$(C0_MITER_DAMAGED)/flush_writes.sv)
+	$(call c0_miter_run,$(C0_MITER_DAMAGED)/flush_writes,c0_buffer_miter.sby,bmc,c0-lane-miter-damaged flush_writes)
+	$(call c0_miter_fails,$(C0_MITER_DAMAGED)/flush_writes,c0_buffer_miter,c0-lane-miter-damaged flush_writes)
+	@echo "c0-lane-miter-damaged: PASS, every damaged unit failed its miter"
+
+.PHONY: c0-lane-miter c0-lane-miter-damaged
+
 # Patched sources of the metal-only revision B1
 # The patches carry a threshold of 40 entries, and the copy takes ECO3_THRESHOLD instead, so that a new figure
 # for the high-water flag changes this one line. The rule fails when the aligner or the bench lacks its line.
