@@ -115,6 +115,8 @@ module deskew_buffer (
   // Payload memory
   deskew_ram u_memory (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write         (do_write),
     .write_address (write_pointer),
     .write_data    (buf_word[63:0]),
@@ -139,14 +141,9 @@ module deskew_buffer (
   end
 
   // Read register
+  // The skip compare runs on the macro output, so the traverse cycle after the read register carries only the flag.
   always_ff @(posedge gated_clk) begin
     rd_word <= {read_framing, read_data};
-  end
-
-  // Mark a skip word in the read register
-  // The compare runs on the macro output so that the traverse cycle after the read register
-  // carries only the flag.
-  always_ff @(posedge gated_clk) begin
     rd_skip <= read_framing == 2'b10 && read_data == SKIP_PAYLOAD;
   end
 
