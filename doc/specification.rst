@@ -1481,8 +1481,9 @@ sign-off's power on the routed C0 as well.
      - about 31 mW (estimate), for 24 clock gates
    * - 2. Load the lane receivers' input and receive registers only with a valid word
      - the lane receivers' flops, 6.8 mW in B2, which load in every cycle, also in the quarter of cycles with
-       no valid word
-     - under 1 mW
+       no valid word, and the descrambler and CRC logic behind them, since the testbench drives noise on the
+       lane pins in those cycles
+     - about 2 mW (estimate), less about 0.2 mW for the gates that synthesis adds
 
 The register file does nothing on a clock edge whose enable is low, and holds its read data, so the two gates
 of measure 1 change nothing at its pins that the logic can see. Each gate follows the rules of every other
