@@ -926,6 +926,107 @@ eco3-picture: $(ECO3_BUILD)/pnr/metal.done
 	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(ECO3_BUILD)/pnr/final.def $(addprefix --lef ,$(CELL_LEF)) \
 	  --cells $(ECO3_BUILD)/pnr/metal_cells.txt --out $(ECO3_BUILD)/pictures/final.png
 
+# Power analysis
+# The split reads a sign-off run's power report and the routed netlist behind it. POWER_BEFORE and
+# POWER_BEFORE_NETLIST add another run beside it, for example B2's beside C0's.
+POWER_REVISION ?= b2
+POWER_REPORT ?= $(BUILD)/signoff/scheat_ilx_$(POWER_REVISION)
+POWER_NETLIST ?= $(BUILD)/$(POWER_REVISION)/pnr/final.v
+POWER_BEFORE ?=
+POWER_BEFORE_NETLIST ?=
+POWER_DIR := $(BUILD)/power/$(POWER_REVISION)
+POWER_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_*.lib) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+POWER_MACRO_MW := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/scheat_ilx.limits.toml", "rb"))["power"]["macro_mw"]["fakeregfile_64x64"])')
+POWER_CONES := 'u_lane_rx\.in_word_q' 'u_lane_rx\.recv_(payload|framing|sync|state|diag)'
+
+.PHONY: power-split power-split-damaged power-toggles power-toggles-damaged power-corners
+
+power_split = python3 flow/power_split.py $(1) --netlist $(2) $(addprefix --lef ,$(CELL_LEF)) \
+  $(addprefix --lib ,$(POWER_LIBERTY)) --macro-mw $(POWER_MACRO_MW) $(addprefix --cone ,$(POWER_CONES)) $(3)
+
+power-split:
+	@mkdir -p $(POWER_DIR)
+	@$(call power_split,$(POWER_REPORT),$(POWER_NETLIST),--out $(POWER_DIR) \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE) --before-netlist $(POWER_BEFORE_NETLIST))) > $(POWER_DIR)/split.txt; \
+	  status=$$?; cat $(POWER_DIR)/split.txt; exit $$status
+
+# Split a copy of the report with one register file's power taken out of its table, where the sums must fail
+POWER_DAMAGED := $(BUILD)/power/damaged
+POWER_DAMAGED_ROW := g_lane[0].u_deskew_buffer.u_memory.u_ram
+
+power-split-damaged:
+	rm -rf $(POWER_DAMAGED)
+	mkdir -p $(POWER_DAMAGED)/report/power $(POWER_DAMAGED)/report/activity
+	cp $(POWER_REPORT)/report.json $(POWER_DAMAGED)/report/
+	cp $(POWER_REPORT)/activity/activity.tcl $(POWER_DAMAGED)/report/activity/
+	grep -q -F "$(POWER_DAMAGED_ROW)" $(POWER_REPORT)/power/instances.tsv \
+	  || { echo "power-split-damaged: no register file row in $(POWER_REPORT)"; exit 1; }
+	awk -F'\t' -v OFS='\t' '$$1 == "$(POWER_DAMAGED_ROW)" { $$6 = 0 } 1' $(POWER_REPORT)/power/instances.tsv \
+	  > $(POWER_DAMAGED)/report/power/instances.tsv
+	@if $(call power_split,$(POWER_DAMAGED)/report,$(POWER_NETLIST),) > $(POWER_DAMAGED)/split.log 2>&1; then \
+	  echo "power-split-damaged: FAIL, the split passed without the register file's power"; exit 1; fi
+	@grep "FAIL" $(POWER_DAMAGED)/split.log
+	@grep -q "do not add up" $(POWER_DAMAGED)/split.log \
+	  || { echo "power-split-damaged: FAIL, the split stopped for another reason"; exit 1; }
+	@echo "power-split-damaged: failed as expected on the table without the register file's power"
+
+# Count register toggles against the valid bit of each row, and the register file enables, in a bench run
+# The monitor sits above the locked bench and reads the design by hierarchical name.
+POWER_TOGGLE_TEST ?= workload
+POWER_TOGGLE_DIR := $(BUILD)/tests-$(POWER_REVISION)/power-toggles
+
+# $(1) bench test, $(2) source folder, $(3) log name
+power_toggle_run = python3 tests/run_sim.py --name "power-toggles $(3)" --log $(POWER_TOGGLE_DIR)/$(3).log \
+  --pass-line "TOGGLE MONITOR PASS" --echo "TOGGLES|ENABLES|toggle monitor|BENCH" -- \
+  $(call sim_command,power_toggle_monitor,$(CLOCK_GATE_MODELS),tests,$(addprefix $(2)/,$(BENCH_FILES) $(RTL_FILES)) \
+  tests/power_toggle_monitor.sv,+test=$(1))
+
+power-toggles: $(BUILD)/$(POWER_REVISION)/src/design.json tests/power_toggle_monitor.sv
+	@mkdir -p $(POWER_TOGGLE_DIR)
+	$(call power_toggle_run,$(POWER_TOGGLE_TEST),$(BUILD)/$(POWER_REVISION)/src,$(POWER_TOGGLE_TEST))
+	@grep -qx "BENCH PASS" $(POWER_TOGGLE_DIR)/$(POWER_TOGGLE_TEST).log \
+	  || { echo "power-toggles: FAIL, the bench did not pass under the monitor"; exit 1; }
+	@echo "power-toggles: PASS on $(POWER_REVISION), +test=$(POWER_TOGGLE_TEST)"
+
+# Run the monitor on a copy whose slot valid register never sets, where it must fail
+POWER_TOGGLE_DAMAGED := $(POWER_TOGGLE_DIR)/damaged-source
+
+power-toggles-damaged: $(BUILD)/$(POWER_REVISION)/src/design.json tests/power_toggle_monitor.sv
+	rm -rf $(POWER_TOGGLE_DAMAGED)
+	mkdir -p $(POWER_TOGGLE_DAMAGED)
+	cp -r $(BUILD)/$(POWER_REVISION)/src/rtl $(BUILD)/$(POWER_REVISION)/src/tb $(POWER_TOGGLE_DAMAGED)/
+	sed -i 's/slot_valid_q <= cross_valid;/slot_valid_q <= 1'"'"'b0;/' $(POWER_TOGGLE_DAMAGED)/rtl/crossbar.sv
+	@test "$$(diff $(BUILD)/$(POWER_REVISION)/src/rtl/crossbar.sv $(POWER_TOGGLE_DAMAGED)/rtl/crossbar.sv | grep -c '^>')" = 1 \
+	  || { echo "power-toggles-damaged: FAIL, the damage does not apply to the crossbar"; exit 1; }
+	@if $(call power_toggle_run,$(POWER_TOGGLE_TEST),$(POWER_TOGGLE_DAMAGED),damaged); then \
+	  echo "power-toggles-damaged: FAIL, the monitor passed with no valid slot row"; exit 1; fi
+	@grep -q "TOGGLE MONITOR FAIL" $(POWER_TOGGLE_DIR)/damaged.log \
+	  || { echo "power-toggles-damaged: FAIL, the run stopped for another reason"; exit 1; }
+	@echo "power-toggles-damaged: failed as expected on a crossbar whose slots are never valid"
+
+# Power of A1 and B2 at the slow and fast corners, one sign-off power run at a time
+# POWER_LOCK names a lock file that a machine shared with other sign-off runs may ask for.
+POWER_CORNERS ?= SS FF
+POWER_CORNER_REVISIONS ?= a1 b2
+POWER_LOCK ?=
+
+power-corners:
+	@failed=0; \
+	for revision in $(POWER_CORNER_REVISIONS); do \
+	  for corner in $(POWER_CORNERS); do \
+	    out=$(BUILD)/signoff-$$revision-power-$$(echo $$corner | tr A-Z a-z); \
+	    echo "power-corners: $$revision at $$corner into $$out"; \
+	    $(if $(POWER_LOCK),flock $(POWER_LOCK)) signoff run signoff/scheat_ilx_$${revision}_corner.toml -D corner=$$corner \
+	      --only power --out $$out > $$out.log 2>&1 || failed=$$((failed + 1)); \
+	    tail -1 $$out.log; \
+	    python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	      print("power-corners:", sys.argv[2], sys.argv[3], "power_mw", round(figures["power_mw"], 3))' \
+	      $$out/report.json $$revision $$corner || failed=$$((failed + 1)); \
+	  done; \
+	done; \
+	echo "power-corners: $$failed failed"; \
+	test $$failed -eq 0
+
 clean:
 	rm -rf $(BUILD)/*
 
