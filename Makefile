@@ -937,7 +937,7 @@ POWER_BEFORE_NETLIST ?=
 POWER_DIR := $(BUILD)/power/$(POWER_REVISION)
 POWER_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_*.lib) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 POWER_MACRO_MW := $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/scheat_ilx.limits.toml", "rb"))["power"]["macro_mw"]["fakeregfile_64x64"])')
-POWER_CONES := 'u_lane_rx\.in_word_q' 'u_lane_rx\.recv_(payload|framing|sync|state|diag)'
+POWER_CONES := '^lane_(word|valid)\[' 'u_lane_rx\.in_word_q' 'u_lane_rx\.recv_(payload|framing|sync|state|diag)'
 
 .PHONY: power-split power-split-damaged power-toggles power-toggles-damaged power-corners
 

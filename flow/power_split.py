@@ -484,10 +484,13 @@ class Design:
             rows.append(row)
         return rows
 
-    # Flops that match a pattern, and the logic that they reach before the next register
+    # Flops or input ports that match a pattern, and the logic that they reach before the next register
+    # The exclusive part is the logic that takes no input from anywhere else.
     def cone(self, pattern):
-        flops = [name for name in self.instances if re.search(pattern, name) and self.is_sequential(name)]
-        seen, stack = set(), [net for name in flops for net in self.output_nets(name)]
+        sources = [name for name in self.instances if re.search(pattern, name) and self.is_sequential(name)]
+        starts = [net for name in sources for net in self.output_nets(name)]
+        ports = [net for net, (name, pin) in self.drivers.items() if name == "<port>" and re.search(pattern, pin)]
+        seen, stack = set(), starts + ports
         while stack:
             net = stack.pop()
             for load, pin in self.loads.get(net, ()):
@@ -495,7 +498,67 @@ class Design:
                     continue
                 seen.add(load)
                 stack.extend(self.output_nets(load))
-        return len(flops), self.power(flops), len(seen), self.power(seen)
+        inside = set(sources)
+        exclusive = set()
+        grown = True
+        while grown:
+            grown = False
+            for cell in seen - exclusive:
+                drivers = [self.drivers.get(net, ("<none>", "")) for net in self.input_nets(cell)]
+                if all(name in inside or name in exclusive or (name == "<port>" and net in ports)
+                       for (name, net) in drivers):
+                    exclusive.add(cell)
+                    grown = True
+        hold = [name for name in seen if self.unit.get(name) == "hold and repair buffers"]
+        return (len(sources) + len(ports), self.power(sources), len(seen), self.power(seen), len(exclusive),
+                self.power(exclusive), len(hold), self.power(hold))
+
+    # Internal power of the most common flop against its output transitions per cycle, with a running clock
+    def flop_fit(self, clock_rate):
+        cells = collections.Counter(cell for cell, pins in self.instances.values()
+                                    if cell in self.sequential and cell not in self.gates)
+        cell = cells.most_common(1)[0][0]
+        points = []
+        for name, (master, pins) in self.instances.items():
+            if master != cell or self.activity.get(f"{name}.CLK", (0, 0))[0] < 0.99 * clock_rate:
+                continue
+            outputs = [self.activity.get(f"{name}.{pin}", (0, 0))[0] for pin, nets in pins.items()
+                       if nets and self.directions[master].get(pin) == "output"]
+            if outputs:
+                points.append((2 * outputs[0] / clock_rate, self.table[name][1] * 1e6))
+        count = len(points)
+        if count < 2:
+            fail(f"too few flops of {cell} with a running clock to fit")
+        mean_x = sum(x for x, y in points) / count
+        mean_y = sum(y for x, y in points) / count
+        spread = sum((x - mean_x) ** 2 for x, y in points)
+        if spread == 0:
+            fail(f"the flops of {cell} all toggle alike, so their power cannot be fitted")
+        slope = sum((x - mean_x) * (y - mean_y) for x, y in points) / spread
+        return cell, count, mean_y - slope * mean_x, slope
+
+    # Flops by the share of cycles in which their clock runs, gates above them included
+    def duty_bins(self):
+        def duty(gate):
+            value = self.activity.get(f"{gate}.ENA", (0, 1.0))[1]
+            upstream = self.clock_source.get((gate, "CLK"), ("none", ""))
+            return value * duty(upstream[1]) if upstream[0] == "gate" else value
+
+        bins = collections.OrderedDict((label, [0, 0.0]) for label in
+                                       ("free clock", "gated, open 99% or more", "gated, open 50% to 99%",
+                                        "gated, open 10% to 50%", "gated, open under 10%"))
+        for (name, pin), (kind, where) in self.clock_source.items():
+            if not self.is_sequential(name) or self.is_gate(name):
+                continue
+            if kind != "gate":
+                label = "free clock"
+            else:
+                value = duty(where)
+                label = ("gated, open 99% or more" if value >= 0.99 else "gated, open 50% to 99%" if value >= 0.5
+                         else "gated, open 10% to 50%" if value >= 0.1 else "gated, open under 10%")
+            bins[label][0] += 1
+            bins[label][1] += self.table[name][4] * 1e3
+        return bins
 
     def power(self, names):
         return sum(self.table.get(name, (0, 0, 0, 0, 0))[4] for name in names) * 1e3
@@ -525,7 +588,8 @@ def main():
     parser.add_argument("--macro-mw", type=float, required=True, help="power that the configuration adds to each macro")
     parser.add_argument("--before", help="another run folder, shown beside this one")
     parser.add_argument("--before-netlist", help="routed netlist of the other run")
-    parser.add_argument("--cone", action="append", default=[], help="regular expression of flops whose logic is summed")
+    parser.add_argument("--cone", action="append", default=[],
+                        help="regular expression of flops or input ports whose logic is summed")
     parser.add_argument("--out", help="folder for the tables as TSV")
     arguments = parser.parse_args()
     if not arguments.lef or not arguments.lib:
@@ -626,16 +690,29 @@ def main():
     if out:
         write_tsv(out / "register_files.tsv", header, rows)
 
-    # Cones of chosen registers
+    # Flops by how often their clock runs
+    rows = [[label, count, f"{power:.3f}"] for label, (count, power) in design.duty_bins().items()]
+    print_table("Flops and latches by the share of the workload in which their clock runs",
+                ["clock", "flops", "mW"], rows)
+
+    # Flop power against activity, in cycles of the fastest clock port
+    clock_rate = max(density for name, (density, duty) in design.activity.items() if "." not in name)
+    cell, count, clock_uw, toggle_uw = design.flop_fit(clock_rate)
+    print(f"\n{cell}, fitted over {count} flops with a running clock: {clock_uw:.3f} uW with the output still, "
+          f"and {toggle_uw:.3f} uW more for each output transition per cycle (internal power)")
+
+    # Cones of chosen registers and inputs
     rows = []
     for pattern in arguments.cone:
-        flops, flop_mw, cells, cell_mw = design.cone(pattern)
-        if flops == 0:
-            fail(f"no flop matches {pattern}")
-        rows.append([pattern, flops, f"{flop_mw:.3f}", cells, f"{cell_mw:.3f}"])
+        sources, source_mw, cells, cell_mw, exclusive, exclusive_mw, hold, hold_mw = design.cone(pattern)
+        if sources == 0:
+            fail(f"no flop or input port matches {pattern}")
+        rows.append([pattern, sources, f"{source_mw:.3f}", cells, f"{cell_mw:.3f}", exclusive, f"{exclusive_mw:.3f}",
+                     hold, f"{hold_mw:.3f}"])
     if rows:
-        print_table("Registers and the logic they reach before the next register",
-                    ["flops", "count", "mW", "logic cells", "mW"], rows)
+        print_table("Flops or input ports and the logic they reach before the next register",
+                    ["flops or ports", "count", "mW", "logic cells", "mW", "driven by them alone", "mW",
+                     "hold and repair buffers", "mW"], rows)
 
     print(f"\npower split: PASS, {len(design.table)} instances, {design.table_mw:.3f} mW in the table")
     return 0
