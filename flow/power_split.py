@@ -537,12 +537,12 @@ class Design:
         slope = sum((x - mean_x) * (y - mean_y) for x, y in points) / spread
         return cell, count, mean_y - slope * mean_x, slope
 
-    # Flops by the share of cycles in which their clock runs, gates above them included
+    # Flops by the share of their root clock's cycles in which their own clock pin toggles
     def duty_bins(self):
-        def duty(gate):
-            value = self.activity.get(f"{gate}.ENA", (0, 1.0))[1]
-            upstream = self.clock_source.get((gate, "CLK"), ("none", ""))
-            return value * duty(upstream[1]) if upstream[0] == "gate" else value
+        def root(kind, where):
+            while kind == "gate":
+                kind, where = self.clock_source.get((where, "CLK"), ("none", where))
+            return where if kind == "port" else None
 
         bins = collections.OrderedDict((label, [0, 0.0]) for label in
                                        ("free clock", "gated, open 99% or more", "gated, open 50% to 99%",
@@ -553,15 +553,15 @@ class Design:
             if kind != "gate":
                 label = "free clock"
             else:
-                value = duty(where)
+                port = root(kind, where)
+                if port is None or not self.activity.get(port, (0, 0))[0]:
+                    fail(f"no clock port with activity behind {name}")
+                value = self.activity.get(f"{name}.{pin}", (0, 0))[0] / self.activity[port][0]
                 label = ("gated, open 99% or more" if value >= 0.99 else "gated, open 50% to 99%" if value >= 0.5
                          else "gated, open 10% to 50%" if value >= 0.1 else "gated, open under 10%")
             bins[label][0] += 1
             bins[label][1] += self.table[name][4] * 1e3
         return bins
-
-    def power(self, names):
-        return sum(self.table.get(name, (0, 0, 0, 0, 0))[4] for name in names) * 1e3
 
 
 def print_table(title, header, rows):
