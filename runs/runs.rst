@@ -259,6 +259,16 @@ area.
      - not counted, 23 and 38 nets rerouted
      - 0
      - 9,416.4, 9,658.2 of 22,209
+   * - Power of B2 by unit, and of A1 and B2 at SS and FF (Power Analysis of B2 and the Recovery Plan)
+     - 59be050 and 8bf3af7
+     - power split of the release run's TT reports, toggle monitor on B2's RTL, and sign-off ``--only power``
+       at SS and FF, PASS for all four
+     - release 1.2's, unchanged
+     - 0
+     - release 1.2's, unchanged
+     - not routed again
+     - not routed again
+     - 9,416.4, 9,658.2 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
