@@ -377,29 +377,85 @@ wire delay.
 Power and IR Drop
 =================
 
-The sign-off run at commit 390347c measured these figures of revision A, with the register files counted at
-1.5 mW each:
+A1 and B2 each take about 120 mW in the sustained workload at TT, with every lane at 3 words in 4 cycles,
+and about 130 mW at FF. Each figure below is sign-off's power check on the revision's routed layout of
+release 1.2, with the activity of the bench's workload run (7,755 core cycles). The twelve register files
+are counted from their typical Liberty view plus the specification's 1.5 mW each, at every corner. About
+88.5 mW of each figure is therefore the register files', does not follow the corner, and is an estimate.
 
-.. list-table::
+.. list-table:: Power in the workload (mW), each register file from its typical view (estimate)
    :header-rows: 1
 
-   * - Figure
-     - Result
-     - Limit
-   * - Power in the workload, TT
-     - 119.9 mW
-     -
-   * - Static IR drop on VDD
-     - 1.74% (12.2 mV)
-     - 3%
-   * - Static IR drop on VSS
-     - 1.57%
-     - 3%
+   * - Revision
+     - SS
+     - TT
+     - FF
+   * - A1
+     - 114.405
+     - 119.889
+     - 129.588
+   * - B2
+     - 114.683
+     - 120.135
+     - 129.881
 
-The run record RTL Freeze and the Frozen Outline places the worst drop at register file 11. The drop is
-measured inside the block from ideal supplies at the M9 straps. The block's share of the IR-drop
-budget is the specification's 3% of each rail. The NPU's own drop from its bumps to the block's M9 straps adds
-to it, so the NPU's grid must keep its drop within what the chip's limit leaves after those 3%.
+The TT figures are those of the release run of release 1.2, and the SS and FF figures come from power runs of
+their own on the same layouts (run record Power Analysis of B2 and the Recovery Plan). The block draws the
+most at FF, so take that figure for your supply and thermal budget.
+
+The split below comes from the TT reports with ``make power-split``, which gives the logic that no unit
+names to the unit of the registers that it drives (run record Power Analysis of B2 and the Recovery Plan).
+
+.. list-table:: Power by unit in the workload at TT, from the release run of release 1.2
+   :header-rows: 1
+
+   * - Unit
+     - A1, mW
+     - B2, mW
+   * - Register files, Liberty view (estimate)
+     - 70.482
+     - 70.516
+   * - Register files, 1.5 mW each (estimate)
+     - 18.000
+     - 18.000
+   * - Lane receivers
+     - 13.669
+     - 13.689
+   * - Clock tree
+     - 7.415
+     - 7.457
+   * - Hold and repair buffers
+     - 3.712
+     - 3.731
+   * - Deskew control
+     - 3.305
+     - 3.362
+   * - Crossbar and slots
+     - 1.933
+     - 1.972
+   * - Clock gates
+     - 0.754
+     - 0.755
+   * - Aligners, reconfiguration, ring node and snapshot
+     - 0.620
+     - 0.651
+   * - Scan and spare cells
+     - 0.001
+     - 0.002
+   * - Total, ``power_mw``
+     - 119.889
+     - 120.135
+
+The register files' share is almost all clock energy, because their view charges 1.345 pJ on every edge of
+``rclk`` and ``wclk`` and both run in every core cycle. In sign-off's own groups B2 takes 8.212 mW in the
+clock network, 10.746 mW in flops, 12.660 mW in logic and 88.516 mW in the register files.
+
+At the TT power, the release run of release 1.2 measured a static drop of 1.74% (12.2 mV) in both A1 and B2.
+Revision A's sign-off run at commit 390347c gave 1.74% on VDD and 1.57% on VSS, with the worst drop at
+register file 11 (run record RTL Freeze and the Frozen Outline). The drop is measured inside the block from
+ideal supplies at the M9 straps, and the block's share of the IR-drop budget is the specification's 3% of each
+rail. The NPU's own drop from its bumps to the block's M9 straps adds to it, so the NPU's grid must keep its
+drop within what the chip's limit leaves after those 3%.
 
 
 Scan
