@@ -513,6 +513,9 @@ class Design:
         return (len(sources) + len(ports), self.power(sources), len(seen), self.power(seen), len(exclusive),
                 self.power(exclusive), len(hold), self.power(hold))
 
+    def power(self, names):
+        return sum(self.table.get(name, (0, 0, 0, 0, 0))[4] for name in names) * 1e3
+
     # Internal power of the most common flop against its output transitions per cycle, with a running clock
     def flop_fit(self, clock_rate):
         cells = collections.Counter(cell for cell, pins in self.instances.values()
