@@ -260,7 +260,7 @@ area.
      - 0
      - 9,416.4, 9,658.2 of 22,209
    * - Power of B2 by unit, and of A1 and B2 at SS and FF (Power Analysis of B2 and the Recovery Plan)
-     - 59be050 and 8bf3af7
+     - 59be050 and 07df395
      - power split of the release run's TT reports, toggle monitor on B2's RTL, and sign-off ``--only power``
        at SS and FF, PASS for all four
      - release 1.2's, unchanged
