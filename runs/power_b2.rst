@@ -4,8 +4,9 @@ Power Analysis of B2 and the Recovery Plan
 B2 takes 120.135 mW in the workload at TT in the release run of release 1.2 (commit 60fb4ee), and the C
 stepping must bring it to 110.0 mW. This record splits that figure and sets out where the 10.1 mW can come
 from. It reads B2's sign-off report of that run (``report.json``, ``power/instances.tsv`` and
-``activity/activity.tcl``) with ``make power-split`` at commit 07df395, on B2's routed netlist from the
-routed DEF ``93b6565b...``, the one that the report judged. ``make power-toggles`` ran the locked bench's
+``activity/activity.tcl``) with ``make power-split`` at commit 07df395, with ``POWER_REPORT`` naming that
+run's folder, on B2's routed netlist from the routed DEF ``93b6565b...``, the one that the report judged.
+B2's patched sources, rebuilt by ``make build/b2/src/design.json``, have the hashes that the report records. ``make power-toggles`` ran the locked bench's
 workload (``+test=workload``) on B2's patched RTL under a toggle monitor, and ``make power-corners`` ran
 sign-off's power check of A1 and B2 at SS and FF. Every register file figure below rests on the register
 file's typical-only Liberty view and is an estimate.
