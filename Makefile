@@ -487,17 +487,20 @@ mutant-proofs-damaged: $(MUTANT_PROOF_FILES) tests/cases/mutant_proof_timeout_an
 # apart, ring resets alone, core and ring resets that overlap in both orders, back-to-back core resets and
 # power-on in both orders. A run reads LANE2_ERRORS in every frame slot around its resets and fails on any
 # answer that the interface does not allow there. Status 0 and data 0 before the ring sees a core reset,
-# the fault of revision A, is counted apart.
+# the fault of revision A, is counted apart. Each case runs a second time with CORE_STATE read in every
+# frame slot instead, and every run watches the snapshot register's loads.
 SNAPSHOT_REVISION ?= A
 SNAPSHOT_CASES ?= tests/cases/snapshot_reset_cases.txt
-SNAPSHOT_BENCH_FILES := tests/snapshot_cases.py tests/snapshot_sweep.svh tests/cases/snapshot_reset_sweep.sed
-snapshot_origin = $(if $(filter A,$(1)),.,$(BUILD)/$(1)/src)
+SNAPSHOT_BENCH_FILES := tests/snapshot_cases.py tests/snapshot_sweep.svh tests/cases/snapshot_reset_sweep.sed \
+  tests/snapshot_watch.svh tests/cases/snapshot_watch.sed
+snapshot_origin = $(if $(filter A,$(1)),.,$(if $(filter c0,$(1)),$(C0_SOURCE),$(BUILD)/$(1)/src))
+snapshot_sources = $(if $(filter A,$(1)),$(RTL_FILES) $(BENCH_FILES),$(if $(filter c0,$(1)),c0-test-sources,$(BUILD)/$(1)/src/design.json))
 SNAPSHOT_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_REVISION)),,-$(SNAPSHOT_REVISION))/snapshot-reset
 
 # $(1) source folder, $(2) run folder, $(3) case list, $(4) revision in messages, $(5) check in messages,
-# $(6) plusargs added to every run
+# $(6) plusargs added to every run, $(7) watch to add the load watch and the CORE_STATE runs
 define snapshot_sweep
-@echo "$(5): core_reset runs of $(4) with the cases of $(3)"
+@echo "$(5): core_reset runs of $(4) with the cases of $(3)$(if $(7), and the load watch)"
 rm -rf $(2)
 mkdir -p $(2)/src
 cp -r $(1)/rtl $(1)/tb $(2)/src/
@@ -508,8 +511,17 @@ sed -i -f tests/cases/snapshot_reset_sweep.sed $(2)/src/tb/scheat_ilx_tb.sv
     test "$$(grep -c "$$marker" $$bench)" = 1 \
       || { echo "$(5): FAIL, the sweep does not apply to $$bench ($$marker)"; exit 1; }; \
   done
-python3 tests/snapshot_cases.py $(3) > $(2)/runs.txt
-@runs=0; failed=0; cleared=0; aside=0; failures=""; clears=""; start=$$(date +%s); \
+python3 tests/snapshot_cases.py $(3) > $(2)/cases.txt
+cp $(2)/cases.txt $(2)/runs.txt
+@if [ -n "$(7)" ]; then \
+  bench=$(2)/src/tb/scheat_ilx_tb.sv; \
+  sed -i -f tests/cases/snapshot_watch.sed $$bench; \
+  test "$$(grep -c 'include "snapshot_watch.svh"' $$bench)" = 1 && test "$$(grep -c 'plusargs("read_state")) sweep_' $$bench)" = 2 \
+    || { echo "$(5): FAIL, the load watch does not apply to $$bench"; exit 1; }; \
+  awk '{ print; name = $$1; $$1 = ""; print name ".state" $$0 " +read_state" }' $(2)/cases.txt > $(2)/runs.txt; \
+  echo "$(5): load watch in every run, and $$(wc -l < $(2)/cases.txt) runs more with CORE_STATE read in every frame slot"; \
+fi
+@runs=0; failed=0; cleared=0; aside=0; watched=0; states=0; failures=""; clears=""; start=$$(date +%s); \
 while read -r name plusargs; do \
   runs=$$((runs + 1)); \
   python3 tests/run_sim.py --name "$(5) $$name" --log $(2)/$$name.log --pass-line "BENCH PASS" \
@@ -518,9 +530,14 @@ while read -r name plusargs; do \
   if grep -qE "before the ring saw the reset|read across the core reset answered [0-9a-f][02468ace][0-7][0-9a-f]{3}0{8}$$" \
     $(2)/$$name.log; then cleared=$$((cleared + 1)); clears="$$clears $$name"; fi; \
   if grep -q "set aside status 0 and data 0" $(2)/$$name.log; then aside=$$((aside + 1)); fi; \
+  if grep -q "ERROR.*snapshot watch:" $(2)/$$name.log; then watched=$$((watched + 1)); fi; \
+  if grep -q "ERROR.*snapshot state:" $(2)/$$name.log; then states=$$((states + 1)); fi; \
 done < $(2)/runs.txt; \
 figure="$$failed of $$runs runs failed, $$cleared of them with status 0 and data 0 before the ring saw the reset, in $$(( $$(date +%s) - start )) s"; \
 if [ $$aside -ne 0 ]; then figure="$$figure, and $$aside runs set such an answer aside"; fi; \
+if [ -n "$(7)" ]; then \
+  figure="$$figure, $$watched with a load that the rule forbids, $$states with a CORE_STATE answer that the interface does not allow"; \
+fi; \
 if [ $$failed -eq 0 ]; then \
   echo "$(5): PASS on $(4), $$figure"; \
 else \
@@ -530,9 +547,8 @@ else \
 fi
 endef
 
-snapshot-reset: $(if $(filter A,$(SNAPSHOT_REVISION)),$(RTL_FILES) $(BENCH_FILES),$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json) \
-  $(SNAPSHOT_CASES) $(SNAPSHOT_BENCH_FILES)
-	$(call snapshot_sweep,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_DIR),$(SNAPSHOT_CASES),revision $(SNAPSHOT_REVISION),snapshot-reset)
+snapshot-reset: $(call snapshot_sources,$(SNAPSHOT_REVISION)) $(SNAPSHOT_CASES) $(SNAPSHOT_BENCH_FILES)
+	$(call snapshot_sweep,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_DIR),$(SNAPSHOT_CASES),revision $(SNAPSHOT_REVISION),snapshot-reset,,watch)
 
 # Sweep the short core resets on A1 with request_seen reset to 0 again, where the sweep must fail
 SNAPSHOT_DAMAGED_DIR := $(BUILD)/tests-a1/snapshot-reset-damaged
@@ -546,14 +562,14 @@ snapshot-reset-damaged: $(BUILD)/a1/src/design.json $(SNAPSHOT_CASES) $(SNAPSHOT
 	  || { echo "snapshot-reset-damaged: FAIL, the damage does not apply to A1's status_snapshot"; exit 1; }
 	grep -E '^core [34] ' $(SNAPSHOT_CASES) > $(SNAPSHOT_DAMAGED_DIR)/cases.txt
 	@if $(MAKE) --no-print-directory snapshot-sweep-run SWEEP_SOURCE=$(SNAPSHOT_DAMAGED_DIR)/source \
-	  SWEEP_DIR=$(SNAPSHOT_DAMAGED_DIR)/runs SWEEP_CASES=$(SNAPSHOT_DAMAGED_DIR)/cases.txt SWEEP_NAME="damaged A1"; then \
+	  SWEEP_DIR=$(SNAPSHOT_DAMAGED_DIR)/runs SWEEP_CASES=$(SNAPSHOT_DAMAGED_DIR)/cases.txt SWEEP_NAME="damaged A1" SWEEP_WATCH=watch; then \
 	  echo "snapshot-reset-damaged: the sweep passed on A1 with request_seen reset to 0"; exit 1; \
 	else \
 	  echo "snapshot-reset-damaged: failed as expected on A1 with request_seen reset to 0"; \
 	fi
 
 snapshot-sweep-run:
-	$(call snapshot_sweep,$(SWEEP_SOURCE),$(SWEEP_DIR),$(SWEEP_CASES),$(SWEEP_NAME),$(or $(SWEEP_CHECK),snapshot-reset),$(SWEEP_PLUSARGS))
+	$(call snapshot_sweep,$(SWEEP_SOURCE),$(SWEEP_DIR),$(SWEEP_CASES),$(SWEEP_NAME),$(or $(SWEEP_CHECK),snapshot-reset),$(SWEEP_PLUSARGS),$(SWEEP_WATCH))
 
 # Read status with the software workaround of the fault on a revision that keeps it (A by default)
 # The workaround takes a status answer only when CORE_STATE reads bits 1:0 at 0 in both of the next two frame
