@@ -609,13 +609,14 @@ SNAPSHOT_PROOF_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_REVISION)),,-$(SN
 SNAPSHOT_PROOF_FILES := tests/snapshot_path.py tests/snapshot_props.sv tests/snapshot_rules.v tests/snapshot_proof.sby
 SNAPSHOT_PROOF_SECONDS ?= 1800
 
-# $(1) source folder, $(2) proof folder, $(3) task (prove or cover)
+# $(1) source folder, $(2) proof folder, $(3) task (prove or cover), $(4) sed script for the clocks and rules
 define snapshot_proof
-@echo "snapshot-proof: $(3) on $(1)"
+@echo "snapshot-proof: $(3) on $(1)$(if $(4), with $(4) on the rules)"
 rm -rf $(2)
 mkdir -p $(2)
 python3 tests/snapshot_path.py $(1)/rtl $(2)/snapshot_path.sv
 cp $(1)/rtl/status_snapshot.sv $(1)/rtl/sync_2ff.sv $(1)/rtl/reset_sync.sv tests/snapshot_props.sv tests/snapshot_rules.v $(2)/
+$(if $(4),sed -i -f $(4) $(2)/snapshot_rules.v)
 @width=$$(sed -n 's/^ *input *logic \[\([0-9]*\):0\] *snap_status,$$/\1/p' $(2)/snapshot_path.sv); \
   test -n "$$width" || { echo "snapshot-proof: FAIL, no register width in $(2)/snapshot_path.sv"; exit 1; }; \
   sed 's/@WIDTH@/'$$((width + 1))'/' tests/snapshot_proof.sby > $(2)/snapshot_proof.sby
@@ -662,6 +663,72 @@ snapshot-proof-damaged: $(BUILD)/a1/src/design.json $(SNAPSHOT_PROOF_FILES) test
 	@test "$$(diff $(BUILD)/a1/src/rtl/ring_node.sv $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source/rtl/ring_node.sv | grep -c '^>')" = 1 \
 	  || { echo "snapshot-proof-damaged: FAIL, the withdrawal does not apply to A1's ring_node"; exit 1; }
 	$(call snapshot_proof_damaged,$(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source,withdrawn,A1 with the request withdrawn)
+
+# Prove the snapshot rules on one damaged copy of a revision for each mechanism of the fix
+# Each copy gives back one thing that the fix took away: request_seen, snap_ack or the request's synchronizer
+# reset by the core, or the register's gate open in reset. The proof must fail on each with a counterexample.
+# A copy that passes, a proof that times out and a damage that does not apply all fail the target.
+SNAPSHOT_MECHANISM_REVISION ?= a1
+SNAPSHOT_MECHANISMS := request_seen:status_snapshot:snapshot_request_seen_cleared snap_ack:status_snapshot:snapshot_ack_reset \
+  sync_snap_req:scheat_ilx:snapshot_sync_reset gate_open:status_snapshot:snapshot_gate_open
+SNAPSHOT_MECHANISM_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_MECHANISM_REVISION)),,-$(SNAPSHOT_MECHANISM_REVISION))/snapshot-proof-mechanisms
+snapshot_mechanism_origin = $(call snapshot_origin,$(SNAPSHOT_MECHANISM_REVISION))
+
+# $(1) case, $(2) RTL file, $(3) damage
+define snapshot_mechanism
+snapshot-proof-$(1): $(filter-out $(RTL_FILES) $(BENCH_FILES),$(call snapshot_sources,$(SNAPSHOT_MECHANISM_REVISION))) \
+  $(SNAPSHOT_PROOF_FILES) tests/cases/$(3).sed
+	rm -rf $(SNAPSHOT_MECHANISM_DIR)/$(1)-source
+	mkdir -p $(SNAPSHOT_MECHANISM_DIR)/$(1)-source
+	cp -r $(snapshot_mechanism_origin)/rtl $(SNAPSHOT_MECHANISM_DIR)/$(1)-source/
+	sed -i -f tests/cases/$(3).sed $(SNAPSHOT_MECHANISM_DIR)/$(1)-source/rtl/$(2).sv
+	@test "$$$$(diff $(snapshot_mechanism_origin)/rtl/$(2).sv $(SNAPSHOT_MECHANISM_DIR)/$(1)-source/rtl/$(2).sv | grep -c '^>')" = 1 \
+	  || { echo "snapshot-proof-$(1): FAIL, tests/cases/$(3).sed does not apply to $(2).sv of revision $(SNAPSHOT_MECHANISM_REVISION)"; exit 1; }
+	$$(call snapshot_proof,$(SNAPSHOT_MECHANISM_DIR)/$(1)-source,$(SNAPSHOT_MECHANISM_DIR)/$(1),prove)
+	@log=$(SNAPSHOT_MECHANISM_DIR)/$(1)/sby.log; \
+	if grep -q 'DONE (FAIL' $$$$log && grep -q 'failed assertion' $$$$log \
+	  && test -s $(SNAPSHOT_MECHANISM_DIR)/$(1)/snapshot_proof_prove/engine_0/trace.vcd; then \
+	  echo "snapshot-proof-$(1): PASS, the proof fails on revision $(SNAPSHOT_MECHANISM_REVISION) with $(3), with a counterexample"; \
+	else \
+	  echo "snapshot-proof-$(1): FAIL, no counterexample on revision $(SNAPSHOT_MECHANISM_REVISION) with $(3), see $$$$log"; exit 1; \
+	fi
+endef
+
+$(foreach case,$(SNAPSHOT_MECHANISMS),$(eval $(call snapshot_mechanism,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))))))
+
+SNAPSHOT_MECHANISM_TARGETS := $(foreach case,$(SNAPSHOT_MECHANISMS),snapshot-proof-$(firstword $(subst :, ,$(case))))
+
+# Run every damaged copy, each to its end, and count those that the proof let pass
+snapshot-proof-mechanisms:
+	@failed=0; \
+	for target in $(SNAPSHOT_MECHANISM_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then \
+	  echo "snapshot-proof-mechanisms: FAIL, $$failed of $(words $(SNAPSHOT_MECHANISM_TARGETS)) damaged copies of revision $(SNAPSHOT_MECHANISM_REVISION) without a counterexample"; exit 1; \
+	fi; \
+	echo "snapshot-proof-mechanisms: PASS, the proof fails on all $(words $(SNAPSHOT_MECHANISM_TARGETS)) damaged copies of revision $(SNAPSHOT_MECHANISM_REVISION)"
+
+# Prove the rules with the core clock free to start at any time after power-on
+# Without the clock rule a request_seen that powers up at 1 can follow a request that the ring raised before
+# the core clock ran, so the ring can copy a register that was never loaded. The target passes when the proof
+# fails with a counterexample, and a proof that passes or gives no answer fails it.
+SNAPSHOT_CLOCK_RULE_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_MECHANISM_REVISION)),,-$(SNAPSHOT_MECHANISM_REVISION))/snapshot-proof-no-clock-rule
+
+snapshot-proof-no-clock-rule: $(filter-out $(RTL_FILES) $(BENCH_FILES),$(call snapshot_sources,$(SNAPSHOT_MECHANISM_REVISION))) \
+  $(SNAPSHOT_PROOF_FILES) tests/cases/snapshot_clock_late.sed
+	$(call snapshot_proof,$(snapshot_mechanism_origin),$(SNAPSHOT_CLOCK_RULE_DIR),prove,tests/cases/snapshot_clock_late.sed)
+	@test "$$(diff tests/snapshot_rules.v $(SNAPSHOT_CLOCK_RULE_DIR)/snapshot_rules.v | grep -c '^>')" = 9 \
+	  || { echo "snapshot-proof-no-clock-rule: FAIL, tests/cases/snapshot_clock_late.sed does not apply to tests/snapshot_rules.v"; exit 1; }
+	@log=$(SNAPSHOT_CLOCK_RULE_DIR)/sby.log; \
+	if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion' $$log \
+	  && test -s $(SNAPSHOT_CLOCK_RULE_DIR)/snapshot_proof_prove/engine_0/trace.vcd; then \
+	  echo "snapshot-proof-no-clock-rule: PASS, without the clock rule the proof fails on revision $(SNAPSHOT_MECHANISM_REVISION), with a counterexample"; \
+	else \
+	  echo "snapshot-proof-no-clock-rule: FAIL, no counterexample without the clock rule on revision $(SNAPSHOT_MECHANISM_REVISION), see $$log"; exit 1; \
+	fi
+
+.PHONY: snapshot-proof-mechanisms snapshot-proof-no-clock-rule $(SNAPSHOT_MECHANISM_TARGETS)
 
 model:
 	$(MAKE) -C model
