@@ -380,6 +380,35 @@ macro-places-damaged:
 	    echo "macro-places-damaged: the moved macro was not reported"; exit 1; \
 	  fi
 
+# Check that no cell sits between the two flops of any synchronizer in a routed netlist
+# The second flop's D must be on the first flop's output, or behind the one inverting cell that the scan
+# flops' QN output needs, which in a synchronizer with a synchronous reset is a gate whose other input comes
+# from the domain's reset synchronizer. A buffer or delay cell there would eat the time in which a
+# metastable first flop settles.
+SYNC_NETLIST ?= $(BUILD)/a1/pnr/final.v
+SYNC_RTL ?= $(BUILD)/a1/src/rtl
+
+sync-pairs:
+	python3 tests/sync_pairs.py --rtl $(SYNC_RTL) $(SYNC_NETLIST)
+
+# Put a buffer between the flops of u_sync_snap_req in a copy of the netlist, where the check must fail
+SYNC_DAMAGED_DIR := $(BUILD)/tests/sync-pairs
+
+sync-pairs-damaged:
+	@mkdir -p $(SYNC_DAMAGED_DIR)
+	python3 tests/cases/sync_buffer_inserted.py $(SYNC_NETLIST) $(SYNC_DAMAGED_DIR)/buffered.v
+	@if python3 tests/sync_pairs.py --rtl $(SYNC_RTL) $(SYNC_DAMAGED_DIR)/buffered.v > $(SYNC_DAMAGED_DIR)/buffered.log 2>&1; then \
+	  cat $(SYNC_DAMAGED_DIR)/buffered.log; echo "sync-pairs-damaged: FAIL, the check passed a buffer between the flops"; exit 1; \
+	fi; \
+	grep "FAIL" $(SYNC_DAMAGED_DIR)/buffered.log; \
+	grep -q "FAIL u_sync_snap_req: D driven by sync_hold_buffer" $(SYNC_DAMAGED_DIR)/buffered.log \
+	  || { echo "sync-pairs-damaged: FAIL, the check stopped without naming the buffer"; exit 1; }; \
+	rm -f $(SYNC_DAMAGED_DIR)/buffered.v; \
+	echo "sync-pairs-damaged: failed as expected on the buffer between the flops of u_sync_snap_req"
+
+.PHONY: sync-pairs sync-pairs-damaged
+
+
 # List the metal and via layers whose shapes a metal-only revision changes against its start
 # Every layer in the list is a mask of the revision, with the count of nets whose shapes changed on it.
 # MASK_STAGE_NETS can name the nets that the stage took the wires off, and a changed net outside it fails.
