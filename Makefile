@@ -383,7 +383,7 @@ macro-places-damaged:
 # Check that no cell sits between the two flops of any synchronizer in a routed netlist
 # The second flop's D must be on the first flop's output, or behind the one inverting cell that the scan
 # flops' QN output needs, which in a synchronizer with a synchronous reset is a gate whose other input comes
-# from the domain's reset synchronizer. A buffer or delay cell there would eat the time in which a
+# from the domain's reset synchronizer. A buffer or delay cell there would shorten the time in which a
 # metastable first flop settles.
 SYNC_NETLIST ?= $(BUILD)/a1/pnr/final.v
 SYNC_RTL ?= $(BUILD)/a1/src/rtl
@@ -408,6 +408,33 @@ sync-pairs-damaged:
 
 .PHONY: sync-pairs sync-pairs-damaged
 
+# Read back a copy of A1's views whose slow view has its minimum periods changed, where the check must fail
+# Everything else agrees with the layout, so the minimum period alone must fail in both tools.
+PERIOD_VIEWS ?= $(BUILD)/views/a1
+PERIOD_DEF ?= $(BUILD)/a1/pnr/final.def
+PERIOD_DAMAGED := $(BUILD)/views/period-changed
+
+check-views-period:
+	@for file in $(PERIOD_DEF) $(addprefix $(PERIOD_VIEWS)/scheat_ilx,.lef _slow.lib _typical.lib _fast.lib); do \
+	  test -r $$file || { echo "check-views-period: FAIL, cannot read $$file"; exit 1; }; \
+	done
+	rm -rf $(PERIOD_DAMAGED)
+	mkdir -p $(PERIOD_DAMAGED)
+	cp -r $(PERIOD_VIEWS)/reports $(addprefix $(PERIOD_VIEWS)/scheat_ilx,.lef _slow.lib _typical.lib _fast.lib) $(PERIOD_DAMAGED)/
+	sed -i -f tests/cases/views_period_changed.sed $(PERIOD_DAMAGED)/scheat_ilx_slow.lib
+	@test "$$(diff $(PERIOD_VIEWS)/scheat_ilx_slow.lib $(PERIOD_DAMAGED)/scheat_ilx_slow.lib | grep -c '^>')" -gt 0 \
+	  || { echo "check-views-period: FAIL, the change does not apply to $(PERIOD_VIEWS)/scheat_ilx_slow.lib"; exit 1; }
+	@if $(MAKE) --no-print-directory check-views-run CHECK_VIEWS_DIR=$(PERIOD_DAMAGED) \
+	  CHECK_VIEWS_DEF=$(PERIOD_DEF) CHECK_VIEWS_LOGS=$(PERIOD_DAMAGED)/check; then \
+	  echo "check-views-period: FAIL, the read-back passed a slow view with its minimum period changed"; exit 1; \
+	fi
+	@for log in $(PERIOD_DAMAGED)/check/*.log; do \
+	  grep -q '^check_views: [0-9]* passed, 1 failed$$' $$log && grep -q '^check_views: FAIL  minimum periods of the slow view' $$log \
+	    || { echo "check-views-period: FAIL, $$log did not fail on the minimum period alone"; exit 1; }; \
+	done
+	@echo "check-views-period: failed as expected in both tools, on the slow view's minimum period alone"
+
+.PHONY: check-views-period
 
 # List the metal and via layers whose shapes a metal-only revision changes against its start
 # Every layer in the list is a mask of the revision, with the count of nets whose shapes changed on it.

@@ -221,6 +221,81 @@ foreach corner $corners {
   finding [expr {[llength $differ] == 0}] [string trim "pins of $library that differ from the abstract: [llength $differ] [lrange [lsort $differ] 0 9]"]
 }
 
+# Compare each view's minimum period on its clock pins with the layout's
+# The layout's figure comes from the session that wrote the view, so the two
+# must agree to the rounding of the report.
+set period_tolerance 0.5
+foreach corner $corners {
+  set view_periods [dict create]
+  set pin ""
+  set in_period 0
+  set stream [open $views_dir/${top}_$corner.lib]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin $name
+      set in_period 0
+    } elseif {[regexp {timing_type\s*:\s*minimum_period\s*;} $line]} {
+      set in_period 1
+    } elseif {[regexp {timing_type\s*:} $line]} {
+      set in_period 0
+    } elseif {$in_period && [regexp {values\s*\(\s*"([0-9.eE+-]+)"\s*\)} $line -> value]} {
+      if {![dict exists $view_periods $pin] || $value > [dict get $view_periods $pin]} {
+        dict set view_periods $pin $value
+      }
+    }
+  }
+  close $stream
+
+  set path $views_dir/reports/min_period_$corner.txt
+  if {![file readable $path]} {
+    finding 0 "cannot read $path: no such file"
+    continue
+  }
+  set layout_periods [dict create]
+  set unparsed {}
+  set stream [open $path]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {[llength $line] == 2 && [string is double -strict [lindex $line 1]]} {
+      dict set layout_periods [lindex $line 0] [lindex $line 1]
+    } else {
+      lappend unparsed $line
+    }
+  }
+  close $stream
+  if {[llength $unparsed] > 0} {
+    finding 0 "cannot read $path: [llength $unparsed] unparsed lines [lrange $unparsed 0 2]"
+    continue
+  }
+
+  set differ {}
+  set figures {}
+  foreach clock [lsort -unique [concat [dict keys $view_periods] [dict keys $layout_periods]]] {
+    if {![dict exists $view_periods $clock]} {
+      lappend differ "$clock has no minimum period in the view"
+    } elseif {![dict exists $layout_periods $clock]} {
+      lappend differ "$clock has no minimum period in the layout"
+    } else {
+      set view [dict get $view_periods $clock]
+      set flat [dict get $layout_periods $clock]
+      lappend figures [format "%s %.2f against %.2f" $clock $view $flat]
+      if {abs($view - $flat) > $period_tolerance} {
+        lappend differ [format "%s: view %.2f, layout %.2f ps" $clock $view $flat]
+      }
+    }
+  }
+  if {[llength $figures] == 0} {
+    lappend figures "no clock with a register path"
+  }
+  finding [expr {[llength $differ] == 0}] \
+    "minimum periods of the $corner view within $period_tolerance ps of the layout's: [join $figures {, }]"
+  foreach line $differ {
+    puts "check_views:       $line"
+  }
+}
+
 # Build a wrapper around the block from the slow view's pins
 set widths [dict create]
 set directions [dict create]

@@ -44,6 +44,23 @@ read_spef $spef_file
 write_timing_model -library_name scheat_ilx_$only_corner $views_dir/scheat_ilx_$only_corner.lib
 puts "views: wrote the $only_corner timing view"
 
+# Write the flat minimum period of each clock beside the view
+# The read-back check compares it with the view's minimum_period arcs, so it
+# is taken in the state in which the view was written.
+file mkdir $views_dir/reports
+set period_file $views_dir/reports/min_period_$only_corner.txt
+set period_out [open $period_file w]
+puts $period_out "# Flat minimum period of each clock at the $only_corner corner in ps, written by flow/views.tcl"
+foreach clock [all_clocks] {
+  with_output_to_variable period_text { report_clock_min_period -clocks [get_name $clock] }
+  if {![regexp {period_min = ([0-9.]+)} $period_text -> period]} {
+    error "no minimum period of [get_name $clock]: $period_text"
+  }
+  puts $period_out "[get_name $clock] $period"
+}
+close $period_out
+puts "views: wrote $period_file"
+
 # Return the late and early clock-to-output time of an output port
 proc port_arrivals {port} {
   set times {}
