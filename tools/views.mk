@@ -63,6 +63,7 @@ endef
 # Each corner has a session of its own, so that no view takes another corner's delays.
 define handoff_corner
 $(call handoff_dir,$(1))/scheat_ilx_$(2).lib $(call handoff_dir,$(1))/reports/port_arcs_$(2).txt \
+  $(call handoff_dir,$(1))/reports/min_period_$(2).txt \
   $(if $(filter typical,$(2)),$(call handoff_dir,$(1))/scheat_ilx.lef) &: $(STAMPS)/views_$(1).sha
 	@echo "views $(1): $(2) corner"
 	@mkdir -p $(call handoff_dir,$(1))/logs
@@ -121,7 +122,8 @@ $(call handoff_dir,$(1))/scheat_ilx_func.sdc $(call handoff_dir,$(1))/scheat_ilx
 views-$(1): $$(HANDOFF_$(1))
 
 check-views-$(1): $(addprefix $(call handoff_dir,$(1))/scheat_ilx,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/reports/port_arcs_$(corner).txt) $(call handoff_layout,$(1))/final.def
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/reports/port_arcs_$(corner).txt) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_dir,$(1))/reports/min_period_$(corner).txt) $(call handoff_layout,$(1))/final.def
 	$$(call check_views,$(call handoff_dir,$(1)),$(call handoff_layout,$(1))/final.def,$(call handoff_dir,$(1))/check)
 endef
 
