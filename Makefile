@@ -346,6 +346,9 @@ flag-proof-eco3: $(BUILD)/eco3/src/design.json
 flag-proof-b2: $(BUILD)/b2/src/design.json
 	$(call flag_proof,$(BUILD)/b2/src/rtl/port_aligner.sv,$(BUILD)/tests-b2/flag-proof,48)
 
+flag-proof-c0: rtl_c0/port_aligner.sv
+	$(call flag_proof,rtl_c0/port_aligner.sv,$(BUILD)/tests-c0/flag-proof,48)
+
 # Run the proof on an aligner in which the clear wins, where it must fail
 flag-proof-damaged: $(BUILD)/eco2/src/design.json
 	@mkdir -p $(BUILD)/tests-eco2/flag-damaged/rtl
@@ -494,7 +497,7 @@ mask-layers-stage-damaged:
 # whole design behaves alike. A proof that fails, times out or cannot be read fails the target.
 # A patched copy is proved with MUTANT_REVISION=eco1, eco2, eco3, a1 or b2, on its own buffer and controller.
 MUTANT_REVISION ?= A
-mutant_origin = $(if $(filter A,$(MUTANT_REVISION)),.,$(BUILD)/$(MUTANT_REVISION)/src)
+mutant_origin = $(call snapshot_origin,$(MUTANT_REVISION))
 MUTANT_PROOF_DIR := $(BUILD)/tests$(if $(filter A,$(MUTANT_REVISION)),,-$(MUTANT_REVISION))/mutant-proofs
 MUTANT_BUFFER := $(mutant_origin)/rtl/deskew_buffer.sv
 MUTANT_CONTROLLER := $(mutant_origin)/rtl/port_aligner.sv $(mutant_origin)/rtl/reconfig_ctrl.sv
@@ -516,7 +519,7 @@ sed -f tests/cases/mutant_107.sed $(1) | sed 's/^module deskew_buffer (/module d
   grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /mutant 107: /'
 endef
 
-mutant-proofs: $(if $(filter A,$(MUTANT_REVISION)),,$(BUILD)/$(MUTANT_REVISION)/src/design.json) $(MUTANT_PROOF_FILES)
+mutant-proofs: $(filter-out $(RTL_FILES) $(BENCH_FILES),$(call snapshot_sources,$(MUTANT_REVISION))) $(MUTANT_PROOF_FILES)
 	$(call mutant_read_flush_proof,$(MUTANT_BUFFER),$(MUTANT_CONTROLLER),$(MUTANT_PROOF_DIR)/107,prove)
 	@grep -q 'DONE (PASS' $(MUTANT_PROOF_DIR)/107/sby.log && grep -q 'successful proof by k-induction' $(MUTANT_PROOF_DIR)/107/sby.log \
 	  && echo "mutant 107: PASS, the mutated buffer matches the original in every cycle on revision $(MUTANT_REVISION)" \
@@ -688,7 +691,7 @@ snapshot_proof_verdict = grep -q 'DONE (PASS' $(1)/sby.log \
 
 .PHONY: snapshot-proof snapshot-proof-damaged
 
-snapshot-proof: $(if $(filter A,$(SNAPSHOT_REVISION)),,$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json) $(SNAPSHOT_PROOF_FILES)
+snapshot-proof: $(filter-out $(RTL_FILES) $(BENCH_FILES),$(call snapshot_sources,$(SNAPSHOT_REVISION))) $(SNAPSHOT_PROOF_FILES)
 	$(call snapshot_proof,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_PROOF_DIR)/prove,prove)
 	@$(call snapshot_proof_verdict,$(SNAPSHOT_PROOF_DIR)/prove,the hold and copy rules hold)
 	$(call snapshot_proof,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_PROOF_DIR)/cover,cover)
