@@ -122,41 +122,58 @@ $(foreach revision,eco1 eco2 eco3 a1 b2,$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
-# revision take its routed netlist, DEF, scan chains and RTL. make signoff judges A1 and B2, the revisions of
-# release 1.2. The released revisions keep their targets (signoff-A, signoff-eco1, signoff-eco2 for B0 with its
-# spares, signoff-eco3 for B1), and their verdict stays that of the release that judged them.
-SIGNOFF_REVISIONS := a1 b2
+# revision take its routed netlist, DEF, scan chains and RTL. make signoff judges C0, the revision of release
+# 1.3. A1 and B2 keep release 1.2's verdict and the released revisions that of release 1.1 (signoff-A,
+# signoff-eco1, signoff-eco2 for B0 with its spares, signoff-eco3 for B1), and each keeps its targets.
+SIGNOFF_REVISIONS := c0
+HANDED_REVISIONS := a1 b2
 RELEASED_REVISIONS := A eco1 eco2 eco3
 OWN_CHECKS := scan-sim xcheck targets
 revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
 revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),b0,$(1))/pnr)
-revision_start = $(if $(filter eco1 a1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
-revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
+revision_start = $(if $(filter eco1 a1 c0,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
+revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(if $(filter c0,$(1)),$(C0_RTL),$(call eco_rtl,$(1))))
+revision_rtl_dir = $(if $(filter A,$(1)),rtl,$(if $(filter c0,$(1)),rtl_c0,$(BUILD)/$(1)/src/rtl))
 revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
   $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) $(if $(filter b2,$(1)),flag-proof-b2) \
-  $(if $(filter $(FIX_REVISIONS),$(1)),snapshot-proof) snapshot-reset
+  $(if $(filter c0,$(1)),flag-proof-c0) \
+  $(if $(filter $(FIX_REVISIONS) c0,$(1)),snapshot-proof) snapshot-reset \
+  $(if $(filter c0,$(1)),snapshot-proof-mechanisms snapshot-proof-no-clock-rule sync-pairs $(C0_PROOFS))
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
   MACRO_START=$(call revision_start,$(1))/final.def MACRO_FINAL=$(call revision_layout,$(1))/final.def \
   $(if $(filter eco2 b2,$(1)),FLAG_ALIGNER=$(BUILD)/$(1)/src/rtl/port_aligner.sv FLAG_PROOF_DIR=$(BUILD)/tests-$(1)/flag-proof) \
-  SNAPSHOT_REVISION=$(1) MUTANT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
+  SYNC_NETLIST=$(call revision_layout,$(1))/final.v SYNC_RTL=$(call revision_rtl_dir,$(1)) \
+  SNAPSHOT_REVISION=$(1) SNAPSHOT_MECHANISM_REVISION=$(1) MUTANT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
+
+# Proofs of C0's function against B2's patched sources
+C0_PROOFS := c0-equivalence c0-miter c0-lockstep
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
 
-.PHONY: start-databases start-databases-damaged $(addprefix signoff-,$(SIGNOFF_REVISIONS) $(RELEASED_REVISIONS))
+# Write a file only when make does more than print its commands
+# A recipe line that calls make runs under make -n as well, so it writes its counts through this.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+unless_dry_run = $(if $(dry_run),true,$(1))
 
-# Start databases of release 1.2
-# A1 is built on revision A's routed database and B2 on B0's, which ECO 1 and ECO 2 lead to. Each routed DEF
-# must be the one that release 1.1 built, so its hash is checked against that release's record.
+.PHONY: start-databases start-databases-damaged fix-databases fix-databases-damaged \
+  $(addprefix signoff-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
+
+# Start databases of release 1.2 and the revisions of release 1.2
+# Revision A, ECO 1, ECO 2 and B0 must be the routed DEFs that release 1.1 built, and A1 and B2 those of
+# release 1.2, so each hash is checked against its release's record.
 RELEASE_HASHES := signoff/release_1_1.sha256
 START_DEFS := $(PNR_DIR)/final.def $(BUILD)/eco1/pnr/final.def $(BUILD)/eco2/pnr/final.def $(BUILD)/b0/pnr/final.def
+FIX_HASHES := signoff/release_1_2.sha256
+FIX_DEFS := $(BUILD)/a1/pnr/final.def $(BUILD)/b2/pnr/final.def
 
 # Compare each DEF with its line in a hash file
 # A DEF that is missing, or that has no line in the file, fails like one whose hash differs.
+# $(1) hash file, $(2) DEFs, $(3) check in messages, $(4) release
 define check_release_hashes
-@echo "start-databases: $(words $(2)) routed DEFs against $(1)"
+@echo "$(3): $(words $(2)) routed DEFs against $(1)"
 @failed=0; \
 for def in $(2); do \
   line=$$(grep -E "^[0-9a-f]{64}  $$def$$" $(1)); \
@@ -167,44 +184,76 @@ for def in $(2); do \
   fi; \
 done; \
 if [ $$failed -eq 0 ]; then \
-  echo "start-databases: PASS, every DEF is the one of release 1.1"; \
+  echo "$(3): PASS, every DEF is the one of release $(4)"; \
 else \
-  echo "start-databases: FAIL, $$failed of $(words $(2)) DEFs missing or changed"; exit 1; \
+  echo "$(3): FAIL, $$failed of $(words $(2)) DEFs missing or changed"; exit 1; \
 fi
 endef
 
 start-databases: $(START_DEFS)
-	$(call check_release_hashes,$(RELEASE_HASHES),$(START_DEFS))
+	$(call check_release_hashes,$(RELEASE_HASHES),$(START_DEFS),start-databases,1.1)
+
+fix-databases: $(FIX_DEFS)
+	$(call check_release_hashes,$(FIX_HASHES),$(FIX_DEFS),fix-databases,1.2)
 
 # Build the start databases with the thread count of release 1.1
 # Release 1.1 routed with 8 threads, and only the same count is known to give the same DEF bit for bit.
+# Release 1.2 built A1 and B2 with 8 threads as well.
 START_THREADS := 8
 
 # Check the start databases against hashes in which ECO 1's is damaged, where the check must fail
 start-databases-damaged: $(START_DEFS)
-	$(call check_release_hashes,tests/cases/release_1_1_eco1_changed.sha256,$(START_DEFS))
+	$(call check_release_hashes,tests/cases/release_1_1_eco1_changed.sha256,$(START_DEFS),start-databases,1.1)
+
+# Check a copy of A1's routed DEF with one line changed against A1's hash, where the check must fail
+FIX_DAMAGED_DIR := $(BUILD)/tests/fix-databases
+
+fix-databases-damaged:
+	@test -r $(BUILD)/a1/pnr/final.def || { echo "fix-databases-damaged: FAIL, cannot read $(BUILD)/a1/pnr/final.def"; exit 1; }
+	@mkdir -p $(FIX_DAMAGED_DIR)
+	sed -f tests/cases/def_changed.sed $(BUILD)/a1/pnr/final.def > $(FIX_DAMAGED_DIR)/final.def
+	@test "$$(cmp -l $(BUILD)/a1/pnr/final.def $(FIX_DAMAGED_DIR)/final.def 2>/dev/null | wc -l)" -gt 0 \
+	  || { echo "fix-databases-damaged: FAIL, the change does not apply to A1's DEF"; exit 1; }
+	sed 's#  $(BUILD)/a1/pnr/final.def$$#  $(FIX_DAMAGED_DIR)/final.def#' $(FIX_HASHES) > $(FIX_DAMAGED_DIR)/release_1_2.sha256
+	@if $(MAKE) --no-print-directory fix-databases-run FIX_RUN_HASHES=$(FIX_DAMAGED_DIR)/release_1_2.sha256 \
+	  FIX_RUN_DEFS="$(FIX_DAMAGED_DIR)/final.def $(BUILD)/b2/pnr/final.def"; then \
+	  echo "fix-databases-damaged: FAIL, the check passed A1's DEF with a line changed"; exit 1; \
+	fi
+	@rm -f $(FIX_DAMAGED_DIR)/final.def
+	@echo "fix-databases-damaged: failed as expected on A1's DEF with a line changed"
+
+fix-databases-run:
+	$(call check_release_hashes,$(FIX_RUN_HASHES),$(FIX_RUN_DEFS),fix-databases,1.2)
+
+.PHONY: fix-databases-run
 
 # Release run
-# The start databases are built and checked first, so that nothing is built on a start database before its
-# check has passed. A1 and B2 are then built with their views side by side, each in a make call of its own,
-# and a revision that fails to build leaves the other to be built and judged. Its sign-off and own checks are
-# not run, because each of them would start the failed stage again, and they count as failed. The whole
-# sign-off runs of A1 and B2 then run one after the other, because two that start together run out of memory
-# when both build their simulations, and the own checks of A1 and then B2 run beside them. Every check runs
-# even when one before it fails, and each line counts its failures into a file.
+# The databases of releases 1.1 and 1.2 are built and checked first, on the thread count that built them. C0
+# and its views are then built, and a failure there leaves its sign-off and own checks unrun and counted as
+# failed, because each would start the failed stage again. C0's whole sign-off runs beside its own checks.
+# Every check runs even when one before it fails, and each counts its failures into a file that the last
+# line adds up.
 UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
 RELEASE_BUILD_JOBS ?= 2
+RELEASE_HASH_CHECKS := start-databases fix-databases
 
 signoff:
-	@echo "release run: start databases with $(START_THREADS) threads"
-	@$(MAKE) --no-print-directory start-databases THREADS=$(START_THREADS)
+	@echo "release run: databases of releases 1.1 and 1.2 with $(START_THREADS) threads"
 	@rm -f $(UNBUILT_FILE) $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS))) \
-	  $(BUILD)/signoff-runs.failed $(BUILD)/own-checks.failed
+	  $(addprefix $(BUILD)/own-,$(addsuffix .failed,$(SIGNOFF_REVISIONS))) $(BUILD)/databases.failed
 	@touch $(UNBUILT_FILE)
+	@failed=0; \
+	for check in $(RELEASE_HASH_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check THREADS=$(START_THREADS) || { echo "release run: $$check FAILED"; failed=$$((failed + 1)); }; \
+	done; \
+	$(call unless_dry_run,echo $$failed > $(BUILD)/databases.failed)
 	@$(MAKE) --no-print-directory -j$(RELEASE_BUILD_JOBS) $(addprefix release-build-,$(SIGNOFF_REVISIONS))
 	@echo "release run: sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS)) and own checks of $(SIGNOFF_REVISIONS)"
-	@$(MAKE) --no-print-directory -j2 release-signoff-runs release-own-checks UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE))"
+	@$(MAKE) --no-print-directory -j2 release-signoff-runs release-own-checks UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE) 2>/dev/null)"
 	@failed=0; \
+	count=$$(cat $(BUILD)/databases.failed 2>/dev/null || echo missing); \
+	echo "databases of releases 1.1 and 1.2: $$count failed"; \
+	case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  for part in signoff own; do \
 	    count=$$(cat $(BUILD)/$$part-$$revision.failed 2>/dev/null || echo missing); \
@@ -220,7 +269,7 @@ define release_build
 release-build-$(1):
 	@echo "release run: $(1) and its views"
 	@$(MAKE) --no-print-directory $(1) views-$(1) \
-	  || { echo "release run: $(1) did not build"; printf "%s " $(1) >> $(UNBUILT_FILE); }
+	  || { echo "release run: $(1) did not build"; $(call unless_dry_run,printf "%s " $(1) >> $(UNBUILT_FILE)); }
 endef
 
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call release_build,$(revision))))
@@ -236,7 +285,8 @@ release-own-checks:
 	done
 
 .PHONY: release-signoff-runs release-own-checks $(addprefix release-build-,$(SIGNOFF_REVISIONS)) \
-  $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) $(addprefix own-checks-,$(SIGNOFF_REVISIONS))
+  $(addprefix signoff-run-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS)) \
+  $(addprefix own-checks-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
 
 UNBUILT_REVISIONS ?=
 
@@ -251,7 +301,7 @@ signoff-$(1): signoff-run-$(1) own-checks-$(1)
 
 signoff-run-$(1):
 	@failed=0; \
-	echo "sign-off of revision $(1) on $(call revision_layout,$(1))$(if $(filter-out A,$(1)), from $(call revision_start,$(1)))"; \
+	echo "sign-off of revision $(1) on $(call revision_layout,$(1))$(if $(filter-out A c0,$(1)), from $(call revision_start,$(1)))"; \
 	signoff run $(call revision_config,$(1)) $(SIGNOFF_FLAGS) || failed=1; \
 	echo "revision $(1), sign-off: $$$$failed failed"; \
 	echo $$$$failed > $(BUILD)/signoff-$(1).failed
@@ -262,11 +312,28 @@ own-checks-$(1):
 	  echo "own check $(check) on the routed $(1)"; \
 	  $(MAKE) --no-print-directory $(check) $(call own_check_variables,$(1)) \
 	    || { echo "own check $(check) on $(1): FAILED"; failed=$$$$((failed + 1)); };) \
-	echo "revision $(1), own checks: $$$$failed failed"; \
-	echo $$$$failed > $(BUILD)/own-$(1).failed
+	echo "revision $(1), own checks: $$$$failed of $(words $(call revision_checks,$(1))) failed"; \
+	$$(call unless_dry_run,echo $$$$failed > $(BUILD)/own-$(1).failed)
 endif
 endef
 
+
+# Sources of revision C0 for the own tests
+# C0 takes its RTL from rtl_c0 and its bench from the copy that make builds from the locked bench. The own tests
+# take a revision's RTL and bench from one folder, so both are copied there. C0_BENCH_DIR can name B2's bench
+# copy, which must be the same.
+C0_RTL := $(patsubst rtl/%,rtl_c0/%,$(RTL_FILES))
+C0_BENCH_DIR ?= $(BUILD)/c0/src/tb
+C0_SOURCE := $(BUILD)/tests-c0/source
+
+c0-test-sources: $(C0_RTL) $(if $(filter $(BUILD)/c0/src/tb,$(C0_BENCH_DIR)),$(BUILD)/c0/src/design.json,$(C0_BENCH_DIR)/scheat_ilx_tb.sv)
+	@echo "sources: C0's RTL from rtl_c0 and its bench from $(C0_BENCH_DIR)"
+	rm -rf $(C0_SOURCE)
+	mkdir -p $(C0_SOURCE)/rtl
+	cp $(C0_RTL) $(C0_SOURCE)/rtl/
+	cp -r $(C0_BENCH_DIR) $(C0_SOURCE)/tb
+
+.PHONY: c0-test-sources
 
 # Own tests of the layout and the netlists
 # Each runs on what the variables name, so a final netlist can be given on the command line.
@@ -1072,4 +1139,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Sign-off targets of each revision, made once every name that their own checks use is set
-$(foreach revision,$(SIGNOFF_REVISIONS) $(RELEASED_REVISIONS),$(eval $(call signoff_revision,$(revision))))
+$(foreach revision,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS),$(eval $(call signoff_revision,$(revision))))
