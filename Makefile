@@ -15,9 +15,9 @@ BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 # Leave XBAR_STAGES empty to build the RTL's own default
 XBAR_STAGES ?=
 
-# Create build as a plain folder where it is missing
+# Create build as a plain folder where it is missing, unless make only prints its commands
 # A checkout can hold build as a link to a cache whose target is gone, so that target is made first.
-$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
+$(if $(findstring n,$(firstword -$(MAKEFLAGS))),,$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD)))
 
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
