@@ -694,6 +694,35 @@ snapshot-reset-damaged: $(BUILD)/a1/src/design.json $(SNAPSHOT_CASES) $(SNAPSHOT
 	  echo "snapshot-reset-damaged: failed as expected on A1 with request_seen reset to 0"; \
 	fi
 
+# Sweep damaged copies of A1, where the load watch or the CORE_STATE reads must fail
+# With the register's gate open in reset the core loads in its reset, and a CORE_STATE bit 0 taken from the
+# pin alone misses the resets that only the synchronized reset shows. Each target passes only when the sweep
+# fails and the part of the check named last in its entry reports the fault.
+SNAPSHOT_SWEEP_DAMAGES := gate-open:status_snapshot:snapshot_gate_open:watch state-pin-only:scheat_ilx:snapshot_state_pin_only:state
+SNAPSHOT_WATCH_CASES := tests/cases/snapshot_watch_cases.txt
+
+# $(1) case, $(2) RTL file, $(3) damage, $(4) part of the check that must report it
+define snapshot_sweep_damaged
+snapshot-reset-$(1): $(BUILD)/a1/src/design.json $(SNAPSHOT_WATCH_CASES) $(SNAPSHOT_BENCH_FILES) tests/cases/$(3).sed
+	rm -rf $(BUILD)/tests-a1/snapshot-reset-$(1)
+	mkdir -p $(BUILD)/tests-a1/snapshot-reset-$(1)/source
+	cp -r $(BUILD)/a1/src/rtl $(BUILD)/a1/src/tb $(BUILD)/tests-a1/snapshot-reset-$(1)/source/
+	sed -i -f tests/cases/$(3).sed $(BUILD)/tests-a1/snapshot-reset-$(1)/source/rtl/$(2).sv
+	@test "$$$$(diff $(BUILD)/a1/src/rtl/$(2).sv $(BUILD)/tests-a1/snapshot-reset-$(1)/source/rtl/$(2).sv | grep -c '^>')" = 1 \
+	  || { echo "snapshot-reset-$(1): FAIL, tests/cases/$(3).sed does not apply to A1's $(2).sv"; exit 1; }
+	@if $$(MAKE) --no-print-directory snapshot-sweep-run SWEEP_SOURCE=$(BUILD)/tests-a1/snapshot-reset-$(1)/source \
+	  SWEEP_DIR=$(BUILD)/tests-a1/snapshot-reset-$(1)/runs SWEEP_CASES=$(SNAPSHOT_WATCH_CASES) SWEEP_NAME="A1 with $(3)" SWEEP_WATCH=watch; then \
+	  echo "snapshot-reset-$(1): FAIL, the sweep passed on A1 with $(3)"; exit 1; \
+	fi
+	@runs=$$$$(grep -l "ERROR.*snapshot $(4):" $(BUILD)/tests-a1/snapshot-reset-$(1)/runs/*.log | wc -l); \
+	test $$$$runs -gt 0 || { echo "snapshot-reset-$(1): FAIL, the sweep failed on A1 with $(3), but not in its $(4) part"; exit 1; }; \
+	echo "snapshot-reset-$(1): failed as expected on A1 with $(3), $$$$runs runs through the $(4) part"
+endef
+
+$(foreach case,$(SNAPSHOT_SWEEP_DAMAGES),$(eval $(call snapshot_sweep_damaged,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))),$(word 4,$(subst :, ,$(case))))))
+
+.PHONY: $(foreach case,$(SNAPSHOT_SWEEP_DAMAGES),snapshot-reset-$(firstword $(subst :, ,$(case))))
+
 snapshot-sweep-run:
 	$(call snapshot_sweep,$(SWEEP_SOURCE),$(SWEEP_DIR),$(SWEEP_CASES),$(SWEEP_NAME),$(or $(SWEEP_CHECK),snapshot-reset),$(SWEEP_PLUSARGS),$(SWEEP_WATCH))
 
