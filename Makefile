@@ -614,7 +614,8 @@ mutant-proofs-damaged: $(MUTANT_PROOF_FILES) tests/cases/mutant_proof_timeout_an
 # power-on in both orders. A run reads LANE2_ERRORS in every frame slot around its resets and fails on any
 # answer that the interface does not allow there. Status 0 and data 0 before the ring sees a core reset,
 # the fault of revision A, is counted apart. Each case runs a second time with CORE_STATE read in every
-# frame slot instead, and every run watches the snapshot register's loads.
+# frame slot instead. Every run watches the snapshot register's loads and judges the status of each read by
+# what the ring edge before it sampled of the core's reset.
 SNAPSHOT_REVISION ?= A
 SNAPSHOT_CASES ?= tests/cases/snapshot_reset_cases.txt
 SNAPSHOT_BENCH_FILES := tests/snapshot_cases.py tests/snapshot_sweep.svh tests/cases/snapshot_reset_sweep.sed \

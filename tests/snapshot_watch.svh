@@ -230,6 +230,34 @@
     end
   endfunction
 
+  // Status of every RO (core) read against the ring's view of the core reset
+  // A reply is on ring_tx from the ring edge after the one that sampled its request, so the request of the
+  // reply seen before ring edge n was sampled at edge n - 2. Status 1 must come exactly where CORE_STATE bit 0
+  // reads 1.
+  int state_ring_edges = 0;
+
+  always @(posedge ring_clk) begin
+    logic [14:0] address;
+    int          sampled_edge;
+    int          expected;
+    state_ring_edges++;
+    address = ring_tx_frame[46:32];
+    if (ring_tx_valid === 1'b1 && ring_tx_frame[55:53] === 3'b101 && ring_tx_frame[48:47] !== STATUS_BAD_ADDRESS
+        && (address inside {[15'h040:15'h04B], [15'h050:15'h05B], 15'h013, 15'h017, 15'h01B, 15'h01F})) begin
+      sampled_edge = state_ring_edges - 2;
+      expected = 2;
+      if (sampled_edge == ring_rise_cycle + 3) begin
+        expected = 0;
+      end else if (ring_edge_time.exists(sampled_edge - 1)) begin
+        expected = sampled_in_reset(ring_edge_time[sampled_edge - 1]);
+      end
+      if (expected != 2 && (ring_tx_frame[48:47] === STATUS_CORE_RESET) != (expected == 1)) begin
+        fail($sformatf("snapshot state: read of %03h sampled at %0.3f ns answered status %0d, the ring edge before sampled the core %s",
+                       address, ring_edge_time[sampled_edge], ring_tx_frame[48:47], expected ? "in reset" : "running"));
+      end
+    end
+  end
+
   // One reset of the sweep with a CORE_STATE read in every frame slot
   // The resets are placed as in sweep_reset.
   task automatic sweep_state();
