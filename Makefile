@@ -161,7 +161,7 @@ unless_dry_run = $(if $(dry_run),true,$(1))
 .PHONY: start-databases start-databases-damaged fix-databases fix-databases-damaged \
   $(addprefix signoff-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
 
-# Start databases of release 1.2 and the revisions of release 1.2
+# Routed databases of releases 1.1 and 1.2
 # Revision A, ECO 1, ECO 2 and B0 must be the routed DEFs that release 1.1 built, and A1 and B2 those of
 # release 1.2, so each hash is checked against its release's record.
 RELEASE_HASHES := signoff/release_1_1.sha256
@@ -663,7 +663,7 @@ done < $(2)/runs.txt; \
 figure="$$failed of $$runs runs failed, $$cleared of them with status 0 and data 0 before the ring saw the reset, in $$(( $$(date +%s) - start )) s"; \
 if [ $$aside -ne 0 ]; then figure="$$figure, and $$aside runs set such an answer aside"; fi; \
 if [ -n "$(7)" ]; then \
-  figure="$$figure, $$watched with a load that the rule forbids, $$states with a CORE_STATE answer that the interface does not allow"; \
+  figure="$$figure, $$watched with a load that the rule forbids, $$states with an answer against the ring's view of the core reset"; \
 fi; \
 if [ $$failed -eq 0 ]; then \
   echo "$(5): PASS on $(4), $$figure"; \
