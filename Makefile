@@ -335,6 +335,10 @@ c0-test-sources: $(C0_RTL) $(if $(filter $(BUILD)/c0/src/tb,$(C0_BENCH_DIR)),$(B
 
 .PHONY: c0-test-sources
 
+# Folder of a revision's rtl and tb for the own tests, and what makes it
+snapshot_origin = $(if $(filter A,$(1)),.,$(if $(filter c0,$(1)),$(C0_SOURCE),$(BUILD)/$(1)/src))
+snapshot_sources = $(if $(filter A,$(1)),$(RTL_FILES) $(BENCH_FILES),$(if $(filter c0,$(1)),c0-test-sources,$(BUILD)/$(1)/src/design.json))
+
 # Own tests of the layout and the netlists
 # Each runs on what the variables name, so a final netlist can be given on the command line.
 TEST_DIR ?= $(BUILD)/tests
@@ -620,8 +624,6 @@ SNAPSHOT_REVISION ?= A
 SNAPSHOT_CASES ?= tests/cases/snapshot_reset_cases.txt
 SNAPSHOT_BENCH_FILES := tests/snapshot_cases.py tests/snapshot_sweep.svh tests/cases/snapshot_reset_sweep.sed \
   tests/snapshot_watch.svh tests/cases/snapshot_watch.sed
-snapshot_origin = $(if $(filter A,$(1)),.,$(if $(filter c0,$(1)),$(C0_SOURCE),$(BUILD)/$(1)/src))
-snapshot_sources = $(if $(filter A,$(1)),$(RTL_FILES) $(BENCH_FILES),$(if $(filter c0,$(1)),c0-test-sources,$(BUILD)/$(1)/src/design.json))
 SNAPSHOT_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_REVISION)),,-$(SNAPSHOT_REVISION))/snapshot-reset
 
 # $(1) source folder, $(2) run folder, $(3) case list, $(4) revision in messages, $(5) check in messages,
