@@ -15,9 +15,9 @@ BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 # Leave XBAR_STAGES empty to build the RTL's own default
 XBAR_STAGES ?=
 
-# Create build as a plain folder where it is missing
+# Create build as a plain folder where it is missing, unless make only prints its commands
 # A checkout can hold build as a link to a cache whose target is gone, so that target is made first.
-$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD))
+$(if $(findstring n,$(firstword -$(MAKEFLAGS))),,$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD)))
 
 .PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
@@ -122,41 +122,58 @@ $(foreach revision,eco1 eco2 eco3 a1 b2,$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
-# revision take its routed netlist, DEF, scan chains and RTL. make signoff judges A1 and B2, the revisions of
-# release 1.2. The released revisions keep their targets (signoff-A, signoff-eco1, signoff-eco2 for B0 with its
-# spares, signoff-eco3 for B1), and their verdict stays that of the release that judged them.
-SIGNOFF_REVISIONS := a1 b2
+# revision take its routed netlist, DEF, scan chains and RTL. make signoff judges C0, the revision of release
+# 1.3. A1 and B2 keep release 1.2's verdict and the released revisions that of release 1.1 (signoff-A,
+# signoff-eco1, signoff-eco2 for B0 with its spares, signoff-eco3 for B1), and each keeps its targets.
+SIGNOFF_REVISIONS := c0
+HANDED_REVISIONS := a1 b2
 RELEASED_REVISIONS := A eco1 eco2 eco3
 OWN_CHECKS := scan-sim xcheck targets
 revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
 revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),b0,$(1))/pnr)
-revision_start = $(if $(filter eco1 a1,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
-revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(call eco_rtl,$(1)))
+revision_start = $(if $(filter eco1 a1 c0,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
+revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(if $(filter c0,$(1)),$(C0_RTL),$(call eco_rtl,$(1))))
+revision_rtl_dir = $(if $(filter A,$(1)),rtl,$(if $(filter c0,$(1)),rtl_c0,$(BUILD)/$(1)/src/rtl))
 revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
   $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) $(if $(filter b2,$(1)),flag-proof-b2) \
-  $(if $(filter $(FIX_REVISIONS),$(1)),snapshot-proof) snapshot-reset
+  $(if $(filter c0,$(1)),flag-proof-c0) \
+  $(if $(filter $(FIX_REVISIONS) c0,$(1)),snapshot-proof) snapshot-reset \
+  $(if $(filter c0,$(1)),snapshot-proof-mechanisms snapshot-proof-no-clock-rule sync-pairs $(C0_PROOFS))
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
   MACRO_START=$(call revision_start,$(1))/final.def MACRO_FINAL=$(call revision_layout,$(1))/final.def \
   $(if $(filter eco2 b2,$(1)),FLAG_ALIGNER=$(BUILD)/$(1)/src/rtl/port_aligner.sv FLAG_PROOF_DIR=$(BUILD)/tests-$(1)/flag-proof) \
-  SNAPSHOT_REVISION=$(1) MUTANT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
+  SYNC_NETLIST=$(call revision_layout,$(1))/final.v SYNC_RTL=$(call revision_rtl_dir,$(1)) \
+  SNAPSHOT_REVISION=$(1) SNAPSHOT_MECHANISM_REVISION=$(1) MUTANT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
+
+# Proofs of C0's function against B2's patched sources
+C0_PROOFS := c0-equivalence c0-miter c0-lockstep
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
 
-.PHONY: start-databases start-databases-damaged $(addprefix signoff-,$(SIGNOFF_REVISIONS) $(RELEASED_REVISIONS))
+# Write a file only when make does more than print its commands
+# A recipe line that calls make runs under make -n as well, so it writes its counts through this.
+dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
+unless_dry_run = $(if $(dry_run),true,$(1))
 
-# Start databases of release 1.2
-# A1 is built on revision A's routed database and B2 on B0's, which ECO 1 and ECO 2 lead to. Each routed DEF
-# must be the one that release 1.1 built, so its hash is checked against that release's record.
+.PHONY: start-databases start-databases-damaged fix-databases fix-databases-damaged \
+  $(addprefix signoff-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
+
+# Routed databases of releases 1.1 and 1.2
+# Revision A, ECO 1, ECO 2 and B0 must be the routed DEFs that release 1.1 built, and A1 and B2 those of
+# release 1.2, so each hash is checked against its release's record.
 RELEASE_HASHES := signoff/release_1_1.sha256
 START_DEFS := $(PNR_DIR)/final.def $(BUILD)/eco1/pnr/final.def $(BUILD)/eco2/pnr/final.def $(BUILD)/b0/pnr/final.def
+FIX_HASHES := signoff/release_1_2.sha256
+FIX_DEFS := $(BUILD)/a1/pnr/final.def $(BUILD)/b2/pnr/final.def
 
 # Compare each DEF with its line in a hash file
 # A DEF that is missing, or that has no line in the file, fails like one whose hash differs.
+# $(1) hash file, $(2) DEFs, $(3) check in messages, $(4) release
 define check_release_hashes
-@echo "start-databases: $(words $(2)) routed DEFs against $(1)"
+@echo "$(3): $(words $(2)) routed DEFs against $(1)"
 @failed=0; \
 for def in $(2); do \
   line=$$(grep -E "^[0-9a-f]{64}  $$def$$" $(1)); \
@@ -167,44 +184,76 @@ for def in $(2); do \
   fi; \
 done; \
 if [ $$failed -eq 0 ]; then \
-  echo "start-databases: PASS, every DEF is the one of release 1.1"; \
+  echo "$(3): PASS, every DEF is the one of release $(4)"; \
 else \
-  echo "start-databases: FAIL, $$failed of $(words $(2)) DEFs missing or changed"; exit 1; \
+  echo "$(3): FAIL, $$failed of $(words $(2)) DEFs missing or changed"; exit 1; \
 fi
 endef
 
 start-databases: $(START_DEFS)
-	$(call check_release_hashes,$(RELEASE_HASHES),$(START_DEFS))
+	$(call check_release_hashes,$(RELEASE_HASHES),$(START_DEFS),start-databases,1.1)
+
+fix-databases: $(FIX_DEFS)
+	$(call check_release_hashes,$(FIX_HASHES),$(FIX_DEFS),fix-databases,1.2)
 
 # Build the start databases with the thread count of release 1.1
 # Release 1.1 routed with 8 threads, and only the same count is known to give the same DEF bit for bit.
+# Release 1.2 built A1 and B2 with 8 threads as well.
 START_THREADS := 8
 
 # Check the start databases against hashes in which ECO 1's is damaged, where the check must fail
 start-databases-damaged: $(START_DEFS)
-	$(call check_release_hashes,tests/cases/release_1_1_eco1_changed.sha256,$(START_DEFS))
+	$(call check_release_hashes,tests/cases/release_1_1_eco1_changed.sha256,$(START_DEFS),start-databases,1.1)
+
+# Check a copy of A1's routed DEF with one line changed against A1's hash, where the check must fail
+FIX_DAMAGED_DIR := $(BUILD)/tests/fix-databases
+
+fix-databases-damaged:
+	@test -r $(BUILD)/a1/pnr/final.def || { echo "fix-databases-damaged: FAIL, cannot read $(BUILD)/a1/pnr/final.def"; exit 1; }
+	@mkdir -p $(FIX_DAMAGED_DIR)
+	sed -f tests/cases/def_changed.sed $(BUILD)/a1/pnr/final.def > $(FIX_DAMAGED_DIR)/final.def
+	@test "$$(cmp -l $(BUILD)/a1/pnr/final.def $(FIX_DAMAGED_DIR)/final.def 2>/dev/null | wc -l)" -gt 0 \
+	  || { echo "fix-databases-damaged: FAIL, the change does not apply to A1's DEF"; exit 1; }
+	sed 's#  $(BUILD)/a1/pnr/final.def$$#  $(FIX_DAMAGED_DIR)/final.def#' $(FIX_HASHES) > $(FIX_DAMAGED_DIR)/release_1_2.sha256
+	@if $(MAKE) --no-print-directory fix-databases-run FIX_RUN_HASHES=$(FIX_DAMAGED_DIR)/release_1_2.sha256 \
+	  FIX_RUN_DEFS="$(FIX_DAMAGED_DIR)/final.def $(BUILD)/b2/pnr/final.def"; then \
+	  echo "fix-databases-damaged: FAIL, the check passed A1's DEF with a line changed"; exit 1; \
+	fi
+	@rm -f $(FIX_DAMAGED_DIR)/final.def
+	@echo "fix-databases-damaged: failed as expected on A1's DEF with a line changed"
+
+fix-databases-run:
+	$(call check_release_hashes,$(FIX_RUN_HASHES),$(FIX_RUN_DEFS),fix-databases,1.2)
+
+.PHONY: fix-databases-run
 
 # Release run
-# The start databases are built and checked first, so that nothing is built on a start database before its
-# check has passed. A1 and B2 are then built with their views side by side, each in a make call of its own,
-# and a revision that fails to build leaves the other to be built and judged. Its sign-off and own checks are
-# not run, because each of them would start the failed stage again, and they count as failed. The whole
-# sign-off runs of A1 and B2 then run one after the other, because two that start together run out of memory
-# when both build their simulations, and the own checks of A1 and then B2 run beside them. Every check runs
-# even when one before it fails, and each line counts its failures into a file.
+# The databases of releases 1.1 and 1.2 are built and checked first, on the thread count that built them. C0
+# and its views are then built, and a failure there leaves its sign-off and own checks unrun and counted as
+# failed, because each would start the failed stage again. C0's whole sign-off runs beside its own checks.
+# Every check runs even when one before it fails, and each counts its failures into a file that the last
+# line adds up.
 UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
 RELEASE_BUILD_JOBS ?= 2
+RELEASE_HASH_CHECKS := start-databases fix-databases
 
 signoff:
-	@echo "release run: start databases with $(START_THREADS) threads"
-	@$(MAKE) --no-print-directory start-databases THREADS=$(START_THREADS)
+	@echo "release run: databases of releases 1.1 and 1.2 with $(START_THREADS) threads"
 	@rm -f $(UNBUILT_FILE) $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS))) \
-	  $(BUILD)/signoff-runs.failed $(BUILD)/own-checks.failed
+	  $(addprefix $(BUILD)/own-,$(addsuffix .failed,$(SIGNOFF_REVISIONS))) $(BUILD)/databases.failed
 	@touch $(UNBUILT_FILE)
+	@failed=0; \
+	for check in $(RELEASE_HASH_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check THREADS=$(START_THREADS) || { echo "release run: $$check FAILED"; failed=$$((failed + 1)); }; \
+	done; \
+	$(call unless_dry_run,echo $$failed > $(BUILD)/databases.failed)
 	@$(MAKE) --no-print-directory -j$(RELEASE_BUILD_JOBS) $(addprefix release-build-,$(SIGNOFF_REVISIONS))
 	@echo "release run: sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS)) and own checks of $(SIGNOFF_REVISIONS)"
-	@$(MAKE) --no-print-directory -j2 release-signoff-runs release-own-checks UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE))"
+	@$(MAKE) --no-print-directory -j2 release-signoff-runs release-own-checks UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE) 2>/dev/null)"
 	@failed=0; \
+	count=$$(cat $(BUILD)/databases.failed 2>/dev/null || echo missing); \
+	echo "databases of releases 1.1 and 1.2: $$count failed"; \
+	case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  for part in signoff own; do \
 	    count=$$(cat $(BUILD)/$$part-$$revision.failed 2>/dev/null || echo missing); \
@@ -220,7 +269,7 @@ define release_build
 release-build-$(1):
 	@echo "release run: $(1) and its views"
 	@$(MAKE) --no-print-directory $(1) views-$(1) \
-	  || { echo "release run: $(1) did not build"; printf "%s " $(1) >> $(UNBUILT_FILE); }
+	  || { echo "release run: $(1) did not build"; $(call unless_dry_run,printf "%s " $(1) >> $(UNBUILT_FILE)); }
 endef
 
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call release_build,$(revision))))
@@ -236,7 +285,8 @@ release-own-checks:
 	done
 
 .PHONY: release-signoff-runs release-own-checks $(addprefix release-build-,$(SIGNOFF_REVISIONS)) \
-  $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) $(addprefix own-checks-,$(SIGNOFF_REVISIONS))
+  $(addprefix signoff-run-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS)) \
+  $(addprefix own-checks-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
 
 UNBUILT_REVISIONS ?=
 
@@ -251,7 +301,7 @@ signoff-$(1): signoff-run-$(1) own-checks-$(1)
 
 signoff-run-$(1):
 	@failed=0; \
-	echo "sign-off of revision $(1) on $(call revision_layout,$(1))$(if $(filter-out A,$(1)), from $(call revision_start,$(1)))"; \
+	echo "sign-off of revision $(1) on $(call revision_layout,$(1))$(if $(filter-out A c0,$(1)), from $(call revision_start,$(1)))"; \
 	signoff run $(call revision_config,$(1)) $(SIGNOFF_FLAGS) || failed=1; \
 	echo "revision $(1), sign-off: $$$$failed failed"; \
 	echo $$$$failed > $(BUILD)/signoff-$(1).failed
@@ -262,11 +312,32 @@ own-checks-$(1):
 	  echo "own check $(check) on the routed $(1)"; \
 	  $(MAKE) --no-print-directory $(check) $(call own_check_variables,$(1)) \
 	    || { echo "own check $(check) on $(1): FAILED"; failed=$$$$((failed + 1)); };) \
-	echo "revision $(1), own checks: $$$$failed failed"; \
-	echo $$$$failed > $(BUILD)/own-$(1).failed
+	echo "revision $(1), own checks: $$$$failed of $(words $(call revision_checks,$(1))) failed"; \
+	$$(call unless_dry_run,echo $$$$failed > $(BUILD)/own-$(1).failed)
 endif
 endef
 
+
+# Sources of revision C0 for the own tests
+# C0 takes its RTL from rtl_c0 and its bench from the copy that make builds from the locked bench. The own tests
+# take a revision's RTL and bench from one folder, so both are copied there. C0_BENCH_DIR can name B2's bench
+# copy, which must be the same.
+C0_RTL := $(patsubst rtl/%,rtl_c0/%,$(RTL_FILES))
+C0_BENCH_DIR ?= $(BUILD)/c0/src/tb
+C0_SOURCE := $(BUILD)/tests-c0/source
+
+c0-test-sources: $(C0_RTL) $(if $(filter $(BUILD)/c0/src/tb,$(C0_BENCH_DIR)),$(BUILD)/c0/src/design.json,$(C0_BENCH_DIR)/scheat_ilx_tb.sv)
+	@echo "sources: C0's RTL from rtl_c0 and its bench from $(C0_BENCH_DIR)"
+	rm -rf $(C0_SOURCE)
+	mkdir -p $(C0_SOURCE)/rtl
+	cp $(C0_RTL) $(C0_SOURCE)/rtl/
+	cp -r $(C0_BENCH_DIR) $(C0_SOURCE)/tb
+
+.PHONY: c0-test-sources
+
+# Folder of a revision's rtl and tb for the own tests, and what makes it
+snapshot_origin = $(if $(filter A,$(1)),.,$(if $(filter c0,$(1)),$(C0_SOURCE),$(BUILD)/$(1)/src))
+snapshot_sources = $(if $(filter A,$(1)),$(RTL_FILES) $(BENCH_FILES),$(if $(filter c0,$(1)),c0-test-sources,$(BUILD)/$(1)/src/design.json))
 
 # Own tests of the layout and the netlists
 # Each runs on what the variables name, so a final netlist can be given on the command line.
@@ -346,6 +417,9 @@ flag-proof-eco3: $(BUILD)/eco3/src/design.json
 flag-proof-b2: $(BUILD)/b2/src/design.json
 	$(call flag_proof,$(BUILD)/b2/src/rtl/port_aligner.sv,$(BUILD)/tests-b2/flag-proof,48)
 
+flag-proof-c0: rtl_c0/port_aligner.sv
+	$(call flag_proof,rtl_c0/port_aligner.sv,$(BUILD)/tests-c0/flag-proof,48)
+
 # Run the proof on an aligner in which the clear wins, where it must fail
 flag-proof-damaged: $(BUILD)/eco2/src/design.json
 	@mkdir -p $(BUILD)/tests-eco2/flag-damaged/rtl
@@ -379,6 +453,62 @@ macro-places-damaged:
 	  else \
 	    echo "macro-places-damaged: the moved macro was not reported"; exit 1; \
 	  fi
+
+# Check that no cell sits between the two flops of any synchronizer in a routed netlist
+# The second flop's D must be on the first flop's output, or behind the one inverting cell that the scan
+# flops' QN output needs, which in a synchronizer with a synchronous reset is a gate whose other input comes
+# from the domain's reset synchronizer. A buffer or delay cell there would shorten the time in which a
+# metastable first flop settles.
+SYNC_NETLIST ?= $(BUILD)/a1/pnr/final.v
+SYNC_RTL ?= $(BUILD)/a1/src/rtl
+
+sync-pairs:
+	python3 tests/sync_pairs.py --rtl $(SYNC_RTL) $(SYNC_NETLIST)
+
+# Put a buffer between the flops of u_sync_snap_req in a copy of the netlist, where the check must fail
+SYNC_DAMAGED_DIR := $(BUILD)/tests/sync-pairs
+
+sync-pairs-damaged:
+	@mkdir -p $(SYNC_DAMAGED_DIR)
+	python3 tests/cases/sync_buffer_inserted.py $(SYNC_NETLIST) $(SYNC_DAMAGED_DIR)/buffered.v
+	@if python3 tests/sync_pairs.py --rtl $(SYNC_RTL) $(SYNC_DAMAGED_DIR)/buffered.v > $(SYNC_DAMAGED_DIR)/buffered.log 2>&1; then \
+	  cat $(SYNC_DAMAGED_DIR)/buffered.log; echo "sync-pairs-damaged: FAIL, the check passed a buffer between the flops"; exit 1; \
+	fi; \
+	grep "FAIL" $(SYNC_DAMAGED_DIR)/buffered.log; \
+	grep -q "FAIL u_sync_snap_req: D driven by sync_hold_buffer" $(SYNC_DAMAGED_DIR)/buffered.log \
+	  || { echo "sync-pairs-damaged: FAIL, the check stopped without naming the buffer"; exit 1; }; \
+	rm -f $(SYNC_DAMAGED_DIR)/buffered.v; \
+	echo "sync-pairs-damaged: failed as expected on the buffer between the flops of u_sync_snap_req"
+
+.PHONY: sync-pairs sync-pairs-damaged
+
+# Read back a copy of A1's views whose slow view has its minimum periods changed, where the check must fail
+# Everything else agrees with the layout, so the minimum period alone must fail in both tools.
+PERIOD_VIEWS ?= $(BUILD)/views/a1
+PERIOD_DEF ?= $(BUILD)/a1/pnr/final.def
+PERIOD_DAMAGED := $(BUILD)/views/period-changed
+
+check-views-period:
+	@for file in $(PERIOD_DEF) $(addprefix $(PERIOD_VIEWS)/scheat_ilx,.lef _slow.lib _typical.lib _fast.lib); do \
+	  test -r $$file || { echo "check-views-period: FAIL, cannot read $$file"; exit 1; }; \
+	done
+	rm -rf $(PERIOD_DAMAGED)
+	mkdir -p $(PERIOD_DAMAGED)
+	cp -r $(PERIOD_VIEWS)/reports $(addprefix $(PERIOD_VIEWS)/scheat_ilx,.lef _slow.lib _typical.lib _fast.lib) $(PERIOD_DAMAGED)/
+	sed -i -f tests/cases/views_period_changed.sed $(PERIOD_DAMAGED)/scheat_ilx_slow.lib
+	@test "$$(diff $(PERIOD_VIEWS)/scheat_ilx_slow.lib $(PERIOD_DAMAGED)/scheat_ilx_slow.lib | grep -c '^>')" -gt 0 \
+	  || { echo "check-views-period: FAIL, the change does not apply to $(PERIOD_VIEWS)/scheat_ilx_slow.lib"; exit 1; }
+	@if $(MAKE) --no-print-directory check-views-run CHECK_VIEWS_DIR=$(PERIOD_DAMAGED) \
+	  CHECK_VIEWS_DEF=$(PERIOD_DEF) CHECK_VIEWS_LOGS=$(PERIOD_DAMAGED)/check; then \
+	  echo "check-views-period: FAIL, the read-back passed a slow view with its minimum period changed"; exit 1; \
+	fi
+	@for log in $(PERIOD_DAMAGED)/check/*.log; do \
+	  grep -q '^check_views: [0-9]* passed, 1 failed$$' $$log && grep -q '^check_views: FAIL  minimum periods of the slow view' $$log \
+	    || { echo "check-views-period: FAIL, $$log did not fail on the minimum period alone"; exit 1; }; \
+	done
+	@echo "check-views-period: failed as expected in both tools, on the slow view's minimum period alone"
+
+.PHONY: check-views-period
 
 # List the metal and via layers whose shapes a metal-only revision changes against its start
 # Every layer in the list is a mask of the revision, with the count of nets whose shapes changed on it.
@@ -438,7 +568,7 @@ mask-layers-stage-damaged:
 # whole design behaves alike. A proof that fails, times out or cannot be read fails the target.
 # A patched copy is proved with MUTANT_REVISION=eco1, eco2, eco3, a1 or b2, on its own buffer and controller.
 MUTANT_REVISION ?= A
-mutant_origin = $(if $(filter A,$(MUTANT_REVISION)),.,$(BUILD)/$(MUTANT_REVISION)/src)
+mutant_origin = $(call snapshot_origin,$(MUTANT_REVISION))
 MUTANT_PROOF_DIR := $(BUILD)/tests$(if $(filter A,$(MUTANT_REVISION)),,-$(MUTANT_REVISION))/mutant-proofs
 MUTANT_BUFFER := $(mutant_origin)/rtl/deskew_buffer.sv
 MUTANT_CONTROLLER := $(mutant_origin)/rtl/port_aligner.sv $(mutant_origin)/rtl/reconfig_ctrl.sv
@@ -460,7 +590,7 @@ sed -f tests/cases/mutant_107.sed $(1) | sed 's/^module deskew_buffer (/module d
   grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /mutant 107: /'
 endef
 
-mutant-proofs: $(if $(filter A,$(MUTANT_REVISION)),,$(BUILD)/$(MUTANT_REVISION)/src/design.json) $(MUTANT_PROOF_FILES)
+mutant-proofs: $(filter-out $(RTL_FILES) $(BENCH_FILES),$(call snapshot_sources,$(MUTANT_REVISION))) $(MUTANT_PROOF_FILES)
 	$(call mutant_read_flush_proof,$(MUTANT_BUFFER),$(MUTANT_CONTROLLER),$(MUTANT_PROOF_DIR)/107,prove)
 	@grep -q 'DONE (PASS' $(MUTANT_PROOF_DIR)/107/sby.log && grep -q 'successful proof by k-induction' $(MUTANT_PROOF_DIR)/107/sby.log \
 	  && echo "mutant 107: PASS, the mutated buffer matches the original in every cycle on revision $(MUTANT_REVISION)" \
@@ -487,17 +617,19 @@ mutant-proofs-damaged: $(MUTANT_PROOF_FILES) tests/cases/mutant_proof_timeout_an
 # apart, ring resets alone, core and ring resets that overlap in both orders, back-to-back core resets and
 # power-on in both orders. A run reads LANE2_ERRORS in every frame slot around its resets and fails on any
 # answer that the interface does not allow there. Status 0 and data 0 before the ring sees a core reset,
-# the fault of revision A, is counted apart.
+# the fault of revision A, is counted apart. Each case runs a second time with CORE_STATE read in every
+# frame slot instead. Every run watches the snapshot register's loads and judges the status of each read by
+# what the ring edge before it sampled of the core's reset.
 SNAPSHOT_REVISION ?= A
 SNAPSHOT_CASES ?= tests/cases/snapshot_reset_cases.txt
-SNAPSHOT_BENCH_FILES := tests/snapshot_cases.py tests/snapshot_sweep.svh tests/cases/snapshot_reset_sweep.sed
-snapshot_origin = $(if $(filter A,$(1)),.,$(BUILD)/$(1)/src)
+SNAPSHOT_BENCH_FILES := tests/snapshot_cases.py tests/snapshot_sweep.svh tests/cases/snapshot_reset_sweep.sed \
+  tests/snapshot_watch.svh tests/cases/snapshot_watch.sed
 SNAPSHOT_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_REVISION)),,-$(SNAPSHOT_REVISION))/snapshot-reset
 
 # $(1) source folder, $(2) run folder, $(3) case list, $(4) revision in messages, $(5) check in messages,
-# $(6) plusargs added to every run
+# $(6) plusargs added to every run, $(7) watch to add the load watch and the CORE_STATE runs
 define snapshot_sweep
-@echo "$(5): core_reset runs of $(4) with the cases of $(3)"
+@echo "$(5): core_reset runs of $(4) with the cases of $(3)$(if $(7), and the load watch)"
 rm -rf $(2)
 mkdir -p $(2)/src
 cp -r $(1)/rtl $(1)/tb $(2)/src/
@@ -508,8 +640,17 @@ sed -i -f tests/cases/snapshot_reset_sweep.sed $(2)/src/tb/scheat_ilx_tb.sv
     test "$$(grep -c "$$marker" $$bench)" = 1 \
       || { echo "$(5): FAIL, the sweep does not apply to $$bench ($$marker)"; exit 1; }; \
   done
-python3 tests/snapshot_cases.py $(3) > $(2)/runs.txt
-@runs=0; failed=0; cleared=0; aside=0; failures=""; clears=""; start=$$(date +%s); \
+python3 tests/snapshot_cases.py $(3) > $(2)/cases.txt
+cp $(2)/cases.txt $(2)/runs.txt
+@if [ -n "$(7)" ]; then \
+  bench=$(2)/src/tb/scheat_ilx_tb.sv; \
+  sed -i -f tests/cases/snapshot_watch.sed $$bench; \
+  test "$$(grep -c 'include "snapshot_watch.svh"' $$bench)" = 1 && test "$$(grep -c 'plusargs("read_state")) sweep_' $$bench)" = 2 \
+    || { echo "$(5): FAIL, the load watch does not apply to $$bench"; exit 1; }; \
+  awk '{ print; name = $$1; $$1 = ""; print name ".state" $$0 " +read_state" }' $(2)/cases.txt > $(2)/runs.txt; \
+  echo "$(5): load watch in every run, and $$(wc -l < $(2)/cases.txt) runs more with CORE_STATE read in every frame slot"; \
+fi
+@runs=0; failed=0; cleared=0; aside=0; watched=0; states=0; failures=""; clears=""; start=$$(date +%s); \
 while read -r name plusargs; do \
   runs=$$((runs + 1)); \
   python3 tests/run_sim.py --name "$(5) $$name" --log $(2)/$$name.log --pass-line "BENCH PASS" \
@@ -518,9 +659,14 @@ while read -r name plusargs; do \
   if grep -qE "before the ring saw the reset|read across the core reset answered [0-9a-f][02468ace][0-7][0-9a-f]{3}0{8}$$" \
     $(2)/$$name.log; then cleared=$$((cleared + 1)); clears="$$clears $$name"; fi; \
   if grep -q "set aside status 0 and data 0" $(2)/$$name.log; then aside=$$((aside + 1)); fi; \
+  if grep -q "ERROR.*snapshot watch:" $(2)/$$name.log; then watched=$$((watched + 1)); fi; \
+  if grep -q "ERROR.*snapshot state:" $(2)/$$name.log; then states=$$((states + 1)); fi; \
 done < $(2)/runs.txt; \
 figure="$$failed of $$runs runs failed, $$cleared of them with status 0 and data 0 before the ring saw the reset, in $$(( $$(date +%s) - start )) s"; \
 if [ $$aside -ne 0 ]; then figure="$$figure, and $$aside runs set such an answer aside"; fi; \
+if [ -n "$(7)" ]; then \
+  figure="$$figure, $$watched with a load that the rule forbids, $$states with an answer against the ring's view of the core reset"; \
+fi; \
 if [ $$failed -eq 0 ]; then \
   echo "$(5): PASS on $(4), $$figure"; \
 else \
@@ -530,9 +676,8 @@ else \
 fi
 endef
 
-snapshot-reset: $(if $(filter A,$(SNAPSHOT_REVISION)),$(RTL_FILES) $(BENCH_FILES),$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json) \
-  $(SNAPSHOT_CASES) $(SNAPSHOT_BENCH_FILES)
-	$(call snapshot_sweep,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_DIR),$(SNAPSHOT_CASES),revision $(SNAPSHOT_REVISION),snapshot-reset)
+snapshot-reset: $(call snapshot_sources,$(SNAPSHOT_REVISION)) $(SNAPSHOT_CASES) $(SNAPSHOT_BENCH_FILES)
+	$(call snapshot_sweep,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_DIR),$(SNAPSHOT_CASES),revision $(SNAPSHOT_REVISION),snapshot-reset,,watch)
 
 # Sweep the short core resets on A1 with request_seen reset to 0 again, where the sweep must fail
 SNAPSHOT_DAMAGED_DIR := $(BUILD)/tests-a1/snapshot-reset-damaged
@@ -546,14 +691,43 @@ snapshot-reset-damaged: $(BUILD)/a1/src/design.json $(SNAPSHOT_CASES) $(SNAPSHOT
 	  || { echo "snapshot-reset-damaged: FAIL, the damage does not apply to A1's status_snapshot"; exit 1; }
 	grep -E '^core [34] ' $(SNAPSHOT_CASES) > $(SNAPSHOT_DAMAGED_DIR)/cases.txt
 	@if $(MAKE) --no-print-directory snapshot-sweep-run SWEEP_SOURCE=$(SNAPSHOT_DAMAGED_DIR)/source \
-	  SWEEP_DIR=$(SNAPSHOT_DAMAGED_DIR)/runs SWEEP_CASES=$(SNAPSHOT_DAMAGED_DIR)/cases.txt SWEEP_NAME="damaged A1"; then \
+	  SWEEP_DIR=$(SNAPSHOT_DAMAGED_DIR)/runs SWEEP_CASES=$(SNAPSHOT_DAMAGED_DIR)/cases.txt SWEEP_NAME="damaged A1" SWEEP_WATCH=watch; then \
 	  echo "snapshot-reset-damaged: the sweep passed on A1 with request_seen reset to 0"; exit 1; \
 	else \
 	  echo "snapshot-reset-damaged: failed as expected on A1 with request_seen reset to 0"; \
 	fi
 
+# Sweep damaged copies of A1, where the load watch or the CORE_STATE reads must fail
+# With the register's gate open in reset the core loads in its reset, and a CORE_STATE bit 0 taken from the
+# pin alone misses the resets that only the synchronized reset shows. Each target passes only when the sweep
+# fails and the part of the check named last in its entry reports the fault.
+SNAPSHOT_SWEEP_DAMAGES := gate-open:status_snapshot:snapshot_gate_open:watch state-pin-only:scheat_ilx:snapshot_state_pin_only:state
+SNAPSHOT_WATCH_CASES := tests/cases/snapshot_watch_cases.txt
+
+# $(1) case, $(2) RTL file, $(3) damage, $(4) part of the check that must report it
+define snapshot_sweep_damaged
+snapshot-reset-$(1): $(BUILD)/a1/src/design.json $(SNAPSHOT_WATCH_CASES) $(SNAPSHOT_BENCH_FILES) tests/cases/$(3).sed
+	rm -rf $(BUILD)/tests-a1/snapshot-reset-$(1)
+	mkdir -p $(BUILD)/tests-a1/snapshot-reset-$(1)/source
+	cp -r $(BUILD)/a1/src/rtl $(BUILD)/a1/src/tb $(BUILD)/tests-a1/snapshot-reset-$(1)/source/
+	sed -i -f tests/cases/$(3).sed $(BUILD)/tests-a1/snapshot-reset-$(1)/source/rtl/$(2).sv
+	@test "$$$$(diff $(BUILD)/a1/src/rtl/$(2).sv $(BUILD)/tests-a1/snapshot-reset-$(1)/source/rtl/$(2).sv | grep -c '^>')" = 1 \
+	  || { echo "snapshot-reset-$(1): FAIL, tests/cases/$(3).sed does not apply to A1's $(2).sv"; exit 1; }
+	@if $$(MAKE) --no-print-directory snapshot-sweep-run SWEEP_SOURCE=$(BUILD)/tests-a1/snapshot-reset-$(1)/source \
+	  SWEEP_DIR=$(BUILD)/tests-a1/snapshot-reset-$(1)/runs SWEEP_CASES=$(SNAPSHOT_WATCH_CASES) SWEEP_NAME="A1 with $(3)" SWEEP_WATCH=watch; then \
+	  echo "snapshot-reset-$(1): FAIL, the sweep passed on A1 with $(3)"; exit 1; \
+	fi
+	@runs=$$$$(grep -l "ERROR.*snapshot $(4):" $(BUILD)/tests-a1/snapshot-reset-$(1)/runs/*.log | wc -l); \
+	test $$$$runs -gt 0 || { echo "snapshot-reset-$(1): FAIL, the sweep failed on A1 with $(3), but not in its $(4) part"; exit 1; }; \
+	echo "snapshot-reset-$(1): failed as expected on A1 with $(3), $$$$runs runs through the $(4) part"
+endef
+
+$(foreach case,$(SNAPSHOT_SWEEP_DAMAGES),$(eval $(call snapshot_sweep_damaged,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))),$(word 4,$(subst :, ,$(case))))))
+
+.PHONY: $(foreach case,$(SNAPSHOT_SWEEP_DAMAGES),snapshot-reset-$(firstword $(subst :, ,$(case))))
+
 snapshot-sweep-run:
-	$(call snapshot_sweep,$(SWEEP_SOURCE),$(SWEEP_DIR),$(SWEEP_CASES),$(SWEEP_NAME),$(or $(SWEEP_CHECK),snapshot-reset),$(SWEEP_PLUSARGS))
+	$(call snapshot_sweep,$(SWEEP_SOURCE),$(SWEEP_DIR),$(SWEEP_CASES),$(SWEEP_NAME),$(or $(SWEEP_CHECK),snapshot-reset),$(SWEEP_PLUSARGS),$(SWEEP_WATCH))
 
 # Read status with the software workaround of the fault on a revision that keeps it (A by default)
 # The workaround takes a status answer only when CORE_STATE reads bits 1:0 at 0 in both of the next two frame
@@ -593,13 +767,14 @@ SNAPSHOT_PROOF_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_REVISION)),,-$(SN
 SNAPSHOT_PROOF_FILES := tests/snapshot_path.py tests/snapshot_props.sv tests/snapshot_rules.v tests/snapshot_proof.sby
 SNAPSHOT_PROOF_SECONDS ?= 1800
 
-# $(1) source folder, $(2) proof folder, $(3) task (prove or cover)
+# $(1) source folder, $(2) proof folder, $(3) task (prove or cover), $(4) sed script for the clocks and rules
 define snapshot_proof
-@echo "snapshot-proof: $(3) on $(1)"
+@echo "snapshot-proof: $(3) on $(1)$(if $(4), with $(4) on the rules)"
 rm -rf $(2)
 mkdir -p $(2)
 python3 tests/snapshot_path.py $(1)/rtl $(2)/snapshot_path.sv
 cp $(1)/rtl/status_snapshot.sv $(1)/rtl/sync_2ff.sv $(1)/rtl/reset_sync.sv tests/snapshot_props.sv tests/snapshot_rules.v $(2)/
+$(if $(4),sed -i -f $(4) $(2)/snapshot_rules.v)
 @width=$$(sed -n 's/^ *input *logic \[\([0-9]*\):0\] *snap_status,$$/\1/p' $(2)/snapshot_path.sv); \
   test -n "$$width" || { echo "snapshot-proof: FAIL, no register width in $(2)/snapshot_path.sv"; exit 1; }; \
   sed 's/@WIDTH@/'$$((width + 1))'/' tests/snapshot_proof.sby > $(2)/snapshot_proof.sby
@@ -615,7 +790,7 @@ snapshot_proof_verdict = grep -q 'DONE (PASS' $(1)/sby.log \
 
 .PHONY: snapshot-proof snapshot-proof-damaged
 
-snapshot-proof: $(if $(filter A,$(SNAPSHOT_REVISION)),,$(BUILD)/$(SNAPSHOT_REVISION)/src/design.json) $(SNAPSHOT_PROOF_FILES)
+snapshot-proof: $(filter-out $(RTL_FILES) $(BENCH_FILES),$(call snapshot_sources,$(SNAPSHOT_REVISION))) $(SNAPSHOT_PROOF_FILES)
 	$(call snapshot_proof,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_PROOF_DIR)/prove,prove)
 	@$(call snapshot_proof_verdict,$(SNAPSHOT_PROOF_DIR)/prove,the hold and copy rules hold)
 	$(call snapshot_proof,$(call snapshot_origin,$(SNAPSHOT_REVISION)),$(SNAPSHOT_PROOF_DIR)/cover,cover)
@@ -646,6 +821,72 @@ snapshot-proof-damaged: $(BUILD)/a1/src/design.json $(SNAPSHOT_PROOF_FILES) test
 	@test "$$(diff $(BUILD)/a1/src/rtl/ring_node.sv $(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source/rtl/ring_node.sv | grep -c '^>')" = 1 \
 	  || { echo "snapshot-proof-damaged: FAIL, the withdrawal does not apply to A1's ring_node"; exit 1; }
 	$(call snapshot_proof_damaged,$(SNAPSHOT_PROOF_DAMAGED)/withdrawn-source,withdrawn,A1 with the request withdrawn)
+
+# Prove the snapshot rules on one damaged copy of a revision for each mechanism of the fix
+# Each copy gives back one thing that the fix took away: request_seen, snap_ack or the request's synchronizer
+# reset by the core, or the register's gate open in reset. The proof must fail on each with a counterexample.
+# A copy that passes, a proof that times out and a damage that does not apply all fail the target.
+SNAPSHOT_MECHANISM_REVISION ?= a1
+SNAPSHOT_MECHANISMS := request_seen:status_snapshot:snapshot_request_seen_cleared snap_ack:status_snapshot:snapshot_ack_reset \
+  sync_snap_req:scheat_ilx:snapshot_sync_reset gate_open:status_snapshot:snapshot_gate_open
+SNAPSHOT_MECHANISM_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_MECHANISM_REVISION)),,-$(SNAPSHOT_MECHANISM_REVISION))/snapshot-proof-mechanisms
+snapshot_mechanism_origin = $(call snapshot_origin,$(SNAPSHOT_MECHANISM_REVISION))
+
+# $(1) case, $(2) RTL file, $(3) damage
+define snapshot_mechanism
+snapshot-proof-$(1): $(filter-out $(RTL_FILES) $(BENCH_FILES),$(call snapshot_sources,$(SNAPSHOT_MECHANISM_REVISION))) \
+  $(SNAPSHOT_PROOF_FILES) tests/cases/$(3).sed
+	rm -rf $(SNAPSHOT_MECHANISM_DIR)/$(1)-source
+	mkdir -p $(SNAPSHOT_MECHANISM_DIR)/$(1)-source
+	cp -r $(snapshot_mechanism_origin)/rtl $(SNAPSHOT_MECHANISM_DIR)/$(1)-source/
+	sed -i -f tests/cases/$(3).sed $(SNAPSHOT_MECHANISM_DIR)/$(1)-source/rtl/$(2).sv
+	@test "$$$$(diff $(snapshot_mechanism_origin)/rtl/$(2).sv $(SNAPSHOT_MECHANISM_DIR)/$(1)-source/rtl/$(2).sv | grep -c '^>')" = 1 \
+	  || { echo "snapshot-proof-$(1): FAIL, tests/cases/$(3).sed does not apply to $(2).sv of revision $(SNAPSHOT_MECHANISM_REVISION)"; exit 1; }
+	$$(call snapshot_proof,$(SNAPSHOT_MECHANISM_DIR)/$(1)-source,$(SNAPSHOT_MECHANISM_DIR)/$(1),prove)
+	@log=$(SNAPSHOT_MECHANISM_DIR)/$(1)/sby.log; \
+	if grep -q 'DONE (FAIL' $$$$log && grep -q 'failed assertion' $$$$log \
+	  && test -s $(SNAPSHOT_MECHANISM_DIR)/$(1)/snapshot_proof_prove/engine_0/trace.vcd; then \
+	  echo "snapshot-proof-$(1): PASS, the proof fails on revision $(SNAPSHOT_MECHANISM_REVISION) with $(3), with a counterexample"; \
+	else \
+	  echo "snapshot-proof-$(1): FAIL, no counterexample on revision $(SNAPSHOT_MECHANISM_REVISION) with $(3), see $$$$log"; exit 1; \
+	fi
+endef
+
+$(foreach case,$(SNAPSHOT_MECHANISMS),$(eval $(call snapshot_mechanism,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))))))
+
+SNAPSHOT_MECHANISM_TARGETS := $(foreach case,$(SNAPSHOT_MECHANISMS),snapshot-proof-$(firstword $(subst :, ,$(case))))
+
+# Run every damaged copy, each to its end, and count those that the proof let pass
+snapshot-proof-mechanisms:
+	@failed=0; \
+	for target in $(SNAPSHOT_MECHANISM_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then \
+	  echo "snapshot-proof-mechanisms: FAIL, $$failed of $(words $(SNAPSHOT_MECHANISM_TARGETS)) damaged copies of revision $(SNAPSHOT_MECHANISM_REVISION) without a counterexample"; exit 1; \
+	fi; \
+	echo "snapshot-proof-mechanisms: PASS, the proof fails on all $(words $(SNAPSHOT_MECHANISM_TARGETS)) damaged copies of revision $(SNAPSHOT_MECHANISM_REVISION)"
+
+# Prove the rules with the core clock free to start at any time after power-on
+# Without the clock rule a request_seen that powers up at 1 can follow a request that the ring raised before
+# the core clock ran, so the ring can copy a register that was never loaded. The target passes when the proof
+# fails with a counterexample, and a proof that passes or gives no answer fails it.
+SNAPSHOT_CLOCK_RULE_DIR := $(BUILD)/tests$(if $(filter A,$(SNAPSHOT_MECHANISM_REVISION)),,-$(SNAPSHOT_MECHANISM_REVISION))/snapshot-proof-no-clock-rule
+
+snapshot-proof-no-clock-rule: $(filter-out $(RTL_FILES) $(BENCH_FILES),$(call snapshot_sources,$(SNAPSHOT_MECHANISM_REVISION))) \
+  $(SNAPSHOT_PROOF_FILES) tests/cases/snapshot_clock_late.sed
+	$(call snapshot_proof,$(snapshot_mechanism_origin),$(SNAPSHOT_CLOCK_RULE_DIR),prove,tests/cases/snapshot_clock_late.sed)
+	@test "$$(diff tests/snapshot_rules.v $(SNAPSHOT_CLOCK_RULE_DIR)/snapshot_rules.v | grep -c '^>')" = 9 \
+	  || { echo "snapshot-proof-no-clock-rule: FAIL, tests/cases/snapshot_clock_late.sed does not apply to tests/snapshot_rules.v"; exit 1; }
+	@log=$(SNAPSHOT_CLOCK_RULE_DIR)/sby.log; \
+	if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion' $$log \
+	  && test -s $(SNAPSHOT_CLOCK_RULE_DIR)/snapshot_proof_prove/engine_0/trace.vcd; then \
+	  echo "snapshot-proof-no-clock-rule: PASS, without the clock rule the proof fails on revision $(SNAPSHOT_MECHANISM_REVISION), with a counterexample"; \
+	else \
+	  echo "snapshot-proof-no-clock-rule: FAIL, no counterexample without the clock rule on revision $(SNAPSHOT_MECHANISM_REVISION), see $$log"; exit 1; \
+	fi
+
+.PHONY: snapshot-proof-mechanisms snapshot-proof-no-clock-rule $(SNAPSHOT_MECHANISM_TARGETS)
 
 model:
 	$(MAKE) -C model
@@ -1183,4 +1424,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Sign-off targets of each revision, made once every name that their own checks use is set
-$(foreach revision,$(SIGNOFF_REVISIONS) $(RELEASED_REVISIONS),$(eval $(call signoff_revision,$(revision))))
+$(foreach revision,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS),$(eval $(call signoff_revision,$(revision))))
