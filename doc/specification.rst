@@ -650,8 +650,10 @@ The ring sees a core reset when a ring edge samples ``core_rst_n`` or ``core_rst
 CORE_STATE bit 0 through a ``sync_2ff`` of its own on ``ring_clk``. The figures below are derived from the RTL
 at the nominal clocks for pulses of three core edges or more. E1, E2 and E3 are core edges and rk is the k-th
 ring edge, both counted from the change of ``core_rst_n``, with setup met at the first of them. A synchronizer
-flop that samples its input as it changes can settle either way, and this moves a figure by one ring edge. No
-committed test has checked these figures yet (section Checks).
+flop that samples its input as it changes can settle either way, and this moves a figure by one ring edge. The
+reset sweep judges CORE_STATE bit 0 at every ring edge against a model of the two synchronizers, which covers
+the first two rows, and it asks that every pulse longer than 7.2 ns be seen. No check compares the first copies
+with this table (section Checks).
 
 .. list-table::
    :header-rows: 1
@@ -775,42 +777,99 @@ ring must be reset as well as the core, with ``core_clk`` running.
 Checks
 ~~~~~~
 
-The checks below ran on the sources of release 1.2, and their results are in run record Checks of the
-Snapshot Fix in A1 and B2. Scheat-ILX Design Review, rows H3 to K17, lists what each must show and which parts
-no check makes yet.
+The checks below run on A1, B2 or C0, whose sources ``SNAPSHOT_REVISION`` names. Their results are in
+run records Checks of the Snapshot Fix in A1 and B2 and Checks of the Snapshot Fix for Release 1.3. Scheat-ILX
+Design Review, rows H3 to K17, lists what each must show.
 
-``make snapshot-proof`` proves these properties on the patched sources of A1 or B2 (``SNAPSHOT_REVISION``):
+``make snapshot-proof`` proves these properties.
 
-* the rule: from the core's acknowledge until the core sees the request low, ``snap_data`` keeps its value and
-  no load happens
-* on the ring's side: between the ring's first sample of the acknowledge that a copy uses and that copy,
-  ``snap_data`` does not change
-* pairing: the acknowledge on which the ring copies rose after the request that the copy answers rose
-* first load: the ring copies only a register that the core has loaded since power-up
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Property
+     - Assertions
+     - Statement
+   * - the rule
+     - ``hold_kept``, ``hold_no_load``
+     - From the core's acknowledge until the core sees the ring's request low, ``snap_data`` keeps its value
+       and no load happens. A low that only the core's reset puts on the request's synchronizer does not end
+       this span.
+   * - ring side
+     - ``copy_kept``
+     - ``snap_data`` does not change from the load that a copy takes until that copy, which includes the span
+       from the ring's first sample of the acknowledge.
+   * - pairing
+     - ``copy_acknowledged``
+     - The acknowledge on which the ring copies rose after the load for the request that the copy answers.
+   * - first load
+     - ``copy_loaded``
+     - The ring copies only a register that the core has loaded since the request that the copy answers
+       rose.
 
 The proof starts from free values of ``snap_data``, the request's synchronizer, ``request_seen`` and
 ``snap_ack``, with the ring in reset. Both clocks are free at any phase, with 8 or 9 core edges in every ring
 cycle from power-up, which is tighter than the clock rule of section Ring Reset and Power-Up. A synchronizer's
 first flop may settle either way when its input changed in the step before the sampling edge. Core resets of
 three core edges or more and ring resets of three ring edges or more come at any time, alone or overlapping.
-The rule concerns the core's side alone. A request synchronizer that the core's reset clears can keep the rule
-and the pairing property and still let the core load again just before a copy, and only the ring-side property
-sees that.
 
-Two damaged sources must make the proof fail, and do (``make snapshot-proof-damaged``): revision A, and A1 with
-the ring's withdrawal of its request at a core reset, as the ring node had it before commit 869f246. Damaged
-sources with the snapshot's gate open in reset, or with one of ``request_seen``, ``snap_ack`` and
-``u_sync_snap_req`` alone reset by the core, and a run without the clock rule, are not yet checked.
+The proof must fail with a counterexample on each damaged source below. ``make snapshot-proof-damaged`` runs
+the first two, and ``make snapshot-proof-mechanisms`` the other four on a copy of the revision that
+``SNAPSHOT_MECHANISM_REVISION`` names.
 
-``make snapshot-reset`` runs the bench's reset sweep on A1 or B2 (1043 runs). It places core resets of three
+* revision A
+* A1 with the ring's withdrawal of its request at a core reset, as the ring node had it before commit 869f246
+* ``request_seen`` reset by the core
+* ``snap_ack`` reset by the core
+* ``u_sync_snap_req`` reset by the core
+* the register's gate open in reset
+
+Because the rule's span ends only when the ring's own request has been low, a request synchronizer that the
+core's reset clears already fails the rule. No damaged source fails on ``copy_kept`` alone.
+
+``make snapshot-proof-no-clock-rule`` lets the core clock start at any time after power-on and run at 8 or 9
+edges a ring cycle from then on. The proof must then fail on a copy of a register that was never loaded, and
+the target passes only when it does. It shows that the clock rule is needed and proves nothing about the
+design. A core clock that stops or slows during a later ring reset is not covered by any proof.
+
+``make snapshot-reset`` runs the bench's reset sweep, 1043 cases, each twice. It places core resets of three
 core edges to 600 cycles over a whole snapshot round at eight ring phases 117.6 ps apart, and it adds ring
 resets alone, overlapping core and ring resets in both orders, back-to-back core resets and power-up in either
-order under the clock rule. Each run reads an RO (core) register (``LANE2_ERRORS``) in every frame slot around
-its reset, the first frame that the ring answers after a ring reset among them, and fails on an answer that
-the interface does not allow there or in that order, or when it does not end with the bench's pass line. The
-sweep does not read CORE_STATE, compare the ring edges of its answers with section Core Reset, or watch the
-core's loads. A simulation cannot show a mixed copy, so only the proof excludes one. ``make
-snapshot-reset-damaged`` sweeps A1 with ``request_seen`` cleared by the reset again and must fail, and does.
+order under the clock rule. The first run of a case reads LANE2_ERRORS, an RO (core) register, in every frame
+slot around its resets, the first frame that the ring answers after a ring reset among them. It fails on an
+answer that Scheat-ILX Interface, section Requests That Meet, does not allow there or in that order. The second
+run reads CORE_STATE in the same slots. In both runs every read is judged by the ring edge before the one that
+sampled it. The read must answer status 1, and CORE_STATE bit 0 must read 1, exactly when that edge sampled
+``core_rst_n`` or ``core_rst_sync_n`` low, which the bench takes from a two-flop model of the core's reset
+synchronizer. A read sampled at the third ring edge after ``ring_rst_n`` rises must answer status 0, and
+CORE_STATE 0 there. A core reset longer than 7.2 ns must show in bit 0. CORE_STATE bit 1 must read 1 from the
+core edge that takes a reset until one ring cycle after the core runs again and 0 before the first reset, and
+it must not rise again without a reset. Outside those spans either value passes.
+
+Every run of the sweep also watches the snapshot register. It fails on a load or a change of ``snap_data`` in
+the core's reset, from the acknowledge until the core sees the request low, or from the ring's first sample of
+an acknowledge until the copy, and on a copy of a register not loaded since its request rose. A run must end
+with the bench's pass line.
+
+The simulation has no metastability, so a ring edge within 2 ps of a change of ``core_rst_n`` or of the
+model's ``core_rst_sync_n`` may take either value, and only the proof excludes a mixed copy. The watch and the
+CORE_STATE judgment read the RTL's internal names and run on the RTL alone. The sweep does not compare the
+first copies after a core reset with the ring edges of section Core Reset.
+
+Each damaged sweep copies A1 with one line changed and must fail. The last two must fail in the part of the
+sweep named here.
+
+* ``make snapshot-reset-damaged``, with ``request_seen`` cleared in reset, over the resets of 3 and 4 cycles
+* ``make snapshot-reset-gate-open``, with the register's gate open in reset, in the watch
+* ``make snapshot-reset-state-pin-only``, with CORE_STATE bit 0 taken from ``core_rst_n`` alone, in the
+  judgment of the ring's view of the core reset
+
+``make sync-pairs`` reads a routed netlist and finds the two flops of every ``sync_2ff`` and ``reset_sync``
+of the RTL by their synthesized names. The second flop's D must be the first flop's output, or the output of
+one inverting cell on it, which the scan flops need because they have only ``QN``. Such a cell may take no
+other input than the domain's reset. A buffer or delay cell there fails, and ``make sync-pairs-damaged`` puts
+one before the second flop of ``u_sync_snap_req`` and must fail. The check sets no bound on the distance
+between the flops.
 
 Revisions Without the Fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
