@@ -22,12 +22,14 @@ read the requirements and that text alone. They keep the reviewer's order and se
 checked against the RTL before it was acted on. The table keeps every row with the run that covers it. A row
 whose check has not yet run on the sources of release 1.2 says so, and so does a row that no check covers yet.
 A1's whole sign-off run with ``--record``, on A1 as ``make a1`` builds it, gave SIGNOFF PASS with 29 checks, and
-B2's has not yet given a verdict. The reset sweep (``make snapshot-reset``) reads LANE2_ERRORS and judges each
-answer by the classes and order that Scheat-ILX Interface, section Requests That Meet, allows. It does not read
-CORE_STATE, compare an answer with the ring edge that Scheat-ILX Specification, section Core Reset, gives for it,
-or watch the core's loads. Bench runs are named as the testbench names them. At commit d3742fd the bench passes
-all twelve runs, both protocol models pass with ``make model`` (commit eaf7e15), and the floorplan check passes
-on the frozen outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run records.
+B2's has not yet given a verdict. The reset sweep (``make snapshot-reset``) judges each LANE2_ERRORS answer by
+the classes and order that Scheat-ILX Interface, section Requests That Meet, allows. From commit 90807c6 it runs
+every case a second time with CORE_STATE reads, judges the status of every read by the ring edge before its
+sample, and watches the core's loads in every run. It does not yet compare the first copies after a core reset
+with the ring edges that Scheat-ILX Specification, section Core Reset, gives for them, and it runs on the RTL
+alone. Bench runs are named as the testbench names them. At commit d3742fd the bench passes all twelve runs,
+both protocol models pass with ``make model`` (commit eaf7e15), and the floorplan check passes on the frozen
+outline (``make check-floorplan``, commit 01fce47). The layout picture is in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -541,10 +543,14 @@ on the frozen outline (``make check-floorplan``, commit 01fce47). The layout pic
        request falls. After a scan test the ring is reset as well, with ``core_clk`` running. The proof and
        the bench assume the rule. The proof starts from free values of the unreset flops under it, and the
        power-up cases of the sweep meet it.
-     - the first-load property (``copy_loaded`` of ``make snapshot-proof``) and the 31 power-up runs of ``make
-       snapshot-reset`` passed on A1 and B2 (run record Checks of the Snapshot Fix in A1 and B2). The proof's
-       core clock gives 8 or 9 edges in every ring cycle from power-on, so the rule always holds there. No check
-       runs the proof without the rule yet, where it must fail.
+     - the first-load property (``copy_loaded`` of ``make snapshot-proof``) and the power-up cases of ``make
+       snapshot-reset`` passed on A1 and B2 (run record Checks of the Snapshot Fix in A1 and B2), and again on
+       A1, B2 and C0's sources with CORE_STATE reads and the load watch. The proof's core clock gives 8 or 9
+       edges in every ring cycle from power-on, so the rule always holds there. ``make
+       snapshot-proof-no-clock-rule`` lets the core clock start at any time, and the proof then fails, as it
+       must, on ``copy_loaded``, ``copy_acknowledged`` and ``copy_kept``, at step 56 on A1 and step 58 on C0's
+       sources. A1's trace is this row's case, so the rule is needed (run record Checks of the Snapshot Fix
+       for Release 1.3). No check covers the state that a scan test can leave.
    * - K2
      - The text had the copies cleared from S + 1 and reads returning status 1 and data 0 from S, which
        reads as one ring cycle in which a read returns status 1 with the last snapshot. A bench written from
@@ -570,12 +576,16 @@ on the frozen outline (``make check-floorplan``, commit 01fce47). The layout pic
      - The proof gains a property on the ring's side, that ``snap_data`` does not change between the ring's
        first sample of the acknowledge that a copy uses and that copy. The pairing property of row J4 is
        stated in its strict form, that the acknowledge rose after the request that the copy answers rose
-       (Scheat-ILX Specification, section Checks).
-     - ``make snapshot-proof`` passed on A1 and B2 (run record Checks of the Snapshot Fix in A1 and B2). Its
-       ``copy_kept`` holds ``snap_data`` from the load to the copy, which covers the ring-side property because
-       the load comes before the acknowledge, and ``copy_acknowledged`` is the strict pairing property. No check
-       has the damaged case with ``u_sync_snap_req`` alone reset by the core yet. Revision A, which resets it
-       with the other flops, fails the proof.
+       (Scheat-ILX Specification, section Checks). The proof's rule ends its span only once the ring's own
+       request has been low, and not when the reset alone clears the synchronizer, so in the proof the rule
+       does not hold in this case.
+     - ``make snapshot-proof`` passed on A1 and B2 (run record Checks of the Snapshot Fix in A1 and B2) and on
+       C0's sources. Its ``copy_kept`` holds ``snap_data`` from the load to the copy, which covers the
+       ring-side property because the load comes before the acknowledge, and ``copy_acknowledged`` is the
+       strict pairing property. With ``u_sync_snap_req`` alone reset by the core (``make
+       snapshot-proof-mechanisms``) the proof fails on the rule (``hold_no_load``) at step 123 on A1, and on
+       ``hold_kept`` and ``hold_no_load`` at step 97 on C0's sources (run record Checks of the Snapshot Fix for
+       Release 1.3). No damaged source fails on ``copy_kept`` alone yet.
    * - K4
      - In revision A the core's reset also clears the request's synchronizer. With ring edges at multiples of
        8 ns and core edges at 0.47 ns plus whole core periods, the request rises at 152 ns, the core loads at
@@ -603,7 +613,11 @@ on the frozen outline (``make check-floorplan``, commit 01fce47). The layout pic
      - minor
      - The row gives r2. Scheat-ILX Specification, section Core Reset, also says that a synchronizer flop that
        samples a change can settle either way and move any of its figures by one ring edge.
-     - no check does this yet, because ``make snapshot-reset`` reads LANE2_ERRORS alone and never CORE_STATE
+     - the CORE_STATE reads of ``make snapshot-reset`` passed on A1, B2 and C0's sources. Bit 0 is judged at
+       every ring edge against ``core_rst_n`` and a model of ``core_rst_sync_n``, among them 272 cases of core
+       resets of 3 and 4 cycles. A1 with bit 0 taken from the pin alone (``make
+       snapshot-reset-state-pin-only``) fails 40 of 154 runs, 20 on CORE_STATE and 20 on the status of a
+       LANE2_ERRORS read (run record Checks of the Snapshot Fix for Release 1.3).
    * - K6
      - When the last of two core resets covers only one or two core edges and the first held back a load, the
        first copy of a snapshot taken after the reset comes at r10, not by r9. With ring edges at multiples of
@@ -666,10 +680,13 @@ on the frozen outline (``make check-floorplan``, commit 01fce47). The layout pic
        gets no wait. The handshake relies on the core giving four edges between the ring's reset taking hold
        and its first sample, at least three ring cycles later, which a running core clock meets with about
        25. This is the rule of row K1, and the proof bounds the clocks by it alone.
-     - ``make snapshot-proof`` passed on A1 and B2, and so did the 196 runs of ``make snapshot-reset`` with ring
+     - ``make snapshot-proof`` passed on A1 and B2, and so did the 196 cases of ``make snapshot-reset`` with ring
        resets, 42 alone and 154 overlapping a core reset (run record Checks of the Snapshot Fix in A1 and B2).
-       The proof bounds the clocks more tightly than the rule, at 8 or 9 core edges in every ring cycle. No check
-       runs it under the rule alone or with a stopped core clock yet.
+       Both passed on C0's sources too, and the sweep now judges CORE_STATE and the status of each read after
+       a ring reset as well (run record Checks of the Snapshot Fix for Release 1.3). The proof bounds the clocks
+       more tightly than the rule, at 8 or 9 core edges in every ring cycle. Its run without the clock rule lets
+       the core clock start late but not stop, so no check covers a stopped or slow core clock during a later
+       ring reset yet.
    * - K11
      - The checks did not cover what they claimed. The proof began at three core edges while the rule claimed
        any length, and neither the proof nor the sweep stated its initial values, clock ratio, metastability
@@ -685,14 +702,19 @@ on the frozen outline (``make check-floorplan``, commit 01fce47). The layout pic
        withdrawal of its request before commit 869f246, and the first-load property without the clock rule.
        It gives the sweep's pass criteria, among them that no load comes between the ring's first sample of
        an acknowledge and the copy, and a read in the first accepted cycle after each reset.
-     - ``make snapshot-proof`` and ``make snapshot-reset`` passed on A1 and B2. ``make snapshot-proof-damaged``
-       failed on revision A and on the ring's withdrawal, and ``make snapshot-reset-damaged`` failed on A1 (run
-       record Checks of the Snapshot Fix in A1 and B2). The sweep reads LANE2_ERRORS, an RO (core) register, in
-       every frame slot around each core reset and from E3 of each ring reset, the first frame that the ring node
-       answers. No check does the following yet: the proof's damaged cases with the gate open in reset, with
-       ``request_seen``, ``snap_ack`` or ``u_sync_snap_req`` reset by the core, and without the clock rule, and
-       the sweep's CORE_STATE reads and its watch for a load in reset or between the ring's first sample of an
-       acknowledge and the copy.
+     - ``make snapshot-proof`` and ``make snapshot-reset`` passed on A1 and B2 (run record Checks of the
+       Snapshot Fix in A1 and B2), and again with the checks below on A1, B2 and C0's sources (run record
+       Checks of the Snapshot Fix for Release 1.3). Every damaged case of the fix column fails as it must.
+       ``make snapshot-proof-damaged`` fails on revision A and on the ring's withdrawal, ``make
+       snapshot-proof-mechanisms`` on each of the four mechanisms on A1 and on C0's sources, and ``make
+       snapshot-proof-no-clock-rule`` on the first-load property. The sweep runs each case twice and reads
+       LANE2_ERRORS, then CORE_STATE, in every frame slot around each core reset and from E3 of each ring reset,
+       the first frame that the ring node answers. It judges the status of every read by the ring edge before
+       its sample and watches every load in every run. Its damaged cases of A1 fail as they must. With
+       ``request_seen`` cleared in reset 224 of 544 runs fail, each reported by the watch. With the gate open
+       in reset all 154 runs fail through the watch, and with CORE_STATE bit 0 from the pin alone 40 of 154
+       fail through the state judgment. The watch and the state judgment run on the RTL alone, and the reload
+       flag is judged only in broad windows.
    * - K12
      - The cut connects the second flop of ``u_sync_snap_req`` to the first flop's output without the reset
        gate. A hold repair could then put a buffer between the two flops and shorten the time in which a
@@ -701,11 +723,17 @@ on the frozen outline (``make check-floorplan``, commit 01fce47). The layout pic
      - minor
      - No hold buffer or delay cell is placed between the two flops of a synchronizer, and the cut's cell that
        drives the second flop sits beside them. In A1 that cell is one ``INVx1`` on the first flop's ``QN``,
-       and the hold restore placed nothing there. B2 may keep its old gate in the path with both inputs on
-       the first flop's output, which keeps B0's delay and needs no constant. No bound on the distance is
-       set.
-     - run record Revision A1 (the cut's cells and the two hold buffers, neither between the flops). B2's run
-       record, not yet run. No check makes the hold restore refuse a cell between the two flops yet.
+       placed beside the second flop, and the hold restore placed nothing there. B2 could have kept its old
+       gate in the path with both inputs on the first flop's output, but it drives the second flop from the
+       spare ``spare_g18_inv_0`` (``INVx1``) on the first flop's ``QN``, 20.6 um from the pin that it drives
+       (run record Revision B2). In B2 the cell therefore does not sit beside the flops, and the settling time
+       that the longer wire costs has not been worked out. No bound on the distance is set.
+     - ``make sync-pairs`` passed on A1's and B2's routed netlists, 11 flop pairs of 11 synchronizers, and ``make
+       sync-pairs-damaged`` failed on both, naming the buffer put before the second flop of
+       ``u_sync_snap_req`` (run record Checks of the Snapshot Fix for Release 1.3). The check finds the flops by
+       their synthesized names, accepts only the one inverting cell that the scan flops' ``QN`` needs, and
+       bounds no distance. C0 has no routed netlist yet. The hold restore itself still does not refuse a cell
+       there, so only the check after routing does.
    * - K13
      - The five nets are a complete cut only if the handshake nets have no other loads, if the 696 flops sit
        behind one enable net, and if the open-in-reset term is not on the gates' test enable. Nothing said
@@ -771,8 +799,11 @@ on the frozen outline (``make check-floorplan``, commit 01fce47). The layout pic
      - no fault
      - None
      - the figures stand, derived, in Scheat-ILX Specification, sections Snapshot Handshake and Core Reset.
-       ``make snapshot-reset`` passed on A1 and B2 (run record Checks of the Snapshot Fix in A1 and B2), but no
-       check compares these figures yet.
+       ``make snapshot-reset`` passed on A1 and B2 (run record Checks of the Snapshot Fix in A1 and B2), and on
+       A1, B2 and C0's sources with its CORE_STATE reads, which judge bit 0 at every ring edge against a model of
+       the delay of ``core_rst_sync_n``, ask that every core reset longer than 7.2 ns be seen, and judge the
+       reads at E3 of a ring reset (run record Checks of the Snapshot Fix for Release 1.3). No check compares
+       the other figures, among them the round, the load-to-copy time and the first copies after a reset.
 
 Review of the C Stepping
 ========================
