@@ -259,6 +259,17 @@ area.
      - not counted, 23 and 38 nets rerouted
      - 0
      - 9,416.4, 9,658.2 of 22,209
+   * - Checks of the snapshot fix for release 1.3 (Checks of the Snapshot Fix for Release 1.3)
+     - 90807c6 to 8abfb66
+     - reset sweep with CORE_STATE reads and load watch on the sources of A1, B2 and C0, snapshot proof on C0's,
+       synchronizer pairs, views' minimum periods and release 1.2's DEF hashes on the routed A1 and B2, all
+       PASS. Revision A, every damaged copy and the proof without the clock rule FAIL as expected
+     - not timed again
+     - not timed again
+     - not timed again
+     - not routed again
+     - not routed again
+     - A1's and B2's, unchanged, and C0 not placed
    * - Power of B2 by unit, and of A1 and B2 at SS and FF (Power Analysis of B2 and the Recovery Plan)
      - 59be050 and 07df395
      - power split of the release run's TT reports, toggle monitor on B2's RTL, and sign-off ``--only power``
