@@ -3,8 +3,8 @@ Checks of the Snapshot Fix for Release 1.3
 
 The checks of the snapshot fix (ECO 4) for release 1.2 left several of its mechanisms unseen. The reset sweep
 read neither CORE_STATE nor the core's loads, no damaged proof took back one mechanism at a time, the proof
-never ran without the clock rule, and nothing held the two flops of a synchronizer together in a routed
-netlist (Scheat-ILX Design Review, rows K1, K3, K5, K11 and K12). The checks below close those gaps. They ran
+never ran without the clock rule, and no check looked for a cell between the two flops of a synchronizer in a
+routed netlist (Scheat-ILX Design Review, rows K1, K3, K5, K11 and K12). The checks below close those gaps. They ran
 at commits ``90807c6`` to ``8abfb66`` on the sources of A1 and B2, on C0's sources (``rtl_c0`` with B2's bench
 copy in place of C0's, which must be the same), and on A1's and B2's routed netlists and views. C0 has no
 layout yet.
@@ -71,8 +71,8 @@ The 101 runs with status 0 and data 0 are the 99 of release 1.2 and both runs of
 read across the core reset answers ``a0005200000000``. This is the erratum of the revisions without the fix,
 not a fault of the check.
 
-Each damaged sweep copies A1 and changes one line. It passes only when the sweep fails and the part named
-below reports the fault.
+Each damaged sweep copies A1 with one line changed and passes only when the sweep fails. The last two also ask
+that the part named below reports the fault.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +102,8 @@ Proofs
 step 128). ``make flag-proof-c0`` passed at 48 entries, and ``make mutant-proofs MUTANT_REVISION=c0`` proved
 mutant 107 unseen on C0's deskew buffer by k-induction in 27 s.
 
-``make snapshot-proof-mechanisms`` failed the proof, as it must, on every damaged copy of A1 and of C0's
-sources.
+The proof failed, as it must, on every damaged copy of A1 and of C0's sources, so ``make
+snapshot-proof-mechanisms`` passed on both.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,9 @@ again on B2's netlist for this record, and the second from the damaged case::
 Every view's minimum period is within 0.02 ps of the layout's (slow ``core_clk`` 894.58 ps in A1 and 896.82 ps
 in B2). ``make check-views-period`` changes only the slow view's minimum periods in a copy of A1's views and
 fails in both tools on that item alone (31 passed, 1 failed). ``make fix-databases-damaged`` moves one
-component in a copy of A1's DEF and fails. ``make -n signoff`` now writes no file.
+component in a copy of A1's DEF and fails. ``make -n signoff`` now writes no file. Before commits ``93049f2``
+and ``efc7efa`` the recipe lines that call make ran under ``-n`` and wrote the failure counts and the list of
+unbuilt revisions, and make created the build folder.
 
 Not Checked
 -----------
