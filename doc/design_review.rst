@@ -868,7 +868,7 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - C0's own surviving mutants are killed or proved on C0's text. C0's routed netlist is checked for a cell
        between the two flops of every synchronizer, seen failing on a damaged netlist. The full SHA-256 of A1's
        and B2's routed DEFs is committed and checked in the release run.
-     - C0's mutants run, ``make sync-cells``, ``make start-databases`` with its damaged case
+     - C0's mutants run, ``make sync-pairs`` with its damaged case, ``make fix-databases`` with its damaged case
    * - L1
      - Measure 1 removes clock edges of the register files alone. In B2 the clock, sequential and
        combinational groups are 31.62 mW and the register files 88.52 mW (70.52 mW from their Liberty view and

@@ -1592,8 +1592,9 @@ share included.
 Every own check of B2 runs on C0: scan shift through the twelve chains, four-state reset, targets, view
 read-back, register file places, the flag proof at 48 entries, the snapshot proof and the reset sweep, with the
 checks of the snapshot fix that were missing (CORE_STATE reads and load watching in the sweep, damaged proofs,
-the proof without the clock rule) and a check that no cell sits between the two flops of any synchronizer in
-the routed netlist.
+the proof without the clock rule) and a check that no buffer or delay cell sits between the two flops of any
+synchronizer in the routed netlist. The check allows one inverter there, because the scan flops have an
+inverted output only.
 
 What the Protocol Models Found
 ==============================
