@@ -926,6 +926,77 @@ eco3-picture: $(ECO3_BUILD)/pnr/metal.done
 	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(ECO3_BUILD)/pnr/final.def $(addprefix --lef ,$(CELL_LEF)) \
 	  --cells $(ECO3_BUILD)/pnr/metal_cells.txt --out $(ECO3_BUILD)/pictures/final.png
 
+# C stepping layout
+# Revision C0 takes B2's function from its own source tree and is laid out afresh by revision A's stages, in
+# revision A's die, pins and pin order. The stages write their databases to build/c0/layout, and the spare
+# stage writes the routed layout with its spare pool to build/c0/pnr.
+C0_RTL := $(patsubst rtl/%,rtl_c0/%,$(RTL_FILES))
+C0_BUILD := $(BUILD)/c0
+C0_SYN := $(C0_BUILD)/syn
+C0_NETLIST := $(C0_SYN)/scheat_ilx.v
+C0_LAYOUT := $(C0_BUILD)/layout
+C0_PNR := $(C0_BUILD)/pnr
+C0_EQ := $(C0_BUILD)/eq
+C0_BENCH := $(patsubst tb/%,$(C0_BUILD)/src/tb/%,$(BENCH_FILES))
+C0_BENCH_TOP := $(BENCH_TOP)
+c0_script = $(or $(wildcard flow/c0_$(1).tcl),flow/$(1).tcl)
+
+# Copy B2's bench and name C0's sources in its design description
+$(C0_BUILD)/src/design.json: $(BUILD)/b2/src/design.json
+	@echo "sources: C0's bench copy from $(BUILD)/b2/src"
+	rm -rf $(C0_BUILD)/src
+	mkdir -p $(C0_BUILD)/src
+	cp -r $(BUILD)/b2/src/tb $(C0_BUILD)/src/
+	sed -E -e 's#"$(BUILD)/b2/src/rtl/#"rtl_c0/#g' -e 's#"$(BUILD)/b2/src/tb/#"$(C0_BUILD)/src/tb/#g' \
+	  $(BUILD)/b2/src/design.json > $@.new
+	mv -f $@.new $@
+
+$(C0_BENCH): $(C0_BUILD)/src/design.json ;
+
+include tools/c0.mk
+
+$(addprefix $(C0_LAYOUT)/,final.odb final.def final.v final.spef scan_chains.txt): $(C0_LAYOUT)/finish.done
+$(addprefix $(C0_PNR)/,final.odb final.def final.v final.spef scan_chains.txt spare_cells.txt): $(C0_PNR)/spares.done
+
+# Find each lane's high-water compare in the routed netlist
+# The generator of the threshold change proves which nets carry each lane's compare alone, and the spare
+# stage centres that lane's compare group on their drivers.
+$(eval $(call content_stamp,c0_compare,$(C0_LAYOUT)/finish.done flow/metal_patch.py flow/eco_patch.py,))
+
+$(C0_LAYOUT)/compare_cuts.tcl: $(STAMPS)/c0_compare.sha
+	@echo "layout: high-water compares of C0's routed netlist"
+	python3 flow/metal_patch.py --netlist $(C0_LAYOUT)/final.v $(addprefix --lef ,$(CELL_LEF)) $(addprefix --lib ,$(CELL_LIBERTY)) \
+	  --threshold 48 --out $@ > $(C0_LAYOUT)/compare_cuts.log 2>&1 || { cat $(C0_LAYOUT)/compare_cuts.log; exit 1; }
+	@grep -h "cut nets" $(C0_LAYOUT)/compare_cuts.log
+
+# Merge the routed layout with the cells' own layouts
+$(eval $(call content_stamp,c0_gds,$(C0_PNR)/spares.done flow/merge_gds.py,))
+
+$(C0_PNR)/final.gds: $(STAMPS)/c0_gds.sha
+	@echo "layout: GDS of C0"
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(C0_PNR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
+	  --top scheat_ilx --out $@ > $(C0_PNR)/merge_gds.log 2>&1 || { tail -20 $(C0_PNR)/merge_gds.log; exit 1; }
+
+.PHONY: c0 c0-placed c0-early c0-picture c0-eco3-assign
+
+c0: $(C0_PNR)/final.gds $(C0_EQ)/placed.pass $(C0_EQ)/final.pass
+
+c0-placed: $(C0_LAYOUT)/placed.def $(C0_EQ)/placed.pass
+
+c0-early: $(C0_LAYOUT)/placed.def
+	signoff run signoff/scheat_ilx_c0.toml --early $(C0_LAYOUT)/placed.def --out $(BUILD)/signoff-c0-early
+
+# Mark the spare cells
+c0-picture: $(C0_PNR)/spares.done
+	@mkdir -p $(C0_BUILD)/pictures
+	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(C0_PNR)/final.def $(addprefix --lef ,$(CELL_LEF)) \
+	  --cells $(C0_PNR)/spare_cells.txt --out $(C0_BUILD)/pictures/final.png
+
+# Assign the threshold change of every threshold from 1 to 63 on C0's pool
+c0-eco3-assign: $(C0_PNR)/spares.done
+	$(MAKE) --no-print-directory eco3-assign B0_DIR=$(C0_PNR) ECO3_BUILD=$(BUILD)/c0-eco3
+
 clean:
 	rm -rf $(BUILD)/*
 
