@@ -986,28 +986,17 @@ eco3-picture: $(ECO3_BUILD)/pnr/metal.done
 # Revision C0 takes B2's function from its own source tree and is laid out afresh by revision A's stages, in
 # revision A's die, pins and pin order. The stages write their databases to build/c0/layout, and the spare
 # stage writes the routed layout with its spare pool to build/c0/pnr.
-C0_RTL := $(patsubst rtl/%,rtl_c0/%,$(RTL_FILES))
 C0_BUILD := $(BUILD)/c0
 C0_SYN := $(C0_BUILD)/syn
 C0_NETLIST := $(C0_SYN)/scheat_ilx.v
 C0_LAYOUT := $(C0_BUILD)/layout
 C0_PNR := $(C0_BUILD)/pnr
 C0_EQ := $(C0_BUILD)/eq
-C0_BENCH := $(patsubst tb/%,$(C0_BUILD)/src/tb/%,$(BENCH_FILES))
+C0_BENCH := $(patsubst tb/%,$(C0_SRC)/tb/%,$(BENCH_FILES))
 C0_BENCH_TOP := $(BENCH_TOP)
 c0_script = $(or $(wildcard flow/c0_$(1).tcl),flow/$(1).tcl)
 
-# Copy B2's bench and name C0's sources in its design description
-$(C0_BUILD)/src/design.json: $(BUILD)/b2/src/design.json
-	@echo "sources: C0's bench copy from $(BUILD)/b2/src"
-	rm -rf $(C0_BUILD)/src
-	mkdir -p $(C0_BUILD)/src
-	cp -r $(BUILD)/b2/src/tb $(C0_BUILD)/src/
-	sed -E -e 's#"$(BUILD)/b2/src/rtl/#"rtl_c0/#g' -e 's#"$(BUILD)/b2/src/tb/#"$(C0_BUILD)/src/tb/#g' \
-	  $(BUILD)/b2/src/design.json > $@.new
-	mv -f $@.new $@
-
-$(C0_BENCH): $(C0_BUILD)/src/design.json ;
+$(C0_BENCH): $(C0_SRC)/design.json ;
 
 include tools/c0.mk
 
