@@ -73,6 +73,36 @@ $(C0_EQ)/final.pass: $(STAMPS)/c0_eqcheck_final.sha
 	tools/eqcheck.sh $(C0_EQ)/final $(C0_SYN)/reference_no_scan.v $(C0_PNR)/final.v $(C0_SYN)/hints scan
 	@touch $@
 
+# Activity of the workload run on C0's sources, as a SAIF file of the design's nets
+$(eval $(call content_stamp,c0_activity,$(C0_RTL) $(C0_BENCH),))
+
+$(C0_ACTIVITY): $(STAMPS)/c0_activity.sha $(SIM_DIR)/kit_cells.v
+	@echo "simulation: workload activity of C0's sources"
+	@mkdir -p $(dir $@)
+	$(SIMULATOR) sim -nospecify --threads $(SIM_THREADS) -v $(SIM_DIR)/kit_cells.v --top $(C0_BENCH_TOP) \
+	  $(C0_BENCH) $(C0_RTL) +test=workload +vcd_arrays --activity $@.new --activity-scope $(C0_BENCH_TOP).dut \
+	  > $(dir $@)workload.log 2>&1 || { tail -20 $(dir $@)workload.log; exit 1; }
+	@test "$$(tail -1 $(dir $@)workload.log)" = "BENCH PASS" || { tail -5 $(dir $@)workload.log; exit 1; }
+	@mv -f $@.new $@
+	@grep -h "FIGURE cycles" $(dir $@)workload.log
+
+# Power estimate of one database with the workload's activity
+# $(1) name, $(2) stage done file, $(3) database, $(4) extracted parasitics, if any
+define c0_power_estimate
+$(C0_POWER)/$(1).rpt: $(2) $(C0_ACTIVITY) flow/power_estimate.tcl $(PNR_SHARED) $(SDC_FUNC)
+	@echo "power estimate: C0 $(1) database"
+	ODB=$(abspath $(3)) SPEF=$(if $(4),$(abspath $(4))) ACTIVITY=$(abspath $(C0_ACTIVITY)) REPORT=$(abspath $$@) \
+	  BUILD_DIR=$(abspath $(C0_POWER)) SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(C0_THREADS) \
+	  $(LAYOUT) -exit -no_init -threads $(C0_THREADS) -log $(C0_POWER)/$(1).log flow/power_estimate.tcl > /dev/null \
+	  || { grep -h "Error" $(C0_POWER)/$(1).log; exit 1; }
+	@grep -h "^power estimate" $(C0_POWER)/$(1).log
+endef
+
+$(eval $(call c0_power_estimate,placed,$(C0_LAYOUT)/place.done,$(C0_LAYOUT)/3_place.odb,))
+$(eval $(call c0_power_estimate,clock_tree,$(C0_LAYOUT)/clock_tree.done,$(C0_LAYOUT)/4_cts.odb,))
+$(eval $(call c0_power_estimate,routed,$(C0_PNR)/spares.done,$(C0_PNR)/final.odb,$(C0_PNR)/final.spef))
+
 # Hand-off views, one session a corner as for A1 and B2
 handoff_layout_c0 = $(C0_PNR)
 $(eval $(call content_stamp,parasitics_c0,$(C0_PNR)/final.def flow/view_parasitics.tcl,))
