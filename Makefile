@@ -992,8 +992,10 @@ C0_NETLIST := $(C0_SYN)/scheat_ilx.v
 C0_LAYOUT := $(C0_BUILD)/layout
 C0_PNR := $(C0_BUILD)/pnr
 C0_EQ := $(C0_BUILD)/eq
+C0_POWER := $(C0_BUILD)/power
 C0_BENCH := $(patsubst tb/%,$(C0_SRC)/tb/%,$(BENCH_FILES))
 C0_BENCH_TOP := $(BENCH_TOP)
+C0_ACTIVITY := $(C0_POWER)/workload.saif
 c0_script = $(or $(wildcard flow/c0_$(1).tcl),flow/$(1).tcl)
 
 $(C0_BENCH): $(C0_SRC)/design.json ;
@@ -1023,7 +1025,7 @@ $(C0_PNR)/final.gds: $(STAMPS)/c0_gds.sha
 	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
 	  --top scheat_ilx --out $@ > $(C0_PNR)/merge_gds.log 2>&1 || { tail -20 $(C0_PNR)/merge_gds.log; exit 1; }
 
-.PHONY: c0 c0-placed c0-early c0-picture c0-eco3-assign
+.PHONY: c0 c0-placed c0-early c0-picture c0-eco3-assign c0-power-estimate
 
 c0: $(C0_PNR)/final.gds $(C0_EQ)/placed.pass $(C0_EQ)/final.pass
 
@@ -1041,6 +1043,9 @@ c0-picture: $(C0_PNR)/spares.done
 # Assign the threshold change of every threshold from 1 to 63 on C0's pool
 c0-eco3-assign: $(C0_PNR)/spares.done
 	$(MAKE) --no-print-directory eco3-assign B0_DIR=$(C0_PNR) ECO3_BUILD=$(BUILD)/c0-eco3
+
+# Estimate power at placement, after the clock tree and on the routed layout
+c0-power-estimate: $(addprefix $(C0_POWER)/,placed.rpt clock_tree.rpt routed.rpt)
 
 clean:
 	rm -rf $(BUILD)/*
