@@ -4,27 +4,27 @@
 C0_THREADS := 8
 
 # Synthesis of C0's sources with revision A's script and settings
-$(C0_NETLIST): $(STAMPS)/c0_synth.sha
+$(C0_NETLIST): $(STAMPS)/$(C0_TAG)_synth.sha
 	@echo "synthesis: $@"
 	@mkdir -p $(C0_SYN)
 	SYNTH_DIR=$(abspath $(C0_SYN)) RTL_FILES="$(C0_RTL)" SDC_FUNC=$(SDC_FUNC) XBAR_STAGES=$(XBAR_STAGES) \
 	  $(SYNTH) tools/synth.tcl > $(C0_SYN)/synth.log 2>&1 || { tail -20 $(C0_SYN)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(C0_SYN)/synth.log
 
-$(C0_SYN)/reference_no_scan.v: $(STAMPS)/c0_synth.sha
+$(C0_SYN)/reference_no_scan.v: $(STAMPS)/$(C0_TAG)_synth.sha
 	@mkdir -p $(C0_SYN)
 	$(SYNTH) ref --top scheat_ilx $(if $(XBAR_STAGES),-G XBAR_STAGES=$(XBAR_STAGES)) \
 	  $(addprefix --lib ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib) \
 	  --remove-port scan_out -o $@ $(C0_RTL) > $(C0_SYN)/reference_no_scan.log 2>&1
 
-$(eval $(call content_stamp,c0_synth,$(C0_RTL) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
+$(eval $(call content_stamp,$(C0_TAG)_synth,$(C0_RTL) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
 
 # Layout stages of revision A, each from C0's own script where it has one
 C0_ENV := BUILD_DIR=$(abspath $(C0_LAYOUT)) NETLIST=$(abspath $(C0_NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) \
   SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(C0_THREADS)
 
 define c0_stage
-$(C0_LAYOUT)/$(1).done: $(STAMPS)/c0_$(1).sha
+$(C0_LAYOUT)/$(1).done: $(STAMPS)/$(C0_TAG)_$(1).sha
 	@echo "layout: C0 $(1) ($(call c0_script,$(1)))"
 	@mkdir -p $(C0_LAYOUT)
 	@touch $(C0_LAYOUT)/.$(1).start
@@ -32,15 +32,15 @@ $(C0_LAYOUT)/$(1).done: $(STAMPS)/c0_$(1).sha
 	@find $(C0_LAYOUT) -maxdepth 1 -type f -newer $(C0_LAYOUT)/.$(1).start ! -name '*.log' ! -name '*.done' | sort | xargs -r sha256sum > $$@
 endef
 
-$(eval $(call content_stamp,c0_floorplan,$(C0_NETLIST) flow/setup.tcl tools/hooks.tcl $(call c0_script,floorplan) $(SDC_FUNC) $(SDC_SHIFT),))
-$(foreach stage,$(PNR_LATER),$(eval $(call content_stamp,c0_$(stage),$(C0_LAYOUT)/$(call pnr_before,$(stage)).done \
+$(eval $(call content_stamp,$(C0_TAG)_floorplan,$(C0_NETLIST) flow/setup.tcl tools/hooks.tcl $(call c0_script,floorplan) $(SDC_FUNC) $(SDC_SHIFT),))
+$(foreach stage,$(PNR_LATER),$(eval $(call content_stamp,$(C0_TAG)_$(stage),$(C0_LAYOUT)/$(call pnr_before,$(stage)).done \
   $(PNR_SHARED) $(call c0_script,$(stage)) $(SDC_FUNC) $(SDC_SHIFT),)))
 $(foreach stage,$(PNR_STAGES),$(eval $(call c0_stage,$(stage))))
 
 # Placed views
-$(eval $(call content_stamp,c0_export,$(C0_LAYOUT)/$(lastword $(PNR_PLACE_STAGES)).done tools/export.tcl,))
+$(eval $(call content_stamp,$(C0_TAG)_export,$(C0_LAYOUT)/$(lastword $(PNR_PLACE_STAGES)).done tools/export.tcl,))
 
-$(C0_LAYOUT)/placed.def: $(STAMPS)/c0_export.sha
+$(C0_LAYOUT)/placed.def: $(STAMPS)/$(C0_TAG)_export.sha
 	@echo "layout: DEF and netlist of the placed C0"
 	ODB=$(abspath $(C0_LAYOUT)/3_place.odb) DEF=$(abspath $(C0_LAYOUT)/placed.def) VERILOG=$(abspath $(C0_LAYOUT)/placed.v) \
 	  $(LAYOUT) -exit -no_init -threads $(C0_THREADS) -log $(C0_LAYOUT)/export.log tools/export.tcl
@@ -48,10 +48,10 @@ $(C0_LAYOUT)/placed.def: $(STAMPS)/c0_export.sha
 $(C0_LAYOUT)/placed.v: $(C0_LAYOUT)/placed.def
 
 # Spare pool on the routed layout
-$(eval $(call content_stamp,c0_spares,$(C0_LAYOUT)/finish.done $(C0_LAYOUT)/scan_chains.txt $(C0_LAYOUT)/compare_cuts.tcl \
+$(eval $(call content_stamp,$(C0_TAG)_spares,$(C0_LAYOUT)/finish.done $(C0_LAYOUT)/scan_chains.txt $(C0_LAYOUT)/compare_cuts.tcl \
   $(PNR_SHARED) flow/c0_spares.tcl $(HOLD_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT),))
 
-$(C0_PNR)/spares.done: $(STAMPS)/c0_spares.sha
+$(C0_PNR)/spares.done: $(STAMPS)/$(C0_TAG)_spares.sha
 	@echo "layout: spare pool of C0 on $(C0_LAYOUT)"
 	@mkdir -p $(C0_PNR)
 	@touch $(C0_PNR)/.spares.start
@@ -62,21 +62,21 @@ $(C0_PNR)/spares.done: $(STAMPS)/c0_spares.sha
 	  | sort | xargs -r sha256sum > $@
 
 # Equivalence of the placed and routed netlists with C0's sources
-$(eval $(call content_stamp,c0_eqcheck_placed,$(C0_LAYOUT)/placed.v $(C0_SYN)/reference_no_scan.v $(C0_NETLIST) tools/eqcheck.sh,))
-$(eval $(call content_stamp,c0_eqcheck_final,$(C0_PNR)/final.v $(C0_SYN)/reference_no_scan.v $(C0_NETLIST) tools/eqcheck.sh,))
+$(eval $(call content_stamp,$(C0_TAG)_eqcheck_placed,$(C0_LAYOUT)/placed.v $(C0_SYN)/reference_no_scan.v $(C0_NETLIST) tools/eqcheck.sh,))
+$(eval $(call content_stamp,$(C0_TAG)_eqcheck_final,$(C0_PNR)/final.v $(C0_SYN)/reference_no_scan.v $(C0_NETLIST) tools/eqcheck.sh,))
 
-$(C0_EQ)/placed.pass: $(STAMPS)/c0_eqcheck_placed.sha
+$(C0_EQ)/placed.pass: $(STAMPS)/$(C0_TAG)_eqcheck_placed.sha
 	tools/eqcheck.sh $(C0_EQ)/placed $(C0_SYN)/reference_no_scan.v $(C0_LAYOUT)/placed.v $(C0_SYN)/hints scan
 	@touch $@
 
-$(C0_EQ)/final.pass: $(STAMPS)/c0_eqcheck_final.sha
+$(C0_EQ)/final.pass: $(STAMPS)/$(C0_TAG)_eqcheck_final.sha
 	tools/eqcheck.sh $(C0_EQ)/final $(C0_SYN)/reference_no_scan.v $(C0_PNR)/final.v $(C0_SYN)/hints scan
 	@touch $@
 
 # Activity of the workload run on C0's sources, as a SAIF file of the design's nets
-$(eval $(call content_stamp,c0_activity,$(C0_RTL) $(C0_BENCH),))
+$(eval $(call content_stamp,$(C0_TAG)_activity,$(C0_RTL) $(C0_BENCH),))
 
-$(C0_ACTIVITY): $(STAMPS)/c0_activity.sha $(SIM_DIR)/kit_cells.v
+$(C0_ACTIVITY): $(STAMPS)/$(C0_TAG)_activity.sha $(SIM_DIR)/kit_cells.v
 	@echo "simulation: workload activity of C0's sources"
 	@mkdir -p $(dir $@)
 	$(SIMULATOR) sim -nospecify --threads $(SIM_THREADS) -v $(SIM_DIR)/kit_cells.v --top $(C0_BENCH_TOP) \
