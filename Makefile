@@ -985,8 +985,10 @@ eco3-picture: $(ECO3_BUILD)/pnr/metal.done
 # C stepping layout
 # Revision C0 takes B2's function from its own source tree and is laid out afresh by revision A's stages, in
 # revision A's die, pins and pin order. The stages write their databases to build/c0/layout, and the spare
-# stage writes the routed layout with its spare pool to build/c0/pnr.
+# stage writes the routed layout with its spare pool to build/c0/pnr. A trial build in another folder, for
+# example make c0 C0_BUILD=build/c0-trial, keeps stamps of its own, named after its folder.
 C0_BUILD := $(BUILD)/c0
+C0_TAG := $(notdir $(C0_BUILD))
 C0_SYN := $(C0_BUILD)/syn
 C0_NETLIST := $(C0_SYN)/scheat_ilx.v
 C0_LAYOUT := $(C0_BUILD)/layout
@@ -1008,18 +1010,18 @@ $(addprefix $(C0_PNR)/,final.odb final.def final.v final.spef scan_chains.txt sp
 # Find each lane's high-water compare in the routed netlist
 # The generator of the threshold change proves which nets carry each lane's compare alone, and the spare
 # stage centres that lane's compare group on their drivers.
-$(eval $(call content_stamp,c0_compare,$(C0_LAYOUT)/finish.done flow/metal_patch.py flow/eco_patch.py,))
+$(eval $(call content_stamp,$(C0_TAG)_compare,$(C0_LAYOUT)/finish.done flow/metal_patch.py flow/eco_patch.py,))
 
-$(C0_LAYOUT)/compare_cuts.tcl: $(STAMPS)/c0_compare.sha
+$(C0_LAYOUT)/compare_cuts.tcl: $(STAMPS)/$(C0_TAG)_compare.sha
 	@echo "layout: high-water compares of C0's routed netlist"
 	python3 flow/metal_patch.py --netlist $(C0_LAYOUT)/final.v $(addprefix --lef ,$(CELL_LEF)) $(addprefix --lib ,$(CELL_LIBERTY)) \
 	  --threshold 48 --out $@ > $(C0_LAYOUT)/compare_cuts.log 2>&1 || { cat $(C0_LAYOUT)/compare_cuts.log; exit 1; }
 	@grep -h "cut nets" $(C0_LAYOUT)/compare_cuts.log
 
 # Merge the routed layout with the cells' own layouts
-$(eval $(call content_stamp,c0_gds,$(C0_PNR)/spares.done flow/merge_gds.py,))
+$(eval $(call content_stamp,$(C0_TAG)_gds,$(C0_PNR)/spares.done flow/merge_gds.py,))
 
-$(C0_PNR)/final.gds: $(STAMPS)/c0_gds.sha
+$(C0_PNR)/final.gds: $(STAMPS)/$(C0_TAG)_gds.sha
 	@echo "layout: GDS of C0"
 	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(C0_PNR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
