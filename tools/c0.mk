@@ -114,3 +114,19 @@ $(eval $(call content_stamp,copies_c0,$(C0_PNR)/final.gds $(C0_PNR)/final.v $(SD
 $(eval $(call handoff_revision,c0))
 
 .PHONY: views-c0 check-views-c0
+
+# Run the estimate with an empty activity file, where it must stop
+c0-power-estimate-damaged: $(C0_LAYOUT)/place.done
+	@mkdir -p $(C0_POWER)/damaged
+	@: > $(C0_POWER)/damaged/empty.saif
+	@if ODB=$(abspath $(C0_LAYOUT)/3_place.odb) ACTIVITY=$(abspath $(C0_POWER)/damaged/empty.saif) \
+	  REPORT=$(abspath $(C0_POWER)/damaged/placed.rpt) BUILD_DIR=$(abspath $(C0_POWER)/damaged) \
+	  SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(C0_THREADS) \
+	  $(LAYOUT) -exit -no_init -threads $(C0_THREADS) -log $(C0_POWER)/damaged/placed.log flow/power_estimate.tcl > /dev/null 2>&1; then \
+	  echo "c0-power-estimate-damaged: FAIL, the estimate ran without activity"; exit 1; \
+	fi
+	@grep -q "no activity read from" $(C0_POWER)/damaged/placed.log \
+	  || { grep -h "Error" $(C0_POWER)/damaged/placed.log; echo "c0-power-estimate-damaged: FAIL, stopped for another reason"; exit 1; }
+	@echo "c0-power-estimate-damaged: PASS, the estimate stopped on an empty activity file"
+
+.PHONY: c0-power-estimate-damaged
