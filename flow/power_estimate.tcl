@@ -116,6 +116,13 @@ puts "power estimate: annotated [dict get $counts ports] ports, [dict get $count
   ([dict get $counts unmatched_registers] unmatched), [dict get $counts gates] wrapper clock gates\
   ([dict get $counts unmatched_gates] other gates), [dict get $counts macro_pins] register file pins"
 
+# Stop where the activity file does not fit the design
+# A file of another scope or design matches few names, and the timer would then guess every activity.
+set flops [expr {[dict get $counts registers] + [dict get $counts unmatched_registers]}]
+if {[dict get $counts registers] < 0.95 * $flops || [dict get $counts macro_pins] == 0} {
+  error "the activity fits [dict get $counts registers] of $flops registers and [dict get $counts macro_pins] register file pins"
+}
+
 # Report the groups at the typical corner
 # Sign-off adds each register file's 1.5 mW to the groups' total, so the estimate does too.
 set macro_mw [expr {1.5 * [llength [get_cells -filter "ref_name == $macro_master" *]]}]
