@@ -50,6 +50,23 @@ scheat_ilx_b2,setup_slack_ns,0.048248
 scheat_ilx_b2,synth_cells,45439
 scheat_ilx_b2,timed_endpoints,49762
 scheat_ilx_b2,wire_length_um,596405
+scheat_ilx_c0,bench_cycles,7755
+scheat_ilx_c0,bench_lane_words_per_kcycle,750
+scheat_ilx_c0,bench_latency_cycles,8
+scheat_ilx_c0,bench_words_lost,0
+scheat_ilx_c0,cell_area_um2,9772.51
+scheat_ilx_c0,core_area_um2,22208.7
+scheat_ilx_c0,die_area_um2,23958.8
+scheat_ilx_c0,excepted_endpoints,1652
+scheat_ilx_c0,exceptions,14
+scheat_ilx_c0,hold_slack_ns,0.005149
+scheat_ilx_c0,max_delays_ns,0.941176
+scheat_ilx_c0,period_ns,0.941176
+scheat_ilx_c0,power_mw,87.8225
+scheat_ilx_c0,setup_slack_ns,0.043907
+scheat_ilx_c0,synth_cells,45587
+scheat_ilx_c0,timed_endpoints,50050
+scheat_ilx_c0,wire_length_um,555270
 scheat_ilx_eco1,bench_cycles,7755
 scheat_ilx_eco1,bench_lane_words_per_kcycle,750
 scheat_ilx_eco1,bench_latency_cycles,8
