@@ -303,7 +303,8 @@ figures below are sign-off's where the source says so, from ``build/signoff-c0-f
      - sign-off
 
 The die, core, pins and pin order are revision A's (sign-off's ``frozen`` check), the die is 23,959 um2, and
-the port budgets passed in the ``sdc`` and ``clocks`` checks. The register files stand where revision A has
+the port budgets passed in the ``sdc`` and ``clocks`` checks. The early check (``make c0-early``) passed on the
+placed DEF of measure 1 and on C0's (``build/signoff-c0-early``). The register files stand where revision A has
 them, because the floorplan stage places them by lane as before.
 
 The worst setup paths at SS now run from the receivers' held registers into the CRC check, for example
@@ -379,8 +380,6 @@ Not Checked
 * The own checks of B2 (scan shift, four-state reset, flag and snapshot proofs, the reset sweep, the check for a
   cell between synchronizer flops) were not run on C0 for this record. ``make targets`` and
   ``make check-views-c0`` (29 passed, 0 failed) were.
-* The early check (``make c0-early``) passed on the placed DEF of measure 1 and on C0's, where the lock, tap,
-  constraint, exception and SDC checks passed (``build/signoff-c0-early``).
 * The tree builder's root buffer on each gated net (a ``BUFx16f`` that drives one register file pin, or a
   handful of flops) was not questioned. It is where the clock power of measure 2 went, and the next measure on
   the clock tree's structure should start there.
