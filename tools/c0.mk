@@ -130,3 +130,28 @@ c0-power-estimate-damaged: $(C0_LAYOUT)/place.done
 	@echo "c0-power-estimate-damaged: PASS, the estimate stopped on an empty activity file"
 
 .PHONY: c0-power-estimate-damaged
+
+# Trace every register file clock pin of the routed layout to its own gate
+C0_CLOCK_CHECK := $(C0_BUILD)/clock-check
+
+c0_clock_check = ODB=$(abspath $(1)) BUILD_DIR=$(abspath $(C0_CLOCK_CHECK)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(C0_THREADS) \
+  $(LAYOUT) -exit -no_init -threads $(C0_THREADS) -log $(C0_CLOCK_CHECK)/$(2).log flow/c0_clock_check.tcl > /dev/null
+
+c0-clock-check: $(C0_PNR)/spares.done
+	@mkdir -p $(C0_CLOCK_CHECK)
+	$(call c0_clock_check,$(C0_PNR)/final.odb,c0) || { grep -h "Error" $(C0_CLOCK_CHECK)/c0.log; exit 1; }
+	@grep -h "^c0_clock_check: [0-9]" $(C0_CLOCK_CHECK)/c0.log
+	@echo "c0-clock-check: PASS"
+
+# Run the trace on revision A's routed layout, whose register file clocks hang on one buffer from core_clk
+c0-clock-check-damaged: $(PNR_DIR)/finish.done
+	@mkdir -p $(C0_CLOCK_CHECK)
+	@if $(call c0_clock_check,$(PNR_DIR)/final.odb,revision-a) 2>/dev/null; then \
+	  echo "c0-clock-check-damaged: FAIL, the trace passed on revision A"; exit 1; \
+	fi
+	@grep -q "register file clocks off their gates: .*rclk is driven by port core_clk" $(C0_CLOCK_CHECK)/revision-a.log \
+	  || { grep -h "Error" $(C0_CLOCK_CHECK)/revision-a.log; echo "c0-clock-check-damaged: FAIL, stopped for another reason"; exit 1; }
+	@grep -h "^c0_clock_check: [0-9]" $(C0_CLOCK_CHECK)/revision-a.log
+	@echo "c0-clock-check-damaged: PASS, the trace failed as expected on revision A"
+
+.PHONY: c0-clock-check c0-clock-check-damaged
