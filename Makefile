@@ -1125,7 +1125,7 @@ $(C0_PNR)/final.gds: $(STAMPS)/$(C0_TAG)_gds.sha
 
 .PHONY: c0 c0-placed c0-early c0-picture c0-eco3-assign c0-power-estimate
 
-c0: $(C0_PNR)/final.gds $(C0_EQ)/placed.pass $(C0_EQ)/final.pass
+c0: $(C0_PNR)/final.gds $(C0_EQ)/placed.pass $(C0_EQ)/final.pass c0-clock-check
 
 c0-placed: $(C0_LAYOUT)/placed.def $(C0_EQ)/placed.pass
 
