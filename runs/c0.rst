@@ -314,7 +314,8 @@ A's, ``g_lane[11].u_deskew_buffer.read_pointer[1]`` to ``count[6]``. The worst h
 entry flags of lane 8 (``entry_flags[2][2]`` at +5.1 ps) and the snapshot register, at the repair margin.
 
 The register file gates stand 0.5 um outside the macro halo, and each clock pin is driven through one root
-buffer by its own gate, as a script run on the routed netlist traced for all 24 pins. In C0 the register file
+buffer by its own gate. ``make c0`` now traces all 24 pins on the routed layout (``c0-clock-check``), and the
+trace was seen to fail on revision A's layout, whose pins hang on ``core_clk`` (``c0-clock-check-damaged``). In C0 the register file
 clocks arrive at 174.2 to 182.4 ps at FF, against a mean of 175.2 ps for the core flops. The register file
 inputs have 11.9 ps (``wdata_in``), 12.0 ps (``waddr_in``), 16.6 ps (``raddr_in``), 22.2 ps (``wen_in``) and
 32.8 ps (``ren_in``) of hold at FF in the flow, and the gates' enables 178.8 ps of setup at SS.
@@ -373,10 +374,8 @@ What Failed on the Way
 Not Checked
 -----------
 
-* The trace of the register file clocks through their gates was a one-off script on the routed netlist. No
-  check in the flow fails on a register file clock pin that its own gate does not drive.
 * ``flow/c0_spares.tcl`` and the C0 tree scripts were not run on a damaged input. The estimate's stop on an
-  empty activity file was seen (``make c0-power-estimate-damaged``).
+  empty activity file (``make c0-power-estimate-damaged``) and the clock trace's failure on revision A were seen.
 * The own checks of B2 (scan shift, four-state reset, flag and snapshot proofs, the reset sweep, the check for a
   cell between synchronizer flops) were not run on C0 for this record. ``make targets`` and
   ``make check-views-c0`` (29 passed, 0 failed) were.
