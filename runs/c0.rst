@@ -34,14 +34,14 @@ compared unit by unit::
    g_lane[].u_lane_rx               3576     6.839     3576     6.833  -0.006
    total                                   102.135             102.762  +0.627
 
-Every unit of the source keeps its power within 0.01 mW, and the register files are unchanged. The excess
-lies in what layout adds. C0 is placed, stitched and repaired afresh, while B2 keeps revision A's placement
-with the ECO cones added, and C0 takes 1,347 more hold buffers (+0.278 mW). Counted by the cell that each chain of them
-drives, the largest increases are at the snapshot register's data and scan pins (267) and at the lane
-receivers' scan inputs (160). Its clock tree has five more buffers and
-takes 0.177 mW more. The merged logic, counted with B2's copied ECO cells, takes 0.075 mW more. The baseline
-miss is listed under What Failed on the Way. It does not change the judgement of measure 1, whose saving is
-50 times larger and lies in the register files alone.
+Every unit of the source keeps its power within 0.01 mW, and the register files are unchanged. The excess lies
+in what layout adds. C0 is placed, stitched and repaired afresh, while B2 keeps revision A's placement with
+the ECO cones added, and C0 takes 1,347 more hold buffers (+0.278 mW). Counted by the cell that each chain of
+them drives, the largest increases are at the snapshot register's data and scan pins (267) and at the lane
+receivers' scan inputs (160). Its clock tree has five more buffers and takes 0.177 mW more. The merged logic,
+counted with B2's copied ECO cells, takes 0.075 mW more. The baseline miss is listed under What Failed on the
+Way. It does not change the judgement of measure 1, whose saving is 50 times larger and lies in the register
+files alone.
 
 The flow's last report of the baseline gave setup WNS +48.3 ps and hold WNS +4.4 ps, with 62,486 cells and
 6.0% SLVT before the spare stage.
@@ -315,10 +315,11 @@ entry flags of lane 8 (``entry_flags[2][2]`` at +5.1 ps) and the snapshot regist
 
 The register file gates stand 0.5 um outside the macro halo, and each clock pin is driven through one root
 buffer by its own gate. ``make c0`` now traces all 24 pins on the routed layout (``c0-clock-check``), and the
-trace was seen to fail on revision A's layout, whose pins hang on ``core_clk`` (``c0-clock-check-damaged``). In C0 the register file
-clocks arrive at 174.2 to 182.4 ps at FF, against a mean of 175.2 ps for the core flops. The register file
-inputs have 11.9 ps (``wdata_in``), 12.0 ps (``waddr_in``), 16.6 ps (``raddr_in``), 22.2 ps (``wen_in``) and
-32.8 ps (``ren_in``) of hold at FF in the flow, and the gates' enables 178.8 ps of setup at SS.
+trace was seen to fail on revision A's layout, whose pins hang on ``core_clk`` (``c0-clock-check-damaged``).
+In C0 the register file clocks arrive at 174.2 to 182.4 ps at FF, against a mean of 175.2 ps for the core
+flops. The register file inputs have 11.9 ps (``wdata_in``), 12.0 ps (``waddr_in``), 16.6 ps (``raddr_in``),
+22.2 ps (``wen_in``) and 32.8 ps (``ren_in``) of hold at FF in the flow, and the gates' enables 178.8 ps of
+setup at SS.
 
 .. image:: c0.png
    :alt: Revision C0 with the 816 spare cells marked in red
@@ -375,7 +376,8 @@ Not Checked
 -----------
 
 * ``flow/c0_spares.tcl`` and the C0 tree scripts were not run on a damaged input. The estimate's stop on an
-  empty activity file (``make c0-power-estimate-damaged``) and the clock trace's failure on revision A were seen.
+  empty activity file (``make c0-power-estimate-damaged``) and the clock trace's failure on revision A were
+  seen.
 * The own checks of B2 (scan shift, four-state reset, flag and snapshot proofs, the reset sweep, the check for a
   cell between synchronizer flops) were not run on C0 for this record. ``make targets`` and
   ``make check-views-c0`` (29 passed, 0 failed) were.
