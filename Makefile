@@ -1420,6 +1420,73 @@ power-corners:
 	echo "power-corners: $$failed failed"; \
 	test $$failed -eq 0
 
+# C stepping layout
+# Revision C0 takes B2's function from its own source tree and is laid out afresh by revision A's stages, in
+# revision A's die, pins and pin order. The stages write their databases to build/c0/layout, and the spare
+# stage writes the routed layout with its spare pool to build/c0/pnr. A trial build in another folder, for
+# example make c0 C0_BUILD=build/c0-trial, keeps stamps of its own, named after its folder.
+C0_BUILD := $(BUILD)/c0
+C0_TAG := $(notdir $(C0_BUILD))
+C0_SYN := $(C0_BUILD)/syn
+C0_NETLIST := $(C0_SYN)/scheat_ilx.v
+C0_LAYOUT := $(C0_BUILD)/layout
+C0_PNR := $(C0_BUILD)/pnr
+C0_EQ := $(C0_BUILD)/eq
+C0_POWER := $(C0_BUILD)/power
+C0_BENCH := $(patsubst tb/%,$(C0_SRC)/tb/%,$(BENCH_FILES))
+C0_BENCH_TOP := $(BENCH_TOP)
+C0_ACTIVITY := $(C0_POWER)/workload.saif
+c0_script = $(or $(wildcard flow/c0_$(1).tcl),flow/$(1).tcl)
+
+$(C0_BENCH): $(C0_SRC)/design.json ;
+
+include tools/c0.mk
+
+$(addprefix $(C0_LAYOUT)/,final.odb final.def final.v final.spef scan_chains.txt): $(C0_LAYOUT)/finish.done
+$(addprefix $(C0_PNR)/,final.odb final.def final.v final.spef scan_chains.txt spare_cells.txt): $(C0_PNR)/spares.done
+
+# Find each lane's high-water compare in the routed netlist
+# The generator of the threshold change proves which nets carry each lane's compare alone, and the spare
+# stage centres that lane's compare group on their drivers.
+$(eval $(call content_stamp,$(C0_TAG)_compare,$(C0_LAYOUT)/finish.done flow/metal_patch.py flow/eco_patch.py,))
+
+$(C0_LAYOUT)/compare_cuts.tcl: $(STAMPS)/$(C0_TAG)_compare.sha
+	@echo "layout: high-water compares of C0's routed netlist"
+	python3 flow/metal_patch.py --netlist $(C0_LAYOUT)/final.v $(addprefix --lef ,$(CELL_LEF)) $(addprefix --lib ,$(CELL_LIBERTY)) \
+	  --threshold 48 --out $@ > $(C0_LAYOUT)/compare_cuts.log 2>&1 || { cat $(C0_LAYOUT)/compare_cuts.log; exit 1; }
+	@grep -h "cut nets" $(C0_LAYOUT)/compare_cuts.log
+
+# Merge the routed layout with the cells' own layouts
+$(eval $(call content_stamp,$(C0_TAG)_gds,$(C0_PNR)/spares.done flow/merge_gds.py,))
+
+$(C0_PNR)/final.gds: $(STAMPS)/$(C0_TAG)_gds.sha
+	@echo "layout: GDS of C0"
+	$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(C0_PNR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEF)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' \
+	  --top scheat_ilx --out $@ > $(C0_PNR)/merge_gds.log 2>&1 || { tail -20 $(C0_PNR)/merge_gds.log; exit 1; }
+
+.PHONY: c0 c0-placed c0-early c0-picture c0-eco3-assign c0-power-estimate
+
+c0: $(C0_PNR)/final.gds $(C0_EQ)/placed.pass $(C0_EQ)/final.pass c0-clock-check
+
+c0-placed: $(C0_LAYOUT)/placed.def $(C0_EQ)/placed.pass
+
+c0-early: $(C0_LAYOUT)/placed.def
+	signoff run signoff/scheat_ilx_c0.toml --early $(C0_LAYOUT)/placed.def --out $(BUILD)/signoff-c0-early
+
+# Mark the spare cells
+c0-picture: $(C0_PNR)/spares.done
+	@mkdir -p $(C0_BUILD)/pictures
+	$(KLAYOUT_PYTHON) flow/eco_picture.py --def $(C0_PNR)/final.def $(addprefix --lef ,$(CELL_LEF)) \
+	  --cells $(C0_PNR)/spare_cells.txt --out $(C0_BUILD)/pictures/final.png
+
+# Assign the threshold change of every threshold from 1 to 63 on C0's pool
+c0-eco3-assign: $(C0_PNR)/spares.done
+	$(MAKE) --no-print-directory eco3-assign B0_DIR=$(C0_PNR) ECO3_BUILD=$(BUILD)/c0-eco3
+
+# Estimate power at placement, after the clock tree and on the routed layout
+c0-power-estimate: $(addprefix $(C0_POWER)/,placed.rpt clock_tree.rpt routed.rpt)
+
 clean:
 	rm -rf $(BUILD)/*
 
