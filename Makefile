@@ -731,6 +731,73 @@ c0-bench-copy-damaged: $(C0_SRC)/design.json tests/cases/c0_bench_changed.sed
 
 .PHONY: c0-sources c0-bench-copy c0-bench-copy-damaged
 
+# Miters of B2's and C0's units under the real controllers
+# Each unit that a power measure of C0 alters runs as B2 has it in the loop of the real controller, with C0's
+# copy beside it on the same inputs, and a k-induction shows that their outputs match in every cycle from
+# reset. The register file's model stands in for the macro in the buffer miter. The slot miter covers the
+# crossbar and slot registers through every map swap. The compared copy's modules take the suffix _c0.
+C0_MODULES = $(subst $(space),|,$(basename $(notdir $(RTL_FILES))))
+C0_MITER_DIR := $(BUILD)/tests-c0/miter
+C0_MITER_SECONDS ?= 1800
+C0_MITER_FILES := tests/c0_buffer_miter.sv tests/c0_buffer_miter.sby tests/c0_slot_miter.sv tests/c0_slot_miter.sby \
+  tests/mutant_clock.v $(CLOCK_GATE_MODELS)
+C0_BUFFER_UNIT := clock_gate.sv deskew_ram.sv deskew_buffer.sv
+C0_BUFFER_LOOP := $(C0_BUFFER_UNIT) port_aligner.sv reconfig_ctrl.sv
+C0_SLOT_UNIT := clock_gate.sv crossbar.sv
+C0_SLOT_LOOP := $(C0_SLOT_UNIT) port_aligner.sv reconfig_ctrl.sv
+
+# $(1) unit (buffer or slot), $(2) reference files, $(3) folder of the compared files, $(4) compared files,
+# $(5) run folder, $(6) task (prove, or bmc for a trace from reset that must reach an output), $(7) lane
+define c0_miter
+@echo "c0-miter: $(1) of $(dir $(firstword $(2))) and of $(3), $(6)"
+rm -rf $(5)
+mkdir -p $(5)/reference $(5)/compared
+cp $(2) $(5)/reference/
+for file in $(4); do sed -E 's/\b($(C0_MODULES))\b/\1_c0/g' $(3)/$$file > $(5)/compared/$$file; done
+cp tests/c0_$(1)_miter.sv tests/mutant_clock.v $(CLOCK_GATE_MODELS) $(C0_SRC)/tb/fakeregfile_64x64.sv $(5)/
+sed 's/@LANE@/$(7)/g' tests/c0_$(1)_miter.sby > $(5)/c0_$(1)_miter.sby
+@cd $(5) && timeout $(C0_MITER_SECONDS) sby -f c0_$(1)_miter.sby $(6) > sby.log 2>&1; \
+  status=$$?; test $$status -ne 124 || echo "c0-miter: $(1) timed out after $(C0_MITER_SECONDS) s"; \
+  grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /c0-miter $(1): /'
+endef
+
+c0_miter_proved = grep -q 'DONE (PASS' $(1)/sby.log && grep -q 'successful proof by k-induction' $(1)/sby.log
+
+c0-miter: $(C0_SRC)/design.json $(C0_MITER_FILES) | $(BUILD)/b2/src/design.json
+	$(call c0_miter,buffer,$(addprefix $(BUILD)/b2/src/rtl/,$(C0_BUFFER_LOOP)),rtl_c0,$(C0_BUFFER_UNIT),$(C0_MITER_DIR)/buffer,prove,0)
+	$(call c0_miter,slot,$(addprefix $(BUILD)/b2/src/rtl/,$(C0_SLOT_LOOP)),rtl_c0,$(C0_SLOT_UNIT),$(C0_MITER_DIR)/slot,prove,)
+	@failed=""; \
+	$(call c0_miter_proved,$(C0_MITER_DIR)/buffer) || failed="$$failed buffer"; \
+	$(call c0_miter_proved,$(C0_MITER_DIR)/slot) || failed="$$failed slot"; \
+	if [ -z "$$failed" ]; then \
+	  echo "c0-miter: PASS, C0's deskew buffer with its register file and its crossbar with the slots match B2's in every cycle"; \
+	else \
+	  echo "c0-miter: FAIL, no proof for:$$failed, see $(C0_MITER_DIR)"; exit 1; \
+	fi
+
+# Hold a slot's select registers in the cycle after its port's map swap, where the slot miter must fail
+C0_MITER_DAMAGED := $(BUILD)/tests-c0/miter-damaged
+
+c0-miter-damaged: $(C0_SRC)/design.json $(C0_MITER_FILES) tests/cases/c0_slot_swap_hold.sed | $(BUILD)/b2/src/design.json
+	rm -rf $(C0_MITER_DAMAGED)
+	mkdir -p $(C0_MITER_DAMAGED)/rtl
+	cp $(C0_RTL) $(C0_MITER_DAMAGED)/rtl/
+	sed -i -f tests/cases/c0_slot_swap_hold.sed $(C0_MITER_DAMAGED)/rtl/crossbar.sv
+	@test "$$(diff rtl_c0/crossbar.sv $(C0_MITER_DAMAGED)/rtl/crossbar.sv | grep -c '^>')" = 1 \
+	  || { echo "c0-miter-damaged: FAIL, the change does not apply to C0's crossbar"; exit 1; }
+	$(call c0_miter,slot,$(addprefix $(BUILD)/b2/src/rtl/,$(C0_SLOT_LOOP)),$(C0_MITER_DAMAGED)/rtl,$(C0_SLOT_UNIT),$(C0_MITER_DAMAGED)/slot,bmc,)
+	@log=$(C0_MITER_DAMAGED)/slot/sby.log; \
+	if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion c0_slot_miter.outputs_match at .* step [0-9]' $$log \
+	  && test -s $(C0_MITER_DAMAGED)/slot/c0_slot_miter_bmc/engine_0/trace.vcd; then \
+	  echo "c0-miter-damaged: PASS, the miter fails with a trace from reset in which the slot outputs part"; \
+	else \
+	  echo "c0-miter-damaged: FAIL, the miter did not part the slot outputs from reset, see $$log"; exit 1; \
+	fi
+
+.PHONY: c0-miter c0-miter-damaged
+
+include tools/c0_proof.mk
+
 # Patched sources of the metal-only revision B1
 # The patches carry a threshold of 40 entries, and the copy takes ECO3_THRESHOLD instead, so that a new figure
 # for the high-water flag changes this one line. The rule fails when the aligner or the bench lacks its line.
