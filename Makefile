@@ -794,7 +794,37 @@ c0-miter-damaged: $(C0_SRC)/design.json $(C0_MITER_FILES) tests/cases/c0_slot_sw
 	  echo "c0-miter-damaged: FAIL, the miter did not part the slot outputs from reset, see $$log"; exit 1; \
 	fi
 
-.PHONY: c0-miter c0-miter-damaged
+# Prove that the mutants that survive in C0's own text cannot be seen
+# Each survivor of the mutants run is applied to a copy of C0's buffer, which the buffer miter compares with
+# C0's own buffer in the loop of the real controller, on the lane where the run placed it.
+C0_SURVIVORS := 10:4 106:10
+C0_SURVIVOR_DIR := $(BUILD)/tests-c0/mutant-proofs
+
+c0-mutant-proofs: $(C0_SRC)/design.json $(C0_MITER_FILES) $(foreach survivor,$(C0_SURVIVORS),tests/cases/c0_mutant_$(firstword $(subst :, ,$(survivor))).sed)
+	$(foreach survivor,$(C0_SURVIVORS),$(call c0_survivor_proof,$(firstword $(subst :, ,$(survivor))),$(lastword $(subst :, ,$(survivor)))))
+	@failed=""; \
+	for survivor in $(foreach survivor,$(C0_SURVIVORS),$(firstword $(subst :, ,$(survivor)))); do \
+	  $(call c0_miter_proved,$(C0_SURVIVOR_DIR)/$$survivor) || failed="$$failed $$survivor"; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	  echo "c0-mutant-proofs: PASS, no output of C0 shows survivors $(foreach survivor,$(C0_SURVIVORS),$(firstword $(subst :, ,$(survivor))))"; \
+	else \
+	  echo "c0-mutant-proofs: FAIL, no proof for survivors:$$failed"; exit 1; \
+	fi
+
+# $(1) survivor, $(2) lane
+define c0_survivor_proof
+rm -rf $(C0_SURVIVOR_DIR)/source-$(1)
+mkdir -p $(C0_SURVIVOR_DIR)/source-$(1)
+cp $(addprefix rtl_c0/,$(C0_BUFFER_UNIT)) $(C0_SURVIVOR_DIR)/source-$(1)/
+for file in $(C0_BUFFER_UNIT); do sed -i -f tests/cases/c0_mutant_$(1).sed $(C0_SURVIVOR_DIR)/source-$(1)/$$file; done
+@test "$$(diff -r rtl_c0 $(C0_SURVIVOR_DIR)/source-$(1) | grep -c '^>')" = 1 \
+  || { echo "c0-mutant-proofs: FAIL, survivor $(1) does not apply to C0's buffer"; exit 1; }
+$(call c0_miter,buffer,$(addprefix rtl_c0/,$(C0_BUFFER_LOOP)),$(C0_SURVIVOR_DIR)/source-$(1),$(C0_BUFFER_UNIT),$(C0_SURVIVOR_DIR)/$(1),prove,$(2))
+
+endef
+
+.PHONY: c0-miter c0-miter-damaged c0-mutant-proofs
 
 include tools/c0_proof.mk
 
