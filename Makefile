@@ -775,23 +775,40 @@ c0-miter: $(C0_SRC)/design.json $(C0_MITER_FILES) | $(BUILD)/b2/src/design.json
 	  echo "c0-miter: FAIL, no proof for:$$failed, see $(C0_MITER_DIR)"; exit 1; \
 	fi
 
-# Hold a slot's select registers in the cycle after its port's map swap, where the slot miter must fail
+# Run each miter on a damaged C0, where it must fail with a trace from reset to outputs that part
+# The slot miter takes a C0 that holds a slot's select registers in the cycle after its port's map swap, and
+# the buffer miter one whose register file write clock follows the read enable.
 C0_MITER_DAMAGED := $(BUILD)/tests-c0/miter-damaged
 
-c0-miter-damaged: $(C0_SRC)/design.json $(C0_MITER_FILES) tests/cases/c0_slot_swap_hold.sed | $(BUILD)/b2/src/design.json
+# $(1) unit, $(2) run folder
+define c0_miter_parted
+log=$(2)/sby.log; \
+if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion c0_$(1)_miter.outputs_match at .* step [0-9]' $$log \
+  && test -s $(2)/c0_$(1)_miter_bmc/engine_0/trace.vcd; then \
+  echo "c0-miter-damaged: the $(1) miter fails as expected, with a trace from reset in which the outputs part"; \
+else \
+  echo "c0-miter-damaged: the $(1) miter did not part the outputs from reset, see $$log"; failed="$$failed $(1)"; \
+fi
+endef
+
+c0-miter-damaged: $(C0_SRC)/design.json $(C0_MITER_FILES) tests/cases/c0_slot_swap_hold.sed tests/cases/c0_write_clock_on_read.sed \
+  | $(BUILD)/b2/src/design.json
 	rm -rf $(C0_MITER_DAMAGED)
 	mkdir -p $(C0_MITER_DAMAGED)/rtl
 	cp $(C0_RTL) $(C0_MITER_DAMAGED)/rtl/
 	sed -i -f tests/cases/c0_slot_swap_hold.sed $(C0_MITER_DAMAGED)/rtl/crossbar.sv
-	@test "$$(diff rtl_c0/crossbar.sv $(C0_MITER_DAMAGED)/rtl/crossbar.sv | grep -c '^>')" = 1 \
-	  || { echo "c0-miter-damaged: FAIL, the change does not apply to C0's crossbar"; exit 1; }
+	sed -i -f tests/cases/c0_write_clock_on_read.sed $(C0_MITER_DAMAGED)/rtl/deskew_ram.sv
+	@test "$$(diff -r rtl_c0 $(C0_MITER_DAMAGED)/rtl | grep -c '^>')" = 2 \
+	  || { echo "c0-miter-damaged: FAIL, the changes do not apply to C0's crossbar and deskew_ram"; exit 1; }
 	$(call c0_miter,slot,$(addprefix $(BUILD)/b2/src/rtl/,$(C0_SLOT_LOOP)),$(C0_MITER_DAMAGED)/rtl,$(C0_SLOT_UNIT),$(C0_MITER_DAMAGED)/slot,bmc,)
-	@log=$(C0_MITER_DAMAGED)/slot/sby.log; \
-	if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion c0_slot_miter.outputs_match at .* step [0-9]' $$log \
-	  && test -s $(C0_MITER_DAMAGED)/slot/c0_slot_miter_bmc/engine_0/trace.vcd; then \
-	  echo "c0-miter-damaged: PASS, the miter fails with a trace from reset in which the slot outputs part"; \
+	$(call c0_miter,buffer,$(addprefix $(BUILD)/b2/src/rtl/,$(C0_BUFFER_LOOP)),$(C0_MITER_DAMAGED)/rtl,$(C0_BUFFER_UNIT),$(C0_MITER_DAMAGED)/buffer,bmc,0)
+	@failed=""; \
+	$(call c0_miter_parted,slot,$(C0_MITER_DAMAGED)/slot); \
+	$(call c0_miter_parted,buffer,$(C0_MITER_DAMAGED)/buffer); \
+	if [ -z "$$failed" ]; then \
+	  echo "c0-miter-damaged: PASS, both miters fail on the damaged C0"; \
 	else \
-	  echo "c0-miter-damaged: FAIL, the miter did not part the slot outputs from reset, see $$log"; exit 1; \
+	  echo "c0-miter-damaged: FAIL, no trace from reset for:$$failed"; exit 1; \
 	fi
 
 # Prove that the mutants that survive in C0's own text cannot be seen
