@@ -148,7 +148,7 @@ own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHA
   SNAPSHOT_REVISION=$(1) SNAPSHOT_MECHANISM_REVISION=$(1) MUTANT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
 
 # Proofs of C0's function against B2's patched sources
-C0_PROOFS := c0-equivalence c0-miter c0-lockstep
+C0_PROOFS := c0-equivalence c0-miter c0-lockstep c0-lane-miter c0-mutant-proofs
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
@@ -919,7 +919,6 @@ $(foreach revision,$(ECO_REVISIONS) $(FIX_REVISIONS),$(eval $(call eco_sources,$
 # C stepping sources
 # Revision C0 builds from its own RTL tree. Its bench is built from the locked bench and the bench patches of
 # ECO 1 and ECO 2 alone, as B2's is, and must match B2's copy file for file.
-C0_RTL := $(patsubst rtl/%,rtl_c0/%,$(RTL_FILES))
 C0_SRC := $(BUILD)/c0/src
 C0_BENCH_PATCHES := eco/eco1_bench.patch eco/eco2_bench.patch
 B2_BENCH := $(BUILD)/b2/src/tb
@@ -970,7 +969,17 @@ c0-bench-copy-damaged: $(C0_SRC)/design.json tests/cases/c0_bench_changed.sed
 	  echo "c0-bench-copy-damaged: PASS, the comparison failed as expected on a changed bench"; \
 	fi
 
-.PHONY: c0-sources c0-bench-copy c0-bench-copy-damaged
+# Sign-off's function checks on C0's sources
+c0-bench: $(C0_SRC)/design.json
+	signoff run signoff/scheat_ilx_c0.toml --only lock,design,bench --out $(BUILD)/signoff-c0-bench
+
+c0-mutants: $(C0_SRC)/design.json
+	signoff run signoff/scheat_ilx_c0.toml --only mutants --out $(BUILD)/signoff-c0-mutants
+
+c0-coverage: $(C0_SRC)/design.json
+	signoff run signoff/scheat_ilx_c0.toml --only coverage --out $(BUILD)/signoff-c0-coverage
+
+.PHONY: c0-sources c0-bench-copy c0-bench-copy-damaged c0-bench c0-mutants c0-coverage
 
 # Prove the lane receiver's held registers at the outputs
 # The lane miter runs B2's and C0's lane receivers on the same free inputs, which stand for any controller,
