@@ -6,9 +6,10 @@ Scheat-ILX is placed four times on the NPU, once for each twelve-lane SerDes gro
 to the south and the NPU ingress to the north. The four copies share one register ring and its clock, and need
 no strap. Revision A is the frozen design. ECO 1 drops rows of skip words, and ECO 2 adds a high-water flag
 on top of ECO 1, which makes it the B stepping. Release 1.2 hands over two revisions that carry the snapshot
-fix: A1, which is revision A with it, and B2, the B stepping (section Errata). The outline, the pins, the
-clock tree and the power grid are the same in every revision. Ports and registers are given in Scheat-ILX
-Interface.
+fix: A1, which is revision A with it, and B2, the B stepping (section Errata). Release 1.3 adds revision C0,
+the C stepping, which does what B2 does on new base layers and takes less power (section C Stepping). The
+outline, the pins and the pin order are the same in every revision, and the clock tree and the power grid are
+revision A's in every revision but C0. Ports and registers are given in Scheat-ILX Interface.
 
 
 Views
@@ -48,8 +49,13 @@ Each revision's views are built from its routed layout into a folder of their ow
      - ``build/b2/pnr``
      - ``build/views/b2``
      - ``make views-b2``, ``make check-views-b2``
+   * - C0, the C stepping
+     - ``build/c0/pnr``
+     - ``build/views/c0``
+     - ``make views-c0``, ``make check-views-c0``
 
-``make views`` builds the views of A1 and B2, which release 1.2 hands over. The other revisions keep their own
+``make views`` builds the views of A1 and B2, which release 1.2 hands over, and ``make views-c0`` those of C0,
+which release 1.3 adds. The other revisions keep their own
 targets, and the views of release 1.1's B stepping are those of B0, which carries the spare cells. ECO 2 without
 them is not handed over. A view is written again only when the content that
 it comes from changes, so you can run the target after every layout change. The views of an ECO revision need its routed layout,
@@ -520,6 +526,56 @@ it keeps the compare groups free. The threshold that your board skew budget call
 built the same way from B2, and until then the B stepping is B2 with the flag at 48.
 
 
+C Stepping
+==========
+
+Revision C0 is the C stepping. It behaves exactly as B2 does at every port and register, so everything that
+section B Stepping says of B2 holds for C0, the skip-word drop of ECO 1 and the high-water flag at 48 entries
+included. C0 is built from its own sources on new base layers, in revision A's die and with revision A's pins
+and pin order, so its abstract has the same size and pins as that of every other revision, and only its timing
+views differ in their delays. Its clock tree and power grid are new, and its register files stand where revision
+A has them.
+
+C0 carries ECO 1 as the B stepping's successor. The NPU team has approved the skip-word drop for the B stepping
+only, so the use of C0 needs the NPU team's acceptance of ECO 1 for the C stepping. Until that acceptance is
+given, keep your skip-word filter and take C0 only where the B stepping's behaviour is accepted.
+
+C0 takes less power than B2 in the same workload, at TT, because it gates each register file's read and write
+clocks with their enables and holds the lane receivers' input and receive registers still in cycles without a
+valid word:
+
+.. list-table:: Power in the workload at TT (mW), each register file from its typical view (estimate)
+   :header-rows: 1
+
+   * - Group
+     - B2, release 1.2
+     - C0, release 1.3
+   * - Clock network
+     - 8.212
+     - 9.228
+   * - Flops
+     - 10.746
+     - 9.410
+   * - Logic
+     - 12.660
+     - 11.381
+   * - Register files, with 1.5 mW each
+     - 88.516
+     - 57.804
+   * - Total, ``power_mw``
+     - 120.135
+     - 87.823
+
+The register files' share rests on their typical-only view, which charges energy on every clock edge, so the
+saving of the gated register file clocks is an estimate. The static IR drop of C0 at this power is 1.11% (7.8
+mV) of the 3% budget. The C0 figures are those of C0's whole sign-off run at commit 015c4a8 (run record
+Revision C0, the C Stepping for Power).
+
+C0 carries a spare pool planned as B0's, 816 cells in 60 groups with twelve compare groups, so that the change
+of the high-water threshold that your board skew budget calls for can be made on C0 in metal and vias alone.
+The assignment of that change finds its spares on C0 at every threshold from 1 to 63, within 2.7 um.
+
+
 Errata
 ======
 
@@ -598,5 +654,7 @@ Open Items
   not compared with flat timing, and they carry nominal checks, which a top's ``-cell_delay`` derate does
   not reach.
 * The IR-drop share between the chip and the block is still to be agreed.
+* C0 carries ECO 1's skip-word drop, which the NPU team has approved for the B stepping only. Its use in the C
+  stepping needs the NPU team's acceptance (section C Stepping).
 * Revision A, ECO 1, ECO 2, B0 and B1 carry the snapshot fault (section Errata). In those revisions, check
   reads of RO (core) registers as section Resets and Reload describes.
