@@ -155,3 +155,24 @@ c0-clock-check-damaged: $(PNR_DIR)/finish.done
 	@echo "c0-clock-check-damaged: PASS, the trace failed as expected on revision A"
 
 .PHONY: c0-clock-check c0-clock-check-damaged
+
+# Run C0's spare stage with one start cell resized, one moved and one removed, where it must stop
+C0_SPARES_DAMAGED := $(BUILD)/c0-spares-damaged
+C0_SPARES_DAMAGED_STOP := the stage changed 1 placed, 1 sized and 1 removed start cells
+
+c0-spares-damaged: $(C0_LAYOUT)/compare_cuts.tcl
+	@mkdir -p $(C0_SPARES_DAMAGED)
+	@rm -f $(C0_SPARES_DAMAGED)/spares.log
+	@echo "layout: C0's spare stage on the damaged start cells case"
+	@if BUILD_DIR=$(abspath $(C0_SPARES_DAMAGED)) START_DIR=$(abspath $(C0_LAYOUT)) COMPARE_CUTS=$(abspath $(C0_LAYOUT)/compare_cuts.tcl) \
+	  SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(C0_THREADS) \
+	  SPARES_SCRIPT=$(abspath flow/c0_spares.tcl) \
+	  $(LAYOUT) -exit -no_init -threads $(C0_THREADS) -log $(C0_SPARES_DAMAGED)/spares.log tests/cases/spares_changed_cells.tcl > /dev/null 2>&1; then \
+	  echo "c0-spares-damaged: the stage passed with changed start cells"; exit 1; \
+	fi
+	@grep -q "$(C0_SPARES_DAMAGED_STOP)" $(C0_SPARES_DAMAGED)/spares.log \
+	  || { grep -h "Error\|ERROR" $(C0_SPARES_DAMAGED)/spares.log | head -3; echo "c0-spares-damaged: stopped without the expected error"; exit 1; }
+	@grep -h "Damaged input\|$(C0_SPARES_DAMAGED_STOP)" $(C0_SPARES_DAMAGED)/spares.log | head -2 | cut -c1-200
+	@echo "c0-spares-damaged: stopped as expected"
+
+.PHONY: c0-spares-damaged
