@@ -134,7 +134,7 @@ revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$
 revision_start = $(if $(filter eco1 a1 c0,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(if $(filter c0,$(1)),$(C0_RTL),$(call eco_rtl,$(1))))
 revision_rtl_dir = $(if $(filter A,$(1)),rtl,$(if $(filter c0,$(1)),rtl_c0,$(BUILD)/$(1)/src/rtl))
-revision_checks = $(OWN_CHECKS) check-views-$(1) mutant-proofs $(if $(filter A,$(1)),,macro-places) \
+revision_checks = $(OWN_CHECKS) check-views-$(1) $(if $(filter c0,$(1)),,mutant-proofs) $(if $(filter A,$(1)),,macro-places) \
   $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) $(if $(filter b2,$(1)),flag-proof-b2) \
   $(if $(filter c0,$(1)),flag-proof-c0) \
   $(if $(filter $(FIX_REVISIONS) c0,$(1)),snapshot-proof) snapshot-reset \
@@ -148,6 +148,8 @@ own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHA
   SNAPSHOT_REVISION=$(1) SNAPSHOT_MECHANISM_REVISION=$(1) MUTANT_REVISION=$(1) TEST_DIR=$(BUILD)/tests-$(1)
 
 # Proofs of C0's function against B2's patched sources
+# C0's own surviving mutants are proved unseen on its text by c0-mutant-proofs, which takes the place of the
+# proof of revision A's mutant 107, whose miter holds revision A's register file wrapper.
 C0_PROOFS := c0-equivalence c0-miter c0-lockstep c0-lane-miter c0-mutant-proofs
 
 SIGNOFF_FLAGS ?=
