@@ -280,6 +280,33 @@ area.
      - not routed again
      - not routed again
      - 9,416.4, 9,658.2 of 22,209
+   * - C0 baseline, the merged sources without a measure (Revision C0, the C Stepping for Power)
+     - 2d881b8 sources, cd61c86 flow
+     - routed with spares, sign-off ``--only power`` at 120.762 mW, 0.627 mW above B2
+     - +48.3 ps (flow)
+     - not recorded
+     - +4.4 ps (flow)
+     - not recorded
+     - not run
+     - not recorded
+   * - C0 with measure 1, register file clock gates (Revision C0, the C Stepping for Power)
+     - 24759f2 sources, 032a501 flow
+     - routed with spares, sign-off ``--only power,ir,slack,clocks,electrical``, all PASS, 90.054 mW
+     - +41.1 ps
+     - 0
+     - +5.0 ps
+     - 11 edges
+     - not run
+     - not recorded
+   * - C0 with measures 1 and 2, the record of C0 (Revision C0, the C Stepping for Power)
+     - 015c4a8
+     - whole sign-off with ``--record``, SIGNOFF PASS, 87.823 mW
+     - +43.9 ps
+     - 0
+     - +5.1 ps
+     - 4 edges
+     - 0
+     - 9,772.5 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
