@@ -832,7 +832,9 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - The goal is 110.0 mW. The cones are dropped as a power source, the power analysis names the figure that
        each measure lowers, and a baseline C0 without measures goes to sign-off's power first and correlates
        the flow's estimate.
-     - run record Power of B2, baseline C0 in run record Revision C0
+     - run record Power Analysis of B2 and the Recovery Plan. Baseline C0 at 120.762 mW, 0.627 mW above B2 and
+       outside the 0.3 mW asked, because of the fresh layout's hold buffers and clock tree, not repaired (run
+       record Revision C0, the C Stepping for Power)
    * - P2
      - C0's own configuration could add a late ``from_ns`` and leave out the start-up cycles, and the lock
        compares ``tb/`` but not C0's bench copy.
@@ -840,7 +842,8 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - The locked limits pin ``from_ns`` at 0, ``bench_cycles`` at 7755 and ``workload_ns`` at 7000 or
        more. C0's configuration sets no other power key. ``make`` builds C0's bench copy from the locked files
        alone and fails if it differs from B2's.
-     - ``make build/c0/src/design.json`` and its damaged case, C0's sign-off figures
+     - ``make build/c0/src/design.json`` (equal to B2's copy) and ``make c0-bench-copy-damaged`` (fails).
+       C0's recording run gave ``bench_cycles`` 7755 and ``workload_ns`` 7305.7
    * - P3
      - A pending row ``*`` was read as a project key.
      - minor (not a fault)
@@ -858,8 +861,9 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - serious
      - Such registers are proved at their unit's outputs by a miter of B2's and C0's unit under the real
        controllers. An undecided proof is a miss, and the lock-step run only adds.
-     - ``make c0-lane-miter`` (measure 2) and the register file wrapper's miter (measure 1), each with damaged
-       cases, ``make c0-lockstep``
+     - ``make c0-lane-miter`` (measure 2) and ``make c0-miter`` (measure 1 and the slot stage), PASS, and
+       their damaged cases, which fail, among them a C0 that holds the slot select registers in the cycle after
+       a map swap. ``make c0-lockstep``, 0 differences over 231,624 cycles
    * - P6
      - Mutant 107's proof edits a line of revision A's deskew buffer, the guard against a cell between the two
        flops of a synchronizer would live in the ECO hold restore, which C0's flow does not run, and release
@@ -868,7 +872,8 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - C0's own surviving mutants are killed or proved on C0's text. C0's routed netlist is checked for a cell
        between the two flops of every synchronizer, seen failing on a damaged netlist. The full SHA-256 of A1's
        and B2's routed DEFs is committed and checked in the release run.
-     - C0's mutants run, ``make sync-pairs`` with its damaged case, ``make fix-databases`` with its damaged case
+     - C0's mutants run (29 of 30, survivors 10 and 106 proved unseen by ``make c0-mutant-proofs``), ``make
+       sync-pairs`` and ``make fix-databases`` with their damaged cases
    * - L1
      - Measure 1 removes clock edges of the register files alone. In B2 the clock, sequential and
        combinational groups are 31.62 mW and the register files 88.52 mW (70.52 mW from their Liberty view and
@@ -881,7 +886,9 @@ gated copy of the register file wrapper and one compile of two source trees, and
        measure (data held still in the lane receivers) is applied as well. Read as the goal's comment reads,
        the target asks 10.1 mW of the logic's 31.6 mW (32%), which no measure of the plan reaches. This is
        given in the README as open.
-     - run record Power of B2 and run record Revision C0, with the groups before and after
+     - run records Power Analysis of B2 and the Recovery Plan and Revision C0, the C Stepping for Power. C0's
+       clock, sequential and combinational groups take 30.02 mW against B2's 31.62 mW (-5.1%), so the cut of
+       10% of the logic is not reached, and the README lists it as open
    * - L2
      - The tree stage moves every register file's ``rclk`` and ``wclk`` onto one buffer from ``core_clk``, so
        in C0 the 24 gates would drive nothing and the power would return to about 120 mW. With the gate behind
@@ -890,7 +897,9 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - serious
      - C0's tree stage places each register file's two gates beside its clock pins, where revision A's flow
        puts the buffer, and leaves each pin on its own gate's net.
-     - C0's sign-off power and hold at FF (run record Revision C0)
+     - ``make c0`` traces all 24 register file clock pins to their own gates (``c0-clock-check``, which fails
+       on revision A's layout). Hold at FF +5.1 ps, register file inputs 11.9 ps or more in the flow, and
+       sign-off's power of C0 at 87.823 mW
    * - L3
      - The equivalence checker compares a macro's clock pin and knows nothing of its enable. On B2's wrapper
        against a gated copy it reports a difference at ``u_ram.rclk``, and the same for a copy whose read gate is
@@ -898,7 +907,8 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - serious
      - The design-wide proof takes the register file wrapper as a box with the same pins on both sides, and the
        two wrappers are proved equal by a miter with the register file's model.
-     - ``make c0-equivalence`` and the wrapper's miter
+     - ``make c0-equivalence``, two jobs, both EQUIVALENT, and ``make c0-equivalence-damaged``, which fails.
+       The paired mode ends with no answer, because C0's gate latches have no partner in B2
    * - L4
      - A miter of the two wrappers with the register file's model fails induction for every depth, because the
        two memories can differ at an address that is not read for k cycles. The planned damaged case never
@@ -906,7 +916,8 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - serious
      - The miter asserts that the two memories and read registers are equal as invariants, and it must fail on
        a wrapper whose read gate is enabled by the write enable and on one whose enable comes a cycle late.
-     - the wrapper's miter and its damaged cases
+     - ``make c0-miter``, PASS by k-induction in 509 s for lane 0's buffer, and ``make c0-miter-damaged``,
+       which fails
    * - L5
      - The spare stage finds each lane's compare group from cells that the ECO 2 script named, which C0's
        merged synthesis does not have, so it stops on C0. In C0 each lane's compare sits in the aligners, where
@@ -914,19 +925,21 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - serious
      - C0's spare stage finds each lane's compare as the fan-in of the high-water flags that lies in the fan-out
        of that lane's count, and reports each group's reach.
-     - C0's spare stage and the assignment for every threshold from 1 to 63 on C0
+     - C0's spare stage, each compare group within 2.6 um of its compare, found by proof of the nets that carry
+       each lane's compare alone. ``make c0-eco3-assign`` met every threshold from 1 to 63 within 2.7 um
    * - L6
      - B2's copy and ``rtl_c0/`` define the same module names, and both simulators keep only one of two
        definitions, so a lock-step run in one simulation compares one tree with itself.
      - minor
      - The lock-step run renames B2's modules in a make step and fails on any duplicate module.
-     - ``make c0-lockstep`` and its damaged case
+     - ``make c0-lockstep`` with B2's modules renamed, 0 differences, and ``make c0-lockstep-damaged``, which
+       fails
    * - L7
      - The enable duties were quoted from lanes 0 to 2. Over all twelve lanes they are 54.2% (read) and 55.4%
        (write), so the expected saving is 31.0 mW.
      - minor
      - The plan quotes the twelve-lane means.
-     - run record Power of B2
+     - run record Power Analysis of B2 and the Recovery Plan
    * - L8
      - The flow's power estimate takes a gate's output activity from its enable. In the baseline every register
        file clock pin toggles every cycle, so the correlation says nothing about the enables' duty, and an error
@@ -934,4 +947,6 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - minor
      - The flow's estimate is annotated with the workload's own activity, and measure 1 is judged by sign-off's
        power on the routed C0 as well.
-     - run record Revision C0
+     - run record Revision C0, the C Stepping for Power: measure 1 estimated at 30.1 mW at the clock tree
+       and 30.7 mW by sign-off. Measure 2 was judged by sign-off alone, because the estimate puts the logic at
+       3.3 times sign-off's
