@@ -375,9 +375,10 @@ What Failed on the Way
 Not Checked
 -----------
 
-* ``flow/c0_spares.tcl`` and the C0 tree scripts were not run on a damaged input. The estimate's stop on an
-  empty activity file (``make c0-power-estimate-damaged``) and the clock trace's failure on revision A were
-  seen.
+* The C0 tree scripts were not run on a damaged input. The spare stage's stop on changed start cells was seen
+  on ``flow/c0_spares.tcl`` after this run, at commit 81066de (``make c0-spares-damaged``: "the stage changed
+  1 placed, 1 sized and 1 removed start cells"). The estimate's stop on an empty activity file (``make
+  c0-power-estimate-damaged``) and the clock trace's failure on revision A were seen.
 * The own checks of B2 (scan shift, four-state reset, flag and snapshot proofs, the reset sweep, the check for a
   cell between synchronizer flops) were not run on C0 for this record. ``make targets`` and
   ``make check-views-c0`` (29 passed, 0 failed) were.
