@@ -7,7 +7,8 @@ stage of revision A on 8 threads in ``build/c0/layout``, adds a spare pool plann
 ``build/c0/pnr``, merges the GDS and proves the placed and routed netlists against the sources. C0 has its
 own scripts for two stages only: ``flow/c0_clock_gates.tcl`` and ``flow/c0_clock_tree.tcl`` keep the register
 files on their own clock gates, and ``flow/c0_spares.tcl`` finds each lane's high-water compare by proof
-instead of by the cell names of ECO 2.
+instead of by the cell names of ECO 2. Each is a copy of revision A's or B0's script with C0's changes,
+because those scripts must stay as they are for the released databases to rebuild bit for bit.
 
 This record covers three builds, each laid out on 8 threads. The baseline is the merged source tree without
 any power measure (``rtl_c0`` of commit 2d881b8, B2's patched RTL), laid out by the flow of commit cd61c86.
