@@ -444,8 +444,10 @@ outline (``make check-floorplan``, commit 01fce47). The layout picture is in the
        Specification, section Core Reset. They were derived again when the withdrawal was removed (row J10).
        The figures of the sweeps of the handshake's RTL were later dropped (row K8).
      - ``make snapshot-reset`` passed on A1 and B2, with resets from 3 to 600 core cycles at four or eight ring
-       phases (run record Checks of the Snapshot Fix in A1 and B2). No check compares the figures of section Core
-       Reset yet.
+       phases (run record Checks of the Snapshot Fix in A1 and B2). From release 1.3 the sweep judges the status
+       of every RO (core) read and every CORE_STATE read by the ring edge before it, and passes on A1, B2 and
+       C0 (run record Checks of the Snapshot Fix for Release 1.3). The first copies after a reset are not yet
+       compared with the figures of section Core Reset.
    * - J4
      - The checks placed one core reset over a snapshot round and short resets at a few ring phases. A fault
        that needs a ring reset alone, a ring and a core reset that overlap in either order, power-up from an
@@ -562,8 +564,10 @@ outline (``make check-floorplan``, commit 01fce47). The layout picture is in the
        are cleared at S + 1 to F. Scheat-ILX Specification, section Core Reset, and the interface's row for a
        read around a core reset now say so.
      - ``make snapshot-reset`` passed on A1 and B2, and it fails any status 1 answer whose data is not 0 (run
-       record Checks of the Snapshot Fix in A1 and B2). No check compares each answer with the ring edge that
-       section Core Reset gives for it yet.
+       record Checks of the Snapshot Fix in A1 and B2). From release 1.3 it judges the status of each answer
+       by what the ring edge before the read sampled of the core's reset (run record Checks of the Snapshot Fix
+       for Release 1.3). The data of each answer is not yet compared with the edge that section Core Reset
+       gives for it.
    * - K3
      - With ``u_sync_snap_req`` still reset by the core, the fault that ECO 4 removes, the ring raises its
        request at R0, the core loads at C3 and acknowledges at C4, and the ring samples the acknowledge at
@@ -641,7 +645,8 @@ outline (``make check-floorplan``, commit 01fce47). The layout picture is in the
        ring sees. The second reset's pin can fall before or after that load.
      - the 90 back-to-back core resets of ``make snapshot-reset`` passed on A1 and B2 (run record Checks of the
        Snapshot Fix in A1 and B2). The sweep allows the last snapshot once, in the first copy after the second
-       reset. No check compares the answers with the ring edges of section Core Reset yet.
+       reset. From release 1.3 each answer's status is judged by the ring edge before the read, but the first
+       copy after the second reset is not yet compared with the ring edges of section Core Reset.
    * - K8
      - The figures of the two sweeps in Scheat-ILX Specification, section Core Reset, could not all hold at
        one clock phase. A shortest load-to-copy time of 16.94 ns needs core edges almost on ring edges, while
