@@ -10,15 +10,18 @@ C0_B2_RTL := $(patsubst rtl/%,$(BUILD)/b2/src/rtl/%,$(RTL_FILES))
 # The register files are macros, which the proof compares at their pins, and C0 gates their clocks. The top is
 # therefore proved with the deskew buffers as black boxes, which both revisions connect alike, and the buffer
 # is proved on its own with the register file's model as RTL, so that the gated port clocks are taken as
-# enables on the model's words and read register. eqcheck refuses links and wants its inputs one folder below
+# enables on the model's words and read register. C0's lane receivers hold their input and receive registers
+# in cycles without a valid word, so their buffer word differs from B2's where no write uses it. They are
+# boxed in the top as well, and the lane miter proves them at their outputs. eqcheck refuses links and wants its inputs one folder below
 # its working folder, so each job runs in the real path of the build folder.
 C0_EQ_DIR := $(BUILD)/c0/proof/eq
 C0_EQ_BUDGET_S ?= 1800
 C0_PROOF_THREADS := 4
 C0_BUFFER_FILES := $(addprefix rtl/,clock_gate.sv deskew_ram.sv deskew_buffer.sv)
+C0_EQ_BOXES := deskew_buffer lane_rx
 
 $(eval $(call content_stamp,c0_proof_reference,$(C0_B2_RTL) $(MACRO_MODEL) tools/c0_proof.mk,))
-$(eval $(call content_stamp,c0_proof_synth,$(C0_RTL) $(MACRO_MODEL) tools/c0_proof.tcl,))
+$(eval $(call content_stamp,c0_proof_synth,$(C0_RTL) $(MACRO_MODEL) tools/c0_proof.tcl tools/c0_proof.mk,))
 
 # $(1) job folder, $(2) top, $(3) black boxes, $(4) sources
 define c0_reference
@@ -39,13 +42,13 @@ PROOF_DIR=$(abspath $(1)/in) PROOF_TOP=$(2) PROOF_BOXES="$(3)" PROOF_SOURCES="$(
 endef
 
 $(C0_EQ_DIR)/top/in/reference.v: $(STAMPS)/c0_proof_reference.sha | $(BUILD)/b2/src/design.json
-	$(call c0_reference,$(C0_EQ_DIR)/top,scheat_ilx,deskew_buffer,$(C0_B2_RTL))
+	$(call c0_reference,$(C0_EQ_DIR)/top,scheat_ilx,$(C0_EQ_BOXES),$(C0_B2_RTL))
 
 $(C0_EQ_DIR)/buffer/in/reference.v: $(STAMPS)/c0_proof_reference.sha | $(BUILD)/b2/src/design.json
 	$(call c0_reference,$(C0_EQ_DIR)/buffer,deskew_buffer,,$(MACRO_MODEL) $(addprefix $(BUILD)/b2/src/,$(C0_BUFFER_FILES)))
 
 $(C0_EQ_DIR)/top/in/netlist.v: $(STAMPS)/c0_proof_synth.sha
-	$(call c0_synthesis,$(C0_EQ_DIR)/top,scheat_ilx,deskew_buffer,$(C0_RTL))
+	$(call c0_synthesis,$(C0_EQ_DIR)/top,scheat_ilx,$(C0_EQ_BOXES),$(C0_RTL))
 
 $(C0_EQ_DIR)/buffer/in/netlist.v: $(STAMPS)/c0_proof_synth.sha
 	$(call c0_synthesis,$(C0_EQ_DIR)/buffer,deskew_buffer,,$(MACRO_MODEL) $(patsubst rtl/%,rtl_c0/%,$(C0_BUFFER_FILES)))
@@ -96,7 +99,7 @@ c0-equivalence: $(addprefix $(C0_EQ_DIR)/,top/in/reference.v top/in/netlist.v bu
 	  test "$$(cat $(C0_EQ_DIR)/$$unit/status.txt)" = 0 || failed="$$failed $$unit (exit $$(cat $(C0_EQ_DIR)/$$unit/status.txt))"; \
 	done; \
 	if [ -z "$$failed" ]; then \
-	  echo "c0-equivalence: PASS, C0's RTL is equal to B2's, the top with the buffers boxed and the buffer with its register file"; \
+	  echo "c0-equivalence: PASS, C0's RTL is equal to B2's, the top with the buffers and lane receivers boxed and the buffer with its register file"; \
 	else \
 	  echo "c0-equivalence: FAIL, no proof for:$$failed, see $(C0_EQ_DIR)"; exit 1; \
 	fi
