@@ -1592,7 +1592,10 @@ $(C0_PNR)/final.gds: $(STAMPS)/$(C0_TAG)_gds.sha
 
 .PHONY: c0 c0-placed c0-early c0-picture c0-eco3-assign c0-power-estimate
 
-c0: $(C0_PNR)/final.gds $(C0_EQ)/placed.pass $(C0_EQ)/final.pass c0-clock-check
+# Build C0's design description with its layout
+# The release run starts C0's sign-off and its own checks side by side, and a rule of the checks that made the
+# description then would empty its folder while sign-off reads it.
+c0: $(C0_SRC)/design.json $(C0_PNR)/final.gds $(C0_EQ)/placed.pass $(C0_EQ)/final.pass c0-clock-check
 
 c0-placed: $(C0_LAYOUT)/placed.def $(C0_EQ)/placed.pass
 
