@@ -568,8 +568,8 @@ valid word:
 
 The register files' share rests on their typical-only view, which charges energy on every clock edge, so the
 saving of the gated register file clocks is an estimate. The static IR drop of C0 at this power is 1.11% (7.8
-mV) of the 3% budget. The C0 figures are those of C0's whole sign-off run at commit 015c4a8 (run record
-Revision C0, the C Stepping for Power).
+mV) of the 3% budget. The C0 figures are those of the release run of release 1.3 at commit df746fc, which
+equal those of C0's recording run (run records Release 1.3 and Revision C0, the C Stepping for Power).
 
 C0 carries a spare pool planned as B0's, 816 cells in 60 groups with twelve compare groups, so that the change
 of the high-water threshold that your board skew budget calls for can be made on C0 in metal and vias alone.

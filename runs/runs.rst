@@ -307,6 +307,16 @@ area.
      - 4 edges
      - 0
      - 9,772.5 of 22,209
+   * - Release run of release 1.3 from a clean checkout (Release 1.3)
+     - df746fc
+     - databases of releases 1.1 and 1.2 checked, C0's GDS, views and whole sign-off with ``--release``,
+       SIGNOFF PASS; every own check passed
+     - +43.9 ps
+     - 0
+     - +5.1 ps
+     - 4 edges
+     - 0
+     - 9,772.5 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
