@@ -56,10 +56,12 @@ set_output_delay {*}$ring_side -max 4000 $ring_outputs
 set_output_delay {*}$ring_side -min 0 $ring_outputs
 
 # Resets
-# Bound each raw reset to one core period and drop its hold check, because it is asynchronous and reaches only the first flop of its own two-flop synchronizer.
+# Bound each raw reset to one core period and drop its hold check, because it is asynchronous. core_rst_n reaches the
+# first flops of its own reset synchronizer (u_core_reset, core_clk) and of the ring's pin watch (u_sync_core_reset_pin, ring_clk).
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 941.176
 set_false_path -hold -from [get_ports core_rst_n]
-# The ring reset is asynchronous and ends on the ring synchronizer alone, so it gets the same bound and no hold check.
+# ring_rst_n reaches the first flops of its own reset synchronizer (u_ring_reset, ring_clk) and of the core's pin watch
+# (u_sync_ring_reset_pin, core_clk). The core's watch needs the bound of one core period.
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 941.176
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -65,7 +65,7 @@ output_ns = [0.0, 0.420]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
+reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain (u_core_reset, u_ring_reset) and the two-flop pin watch of the other domain (u_sync_core_reset_pin on ring_clk, u_sync_ring_reset_pin on core_clk)"
 
 # Ring to core
 [[crossing]]
