@@ -248,7 +248,7 @@ nanoseconds old. Bits not listed read as 0 and are ignored on a write.
    * - 0x040 + l
      - LANEl_STATUS
      - RO (core)
-     - [0] locked, [31:16] lock losses
+     - [0] locked, [31:16] lock losses. Bit 0 can show a lost lock one core cycle before bits 31:16 count it.
      - 0
    * - 0x050 + l
      - LANEl_ERRORS

@@ -127,6 +127,9 @@ The state after a word is the state for the next scrambled word, so sync and scr
 advance it. A scrambler state word reseeds the descrambler, and the next scrambled word starts from its bits
 57:0.
 
+A control word with the sync payload is a sync word at any position. It is not descrambled, does not advance
+the descrambler, restarts the CRC and sets its buffer entry's sync flag.
+
 A metaframe is ``mf_length`` words long (128 to 4095, default 2048). The sync word is at position 0, the
 scrambler state word at position 1 and the diagnostic word at position ``mf_length`` − 1. The others are data
 or skip words.
@@ -164,7 +167,7 @@ Each lane has three 16-bit counters, which wrap and are cleared by a core reset:
    * - CRC errors
      - diagnostic words with a wrong CRC while the lane is locked
    * - Lock losses
-     - drops from locked to hunting
+     - drops from locked to hunting after four misses. A disable clears the lock without counting.
    * - Framing errors
      - words with framing 2'b00 or 2'b11
 
@@ -216,7 +219,8 @@ Each buffer registers its status at edge 4 of the pipeline:
    * - overflow
      - a write found the buffer full
    * - locked
-     - the receiver is locked
+     - the receiver's lock state, which the buffer does not register. The aligner and the snapshot take it from
+       the receiver's register of edge 3, one edge before the other flags.
    * - misaligned
      - a read in RUN found an entry whose sync flag differs from the expected sync bit sent with the read
 
@@ -231,15 +235,20 @@ first. If any member shows over_window or overflow, the deskew window has run ou
 all members, counts an alignment error and stays in HUNT. This holds even when all members show hold in
 that same status cycle, so the time-out has priority over a release. Otherwise, when all members show hold
 in the same status cycle, the port is released and its row counter starts at 0, the sync row. A hunting
-port that has a map pending takes it at once. For three cycles after a flush or a map change the aligner
-ignores the status, which does not show the command before then.
+port that has a map pending takes it at once. The aligner of a hunting port ignores the status for three
+cycles after a flush or a map change, because the status does not show the command before then.
 
 In RELEASED the member lanes are in mode RUN and the aligner reads at most one row a cycle. The row counter
 counts rows modulo ``mf_length``, and the expected sync bit sent with each read is 1 for row 0. The release
-ends when a member reports misaligned, loses lock or overflows, or when no row has been read for 256 cycles
-in a row. The aligner then flushes all members, counts an alignment error, takes a pending map at once if
-there is one, and returns to HUNT (or to DISABLED, if that map is disabled). Because a flush on a time-out or
-at the end of a release empties all member buffers, a port that hunts again starts with no backlog.
+ends when a member reports misaligned, loses lock or overflows. When the aligner has decided no read at 256
+edges in a row, it also ends the release at the next edge. The aligner then flushes all members, counts an
+alignment error, takes a pending map at once if there is one, and returns to HUNT (or to DISABLED, if that map
+is disabled). Because a flush on a time-out or at the end of a release empties all member buffers, a port that
+hunts again starts with no backlog.
+
+A read that finds the wrong sync flag shows as misaligned two edges after its read decision, so the rows decided
+in the two cycles between are still read before the flush. They are delivered as usual, like the row that found
+the wrong flag.
 
 
 Release Loop
@@ -277,6 +286,10 @@ lane's next sync word arrives about ``mf_length`` − S words later. A wrong bon
 window, which needs ``mf_length`` of 112 words or less. The metaframe is therefore at least 128 words long, and
 the testbench uses 128.
 
+The lanes of a port must reach the block within 56 words of each other. A skew of 57 to ``mf_length`` − 57 words
+keeps the port timing out, and one of ``mf_length`` − 56 words or more bonds sync words a metaframe apart. The
+bounds that depend on ``mf_length`` are exact when both lanes carry words in the same cycles.
+
 While it waits for the late lane and for the first reads, the early lane keeps writing, so it holds about
 S + 3 entries (59 at S = 56). That leaves 5 of the 64 entries spare at the edge of the window. Overflow would
 start near S = 61, beyond the window. The buffer flag of ECO 2 (more than 48 entries) sets from a skew of
@@ -294,8 +307,9 @@ Each port holds two map banks, one active and the other free for a pending map. 
 a time through the commit handshake. The controller refuses a commit for port p, flags it and keeps the old
 state, if the map is invalid or shares a lane or a slot with an enabled map, active or pending, of any other
 port. An accepted commit replaces p's pending map. A port that is DISABLED or in HUNT takes it at once. A
-released port takes it at its next sync row (row counter 0), and the sync row is the first row read under the
-new map. There are two exceptions:
+released port takes it at the first decision with its row counter at 0, and reads the sync row at that decision
+if every member of the new map holds a word beyond the reads in flight. The sync row is the first row read under
+the new map. There are two exceptions:
 
 * If the new map names a lane that the old map does not, the port issues no read for the sync row. It takes
   the new map there and returns to HUNT without a flush of the old members, which then hold on their sync
@@ -312,7 +326,11 @@ mode HUNT and a member of a released port in mode RUN. A lane in no enabled acti
 in mode NONE, with one exception. A lane whose enable is cleared while its port is RELEASED stays in RUN and
 follows its port. Its receiver drops the lock at once, so the port ends its release, and the lane goes to NONE
 as the port leaves RELEASED. Rows already issued therefore read the lane whole, and no torn row is delivered.
-A lane configuration commit (lane enables and ``mf_length``) is refused if ``mf_length`` is below 128.
+A lane configuration commit (lane enables and ``mf_length``) is refused if ``mf_length`` is below 128. A new
+``mf_length`` takes effect in the aligners' row counters at once, and in each lane receiver at its next expected
+sync word, which still comes at the old spacing. A locked lane whose metaframes do not match it loses lock after
+four misses and locks again on four sync words at the new spacing, and a released port whose rows do not match
+it ends its release as misaligned. The port then hunts again.
 
 A map-select bit travels with each row. The aligner sends a go bit (low for a stale row) and the active bank
 index of each port with its read, and both are delayed alongside the row from the aligner register to the
@@ -325,6 +343,13 @@ cycles after the bank change, and its lanes and slots are not handed on while ro
 commit for a port is checked and applied, that port makes no swap. A released port that reaches its sync row
 with a map pending in that time issues no read until the commit is done, and then swaps to the map that is
 pending.
+
+The ring raises the commit request at the second ring edge after the edge that samples the COMMIT write, or
+later while it waits to see the acknowledge of the commit before low (for four ring cycles in a row after an
+abort or a ring reset). The core checks the commit in the cycle before the sixth core edge after the request
+rises (the seventh if the synchronizer's first flop misses the rise), or later while the controller holds it for
+rows of a left bank. At that edge it applies a lane configuration, a flag clear (B stepping) or a refusal, and
+it writes an accepted map at the next edge.
 
 The outcomes seen from the ring are given in Scheat-ILX Interface, section Commits.
 
@@ -365,10 +390,11 @@ Cycle 0 is the cycle in which a word is on the lane pins. At ``XBAR_STAGES`` = 1
      - undo inversion, descramble, detect sync, state and diagnostic words
    * - 3
      - buffer write
-     - macro write, entry flags, write pointer, lock and CRC state
+     - macro write, entry flags, write pointer, lock and CRC state (the aligner and the snapshot take the lock
+       state from here)
    * - 4
      - lane status
-     - count, hold, over_window and the other status flags
+     - count, hold, over_window, overflow and misaligned
    * - 5
      - aligner
      - trip 1, masked AND of member status at the strip centre and read decision
@@ -1635,7 +1661,7 @@ each rule in the first table in a copy of its model and expects the checker to f
      - The time-out has priority (sections Port Alignment and Deskew Window).
    * - Member status read in the cycles right after a flush still shows the words that the flush removed,
        and the port reads an empty buffer.
-     - Status is ignored for three cycles after a flush or a change of members.
+     - A hunting port ignores the status for three cycles after a flush or a change of members.
    * - A port whose new map adds a lane read the sync row from a lane that was not yet aligned.
      - The port issues no read for that sync row and hunts again under the new map (section
        Reconfiguration).
