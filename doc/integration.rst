@@ -185,6 +185,10 @@ The setup uncertainty is 30 ps on ``core_clk`` and 160 ps on ``ring_clk``. Hold 
 is also checked at the fast corner. The PCS gives each lane 50/67 of a word a cycle on average, and never more
 than 3 valid cycles in any 4.
 
+The lanes of a port must reach the block within 56 words (70.6 ns) of each other. This is the skew budget of
+the whole path from the transmitter to the lane pins, board, SerDes and PCS included. A larger skew keeps the
+port from releasing, or bonds its lanes a metaframe apart (Scheat-ILX Specification, section Deskew Window).
+
 
 Port Timing
 ===========
@@ -245,7 +249,9 @@ below are sign-off's, from release 1.0's sign-off run of revision A (run record 
      - 44.2 ps (``shift``)
 
 The reset pins are asynchronous and have no external delay. Each is bounded to one core period up to the
-first flop of its synchronizer, with 764.9 ps of slack at SS in the view reports. The minimum external delays
+first flop of its own reset synchronizer and of the other domain's pin watch (``u_sync_core_reset_pin`` on
+``ring_clk`` for ``core_rst_n``, ``u_sync_ring_reset_pin`` on ``core_clk`` for ``ring_rst_n``), with 764.9 ps of
+slack at SS in the view reports. The minimum external delays
 are 0 ps, and the lane and ring inputs keep less than 12 ps of hold slack at FF, so their data must not change
 before the block's mean clock arrival.
 
