@@ -30,53 +30,35 @@ diff -ruN a1/rtl/lane_rx.sv a2/rtl/lane_rx.sv
    localparam logic [31:0] CRC_POLY = 32'h1EDC_6F41;
  
    typedef logic [63:0][57:0] keystream_table_t;
-@@ -92,7 +91,6 @@
-   logic [63:0] recv_payload;
-   logic        recv_sync;
-   logic        recv_state;
--  logic        recv_diag;
+@@ -95,6 +94,7 @@
+   logic        recv_diag;
    logic        after_sync;
    logic        state_position;
++  logic        diag_position;
    logic [57:0] scrambler;
-@@ -194,7 +192,6 @@
+   logic        locked_q;
+   logic [1:0]  candidate;
+@@ -194,7 +194,7 @@
      recv_payload <= clear_payload;
      recv_sync <= raw_sync;
      recv_state <= raw_state;
 -    recv_diag <= raw_control && clear_payload[63:58] == DIAG_TYPE;
++    recv_diag <= diag_position;
    end
  
    // Track metaframe position
-@@ -212,6 +209,13 @@
-   assign lock_loss = live && locked_q && at_boundary && !recv_sync && misses == 2'd3;
-   assign metaframe_last = mf_length - 12'd1;
+@@ -220,6 +220,11 @@
+   assign position_one = live ? at_boundary : remaining == metaframe_last;
+   assign state_position = (locked_q && !lock_loss) ? position_one : after_sync;
  
-+  // Take the diagnostic word by its position
-+  // The word at position mf_length - 1 of a locked lane is checked whatever its framing and type bits, so a
-+  // damaged type or a wrong reseed cannot hide a metaframe from the CRC compare.
-+  logic diag_position;
++  // Mark the diagnostic position of the word in the input register
++  // The word at position mf_length - 1 is checked whatever its framing and type bits, so a damaged type or a
++  // wrong reseed cannot hide a metaframe from the CRC compare, which counts only while the lane is locked.
++  assign diag_position = live ? remaining == 12'd2 : remaining == 12'd1;
 +
-+  assign diag_position = locked_q && remaining == 12'd1;
-+
-   // Mark the state position of the word in the input register
-   // It follows a live word at the boundary. With no live word in the receive register, the counter
-   // already points at it.
-@@ -276,14 +280,14 @@
- 
-   assign crc_word[63:58] = recv_payload[63:58];
-   assign crc_word[57:32] = recv_state ? 26'd0 : recv_payload[57:32];
--  assign crc_word[31:0] = (recv_state || recv_diag) ? 32'd0 : recv_payload[31:0];
-+  assign crc_word[31:0] = (recv_state || diag_position) ? 32'd0 : recv_payload[31:0];
-   assign crc_base = recv_sync ? 32'hFFFF_FFFF : crc;
- 
-   for (genvar i = 0; i < 32; i++) begin : g_crc
-     assign crc_next[i] = ^({crc_base, crc_word} & CRC_STEP[i]);
-   end
- 
--  assign crc_fail = live && locked_q && recv_diag && crc_next != recv_payload[31:0];
-+  assign crc_fail = live && diag_position && crc_next != recv_payload[31:0];
- 
    always_ff @(posedge gated_clk) begin
-     if (!rst_n) begin
+     if (!rst_n || !lane_enable) begin
+       locked_q <= 1'b0;
 diff -ruN a1/rtl/port_aligner.sv a2/rtl/port_aligner.sv
 --- a1/rtl/port_aligner.sv
 +++ a2/rtl/port_aligner.sv
