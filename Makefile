@@ -118,27 +118,29 @@ $(1)-early: $(BUILD)/$(1)/syn/scheat_ilx.v
 	signoff run signoff/scheat_ilx_$(1).toml --early $(BUILD)/$(1)/syn/scheat_ilx.v --out $(BUILD)/signoff-$(1)-early
 endef
 
-$(foreach revision,eco1 eco2 eco3 a1 b2,$(eval $(call eco_checks,$(revision))))
+$(foreach revision,eco1 eco2 eco3 a1 b2 $(REPAIR_REVISIONS),$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
-# revision take its routed netlist, DEF, scan chains and RTL. make signoff judges C0, the revision of release
-# 1.3. A1 and B2 keep release 1.2's verdict and the released revisions that of release 1.1 (signoff-A,
-# signoff-eco1, signoff-eco2 for B0 with its spares, signoff-eco3 for B1), and each keeps its targets.
-SIGNOFF_REVISIONS := c0
-HANDED_REVISIONS := a1 b2
+# revision take its routed netlist, DEF, scan chains and RTL. make signoff judges A2, B3 and C1, the repair
+# revisions. A1 and B2 keep release 1.2's verdict, C0 release 1.3's, and the released revisions that of release
+# 1.1 (signoff-A, signoff-eco1, signoff-eco2 for B0 with its spares, signoff-eco3 for B1), and each keeps its
+# targets.
+SIGNOFF_REVISIONS := a2 b3 c1
+HANDED_REVISIONS := a1 b2 c0
 RELEASED_REVISIONS := A eco1 eco2 eco3
 OWN_CHECKS := scan-sim xcheck targets
 revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
 revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),b0,$(1))/pnr)
-revision_start = $(if $(filter eco1 a1 c0,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
+revision_start = $(if $(filter eco1 a1 c0,$(1)),$(PNR_DIR),$(if $(filter $(REPAIR_REVISIONS),$(1)),$(call eco_start,$(1)),\
+  $(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr))
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(if $(filter c0,$(1)),$(C0_RTL),$(call eco_rtl,$(1))))
 revision_rtl_dir = $(if $(filter A,$(1)),rtl,$(if $(filter c0,$(1)),rtl_c0,$(BUILD)/$(1)/src/rtl))
-revision_checks = $(OWN_CHECKS) check-views-$(1) $(if $(filter c0,$(1)),,mutant-proofs) $(if $(filter A,$(1)),,macro-places) \
+revision_checks = $(OWN_CHECKS) check-views-$(1) $(if $(filter c0 c1,$(1)),,mutant-proofs) $(if $(filter A,$(1)),,macro-places) \
   $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) $(if $(filter b2,$(1)),flag-proof-b2) \
-  $(if $(filter c0,$(1)),flag-proof-c0) \
-  $(if $(filter $(FIX_REVISIONS) c0,$(1)),snapshot-proof) snapshot-reset \
-  $(if $(filter c0,$(1)),snapshot-proof-mechanisms snapshot-proof-no-clock-rule sync-pairs $(C0_PROOFS))
+  $(if $(filter c0,$(1)),flag-proof-c0) $(if $(filter b3 c1,$(1)),flag-proof-$(1)) \
+  $(if $(filter $(FIX_REVISIONS) $(REPAIR_REVISIONS) c0,$(1)),snapshot-proof) snapshot-reset \
+  $(if $(filter c0 c1,$(1)),snapshot-proof-mechanisms snapshot-proof-no-clock-rule sync-pairs) $(if $(filter c0,$(1)),$(C0_PROOFS))
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
@@ -421,6 +423,9 @@ flag-proof-b2: $(BUILD)/b2/src/design.json
 
 flag-proof-c0: rtl_c0/port_aligner.sv
 	$(call flag_proof,rtl_c0/port_aligner.sv,$(BUILD)/tests-c0/flag-proof,48)
+
+flag-proof-b3 flag-proof-c1: flag-proof-%: $(BUILD)/%/src/design.json
+	$(call flag_proof,$(BUILD)/$*/src/rtl/port_aligner.sv,$(BUILD)/tests-$*/flag-proof,48)
 
 # Run the proof on an aligner in which the clear wins, where it must fail
 flag-proof-damaged: $(BUILD)/eco2/src/design.json
@@ -897,10 +902,23 @@ model:
 # ECO 1 patches a copy of the frozen sources and ECO 2 patches a copy of ECO 1's, so rtl/ and tb/ stay as
 # revision A has them. The copy's design description names the patched files.
 # The snapshot fix, ECO 4, patches a copy of revision A's sources for A1 and a copy of ECO 2's for B2.
-ECO_REVISIONS := eco1 eco2
+# The repair of the lane receiver and the port aligner, ECO 5, patches a copy of A1's sources for A2, of B2's for
+# B3 and of C0's for C1, each with the RTL patch of its stepping and the bench patch that adds the repair's tests.
+REPAIR_REVISIONS := a2 b3 c1
+REPAIR_TESTS := crc_position lock_hunt disable_hunt
+ECO_REVISIONS := eco1 eco2 $(REPAIR_REVISIONS)
 FIX_REVISIONS := a1 b2
-eco_before = $(if $(filter eco2,$(1)),$(BUILD)/eco1/src,$(if $(filter b2,$(1)),$(BUILD)/eco2/src,.))
-eco_patches = $(sort $(wildcard eco/$(if $(filter $(FIX_REVISIONS),$(1)),eco4,$(1))_*.patch))
+repair_stepping = $(if $(filter a2,$(1)),a,$(if $(filter b3,$(1)),b,c))
+eco_before = $(strip $(if $(filter eco2,$(1)),$(BUILD)/eco1/src,$(if $(filter b2,$(1)),$(BUILD)/eco2/src,\
+  $(if $(filter a2,$(1)),$(BUILD)/a1/src,$(if $(filter b3,$(1)),$(BUILD)/b2/src,.)))))
+eco_patches = $(if $(filter $(REPAIR_REVISIONS),$(1)),eco/eco5_$(call repair_stepping,$(1))_rtl.patch $(wildcard eco/eco5_bench.patch),\
+  $(sort $(wildcard eco/$(if $(filter $(FIX_REVISIONS),$(1)),eco4,$(1))_*.patch)))
+
+# Add the repair's tests to a repair revision's design description
+# $(1) revision, $(2) design description
+repair_tests = $(if $(filter $(REPAIR_REVISIONS),$(1)),$(REPAIR_TESTS_COMMAND) $(2) $(REPAIR_TESTS),true)
+REPAIR_TESTS_COMMAND := python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  design["bench"]["plusargs"] += ["+test=" + name for name in sys.argv[2:]]; json.dump(design, open(sys.argv[1], "w"), indent=2)'
 
 define eco_sources
 $(BUILD)/$(1)/src/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(call eco_patches,$(1)) \
@@ -911,12 +929,27 @@ $(BUILD)/$(1)/src/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(call ec
 	cp -r $(call eco_before,$(1))/rtl $(call eco_before,$(1))/tb $(BUILD)/$(1)/src/
 	for patch in $(call eco_patches,$(1)); do patch -s -p1 -d $(BUILD)/$(1)/src < $$$$patch || exit 1; done
 	sed -E 's#"(rtl|tb)/#"$(BUILD)/$(1)/src/\1/#g' design.json > $$@.new
+	$(call repair_tests,$(1),$$@.new)
 	mv -f $$@.new $$@
 
 $(1)-sources: $(BUILD)/$(1)/src/design.json
 endef
 
-$(foreach revision,$(ECO_REVISIONS) $(FIX_REVISIONS),$(eval $(call eco_sources,$(revision))))
+$(foreach revision,$(filter-out c1,$(ECO_REVISIONS)) $(FIX_REVISIONS),$(eval $(call eco_sources,$(revision))))
+
+# C1's sources, from C0's RTL tree and bench copy
+$(BUILD)/c1/src/design.json: $(BUILD)/c0/src/design.json $(C0_RTL) $(call eco_patches,c1)
+	@echo "sources: c1 patched from rtl_c0 and C0's bench copy"
+	rm -rf $(BUILD)/c1/src
+	mkdir -p $(BUILD)/c1/src/rtl
+	cp $(C0_RTL) $(BUILD)/c1/src/rtl/
+	cp -r $(BUILD)/c0/src/tb $(BUILD)/c1/src/
+	for patch in $(call eco_patches,c1); do patch -s -p1 -d $(BUILD)/c1/src < $$patch || exit 1; done
+	sed -E 's#"(rtl|tb)/#"$(BUILD)/c1/src/\1/#g' design.json > $@.new
+	$(call repair_tests,c1,$@.new)
+	mv -f $@.new $@
+
+c1-sources: $(BUILD)/c1/src/design.json
 
 # C stepping sources
 # Revision C0 builds from its own RTL tree. Its bench is built from the locked bench and the bench patches of
@@ -1234,8 +1267,10 @@ eco3-sources: $(ECO3_BUILD)/src/design.json
 # Each ECO patches the routed database of the revision before it with the cones that changed between that
 # revision's netlist and a synthesis of the patched sources.
 eco_rtl = $(patsubst rtl/%,$(BUILD)/$(1)/src/rtl/%,$(RTL_FILES))
-eco_start = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr,$(PNR_DIR))
-eco_start_done = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr/eco.done,$(PNR_DIR)/finish.done)
+eco_start = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr,$(if $(filter a2,$(1)),$(BUILD)/a1/pnr,\
+  $(if $(filter b3,$(1)),$(BUILD)/b2/pnr,$(if $(filter c1,$(1)),$(BUILD)/c0/pnr,$(PNR_DIR)))))
+eco_start_done = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr/eco.done,$(if $(filter a2,$(1)),$(BUILD)/a1/pnr/fix.done,\
+  $(if $(filter b3,$(1)),$(BUILD)/b2/pnr/metal.done,$(if $(filter c1,$(1)),$(BUILD)/c0/pnr/spares.done,$(PNR_DIR)/finish.done))))
 
 # Hold restore of every stage that routes a signed-off layout again
 HOLD_SCRIPTS := flow/hold_restore.tcl flow/hold_extract.tcl flow/hold_corner.tcl
