@@ -34,11 +34,18 @@ $(BUILD)/$(1)/pnr/placed.def: $(STAMPS)/$(1)_export.sha
 
 $(BUILD)/$(1)/pnr/placed.v: $(BUILD)/$(1)/pnr/placed.def
 
-$(BUILD)/$(1)/eq/final.pass: $(STAMPS)/$(1)_eqcheck_final.sha
+$(BUILD)/$(1)/eq/final.pass: $(STAMPS)/$(1)_eqcheck_final.sha $(call eco_hints,$(1))/ladder.txt
 	tools/eqcheck.sh $(BUILD)/$(1)/eq/final $(BUILD)/$(1)/syn/reference_no_scan.v $(BUILD)/$(1)/pnr/final.v \
-	  $(BUILD)/$(1)/syn/hints scan
+	  $(call eco_hints,$(1)) scan
 	@touch $$@
+
+# Hints named as the start netlist names its registers, for the repair revisions
+# Their start is itself an ECO, whose registers keep the instance names of an older synthesis.
+$(BUILD)/$(1)/syn/hints_start/ladder.txt: $(STAMPS)/$(1)_synth.sha $(BUILD)/$(1)/syn/scheat_ilx.v $(call eco_start,$(1))/final.v tools/start_hints.py
+	python3 tools/start_hints.py --hints $(BUILD)/$(1)/syn/hints --netlist $(call eco_start,$(1))/final.v --out $(BUILD)/$(1)/syn/hints_start
 endef
+
+eco_hints = $(BUILD)/$(1)/syn/$(if $(filter $(REPAIR_REVISIONS),$(1)),hints_start,hints)
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_synth,$(call eco_rtl,$(revision)) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES))))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_eco,$(BUILD)/$(revision)/pnr/patch.tcl \

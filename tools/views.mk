@@ -5,16 +5,20 @@
 TIMER ?= openroad
 
 # Views of every revision
-# make views builds those of A1 and B2, which release 1.2 hands over. The released revisions keep their own
-# targets: ECO 2's views are those of B0, the B stepping with its spares, and B1's join as eco3.
-HANDOFF_RELEASE := a1 b2
-HANDOFF_REVISIONS := A eco1 eco2 eco3 $(HANDOFF_RELEASE)
+# make views builds those of A2, B3 and C1, the repair revisions. The released revisions keep their own
+# targets: ECO 2's views are those of B0, the B stepping with its spares, B1's join as eco3, and C0's are made
+# with C0's rules.
+HANDOFF_RELEASE := a2 b3 c1
+HANDOFF_REVISIONS := A eco1 eco2 eco3 a1 b2 $(HANDOFF_RELEASE)
 handoff_layout_A = $(PNR_DIR)
 handoff_layout_eco1 = $(BUILD)/eco1/pnr
 handoff_layout_eco2 = $(BUILD)/b0/pnr
 handoff_layout_eco3 = $(BUILD)/eco3/pnr
 handoff_layout_a1 = $(BUILD)/a1/pnr
 handoff_layout_b2 = $(BUILD)/b2/pnr
+handoff_layout_a2 = $(BUILD)/a2/pnr
+handoff_layout_b3 = $(BUILD)/b3/pnr
+handoff_layout_c1 = $(BUILD)/c1/pnr
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SESSION := flow/setup.tcl tools/hooks.tcl flow/stage_common.tcl
