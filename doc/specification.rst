@@ -19,10 +19,10 @@ Function
 
 Each lane brings at most 0.75 words per cycle. Its receiver undoes the inversion bit, descrambles, locks
 to the metaframe and checks the CRC of each diagnostic word. The words of a locked lane are written to
-the lane's deskew buffer. A port is an ordered list of lanes. Its aligner waits until all member lanes
-show a sync word at the head of its buffer, and then reads all members together, one word from each in a
-cycle. Such a set of words is a row. The crossbar places the k-th word of a row on slot first + k of the
-port's map. You can move one port to a new map at its next metaframe boundary while the other ports run
+the lane's deskew buffer. A port is an ordered list of lanes. Its aligner waits until every member lane is
+locked and shows a sync word at the head of its buffer, and then reads all members together, one word from
+each in a cycle. Such a set of words is a row. The crossbar places the k-th word of a row on slot first + k of
+the port's map. You can move one port to a new map at its next metaframe boundary while the other ports run
 without a gap.
 
 .. list-table::
@@ -72,7 +72,7 @@ Every accepted lane word leaves on a slot unless one of these rules drops it:
 * the lane is not locked, which includes a disabled lane,
 * the lane is in mode NONE,
 * the lane is hunting and the word reaches the head of the buffer ahead of a sync word,
-* the word is in a buffer that is flushed,
+* the word is in a buffer that is flushed, or emptied because its lane is not locked,
 * the word arrives while the buffer is full,
 * the word is in a row that the stale-row rule drops (section Release Loop),
 * the word is still in the core when a core reset takes hold,
@@ -141,6 +141,10 @@ locked, position 1 is the valid word right after a sync word. A word with the st
 position is descrambled like a data word, because a scrambled skip or diagnostic word can show the state
 type in its top bits.
 
+The diagnostic word is the word at position ``mf_length`` − 1 of a locked lane, whatever its framing and type
+bits. The receiver marks it from the metaframe position counter, as it marks position 1 of a locked lane. A
+word with the diagnostic type at any other position is an ordinary word, which the CRC covers like a data word.
+
 Lock is counted in valid words (cycles with the lane's ``lane_valid`` bit set). A hunting lane takes each
 sync word as a candidate and locks on the fourth of four sync words that each follow the previous one by
 exactly ``mf_length`` words. A candidate that finds another word at the expected position is dropped and
@@ -153,8 +157,8 @@ ignored.
 The CRC is CRC32 with the Castagnoli polynomial 0x1EDC6F41, not reflected, with the initial value
 32'hFFFF_FFFF and no final XOR. It is computed most significant bit first over payload bits 63 to 0, after
 inversion and descrambling, of the words from the sync word to the diagnostic word inclusive. Bits 57:0 of
-the scrambler state word and bits 31:0 of the diagnostic word are taken as zero. If bits 31:0 of the
-diagnostic word differ from the CRC so computed, a locked lane counts a CRC error.
+the scrambler state word and bits 31:0 of the diagnostic word are taken as zero. A locked lane compares bits
+31:0 of the diagnostic word with the CRC so computed and counts a CRC error when they differ.
 
 Each lane has three 16-bit counters, which wrap and are cleared by a core reset:
 
@@ -199,8 +203,11 @@ each lane's mode and sends it with the read command.
      - the head is read only on the aligner's read command, at most once a cycle
 
 A flush command sets the read pointer to the write pointer for one cycle. This empties the buffer and keeps
-a word written in the same cycle. A write into a full buffer is an overflow. The word is dropped and the lane
-reports the event to its port's aligner.
+a word written in the same cycle. While the lane is not locked (the receiver's lock state), the buffer is
+emptied in this way in every cycle, whatever its mode. The only word that it then keeps is one written in the
+same cycle, the sync word that gains the lock, so the buffer never holds a word written before the lane's
+current lock. A write into a full buffer is an overflow. The word is dropped and the lane reports the event
+to its port's aligner.
 
 Each buffer registers its status at edge 4 of the pipeline:
 
@@ -219,8 +226,8 @@ Each buffer registers its status at edge 4 of the pipeline:
    * - overflow
      - a write found the buffer full
    * - locked
-     - the receiver's lock state, which the buffer does not register. The aligner and the snapshot take it from
-       the receiver's register of edge 3, one edge before the other flags.
+     - the receiver's lock state, which the buffer does not register. The buffer, the aligner and the snapshot
+       take it from the receiver's register of edge 3, one edge before the other flags.
    * - misaligned
      - a read in RUN found an entry whose sync flag differs from the expected sync bit sent with the read
 
@@ -234,9 +241,13 @@ In HUNT the member lanes are in mode HUNT, and the aligner checks their status e
 first. If any member shows over_window or overflow, the deskew window has run out. The aligner then flushes
 all members, counts an alignment error and stays in HUNT. This holds even when all members show hold in
 that same status cycle, so the time-out has priority over a release. Otherwise, when all members show hold
-in the same status cycle, the port is released and its row counter starts at 0, the sync row. A hunting
-port that has a map pending takes it at once. The aligner of a hunting port ignores the status for three
-cycles after a flush or a map change, because the status does not show the command before then.
+in the same status cycle and every member lane is locked and enabled in that cycle, the port is released and
+its row counter starts at 0, the sync row. The lock and the enable are the receiver's lock state and the lane
+enable register of that cycle, not the buffer's registered status. A port therefore never releases on a member
+that has lost lock or whose enable has just been cleared. It hunts, with an alignment error each time its
+window runs out, until that lane is enabled and locked again. A hunting port that has a map pending takes it
+at once. The aligner of a hunting port ignores the status for three cycles after a flush or a map change,
+because the status does not show the command before then.
 
 In RELEASED the member lanes are in mode RUN and the aligner reads at most one row a cycle. The row counter
 counts rows modulo ``mf_length``, and the expected sync bit sent with each read is 1 for row 0. The release
@@ -387,11 +398,11 @@ Cycle 0 is the cycle in which a word is on the lane pins. At ``XBAR_STAGES`` = 1
      - capture ``lane_word`` and ``lane_valid``
    * - 2
      - receive
-     - undo inversion, descramble, detect sync, state and diagnostic words
+     - undo inversion, descramble, detect sync and state words, mark the diagnostic word by its position
    * - 3
      - buffer write
-     - macro write, entry flags, write pointer, lock and CRC state (the aligner and the snapshot take the lock
-       state from here)
+     - macro write, entry flags, write pointer, lock and CRC state (the buffer, the aligner and the snapshot
+       take the lock state from here)
    * - 4
      - lane status
      - count, hold, over_window, overflow and misaligned
@@ -471,8 +482,8 @@ rail, with each macro counted at 1.5 mW.
 
 Clock gates are ``ICGx2_ASAP7_75t_L`` cells (LVT) behind the ``clock_gate`` wrapper, with ``scan_en`` as test
 enable. Each enable is ORed with the domain's synchronized reset, so a synchronous reset reaches all flops
-whatever the maps held at power-up. In revisions A1 and B2 the gate of the core's snapshot register is the one
-exception, and it is shut in reset (section Snapshot Handshake).
+whatever the maps held at power-up. In the revisions with the snapshot fix the gate of the core's snapshot
+register is the one exception, and it is shut in reset (section Snapshot Handshake).
 
 .. list-table::
    :header-rows: 1
@@ -540,15 +551,15 @@ The reset pin is watched besides the synchronized reset because, at power-up, th
 synchronizer is unknown until its clock has run with the pin low. Only the pin then tells a domain that the
 other's handshake signals are not yet valid.
 
-The commit handshake is idle on both sides in reset, so a reset of one side does not look like a request to
-the other. So is the snapshot handshake of revision A. In A1 and B2 the core's side of the snapshot handshake
-has no reset, and it keeps its state through a core reset until it sees the ring's request low (section
-Snapshot Handshake). The core ignores a commit request while it sees the ring in reset. The ring ends a commit
-at once with an aborted result if it sees the core in reset when the commit would start or while it runs. An
-aborted commit may still be applied by the core, whose synchronized request can stay high after a short reset,
-and the core may then raise its acknowledge. After an abort, and after a ring reset, the ring therefore raises
-no new request until it has seen the acknowledge low for 4 ring cycles in a row. Software reads the abort
-status and commits again, as Scheat-ILX Interface, section Commits, describes.
+The commit handshake is idle on both sides in reset, so a reset of one side does not look like a request to the
+other. So is the snapshot handshake of revision A. In the revisions with the snapshot fix the core's side of
+the snapshot handshake has no reset, and it keeps its state through a core reset until it sees the ring's
+request low (section Snapshot Handshake). The core ignores a commit request while it sees the ring in reset.
+The ring ends a commit at once with an aborted result if it sees the core in reset when the commit would start
+or while it runs. An aborted commit may still be applied by the core, whose synchronized request can stay high
+after a short reset, and the core may then raise its acknowledge. After an abort, and after a ring reset, the
+ring therefore raises no new request until it has seen the acknowledge low for 4 ring cycles in a row. Software
+reads the abort status and commits again, as Scheat-ILX Interface, section Commits, describes.
 
 Snapshot Handshake
 ------------------
@@ -556,8 +567,8 @@ Snapshot Handshake
 The ring answers each read of an RO (core) register from its read copies (``status_copy`` in ``ring_node``),
 which the snapshot handshake refreshes all the time. A snapshot holds the counters and status of every lane and
 port, 696 bits in revisions A and A1 and 700 in the B stepping, whose bits 699:696 are the high-water flags.
-This section describes revisions A1 and B2, which carry the snapshot fix (ECO 4). What differs in the
-revisions without it is given at its end.
+This section describes the revisions that carry the snapshot fix (ECO 4): A1, B2, C0 and the repair revisions
+A2, B3 and C1. What differs in the revisions without it is given at its end.
 
 .. list-table::
    :header-rows: 1
@@ -803,9 +814,9 @@ ring must be reset as well as the core, with ``core_clk`` running.
 Checks
 ~~~~~~
 
-The checks below run on A1, B2 or C0, whose sources ``SNAPSHOT_REVISION`` names. Their results are in
-run records Checks of the Snapshot Fix in A1 and B2 and Checks of the Snapshot Fix for Release 1.3. Scheat-ILX
-Design Review, rows H3 to K17, lists what each must show.
+The checks below run on A1, B2, C0 or a repair revision, whose sources ``SNAPSHOT_REVISION`` names. Their
+results are in run records Checks of the Snapshot Fix in A1 and B2 and Checks of the Snapshot Fix for Release
+1.3. Scheat-ILX Design Review, rows H3 to K17, lists what each must show.
 
 ``make snapshot-proof`` proves these properties.
 
@@ -1397,14 +1408,15 @@ The snapshot fix, ECO 4, is an RTL patch in ``eco/`` that applies to revision A'
 The fix is built twice, as revision A1 on revision A's routed database and as revision B2 on B0's. The
 handshake that it gives is described in section Snapshot Handshake.
 
-From release 1.2 on, A1 is the base revision and B2 the ECO revision, the B stepping. They are the revisions
-handed over, and the only ones that ``make signoff`` judges and builds views for. ECO 1 and ECO 2 keep the
-sign-off of the releases that judged them and are not judged again, because B2 carries both. Revision A, ECO
-1, ECO 2 and B0 are built as the start databases of A1 and B2, with the thread count of release 1.1, and each
-routed DEF is compared with its SHA-256 in the record of release 1.1. A DEF whose hash differs stops the
-release run before A1 or B2 is built on it, because it is then not the database that release 1.1 signed off.
-Revision A, ECO 1, ECO 2, B0 and B1 carry the snapshot fault as an erratum. B1 leaves the hand-off, and
-revision A, ECO 1, B0 and B1 stay buildable as released.
+Releases 1.2 and 1.3 handed over A1 as the base revision and B2 as the ECO revision, the B stepping. From
+release 1.4 on they are the start databases of A2 and B3 (section Receiver and Aligner Repair, Revisions A2, B3
+and C1), and they keep the sign-off of release 1.2. ECO 1 and ECO 2 keep the sign-off of the releases that
+judged them and are not judged again, because B2 carries both. Revision A, ECO 1, ECO 2 and B0 are built as the
+start databases of A1 and B2, with the thread count of release 1.1, and each routed DEF is compared with its
+SHA-256 in the record of release 1.1. A DEF whose hash differs stops the release run before A1 or B2 is built
+on it, because it is then not the database that release 1.1 signed off. Revision A, ECO 1, ECO 2, B0 and B1
+carry the snapshot fault as an erratum. B1 leaves the hand-off, and revision A, ECO 1, B0 and B1 stay buildable
+as released.
 
 The Cut
 -------
@@ -1477,7 +1489,7 @@ and meet the rails by abutment.
 Sign-off's frozen table keeps the macros only as part of the whole placement, which A1 may change, so the
 twelve SRAM macros of the deskew buffers are held by the project's own check instead. ``make macro-places``
 compares the place and orientation of each macro in A1's routed DEF with revision A's (``MACRO_FINAL`` names
-the DEF), and ``make signoff`` runs it among the own checks of A1 and B2.
+the DEF), and ``make signoff`` runs it among the own checks of every ECO revision that it judges.
 
 Revision B2
 -----------
@@ -1516,8 +1528,9 @@ C Stepping, Revision C0
 Revision C0 is the C stepping. It does exactly what B2 does (ECO 1, ECO 2 at 48 entries and ECO 4), but it is
 built from one source tree, ``rtl_c0/``, on new base layers, to take less power. Revision A's die, core, pins
 and pin order stay, so the NPU's abstract of the block does not change, and the register files keep their
-places. ``rtl/`` and ``eco/`` stay as they are, so every released revision still builds. A1 and B2 remain the
-revisions of the A and B steppings, and C0 is offered as the C stepping.
+places. ``rtl/`` and ``eco/`` stay as they are, so every released revision still builds. Release 1.3 offered
+C0 as the C stepping beside A1 and B2. From release 1.4 on C0 is the start database of C1 (section Receiver and
+Aligner Repair, Revisions A2, B3 and C1).
 
 Power Target
 ------------
@@ -1622,6 +1635,30 @@ the proof without the clock rule) and a check that no buffer or delay cell sits 
 synchronizer in the routed netlist. The check allows one inverter there, because the scan flops have an
 inverted output only.
 
+Receiver and Aligner Repair, Revisions A2, B3 and C1
+====================================================
+
+ECO 5 repairs three rules that every earlier revision breaks: the receiver takes the diagnostic word by its
+position (section Lane Receiver), a buffer is emptied while its lane is not locked (section Deskew Buffer), and
+a hunting port releases only while every member lane is locked and enabled (section Port Alignment). It is an
+RTL patch in ``eco/`` for each stepping, on A1's sources, on B2's and on C0's (``rtl_c0/``), and it adds no
+flop. ``make build/a2/src/design.json``, ``make build/b3/src/design.json`` and ``make build/c1/src/design.json``
+make the patched copies, whose testbench adds the runs ``crc_position``, ``lock_hunt`` and ``disable_hunt``.
+
+The repair revisions are A2, which is A1 with ECO 5, B3, which is B2 with it, and C1, which is C0 with it. Each
+is made by the functional ECO stage on the routed database of the revision before it, under the frozen rules
+of every functional ECO. The clock tree, macros, pins, power grid and outline stay as they are, at most 400
+existing cells move, and hold is restored as section Hold Margin of the ECO Revisions describes. The stage
+copies the changed logic cones into the layout, so the base layers change in all three, and B3, unlike B2, is
+not a metal-only revision. The routed netlist of each is proved equivalent to its patched sources. Each sign-off
+configuration has the limits of the revision before it, a frozen table against that revision (pins, pin order,
+outline, clock tree, M8 and M9), and as goals at most 400 cells moved and a hold slack of at least 4.9 ps.
+
+From release 1.4 on, A2, B3 and C1 are the revisions handed over, and the only ones that ``make signoff``
+judges and builds views for. A1, B2, C0 and every older revision keep the three faults as errata (Scheat-ILX
+Integration Notes, section Errata).
+
+
 What the Protocol Models Found
 ==============================
 
@@ -1689,9 +1726,10 @@ one ring reset, one synchronizer on each domain's watch of the other's reset, an
 for each ring edge (eight or nine in the design). It leaves out invalid maps, the metaframe length check, the
 snapshot handshake and the ring frames. The release loop model has three lanes, two ports, one crossbar
 stage, a metaframe of four words, a window of one word, skew of up to two words and one commit from a fixed
-set. It leaves out lock loss and lane enables (so the rule for a disabled member lane), the stale-row rule,
-the wait at a sync row while a commit is checked, and any proof that a hunting port always releases. The
-Python reference model (``make -C model test``) covers the disabled member lane and the stale-row rule.
+set. It leaves out lock loss and lane enables (so the lock and enable terms of the release, the emptying of a
+buffer whose lane is not locked and the rule for a disabled member lane), the stale-row rule, the wait at a
+sync row while a commit is checked, and any proof that a hunting port always releases. The Python reference
+model (``make -C model test``) covers the disabled member lane and the stale-row rule.
 
 .. list-table:: Model runs at commit eaf7e15, 8 threads
    :header-rows: 1
