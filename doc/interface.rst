@@ -8,8 +8,12 @@ on ``ring_clk``, asynchronous to ``core_clk``. Inputs are sampled and outputs ch
 their clock.
 
 The interface is common to every revision, and a sentence that holds only for some of them names them. The B
-stepping (B0, B1 and B2) carries ECO 1 and ECO 2, and the revision ECO 1 carries only the first, the drop of
-skip rows. Revision A1 is revision A with the snapshot fix, and B2 is B0 with it.
+stepping (B0, B1, B2 and B3) carries ECO 1 and ECO 2, and the revision ECO 1 carries only the first, the drop of
+skip rows. Revision A1 is revision A with the snapshot fix, and B2 is B0 with it. C0 and C1, the C stepping,
+behave as B2 and B3 do. The repair revisions A2, B3 and C1 are A1, B2 and C0 with ECO 5, and what this document
+says of A1, B2 and C0 holds for them too. The revisions without ECO 5 break three rules of this document, on
+the CRC check and on the release of a hunting port, which Scheat-ILX Integration Notes, section Errata,
+describes.
 
 
 Ports
@@ -382,7 +386,15 @@ Requests That Meet
      - The lane loses lock at once. If the port is released, the lane stays in it until the port ends its
        release on the lost lock, so rows already read carry the lane's words whole. The port then hunts
        without releasing, with an alignment error each time its deskew window runs out, until the lane is
-       enabled again. A map that names a disabled lane is accepted with the same result.
+       enabled and locked again. This holds also when the disable is applied in the cycle in which every
+       member's status shows hold. A map that names a disabled lane is accepted with the same result. The
+       revisions without ECO 5 differ here (Scheat-ILX Integration Notes, section Errata).
+   * - a member lane that loses lock while its port hunts, for example after a metaframe length commit under
+       traffic
+     - The lane's buffer is emptied. The port does not release until the lane has locked again and holds a
+       sync word written since that lock, and it hunts meanwhile, with an alignment error each time its
+       deskew window runs out. The revisions without ECO 5 differ here (Scheat-ILX Integration Notes, section
+       Errata).
    * - an accepted flag commit for port p and a member buffer of p above 48 entries in the same cycle (B
        stepping)
      - The set wins, and PORTp_STATUS bit 3 stays 1.
