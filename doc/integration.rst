@@ -2,14 +2,16 @@
 Scheat-ILX Integration Notes
 ============================
 
-Scheat-ILX is placed four times on the NPU, once for each twelve-lane SerDes group, between the group's PCS
-to the south and the NPU ingress to the north. The four copies share one register ring and its clock, and need
-no strap. Revision A is the frozen design. ECO 1 drops rows of skip words, and ECO 2 adds a high-water flag
-on top of ECO 1, which makes it the B stepping. Release 1.2 hands over two revisions that carry the snapshot
-fix: A1, which is revision A with it, and B2, the B stepping (section Errata). Release 1.3 adds revision C0,
-the C stepping, which does what B2 does on new base layers and takes less power (section C Stepping). The
-outline, the pins and the pin order are the same in every revision, and the clock tree and the power grid are
-revision A's in every revision but C0. Ports and registers are given in Scheat-ILX Interface.
+Scheat-ILX is placed four times on the NPU, once for each twelve-lane SerDes group, between the group's PCS to
+the south and the NPU ingress to the north. The four copies share one register ring and its clock, and need no
+strap. Revision A is the frozen design. ECO 1 drops rows of skip words, and ECO 2 adds a high-water flag on top
+of ECO 1, which makes it the B stepping. A1 and B2 are revision A and the B stepping with the snapshot fix. C0
+does what B2 does on new base layers and takes less power (section C Stepping). From release 1.4 on, the
+revisions handed over are A2, B3 and C1, which are A1, B2 and C0 with ECO 5, the repair of three faults of the
+lane receivers and the port aligners (section Errata). A2 is the A stepping, B3 the B stepping and C1 the C
+stepping. The outline, the pins and the pin order are the same in every revision, and the clock tree and the
+power grid are revision A's in every revision but C0 and C1. Ports and registers are given in Scheat-ILX
+Interface.
 
 
 Views
@@ -41,25 +43,36 @@ Each revision's views are built from its routed layout into a folder of their ow
      - ``build/eco3/pnr``
      - ``build/views/eco3``
      - ``make views-eco3``, ``make check-views-eco3``
-   * - A1, the base revision with the snapshot fix
+   * - A1, revision A with the snapshot fix
      - ``build/a1/pnr``
      - ``build/views/a1``
      - ``make views-a1``, ``make check-views-a1``
-   * - B2, the B stepping with the snapshot fix
+   * - B2, B0 with the snapshot fix
      - ``build/b2/pnr``
      - ``build/views/b2``
      - ``make views-b2``, ``make check-views-b2``
-   * - C0, the C stepping
+   * - C0, the C stepping of release 1.3
      - ``build/c0/pnr``
      - ``build/views/c0``
      - ``make views-c0``, ``make check-views-c0``
+   * - A2, the A stepping (A1 with ECO 5)
+     - ``build/a2/pnr``
+     - ``build/views/a2``
+     - ``make views-a2``, ``make check-views-a2``
+   * - B3, the B stepping (B2 with ECO 5)
+     - ``build/b3/pnr``
+     - ``build/views/b3``
+     - ``make views-b3``, ``make check-views-b3``
+   * - C1, the C stepping (C0 with ECO 5)
+     - ``build/c1/pnr``
+     - ``build/views/c1``
+     - ``make views-c1``, ``make check-views-c1``
 
-``make views`` builds the views of A1 and B2, which release 1.2 hands over, and ``make views-c0`` those of C0,
-which release 1.3 adds. The other revisions keep their own
-targets, and the views of release 1.1's B stepping are those of B0, which carries the spare cells. ECO 2 without
-them is not handed over. A view is written again only when the content that
-it comes from changes, so you can run the target after every layout change. The views of an ECO revision need its routed layout,
-which the ECO's own rules build. No view is committed.
+``make views`` builds the views of A2, B3 and C1, which release 1.4 hands over. The other revisions keep their
+own targets, and the views of release 1.1's B stepping are those of B0, which carries the spare cells. ECO 2
+without them is not handed over. A view is written again only when the content that it comes from changes, so
+you can run the target after every layout change. The views of an ECO revision need its routed layout, which
+the ECO's own rules build. No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -310,14 +323,14 @@ the third rising edge of ``ring_clk``. Release the two pins in either order. Eac
 reset pin as well as its synchronized reset, so neither side acts on a handshake that the other has not yet
 reset.
 
-The rule on ``ring_rst_n`` is needed because the core's side of the snapshot handshake has no reset in A1 and
-B2. Its flops power up in any state and are cleared only when the core clock takes the ring's request, which
-the ring's reset holds low, through its synchronizer. If the ring runs before that, it can copy a snapshot
-register that the core never loaded, and a read of an RO (core) register then returns that content with status
-0. The four edges include one for a synchronizer flop that samples the request as it falls. Scheat-ILX
-Specification, section Ring Reset and Power-Up, derives the figure. The same holds for every ring reset, so
-``core_clk`` must run whenever ``ring_rst_n`` is low. A scan test leaves these flops in any state as well, so
-after a scan test reset the ring as well as the core, with ``core_clk`` running.
+The rule on ``ring_rst_n`` is needed because the core's side of the snapshot handshake has no reset in the
+revisions with the snapshot fix. Its flops power up in any state and are cleared only when the core clock takes
+the ring's request, which the ring's reset holds low, through its synchronizer. If the ring runs before that,
+it can copy a snapshot register that the core never loaded, and a read of an RO (core) register then returns
+that content with status 0. The four edges include one for a synchronizer flop that samples the request as it
+falls. Scheat-ILX Specification, section Ring Reset and Power-Up, derives the figure. The same holds for every
+ring reset, so ``core_clk`` must run whenever ``ring_rst_n`` is low. A scan test leaves these flops in any
+state as well, so after a scan test reset the ring as well as the core, with ``core_clk`` running.
 
 Let E1, E2 and E3 be the first three rising edges of the domain's clock after a reset pin rises. A transfer is
 accepted from E3 on:
@@ -358,10 +371,10 @@ show bits 1:0 at 0, and otherwise discard it and read the register again in the 
 after the reset has ended, the value read is the core's value after the reset, because a core reset clears
 the counters. Scheat-ILX Interface, section Requests That Meet, gives the reason and what the workaround rests on.
 
-A1 and B2 need no workaround, because every answer there is whole for core resets of three core edges or
-more. A read soon after a core reset can still
-return a value from before it, as the same section says, so take a counter as the core's value after a reset
-only once the reload after it has ended (CORE_STATE bit 1 back at 0).
+The revisions with the snapshot fix (A1, B2, C0, A2, B3 and C1) need no workaround, because every answer there
+is whole for core resets of three core edges or more. A read soon after a core reset can still return a value
+from before it, as the same section says, so take a counter as the core's value after a reset only once the
+reload after it has ended (CORE_STATE bit 1 back at 0).
 
 A ring reset alone leaves the traffic running, but it returns the committed copies to their defaults. You
 should write the staging registers and commit the lane configuration and all ports again, or a later core
@@ -513,8 +526,8 @@ COMMIT bit 0 falls can still show the old flag. A core reset clears the flag, an
 reset until the next snapshot. The flag sets from a skew of about 46 words between the port's lanes, and also
 while a hunting port waits for a late member.
 
-The NPU filters skip words today. Keep that filter for revisions A and A1, because ECO 1 is approved for the B
-stepping only.
+The NPU filters skip words today. Keep that filter for revisions A, A1 and A2, because ECO 1 is approved for the
+B stepping only.
 
 Spare Cells and Revisions B1 and B2
 -----------------------------------
@@ -528,23 +541,25 @@ high-water threshold, and small fixes near the groups, can be made from the spar
 Revision B1 is a rehearsal of such a change. It sets the high-water flag at more than 40 entries instead of 48,
 built from B0 by metal and vias only, and release 1.1 judged it like the other revisions. Do not take B1 for
 production. B2 is made from B0 in the same way, with the snapshot fix built from spares of the plain sites, and
-it keeps the compare groups free. The threshold that your board skew budget calls for will come as a revision
-built the same way from B2, and until then the B stepping is B2 with the flag at 48.
+it keeps the compare groups free. B3 is B2 with ECO 5, made as a functional ECO on B2's routed database, so
+unlike B2 it changes base layers. The threshold that your board skew budget calls for will come as a revision
+built in metal and vias, and until then the B stepping is B3 with the flag at 48.
 
 
 C Stepping
 ==========
 
-Revision C0 is the C stepping. It behaves exactly as B2 does at every port and register, so everything that
-section B Stepping says of B2 holds for C0, the skip-word drop of ECO 1 and the high-water flag at 48 entries
-included. C0 is built from its own sources on new base layers, in revision A's die and with revision A's pins
-and pin order, so its abstract has the same size and pins as that of every other revision, and only its timing
-views differ in their delays. Its clock tree and power grid are new, and its register files stand where revision
-A has them.
+Revision C1, which is C0 with ECO 5, is the C stepping from release 1.4 on. C0 and C1 behave exactly as B2
+and B3 do at every port and register, so everything that section B Stepping says of B2 and B3 holds for C0 and
+C1, the skip-word drop of ECO 1 and the high-water flag at 48 entries included. C0 is built from its own sources
+on new base layers, in revision A's die and with revision A's pins and pin order, so its abstract has the same
+size and pins as that of every other revision, and only its timing views differ in their delays. Its clock
+tree and power grid are new, and its register files stand where revision A has them. C1 is a functional ECO on
+C0's routed database and keeps C0's clock tree, power grid and register file places.
 
-C0 carries ECO 1 as the B stepping's successor. The NPU team has approved the skip-word drop for the B stepping
-only, so the use of C0 needs the NPU team's acceptance of ECO 1 for the C stepping. Until that acceptance is
-given, keep your skip-word filter and take C0 only where the B stepping's behaviour is accepted.
+C0 and C1 carry ECO 1 as the B stepping's successor. The NPU team has approved the skip-word drop for the B
+stepping only, so the use of C1 needs the NPU team's acceptance of ECO 1 for the C stepping. Until that
+acceptance is given, keep your skip-word filter and take C1 only where the B stepping's behaviour is accepted.
 
 C0 takes less power than B2 in the same workload, at TT, because it gates each register file's read and write
 clocks with their enables and holds the lane receivers' input and receive registers still in cycles without a
@@ -596,44 +611,90 @@ the snapshot handshake through a core reset, and the core loads the register aga
 (Scheat-ILX Specification, section Snapshot Handshake). Scheat-ILX Interface, section Requests That Meet,
 gives the answers of each revision and the workaround.
 
+A1, B2, C0 and every older revision also carry three faults of the lane receivers and the port aligners, each
+reached by legal inputs. ECO 5 repairs them in A2, B3 and C1 (Scheat-ILX Specification, sections Lane
+Receiver, Deskew Buffer and Port Alignment). In the revisions without it the NPU sees the following:
+
+* The receiver takes the diagnostic word by its descrambled type bits, not by its position. A bit error in the
+  diagnostic word's type bits, or in the scrambler state word so that the lane misses its reseed or reseeds
+  wrongly, hides the metaframe from the CRC check, and LANEl_ERRORS[15:0] does not count it. After a wrong
+  reseed the rest of the metaframe reaches the slots descrambled wrongly. A damaged control word at another
+  position that descrambles to the diagnostic type counts a CRC error of its own, so one damaged metaframe can
+  count two.
+* A member lane that loses lock while its port hunts keeps the words in its buffer. When a sync word from
+  before the loss is at its head, the port can release on it as soon as the other members hold, and show a row
+  that pairs it with another member's sync word of a later metaframe. The release ends at the next status on
+  the lost lock, with an alignment error. A metaframe length commit under traffic can lead to this.
+* A lane configuration that clears a member's enable, applied in the cycle in which every member's status
+  shows hold, releases the hunting port on that status. The disabled lane's slot then shows a word that was not
+  read in order from that lane (an old output of its register file, which can be a word that the hunt had
+  dropped), and the release ends on the lost lock with an alignment error.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 12 14 16 58
 
    * - Revision
      - Snapshot fault
-     - From release 1.2
+     - Receiver and aligner faults
+     - From release 1.4
    * - A
+     - present
      - present
      - Buildable as released, and the start database of A1. Not handed over.
    * - ECO 1
      - present
+     - present
      - Buildable as released, and the start database of ECO 2. Not handed over.
    * - ECO 2
+     - present
      - present
      - The start database of B0, built as in release 1.1 and checked against its recorded SHA-256. Not
        handed over.
    * - B0
      - present
+     - present
      - The B stepping of release 1.1. Buildable as released from ECO 2, and the start database of B2. Not
        handed over.
    * - B1
+     - present
      - present
      - The metal-only rehearsal of release 1.1 at 40 entries. Buildable as released, and no longer handed
        over. The threshold change is rehearsed on B2 instead.
    * - A1
      - fixed
-     - The base revision, revision A with the fix as a functional ECO
+     - present
+     - The base revision of releases 1.2 and 1.3, revision A with the snapshot fix as a functional ECO, and the
+       start database of A2. Not handed over.
    * - B2
      - fixed
-     - The B stepping, B0 with the fix in metal and vias alone and the high-water threshold at 48
+     - present
+     - The B stepping of releases 1.2 and 1.3, B0 with the snapshot fix in metal and vias alone, and the start
+       database of B3. Not handed over.
+   * - C0
+     - fixed
+     - present
+     - The C stepping of release 1.3, and the start database of C1. Not handed over.
+   * - A2
+     - fixed
+     - fixed
+     - The A stepping, A1 with ECO 5 as a functional ECO
+   * - B3
+     - fixed
+     - fixed
+     - The B stepping, B2 with ECO 5 as a functional ECO, which changes base layers, with the high-water
+       threshold at 48
+   * - C1
+     - fixed
+     - fixed
+     - The C stepping, C0 with ECO 5 as a functional ECO
 
-Take B2 for the B stepping and A1 for the A stepping. Both have revision A's outline, pins, clock tree and power
-grid, so they fit the same place on the NPU. B2 has B0's base layers, and A1 differs from revision A only in
-the cells and wires of the fix and of its hold repair. In A1 and B2 a core reset of three core edges or more
-leaves the register unchanged, one too short for the ring to see included, and no workaround is needed, as
-long as the reset rule of section Resets and Reload is kept. If your NPU still
-carries revision A, ECO 1, ECO 2, B0 or B1, apply the workaround of section Resets and Reload.
+Take A2 for the A stepping, B3 for the B stepping and C1 for the C stepping. Each is a functional ECO on the
+routed database of A1, B2 or C0 and keeps its outline, pins, pin order, clock tree and power grid, so all three
+fit the same place on the NPU. In them, as in A1, B2 and C0, a core reset of three core edges or more leaves the
+snapshot register unchanged, one too short for the ring to see included, and no workaround is needed, as long
+as the reset rule of section Resets and Reload is kept. If your NPU still carries revision A, ECO 1, ECO 2, B0
+or B1, apply the workaround of section Resets and Reload.
 
 
 Estimates
@@ -660,7 +721,7 @@ Open Items
   not compared with flat timing, and they carry nominal checks, which a top's ``-cell_delay`` derate does
   not reach.
 * The IR-drop share between the chip and the block is still to be agreed.
-* C0 carries ECO 1's skip-word drop, which the NPU team has approved for the B stepping only. Its use in the C
-  stepping needs the NPU team's acceptance (section C Stepping).
+* C0 and C1 carry ECO 1's skip-word drop, which the NPU team has approved for the B stepping only. Its use in
+  the C stepping needs the NPU team's acceptance (section C Stepping).
 * Revision A, ECO 1, ECO 2, B0 and B1 carry the snapshot fault (section Errata). In those revisions, check
   reads of RO (core) registers as section Resets and Reload describes.
