@@ -955,3 +955,58 @@ gated copy of the register file wrapper and one compile of two source trees, and
      - run record Revision C0, the C Stepping for Power: measure 1 estimated at 30.1 mW at the clock tree
        and 30.7 mW by sign-off. Measure 2 was judged by sign-off alone, because the estimate puts the logic at
        3.3 times sign-off's
+
+Faults Found After Release 1.3
+==============================
+
+Rows N1 to N3 are faults of function in the RTL of every revision up to C0, found after release 1.3. Each is
+reached by legal inputs. ECO 5 repairs them in the repair revisions A2, B3 and C1
+(Scheat-ILX Specification, section Receiver and Aligner Repair, Revisions A2, B3 and C1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - MF_LENGTH 128, every lane locked at the lane rate. In ten metaframes of each lane one change on the wire
+       inverts a type bit of the diagnostic word (lane 0), a bit of the scrambler state word's state field
+       (lane 3) or a type bit of the state word (lane 4), or damages the sync word so that it descrambles to
+       the diagnostic type (lane 5, eleven metaframes). LANEl_ERRORS[15:0] reads 0, 2, 0 and 22 where 10, 10,
+       10 and 11 are due. The receiver took the diagnostic word by its type bits, so a damaged type or a wrong
+       reseed hid the metaframe from the CRC, and a damaged word that showed the type counted an error of its
+       own.
+     - serious
+     - ECO 5 in A2, B3 and C1: the word at position ``mf_length`` − 1 of a locked lane is the diagnostic word,
+       marked from the position counter, whatever its framing and type bits. None in A1, B2, C0 and the older
+       revisions, whose signed-off layouts stay as released. They keep the fault as an erratum (Scheat-ILX
+       Integration Notes, section Errata).
+     - bench crc_position of A2, B3 and C1, which passes there and fails on the sources of A1, B2 and C0
+   * - N2
+     - Port 0 maps lanes 0 and 1. While the port hunts, lane 0 loses lock with one of its sync words at the
+       head of its buffer and writes nothing more, and nothing empties that buffer. When lane 1 next holds a
+       sync word, the port releases and shows a row that pairs lane 0's sync word of metaframe k with lane 1's
+       of metaframe k + 1. A metaframe length commit under traffic gives the same. Hold took no account of the
+       lane's lock.
+     - serious
+     - ECO 5 in A2, B3 and C1: a buffer is emptied in every cycle while its lane is not locked, keeping only the
+       sync word that gains the lock, and a hunting port releases only when every member lane is locked and
+       enabled in that status cycle. None in A1, B2, C0 and the older revisions, whose signed-off layouts stay
+       as released. They keep the fault as an erratum (Scheat-ILX Integration Notes, section Errata).
+     - bench lock_hunt of A2, B3 and C1, which passes there and fails on the sources of A1, B2 and C0
+   * - N3
+     - Port 0 maps lanes 0 and 1 and hunts. A lane configuration that clears one member's enable is applied in
+       the cycle in which lane 1's sync word reaches the head of its buffer, while every member's status shows
+       hold. The port releases in the next cycle on that status, although the disabled lane has lost lock and
+       its buffer is empty, and the lane's slot shows an old output of its register file, a word that the hunt
+       had dropped. No status ignore follows a change of lane enables.
+     - serious
+     - ECO 5 in A2, B3 and C1: the release takes the receiver's lock state and the lane enable register of the
+       status cycle, not the buffer's registered status, so the port hunts until the lane is enabled and locked
+       again. None in A1, B2, C0 and the older revisions, whose signed-off layouts stay as released. They keep
+       the fault as an erratum (Scheat-ILX Integration Notes, section Errata).
+     - bench disable_hunt of A2, B3 and C1, which passes there and fails on the sources of A1, B2 and C0
