@@ -838,8 +838,12 @@ class ScheatModel:
                 state.descrambler = payload & MASK58
             else:
                 payload, state.descrambler = scramble(payload, state.descrambler)
-                if framing == FRAMING_CONTROL and payload >> 58 == DIAG_TYPE:
-                    kind = "diag"
+
+            # Take the word at position mf_length - 1 of a locked lane as the diagnostic word
+            # Its framing and type bits are not looked at, so one bit error on the wire can neither hide a
+            # metaframe from the CRC check nor add a check of its own.
+            if state.locked and state.position == self.mf_length - 2:
+                kind = "diag"
             state.rx_word = {"framing": framing, "payload": payload, "sync": sync,
                              "kind": kind, "tag": tag}
 
@@ -872,6 +876,8 @@ class Bench:
         self.sending = [True] * LANES
         self.valid_phase = [3] * LANES
         self.corrupt = set()
+        # XOR masks on the 67-bit line word, by (lane, transmit index)
+        self.flips = {}
         self.model.configure([True] * LANES, mf_length)
 
     def lead(self, lane, words):
@@ -891,6 +897,7 @@ class Bench:
             index = self.index[lane]
             if (lane, index) in self.corrupt:
                 word ^= 1 << 5
+            word ^= self.flips.get((lane, index), 0)
             self.expected[(lane, index)] = (framing, plain, kind)
             self.index[lane] += 1
             inputs.append((True, word, index))

@@ -7,8 +7,9 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scheat_model import (  # noqa: E402
-    Bench, LaneTransmitter, PortMap, metaframe_crc, crc_word, crc_word_bitwise,
+    Bench, LaneTransmitter, PortMap, metaframe_crc, crc_word, crc_word_bitwise, scramble,
     CRC_INIT, MASK32, MASK64, PORT_RELEASED, PORT_HUNT, PORT_DISABLED, LANES, SKIP_WORD, SYNC_WORD,
+    DIAG_TYPE,
 )
 
 MF = 128
@@ -72,6 +73,34 @@ class TransmitterAndReceiver(unittest.TestCase):
         report("CRC errors per lane %s after corrupting lane 2 word %d" % (errors, target))
         self.assertEqual(errors[2], 1)
         self.assertEqual(sum(errors), 1)
+
+    def test_diagnostic_word_taken_by_position(self):
+        # Damage every other metaframe of lanes 0 and 2 to 5, three times, by one change on the wire
+        bench = locked_bench(range(LANES))
+        model = bench.model
+        first = bench.index[0] // MF + 2
+        frames = [first + 2 * k for k in range(3)]
+        for frame in frames:
+            start = frame * MF
+            bench.flips[(0, start + MF - 1)] = 1 << 60
+            bench.flips[(2, start + MF - 1)] = 1 << 3
+            bench.flips[(3, start + 1)] = 1 << 10
+            bench.flips[(4, start + 1)] = 1 << 59
+
+        # Damage lane 5's sync word so that it descrambles to the diagnostic type
+        for frame in frames:
+            assert bench.run_until(lambda: bench.index[5] == frame * MF)
+            key, _ = scramble(0, bench.transmitters[5].state)
+            top = (DIAG_TYPE ^ (SYNC_WORD >> 58) ^ (key >> 58)) & 0x3F
+            self.assertNotEqual(top, 0)
+            bench.flips[(5, frame * MF)] = top << 58
+        assert bench.run_until(lambda: bench.index[0] == (frames[-1] + 1) * MF + 8)
+
+        errors = [lane.crc_errors for lane in model.lanes]
+        report("metaframes %s damaged: CRC errors per lane %s" % (frames, errors))
+        report("lane 0 diagnostic type, 2 CRC field, 3 state field, 4 state type, 5 sync word as diagnostic type")
+        self.assertEqual(errors, [3, 0, 3, 3, 3, 3] + [0] * (LANES - 6))
+        self.assertTrue(all(lane.locked for lane in model.lanes))
 
 
 class Deskew(unittest.TestCase):
