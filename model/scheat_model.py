@@ -439,22 +439,22 @@ class ScheatModel:
 
     def _disable_lane(self, lane, keep_buffer=False):
         state = self.lanes[lane]
+
+        # Forget the received word, which this cycle's lock stage has already written or dropped
+        state.rx_word = None
         if keep_buffer:
             # Stop the receiver only, so the reads already issued find their words
-            for tag in (state.in_word[1] if state.in_word else None,
-                        state.rx_word["tag"] if state.rx_word else None):
-                if tag is not None:
-                    self._drop(tag, "disabled")
+            if state.in_word is not None:
+                self._drop(state.in_word[1], "disabled")
             state.in_word = None
-            state.rx_word = None
-            state.locked = False
-            state.candidate = False
             return
         for tag in self._held_in_lane(state):
             self._drop(tag, "disabled")
-        counters = (state.crc_errors, state.lock_losses, state.framing_errors)
+
+        # Keep the lock, which the next lock stage clears as the receiver does at the edge after the enable
+        kept = (state.crc_errors, state.lock_losses, state.framing_errors, state.locked)
         state.clear()
-        state.crc_errors, state.lock_losses, state.framing_errors = counters
+        state.crc_errors, state.lock_losses, state.framing_errors, state.locked = kept
 
     # accounting
 
@@ -493,11 +493,15 @@ class ScheatModel:
     def step(self, lane_inputs):
         self._slot_stage()
         self._crossbar_stages()
+
+        # Show the aligner each receiver's lock of this cycle, one edge ahead of the buffer status
+        for state in self.lanes:
+            state.st_locked = state.locked
         status_next = self._buffers()
         self._aligners()
         for lane, state in enumerate(self.lanes):
             (state.st_count, state.st_hold, state.st_over_window, state.st_overflow,
-             state.st_misaligned, state.st_locked) = status_next[lane]
+             state.st_misaligned) = status_next[lane]
         self._receive()
         self._capture(lane_inputs)
         self.cycle += 1
@@ -622,7 +626,13 @@ class ScheatModel:
             misaligned = False
             locked = state.locked
 
-            write = self._lock_stage(lane, state) if self.lane_enable[lane] else None
+            # Clear a disabled lane's lock without counting a loss
+            if self.lane_enable[lane]:
+                write = self._lock_stage(lane, state)
+            else:
+                write = None
+                state.locked = False
+                state.candidate = False
             state.macro_out = None
             count_before = state.count
 
@@ -657,6 +667,14 @@ class ScheatModel:
                     state.read_pointer = (state.read_pointer + 1) % DEPTH
                     state.count -= 1
 
+            # Empty the buffer while the lane is not locked, so that it holds no word from before the current lock
+            # A read issued in the cycle before the lock fell still takes its head word, as in the buffer.
+            if not locked:
+                for k in range(state.count):
+                    self._drop(state.entries[(state.read_pointer + k) % DEPTH]["tag"], "unlocked")
+                state.read_pointer = state.write_pointer
+                state.count = 0
+
             # A write into a full buffer is refused even with a read in the same edge, so the macro
             # never reads and writes one address together.
             if write is not None:
@@ -668,7 +686,7 @@ class ScheatModel:
                     state.write_pointer = (state.write_pointer + 1) % DEPTH
                     state.count += 1
             self.max_count[lane] = max(self.max_count[lane], state.count)
-            status_next.append((count_before, hold, over_window, overflow, misaligned, locked))
+            status_next.append((count_before, hold, over_window, overflow, misaligned))
         return status_next
 
     def _available(self, lane):

@@ -391,6 +391,35 @@ class ContractFindings(unittest.TestCase):
         self.assertEqual(bench.model.releases[0], 1)
 
 
+class LockAndEnable(unittest.TestCase):
+
+    def test_unlocked_member_keeps_no_sync_word(self):
+        # Let lane 1 run 20 words early and lane 0's PCS lose two words, so that lane 0 misses its sync words
+        bench = locked_bench([0, 1], {1: 20})
+        model = bench.model
+        bench.lead(0, 2)
+        assert bench.run_until(lambda: model.lanes[0].misses == 3)
+
+        # Start the hunt after lane 1's sync word, so that lane 0 holds first and then loses lock
+        assert bench.run_until(lambda: bench.position(1) == 5)
+        model.commit(0, PortMap(True, 0, [0, 1]))
+        assert bench.run_until(lambda: not model.lanes[0].locked)
+        lost_lock = model.cycle
+        bench.run(1200)
+        rows = port_rows(model, 0)
+        errors, latency, count = bench.check_rows()
+        first = rows[0][1][0][2][1] if rows else None
+        report("lane 0 lost lock at cycle %d; first row at cycle %s, index %s, releases %d, alignment errors %d"
+               % (lost_lock, rows[0][0] if rows else None, first, model.releases[0], model.align_errors[0]))
+        report("row errors %d %s, model errors %d, lost %d"
+               % (len(errors), errors[:1], len(model.errors), len(model.lost())))
+        self.assertEqual(errors + model.errors, [])
+        self.assertEqual(first % MF, 0)
+        self.assertGreater(model.align_errors[0], 0)
+        self.assertTrue(model.lanes[0].locked)
+        self.assertEqual(model.port_state[0], PORT_RELEASED)
+        self.assertEqual(len(model.lost()), 0)
+
 def port_rows(model, port):
     return [(cycle, row) for row_port, cycle, row in model.rows if row_port == port]
 
