@@ -737,7 +737,10 @@ class ScheatModel:
                 continue
 
             if state == PORT_HUNT:
-                all_hold = all(s.st_hold for s in status)
+                # Release only on members that are enabled and locked now, because a hold registered before a
+                # disable or a lost lock can still show
+                all_hold = all(s.st_hold and s.st_locked and self.lane_enable[lane]
+                               for lane, s in zip(members, status))
                 overflow = any(s.st_overflow for s in status)
                 over_window = any(s.st_over_window for s in status)
                 timeout = over_window and (self.timeout_priority or not all_hold)

@@ -1,5 +1,6 @@
 # Scheat-ILX reference model self-test
 
+import copy
 import os
 import sys
 import unittest
@@ -419,6 +420,73 @@ class LockAndEnable(unittest.TestCase):
         self.assertTrue(model.lanes[0].locked)
         self.assertEqual(model.port_state[0], PORT_RELEASED)
         self.assertEqual(len(model.lost()), 0)
+
+    def released_on_bad_member(self, bench, cycles):
+        """Step the bench; count releases of port 0 on a member not locked or not enabled in that cycle."""
+        model = bench.model
+        count = 0
+        for _ in range(cycles):
+            hunting = model.port_state[0] == PORT_HUNT
+            locked = [model.lanes[lane].locked for lane in (0, 1)]
+            model.step(bench.lane_inputs())
+            if hunting and model.port_state[0] == PORT_RELEASED:
+                count += not all(locked[lane] and model.lane_enable[lane] for lane in (0, 1))
+        return count
+
+    def check_hunt(self, bench, case, released, failed):
+        model = bench.model
+        errors, latency, rows = bench.check_rows()
+
+        # Count every accepted word of lanes 0 and 1 once, as delivered, dropped or still held
+        held = model.held()
+        miscounted = sum(abs(model.accepted[lane] - model.delivered[lane] - sum(model.dropped[lane].values())
+                             - sum(1 for tag in held if tag[0] == lane)) for lane in (0, 1))
+        report("%s: releases on a bad member %d, state %d, alignment errors %d, row errors %d, model errors %d %s, "
+               "miscounted words %d" % (case, released, model.port_state[0], model.align_errors[0], len(errors),
+                                        len(model.errors), model.errors[:1], miscounted))
+        if (released or errors or model.errors or model.port_state[0] != PORT_HUNT
+                or model.align_errors[0] == 0 or model.lost() or miscounted):
+            failed.append(case)
+
+    def test_release_needs_locked_and_enabled_members(self):
+        failed = []
+
+        # Let lane 0's PCS lose two words, so that lane 0 loses lock two words after a sync word
+        start = locked_bench([0, 1])
+        start.lead(0, 2)
+        assert start.run_until(lambda: start.model.lanes[0].misses == 3)
+        start.model.commit(0, PortMap(True, 0, [0, 1]))
+
+        # Hold lane 1 back for a few cycles, so that its sync word shows around lane 0's lost lock
+        for pause in range(4):
+            bench = copy.deepcopy(start)
+            bench.sending[1] = False
+            bench.run(pause)
+            bench.sending[1] = True
+            released = self.released_on_bad_member(bench, 400)
+            self.check_hunt(bench, "lane 1 held back %d cycles" % pause, released, failed)
+
+        # Let lane 1 run 20 words late, and start the hunt just after lane 1's sync word
+        start = locked_bench([0, 1], {0: 20})
+        assert start.run_until(lambda: start.position(1) == 3)
+        start.model.commit(0, PortMap(True, 0, [0, 1]))
+        plain = copy.deepcopy(start)
+        assert plain.run_until(lambda: plain.model.port_state[0] == PORT_RELEASED)
+        release = plain.model.cycle - 1
+
+        # Clear one member's enable in cycles around the release
+        for lane in (0, 1):
+            for offset in range(-3, 3):
+                bench = copy.deepcopy(start)
+                model = bench.model
+                assert bench.run_until(lambda: model.cycle == release + offset)
+                enables = [True] * LANES
+                enables[lane] = False
+                model.configure(enables, MF)
+                released = self.released_on_bad_member(bench, 300)
+                self.check_hunt(bench, "lane %d disabled at release cycle %+d" % (lane, offset), released, failed)
+        self.assertEqual(failed, [])
+
 
 def port_rows(model, port):
     return [(cycle, row) for row_port, cycle, row in model.rows if row_port == port]
