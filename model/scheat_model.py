@@ -190,6 +190,7 @@ class LaneState:
         self.candidate = False
         self.candidate_count = 0
         self.position = 0
+        self.frame_length = MF_DEFAULT
         self.misses = 0
         self.crc = CRC_INIT
         # deskew buffer
@@ -572,7 +573,6 @@ class ScheatModel:
         word = state.rx_word
         if word is None:
             return None
-        mf_length = self.mf_length
         sync = word["sync"]
 
         if sync:
@@ -582,10 +582,13 @@ class ScheatModel:
             if (word["payload"] & MASK32) != state.crc:
                 state.crc_errors += 1
 
+        # Count positions in the metaframe length taken at the last sync position
+        # A new mf_length therefore applies from the next expected sync word, which still comes at the old spacing.
         if state.locked:
             state.position += 1
-            if state.position == mf_length:
+            if state.position == state.frame_length:
                 state.position = 0
+                state.frame_length = self.mf_length
                 if sync:
                     state.misses = 0
                 else:
@@ -596,8 +599,9 @@ class ScheatModel:
                         state.lock_losses += 1
         elif state.candidate:
             state.position += 1
-            if state.position == mf_length:
+            if state.position == state.frame_length:
                 state.position = 0
+                state.frame_length = self.mf_length
                 if sync:
                     state.candidate_count += 1
                     if state.candidate_count == 4:
@@ -609,6 +613,7 @@ class ScheatModel:
             state.candidate = True
             state.candidate_count = 1
             state.position = 0
+            state.frame_length = self.mf_length
 
         if state.locked:
             return word
@@ -863,7 +868,7 @@ class ScheatModel:
             # Take the word at position mf_length - 1 of a locked lane as the diagnostic word
             # Its framing and type bits are not looked at, so one bit error on the wire can neither hide a
             # metaframe from the CRC check nor add a check of its own.
-            if state.locked and state.position == self.mf_length - 2:
+            if state.locked and state.position == state.frame_length - 2:
                 kind = "diag"
             state.rx_word = {"framing": framing, "payload": payload, "sync": sync,
                              "kind": kind, "tag": tag}

@@ -103,6 +103,36 @@ class TransmitterAndReceiver(unittest.TestCase):
         self.assertEqual(errors, [3, 0, 3, 3, 3, 3] + [0] * (LANES - 6))
         self.assertTrue(all(lane.locked for lane in model.lanes))
 
+    def test_new_metaframe_length_from_next_sync_word(self):
+        # Send metaframes of 200 words and commit 128 words in the middle of one
+        bench = Bench(mf_length=200)
+        model = bench.model
+        lane = model.lanes[0]
+        assert bench.run_until(lambda: lane.locked)
+        assert bench.run_until(lambda: bench.position(0) == 150)
+        model.configure([True] * LANES, MF)
+        next_sync = bench.index[0] + 50
+
+        # Step until the lock falls, noting the word that drops it
+        dropped_on = None
+        crc_before = None
+        for _ in range(1000):
+            word = lane.rx_word
+            model.step(bench.lane_inputs())
+            if word is not None and word["tag"][1] == next_sync:
+                crc_before = lane.crc_errors
+            if not lane.locked:
+                dropped_on = word["tag"][1]
+                break
+        report("length 128 committed at position 150 of 200: lock lost on word %s, sync word %d + %s, "
+               "CRC errors %s up to that sync word and %d in all, lock losses %d"
+               % (dropped_on, next_sync, dropped_on - next_sync if dropped_on else None, crc_before,
+                  lane.crc_errors, lane.lock_losses))
+        self.assertEqual(dropped_on, next_sync + 4 * MF)
+        self.assertEqual(crc_before, 0)
+        self.assertEqual(lane.crc_errors, 4)
+        self.assertEqual(lane.lock_losses, 1)
+
 
 class Deskew(unittest.TestCase):
 
