@@ -190,6 +190,7 @@ class LaneState:
         self.candidate = False
         self.candidate_count = 0
         self.position = 0
+        self.frame_length = MF_DEFAULT
         self.misses = 0
         self.crc = CRC_INIT
         # deskew buffer
@@ -439,22 +440,22 @@ class ScheatModel:
 
     def _disable_lane(self, lane, keep_buffer=False):
         state = self.lanes[lane]
+
+        # Forget the received word, which this cycle's lock stage has already written or dropped
+        state.rx_word = None
         if keep_buffer:
             # Stop the receiver only, so the reads already issued find their words
-            for tag in (state.in_word[1] if state.in_word else None,
-                        state.rx_word["tag"] if state.rx_word else None):
-                if tag is not None:
-                    self._drop(tag, "disabled")
+            if state.in_word is not None:
+                self._drop(state.in_word[1], "disabled")
             state.in_word = None
-            state.rx_word = None
-            state.locked = False
-            state.candidate = False
             return
         for tag in self._held_in_lane(state):
             self._drop(tag, "disabled")
-        counters = (state.crc_errors, state.lock_losses, state.framing_errors)
+
+        # Keep the lock, which the next lock stage clears as the receiver does at the edge after the enable
+        kept = (state.crc_errors, state.lock_losses, state.framing_errors, state.locked)
         state.clear()
-        state.crc_errors, state.lock_losses, state.framing_errors = counters
+        state.crc_errors, state.lock_losses, state.framing_errors, state.locked = kept
 
     # accounting
 
@@ -493,11 +494,15 @@ class ScheatModel:
     def step(self, lane_inputs):
         self._slot_stage()
         self._crossbar_stages()
+
+        # Show the aligner each receiver's lock of this cycle, one edge ahead of the buffer status
+        for state in self.lanes:
+            state.st_locked = state.locked
         status_next = self._buffers()
         self._aligners()
         for lane, state in enumerate(self.lanes):
             (state.st_count, state.st_hold, state.st_over_window, state.st_overflow,
-             state.st_misaligned, state.st_locked) = status_next[lane]
+             state.st_misaligned) = status_next[lane]
         self._receive()
         self._capture(lane_inputs)
         self.cycle += 1
@@ -568,7 +573,6 @@ class ScheatModel:
         word = state.rx_word
         if word is None:
             return None
-        mf_length = self.mf_length
         sync = word["sync"]
 
         if sync:
@@ -578,10 +582,13 @@ class ScheatModel:
             if (word["payload"] & MASK32) != state.crc:
                 state.crc_errors += 1
 
+        # Count positions in the metaframe length taken at the last sync position
+        # A new mf_length therefore applies from the next expected sync word, which still comes at the old spacing.
         if state.locked:
             state.position += 1
-            if state.position == mf_length:
+            if state.position == state.frame_length:
                 state.position = 0
+                state.frame_length = self.mf_length
                 if sync:
                     state.misses = 0
                 else:
@@ -592,8 +599,9 @@ class ScheatModel:
                         state.lock_losses += 1
         elif state.candidate:
             state.position += 1
-            if state.position == mf_length:
+            if state.position == state.frame_length:
                 state.position = 0
+                state.frame_length = self.mf_length
                 if sync:
                     state.candidate_count += 1
                     if state.candidate_count == 4:
@@ -605,6 +613,7 @@ class ScheatModel:
             state.candidate = True
             state.candidate_count = 1
             state.position = 0
+            state.frame_length = self.mf_length
 
         if state.locked:
             return word
@@ -622,7 +631,13 @@ class ScheatModel:
             misaligned = False
             locked = state.locked
 
-            write = self._lock_stage(lane, state) if self.lane_enable[lane] else None
+            # Clear a disabled lane's lock without counting a loss
+            if self.lane_enable[lane]:
+                write = self._lock_stage(lane, state)
+            else:
+                write = None
+                state.locked = False
+                state.candidate = False
             state.macro_out = None
             count_before = state.count
 
@@ -657,6 +672,14 @@ class ScheatModel:
                     state.read_pointer = (state.read_pointer + 1) % DEPTH
                     state.count -= 1
 
+            # Empty the buffer while the lane is not locked, so that it holds no word from before the current lock
+            # A read issued in the cycle before the lock fell still takes its head word, as in the buffer.
+            if not locked:
+                for k in range(state.count):
+                    self._drop(state.entries[(state.read_pointer + k) % DEPTH]["tag"], "unlocked")
+                state.read_pointer = state.write_pointer
+                state.count = 0
+
             # A write into a full buffer is refused even with a read in the same edge, so the macro
             # never reads and writes one address together.
             if write is not None:
@@ -668,7 +691,7 @@ class ScheatModel:
                     state.write_pointer = (state.write_pointer + 1) % DEPTH
                     state.count += 1
             self.max_count[lane] = max(self.max_count[lane], state.count)
-            status_next.append((count_before, hold, over_window, overflow, misaligned, locked))
+            status_next.append((count_before, hold, over_window, overflow, misaligned))
         return status_next
 
     def _available(self, lane):
@@ -719,7 +742,10 @@ class ScheatModel:
                 continue
 
             if state == PORT_HUNT:
-                all_hold = all(s.st_hold for s in status)
+                # Release only on members that are enabled and locked now, because a hold registered before a
+                # disable or a lost lock can still show
+                all_hold = all(s.st_hold and s.st_locked and self.lane_enable[lane]
+                               for lane, s in zip(members, status))
                 overflow = any(s.st_overflow for s in status)
                 over_window = any(s.st_over_window for s in status)
                 timeout = over_window and (self.timeout_priority or not all_hold)
@@ -838,8 +864,12 @@ class ScheatModel:
                 state.descrambler = payload & MASK58
             else:
                 payload, state.descrambler = scramble(payload, state.descrambler)
-                if framing == FRAMING_CONTROL and payload >> 58 == DIAG_TYPE:
-                    kind = "diag"
+
+            # Take the word at position mf_length - 1 of a locked lane as the diagnostic word
+            # Its framing and type bits are not looked at, so one bit error on the wire can neither hide a
+            # metaframe from the CRC check nor add a check of its own.
+            if state.locked and state.position == state.frame_length - 2:
+                kind = "diag"
             state.rx_word = {"framing": framing, "payload": payload, "sync": sync,
                              "kind": kind, "tag": tag}
 
@@ -872,6 +902,8 @@ class Bench:
         self.sending = [True] * LANES
         self.valid_phase = [3] * LANES
         self.corrupt = set()
+        # XOR masks on the 67-bit line word, by (lane, transmit index)
+        self.flips = {}
         self.model.configure([True] * LANES, mf_length)
 
     def lead(self, lane, words):
@@ -891,6 +923,7 @@ class Bench:
             index = self.index[lane]
             if (lane, index) in self.corrupt:
                 word ^= 1 << 5
+            word ^= self.flips.get((lane, index), 0)
             self.expected[(lane, index)] = (framing, plain, kind)
             self.index[lane] += 1
             inputs.append((True, word, index))

@@ -1,5 +1,6 @@
 # Scheat-ILX reference model self-test
 
+import copy
 import os
 import sys
 import unittest
@@ -7,8 +8,9 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scheat_model import (  # noqa: E402
-    Bench, LaneTransmitter, PortMap, metaframe_crc, crc_word, crc_word_bitwise,
+    Bench, LaneTransmitter, PortMap, metaframe_crc, crc_word, crc_word_bitwise, scramble,
     CRC_INIT, MASK32, MASK64, PORT_RELEASED, PORT_HUNT, PORT_DISABLED, LANES, SKIP_WORD, SYNC_WORD,
+    DIAG_TYPE,
 )
 
 MF = 128
@@ -72,6 +74,64 @@ class TransmitterAndReceiver(unittest.TestCase):
         report("CRC errors per lane %s after corrupting lane 2 word %d" % (errors, target))
         self.assertEqual(errors[2], 1)
         self.assertEqual(sum(errors), 1)
+
+    def test_diagnostic_word_taken_by_position(self):
+        # Damage every other metaframe of lanes 0 and 2 to 5, three times, by one change on the wire
+        bench = locked_bench(range(LANES))
+        model = bench.model
+        first = bench.index[0] // MF + 2
+        frames = [first + 2 * k for k in range(3)]
+        for frame in frames:
+            start = frame * MF
+            bench.flips[(0, start + MF - 1)] = 1 << 60
+            bench.flips[(2, start + MF - 1)] = 1 << 3
+            bench.flips[(3, start + 1)] = 1 << 10
+            bench.flips[(4, start + 1)] = 1 << 59
+
+        # Damage lane 5's sync word so that it descrambles to the diagnostic type
+        for frame in frames:
+            assert bench.run_until(lambda: bench.index[5] == frame * MF)
+            key, _ = scramble(0, bench.transmitters[5].state)
+            top = (DIAG_TYPE ^ (SYNC_WORD >> 58) ^ (key >> 58)) & 0x3F
+            self.assertNotEqual(top, 0)
+            bench.flips[(5, frame * MF)] = top << 58
+        assert bench.run_until(lambda: bench.index[0] == (frames[-1] + 1) * MF + 8)
+
+        errors = [lane.crc_errors for lane in model.lanes]
+        report("metaframes %s damaged: CRC errors per lane %s" % (frames, errors))
+        report("lane 0 diagnostic type, 2 CRC field, 3 state field, 4 state type, 5 sync word as diagnostic type")
+        self.assertEqual(errors, [3, 0, 3, 3, 3, 3] + [0] * (LANES - 6))
+        self.assertTrue(all(lane.locked for lane in model.lanes))
+
+    def test_new_metaframe_length_from_next_sync_word(self):
+        # Send metaframes of 200 words and commit 128 words in the middle of one
+        bench = Bench(mf_length=200)
+        model = bench.model
+        lane = model.lanes[0]
+        assert bench.run_until(lambda: lane.locked)
+        assert bench.run_until(lambda: bench.position(0) == 150)
+        model.configure([True] * LANES, MF)
+        next_sync = bench.index[0] + 50
+
+        # Step until the lock falls, noting the word that drops it
+        dropped_on = None
+        crc_before = None
+        for _ in range(1000):
+            word = lane.rx_word
+            model.step(bench.lane_inputs())
+            if word is not None and word["tag"][1] == next_sync:
+                crc_before = lane.crc_errors
+            if not lane.locked:
+                dropped_on = word["tag"][1]
+                break
+        report("length 128 committed at position 150 of 200: lock lost on word %s, sync word %d + %s, "
+               "CRC errors %s up to that sync word and %d in all, lock losses %d"
+               % (dropped_on, next_sync, dropped_on - next_sync if dropped_on else None, crc_before,
+                  lane.crc_errors, lane.lock_losses))
+        self.assertEqual(dropped_on, next_sync + 4 * MF)
+        self.assertEqual(crc_before, 0)
+        self.assertEqual(lane.crc_errors, 4)
+        self.assertEqual(lane.lock_losses, 1)
 
 
 class Deskew(unittest.TestCase):
@@ -360,6 +420,102 @@ class ContractFindings(unittest.TestCase):
         report("skew 57 with release ahead of time-out: released %d, early lane peak %d entries"
                % (bench.model.releases[0], bench.model.max_count[0]))
         self.assertEqual(bench.model.releases[0], 1)
+
+
+class LockAndEnable(unittest.TestCase):
+
+    def test_unlocked_member_keeps_no_sync_word(self):
+        # Let lane 1 run 20 words early and lane 0's PCS lose two words, so that lane 0 misses its sync words
+        bench = locked_bench([0, 1], {1: 20})
+        model = bench.model
+        bench.lead(0, 2)
+        assert bench.run_until(lambda: model.lanes[0].misses == 3)
+
+        # Start the hunt after lane 1's sync word, so that lane 0 holds first and then loses lock
+        assert bench.run_until(lambda: bench.position(1) == 5)
+        model.commit(0, PortMap(True, 0, [0, 1]))
+        assert bench.run_until(lambda: not model.lanes[0].locked)
+        lost_lock = model.cycle
+        bench.run(1200)
+        rows = port_rows(model, 0)
+        errors, latency, count = bench.check_rows()
+        first = rows[0][1][0][2][1] if rows else None
+        report("lane 0 lost lock at cycle %d; first row at cycle %s, index %s, releases %d, alignment errors %d"
+               % (lost_lock, rows[0][0] if rows else None, first, model.releases[0], model.align_errors[0]))
+        report("row errors %d %s, model errors %d, lost %d"
+               % (len(errors), errors[:1], len(model.errors), len(model.lost())))
+        self.assertEqual(errors + model.errors, [])
+        self.assertEqual(first % MF, 0)
+        self.assertGreater(model.align_errors[0], 0)
+        self.assertTrue(model.lanes[0].locked)
+        self.assertEqual(model.port_state[0], PORT_RELEASED)
+        self.assertEqual(len(model.lost()), 0)
+
+    def released_on_bad_member(self, bench, cycles):
+        """Step the bench; count releases of port 0 on a member not locked or not enabled in that cycle."""
+        model = bench.model
+        count = 0
+        for _ in range(cycles):
+            hunting = model.port_state[0] == PORT_HUNT
+            locked = [model.lanes[lane].locked for lane in (0, 1)]
+            model.step(bench.lane_inputs())
+            if hunting and model.port_state[0] == PORT_RELEASED:
+                count += not all(locked[lane] and model.lane_enable[lane] for lane in (0, 1))
+        return count
+
+    def check_hunt(self, bench, case, released, failed):
+        model = bench.model
+        errors, latency, rows = bench.check_rows()
+
+        # Count every accepted word of lanes 0 and 1 once, as delivered, dropped or still held
+        held = model.held()
+        miscounted = sum(abs(model.accepted[lane] - model.delivered[lane] - sum(model.dropped[lane].values())
+                             - sum(1 for tag in held if tag[0] == lane)) for lane in (0, 1))
+        report("%s: releases on a bad member %d, state %d, alignment errors %d, row errors %d, model errors %d %s, "
+               "miscounted words %d" % (case, released, model.port_state[0], model.align_errors[0], len(errors),
+                                        len(model.errors), model.errors[:1], miscounted))
+        if (released or errors or model.errors or model.port_state[0] != PORT_HUNT
+                or model.align_errors[0] == 0 or model.lost() or miscounted):
+            failed.append(case)
+
+    def test_release_needs_locked_and_enabled_members(self):
+        failed = []
+
+        # Let lane 0's PCS lose two words, so that lane 0 loses lock two words after a sync word
+        start = locked_bench([0, 1])
+        start.lead(0, 2)
+        assert start.run_until(lambda: start.model.lanes[0].misses == 3)
+        start.model.commit(0, PortMap(True, 0, [0, 1]))
+
+        # Hold lane 1 back for a few cycles, so that its sync word shows around lane 0's lost lock
+        for pause in range(4):
+            bench = copy.deepcopy(start)
+            bench.sending[1] = False
+            bench.run(pause)
+            bench.sending[1] = True
+            released = self.released_on_bad_member(bench, 400)
+            self.check_hunt(bench, "lane 1 held back %d cycles" % pause, released, failed)
+
+        # Let lane 1 run 20 words late, and start the hunt just after lane 1's sync word
+        start = locked_bench([0, 1], {0: 20})
+        assert start.run_until(lambda: start.position(1) == 3)
+        start.model.commit(0, PortMap(True, 0, [0, 1]))
+        plain = copy.deepcopy(start)
+        assert plain.run_until(lambda: plain.model.port_state[0] == PORT_RELEASED)
+        release = plain.model.cycle - 1
+
+        # Clear one member's enable in cycles around the release
+        for lane in (0, 1):
+            for offset in range(-3, 3):
+                bench = copy.deepcopy(start)
+                model = bench.model
+                assert bench.run_until(lambda: model.cycle == release + offset)
+                enables = [True] * LANES
+                enables[lane] = False
+                model.configure(enables, MF)
+                released = self.released_on_bad_member(bench, 300)
+                self.check_hunt(bench, "lane %d disabled at release cycle %+d" % (lane, offset), released, failed)
+        self.assertEqual(failed, [])
 
 
 def port_rows(model, port):
