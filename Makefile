@@ -162,16 +162,18 @@ SIGNOFF_JOBS ?= 1
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 unless_dry_run = $(if $(dry_run),true,$(1))
 
-.PHONY: start-databases start-databases-damaged fix-databases fix-databases-damaged \
+.PHONY: start-databases start-databases-damaged fix-databases fix-databases-damaged c0-database \
   $(addprefix signoff-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
 
-# Routed databases of releases 1.1 and 1.2
-# Revision A, ECO 1, ECO 2 and B0 must be the routed DEFs that release 1.1 built, and A1 and B2 those of
-# release 1.2, so each hash is checked against its release's record.
+# Routed databases of releases 1.1 to 1.3
+# Revision A, ECO 1, ECO 2 and B0 must be the routed DEFs that release 1.1 built, A1 and B2 those of release
+# 1.2 and C0 that of release 1.3, so each hash is checked against its release's record.
 RELEASE_HASHES := signoff/release_1_1.sha256
 START_DEFS := $(PNR_DIR)/final.def $(BUILD)/eco1/pnr/final.def $(BUILD)/eco2/pnr/final.def $(BUILD)/b0/pnr/final.def
 FIX_HASHES := signoff/release_1_2.sha256
 FIX_DEFS := $(BUILD)/a1/pnr/final.def $(BUILD)/b2/pnr/final.def
+C0_HASHES := signoff/release_1_3.sha256
+C0_DEFS := $(BUILD)/c0/pnr/final.def
 
 # Compare each DEF with its line in a hash file
 # A DEF that is missing, or that has no line in the file, fails like one whose hash differs.
@@ -199,6 +201,9 @@ start-databases: $(START_DEFS)
 
 fix-databases: $(FIX_DEFS)
 	$(call check_release_hashes,$(FIX_HASHES),$(FIX_DEFS),fix-databases,1.2)
+
+c0-database: $(C0_DEFS)
+	$(call check_release_hashes,$(C0_HASHES),$(C0_DEFS),c0-database,1.3)
 
 # Build the start databases with the thread count of release 1.1
 # Release 1.1 routed with 8 threads, and only the same count is known to give the same DEF bit for bit.
@@ -232,17 +237,18 @@ fix-databases-run:
 .PHONY: fix-databases-run
 
 # Release run
-# The databases of releases 1.1 and 1.2 are built and checked first, on the thread count that built them. C0
-# and its views are then built, and a failure there leaves its sign-off and own checks unrun and counted as
-# failed, because each would start the failed stage again. C0's whole sign-off runs beside its own checks.
+# The databases of releases 1.1 to 1.3 are built and checked first, on the thread count that built them. The
+# repair revisions and their views are then built, and a failure there leaves that revision's sign-off and own
+# checks unrun and counted as failed, because each would start the failed stage again. The whole sign-off runs
+# of the revisions, one after the other, run beside their own checks.
 # Every check runs even when one before it fails, and each counts its failures into a file that the last
 # line adds up.
 UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
 RELEASE_BUILD_JOBS ?= 2
-RELEASE_HASH_CHECKS := start-databases fix-databases
+RELEASE_HASH_CHECKS := start-databases fix-databases c0-database
 
 signoff:
-	@echo "release run: databases of releases 1.1 and 1.2 with $(START_THREADS) threads"
+	@echo "release run: databases of releases 1.1 to 1.3 with $(START_THREADS) threads"
 	@rm -f $(UNBUILT_FILE) $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS))) \
 	  $(addprefix $(BUILD)/own-,$(addsuffix .failed,$(SIGNOFF_REVISIONS))) $(BUILD)/databases.failed
 	@touch $(UNBUILT_FILE)
@@ -256,7 +262,7 @@ signoff:
 	@$(MAKE) --no-print-directory -j2 release-signoff-runs release-own-checks UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE) 2>/dev/null)"
 	@failed=0; \
 	count=$$(cat $(BUILD)/databases.failed 2>/dev/null || echo missing); \
-	echo "databases of releases 1.1 and 1.2: $$count failed"; \
+	echo "databases of releases 1.1 to 1.3: $$count failed"; \
 	case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  for part in signoff own; do \
