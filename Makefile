@@ -909,9 +909,9 @@ model:
 # revision A has them. The copy's design description names the patched files.
 # The snapshot fix, ECO 4, patches a copy of revision A's sources for A1 and a copy of ECO 2's for B2.
 # The repair of the lane receiver and the port aligner, ECO 5, patches a copy of A1's sources for A2, of B2's for
-# B3 and of C0's for C1, each with the RTL patch of its stepping and the bench patch that adds the repair's tests.
+# B3 and of C0's for C1, each with the RTL patch of its stepping and the bench patch that adds the repair's tests
+# to the receiver, lane failure and gating runs.
 REPAIR_REVISIONS := a2 b3 c1
-REPAIR_TESTS := crc_position lock_hunt disable_hunt
 ECO_REVISIONS := eco1 eco2 $(REPAIR_REVISIONS)
 FIX_REVISIONS := a1 b2
 repair_stepping = $(if $(filter a2,$(1)),a,$(if $(filter b3,$(1)),b,c))
@@ -919,12 +919,6 @@ eco_before = $(strip $(if $(filter eco2,$(1)),$(BUILD)/eco1/src,$(if $(filter b2
   $(if $(filter a2,$(1)),$(BUILD)/a1/src,$(if $(filter b3,$(1)),$(BUILD)/b2/src,.)))))
 eco_patches = $(if $(filter $(REPAIR_REVISIONS),$(1)),eco/eco5_$(call repair_stepping,$(1))_rtl.patch $(wildcard eco/eco5_bench.patch),\
   $(sort $(wildcard eco/$(if $(filter $(FIX_REVISIONS),$(1)),eco4,$(1))_*.patch)))
-
-# Add the repair's tests to a repair revision's design description
-# $(1) revision, $(2) design description
-repair_tests = $(if $(filter $(REPAIR_REVISIONS),$(1)),$(REPAIR_TESTS_COMMAND) $(2) $(REPAIR_TESTS),true)
-REPAIR_TESTS_COMMAND := python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-  design["bench"]["plusargs"] += ["+test=" + name for name in sys.argv[2:]]; json.dump(design, open(sys.argv[1], "w"), indent=2)'
 
 define eco_sources
 $(BUILD)/$(1)/src/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(call eco_patches,$(1)) \
@@ -935,7 +929,6 @@ $(BUILD)/$(1)/src/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(call ec
 	cp -r $(call eco_before,$(1))/rtl $(call eco_before,$(1))/tb $(BUILD)/$(1)/src/
 	for patch in $(call eco_patches,$(1)); do patch -s -p1 -d $(BUILD)/$(1)/src < $$$$patch || exit 1; done
 	sed -E 's#"(rtl|tb)/#"$(BUILD)/$(1)/src/\1/#g' design.json > $$@.new
-	$(call repair_tests,$(1),$$@.new)
 	mv -f $$@.new $$@
 
 $(1)-sources: $(BUILD)/$(1)/src/design.json
@@ -952,7 +945,6 @@ $(BUILD)/c1/src/design.json: $(BUILD)/c0/src/design.json $(C0_RTL) $(call eco_pa
 	cp -r $(BUILD)/c0/src/tb $(BUILD)/c1/src/
 	for patch in $(call eco_patches,c1); do patch -s -p1 -d $(BUILD)/c1/src < $$patch || exit 1; done
 	sed -E 's#"(rtl|tb)/#"$(BUILD)/c1/src/\1/#g' design.json > $@.new
-	$(call repair_tests,c1,$@.new)
 	mv -f $@.new $@
 
 c1-sources: $(BUILD)/c1/src/design.json
