@@ -154,6 +154,36 @@ own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHA
 # proof of revision A's mutant 107, whose miter holds revision A's register file wrapper.
 C0_PROOFS := c0-equivalence c0-miter c0-lockstep c0-lane-miter c0-mutant-proofs
 
+# Revision pair of the stepping proofs
+# The equivalence, miter, lock-step and lane miter rules compare the sources of C_REVISION with those of
+# B_REVISION, C0 with B2 unless they name another pair. Each other pair's targets run the same rules again with
+# that pair, so make c1-equivalence proves C1 against B3.
+STEPPING_PAIRS := c0:b2 c1:b3
+STEPPING_PROOFS := equivalence miter lockstep lane-miter
+C_REVISION ?= c0
+B_REVISION ?= $(patsubst $(C_REVISION):%,%,$(filter $(C_REVISION):%,$(STEPPING_PAIRS)))
+C_NAME := $(subst c,C,$(C_REVISION))
+B_NAME := $(subst b,B,$(B_REVISION))
+C_SRC := $(BUILD)/$(C_REVISION)/src
+B_SRC := $(BUILD)/$(B_REVISION)/src
+C_SOURCES := $(if $(filter c0,$(C_REVISION)),rtl_c0,$(C_SRC)/rtl)
+C_RTL := $(patsubst rtl/%,$(C_SOURCES)/%,$(RTL_FILES))
+B_RTL := $(patsubst rtl/%,$(B_SRC)/rtl/%,$(RTL_FILES))
+
+# Define the deskew buffer's locked input in the miters where the pair has it
+STEPPING_DEFINES := $(if $(filter c0,$(C_REVISION)),,-D LOCKED_INPUT)
+
+# Pass each other pair's targets to a make of that pair
+define stepping_pair
+$(foreach proof,$(STEPPING_PROOFS),$(1)-$(proof) $(1)-$(proof)-damaged):
+	@$$(MAKE) --no-print-directory $$@ C_REVISION=$(1) B_REVISION=$(2)
+
+.PHONY: $(foreach proof,$(STEPPING_PROOFS),$(1)-$(proof) $(1)-$(proof)-damaged)
+endef
+
+$(foreach pair,$(filter-out $(C_REVISION):%,$(STEPPING_PAIRS)),\
+  $(eval $(call stepping_pair,$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 1
 
@@ -1017,54 +1047,55 @@ c0-coverage: $(C0_SRC)/design.json
 .PHONY: c0-sources c0-bench-copy c0-bench-copy-damaged c0-bench c0-mutants c0-coverage
 
 # Prove the lane receiver's held registers at the outputs
-# The lane miter runs B2's and C0's lane receivers on the same free inputs, which stand for any controller,
-# and proves by k-induction that buf_write, locked and the three error counters are equal in every cycle and
-# buf_word and buf_sync whenever buf_write is high. The buffer miter runs two copies of C0's deskew buffer
-# with the register file's model, whose words differ only in cycles without buf_write, and proves that their
-# registers, memories, outputs and register file pins stay equal. A proof that fails, times out or cannot be
-# read fails the target.
-C0_LANE_MITER_DIR := $(BUILD)/tests-c0/lane-miter
-C0_LANE_MITER_SECONDS ?= 1800
-C0_LANE_MITER_COMMON := tests/mutant_clock.v $(CLOCK_GATE_MODELS) rtl_c0/clock_gate.sv
-C0_LANE_MITER_FILES := tests/c0_lane_miter.sv tests/c0_lane_miter.sby $(C0_LANE_MITER_COMMON)
-C0_WORD_MITER_FILES := tests/c0_buffer_word_miter.sv tests/c0_buffer_word_miter.sby $(C0_LANE_MITER_COMMON) \
-  rtl_c0/deskew_ram.sv $(C0_SRC)/tb/fakeregfile_64x64.sv
-C0_LANE_MITER_CASES := tests/cases/c0_lane_input_late.sed tests/cases/c0_lane_sync_held.sed \
+# The lane miter runs the B revision's and the C revision's lane receivers on the same free inputs, which stand
+# for any controller, and proves by k-induction that buf_write, locked and the three error counters are equal
+# in every cycle and buf_word and buf_sync whenever buf_write is high. The buffer miter runs two copies of the
+# C revision's deskew buffer with the register file's model, whose words differ only in cycles without
+# buf_write, and proves that their registers, memories, outputs and register file pins stay equal. A proof that
+# fails, times out or cannot be read fails the target.
+LANE_MITER_DIR := $(BUILD)/tests-$(C_REVISION)/lane-miter
+LANE_MITER_SECONDS ?= 1800
+LANE_MITER_COMMON := tests/mutant_clock.v $(CLOCK_GATE_MODELS) $(C_SOURCES)/clock_gate.sv
+LANE_MITER_FILES := tests/c0_lane_miter.sv tests/c0_lane_miter.sby $(LANE_MITER_COMMON)
+WORD_MITER_FILES := tests/c0_buffer_word_miter.sv tests/c0_buffer_word_miter.sby $(LANE_MITER_COMMON) \
+  $(C_SOURCES)/deskew_ram.sv $(C_SRC)/tb/fakeregfile_64x64.sv
+LANE_MITER_CASES := tests/cases/c0_lane_input_late.sed tests/cases/c0_lane_sync_held.sed \
   tests/cases/c0_buffer_flush_writes.sed
 
-# $(1) folder, $(2) C0 lane receiver
-define c0_lane_miter_setup
+# $(1) folder, $(2) compared lane receiver
+define lane_miter_setup
 rm -rf $(1)
 mkdir -p $(1)
 cp $(2) $(1)/lane_rx.sv
-sed 's/^module lane_rx (/module lane_rx_b2 (/' $(BUILD)/b2/src/rtl/lane_rx.sv > $(1)/lane_rx_b2.sv
-cp $(C0_LANE_MITER_FILES) $(1)/
+sed 's/^module lane_rx (/module lane_rx_reference (/' $(B_SRC)/rtl/lane_rx.sv > $(1)/lane_rx_reference.sv
+cp $(LANE_MITER_FILES) $(1)/
 endef
 
-# $(1) folder, $(2) C0 deskew buffer
-define c0_word_miter_setup
+# $(1) folder, $(2) compared deskew buffer
+define word_miter_setup
 rm -rf $(1)
 mkdir -p $(1)
 cp $(2) $(1)/deskew_buffer.sv
-cp $(C0_WORD_MITER_FILES) $(1)/
+cp $(filter-out %.sby,$(WORD_MITER_FILES)) $(1)/
+sed 's/@DEFINES@/$(STEPPING_DEFINES)/g' tests/c0_buffer_word_miter.sby > $(1)/c0_buffer_word_miter.sby
 endef
 
 # $(1) folder, $(2) proof file, $(3) task (prove, or bmc for a trace from reset), $(4) name in messages
-define c0_lane_miter_run
+define lane_miter_run
 @echo "$(4): $(3) of $(2) in $(1)"
-@cd $(1) && timeout $(C0_LANE_MITER_SECONDS) sby -f $(2) $(3) > sby.log 2>&1; \
-  status=$$?; test $$status -ne 124 || echo "$(4): timed out after $(C0_LANE_MITER_SECONDS) s"; \
+@cd $(1) && timeout $(LANE_MITER_SECONDS) sby -f $(2) $(3) > sby.log 2>&1; \
+  status=$$?; test $$status -ne 124 || echo "$(4): timed out after $(LANE_MITER_SECONDS) s"; \
   grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /$(4): /'
 endef
 
 # $(1) folder, $(2) name in messages
-define c0_lane_miter_pass
+define lane_miter_pass
 @grep -q 'DONE (PASS' $(1)/sby.log && grep -q 'successful proof by k-induction' $(1)/sby.log \
   && echo "$(2): PASS" || { echo "$(2): FAIL, see $(1)/sby.log"; exit 1; }
 endef
 
 # $(1) folder, $(2) miter module, $(3) name in messages
-define c0_lane_miter_fails
+define lane_miter_fails
 @if grep -q 'DONE (FAIL' $(1)/sby.log \
   && grep -q 'failed assertion $(2)\.\(outputs_match\|written_word_match\|write_data_match\) at .* step [0-9]' $(1)/sby.log; then \
   echo "$(3): failed as expected, with a counterexample from reset at the outputs"; \
@@ -1074,122 +1105,122 @@ fi
 endef
 
 # $(1) source, $(2) case, $(3) damaged copy, $(4) name in messages
-define c0_lane_miter_damage
+define lane_miter_damage
 @mkdir -p $(dir $(3))
 sed -f $(2) $(1) > $(3)
 @test "$$(diff $(1) $(3) | grep -c '^>')" = 1 \
   || { echo "$(4): FAIL, $(2) no longer applies to $(1)"; exit 1; }
 endef
 
-c0-lane-miter: $(BUILD)/b2/src/design.json $(C0_SRC)/design.json rtl_c0/lane_rx.sv rtl_c0/deskew_buffer.sv \
-  $(C0_LANE_MITER_FILES) $(C0_WORD_MITER_FILES)
-	$(call c0_lane_miter_setup,$(C0_LANE_MITER_DIR)/lane,rtl_c0/lane_rx.sv)
-	$(call c0_lane_miter_run,$(C0_LANE_MITER_DIR)/lane,c0_lane_miter.sby,prove,c0-lane-miter lane)
-	$(call c0_lane_miter_pass,$(C0_LANE_MITER_DIR)/lane,c0-lane-miter lane)
-	$(call c0_word_miter_setup,$(C0_LANE_MITER_DIR)/buffer,rtl_c0/deskew_buffer.sv)
-	$(call c0_lane_miter_run,$(C0_LANE_MITER_DIR)/buffer,c0_buffer_word_miter.sby,prove,c0-lane-miter buffer)
-	$(call c0_lane_miter_pass,$(C0_LANE_MITER_DIR)/buffer,c0-lane-miter buffer)
-	@echo "c0-lane-miter: PASS, both proofs closed"
+$(C_REVISION)-lane-miter: $(B_SRC)/design.json $(C_SRC)/design.json $(C_SOURCES)/lane_rx.sv \
+  $(C_SOURCES)/deskew_buffer.sv $(LANE_MITER_FILES) $(WORD_MITER_FILES)
+	$(call lane_miter_setup,$(LANE_MITER_DIR)/lane,$(C_SOURCES)/lane_rx.sv)
+	$(call lane_miter_run,$(LANE_MITER_DIR)/lane,c0_lane_miter.sby,prove,$(C_REVISION)-lane-miter lane)
+	$(call lane_miter_pass,$(LANE_MITER_DIR)/lane,$(C_REVISION)-lane-miter lane)
+	$(call word_miter_setup,$(LANE_MITER_DIR)/buffer,$(C_SOURCES)/deskew_buffer.sv)
+	$(call lane_miter_run,$(LANE_MITER_DIR)/buffer,c0_buffer_word_miter.sby,prove,$(C_REVISION)-lane-miter buffer)
+	$(call lane_miter_pass,$(LANE_MITER_DIR)/buffer,$(C_REVISION)-lane-miter buffer)
+	@echo "$(C_REVISION)-lane-miter: PASS, both proofs closed"
 
-# Run each miter on a damaged C0 unit, where it must find a trace from reset that parts the outputs
-C0_LANE_MITER_DAMAGED := $(C0_LANE_MITER_DIR)/damaged
+# Run each miter on a damaged unit of the C revision, where it must find a trace from reset that parts the outputs
+LANE_MITER_DAMAGED := $(LANE_MITER_DIR)/damaged
 
-c0-lane-miter-damaged: $(BUILD)/b2/src/design.json $(C0_SRC)/design.json rtl_c0/lane_rx.sv rtl_c0/deskew_buffer.sv \
-  $(C0_LANE_MITER_FILES) $(C0_WORD_MITER_FILES) $(C0_LANE_MITER_CASES)
-	$(call c0_lane_miter_damage,rtl_c0/lane_rx.sv,tests/cases/c0_lane_input_late.sed,$(C0_LANE_MITER_DAMAGED)/input_late.sv,c0-lane-miter-damaged input_late)
-	$(call c0_lane_miter_setup,$(C0_LANE_MITER_DAMAGED)/input_late,$(C0_LANE_MITER_DAMAGED)/input_late.sv)
-	$(call c0_lane_miter_run,$(C0_LANE_MITER_DAMAGED)/input_late,c0_lane_miter.sby,bmc,c0-lane-miter-damaged input_late)
-	$(call c0_lane_miter_fails,$(C0_LANE_MITER_DAMAGED)/input_late,c0_lane_miter,c0-lane-miter-damaged input_late)
-	$(call c0_lane_miter_damage,rtl_c0/lane_rx.sv,tests/cases/c0_lane_sync_held.sed,$(C0_LANE_MITER_DAMAGED)/sync_held.sv,c0-lane-miter-damaged sync_held)
-	$(call c0_lane_miter_setup,$(C0_LANE_MITER_DAMAGED)/sync_held,$(C0_LANE_MITER_DAMAGED)/sync_held.sv)
-	$(call c0_lane_miter_run,$(C0_LANE_MITER_DAMAGED)/sync_held,c0_lane_miter.sby,bmc,c0-lane-miter-damaged sync_held)
-	$(call c0_lane_miter_fails,$(C0_LANE_MITER_DAMAGED)/sync_held,c0_lane_miter,c0-lane-miter-damaged sync_held)
-	$(call c0_lane_miter_damage,rtl_c0/deskew_buffer.sv,tests/cases/c0_buffer_flush_writes.sed,$(C0_LANE_MITER_DAMAGED)/flush_writes.sv,c0-lane-miter-damaged flush_writes)
-	$(call c0_word_miter_setup,$(C0_LANE_MITER_DAMAGED)/flush_writes,$(C0_LANE_MITER_DAMAGED)/flush_writes.sv)
-	$(call c0_lane_miter_run,$(C0_LANE_MITER_DAMAGED)/flush_writes,c0_buffer_word_miter.sby,bmc,c0-lane-miter-damaged flush_writes)
-	$(call c0_lane_miter_fails,$(C0_LANE_MITER_DAMAGED)/flush_writes,c0_buffer_word_miter,c0-lane-miter-damaged flush_writes)
-	@echo "c0-lane-miter-damaged: PASS, every damaged unit failed its miter"
+# $(1) case, $(2) unit source, $(3) setup, $(4) proof file
+define lane_miter_damaged_case
+$(call lane_miter_damage,$(C_SOURCES)/$(2),tests/cases/c0_$(1).sed,$(LANE_MITER_DAMAGED)/$(1).sv,$(C_REVISION)-lane-miter-damaged $(1))
+$(call $(3),$(LANE_MITER_DAMAGED)/$(1),$(LANE_MITER_DAMAGED)/$(1).sv)
+$(call lane_miter_run,$(LANE_MITER_DAMAGED)/$(1),$(4).sby,bmc,$(C_REVISION)-lane-miter-damaged $(1))
+$(call lane_miter_fails,$(LANE_MITER_DAMAGED)/$(1),$(4),$(C_REVISION)-lane-miter-damaged $(1))
+endef
 
-.PHONY: c0-lane-miter c0-lane-miter-damaged
+$(C_REVISION)-lane-miter-damaged: $(B_SRC)/design.json $(C_SRC)/design.json $(C_SOURCES)/lane_rx.sv \
+  $(C_SOURCES)/deskew_buffer.sv $(LANE_MITER_FILES) $(WORD_MITER_FILES) $(LANE_MITER_CASES)
+	$(call lane_miter_damaged_case,lane_input_late,lane_rx.sv,lane_miter_setup,c0_lane_miter)
+	$(call lane_miter_damaged_case,lane_sync_held,lane_rx.sv,lane_miter_setup,c0_lane_miter)
+	$(call lane_miter_damaged_case,buffer_flush_writes,deskew_buffer.sv,word_miter_setup,c0_buffer_word_miter)
+	@echo "$(C_REVISION)-lane-miter-damaged: PASS, every damaged unit failed its miter"
 
-# Miters of B2's and C0's units under the real controllers
-# Each unit that a power measure of C0 alters runs as B2 has it in the loop of the real controller, with C0's
-# copy beside it on the same inputs, and a k-induction shows that their outputs match in every cycle from
-# reset. The register file's model stands in for the macro in the buffer miter. The slot miter covers the
-# crossbar and slot registers through every map swap. The compared copy's modules take the suffix _c0.
-C0_MODULES = $(subst $(space),|,$(basename $(notdir $(RTL_FILES))))
-C0_MITER_DIR := $(BUILD)/tests-c0/miter
-C0_MITER_SECONDS ?= 1800
-C0_MITER_FILES := tests/c0_buffer_miter.sv tests/c0_buffer_miter.sby tests/c0_slot_miter.sv tests/c0_slot_miter.sby \
+.PHONY: $(C_REVISION)-lane-miter $(C_REVISION)-lane-miter-damaged
+
+# Miters of the B revision's and the C revision's units under the real controllers
+# Each unit that a power measure of C0 alters runs as the B revision has it in the loop of the real controller,
+# with the C revision's copy beside it on the same inputs, and a k-induction shows that their outputs match in
+# every cycle from reset. The register file's model stands in for the macro in the buffer miter. The slot miter
+# covers the crossbar and slot registers through every map swap. The compared copy's modules take the suffix
+# _compared.
+RTL_MODULES = $(subst $(space),|,$(basename $(notdir $(RTL_FILES))))
+MITER_DIR := $(BUILD)/tests-$(C_REVISION)/miter
+MITER_SECONDS ?= 1800
+MITER_FILES := tests/c0_buffer_miter.sv tests/c0_buffer_miter.sby tests/c0_slot_miter.sv tests/c0_slot_miter.sby \
   tests/mutant_clock.v $(CLOCK_GATE_MODELS)
-C0_BUFFER_UNIT := clock_gate.sv deskew_ram.sv deskew_buffer.sv
-C0_BUFFER_LOOP := $(C0_BUFFER_UNIT) port_aligner.sv reconfig_ctrl.sv
-C0_SLOT_UNIT := clock_gate.sv crossbar.sv
-C0_SLOT_LOOP := $(C0_SLOT_UNIT) port_aligner.sv reconfig_ctrl.sv
+BUFFER_UNIT := clock_gate.sv deskew_ram.sv deskew_buffer.sv
+BUFFER_LOOP := $(BUFFER_UNIT) port_aligner.sv reconfig_ctrl.sv
+SLOT_UNIT := clock_gate.sv crossbar.sv
+SLOT_LOOP := $(SLOT_UNIT) port_aligner.sv reconfig_ctrl.sv
 
 # $(1) unit (buffer or slot), $(2) reference files, $(3) folder of the compared files, $(4) compared files,
 # $(5) run folder, $(6) task (prove, or bmc for a trace from reset that must reach an output), $(7) lane
-define c0_miter
-@echo "c0-miter: $(1) of $(dir $(firstword $(2))) and of $(3), $(6)"
+define unit_miter
+@echo "$(C_REVISION)-miter: $(1) of $(dir $(firstword $(2))) and of $(3), $(6)"
 rm -rf $(5)
 mkdir -p $(5)/reference $(5)/compared
 cp $(2) $(5)/reference/
-for file in $(4); do sed -E 's/\b($(C0_MODULES))\b/\1_c0/g' $(3)/$$file > $(5)/compared/$$file; done
-cp tests/c0_$(1)_miter.sv tests/mutant_clock.v $(CLOCK_GATE_MODELS) $(C0_SRC)/tb/fakeregfile_64x64.sv $(5)/
-sed 's/@LANE@/$(7)/g' tests/c0_$(1)_miter.sby > $(5)/c0_$(1)_miter.sby
-@cd $(5) && timeout $(C0_MITER_SECONDS) sby -f c0_$(1)_miter.sby $(6) > sby.log 2>&1; \
-  status=$$?; test $$status -ne 124 || echo "c0-miter: $(1) timed out after $(C0_MITER_SECONDS) s"; \
-  grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /c0-miter $(1): /'
+for file in $(4); do sed -E 's/\b($(RTL_MODULES))\b/\1_compared/g' $(3)/$$file > $(5)/compared/$$file; done
+cp tests/c0_$(1)_miter.sv tests/mutant_clock.v $(CLOCK_GATE_MODELS) $(C_SRC)/tb/fakeregfile_64x64.sv $(5)/
+sed -e 's/@LANE@/$(7)/g' -e 's/@DEFINES@/$(STEPPING_DEFINES)/g' tests/c0_$(1)_miter.sby > $(5)/c0_$(1)_miter.sby
+@cd $(5) && timeout $(MITER_SECONDS) sby -f c0_$(1)_miter.sby $(6) > sby.log 2>&1; \
+  status=$$?; test $$status -ne 124 || echo "$(C_REVISION)-miter: $(1) timed out after $(MITER_SECONDS) s"; \
+  grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /$(C_REVISION)-miter $(1): /'
 endef
 
-c0_miter_proved = grep -q 'DONE (PASS' $(1)/sby.log && grep -q 'successful proof by k-induction' $(1)/sby.log
+miter_proved = grep -q 'DONE (PASS' $(1)/sby.log && grep -q 'successful proof by k-induction' $(1)/sby.log
 
-c0-miter: $(C0_SRC)/design.json $(C0_MITER_FILES) | $(BUILD)/b2/src/design.json
-	$(call c0_miter,buffer,$(addprefix $(BUILD)/b2/src/rtl/,$(C0_BUFFER_LOOP)),rtl_c0,$(C0_BUFFER_UNIT),$(C0_MITER_DIR)/buffer,prove,0)
-	$(call c0_miter,slot,$(addprefix $(BUILD)/b2/src/rtl/,$(C0_SLOT_LOOP)),rtl_c0,$(C0_SLOT_UNIT),$(C0_MITER_DIR)/slot,prove,)
+$(C_REVISION)-miter: $(C_SRC)/design.json $(MITER_FILES) | $(B_SRC)/design.json
+	$(call unit_miter,buffer,$(addprefix $(B_SRC)/rtl/,$(BUFFER_LOOP)),$(C_SOURCES),$(BUFFER_UNIT),$(MITER_DIR)/buffer,prove,0)
+	$(call unit_miter,slot,$(addprefix $(B_SRC)/rtl/,$(SLOT_LOOP)),$(C_SOURCES),$(SLOT_UNIT),$(MITER_DIR)/slot,prove,)
 	@failed=""; \
-	$(call c0_miter_proved,$(C0_MITER_DIR)/buffer) || failed="$$failed buffer"; \
-	$(call c0_miter_proved,$(C0_MITER_DIR)/slot) || failed="$$failed slot"; \
+	$(call miter_proved,$(MITER_DIR)/buffer) || failed="$$failed buffer"; \
+	$(call miter_proved,$(MITER_DIR)/slot) || failed="$$failed slot"; \
 	if [ -z "$$failed" ]; then \
-	  echo "c0-miter: PASS, C0's deskew buffer with its register file and its crossbar with the slots match B2's in every cycle"; \
+	  echo "$(C_REVISION)-miter: PASS, $(C_NAME)'s deskew buffer with its register file and its crossbar with the slots match $(B_NAME)'s in every cycle"; \
 	else \
-	  echo "c0-miter: FAIL, no proof for:$$failed, see $(C0_MITER_DIR)"; exit 1; \
+	  echo "$(C_REVISION)-miter: FAIL, no proof for:$$failed, see $(MITER_DIR)"; exit 1; \
 	fi
 
-# Run each miter on a damaged C0, where it must fail with a trace from reset to outputs that part
-# The slot miter takes a C0 that holds a slot's select registers in the cycle after its port's map swap, and
+# Run each miter on a damaged C revision, where it must fail with a trace from reset to outputs that part
+# The slot miter takes a copy that holds a slot's select registers in the cycle after its port's map swap, and
 # the buffer miter one whose register file write clock follows the read enable.
-C0_MITER_DAMAGED := $(BUILD)/tests-c0/miter-damaged
+MITER_DAMAGED := $(BUILD)/tests-$(C_REVISION)/miter-damaged
 
 # $(1) unit, $(2) run folder
-define c0_miter_parted
+define miter_parted
 log=$(2)/sby.log; \
 if grep -q 'DONE (FAIL' $$log && grep -q 'failed assertion c0_$(1)_miter.outputs_match at .* step [0-9]' $$log \
   && test -s $(2)/c0_$(1)_miter_bmc/engine_0/trace.vcd; then \
-  echo "c0-miter-damaged: the $(1) miter fails as expected, with a trace from reset in which the outputs part"; \
+  echo "$(C_REVISION)-miter-damaged: the $(1) miter fails as expected, with a trace from reset in which the outputs part"; \
 else \
-  echo "c0-miter-damaged: the $(1) miter did not part the outputs from reset, see $$log"; failed="$$failed $(1)"; \
+  echo "$(C_REVISION)-miter-damaged: the $(1) miter did not part the outputs from reset, see $$log"; failed="$$failed $(1)"; \
 fi
 endef
 
-c0-miter-damaged: $(C0_SRC)/design.json $(C0_MITER_FILES) tests/cases/c0_slot_swap_hold.sed tests/cases/c0_write_clock_on_read.sed \
-  | $(BUILD)/b2/src/design.json
-	rm -rf $(C0_MITER_DAMAGED)
-	mkdir -p $(C0_MITER_DAMAGED)/rtl
-	cp $(C0_RTL) $(C0_MITER_DAMAGED)/rtl/
-	sed -i -f tests/cases/c0_slot_swap_hold.sed $(C0_MITER_DAMAGED)/rtl/crossbar.sv
-	sed -i -f tests/cases/c0_write_clock_on_read.sed $(C0_MITER_DAMAGED)/rtl/deskew_ram.sv
-	@test "$$(diff -r rtl_c0 $(C0_MITER_DAMAGED)/rtl | grep -c '^>')" = 2 \
-	  || { echo "c0-miter-damaged: FAIL, the changes do not apply to C0's crossbar and deskew_ram"; exit 1; }
-	$(call c0_miter,slot,$(addprefix $(BUILD)/b2/src/rtl/,$(C0_SLOT_LOOP)),$(C0_MITER_DAMAGED)/rtl,$(C0_SLOT_UNIT),$(C0_MITER_DAMAGED)/slot,bmc,)
-	$(call c0_miter,buffer,$(addprefix $(BUILD)/b2/src/rtl/,$(C0_BUFFER_LOOP)),$(C0_MITER_DAMAGED)/rtl,$(C0_BUFFER_UNIT),$(C0_MITER_DAMAGED)/buffer,bmc,0)
+$(C_REVISION)-miter-damaged: $(C_SRC)/design.json $(MITER_FILES) tests/cases/c0_slot_swap_hold.sed \
+  tests/cases/c0_write_clock_on_read.sed | $(B_SRC)/design.json
+	rm -rf $(MITER_DAMAGED)
+	mkdir -p $(MITER_DAMAGED)/rtl
+	cp $(C_RTL) $(MITER_DAMAGED)/rtl/
+	sed -i -f tests/cases/c0_slot_swap_hold.sed $(MITER_DAMAGED)/rtl/crossbar.sv
+	sed -i -f tests/cases/c0_write_clock_on_read.sed $(MITER_DAMAGED)/rtl/deskew_ram.sv
+	@test "$$(diff -r $(C_SOURCES) $(MITER_DAMAGED)/rtl | grep -c '^>')" = 2 \
+	  || { echo "$(C_REVISION)-miter-damaged: FAIL, the changes do not apply to $(C_NAME)'s crossbar and deskew_ram"; exit 1; }
+	$(call unit_miter,slot,$(addprefix $(B_SRC)/rtl/,$(SLOT_LOOP)),$(MITER_DAMAGED)/rtl,$(SLOT_UNIT),$(MITER_DAMAGED)/slot,bmc,)
+	$(call unit_miter,buffer,$(addprefix $(B_SRC)/rtl/,$(BUFFER_LOOP)),$(MITER_DAMAGED)/rtl,$(BUFFER_UNIT),$(MITER_DAMAGED)/buffer,bmc,0)
 	@failed=""; \
-	$(call c0_miter_parted,slot,$(C0_MITER_DAMAGED)/slot); \
-	$(call c0_miter_parted,buffer,$(C0_MITER_DAMAGED)/buffer); \
+	$(call miter_parted,slot,$(MITER_DAMAGED)/slot); \
+	$(call miter_parted,buffer,$(MITER_DAMAGED)/buffer); \
 	if [ -z "$$failed" ]; then \
-	  echo "c0-miter-damaged: PASS, both miters fail on the damaged C0"; \
+	  echo "$(C_REVISION)-miter-damaged: PASS, both miters fail on the damaged $(C_NAME)"; \
 	else \
-	  echo "c0-miter-damaged: FAIL, no trace from reset for:$$failed"; exit 1; \
+	  echo "$(C_REVISION)-miter-damaged: FAIL, no trace from reset for:$$failed"; exit 1; \
 	fi
 
 # Prove that the mutants that survive in C0's own text cannot be seen
@@ -1198,11 +1229,11 @@ c0-miter-damaged: $(C0_SRC)/design.json $(C0_MITER_FILES) tests/cases/c0_slot_sw
 C0_SURVIVORS := 10:4 106:10
 C0_SURVIVOR_DIR := $(BUILD)/tests-c0/mutant-proofs
 
-c0-mutant-proofs: $(C0_SRC)/design.json $(C0_MITER_FILES) $(foreach survivor,$(C0_SURVIVORS),tests/cases/c0_mutant_$(firstword $(subst :, ,$(survivor))).sed)
+c0-mutant-proofs: $(C0_SRC)/design.json $(MITER_FILES) $(foreach survivor,$(C0_SURVIVORS),tests/cases/c0_mutant_$(firstword $(subst :, ,$(survivor))).sed)
 	$(foreach survivor,$(C0_SURVIVORS),$(call c0_survivor_proof,$(firstword $(subst :, ,$(survivor))),$(lastword $(subst :, ,$(survivor)))))
 	@failed=""; \
 	for survivor in $(foreach survivor,$(C0_SURVIVORS),$(firstword $(subst :, ,$(survivor)))); do \
-	  $(call c0_miter_proved,$(C0_SURVIVOR_DIR)/$$survivor) || failed="$$failed $$survivor"; \
+	  $(call miter_proved,$(C0_SURVIVOR_DIR)/$$survivor) || failed="$$failed $$survivor"; \
 	done; \
 	if [ -z "$$failed" ]; then \
 	  echo "c0-mutant-proofs: PASS, no output of C0 shows survivors $(foreach survivor,$(C0_SURVIVORS),$(firstword $(subst :, ,$(survivor))))"; \
@@ -1214,15 +1245,15 @@ c0-mutant-proofs: $(C0_SRC)/design.json $(C0_MITER_FILES) $(foreach survivor,$(C
 define c0_survivor_proof
 rm -rf $(C0_SURVIVOR_DIR)/source-$(1)
 mkdir -p $(C0_SURVIVOR_DIR)/source-$(1)
-cp $(addprefix rtl_c0/,$(C0_BUFFER_UNIT)) $(C0_SURVIVOR_DIR)/source-$(1)/
-for file in $(C0_BUFFER_UNIT); do sed -i -f tests/cases/c0_mutant_$(1).sed $(C0_SURVIVOR_DIR)/source-$(1)/$$file; done
+cp $(addprefix rtl_c0/,$(BUFFER_UNIT)) $(C0_SURVIVOR_DIR)/source-$(1)/
+for file in $(BUFFER_UNIT); do sed -i -f tests/cases/c0_mutant_$(1).sed $(C0_SURVIVOR_DIR)/source-$(1)/$$file; done
 @test "$$(diff -r rtl_c0 $(C0_SURVIVOR_DIR)/source-$(1) | grep -c '^>')" = 1 \
   || { echo "c0-mutant-proofs: FAIL, survivor $(1) does not apply to C0's buffer"; exit 1; }
-$(call c0_miter,buffer,$(addprefix rtl_c0/,$(C0_BUFFER_LOOP)),$(C0_SURVIVOR_DIR)/source-$(1),$(C0_BUFFER_UNIT),$(C0_SURVIVOR_DIR)/$(1),prove,$(2))
+$(call unit_miter,buffer,$(addprefix rtl_c0/,$(BUFFER_LOOP)),$(C0_SURVIVOR_DIR)/source-$(1),$(BUFFER_UNIT),$(C0_SURVIVOR_DIR)/$(1),prove,$(2))
 
 endef
 
-.PHONY: c0-miter c0-miter-damaged c0-mutant-proofs
+.PHONY: $(C_REVISION)-miter $(C_REVISION)-miter-damaged c0-mutant-proofs
 
 include tools/c0_proof.mk
 

@@ -1,7 +1,7 @@
 // Deskew buffer miter
 // The reference buffer of one lane runs in the loop of the real controller, and the compared buffer takes the
-// same inputs beside it: B2's and C0's, or C0's and a mutation of it. Both carry the register file's model, so
-// a clock edge that one holds back shows wherever the model would have acted on it.
+// same inputs beside it: the B revision's and the C revision's, or C0's and a mutation of it. Both carry the
+// register file's model, so a clock edge that one holds back shows wherever the model would have acted on it.
 
 module c0_buffer_miter #(
     parameter int LANE = 0
@@ -112,6 +112,9 @@ module c0_buffer_miter #(
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .lane_enable    (lane_enable[LANE]),
+`ifdef LOCKED_INPUT
+        .locked         (st_locked[LANE]),
+`endif
         .buf_write      (buf_write),
         .buf_word       (buf_word),
         .buf_sync       (buf_sync),
@@ -128,11 +131,14 @@ module c0_buffer_miter #(
         .rd_skip        (skip_reference)
     );
 
-    deskew_buffer_c0 u_compared (
+    deskew_buffer_compared u_compared (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .lane_enable    (lane_enable[LANE]),
+`ifdef LOCKED_INPUT
+        .locked         (st_locked[LANE]),
+`endif
         .buf_write      (buf_write),
         .buf_word       (buf_word),
         .buf_sync       (buf_sync),

@@ -6,6 +6,7 @@ module c0_buffer_word_miter #(
     input logic        clk,
     input logic        rst_n,
     input logic        lane_enable,
+    input logic        locked,
     input logic        buf_write,
     input logic [65:0] word_first,
     input logic        sync_first,
@@ -28,7 +29,7 @@ module c0_buffer_word_miter #(
         end
     end
 
-    // Two copies of C0's buffer in functional mode
+    // Two copies of the C revision's buffer in functional mode
     logic [6:0]  count_first;
     logic        hold_first;
     logic        over_window_first;
@@ -49,6 +50,9 @@ module c0_buffer_word_miter #(
         .rst_n          (rst_n),
         .scan_en        (1'b0),
         .lane_enable    (lane_enable),
+`ifdef LOCKED_INPUT
+        .locked         (locked),
+`endif
         .buf_write      (buf_write),
         .buf_word       (word_first),
         .buf_sync       (sync_first),
@@ -70,6 +74,9 @@ module c0_buffer_word_miter #(
         .rst_n          (rst_n),
         .scan_en        (1'b0),
         .lane_enable    (lane_enable),
+`ifdef LOCKED_INPUT
+        .locked         (locked),
+`endif
         .buf_write      (buf_write),
         .buf_word       (word_second),
         .buf_sync       (sync_second),

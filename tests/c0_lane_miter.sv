@@ -1,4 +1,4 @@
-// Lane receiver miter of B2 and C0
+// Lane receiver miter of a B and a C revision
 
 module c0_lane_miter #(
     parameter bit INVARIANTS = 1'b1
@@ -16,22 +16,22 @@ module c0_lane_miter #(
     );
 
     // Both receivers on the same inputs, in functional mode
-    logic        write_b2;
-    logic [65:0] word_b2;
-    logic        sync_b2;
-    logic        locked_b2;
-    logic [15:0] crc_errors_b2;
-    logic [15:0] lock_losses_b2;
-    logic [15:0] framing_errors_b2;
-    logic        write_c0;
-    logic [65:0] word_c0;
-    logic        sync_c0;
-    logic        locked_c0;
-    logic [15:0] crc_errors_c0;
-    logic [15:0] lock_losses_c0;
-    logic [15:0] framing_errors_c0;
+    logic        write_reference;
+    logic [65:0] word_reference;
+    logic        sync_reference;
+    logic        locked_reference;
+    logic [15:0] crc_errors_reference;
+    logic [15:0] lock_losses_reference;
+    logic [15:0] framing_errors_reference;
+    logic        write_compared;
+    logic [65:0] word_compared;
+    logic        sync_compared;
+    logic        locked_compared;
+    logic [15:0] crc_errors_compared;
+    logic [15:0] lock_losses_compared;
+    logic [15:0] framing_errors_compared;
 
-    lane_rx_b2 u_b2 (
+    lane_rx_reference u_reference (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (1'b0),
@@ -39,16 +39,16 @@ module c0_lane_miter #(
         .mf_length      (mf_length),
         .in_word        (in_word),
         .in_valid       (in_valid),
-        .buf_write      (write_b2),
-        .buf_word       (word_b2),
-        .buf_sync       (sync_b2),
-        .locked         (locked_b2),
-        .crc_errors     (crc_errors_b2),
-        .lock_losses    (lock_losses_b2),
-        .framing_errors (framing_errors_b2)
+        .buf_write      (write_reference),
+        .buf_word       (word_reference),
+        .buf_sync       (sync_reference),
+        .locked         (locked_reference),
+        .crc_errors     (crc_errors_reference),
+        .lock_losses    (lock_losses_reference),
+        .framing_errors (framing_errors_reference)
     );
 
-    lane_rx u_c0 (
+    lane_rx u_compared (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (1'b0),
@@ -56,13 +56,13 @@ module c0_lane_miter #(
         .mf_length      (mf_length),
         .in_word        (in_word),
         .in_valid       (in_valid),
-        .buf_write      (write_c0),
-        .buf_word       (word_c0),
-        .buf_sync       (sync_c0),
-        .locked         (locked_c0),
-        .crc_errors     (crc_errors_c0),
-        .lock_losses    (lock_losses_c0),
-        .framing_errors (framing_errors_c0)
+        .buf_write      (write_compared),
+        .buf_word       (word_compared),
+        .buf_sync       (sync_compared),
+        .locked         (locked_compared),
+        .crc_errors     (crc_errors_compared),
+        .lock_losses    (lock_losses_compared),
+        .framing_errors (framing_errors_compared)
     );
 
     // Hold the reset over the first two edges
@@ -88,41 +88,42 @@ module c0_lane_miter #(
     // Compare the outputs that the buffer and the ring read
     always_comb begin
         if (started) begin
-            outputs_match: assert (write_b2 == write_c0
-                                   && locked_b2 == locked_c0
-                                   && crc_errors_b2 == crc_errors_c0
-                                   && lock_losses_b2 == lock_losses_c0
-                                   && framing_errors_b2 == framing_errors_c0);
-            written_word_match: assert (!write_b2 || (word_b2 == word_c0 && sync_b2 == sync_c0));
+            outputs_match: assert (write_reference == write_compared
+                                   && locked_reference == locked_compared
+                                   && crc_errors_reference == crc_errors_compared
+                                   && lock_losses_reference == lock_losses_compared
+                                   && framing_errors_reference == framing_errors_compared);
+            written_word_match: assert (!write_reference
+                                        || (word_reference == word_compared && sync_reference == sync_compared));
         end
     end
 
     // Invariants for the induction
     // Every register that loads in every cycle on both sides is equal. The input register is equal while
-    // in_valid_q says that it holds a word, and the receive register while recv_valid says so, because C0
-    // loads each of them only in those cycles.
+    // in_valid_q says that it holds a word, and the receive register while recv_valid says so, because the C
+    // revision loads each of them only in those cycles.
     if (INVARIANTS) begin : g_invariants
         always_comb begin
             if (started) begin
-                state_match: assert (u_b2.in_valid_q == u_c0.in_valid_q
-                                     && u_b2.recv_valid == u_c0.recv_valid
-                                     && u_b2.after_sync == u_c0.after_sync
-                                     && u_b2.scrambler == u_c0.scrambler
-                                     && u_b2.locked_q == u_c0.locked_q
-                                     && u_b2.candidate == u_c0.candidate
-                                     && u_b2.misses == u_c0.misses
-                                     && u_b2.remaining == u_c0.remaining
-                                     && u_b2.crc == u_c0.crc
-                                     && u_b2.crc_fail_q == u_c0.crc_fail_q
-                                     && u_b2.lock_lost_q == u_c0.lock_lost_q
-                                     && u_b2.framing_fail_q == u_c0.framing_fail_q);
-                input_match: assert (!u_b2.in_valid_q || u_b2.in_word_q == u_c0.in_word_q);
-                receive_match: assert (!u_b2.recv_valid
-                                       || (u_b2.recv_framing == u_c0.recv_framing
-                                           && u_b2.recv_payload == u_c0.recv_payload
-                                           && u_b2.recv_sync == u_c0.recv_sync
-                                           && u_b2.recv_state == u_c0.recv_state
-                                           && u_b2.recv_diag == u_c0.recv_diag));
+                state_match: assert (u_reference.in_valid_q == u_compared.in_valid_q
+                                     && u_reference.recv_valid == u_compared.recv_valid
+                                     && u_reference.after_sync == u_compared.after_sync
+                                     && u_reference.scrambler == u_compared.scrambler
+                                     && u_reference.locked_q == u_compared.locked_q
+                                     && u_reference.candidate == u_compared.candidate
+                                     && u_reference.misses == u_compared.misses
+                                     && u_reference.remaining == u_compared.remaining
+                                     && u_reference.crc == u_compared.crc
+                                     && u_reference.crc_fail_q == u_compared.crc_fail_q
+                                     && u_reference.lock_lost_q == u_compared.lock_lost_q
+                                     && u_reference.framing_fail_q == u_compared.framing_fail_q);
+                input_match: assert (!u_reference.in_valid_q || u_reference.in_word_q == u_compared.in_word_q);
+                receive_match: assert (!u_reference.recv_valid
+                                       || (u_reference.recv_framing == u_compared.recv_framing
+                                           && u_reference.recv_payload == u_compared.recv_payload
+                                           && u_reference.recv_sync == u_compared.recv_sync
+                                           && u_reference.recv_state == u_compared.recv_state
+                                           && u_reference.recv_diag == u_compared.recv_diag));
             end
         end
     end

@@ -1,4 +1,4 @@
-// Lock-step comparison of C0 and B2
+// Lock-step comparison of a C and a B revision
 
 module c0_lockstep (
   input logic         core_clk,
@@ -20,34 +20,43 @@ module c0_lockstep (
   input logic [11:0]  scan_out
 );
 
-  // B2 on the same inputs
-  logic [767:0] slot_data_b2;
-  logic [11:0]  slot_ctrl_b2;
-  logic [11:0]  slot_valid_b2;
-  logic [23:0]  slot_port_b2;
-  logic         ring_tx_valid_b2;
-  logic [55:0]  ring_tx_frame_b2;
-  logic [11:0]  scan_out_b2;
+  // Reference revision on the same inputs
+  logic [767:0] slot_data_reference;
+  logic [11:0]  slot_ctrl_reference;
+  logic [11:0]  slot_valid_reference;
+  logic [23:0]  slot_port_reference;
+  logic         ring_tx_valid_reference;
+  logic [55:0]  ring_tx_frame_reference;
+  logic [11:0]  scan_out_reference;
 
-  scheat_ilx_b2 u_b2 (
+  scheat_ilx_reference u_reference (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .lane_word     (lane_word),
     .lane_valid    (lane_valid),
-    .slot_data     (slot_data_b2),
-    .slot_ctrl     (slot_ctrl_b2),
-    .slot_valid    (slot_valid_b2),
-    .slot_port     (slot_port_b2),
+    .slot_data     (slot_data_reference),
+    .slot_ctrl     (slot_ctrl_reference),
+    .slot_valid    (slot_valid_reference),
+    .slot_port     (slot_port_reference),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .ring_rx_valid (ring_rx_valid),
     .ring_rx_frame (ring_rx_frame),
-    .ring_tx_valid (ring_tx_valid_b2),
-    .ring_tx_frame (ring_tx_frame_b2),
+    .ring_tx_valid (ring_tx_valid_reference),
+    .ring_tx_frame (ring_tx_frame_reference),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
-    .scan_out      (scan_out_b2)
+    .scan_out      (scan_out_reference)
   );
+
+  // Name the comparison and the reference revision in messages
+  string name = "lockstep";
+  string reference = "the reference";
+
+  initial begin
+    void'($value$plusargs("lockstep_name=%s", name));
+    void'($value$plusargs("lockstep_reference=%s", reference));
+  end
 
   // Compare every output in the middle of each core cycle
   // Unknown bits count, so an output that one revision leaves unknown and the other drives is a difference.
@@ -58,26 +67,26 @@ module c0_lockstep (
   always @(negedge core_clk) begin
     cycles++;
     outputs = "";
-    if (slot_data !== slot_data_b2) outputs = {outputs, " slot_data"};
-    if (slot_ctrl !== slot_ctrl_b2) outputs = {outputs, " slot_ctrl"};
-    if (slot_valid !== slot_valid_b2) outputs = {outputs, " slot_valid"};
-    if (slot_port !== slot_port_b2) outputs = {outputs, " slot_port"};
-    if (ring_tx_valid !== ring_tx_valid_b2) outputs = {outputs, " ring_tx_valid"};
-    if (ring_tx_frame !== ring_tx_frame_b2) outputs = {outputs, " ring_tx_frame"};
-    if (scan_out !== scan_out_b2) outputs = {outputs, " scan_out"};
+    if (slot_data !== slot_data_reference) outputs = {outputs, " slot_data"};
+    if (slot_ctrl !== slot_ctrl_reference) outputs = {outputs, " slot_ctrl"};
+    if (slot_valid !== slot_valid_reference) outputs = {outputs, " slot_valid"};
+    if (slot_port !== slot_port_reference) outputs = {outputs, " slot_port"};
+    if (ring_tx_valid !== ring_tx_valid_reference) outputs = {outputs, " ring_tx_valid"};
+    if (ring_tx_frame !== ring_tx_frame_reference) outputs = {outputs, " ring_tx_frame"};
+    if (scan_out !== scan_out_reference) outputs = {outputs, " scan_out"};
     if (outputs != "") begin
       differences++;
       if (differences <= 4) begin
-        $error("c0-lockstep: core cycle %0d differs from B2 in%s", cycles, outputs);
+        $error("%s: core cycle %0d differs from %s in%s", name, cycles, reference, outputs);
       end
     end
     if (cycles % 10000 == 0) begin
-      $display("c0-lockstep: %0d core cycles compared, %0d differ", cycles, differences);
+      $display("%s: %0d core cycles compared, %0d differ", name, cycles, differences);
     end
   end
 
   final begin
-    $display("c0-lockstep: %0d core cycles compared, %0d differ from B2", cycles, differences);
+    $display("%s: %0d core cycles compared, %0d differ from %s", name, cycles, differences, reference);
   end
 
 endmodule

@@ -1,7 +1,7 @@
-// Crossbar and slot miter of B2 and C0
-// The real controller drives B2's crossbar and C0's crossbar with the same row commands and slot tables, and
-// both take the same lane words. The slot outputs must match in every cycle, valid or not, through every map
-// swap that the controller can make.
+// Crossbar and slot miter of a B and a C revision
+// The real controller drives the B revision's crossbar and the C revision's crossbar with the same row commands
+// and slot tables, and both take the same lane words. The slot outputs must match in every cycle, valid or not,
+// through every map swap that the controller can make.
 
 module c0_slot_miter (
     input logic          clk,
@@ -73,18 +73,18 @@ module c0_slot_miter (
     );
 
     // Both crossbars
-    logic [767:0] data_b2;
-    logic [11:0]  ctrl_b2;
-    logic [11:0]  valid_b2;
-    logic [23:0]  port_b2;
-    logic [767:0] data_c0;
-    logic [11:0]  ctrl_c0;
-    logic [11:0]  valid_c0;
-    logic [23:0]  port_c0;
+    logic [767:0] data_reference;
+    logic [11:0]  ctrl_reference;
+    logic [11:0]  valid_reference;
+    logic [23:0]  port_reference;
+    logic [767:0] data_compared;
+    logic [11:0]  ctrl_compared;
+    logic [11:0]  valid_compared;
+    logic [23:0]  port_compared;
 
     crossbar #(
         .XBAR_STAGES (1)
-    ) u_b2 (
+    ) u_reference (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -97,15 +97,15 @@ module c0_slot_miter (
         .slot_in_bank (slot_in_bank),
         .slot_source  (slot_source),
         .port_lanes   (port_lanes),
-        .slot_data    (data_b2),
-        .slot_ctrl    (ctrl_b2),
-        .slot_valid   (valid_b2),
-        .slot_port    (port_b2)
+        .slot_data    (data_reference),
+        .slot_ctrl    (ctrl_reference),
+        .slot_valid   (valid_reference),
+        .slot_port    (port_reference)
     );
 
-    crossbar_c0 #(
+    crossbar_compared #(
         .XBAR_STAGES (1)
-    ) u_c0 (
+    ) u_compared (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -118,23 +118,25 @@ module c0_slot_miter (
         .slot_in_bank (slot_in_bank),
         .slot_source  (slot_source),
         .port_lanes   (port_lanes),
-        .slot_data    (data_c0),
-        .slot_ctrl    (ctrl_c0),
-        .slot_valid   (valid_c0),
-        .slot_port    (port_c0)
+        .slot_data    (data_compared),
+        .slot_ctrl    (ctrl_compared),
+        .slot_valid   (valid_compared),
+        .slot_port    (port_compared)
     );
 
     // Gather the registers of each slot
-    logic [SLOTS-1:0][73:0] slots_b2;
-    logic [SLOTS-1:0][73:0] slots_c0;
+    logic [SLOTS-1:0][73:0] slots_reference;
+    logic [SLOTS-1:0][73:0] slots_compared;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-        assign slots_b2[s] = {u_b2.g_slot[s].select_valid, u_b2.g_slot[s].select_source, u_b2.g_slot[s].select_port,
-                              u_b2.g_slot[s].slot_valid_q, u_b2.g_slot[s].slot_port_q, u_b2.g_slot[s].slot_ctrl_q,
-                              u_b2.g_slot[s].slot_data_q};
-        assign slots_c0[s] = {u_c0.g_slot[s].select_valid, u_c0.g_slot[s].select_source, u_c0.g_slot[s].select_port,
-                              u_c0.g_slot[s].slot_valid_q, u_c0.g_slot[s].slot_port_q, u_c0.g_slot[s].slot_ctrl_q,
-                              u_c0.g_slot[s].slot_data_q};
+        assign slots_reference[s] = {u_reference.g_slot[s].select_valid, u_reference.g_slot[s].select_source,
+                                     u_reference.g_slot[s].select_port, u_reference.g_slot[s].slot_valid_q,
+                                     u_reference.g_slot[s].slot_port_q, u_reference.g_slot[s].slot_ctrl_q,
+                                     u_reference.g_slot[s].slot_data_q};
+        assign slots_compared[s] = {u_compared.g_slot[s].select_valid, u_compared.g_slot[s].select_source,
+                                    u_compared.g_slot[s].select_port, u_compared.g_slot[s].slot_valid_q,
+                                    u_compared.g_slot[s].slot_port_q, u_compared.g_slot[s].slot_ctrl_q,
+                                    u_compared.g_slot[s].slot_data_q};
     end
 
     // Hold the reset until the first edge, then compare in every cycle
@@ -149,11 +151,14 @@ module c0_slot_miter (
         if (!reset_seen) begin
             assume (!rst_n);
         end else begin
-            outputs_match: assert ({data_b2, ctrl_b2, valid_b2, port_b2} == {data_c0, ctrl_c0, valid_c0, port_c0});
+            outputs_match: assert ({data_reference, ctrl_reference, valid_reference, port_reference}
+                                   == {data_compared, ctrl_compared, valid_compared, port_compared});
             // Leave the state out of a trace run, which must then reach an output that differs
 `ifndef OUTPUTS_ONLY
-            state_match: assert (u_b2.issue_go == u_c0.issue_go && u_b2.issue_bank == u_c0.issue_bank
-                                 && u_b2.read_bank == u_c0.read_bank && slots_b2 == slots_c0);
+            state_match: assert (u_reference.issue_go == u_compared.issue_go
+                                 && u_reference.issue_bank == u_compared.issue_bank
+                                 && u_reference.read_bank == u_compared.read_bank
+                                 && slots_reference == slots_compared);
 `endif
         end
     end
