@@ -1,4 +1,4 @@
-# Revision C0 synthesis for the proof against B2
+# C revision synthesis for the proof against its B revision
 
 set libs $::env(PLATFORM_DIR)/lib/NLDM
 set out $::env(PROOF_DIR)
