@@ -618,6 +618,10 @@ MUTANT_CONTROLLER := $(mutant_origin)/rtl/port_aligner.sv $(mutant_origin)/rtl/r
 MUTANT_PROOF_FILES := tests/mutant_read_flush_miter.sv tests/mutant_clock.v tests/mutant_read_flush.sby \
   tests/cases/mutant_107.sed $(CLOCK_GATE_MODELS)
 
+# Give both buffers of a repair revision the lock that the controller sees
+MUTANT_LOCKED_PORT = sed -i 's/^\( *\)\.lane_enable    (lane_enable\[LANE\]),$$/&\n\1.locked         (st_locked[LANE]),/' \
+  $(3)/mutant_read_flush_miter.sv && test "$$(grep -c '\.locked  *(st_locked\[LANE\])' $(3)/mutant_read_flush_miter.sv)" = 2
+
 # $(1) buffer, $(2) aligner and controller, $(3) proof folder, $(4) task (prove, or bmc for a trace from reset)
 define mutant_read_flush_proof
 @echo "mutant 107: miter of $(1) and its mutation"
@@ -628,6 +632,7 @@ cp $(2) $(dir $(1))clock_gate.sv $(MUTANT_PROOF_FILES) $(3)/
 sed -f tests/cases/mutant_107.sed $(1) | sed 's/^module deskew_buffer (/module deskew_buffer_mutated (/' > $(3)/deskew_buffer_mutated.sv
 @test "$$(diff $(1) $(3)/deskew_buffer_mutated.sv | grep -c '^>')" = 2 \
   || { echo "mutant 107: FAIL, the mutation no longer applies to $(1)"; exit 1; }
+$(if $(filter $(REPAIR_REVISIONS),$(MUTANT_REVISION)),$(MUTANT_LOCKED_PORT))
 @cd $(3) && timeout 900 sby -f mutant_read_flush.sby $(4) > sby.log 2>&1; \
   status=$$?; test $$status -ne 124 || echo "mutant 107: timed out after 900 s"; \
   grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /mutant 107: /'
@@ -1314,6 +1319,7 @@ $(call eco_rtl,$(1)): $(BUILD)/$(1)/src/design.json ;
 
 $(addprefix $(BUILD)/$(1)/pnr/,final.odb final.v final.def final.spef scan_chains.txt eco_placed.odb): $(BUILD)/$(1)/pnr/eco.done
 
+ifeq ($(filter $(REPAIR_REVISIONS),$(1)),)
 $(BUILD)/$(1)/pnr/patch.tcl: $(STAMPS)/$(1)_patch.sha
 	@echo "patch: $(1) against $(call eco_start,$(1))/final.v"
 	@mkdir -p $(BUILD)/$(1)/pnr
@@ -1322,6 +1328,7 @@ $(BUILD)/$(1)/pnr/patch.tcl: $(STAMPS)/$(1)_patch.sha
 	  > $(BUILD)/$(1)/pnr/patch.log 2>&1 \
 	  || { cat $(BUILD)/$(1)/pnr/patch.log; exit 1; }
 	@cat $(BUILD)/$(1)/pnr/patch.log
+endif
 
 $(BUILD)/$(1)/pnr/final.gds: $(STAMPS)/$(1)_gds.sha
 	@echo "layout: GDS of the routed $(1)"
@@ -1337,8 +1344,8 @@ $(1)-picture: $(BUILD)/$(1)/pnr/eco.done
 	  --cells $(BUILD)/$(1)/pnr/eco_cells.txt --out $(BUILD)/$(1)/pictures/final.png
 endef
 
-$(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_patch,$(BUILD)/$(revision)/syn/scheat_ilx.v \
-  $(call eco_start_done,$(revision)) flow/eco_patch.py,)))
+$(foreach revision,$(filter-out $(REPAIR_REVISIONS),$(ECO_REVISIONS)),$(eval $(call content_stamp,$(revision)_patch,\
+  $(BUILD)/$(revision)/syn/scheat_ilx.v $(call eco_start_done,$(revision)) flow/eco_patch.py,)))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_gds,$(BUILD)/$(revision)/pnr/eco.done flow/merge_gds.py,)))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_layout,$(revision))))
 

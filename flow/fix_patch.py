@@ -33,6 +33,8 @@ def parse_arguments():
     parser.add_argument("--timeout", type=int, default=900, help="seconds after which a proof counts as undecided")
     parser.add_argument("--check-smaller", action="store_true",
                         help="prove that every cut with one group fewer than the chosen one is refused")
+    parser.add_argument("--whole", action="store_true",
+                        help="try only the cut of every group, for a change whose groups are too many to try in sets")
     parser.add_argument("--out", required=True, help="Tcl patch for the layout stage")
     return parser.parse_args()
 
@@ -186,7 +188,10 @@ def main():
             groups.setdefault(key, Group(label, function_net, set()))
             groups[key].pins.add((gate, "ENA"))
             groups[key].registers.add(base)
-        if new_signature.of(new.net_of(new_register[base], "D")) != start_signature.of(start.net_of(start_register[base], "D")):
+        # With --whole, a register whose change only the SAT sweep found, and whose enable is unchanged, takes a
+        # new data input too, because its data input differs in values too rare for the random words.
+        if (new_signature.of(new.net_of(new_register[base], "D")) != start_signature.of(start.net_of(start_register[base], "D"))
+                or (arguments.whole and new_enable == old_enable)):
             if chain and new_enable != old_enable:
                 key = ("data", re.sub(r"\[\d+\]$", "", base))
                 label = f"data inputs of {key[1]}"
@@ -284,9 +289,12 @@ def main():
                 return self.memo[key]
             value = new_signature.of(net)
             wanted = (~value & MASK) if inverted else value
-            if wanted in by_value:
+            # A value that the random words leave constant can stand for a rare function, so with --whole the
+            # gates above it are copied instead of a start net of the same value.
+            trusted = not arguments.whole or wanted not in (0, MASK)
+            if trusted and wanted in by_value:
                 result = self.reference(self.nearest(by_value[wanted], place))
-            elif (~wanted & MASK) in by_value:
+            elif trusted and (~wanted & MASK) in by_value:
                 result = self.new_net()
                 source = self.reference(self.nearest(by_value[~wanted & MASK], place))
                 self.cells.append((f"{self.prefix}_c{len(self.cells)}", "INVx1_ASAP7_75t_L", [("A", source), ("Y", result)]))
@@ -388,7 +396,7 @@ def main():
     ordered = sorted(groups.values(), key=lambda group: (group.size(), group.label))
     candidates = []
     short = 0
-    for count in range(1, len(ordered) + 1):
+    for count in ([len(ordered)] if arguments.whole else range(1, len(ordered) + 1)):
         for chosen in itertools.combinations(ordered, count):
             if set().union(*(group.registers for group in chosen)) != changed:
                 short += 1
