@@ -55,3 +55,23 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_expo
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_eqcheck_final,$(BUILD)/$(revision)/pnr/final.v \
   $(BUILD)/$(revision)/syn/reference_no_scan.v tools/eqcheck.sh,)))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_tools,$(revision))))
+
+# Patch of each repair revision at the cut of every changed register
+# The repair re-drives a few hundred register inputs, each group too many to try in sets, so the generator
+# builds the one cut that gives every changed register its new input from the start's own nets, and the
+# equivalence checker must prove the patched start netlist equal to the repaired RTL.
+define repair_patch
+$(BUILD)/$(1)/pnr/patch.tcl: $(STAMPS)/$(1)_patch.sha $(BUILD)/$(1)/syn/reference_no_scan.v $(BUILD)/$(1)/syn/hints_start/ladder.txt
+	@echo "patch: $(1) against $(call eco_start,$(1))/final.v"
+	@mkdir -p $(BUILD)/$(1)/pnr
+	python3 flow/fix_patch.py --new $(BUILD)/$(1)/syn/scheat_ilx.v --start $(call eco_start,$(1))/final.v \
+	  --def $(call eco_start,$(1))/final.def $(addprefix --lef ,$(CELL_LEF)) $(addprefix --lib ,$(CELL_LIBERTY)) --prefix $(1) \
+	  --work $(BUILD)/$(1)/cuts --whole --timeout 3600 \
+	  --prove "tools/eqcheck.sh {work} $(BUILD)/$(1)/syn/reference_no_scan.v {netlist} $(BUILD)/$(1)/syn/hints_start scan" \
+	  --out $$@ > $(BUILD)/$(1)/pnr/patch.log 2>&1 || { grep -v "^fix_patch: group" $(BUILD)/$(1)/pnr/patch.log; exit 1; }
+	@grep -v "^fix_patch: group\|re-drive\|  add " $(BUILD)/$(1)/pnr/patch.log
+endef
+
+$(foreach revision,$(REPAIR_REVISIONS),$(eval $(call content_stamp,$(revision)_patch,$(BUILD)/$(revision)/syn/scheat_ilx.v \
+  $(call eco_start_done,$(revision)) flow/fix_patch.py flow/eco_patch.py tools/eqcheck.sh tools/start_hints.py,)))
+$(foreach revision,$(REPAIR_REVISIONS),$(eval $(call repair_patch,$(revision))))
