@@ -140,7 +140,8 @@ revision_checks = $(OWN_CHECKS) check-views-$(1) $(if $(filter c0 c1,$(1)),,muta
   $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) $(if $(filter b2,$(1)),flag-proof-b2) \
   $(if $(filter c0,$(1)),flag-proof-c0) $(if $(filter b3 c1,$(1)),flag-proof-$(1)) \
   $(if $(filter $(FIX_REVISIONS) $(REPAIR_REVISIONS) c0,$(1)),snapshot-proof) snapshot-reset \
-  $(if $(filter c0 c1,$(1)),snapshot-proof-mechanisms snapshot-proof-no-clock-rule sync-pairs) $(if $(filter c0,$(1)),$(C0_PROOFS))
+  $(if $(filter c0 c1,$(1)),snapshot-proof-mechanisms snapshot-proof-no-clock-rule sync-pairs) $(if $(filter c0,$(1)),$(C0_PROOFS)) \
+  $(if $(filter c1,$(1)),$(C1_PROOFS))
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
@@ -153,6 +154,7 @@ own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHA
 # C0's own surviving mutants are proved unseen on its text by c0-mutant-proofs, which takes the place of the
 # proof of revision A's mutant 107, whose miter holds revision A's register file wrapper.
 C0_PROOFS := c0-equivalence c0-miter c0-lockstep c0-lane-miter c0-mutant-proofs
+C1_PROOFS := c1-equivalence c1-miter c1-lockstep c1-lane-miter
 
 # Revision pair of the stepping proofs
 # The equivalence, miter, lock-step and lane miter rules compare the sources of C_REVISION with those of

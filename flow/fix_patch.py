@@ -98,8 +98,9 @@ def main():
     start_signature = Signature(start, functions)
 
     # Pair the registers by source name
-    # The fix adds and removes no register, so the two netlists must hold the same ones.
-    start_register = {register_base(name): name for name in start.registers()}
+    # The fix adds and removes no register, so the two netlists must hold the same ones. Spare flops of the start
+    # layout are no registers of the design.
+    start_register = {register_base(name): name for name in start.registers() if not name.startswith("spare_")}
     new_register = {register_base(name): name for name in new.registers()}
     added = sorted(set(new_register) - set(start_register))
     dropped = sorted(set(start_register) - set(new_register))
