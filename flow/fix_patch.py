@@ -260,11 +260,13 @@ def main():
 
     # Build a new function from start nets, copying only the gates above the nets that the start already has
     class Builder:
-        def __init__(self, prefix):
+        def __init__(self, prefix, doubted=frozenset()):
             self.prefix = prefix
             self.cells = []
             self.nets = 0
             self.memo = {}
+            self.doubted = doubted
+            self.reused = {}
 
         def new_net(self):
             self.nets += 1
@@ -291,11 +293,19 @@ def main():
             value = new_signature.of(net)
             wanted = (~value & MASK) if inverted else value
             # A value that the random words leave constant can stand for a rare function, so with --whole the
-            # gates above it are copied instead of a start net of the same value.
-            trusted = not arguments.whole or wanted not in (0, MASK)
+            # gates above it are copied instead of a start net of the same value. With --whole a start net is
+            # taken only for the net's own polarity and only while the SAT sweep has not doubted it.
+            # A register output or a port has a random value of its own, which no other function shares.
+            driver = new.driver.get(net, ("port", None))[0]
+            boundary = driver == "port" or new.is_boundary(driver)
+            trusted = (not arguments.whole or boundary
+                       or (wanted not in (0, MASK) and not inverted and net not in self.doubted))
             if trusted and wanted in by_value:
-                result = self.reference(self.nearest(by_value[wanted], place))
-            elif trusted and (~wanted & MASK) in by_value:
+                chosen_net = self.nearest(by_value[wanted], place)
+                if not boundary:
+                    self.reused[net] = chosen_net
+                result = self.reference(chosen_net)
+            elif trusted and (boundary or not arguments.whole) and (~wanted & MASK) in by_value:
                 result = self.new_net()
                 source = self.reference(self.nearest(by_value[~wanted & MASK], place))
                 self.cells.append((f"{self.prefix}_c{len(self.cells)}", "INVx1_ASAP7_75t_L", [("A", source), ("Y", result)]))
@@ -335,6 +345,28 @@ def main():
                 place = centre(pin[0])
                 sinks.append((pin, builder.build(function_net, place, inverted)))
         return builder.cells, sinks
+
+    # Build the whole cut until a SAT sweep shows every start net that it takes equal to the net it stands for
+    # Random words can give two functions that differ only in rare cases the same value, such as a release
+    # that needs every member to hold at once. Each start net that the sweep cannot show equal is doubted, and
+    # the gates above the new net are copied in its place in the next round.
+    def build_whole_cut(chosen):
+        doubted = set()
+        for round_number in range(1, 21):
+            builder = Builder(arguments.prefix, frozenset(doubted))
+            sinks = []
+            for group in chosen:
+                for pin, function_net, inverted in sorted(group.cut):
+                    sinks.append((pin, builder.build(function_net, centre(pin[0]), inverted)))
+            pairs = sorted(builder.reused.items())
+            points = [(("reuse", index), ("net", new_net), ("net", start_net)) for index, (new_net, start_net) in enumerate(pairs)]
+            different = unproven(new, start, points, functions) if points else set()
+            say(f"whole cut, round {round_number}: {len(builder.cells)} cells, {len(pairs)} start nets taken, "
+                f"{len(different)} of them not shown equal")
+            if not different:
+                return builder.cells, sinks
+            doubted |= {pairs[label[1]][0] for label in different}
+        fail("the whole cut still takes start nets that the SAT sweep cannot show equal after 20 rounds")
 
     # Write a patched copy of the start netlist
     start_text = open(arguments.start).read()
@@ -402,7 +434,7 @@ def main():
             if set().union(*(group.registers for group in chosen)) != changed:
                 short += 1
                 continue
-            cells, sinks = build_cut(chosen)
+            cells, sinks = build_whole_cut(chosen) if arguments.whole else build_cut(chosen)
             candidates.append((len(sinks), len(cells), chosen, cells, sinks))
     candidates.sort(key=lambda candidate: (candidate[0], candidate[1], [group.label for group in candidate[2]]))
     say(f"{len(candidates)} cuts give every changed register a new input, {short} leave one on its start logic")
