@@ -566,7 +566,7 @@ Snapshot Handshake
 
 The ring answers each read of an RO (core) register from its read copies (``status_copy`` in ``ring_node``),
 which the snapshot handshake refreshes all the time. A snapshot holds the counters and status of every lane and
-port, 696 bits in revisions A and A1 and 700 in the B stepping, whose bits 699:696 are the high-water flags.
+port, 696 bits in revisions A, A1 and A2 and 700 in the B and C steppings, whose bits 699:696 are the high-water flags.
 This section describes the revisions that carry the snapshot fix (ECO 4): A1, B2, C0 and the repair revisions
 A2, B3 and C1. What differs in the revisions without it is given at its end.
 
