@@ -172,11 +172,20 @@ def main():
     for base, chain in start_chain.items():
         if chain:
             gate_registers[chain[0]].add(base)
+    # With --whole, an enable that keeps its value on the random words is taken as changed unless the SAT sweep
+    # shows it equal, because a rare new term in it would leave the start gate clocking the register wrongly.
+    enable_doubted = set()
+    if arguments.whole:
+        enable_points = [(("enable", base), ("net", new.net_of(new_chain[base][0], "ENA")),
+                          ("net", start.net_of(start_chain[base][0], "ENA")))
+                         for base in sorted(changed) if len(start_chain[base]) == 1 and len(new_chain[base]) == 1]
+        enable_doubted = {label[1] for label in unproven(new, start, enable_points, functions)} if enable_points else set()
+        say(f"{len(enable_doubted)} of {len(enable_points)} gated changed registers have an enable that the sweep cannot show unchanged")
     for base in sorted(changed):
         chain = start_chain[base]
         new_enable = enable_value(new, new_signature, new_chain[base])
         old_enable = enable_value(start, start_signature, chain)
-        if new_enable != old_enable:
+        if new_enable != old_enable or base in enable_doubted:
             if len(chain) != 1 or len(new_chain[base]) != 1:
                 fail(f"{base} changes its enable through {len(chain)} start gates and {len(new_chain[base])} new ones")
             gate = chain[0]
