@@ -9,17 +9,23 @@ SDC_SHIFT := constraints/scheat_ilx_shift.sdc
 # Take the sources from the design description
 design_list = $(shell python3 -c 'import json,sys; d=json.load(open("design.json")); print(" ".join(eval(sys.argv[1])))' '$(1)')
 RTL_FILES := $(call design_list,d["files"])
+
+# Sources that the synthesis of the layout flow reads, the design's own unless a repair revision names its copy
+LAYOUT_RTL ?= $(RTL_FILES)
 BENCH_FILES := $(call design_list,d["bench"]["files"])
 BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 
 # Leave XBAR_STAGES empty to build the RTL's own default
 XBAR_STAGES ?=
 
+# Revisions of the receiver and aligner repair, ECO 5, one in each stepping
+REPAIR_REVISIONS := a2 b3 c1
+
 # Create build as a plain folder where it is missing, unless make only prints its commands
 # A checkout can hold build as a link to a cache whose target is gone, so that target is made first.
 $(if $(findstring n,$(firstword -$(MAKEFLAGS))),,$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD)))
 
-.PHONY: all synth layout placed final views picture equivalence equivalence-placed bench mutants coverage early model signoff sim check-floorplan \
+.PHONY: all synth layout placed final views picture equivalence equivalence-placed equivalence-final bench mutants coverage early model signoff sim check-floorplan \
   scan-sim xcheck targets clean FORCE eco1-sources eco2-sources eco3-sources eco1 eco2 eco1-picture eco2-picture \
   $(foreach revision,eco1 eco2 eco3,$(addprefix $(revision)-,bench mutants coverage early)) flag-proof flag-proof-damaged \
   flag-proof-eco3 flag-proof-b2 flag-proof-threshold macro-places macro-places-damaged mask-layers mask-layers-damaged mask-layers-stage-damaged mutant-proofs mutant-proofs-damaged \
@@ -46,7 +52,7 @@ include tools/views.mk
 
 FORCE:
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
+$(eval $(call content_stamp,synth,$(LAYOUT_RTL) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/setup.tcl tools/hooks.tcl flow/floorplan.tcl $(SDC_FUNC) $(SDC_SHIFT),))
 $(foreach stage,$(PNR_LATER),$(eval $(call content_stamp,$(stage),$(PNR_DIR)/$(call pnr_before,$(stage)).done $(PNR_SHARED) flow/$(stage).tcl $(SDC_FUNC) $(SDC_SHIFT),)))
 $(eval $(call content_stamp,gds,$(PNR_DIR)/$(lastword $(PNR_STAGES)).done flow/merge_gds.py,))
@@ -61,6 +67,8 @@ $(PNR_STAGES): %: $(PNR_DIR)/%.done
 equivalence: $(EQ_DIR)/synth.pass
 
 equivalence-placed: $(EQ_DIR)/placed.pass
+
+equivalence-final: $(EQ_DIR)/final.pass
 
 # Merge the routed layout with the cells' own layouts
 # The register file ships no layout, so it stays an empty cell and sign-off reads it as a black box.
@@ -132,8 +140,7 @@ RELEASED_REVISIONS := A eco1 eco2 eco3
 OWN_CHECKS := scan-sim xcheck targets
 revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
 revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),b0,$(1))/pnr)
-revision_start = $(if $(filter eco1 a1 c0,$(1)),$(PNR_DIR),$(if $(filter $(REPAIR_REVISIONS),$(1)),$(call eco_start,$(1)),\
-  $(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr))
+revision_start = $(if $(filter eco1 a1 c0 $(REPAIR_REVISIONS),$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(if $(filter c0,$(1)),$(C0_RTL),$(call eco_rtl,$(1))))
 revision_rtl_dir = $(if $(filter A,$(1)),rtl,$(if $(filter c0,$(1)),rtl_c0,$(BUILD)/$(1)/src/rtl))
 revision_checks = $(OWN_CHECKS) check-views-$(1) $(if $(filter c0 c1,$(1)),,mutant-proofs) $(if $(filter A,$(1)),,macro-places) \
@@ -948,8 +955,7 @@ model:
 # The repair of the lane receiver and the port aligner, ECO 5, patches a copy of A1's sources for A2, of B2's for
 # B3 and of C0's for C1, each with the RTL patch of its stepping and the bench patch that adds the repair's tests
 # to the receiver, lane failure and gating runs.
-REPAIR_REVISIONS := a2 b3 c1
-ECO_REVISIONS := eco1 eco2 $(REPAIR_REVISIONS)
+ECO_REVISIONS := eco1 eco2
 FIX_REVISIONS := a1 b2
 repair_stepping = $(if $(filter a2,$(1)),a,$(if $(filter b3,$(1)),b,c))
 eco_before = $(strip $(if $(filter eco2,$(1)),$(BUILD)/eco1/src,$(if $(filter b2,$(1)),$(BUILD)/eco2/src,\
@@ -971,7 +977,7 @@ $(BUILD)/$(1)/src/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(call ec
 $(1)-sources: $(BUILD)/$(1)/src/design.json
 endef
 
-$(foreach revision,$(filter-out c1,$(ECO_REVISIONS)) $(FIX_REVISIONS),$(eval $(call eco_sources,$(revision))))
+$(foreach revision,$(ECO_REVISIONS) $(FIX_REVISIONS) a2 b3,$(eval $(call eco_sources,$(revision))))
 
 # C1's sources, from C0's RTL tree and bench copy
 $(BUILD)/c1/src/design.json: $(BUILD)/c0/src/design.json $(C0_RTL) $(call eco_patches,c1)
@@ -1303,10 +1309,8 @@ eco3-sources: $(ECO3_BUILD)/src/design.json
 # Each ECO patches the routed database of the revision before it with the cones that changed between that
 # revision's netlist and a synthesis of the patched sources.
 eco_rtl = $(patsubst rtl/%,$(BUILD)/$(1)/src/rtl/%,$(RTL_FILES))
-eco_start = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr,$(if $(filter a2,$(1)),$(BUILD)/a1/pnr,\
-  $(if $(filter b3,$(1)),$(BUILD)/b2/pnr,$(if $(filter c1,$(1)),$(BUILD)/c0/pnr,$(PNR_DIR)))))
-eco_start_done = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr/eco.done,$(if $(filter a2,$(1)),$(BUILD)/a1/pnr/fix.done,\
-  $(if $(filter b3,$(1)),$(BUILD)/b2/pnr/metal.done,$(if $(filter c1,$(1)),$(BUILD)/c0/pnr/spares.done,$(PNR_DIR)/finish.done))))
+eco_start = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr,$(PNR_DIR))
+eco_start_done = $(if $(filter eco2,$(1)),$(BUILD)/eco1/pnr/eco.done,$(PNR_DIR)/finish.done)
 
 # Hold restore of every stage that routes a signed-off layout again
 HOLD_SCRIPTS := flow/hold_restore.tcl flow/hold_extract.tcl flow/hold_corner.tcl
@@ -1321,7 +1325,6 @@ $(call eco_rtl,$(1)): $(BUILD)/$(1)/src/design.json ;
 
 $(addprefix $(BUILD)/$(1)/pnr/,final.odb final.v final.def final.spef scan_chains.txt eco_placed.odb): $(BUILD)/$(1)/pnr/eco.done
 
-ifeq ($(filter $(REPAIR_REVISIONS),$(1)),)
 $(BUILD)/$(1)/pnr/patch.tcl: $(STAMPS)/$(1)_patch.sha
 	@echo "patch: $(1) against $(call eco_start,$(1))/final.v"
 	@mkdir -p $(BUILD)/$(1)/pnr
@@ -1330,7 +1333,6 @@ $(BUILD)/$(1)/pnr/patch.tcl: $(STAMPS)/$(1)_patch.sha
 	  > $(BUILD)/$(1)/pnr/patch.log 2>&1 \
 	  || { cat $(BUILD)/$(1)/pnr/patch.log; exit 1; }
 	@cat $(BUILD)/$(1)/pnr/patch.log
-endif
 
 $(BUILD)/$(1)/pnr/final.gds: $(STAMPS)/$(1)_gds.sha
 	@echo "layout: GDS of the routed $(1)"
@@ -1346,8 +1348,8 @@ $(1)-picture: $(BUILD)/$(1)/pnr/eco.done
 	  --cells $(BUILD)/$(1)/pnr/eco_cells.txt --out $(BUILD)/$(1)/pictures/final.png
 endef
 
-$(foreach revision,$(filter-out $(REPAIR_REVISIONS),$(ECO_REVISIONS)),$(eval $(call content_stamp,$(revision)_patch,\
-  $(BUILD)/$(revision)/syn/scheat_ilx.v $(call eco_start_done,$(revision)) flow/eco_patch.py,)))
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_patch,$(BUILD)/$(revision)/syn/scheat_ilx.v \
+  $(call eco_start_done,$(revision)) flow/eco_patch.py,)))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call content_stamp,$(revision)_gds,$(BUILD)/$(revision)/pnr/eco.done flow/merge_gds.py,)))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_layout,$(revision))))
 
@@ -1687,6 +1689,27 @@ c0-eco3-assign: $(C0_PNR)/spares.done
 
 # Estimate power at placement, after the clock tree and on the routed layout
 c0-power-estimate: $(addprefix $(C0_POWER)/,placed.rpt clock_tree.rpt routed.rpt)
+
+# Repair revisions, laid out afresh
+# ECO 5 is laid out anew in each stepping, in revision A's die, pins and pin order: A2 and B3 by revision A's
+# stages from their patched sources, each in a make of its own whose build folder is the revision's, and C1 by
+# C0's stages. The ECO and metal-only stages of the revisions before them stay as they are, and build those.
+REPAIR_LAYOUT := final equivalence-placed equivalence-final
+
+define repair_layout
+$(1): $(BUILD)/$(1)/src/design.json
+	@echo "layout: $(1) afresh by revision A's stages"
+	@$$(MAKE) --no-print-directory BUILD=$(BUILD)/$(1) LAYOUT_RTL="$(call eco_rtl,$(1))" $(REPAIR_LAYOUT)
+endef
+
+$(foreach revision,a2 b3,$(eval $(call repair_layout,$(revision))))
+
+c1: $(BUILD)/c1/src/design.json
+	@echo "layout: c1 afresh by C0's stages"
+	@$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/c1 C0_RTL="$(call eco_rtl,c1)" $(BUILD)/c1/pnr/final.gds \
+	  $(BUILD)/c1/eq/placed.pass $(BUILD)/c1/eq/final.pass c0-clock-check
+
+.PHONY: $(REPAIR_REVISIONS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -652,10 +652,8 @@ set flop_pins [lmap entry $new_flops {get_pins "[[lindex $entry 0] getName]/CLK"
 set report_file $build_dir/eco_placed_timing.rpt
 report_checks -path_delay max -to $endpoints -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -format full_clock_expanded > $report_file
-if {[llength $flop_pins] > 0} {
-  report_checks -path_delay max -from $flop_pins -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew cap fanout} -format full_clock_expanded >> $report_file
-}
+report_checks -path_delay max -from $flop_pins -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -format full_clock_expanded >> $report_file
 report_checks -path_delay min -to $endpoints -group_path_count 5 >> $report_file
 report_stage_figures eco_placed [format "  ECO setup WNS %.1f ps" $eco_slack]
 puts [format "Changed logic at placement: worst setup slack %.1f ps over %d endpoints, report in %s" $eco_slack \

@@ -407,8 +407,7 @@ def main():
     start_signature = Signature(start, functions)
 
     # Pair the registers by source name
-    # Spare flops of the start layout are no registers of the design, so they take no part.
-    start_register = {register_base(name): name for name in start.registers() if not name.startswith("spare_")}
+    start_register = {register_base(name): name for name in start.registers()}
     new_register = {register_base(name): name for name in new.registers()}
     added = sorted(base for base in new_register if base not in start_register)
     dropped = sorted(base for base in start_register if base not in new_register)

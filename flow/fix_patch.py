@@ -33,8 +33,6 @@ def parse_arguments():
     parser.add_argument("--timeout", type=int, default=900, help="seconds after which a proof counts as undecided")
     parser.add_argument("--check-smaller", action="store_true",
                         help="prove that every cut with one group fewer than the chosen one is refused")
-    parser.add_argument("--whole", action="store_true",
-                        help="try only the cut of every group, for a change whose groups are too many to try in sets")
     parser.add_argument("--out", required=True, help="Tcl patch for the layout stage")
     return parser.parse_args()
 
@@ -98,9 +96,8 @@ def main():
     start_signature = Signature(start, functions)
 
     # Pair the registers by source name
-    # The fix adds and removes no register, so the two netlists must hold the same ones. Spare flops of the start
-    # layout are no registers of the design.
-    start_register = {register_base(name): name for name in start.registers() if not name.startswith("spare_")}
+    # The fix adds and removes no register, so the two netlists must hold the same ones.
+    start_register = {register_base(name): name for name in start.registers()}
     new_register = {register_base(name): name for name in new.registers()}
     added = sorted(set(new_register) - set(start_register))
     dropped = sorted(set(start_register) - set(new_register))
@@ -172,20 +169,11 @@ def main():
     for base, chain in start_chain.items():
         if chain:
             gate_registers[chain[0]].add(base)
-    # With --whole, an enable that keeps its value on the random words is taken as changed unless the SAT sweep
-    # shows it equal, because a rare new term in it would leave the start gate clocking the register wrongly.
-    enable_doubted = set()
-    if arguments.whole:
-        enable_points = [(("enable", base), ("net", new.net_of(new_chain[base][0], "ENA")),
-                          ("net", start.net_of(start_chain[base][0], "ENA")))
-                         for base in sorted(changed) if len(start_chain[base]) == 1 and len(new_chain[base]) == 1]
-        enable_doubted = {label[1] for label in unproven(new, start, enable_points, functions)} if enable_points else set()
-        say(f"{len(enable_doubted)} of {len(enable_points)} gated changed registers have an enable that the sweep cannot show unchanged")
     for base in sorted(changed):
         chain = start_chain[base]
         new_enable = enable_value(new, new_signature, new_chain[base])
         old_enable = enable_value(start, start_signature, chain)
-        if new_enable != old_enable or base in enable_doubted:
+        if new_enable != old_enable:
             if len(chain) != 1 or len(new_chain[base]) != 1:
                 fail(f"{base} changes its enable through {len(chain)} start gates and {len(new_chain[base])} new ones")
             gate = chain[0]
@@ -198,10 +186,7 @@ def main():
             groups.setdefault(key, Group(label, function_net, set()))
             groups[key].pins.add((gate, "ENA"))
             groups[key].registers.add(base)
-        # With --whole, a register whose change only the SAT sweep found, and whose enable is unchanged, takes a
-        # new data input too, because its data input differs in values too rare for the random words.
-        if (new_signature.of(new.net_of(new_register[base], "D")) != start_signature.of(start.net_of(start_register[base], "D"))
-                or (arguments.whole and new_enable == old_enable)):
+        if new_signature.of(new.net_of(new_register[base], "D")) != start_signature.of(start.net_of(start_register[base], "D")):
             if chain and new_enable != old_enable:
                 key = ("data", re.sub(r"\[\d+\]$", "", base))
                 label = f"data inputs of {key[1]}"
@@ -269,13 +254,11 @@ def main():
 
     # Build a new function from start nets, copying only the gates above the nets that the start already has
     class Builder:
-        def __init__(self, prefix, doubted=frozenset()):
+        def __init__(self, prefix):
             self.prefix = prefix
             self.cells = []
             self.nets = 0
             self.memo = {}
-            self.doubted = doubted
-            self.reused = {}
 
         def new_net(self):
             self.nets += 1
@@ -301,20 +284,9 @@ def main():
                 return self.memo[key]
             value = new_signature.of(net)
             wanted = (~value & MASK) if inverted else value
-            # A value that the random words leave constant can stand for a rare function, so with --whole the
-            # gates above it are copied instead of a start net of the same value. With --whole a start net is
-            # taken only for the net's own polarity and only while the SAT sweep has not doubted it.
-            # A register output or a port has a random value of its own, which no other function shares.
-            driver = new.driver.get(net, ("port", None))[0]
-            boundary = driver == "port" or new.is_boundary(driver)
-            trusted = (not arguments.whole or boundary
-                       or (wanted not in (0, MASK) and not inverted and net not in self.doubted))
-            if trusted and wanted in by_value:
-                chosen_net = self.nearest(by_value[wanted], place)
-                if not boundary:
-                    self.reused[net] = chosen_net
-                result = self.reference(chosen_net)
-            elif trusted and (boundary or not arguments.whole) and (~wanted & MASK) in by_value:
+            if wanted in by_value:
+                result = self.reference(self.nearest(by_value[wanted], place))
+            elif (~wanted & MASK) in by_value:
                 result = self.new_net()
                 source = self.reference(self.nearest(by_value[~wanted & MASK], place))
                 self.cells.append((f"{self.prefix}_c{len(self.cells)}", "INVx1_ASAP7_75t_L", [("A", source), ("Y", result)]))
@@ -354,28 +326,6 @@ def main():
                 place = centre(pin[0])
                 sinks.append((pin, builder.build(function_net, place, inverted)))
         return builder.cells, sinks
-
-    # Build the whole cut until a SAT sweep shows every start net that it takes equal to the net it stands for
-    # Random words can give two functions that differ only in rare cases the same value, such as a release
-    # that needs every member to hold at once. Each start net that the sweep cannot show equal is doubted, and
-    # the gates above the new net are copied in its place in the next round.
-    def build_whole_cut(chosen):
-        doubted = set()
-        for round_number in range(1, 21):
-            builder = Builder(arguments.prefix, frozenset(doubted))
-            sinks = []
-            for group in chosen:
-                for pin, function_net, inverted in sorted(group.cut):
-                    sinks.append((pin, builder.build(function_net, centre(pin[0]), inverted)))
-            pairs = sorted(builder.reused.items())
-            points = [(("reuse", index), ("net", new_net), ("net", start_net)) for index, (new_net, start_net) in enumerate(pairs)]
-            different = unproven(new, start, points, functions) if points else set()
-            say(f"whole cut, round {round_number}: {len(builder.cells)} cells, {len(pairs)} start nets taken, "
-                f"{len(different)} of them not shown equal")
-            if not different:
-                return builder.cells, sinks
-            doubted |= {pairs[label[1]][0] for label in different}
-        fail("the whole cut still takes start nets that the SAT sweep cannot show equal after 20 rounds")
 
     # Write a patched copy of the start netlist
     start_text = open(arguments.start).read()
@@ -438,12 +388,12 @@ def main():
     ordered = sorted(groups.values(), key=lambda group: (group.size(), group.label))
     candidates = []
     short = 0
-    for count in ([len(ordered)] if arguments.whole else range(1, len(ordered) + 1)):
+    for count in range(1, len(ordered) + 1):
         for chosen in itertools.combinations(ordered, count):
             if set().union(*(group.registers for group in chosen)) != changed:
                 short += 1
                 continue
-            cells, sinks = build_whole_cut(chosen) if arguments.whole else build_cut(chosen)
+            cells, sinks = build_cut(chosen)
             candidates.append((len(sinks), len(cells), chosen, cells, sinks))
     candidates.sort(key=lambda candidate: (candidate[0], candidate[1], [group.label for group in candidate[2]]))
     say(f"{len(candidates)} cuts give every changed register a new input, {short} leave one on its start logic")

@@ -1,4 +1,4 @@
-# Revision A2, the repair of the lane receiver and the port aligner, on the routed A1
+# Revision A2: A1's function with the receiver and aligner repair, laid out afresh
 include = ["signoff/scheat_ilx_a1.limits.toml", "signoff/scheat_ilx_common.toml"]
 design = "build/a2/src/design.json"
 
@@ -7,19 +7,9 @@ synth = "build/a2/syn/scheat_ilx.v"
 def = "build/a2/pnr/final.def"
 gds = "build/a2/pnr/final.gds"
 
-# Frozen parts of A1
+# Revision A's die, pins and pin order
+# The repair is laid out anew in the same die, so the NPU's abstract of the block does not change.
 [frozen]
-start = "build/a1/pnr/final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9"]
-reason = "the clock tree, macros, pins, outline and power grid of A1 are frozen, and the repair adds no flop, so the tree gains no sink"
-
-# Cells that the change may move
-[[goal]]
-figure = "cells_moved"
-max = 400
-
-# Hold kept at revision A's worst slack, which the ECO route must not spend
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0049
+start = "build/pnr/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "A2 takes revision A's die, core, pins and pin order, so that the NPU's abstract of the block does not change"
