@@ -18,7 +18,7 @@ NETLIST := $(SYNTH_DIR)/scheat_ilx.v
 $(NETLIST): $(STAMPS)/synth.sha
 	@echo "synthesis: $(NETLIST)"
 	@mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(abspath $(SYNTH_DIR)) RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) XBAR_STAGES=$(XBAR_STAGES) \
+	SYNTH_DIR=$(abspath $(SYNTH_DIR)) RTL_FILES="$(LAYOUT_RTL)" SDC_FUNC=$(SDC_FUNC) XBAR_STAGES=$(XBAR_STAGES) \
 	  $(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
@@ -31,7 +31,7 @@ $(REFERENCE_NO_SCAN): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) ref --top scheat_ilx $(if $(XBAR_STAGES),-G XBAR_STAGES=$(XBAR_STAGES)) \
 	  $(addprefix --lib ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib) \
-	  --remove-port scan_out -o $@ $(RTL_FILES) > $(SYNTH_DIR)/reference_no_scan.log 2>&1
+	  --remove-port scan_out -o $@ $(LAYOUT_RTL) > $(SYNTH_DIR)/reference_no_scan.log 2>&1
 
 # Place and route stages, one session each, in the order in which their databases chain
 # The placed views come from the placement stages alone, so that the flow through
@@ -86,6 +86,13 @@ $(eval $(call content_stamp,eqcheck_placed,$(PLACED_NETLIST) $(REFERENCE_NO_SCAN
 
 $(EQ_DIR)/placed.pass: $(STAMPS)/eqcheck_placed.sha
 	tools/eqcheck.sh $(EQ_DIR)/placed $(REFERENCE_NO_SCAN) $(PLACED_NETLIST) $(SYNTH_DIR)/hints scan
+	@mkdir -p $(EQ_DIR)
+	@touch $@
+
+$(eval $(call content_stamp,eqcheck_final,$(PNR_DIR)/final.v $(REFERENCE_NO_SCAN) tools/eqcheck.sh,))
+
+$(EQ_DIR)/final.pass: $(STAMPS)/eqcheck_final.sha
+	tools/eqcheck.sh $(EQ_DIR)/final $(REFERENCE_NO_SCAN) $(PNR_DIR)/final.v $(SYNTH_DIR)/hints scan
 	@mkdir -p $(EQ_DIR)
 	@touch $@
 
