@@ -985,7 +985,8 @@ reached by legal inputs. ECO 5 repairs them in the repair revisions A2, B3 and C
        marked from the position counter, whatever its framing and type bits. None in A1, B2, C0 and the older
        revisions, whose signed-off layouts stay as released. They keep the fault as an erratum (Scheat-ILX
        Integration Notes, section Errata).
-     - bench crc_position of A2, B3 and C1, which passes there and fails on the sources of A1, B2 and C0
+     - bench receiver, its second part after a reset of both domains, on A2, B3 and C1, which passes there and
+       fails on the sources of A1, B2 and C0
    * - N2
      - Port 0 maps lanes 0 and 1. While the port hunts, lane 0 loses lock with one of its sync words at the
        head of its buffer and writes nothing more, and nothing empties that buffer. When lane 1 next holds a
@@ -997,7 +998,8 @@ reached by legal inputs. ECO 5 repairs them in the repair revisions A2, B3 and C
        sync word that gains the lock, and a hunting port releases only when every member lane is locked and
        enabled in that status cycle. None in A1, B2, C0 and the older revisions, whose signed-off layouts stay
        as released. They keep the fault as an erratum (Scheat-ILX Integration Notes, section Errata).
-     - bench lock_hunt of A2, B3 and C1, which passes there and fails on the sources of A1, B2 and C0
+     - bench lanefail, its second part after a reset of both domains, on A2, B3 and C1, which passes there and
+       fails on the sources of A1, B2 and C0
    * - N3
      - Port 0 maps lanes 0 and 1 and hunts. A lane configuration that clears one member's enable is applied in
        the cycle in which lane 1's sync word reaches the head of its buffer, while every member's status shows
@@ -1009,4 +1011,5 @@ reached by legal inputs. ECO 5 repairs them in the repair revisions A2, B3 and C
        status cycle, not the buffer's registered status, so the port hunts until the lane is enabled and locked
        again. None in A1, B2, C0 and the older revisions, whose signed-off layouts stay as released. They keep
        the fault as an erratum (Scheat-ILX Integration Notes, section Errata).
-     - bench disable_hunt of A2, B3 and C1, which passes there and fails on the sources of A1, B2 and C0
+     - bench gating, its second part after a reset of both domains, on A2, B3 and C1, which passes there and
+       fails on the sources of A1, B2 and C0

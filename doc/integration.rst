@@ -7,11 +7,11 @@ the south and the NPU ingress to the north. The four copies share one register r
 strap. Revision A is the frozen design. ECO 1 drops rows of skip words, and ECO 2 adds a high-water flag on top
 of ECO 1, which makes it the B stepping. A1 and B2 are revision A and the B stepping with the snapshot fix. C0
 does what B2 does on new base layers and takes less power (section C Stepping). From release 1.4 on, the
-revisions handed over are A2, B3 and C1, which are A1, B2 and C0 with ECO 5, the repair of three faults of the
-lane receivers and the port aligners (section Errata). A2 is the A stepping, B3 the B stepping and C1 the C
-stepping. The outline, the pins and the pin order are the same in every revision, and the clock tree and the
-power grid are revision A's in every revision but C0 and C1. Ports and registers are given in Scheat-ILX
-Interface.
+revisions handed over are A2, B3 and C1, which are A1's, B2's and C0's sources with ECO 5, the repair of three
+faults of the lane receivers and the port aligners (section Errata). A2 is the A stepping, B3 the B stepping and
+C1 the C stepping. The outline, the pins and the pin order are the same in every revision. The clock tree and
+the power grid are revision A's in every revision up to A1 and B2, and A2, B3, C0 and C1 have their own. Ports
+and registers are given in Scheat-ILX Interface.
 
 
 Views
@@ -495,8 +495,8 @@ netlist of each revision, and the register files are not scanned.
 B Stepping
 ==========
 
-The B stepping carries both ECOs. Its pins, outline, clock tree and power grid are those of revision A, so its
-abstract and pin placement do not change, and its timing views can differ only in their delays.
+The B stepping carries both ECOs. Its outline, pins and pin order are those of revision A, so its abstract and
+pin placement do not change, and its timing views can differ only in their delays.
 
 .. list-table::
    :header-rows: 1
@@ -541,9 +541,9 @@ high-water threshold, and small fixes near the groups, can be made from the spar
 Revision B1 is a rehearsal of such a change. It sets the high-water flag at more than 40 entries instead of 48,
 built from B0 by metal and vias only, and release 1.1 judged it like the other revisions. Do not take B1 for
 production. B2 is made from B0 in the same way, with the snapshot fix built from spares of the plain sites, and
-it keeps the compare groups free. B3 is B2 with ECO 5, made as a functional ECO on B2's routed database, so
-unlike B2 it changes base layers. The threshold that your board skew budget calls for will come as a revision
-built in metal and vias, and until then the B stepping is B3 with the flag at 48.
+it keeps the compare groups free. B3 is B2's sources with ECO 5, laid out afresh without spare cells. The
+change to the threshold that your board skew budget calls for therefore cannot be made on B3 in metal and vias
+and needs a new layout. Until then the B stepping is B3 with the flag at 48.
 
 
 C Stepping
@@ -554,8 +554,9 @@ and B3 do at every port and register, so everything that section B Stepping says
 C1, the skip-word drop of ECO 1 and the high-water flag at 48 entries included. C0 is built from its own sources
 on new base layers, in revision A's die and with revision A's pins and pin order, so its abstract has the same
 size and pins as that of every other revision, and only its timing views differ in their delays. Its clock
-tree and power grid are new, and its register files stand where revision A has them. C1 is a functional ECO on
-C0's routed database and keeps C0's clock tree, power grid and register file places.
+tree and power grid are new, and its register files stand where revision A has them. C1 is C0's sources with
+ECO 5, laid out afresh by C0's stages, so it has C0's register file places, clock gates and spare pool, and a
+clock tree and power grid of its own.
 
 C0 and C1 carry ECO 1 as the B stepping's successor. The NPU team has approved the skip-word drop for the B
 stepping only, so the use of C1 needs the NPU team's acceptance of ECO 1 for the C stepping. Until that
@@ -594,7 +595,8 @@ equal those of C0's recording run (run records Release 1.3 and Revision C0, the 
 
 C0 carries a spare pool planned as B0's, 816 cells in 60 groups with twelve compare groups, so that the change
 of the high-water threshold that your board skew budget calls for can be made on C0 in metal and vias alone.
-The assignment of that change finds its spares on C0 at every threshold from 1 to 63, within 2.7 um.
+The assignment of that change finds its spares on C0 at every threshold from 1 to 63, within 2.7 um. It has
+not been run on C1.
 
 
 Errata
@@ -664,37 +666,37 @@ Receiver, Deskew Buffer and Port Alignment). In the revisions without it the NPU
    * - A1
      - fixed
      - present
-     - The base revision of releases 1.2 and 1.3, revision A with the snapshot fix as a functional ECO, and the
-       start database of A2. Not handed over.
+     - The base revision of releases 1.2 and 1.3, revision A with the snapshot fix as a functional ECO.
+       Buildable as released. Not handed over.
    * - B2
      - fixed
      - present
-     - The B stepping of releases 1.2 and 1.3, B0 with the snapshot fix in metal and vias alone, and the start
-       database of B3. Not handed over.
+     - The B stepping of releases 1.2 and 1.3, B0 with the snapshot fix in metal and vias alone. Buildable as
+       released. Not handed over.
    * - C0
      - fixed
      - present
-     - The C stepping of release 1.3, and the start database of C1. Not handed over.
+     - The C stepping of release 1.3. Buildable as released. Not handed over.
    * - A2
      - fixed
      - fixed
-     - The A stepping, A1 with ECO 5 as a functional ECO
+     - The A stepping, A1's sources with ECO 5, laid out afresh
    * - B3
      - fixed
      - fixed
-     - The B stepping, B2 with ECO 5 as a functional ECO, which changes base layers, with the high-water
+     - The B stepping, B2's sources with ECO 5, laid out afresh without spare cells, with the high-water
        threshold at 48
    * - C1
      - fixed
      - fixed
-     - The C stepping, C0 with ECO 5 as a functional ECO
+     - The C stepping, C0's sources with ECO 5, laid out afresh
 
-Take A2 for the A stepping, B3 for the B stepping and C1 for the C stepping. Each is a functional ECO on the
-routed database of A1, B2 or C0 and keeps its outline, pins, pin order, clock tree and power grid, so all three
-fit the same place on the NPU. In them, as in A1, B2 and C0, a core reset of three core edges or more leaves the
-snapshot register unchanged, one too short for the ring to see included, and no workaround is needed, as long
-as the reset rule of section Resets and Reload is kept. If your NPU still carries revision A, ECO 1, ECO 2, B0
-or B1, apply the workaround of section Resets and Reload.
+Take A2 for the A stepping, B3 for the B stepping and C1 for the C stepping. Each is laid out afresh in
+revision A's die, core, pins and pin order, so all three fit the same place on the NPU (Scheat-ILX
+Specification, section Receiver and Aligner Repair, Revisions A2, B3 and C1). In them, as in A1, B2 and C0, a
+core reset of three core edges or more leaves the snapshot register unchanged, one too short for the ring to see
+included, and no workaround is needed, as long as the reset rule of section Resets and Reload is kept. If your
+NPU still carries revision A, ECO 1, ECO 2, B0 or B1, apply the workaround of section Resets and Reload.
 
 
 Estimates

@@ -10,10 +10,10 @@ their clock.
 The interface is common to every revision, and a sentence that holds only for some of them names them. The B
 stepping (B0, B1, B2 and B3) carries ECO 1 and ECO 2, and the revision ECO 1 carries only the first, the drop of
 skip rows. Revision A1 is revision A with the snapshot fix, and B2 is B0 with it. C0 and C1, the C stepping,
-behave as B2 and B3 do. The repair revisions A2, B3 and C1 are A1, B2 and C0 with ECO 5, and what this document
-says of A1, B2 and C0 holds for them too. The revisions without ECO 5 break three rules of this document, on
-the CRC check and on the release of a hunting port, which Scheat-ILX Integration Notes, section Errata,
-describes.
+behave as B2 and B3 do. The repair revisions A2, B3 and C1 are A1's, B2's and C0's sources with ECO 5, and what
+this document says of A1, B2 and C0 holds for them too. The revisions without ECO 5 break three rules of this
+document, on the CRC check and on the release of a hunting port, which Scheat-ILX Integration Notes, section
+Errata, describes.
 
 
 Ports

@@ -1108,10 +1108,10 @@ Spare Cells, Revision B0
 
 The high-water threshold waits for the customer's board skew budget, which comes after the B stepping's base
 layers are fixed. A change of the threshold, or any other small fix found later, must then be made in metal
-and vias alone. The B stepping therefore carries a pool of spare cells, placed by a stage of its own
-(``flow/spares.tcl``, ``make b0``) on the routed ECO 2. The B stepping with its spares is revision B0, which
-release 1.1 judged and handed over as the B stepping. From release 1.2 on, B0 is the start database of B2
-(section Snapshot Fix, Revisions A1 and B2).
+and vias alone. The B stepping of releases 1.1 to 1.3 therefore carries a pool of spare cells, placed by a
+stage of its own (``flow/spares.tcl``, ``make b0``) on the routed ECO 2. The B stepping with its spares is
+revision B0, which release 1.1 judged and handed over as the B stepping. From release 1.2 on, B0 is the start
+database of B2 (section Snapshot Fix, Revisions A1 and B2).
 
 Groups
 ~~~~~~
@@ -1409,14 +1409,13 @@ The fix is built twice, as revision A1 on revision A's routed database and as re
 handshake that it gives is described in section Snapshot Handshake.
 
 Releases 1.2 and 1.3 handed over A1 as the base revision and B2 as the ECO revision, the B stepping. From
-release 1.4 on they are the start databases of A2 and B3 (section Receiver and Aligner Repair, Revisions A2, B3
-and C1), and they keep the sign-off of release 1.2. ECO 1 and ECO 2 keep the sign-off of the releases that
-judged them and are not judged again, because B2 carries both. Revision A, ECO 1, ECO 2 and B0 are built as the
-start databases of A1 and B2, with the thread count of release 1.1, and each routed DEF is compared with its
-SHA-256 in the record of release 1.1. A DEF whose hash differs stops the release run before A1 or B2 is built
-on it, because it is then not the database that release 1.1 signed off. Revision A, ECO 1, ECO 2, B0 and B1
-carry the snapshot fault as an erratum. B1 leaves the hand-off, and revision A, ECO 1, B0 and B1 stay buildable
-as released.
+release 1.4 on they are not handed over (section Receiver and Aligner Repair, Revisions A2, B3 and C1), and
+they keep the sign-off of release 1.2. ECO 1 and ECO 2 keep the sign-off of the releases that judged them and
+are not judged again, because B2 carries both. Revision A, ECO 1, ECO 2 and B0 are built as the start databases
+of A1 and B2, with the thread count of release 1.1, and each routed DEF is compared with its SHA-256 in the
+record of release 1.1. A DEF whose hash differs stops the release run before A1 or B2 is built on it, because it
+is then not the database that release 1.1 signed off. Revision A, ECO 1, ECO 2, B0 and B1 carry the snapshot
+fault as an erratum. B1 leaves the hand-off, and revision A, ECO 1, B0 and B1 stay buildable as released.
 
 The Cut
 -------
@@ -1517,9 +1516,8 @@ table against B0 (base layers, pins, pin order, outline, clock tree, M8 and M9),
 removed, resized or moved and a hold slack of at least 4.9 ps. The base layers hold the macros as well, since
 they keep every cell in its place.
 
-The threshold change that the board skew budget calls for will be made on B2. It is rehearsed there at 40
-entries up to its proof, and the spare assignment for every threshold from 1 to 63 runs again on the pool that
-B2 leaves.
+The threshold change is rehearsed on B2 at 40 entries up to its proof, and the spare assignment for every
+threshold from 1 to 63 runs again on the pool that B2 leaves.
 
 
 C Stepping, Revision C0
@@ -1529,8 +1527,8 @@ Revision C0 is the C stepping. It does exactly what B2 does (ECO 1, ECO 2 at 48 
 built from one source tree, ``rtl_c0/``, on new base layers, to take less power. Revision A's die, core, pins
 and pin order stay, so the NPU's abstract of the block does not change, and the register files keep their
 places. ``rtl/`` and ``eco/`` stay as they are, so every released revision still builds. Release 1.3 offered
-C0 as the C stepping beside A1 and B2. From release 1.4 on C0 is the start database of C1 (section Receiver and
-Aligner Repair, Revisions A2, B3 and C1).
+C0 as the C stepping beside A1 and B2. From release 1.4 on the C stepping is C1, C0's sources with ECO 5
+(section Receiver and Aligner Repair, Revisions A2, B3 and C1).
 
 Power Target
 ------------
@@ -1643,20 +1641,32 @@ position (section Lane Receiver), a buffer is emptied while its lane is not lock
 a hunting port releases only while every member lane is locked and enabled (section Port Alignment). It is an
 RTL patch in ``eco/`` for each stepping, on A1's sources, on B2's and on C0's (``rtl_c0/``), and it adds no
 flop. ``make build/a2/src/design.json``, ``make build/b3/src/design.json`` and ``make build/c1/src/design.json``
-make the patched copies, whose testbench adds the runs ``crc_position``, ``lock_hunt`` and ``disable_hunt``.
+make the patched copies. Their testbench checks the repair in a second part of three existing runs, after the
+run's own part and a reset of both domains. The CRC position is checked in the ``receiver`` run, the hunt after
+a lost lock in the ``lanefail`` run, and a lane disabled while its port hunts in the ``gating`` run. The
+testbench still has twelve runs.
 
-The repair revisions are A2, which is A1 with ECO 5, B3, which is B2 with it, and C1, which is C0 with it. Each
-is made by the functional ECO stage on the routed database of the revision before it, under the frozen rules
-of every functional ECO. The clock tree, macros, pins, power grid and outline stay as they are, at most 400
-existing cells move, and hold is restored as section Hold Margin of the ECO Revisions describes. The stage
-copies the changed logic cones into the layout, so the base layers change in all three, and B3, unlike B2, is
-not a metal-only revision. The routed netlist of each is proved equivalent to its patched sources. Each sign-off
-configuration has the limits of the revision before it, a frozen table against that revision (pins, pin order,
-outline, clock tree, M8 and M9), and as goals at most 400 cells moved and a hold slack of at least 4.9 ps.
+The repair revisions are A2, B3 and C1. Each is laid out afresh, from synthesis to GDS, in revision A's die,
+core, pins and pin order, so the NPU's abstract of the block does not change.
+
+* A2 is A1's sources with ECO 5 (``eco/eco5_a_rtl.patch``), laid out by revision A's stages (``make a2``). Its
+  base layers, clock tree and power grid are new, built by the same scripts as revision A's.
+* B3 is B2's sources with ECO 5 (``eco/eco5_b_rtl.patch``), laid out by revision A's stages in the same way
+  (``make b3``). B0's spare stage is not run on it, so B3 has no spare pool. A later metal-only change, such as
+  the change of the high-water threshold that the board skew budget calls for, therefore cannot be made on B3
+  from spares and needs a new layout.
+* C1 is C0's sources (``rtl_c0/``) with ECO 5 (``eco/eco5_c_rtl.patch``), laid out by C0's stages
+  (``make c1``). They add C0's register file clock gates beside their pins and C0's spare pool of 816 cells in
+  60 groups (section Layout of C0).
+
+The routed netlist of each is proved equivalent to its patched sources. Each sign-off configuration has the
+limits of the revision before it and a frozen table against revision A's routed DEF that keeps its pins, pin
+order and outline.
 
 From release 1.4 on, A2, B3 and C1 are the revisions handed over, and the only ones that ``make signoff``
-judges and builds views for. A1, B2, C0 and every older revision keep the three faults as errata (Scheat-ILX
-Integration Notes, section Errata).
+judges and builds views for. A1, B2 and C0 stay buildable as released, and the release run rebuilds them and
+compares their routed DEFs with the SHA-256 of releases 1.2 and 1.3. They and every older revision keep the
+three faults as errata (Scheat-ILX Integration Notes, section Errata).
 
 
 What the Protocol Models Found
