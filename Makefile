@@ -1700,6 +1700,9 @@ define repair_layout
 $(1): $(BUILD)/$(1)/src/design.json
 	@echo "layout: $(1) afresh by revision A's stages"
 	@$$(MAKE) --no-print-directory BUILD=$(BUILD)/$(1) LAYOUT_RTL="$(call eco_rtl,$(1))" $(REPAIR_LAYOUT)
+
+$(1)-picture: $(BUILD)/$(1)/src/design.json
+	@$$(MAKE) --no-print-directory BUILD=$(BUILD)/$(1) LAYOUT_RTL="$(call eco_rtl,$(1))" picture
 endef
 
 $(foreach revision,a2 b3,$(eval $(call repair_layout,$(revision))))
@@ -1709,7 +1712,10 @@ c1: $(BUILD)/c1/src/design.json
 	@$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/c1 C0_RTL="$(call eco_rtl,c1)" $(BUILD)/c1/pnr/final.gds \
 	  $(BUILD)/c1/eq/placed.pass $(BUILD)/c1/eq/final.pass c0-clock-check
 
-.PHONY: $(REPAIR_REVISIONS)
+c1-picture: $(BUILD)/c1/src/design.json
+	@$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/c1 C0_RTL="$(call eco_rtl,c1)" c0-picture
+
+.PHONY: $(REPAIR_REVISIONS) $(addsuffix -picture,$(REPAIR_REVISIONS))
 
 clean:
 	rm -rf $(BUILD)/*
