@@ -1690,6 +1690,37 @@ c0-eco3-assign: $(C0_PNR)/spares.done
 # Estimate power at placement, after the clock tree and on the routed layout
 c0-power-estimate: $(addprefix $(C0_POWER)/,placed.rpt clock_tree.rpt routed.rpt)
 
+# Run the repair's bench parts on the sources of revisions that carry the faults, where each must fail
+# The receiver, lane failure and gating runs of the repair's bench must each fail on A1, B2 and C0 with the check
+# of its fault. make repair-errata REPAIR_ERRATA_ON=a2 must fail, because A2 passes them.
+REPAIR_ERRATA_ON ?= a1 b2 c0
+REPAIR_ERRATA_DIR := $(BUILD)/tests-repair-errata
+
+repair-errata: $(foreach revision,$(REPAIR_ERRATA_ON),$(call snapshot_sources,$(revision))) eco/eco5_bench.patch
+	@failed=0; \
+	for revision in $(REPAIR_ERRATA_ON); do \
+	  case $$revision in c0) origin=$(C0_SOURCE);; *) origin=$(BUILD)/$$revision/src;; esac; \
+	  folder=$(REPAIR_ERRATA_DIR)/$$revision; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r $$origin/rtl $$origin/tb $$folder/; \
+	  patch -s -p1 -d $$folder < eco/eco5_bench.patch || { echo "repair-errata: FAIL, the bench patch does not apply to $$revision"; exit 1; }; \
+	  for run in receiver lanefail gating; do \
+	    case $$run in receiver) message="after the damaged metaframes";; *) message="not one index read in lane order";; esac; \
+	    if python3 tests/run_sim.py --name "repair-errata $$revision $$run" --log $$folder/$$run.log --pass-line "BENCH PASS" \
+	      -- $(call sim_command,$(BENCH_TOP),$(CLOCK_GATE_MODELS),tests,$(addprefix $$folder/,$(BENCH_FILES) $(RTL_FILES)),+test=$$run) \
+	      < /dev/null > /dev/null; then \
+	      echo "repair-errata: $$run passes on $$revision"; failed=$$((failed + 1)); \
+	    elif grep -q "ERROR.*$$message" $$folder/$$run.log && tail -1 $$folder/$$run.log | grep -q "BENCH FAIL"; then \
+	      echo "repair-errata: $$run fails on $$revision with: $$(grep -m1 "ERROR.*$$message" $$folder/$$run.log | cut -c1-150)"; \
+	    else \
+	      echo "repair-errata: $$run fails on $$revision for another reason, see $$folder/$$run.log"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "repair-errata: PASS, every run fails with its fault on $(REPAIR_ERRATA_ON)"; \
+	else echo "repair-errata: FAIL, $$failed runs did not fail with their fault"; exit 1; fi
+
+.PHONY: repair-errata
+
 # Repair revisions, laid out afresh
 # ECO 5 is laid out anew in each stepping, in revision A's die, pins and pin order: A2 and B3 by revision A's
 # stages from their patched sources, each in a make of its own whose build folder is the revision's, and C1 by
