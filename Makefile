@@ -1702,7 +1702,8 @@ repair-errata: $(foreach revision,$(REPAIR_ERRATA_ON),$(call snapshot_sources,$(
 	  case $$revision in c0) origin=$(C0_SOURCE);; *) origin=$(BUILD)/$$revision/src;; esac; \
 	  folder=$(REPAIR_ERRATA_DIR)/$$revision; \
 	  rm -rf $$folder; mkdir -p $$folder; cp -r $$origin/rtl $$origin/tb $$folder/; \
-	  patch -s -p1 -d $$folder < eco/eco5_bench.patch || { echo "repair-errata: FAIL, the bench patch does not apply to $$revision"; exit 1; }; \
+	  case " $(REPAIR_REVISIONS) " in *" $$revision "*) ;; *) patch -s -p1 -d $$folder < eco/eco5_bench.patch \
+	    || { echo "repair-errata: FAIL, the bench patch does not apply to $$revision"; exit 1; };; esac; \
 	  for run in receiver lanefail gating; do \
 	    case $$run in receiver) message="after the damaged metaframes";; *) message="not one index read in lane order";; esac; \
 	    if python3 tests/run_sim.py --name "repair-errata $$revision $$run" --log $$folder/$$run.log --pass-line "BENCH PASS" \
