@@ -67,6 +67,23 @@ scheat_ilx_c0,setup_slack_ns,0.043907
 scheat_ilx_c0,synth_cells,45587
 scheat_ilx_c0,timed_endpoints,50050
 scheat_ilx_c0,wire_length_um,555270
+scheat_ilx_c1,bench_cycles,7755
+scheat_ilx_c1,bench_lane_words_per_kcycle,750
+scheat_ilx_c1,bench_latency_cycles,8
+scheat_ilx_c1,bench_words_lost,0
+scheat_ilx_c1,cell_area_um2,9726.61
+scheat_ilx_c1,core_area_um2,22208.7
+scheat_ilx_c1,die_area_um2,23958.8
+scheat_ilx_c1,excepted_endpoints,1652
+scheat_ilx_c1,exceptions,14
+scheat_ilx_c1,hold_slack_ns,0.005607
+scheat_ilx_c1,max_delays_ns,0.941176
+scheat_ilx_c1,period_ns,0.941176
+scheat_ilx_c1,power_mw,87.3924
+scheat_ilx_c1,setup_slack_ns,0.029889
+scheat_ilx_c1,synth_cells,45591
+scheat_ilx_c1,timed_endpoints,50050
+scheat_ilx_c1,wire_length_um,565306
 scheat_ilx_eco1,bench_cycles,7755
 scheat_ilx_eco1,bench_lane_words_per_kcycle,750
 scheat_ilx_eco1,bench_latency_cycles,8
