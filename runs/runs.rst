@@ -317,6 +317,63 @@ area.
      - 4 edges
      - 0
      - 9,772.5 of 22,209
+   * - ECO 5 on the routed A1 by the cone copy (Revisions A2, B3 and C1, the Receiver and Aligner Repair)
+     - a4c14fc
+     - detailed route stopped after 33 iterations, 3,427 cells copied
+     - +29.3 ps (flow, global route)
+     - 0
+     - +6.2 ps (flow)
+     - 1,110 tracks on 952 edges
+     - 667 to 887
+     - 9,639.4 of 22,209
+   * - ECO 5 on the routed A1 and C0 at the whole cut (Revisions A2, B3 and C1, the Receiver and Aligner Repair)
+     - e25d4f8
+     - patch of 1,270 (A1) and 1,116 (C0) cells, its proof stopped after 15 minutes without an answer
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+   * - A2 laid out afresh, whole sign-off with ``--release`` (Revisions A2, B3 and C1, the Receiver and Aligner
+       Repair)
+     - e6e081d
+     - SIGNOFF FAIL on the record alone, which had no row for A2 yet; every other check passed
+     - +31.2 ps
+     - 0
+     - +5.0 ps
+     - 5 edges
+     - 0
+     - 9,378.3 of 22,209
+   * - C1 laid out afresh, whole sign-off with ``--record`` (Revisions A2, B3 and C1, the Receiver and Aligner
+       Repair)
+     - 98bdbb6
+     - SIGNOFF PASS, 87.392 mW
+     - +29.9 ps
+     - 0
+     - +5.6 ps
+     - 2 edges
+     - 0
+     - 9,726.6 of 22,209
+   * - B3 laid out afresh, whole sign-off with ``--record`` (Revisions A2, B3 and C1, the Receiver and Aligner
+       Repair)
+     - 98bdbb6
+     - SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     - +47.4 ps
+     - 0
+     - +5.84 ps
+     - 0
+     - 0
+     - 9,552.8 of 22,209
+   * - A2, whole sign-off with ``--record`` (Revisions A2, B3 and C1, the Receiver and Aligner Repair)
+     - 98bdbb6
+     - not ended when this record was written
+     - +31.2 ps
+     - 0
+     - +5.0 ps
+     - 5 edges
+     - 0
+     - 9,378.3 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.

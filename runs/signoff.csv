@@ -50,6 +50,23 @@ scheat_ilx_b2,setup_slack_ns,0.048248
 scheat_ilx_b2,synth_cells,45439
 scheat_ilx_b2,timed_endpoints,49762
 scheat_ilx_b2,wire_length_um,596405
+scheat_ilx_b3,bench_cycles,7755
+scheat_ilx_b3,bench_lane_words_per_kcycle,750
+scheat_ilx_b3,bench_latency_cycles,8
+scheat_ilx_b3,bench_words_lost,0
+scheat_ilx_b3,cell_area_um2,9552.79
+scheat_ilx_b3,core_area_um2,22208.7
+scheat_ilx_b3,die_area_um2,23958.8
+scheat_ilx_b3,excepted_endpoints,1652
+scheat_ilx_b3,exceptions,14
+scheat_ilx_b3,hold_slack_ns,0.00584
+scheat_ilx_b3,max_delays_ns,0.941176
+scheat_ilx_b3,period_ns,0.941176
+scheat_ilx_b3,power_mw,120.286
+scheat_ilx_b3,setup_slack_ns,0.047415
+scheat_ilx_b3,synth_cells,45387
+scheat_ilx_b3,timed_endpoints,49766
+scheat_ilx_b3,wire_length_um,549986
 scheat_ilx_c0,bench_cycles,7755
 scheat_ilx_c0,bench_lane_words_per_kcycle,750
 scheat_ilx_c0,bench_latency_cycles,8
