@@ -135,7 +135,7 @@ cores.
      - SIGNOFF FAIL on the record alone, which had no row for A2 yet; the other 29 checks passed
    * - A2 with ``--record``
      - 98bdbb6
-     - not ended when this record was written
+     - SIGNOFF PASS, 29 checks passed
    * - B3 with ``--record``
      - 98bdbb6
      - SIGNOFF PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -367,7 +367,7 @@ area.
      - 9,552.8 of 22,209
    * - A2, whole sign-off with ``--record`` (Revisions A2, B3 and C1, the Receiver and Aligner Repair)
      - 98bdbb6
-     - not ended when this record was written
+     - SIGNOFF PASS, 29 checks passed
      - +31.2 ps
      - 0
      - +5.0 ps

@@ -33,6 +33,23 @@ scheat_ilx_a1,setup_slack_ns,0.050249
 scheat_ilx_a1,synth_cells,44886
 scheat_ilx_a1,timed_endpoints,49650
 scheat_ilx_a1,wire_length_um,546469
+scheat_ilx_a2,bench_cycles,7755
+scheat_ilx_a2,bench_lane_words_per_kcycle,750
+scheat_ilx_a2,bench_latency_cycles,8
+scheat_ilx_a2,bench_words_lost,0
+scheat_ilx_a2,cell_area_um2,9378.32
+scheat_ilx_a2,core_area_um2,22208.7
+scheat_ilx_a2,die_area_um2,23958.8
+scheat_ilx_a2,excepted_endpoints,1644
+scheat_ilx_a2,exceptions,14
+scheat_ilx_a2,hold_slack_ns,0.00504
+scheat_ilx_a2,max_delays_ns,0.941176
+scheat_ilx_a2,period_ns,0.941176
+scheat_ilx_a2,power_mw,120.494
+scheat_ilx_a2,setup_slack_ns,0.031154
+scheat_ilx_a2,synth_cells,44614
+scheat_ilx_a2,timed_endpoints,49650
+scheat_ilx_a2,wire_length_um,551875
 scheat_ilx_b2,bench_cycles,7755
 scheat_ilx_b2,bench_lane_words_per_kcycle,750
 scheat_ilx_b2,bench_latency_cycles,8
