@@ -18,8 +18,9 @@ BENCH_TOP := $(call design_list,[d["bench"]["top"]])
 # Leave XBAR_STAGES empty to build the RTL's own default
 XBAR_STAGES ?=
 
-# Revisions of the receiver and aligner repair, ECO 5, one in each stepping
+# Revisions of the receiver and aligner repair, ECO 5, and of the state position repair, ECO 6, one in each stepping
 REPAIR_REVISIONS := a2 b3 c1
+POSITION_REVISIONS := a3 b4 c2
 
 # Create build as a plain folder where it is missing, unless make only prints its commands
 # A checkout can hold build as a link to a cache whose target is gone, so that target is made first.
@@ -126,29 +127,29 @@ $(1)-early: $(BUILD)/$(1)/syn/scheat_ilx.v
 	signoff run signoff/scheat_ilx_$(1).toml --early $(BUILD)/$(1)/syn/scheat_ilx.v --out $(BUILD)/signoff-$(1)-early
 endef
 
-$(foreach revision,eco1 eco2 eco3 a1 b2 $(REPAIR_REVISIONS),$(eval $(call eco_checks,$(revision))))
+$(foreach revision,eco1 eco2 eco3 a1 b2 $(REPAIR_REVISIONS) $(POSITION_REVISIONS),$(eval $(call eco_checks,$(revision))))
 
 # Whole sign-off and the project's own checks on each routed revision
 # Every check runs even when one before it fails, and the target fails if any did. The own checks of a
-# revision take its routed netlist, DEF, scan chains and RTL. make signoff judges A2, B3 and C1, the repair
-# revisions. A1 and B2 keep release 1.2's verdict, C0 release 1.3's, and the released revisions that of release
-# 1.1 (signoff-A, signoff-eco1, signoff-eco2 for B0 with its spares, signoff-eco3 for B1), and each keeps its
-# targets.
-SIGNOFF_REVISIONS := a2 b3 c1
-HANDED_REVISIONS := a1 b2 c0
+# revision take its routed netlist, DEF, scan chains and RTL. make signoff judges A3, B4 and C2, the revisions
+# of the state position repair. A2, B3 and C1 keep release 1.4's verdict, A1 and B2 release 1.2's, C0 release
+# 1.3's, and the released revisions that of release 1.1 (signoff-A, signoff-eco1, signoff-eco2 for B0 with its
+# spares, signoff-eco3 for B1), and each keeps its targets.
+SIGNOFF_REVISIONS := a3 b4 c2
+HANDED_REVISIONS := a1 b2 c0 a2 b3 c1
 RELEASED_REVISIONS := A eco1 eco2 eco3
 OWN_CHECKS := scan-sim xcheck targets
 revision_config = signoff/scheat_ilx$(if $(filter A,$(1)),,_$(1)).toml
 revision_layout = $(if $(filter A,$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),b0,$(1))/pnr)
-revision_start = $(if $(filter eco1 a1 c0 $(REPAIR_REVISIONS),$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
+revision_start = $(if $(filter eco1 a1 c0 $(REPAIR_REVISIONS) $(POSITION_REVISIONS),$(1)),$(PNR_DIR),$(BUILD)/$(if $(filter eco2,$(1)),eco1,b0)/pnr)
 revision_rtl = $(if $(filter A,$(1)),$(RTL_FILES),$(if $(filter c0,$(1)),$(C0_RTL),$(call eco_rtl,$(1))))
 revision_rtl_dir = $(if $(filter A,$(1)),rtl,$(if $(filter c0,$(1)),rtl_c0,$(BUILD)/$(1)/src/rtl))
-revision_checks = $(OWN_CHECKS) check-views-$(1) $(if $(filter c0 c1,$(1)),,mutant-proofs) $(if $(filter A,$(1)),,macro-places) \
+revision_checks = $(OWN_CHECKS) check-views-$(1) $(if $(filter c0 c1 c2,$(1)),,mutant-proofs) $(if $(filter A,$(1)),,macro-places) \
   $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) $(if $(filter b2,$(1)),flag-proof-b2) \
-  $(if $(filter c0,$(1)),flag-proof-c0) $(if $(filter b3 c1,$(1)),flag-proof-$(1)) \
-  $(if $(filter $(FIX_REVISIONS) $(REPAIR_REVISIONS) c0,$(1)),snapshot-proof) snapshot-reset \
-  $(if $(filter c0 c1,$(1)),snapshot-proof-mechanisms snapshot-proof-no-clock-rule sync-pairs) $(if $(filter c0,$(1)),$(C0_PROOFS)) \
-  $(if $(filter c1,$(1)),$(C1_PROOFS))
+  $(if $(filter c0,$(1)),flag-proof-c0) $(if $(filter b3 c1 b4 c2,$(1)),flag-proof-$(1)) \
+  $(if $(filter $(FIX_REVISIONS) $(REPAIR_REVISIONS) $(POSITION_REVISIONS) c0,$(1)),snapshot-proof) snapshot-reset \
+  $(if $(filter c0 c1 c2,$(1)),snapshot-proof-mechanisms snapshot-proof-no-clock-rule sync-pairs) $(if $(filter c0,$(1)),$(C0_PROOFS)) \
+  $(if $(filter c1,$(1)),$(C1_PROOFS)) $(if $(filter c2,$(1)),$(C2_PROOFS))
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
   TARGET_DEF=$(call revision_layout,$(1))/final.def TARGET_NETLIST=$(call revision_layout,$(1))/final.v \
@@ -162,12 +163,13 @@ own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHA
 # proof of revision A's mutant 107, whose miter holds revision A's register file wrapper.
 C0_PROOFS := c0-equivalence c0-miter c0-lockstep c0-lane-miter c0-mutant-proofs
 C1_PROOFS := c1-equivalence c1-miter c1-lockstep c1-lane-miter
+C2_PROOFS := c2-equivalence c2-miter c2-lockstep c2-lane-miter
 
 # Revision pair of the stepping proofs
 # The equivalence, miter, lock-step and lane miter rules compare the sources of C_REVISION with those of
 # B_REVISION, C0 with B2 unless they name another pair. Each other pair's targets run the same rules again with
-# that pair, so make c1-equivalence proves C1 against B3.
-STEPPING_PAIRS := c0:b2 c1:b3
+# that pair, so make c1-equivalence proves C1 against B3 and make c2-equivalence C2 against B4.
+STEPPING_PAIRS := c0:b2 c1:b3 c2:b4
 STEPPING_PROOFS := equivalence miter lockstep lane-miter
 C_REVISION ?= c0
 B_REVISION ?= $(patsubst $(C_REVISION):%,%,$(filter $(C_REVISION):%,$(STEPPING_PAIRS)))
@@ -201,18 +203,21 @@ SIGNOFF_JOBS ?= 1
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 unless_dry_run = $(if $(dry_run),true,$(1))
 
-.PHONY: start-databases start-databases-damaged fix-databases fix-databases-damaged c0-database \
+.PHONY: start-databases start-databases-damaged fix-databases fix-databases-damaged c0-database repair-databases \
   $(addprefix signoff-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
 
-# Routed databases of releases 1.1 to 1.3
+# Routed databases of releases 1.1 to 1.4
 # Revision A, ECO 1, ECO 2 and B0 must be the routed DEFs that release 1.1 built, A1 and B2 those of release
-# 1.2 and C0 that of release 1.3, so each hash is checked against its release's record.
+# 1.2, C0 that of release 1.3 and A2, B3 and C1 those of release 1.4, so each hash is checked against its
+# release's record.
 RELEASE_HASHES := signoff/release_1_1.sha256
 START_DEFS := $(PNR_DIR)/final.def $(BUILD)/eco1/pnr/final.def $(BUILD)/eco2/pnr/final.def $(BUILD)/b0/pnr/final.def
 FIX_HASHES := signoff/release_1_2.sha256
 FIX_DEFS := $(BUILD)/a1/pnr/final.def $(BUILD)/b2/pnr/final.def
 C0_HASHES := signoff/release_1_3.sha256
 C0_DEFS := $(BUILD)/c0/pnr/final.def
+REPAIR_HASHES := signoff/release_1_4.sha256
+REPAIR_DEFS := $(foreach revision,$(REPAIR_REVISIONS),$(BUILD)/$(revision)/pnr/final.def)
 
 # Compare each DEF with its line in a hash file
 # A DEF that is missing, or that has no line in the file, fails like one whose hash differs.
@@ -243,6 +248,9 @@ fix-databases: $(FIX_DEFS)
 
 c0-database: $(C0_DEFS)
 	$(call check_release_hashes,$(C0_HASHES),$(C0_DEFS),c0-database,1.3)
+
+repair-databases: $(REPAIR_REVISIONS)
+	$(call check_release_hashes,$(REPAIR_HASHES),$(REPAIR_DEFS),repair-databases,1.4)
 
 # Build the start databases with the thread count of release 1.1
 # Release 1.1 routed with 8 threads, and only the same count is known to give the same DEF bit for bit.
@@ -276,32 +284,33 @@ fix-databases-run:
 .PHONY: fix-databases-run
 
 # Release run
-# The databases of releases 1.1 to 1.3 are built and checked first, on the thread count that built them. The
-# repair revisions and their views are then built, and a failure there leaves that revision's sign-off and own
-# checks unrun and counted as failed, because each would start the failed stage again. The whole sign-off runs
-# of the revisions, one after the other, run beside their own checks.
+# Every patched source copy is made first, in line, so that no two jobs below make the same copy at once. The
+# databases of releases 1.1 to 1.4 are then built and checked, on the thread count that built them, beside the
+# revisions of this release and their views, which need none of those databases. A failure in a revision's
+# build leaves its sign-off and own checks unrun and counted as failed, because each would start the failed
+# stage again. The own checks run one revision after the other beside the whole sign-off runs, of which at most
+# two run at once to keep within the machine's memory.
 # Every check runs even when one before it fails, and each counts its failures into a file that the last
 # line adds up.
 UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
 RELEASE_BUILD_JOBS ?= 2
-RELEASE_HASH_CHECKS := start-databases fix-databases c0-database
+RELEASE_HASH_CHECKS := start-databases fix-databases c0-database repair-databases
+RELEASE_SOURCES := $(foreach revision,eco1 eco2 a1 b2 c0 $(REPAIR_REVISIONS) $(POSITION_REVISIONS),$(BUILD)/$(revision)/src/design.json)
 
 signoff:
-	@echo "release run: databases of releases 1.1 to 1.3 with $(START_THREADS) threads"
+	@echo "release run: sources of every revision"
 	@rm -f $(UNBUILT_FILE) $(addprefix $(BUILD)/signoff-,$(addsuffix .failed,$(SIGNOFF_REVISIONS))) \
 	  $(addprefix $(BUILD)/own-,$(addsuffix .failed,$(SIGNOFF_REVISIONS))) $(BUILD)/databases.failed
 	@touch $(UNBUILT_FILE)
-	@failed=0; \
-	for check in $(RELEASE_HASH_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check THREADS=$(START_THREADS) || { echo "release run: $$check FAILED"; failed=$$((failed + 1)); }; \
-	done; \
-	$(call unless_dry_run,echo $$failed > $(BUILD)/databases.failed)
-	@$(MAKE) --no-print-directory -j$(RELEASE_BUILD_JOBS) $(addprefix release-build-,$(SIGNOFF_REVISIONS))
+	@$(MAKE) --no-print-directory $(RELEASE_SOURCES) || echo "release run: sources FAILED"
+	@echo "release run: databases of releases 1.1 to 1.4 with $(START_THREADS) threads, beside $(SIGNOFF_REVISIONS) and their views"
+	@$(MAKE) --no-print-directory -j$(RELEASE_BUILD_JOBS) release-databases $(addprefix release-build-,$(SIGNOFF_REVISIONS))
 	@echo "release run: sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS)) and own checks of $(SIGNOFF_REVISIONS)"
-	@$(MAKE) --no-print-directory -j2 release-signoff-runs release-own-checks UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE) 2>/dev/null)"
+	@$(MAKE) --no-print-directory -j3 release-own-checks $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
+	  UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE) 2>/dev/null)"
 	@failed=0; \
 	count=$$(cat $(BUILD)/databases.failed 2>/dev/null || echo missing); \
-	echo "databases of releases 1.1 to 1.3: $$count failed"; \
+	echo "databases of releases 1.1 to 1.4: $$count failed"; \
 	case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  for part in signoff own; do \
@@ -313,6 +322,14 @@ signoff:
 	echo "release run: $$failed failed"; \
 	test $$failed -eq 0
 
+# Build and check the databases of the releases before, one after the other
+release-databases:
+	@failed=0; \
+	for check in $(RELEASE_HASH_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check THREADS=$(START_THREADS) || { echo "release run: $$check FAILED"; failed=$$((failed + 1)); }; \
+	done; \
+	$(call unless_dry_run,echo $$failed > $(BUILD)/databases.failed)
+
 # Build one revision of the release and its views
 define release_build
 release-build-$(1):
@@ -323,17 +340,12 @@ endef
 
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call release_build,$(revision))))
 
-release-signoff-runs:
-	@for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory signoff-run-$$revision; \
-	done
-
 release-own-checks:
 	@for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory own-checks-$$revision; \
 	done
 
-.PHONY: release-signoff-runs release-own-checks $(addprefix release-build-,$(SIGNOFF_REVISIONS)) \
+.PHONY: release-databases release-own-checks $(addprefix release-build-,$(SIGNOFF_REVISIONS)) \
   $(addprefix signoff-run-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS)) \
   $(addprefix own-checks-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
 
@@ -469,7 +481,7 @@ flag-proof-b2: $(BUILD)/b2/src/design.json
 flag-proof-c0: rtl_c0/port_aligner.sv
 	$(call flag_proof,rtl_c0/port_aligner.sv,$(BUILD)/tests-c0/flag-proof,48)
 
-flag-proof-b3 flag-proof-c1: flag-proof-%: $(BUILD)/%/src/design.json
+flag-proof-b3 flag-proof-c1 flag-proof-b4 flag-proof-c2: flag-proof-%: $(BUILD)/%/src/design.json
 	$(call flag_proof,$(BUILD)/$*/src/rtl/port_aligner.sv,$(BUILD)/tests-$*/flag-proof,48)
 
 # Run the proof on an aligner in which the clear wins, where it must fail
@@ -641,7 +653,7 @@ cp $(2) $(dir $(1))clock_gate.sv $(MUTANT_PROOF_FILES) $(3)/
 sed -f tests/cases/mutant_107.sed $(1) | sed 's/^module deskew_buffer (/module deskew_buffer_mutated (/' > $(3)/deskew_buffer_mutated.sv
 @test "$$(diff $(1) $(3)/deskew_buffer_mutated.sv | grep -c '^>')" = 2 \
   || { echo "mutant 107: FAIL, the mutation no longer applies to $(1)"; exit 1; }
-$(if $(filter $(REPAIR_REVISIONS),$(MUTANT_REVISION)),$(MUTANT_LOCKED_PORT))
+$(if $(filter $(REPAIR_REVISIONS) $(POSITION_REVISIONS),$(MUTANT_REVISION)),$(MUTANT_LOCKED_PORT))
 @cd $(3) && timeout 900 sby -f mutant_read_flush.sby $(4) > sby.log 2>&1; \
   status=$$?; test $$status -ne 124 || echo "mutant 107: timed out after 900 s"; \
   grep -h "failed assertion\|successful proof\|DONE\|Elapsed clock" sby.log | sed 's/^SBY [0-9:]* \[[^]]*\] /mutant 107: /'
@@ -954,14 +966,18 @@ model:
 # The snapshot fix, ECO 4, patches a copy of revision A's sources for A1 and a copy of ECO 2's for B2.
 # The repair of the lane receiver and the port aligner, ECO 5, patches a copy of A1's sources for A2, of B2's for
 # B3 and of C0's for C1, each with the RTL patch of its stepping and the bench patch that adds the repair's tests
-# to the receiver, lane failure and gating runs.
+# to the receiver, lane failure and gating runs. The state position repair, ECO 6, patches a copy of A2's sources
+# for A3, of B3's for B4 and of C1's for C2, with one RTL patch for the A and B steppings, one for the C stepping
+# and its bench patch.
 ECO_REVISIONS := eco1 eco2
 FIX_REVISIONS := a1 b2
 repair_stepping = $(if $(filter a2,$(1)),a,$(if $(filter b3,$(1)),b,c))
 eco_before = $(strip $(if $(filter eco2,$(1)),$(BUILD)/eco1/src,$(if $(filter b2,$(1)),$(BUILD)/eco2/src,\
-  $(if $(filter a2,$(1)),$(BUILD)/a1/src,$(if $(filter b3,$(1)),$(BUILD)/b2/src,.)))))
+  $(if $(filter a2,$(1)),$(BUILD)/a1/src,$(if $(filter b3,$(1)),$(BUILD)/b2/src,\
+  $(if $(filter a3,$(1)),$(BUILD)/a2/src,$(if $(filter b4,$(1)),$(BUILD)/b3/src,$(if $(filter c2,$(1)),$(BUILD)/c1/src,.))))))))
 eco_patches = $(if $(filter $(REPAIR_REVISIONS),$(1)),eco/eco5_$(call repair_stepping,$(1))_rtl.patch $(wildcard eco/eco5_bench.patch),\
-  $(sort $(wildcard eco/$(if $(filter $(FIX_REVISIONS),$(1)),eco4,$(1))_*.patch)))
+  $(if $(filter $(POSITION_REVISIONS),$(1)),eco/eco6_$(if $(filter c2,$(1)),c,ab)_rtl.patch $(wildcard eco/eco6_bench.patch),\
+  $(sort $(wildcard eco/$(if $(filter $(FIX_REVISIONS),$(1)),eco4,$(1))_*.patch))))
 
 define eco_sources
 $(BUILD)/$(1)/src/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(call eco_patches,$(1)) \
@@ -977,7 +993,7 @@ $(BUILD)/$(1)/src/design.json: design.json $(RTL_FILES) $(BENCH_FILES) $(call ec
 $(1)-sources: $(BUILD)/$(1)/src/design.json
 endef
 
-$(foreach revision,$(ECO_REVISIONS) $(FIX_REVISIONS) a2 b3,$(eval $(call eco_sources,$(revision))))
+$(foreach revision,$(ECO_REVISIONS) $(FIX_REVISIONS) a2 b3 $(POSITION_REVISIONS),$(eval $(call eco_sources,$(revision))))
 
 # C1's sources, from C0's RTL tree and bench copy
 $(BUILD)/c1/src/design.json: $(BUILD)/c0/src/design.json $(C0_RTL) $(call eco_patches,c1)
@@ -1690,42 +1706,60 @@ c0-eco3-assign: $(C0_PNR)/spares.done
 # Estimate power at placement, after the clock tree and on the routed layout
 c0-power-estimate: $(addprefix $(C0_POWER)/,placed.rpt clock_tree.rpt routed.rpt)
 
-# Run the repair's bench parts on the sources of revisions that carry the faults, where each must fail
-# The receiver, lane failure and gating runs of the repair's bench must each fail on A1, B2 and C0 with the check
-# of its fault. make repair-errata REPAIR_ERRATA_ON=a2 must fail, because A2 passes them.
-REPAIR_ERRATA_ON ?= a1 b2 c0
-REPAIR_ERRATA_DIR := $(BUILD)/tests-repair-errata
-
-repair-errata: $(foreach revision,$(REPAIR_ERRATA_ON),$(call snapshot_sources,$(revision))) eco/eco5_bench.patch
+# Run a repair's bench parts on the sources of revisions that carry its faults, where each must fail
+# Each run must fail with the check of its fault, so a revision that passes one, or fails it for another reason,
+# fails the target. A revision whose sources lack the repair's bench patch gets it on a copy.
+# $(1) target, $(2) revisions, $(3) bench patch, $(4) revisions that carry it, $(5) runs, $(6) variable with the
+# message of each run as shell case branches
+define errata_check
+$(1): $(foreach revision,$(2),$(call snapshot_sources,$(revision))) $(3)
 	@failed=0; \
-	for revision in $(REPAIR_ERRATA_ON); do \
-	  case $$revision in c0) origin=$(C0_SOURCE);; *) origin=$(BUILD)/$$revision/src;; esac; \
-	  folder=$(REPAIR_ERRATA_DIR)/$$revision; \
-	  rm -rf $$folder; mkdir -p $$folder; cp -r $$origin/rtl $$origin/tb $$folder/; \
-	  case " $(REPAIR_REVISIONS) " in *" $$revision "*) ;; *) patch -s -p1 -d $$folder < eco/eco5_bench.patch \
-	    || { echo "repair-errata: FAIL, the bench patch does not apply to $$revision"; exit 1; };; esac; \
-	  for run in receiver lanefail gating; do \
-	    case $$run in receiver) message="after the damaged metaframes";; *) message="not one index read in lane order";; esac; \
-	    if python3 tests/run_sim.py --name "repair-errata $$revision $$run" --log $$folder/$$run.log --pass-line "BENCH PASS" \
-	      -- $(call sim_command,$(BENCH_TOP),$(CLOCK_GATE_MODELS),tests,$(addprefix $$folder/,$(BENCH_FILES) $(RTL_FILES)),+test=$$run) \
+	for revision in $(2); do \
+	  case $$$$revision in c0) origin=$(C0_SOURCE);; *) origin=$(BUILD)/$$$$revision/src;; esac; \
+	  folder=$(BUILD)/tests-$(1)/$$$$revision; \
+	  rm -rf $$$$folder; mkdir -p $$$$folder; cp -r $$$$origin/rtl $$$$origin/tb $$$$folder/; \
+	  case " $(4) " in *" $$$$revision "*) ;; *) patch -s -p1 -d $$$$folder < $(3) \
+	    || { echo "$(1): FAIL, the bench patch does not apply to $$$$revision"; exit 1; };; esac; \
+	  for run in $(5); do \
+	    case $$$$run in $$($(6)) esac; \
+	    if python3 tests/run_sim.py --name "$(1) $$$$revision $$$$run" --log $$$$folder/$$$$run.log --pass-line "BENCH PASS" \
+	      -- $(call sim_command,$(BENCH_TOP),$(CLOCK_GATE_MODELS),tests,$(addprefix $$$$folder/,$(BENCH_FILES) $(RTL_FILES)),+test=$$$$run) \
 	      < /dev/null > /dev/null; then \
-	      echo "repair-errata: $$run passes on $$revision"; failed=$$((failed + 1)); \
-	    elif grep -q "ERROR.*$$message" $$folder/$$run.log && tail -1 $$folder/$$run.log | grep -q "BENCH FAIL"; then \
-	      echo "repair-errata: $$run fails on $$revision with: $$(grep -m1 "ERROR.*$$message" $$folder/$$run.log | cut -c1-150)"; \
+	      echo "$(1): $$$$run passes on $$$$revision"; failed=$$$$((failed + 1)); \
+	    elif grep -q "ERROR.*$$$$message" $$$$folder/$$$$run.log && tail -1 $$$$folder/$$$$run.log | grep -q "BENCH FAIL"; then \
+	      echo "$(1): $$$$run fails on $$$$revision with: $$$$(grep -m1 "ERROR.*$$$$message" $$$$folder/$$$$run.log | cut -c1-150)"; \
 	    else \
-	      echo "repair-errata: $$run fails on $$revision for another reason, see $$folder/$$run.log"; failed=$$((failed + 1)); \
+	      echo "$(1): $$$$run fails on $$$$revision for another reason, see $$$$folder/$$$$run.log"; failed=$$$$((failed + 1)); \
 	    fi; \
 	  done; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "repair-errata: PASS, every run fails with its fault on $(REPAIR_ERRATA_ON)"; \
-	else echo "repair-errata: FAIL, $$failed runs did not fail with their fault"; exit 1; fi
+	if [ $$$$failed -eq 0 ]; then echo "$(1): PASS, every run fails with its fault on $(2)"; \
+	else echo "$(1): FAIL, $$$$failed runs did not fail with their fault"; exit 1; fi
 
-.PHONY: repair-errata
+.PHONY: $(1)
+endef
+
+# Run ECO 5's bench parts on A1, B2 and C0
+# The receiver, lane failure and gating runs must each fail with the check of its fault. make repair-errata
+# REPAIR_ERRATA_ON=a2 must fail, because A2 passes them.
+REPAIR_ERRATA_ON ?= a1 b2 c0
+REPAIR_ERRATA_MESSAGES = receiver) message="after the damaged metaframes";; *) message="not one index read in lane order";;
+
+$(eval $(call errata_check,repair-errata,$(REPAIR_ERRATA_ON),eco/eco5_bench.patch,$(REPAIR_REVISIONS),receiver lanefail gating,REPAIR_ERRATA_MESSAGES))
+
+# Run ECO 6's bench part on A2, B3 and C1
+# The run with the length commit across a sync word must fail with the check of the state word. make
+# position-errata POSITION_ERRATA_ON=a3 must fail, because A3 passes it.
+POSITION_ERRATA_ON ?= a2 b3 c1
+POSITION_ERRATA_MESSAGES = *) message="state word across a length commit";;
+
+$(eval $(call errata_check,position-errata,$(POSITION_ERRATA_ON),eco/eco6_bench.patch,$(POSITION_REVISIONS),commits,POSITION_ERRATA_MESSAGES))
 
 # Repair revisions, laid out afresh
 # ECO 5 is laid out anew in each stepping, in revision A's die, pins and pin order: A2 and B3 by revision A's
 # stages from their patched sources, each in a make of its own whose build folder is the revision's, and C1 by
-# C0's stages. The ECO and metal-only stages of the revisions before them stay as they are, and build those.
+# C0's stages. ECO 6 is laid out anew in the same way: A3 and B4 by revision A's stages, C2 by C0's. The ECO and
+# metal-only stages of the revisions before them stay as they are, and build those.
 REPAIR_LAYOUT := final equivalence-placed equivalence-final
 
 define repair_layout
@@ -1737,17 +1771,21 @@ $(1)-picture: $(BUILD)/$(1)/src/design.json
 	@$$(MAKE) --no-print-directory BUILD=$(BUILD)/$(1) LAYOUT_RTL="$(call eco_rtl,$(1))" picture
 endef
 
-$(foreach revision,a2 b3,$(eval $(call repair_layout,$(revision))))
+$(foreach revision,a2 b3 a3 b4,$(eval $(call repair_layout,$(revision))))
 
-c1: $(BUILD)/c1/src/design.json
-	@echo "layout: c1 afresh by C0's stages"
-	@$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/c1 C0_RTL="$(call eco_rtl,c1)" $(BUILD)/c1/pnr/final.gds \
-	  $(BUILD)/c1/eq/placed.pass $(BUILD)/c1/eq/final.pass c0-clock-check
+define repair_layout_c
+$(1): $(BUILD)/$(1)/src/design.json
+	@echo "layout: $(1) afresh by C0's stages"
+	@$$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/$(1) C0_RTL="$(call eco_rtl,$(1))" $(BUILD)/$(1)/pnr/final.gds \
+	  $(BUILD)/$(1)/eq/placed.pass $(BUILD)/$(1)/eq/final.pass c0-clock-check
 
-c1-picture: $(BUILD)/c1/src/design.json
-	@$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/c1 C0_RTL="$(call eco_rtl,c1)" c0-picture
+$(1)-picture: $(BUILD)/$(1)/src/design.json
+	@$$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/$(1) C0_RTL="$(call eco_rtl,$(1))" c0-picture
+endef
 
-.PHONY: $(REPAIR_REVISIONS) $(addsuffix -picture,$(REPAIR_REVISIONS))
+$(foreach revision,c1 c2,$(eval $(call repair_layout_c,$(revision))))
+
+.PHONY: $(REPAIR_REVISIONS) $(POSITION_REVISIONS) $(addsuffix -picture,$(REPAIR_REVISIONS) $(POSITION_REVISIONS))
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,15 @@
+# Revision A3: A2's function with the state position repair, laid out afresh
+include = ["signoff/scheat_ilx_a1.limits.toml", "signoff/scheat_ilx_common.toml"]
+design = "build/a3/src/design.json"
+
+[files]
+synth = "build/a3/syn/scheat_ilx.v"
+def = "build/a3/pnr/final.def"
+gds = "build/a3/pnr/final.gds"
+
+# Revision A's die, pins and pin order
+# The repair is laid out anew in the same die, so the NPU's abstract of the block does not change.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "A3 takes revision A's die, core, pins and pin order, so that the NPU's abstract of the block does not change"
