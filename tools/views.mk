@@ -5,11 +5,11 @@
 TIMER ?= openroad
 
 # Views of every revision
-# make views builds those of A2, B3 and C1, the repair revisions. The released revisions keep their own
-# targets: ECO 2's views are those of B0, the B stepping with its spares, B1's join as eco3, and C0's are made
-# with C0's rules.
-HANDOFF_RELEASE := a2 b3 c1
-HANDOFF_REVISIONS := A eco1 eco2 eco3 a1 b2 $(HANDOFF_RELEASE)
+# make views builds those of A3, B4 and C2, the state position repair's revisions. The released revisions keep
+# their own targets: ECO 2's views are those of B0, the B stepping with its spares, B1's join as eco3, and C0's are
+# made with C0's rules.
+HANDOFF_RELEASE := a3 b4 c2
+HANDOFF_REVISIONS := A eco1 eco2 eco3 a1 b2 a2 b3 c1 $(HANDOFF_RELEASE)
 handoff_layout_A = $(PNR_DIR)
 handoff_layout_eco1 = $(BUILD)/eco1/pnr
 handoff_layout_eco2 = $(BUILD)/b0/pnr
@@ -19,6 +19,9 @@ handoff_layout_b2 = $(BUILD)/b2/pnr
 handoff_layout_a2 = $(BUILD)/a2/pnr
 handoff_layout_b3 = $(BUILD)/b3/pnr
 handoff_layout_c1 = $(BUILD)/c1/pnr
+handoff_layout_a3 = $(BUILD)/a3/pnr
+handoff_layout_b4 = $(BUILD)/b4/pnr
+handoff_layout_c2 = $(BUILD)/c2/pnr
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SESSION := flow/setup.tcl tools/hooks.tcl flow/stage_common.tcl
