@@ -181,8 +181,8 @@ C_SOURCES := $(if $(filter c0,$(C_REVISION)),rtl_c0,$(C_SRC)/rtl)
 C_RTL := $(patsubst rtl/%,$(C_SOURCES)/%,$(RTL_FILES))
 B_RTL := $(patsubst rtl/%,$(B_SRC)/rtl/%,$(RTL_FILES))
 
-# Define the deskew buffer's locked input in the miters where the pair has it
-STEPPING_DEFINES := $(if $(filter c0,$(C_REVISION)),,-D LOCKED_INPUT)
+# Define the deskew buffer's locked input and the lane receiver's boundary flag in the miters where the pair has them
+STEPPING_DEFINES := $(if $(filter c0,$(C_REVISION)),,-D LOCKED_INPUT) $(if $(filter $(POSITION_REVISIONS),$(C_REVISION)),-D BOUNDARY_LAST)
 
 # Pass each other pair's targets to a make of that pair
 define stepping_pair
@@ -288,8 +288,8 @@ fix-databases-run:
 # databases of releases 1.1 to 1.4 are then built and checked, on the thread count that built them, beside the
 # revisions of this release and their views, which need none of those databases. A failure in a revision's
 # build leaves its sign-off and own checks unrun and counted as failed, because each would start the failed
-# stage again. The own checks run one revision after the other beside the whole sign-off runs, of which at most
-# two run at once to keep within the machine's memory.
+# stage again. The own checks run one revision after the other beside the whole sign-off runs, which also run
+# one after the other, because the timing checks of two runs at once can take more memory than the machine has.
 # Every check runs even when one before it fails, and each counts its failures into a file that the last
 # line adds up.
 UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
@@ -306,8 +306,7 @@ signoff:
 	@echo "release run: databases of releases 1.1 to 1.4 with $(START_THREADS) threads, beside $(SIGNOFF_REVISIONS) and their views"
 	@$(MAKE) --no-print-directory -j$(RELEASE_BUILD_JOBS) release-databases $(addprefix release-build-,$(SIGNOFF_REVISIONS))
 	@echo "release run: sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS)) and own checks of $(SIGNOFF_REVISIONS)"
-	@$(MAKE) --no-print-directory -j3 release-own-checks $(addprefix signoff-run-,$(SIGNOFF_REVISIONS)) \
-	  UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE) 2>/dev/null)"
+	@$(MAKE) --no-print-directory -j2 release-signoff-runs release-own-checks UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE) 2>/dev/null)"
 	@failed=0; \
 	count=$$(cat $(BUILD)/databases.failed 2>/dev/null || echo missing); \
 	echo "databases of releases 1.1 to 1.4: $$count failed"; \
@@ -340,12 +339,17 @@ endef
 
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call release_build,$(revision))))
 
+release-signoff-runs:
+	@for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-run-$$revision; \
+	done
+
 release-own-checks:
 	@for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory own-checks-$$revision; \
 	done
 
-.PHONY: release-databases release-own-checks $(addprefix release-build-,$(SIGNOFF_REVISIONS)) \
+.PHONY: release-databases release-signoff-runs release-own-checks $(addprefix release-build-,$(SIGNOFF_REVISIONS)) \
   $(addprefix signoff-run-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS)) \
   $(addprefix own-checks-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
 
@@ -1095,7 +1099,8 @@ rm -rf $(1)
 mkdir -p $(1)
 cp $(2) $(1)/lane_rx.sv
 sed 's/^module lane_rx (/module lane_rx_reference (/' $(B_SRC)/rtl/lane_rx.sv > $(1)/lane_rx_reference.sv
-cp $(LANE_MITER_FILES) $(1)/
+cp $(filter-out %.sby,$(LANE_MITER_FILES)) $(1)/
+sed 's/@DEFINES@/$(STEPPING_DEFINES)/g' tests/c0_lane_miter.sby > $(1)/c0_lane_miter.sby
 endef
 
 # $(1) folder, $(2) compared deskew buffer

@@ -117,6 +117,9 @@ module c0_lane_miter #(
                                      && u_reference.crc_fail_q == u_compared.crc_fail_q
                                      && u_reference.lock_lost_q == u_compared.lock_lost_q
                                      && u_reference.framing_fail_q == u_compared.framing_fail_q);
+`ifdef BOUNDARY_LAST
+                boundary_match: assert (u_reference.boundary_last == u_compared.boundary_last);
+`endif
                 input_match: assert (!u_reference.in_valid_q || u_reference.in_word_q == u_compared.in_word_q);
                 receive_match: assert (!u_reference.recv_valid
                                        || (u_reference.recv_framing == u_compared.recv_framing
