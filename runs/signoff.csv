@@ -50,6 +50,23 @@ scheat_ilx_a2,setup_slack_ns,0.031154
 scheat_ilx_a2,synth_cells,44614
 scheat_ilx_a2,timed_endpoints,49650
 scheat_ilx_a2,wire_length_um,551875
+scheat_ilx_a3,bench_cycles,7755
+scheat_ilx_a3,bench_lane_words_per_kcycle,750
+scheat_ilx_a3,bench_latency_cycles,8
+scheat_ilx_a3,bench_words_lost,0
+scheat_ilx_a3,cell_area_um2,9501.38
+scheat_ilx_a3,core_area_um2,22208.7
+scheat_ilx_a3,die_area_um2,23958.8
+scheat_ilx_a3,excepted_endpoints,1644
+scheat_ilx_a3,exceptions,14
+scheat_ilx_a3,hold_slack_ns,0.003825
+scheat_ilx_a3,max_delays_ns,0.941176
+scheat_ilx_a3,period_ns,0.941176
+scheat_ilx_a3,power_mw,121.066
+scheat_ilx_a3,setup_slack_ns,0.050144
+scheat_ilx_a3,synth_cells,44528
+scheat_ilx_a3,timed_endpoints,49710
+scheat_ilx_a3,wire_length_um,546910
 scheat_ilx_b2,bench_cycles,7755
 scheat_ilx_b2,bench_lane_words_per_kcycle,750
 scheat_ilx_b2,bench_latency_cycles,8
