@@ -288,8 +288,9 @@ fix-databases-run:
 # databases of releases 1.1 to 1.4 are then built and checked, on the thread count that built them, beside the
 # revisions of this release and their views, which need none of those databases. A failure in a revision's
 # build leaves its sign-off and own checks unrun and counted as failed, because each would start the failed
-# stage again. The own checks run one revision after the other beside the whole sign-off runs, which also run
-# one after the other, because the timing checks of two runs at once can take more memory than the machine has.
+# stage again. The own checks of the revisions run side by side, each in its own test folder, beside the whole
+# sign-off runs, which run one after the other, because the timing checks of two runs at once can take more
+# memory than the machine has.
 # Every check runs even when one before it fails, and each counts its failures into a file that the last
 # line adds up.
 UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
@@ -345,9 +346,7 @@ release-signoff-runs:
 	done
 
 release-own-checks:
-	@for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) --no-print-directory own-checks-$$revision; \
-	done
+	@$(MAKE) --no-print-directory -j$(words $(SIGNOFF_REVISIONS)) $(addprefix own-checks-,$(SIGNOFF_REVISIONS))
 
 .PHONY: release-databases release-signoff-runs release-own-checks $(addprefix release-build-,$(SIGNOFF_REVISIONS)) \
   $(addprefix signoff-run-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS)) \
