@@ -284,17 +284,17 @@ fix-databases-run:
 .PHONY: fix-databases-run
 
 # Release run
-# Every patched source copy is made first, in line, so that no two jobs below make the same copy at once. The
-# databases of releases 1.1 to 1.4 are then built and checked, on the thread count that built them, beside the
-# revisions of this release and their views, which need none of those databases. A failure in a revision's
-# build leaves its sign-off and own checks unrun and counted as failed, because each would start the failed
-# stage again. The own checks of the revisions run side by side, each in its own test folder, beside the whole
-# sign-off runs, which run one after the other, because the timing checks of two runs at once can take more
-# memory than the machine has.
+# Every patched source copy and revision A's routed DEF, which the frozen checks compare with, are made first,
+# in line, so that no two jobs below make the same file at once. Two jobs then run side by side. One builds and
+# checks the databases of releases 1.1 to 1.4, on the thread count that built them, and then runs the own
+# checks of this release's revisions side by side, each in its own test folder. The other builds the
+# revisions and their views, which need none of those databases, and then runs their whole sign-off runs one
+# after the other, because the timing checks of two runs at once can take more memory than the machine has. A
+# failure in a revision's build leaves its sign-off and own checks unrun and counted as failed, because each
+# would start the failed stage again.
 # Every check runs even when one before it fails, and each counts its failures into a file that the last
 # line adds up.
 UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
-RELEASE_BUILD_JOBS ?= 2
 RELEASE_HASH_CHECKS := start-databases fix-databases c0-database repair-databases
 RELEASE_SOURCES := $(foreach revision,eco1 eco2 a1 b2 c0 $(REPAIR_REVISIONS) $(POSITION_REVISIONS),$(BUILD)/$(revision)/src/design.json)
 
@@ -304,10 +304,10 @@ signoff:
 	  $(addprefix $(BUILD)/own-,$(addsuffix .failed,$(SIGNOFF_REVISIONS))) $(BUILD)/databases.failed
 	@touch $(UNBUILT_FILE)
 	@$(MAKE) --no-print-directory $(RELEASE_SOURCES) || echo "release run: sources FAILED"
-	@echo "release run: databases of releases 1.1 to 1.4 with $(START_THREADS) threads, beside $(SIGNOFF_REVISIONS) and their views"
-	@$(MAKE) --no-print-directory -j$(RELEASE_BUILD_JOBS) release-databases $(addprefix release-build-,$(SIGNOFF_REVISIONS))
-	@echo "release run: sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS)) and own checks of $(SIGNOFF_REVISIONS)"
-	@$(MAKE) --no-print-directory -j2 release-signoff-runs release-own-checks UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE) 2>/dev/null)"
+	@echo "release run: revision A's routed DEF with $(START_THREADS) threads"
+	@$(MAKE) --no-print-directory $(FINAL_DEF) THREADS=$(START_THREADS) || echo "release run: revision A's layout FAILED"
+	@echo "release run: databases of releases 1.1 to 1.4 and the own checks, beside $(SIGNOFF_REVISIONS), their views and sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS))"
+	@$(MAKE) --no-print-directory -j2 release-own-part release-signoff-part
 	@failed=0; \
 	count=$$(cat $(BUILD)/databases.failed 2>/dev/null || echo missing); \
 	echo "databases of releases 1.1 to 1.4: $$count failed"; \
@@ -340,6 +340,15 @@ endef
 
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call release_build,$(revision))))
 
+release-builds:
+	@$(MAKE) --no-print-directory $(addprefix release-build-,$(SIGNOFF_REVISIONS))
+
+release-signoff-part: release-builds
+	@$(MAKE) --no-print-directory release-signoff-runs UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE) 2>/dev/null)"
+
+release-own-part: release-databases release-builds
+	@$(MAKE) --no-print-directory release-own-checks UNBUILT_REVISIONS="$$(cat $(UNBUILT_FILE) 2>/dev/null)"
+
 release-signoff-runs:
 	@for revision in $(SIGNOFF_REVISIONS); do \
 	  $(MAKE) --no-print-directory signoff-run-$$revision; \
@@ -348,7 +357,7 @@ release-signoff-runs:
 release-own-checks:
 	@$(MAKE) --no-print-directory -j$(words $(SIGNOFF_REVISIONS)) $(addprefix own-checks-,$(SIGNOFF_REVISIONS))
 
-.PHONY: release-databases release-signoff-runs release-own-checks $(addprefix release-build-,$(SIGNOFF_REVISIONS)) \
+.PHONY: release-databases release-builds release-signoff-part release-own-part release-signoff-runs release-own-checks $(addprefix release-build-,$(SIGNOFF_REVISIONS)) \
   $(addprefix signoff-run-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS)) \
   $(addprefix own-checks-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
 
