@@ -1013,3 +1013,35 @@ reached by legal inputs. ECO 5 repairs them in the repair revisions A2, B3 and C
        the fault as an erratum (Scheat-ILX Integration Notes, section Errata).
      - bench gating, its second part after a reset of both domains, on A2, B3 and C1, which passes there and
        fails on the sources of A1, B2 and C0
+
+Faults Found After Release 1.4
+==============================
+
+Row N4 is a fault of function in the RTL of every revision up to A2, B3 and C1, found after release 1.4. It is
+reached by legal inputs. ECO 6 repairs it in A3, B4 and C2 (Scheat-ILX Specification, section State Position
+Repair, Revisions A3, B4 and C2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N4
+     - Every lane locked at MF_LENGTH 188, port 2 released on lanes 11, 1, 8 and 6 on slots 3 to 6. A lane
+       configuration commit of MF_LENGTH 248 is applied at the buffer-write edge of a sync word whose state
+       word follows after a cycle without lane_valid. The slots show the state word descrambled as a data
+       word, the rest of the metaframe is descrambled with the wrong state, and LANEl_ERRORS[15:0] counts a CRC
+       error. With no valid word in the receive register, the receiver compared the position counter, which
+       the sync word loaded from the old length, with the new ``mf_length`` − 1.
+     - serious
+     - ECO 6 in A3, B4 and C2: one flop a lane keeps whether the last valid word was at the boundary, and
+       position 1 after a gap is taken from it. None in A2, B3, C1 and the older revisions, whose signed-off
+       layouts stay as released. They keep the fault as an erratum (Scheat-ILX Integration Notes, section
+       Errata).
+     - bench commits, its second part after a reset of both domains, on A3, B4 and C2, which passes there
+       and fails on the sources of A2, B3 and C1 at the buffer-write edge, the one point of its nine where the
+       fault occurs

@@ -6,12 +6,13 @@ Scheat-ILX is placed four times on the NPU, once for each twelve-lane SerDes gro
 the south and the NPU ingress to the north. The four copies share one register ring and its clock, and need no
 strap. Revision A is the frozen design. ECO 1 drops rows of skip words, and ECO 2 adds a high-water flag on top
 of ECO 1, which makes it the B stepping. A1 and B2 are revision A and the B stepping with the snapshot fix. C0
-does what B2 does on new base layers and takes less power (section C Stepping). From release 1.4 on, the
-revisions handed over are A2, B3 and C1, which are A1's, B2's and C0's sources with ECO 5, the repair of three
-faults of the lane receivers and the port aligners (section Errata). A2 is the A stepping, B3 the B stepping and
-C1 the C stepping. The outline, the pins and the pin order are the same in every revision. The clock tree and
-the power grid are revision A's in every revision up to A1 and B2, and A2, B3, C0 and C1 have their own. Ports
-and registers are given in Scheat-ILX Interface.
+does what B2 does on new base layers and takes less power (section C Stepping). A2, B3 and C1 are A1's, B2's
+and C0's sources with ECO 5, the repair of three faults of the lane receivers and the port aligners. From
+release 1.5 on, the revisions handed over are A3, B4 and C2, which are A2's, B3's and C1's sources with ECO 6,
+the repair of the lane receivers' state position across a length commit (section Errata). A3 is the A
+stepping, B4 the B stepping and C2 the C stepping. The outline, the pins and the pin order are the same in every
+revision. The clock tree and the power grid are revision A's in every revision up to A1 and B2, and every later
+revision has its own. Ports and registers are given in Scheat-ILX Interface.
 
 
 Views
@@ -55,20 +56,32 @@ Each revision's views are built from its routed layout into a folder of their ow
      - ``build/c0/pnr``
      - ``build/views/c0``
      - ``make views-c0``, ``make check-views-c0``
-   * - A2, the A stepping (A1 with ECO 5)
+   * - A2, A1 with ECO 5
      - ``build/a2/pnr``
      - ``build/views/a2``
      - ``make views-a2``, ``make check-views-a2``
-   * - B3, the B stepping (B2 with ECO 5)
+   * - B3, B2 with ECO 5
      - ``build/b3/pnr``
      - ``build/views/b3``
      - ``make views-b3``, ``make check-views-b3``
-   * - C1, the C stepping (C0 with ECO 5)
+   * - C1, C0 with ECO 5
      - ``build/c1/pnr``
      - ``build/views/c1``
      - ``make views-c1``, ``make check-views-c1``
+   * - A3, the A stepping (A2 with ECO 6)
+     - ``build/a3/pnr``
+     - ``build/views/a3``
+     - ``make views-a3``, ``make check-views-a3``
+   * - B4, the B stepping (B3 with ECO 6)
+     - ``build/b4/pnr``
+     - ``build/views/b4``
+     - ``make views-b4``, ``make check-views-b4``
+   * - C2, the C stepping (C1 with ECO 6)
+     - ``build/c2/pnr``
+     - ``build/views/c2``
+     - ``make views-c2``, ``make check-views-c2``
 
-``make views`` builds the views of A2, B3 and C1, which release 1.4 hands over. The other revisions keep their
+``make views`` builds the views of A3, B4 and C2, which release 1.5 hands over. The other revisions keep their
 own targets, and the views of release 1.1's B stepping are those of B0, which carries the spare cells. ECO 2
 without them is not handed over. A view is written again only when the content that it comes from changes, so
 you can run the target after every layout change. The views of an ECO revision need its routed layout, which
@@ -371,7 +384,7 @@ show bits 1:0 at 0, and otherwise discard it and read the register again in the 
 after the reset has ended, the value read is the core's value after the reset, because a core reset clears
 the counters. Scheat-ILX Interface, section Requests That Meet, gives the reason and what the workaround rests on.
 
-The revisions with the snapshot fix (A1, B2, C0, A2, B3 and C1) need no workaround, because every answer there
+The revisions with the snapshot fix (A1, B2, C0 and every later revision) need no workaround, because every answer there
 is whole for core resets of three core edges or more. A read soon after a core reset can still return a value
 from before it, as the same section says, so take a counter as the core's value after a reset only once the
 reload after it has ended (CORE_STATE bit 1 back at 0).
@@ -526,7 +539,7 @@ COMMIT bit 0 falls can still show the old flag. A core reset clears the flag, an
 reset until the next snapshot. The flag sets from a skew of about 46 words between the port's lanes, and also
 while a hunting port waits for a late member.
 
-The NPU filters skip words today. Keep that filter for revisions A, A1 and A2, because ECO 1 is approved for the
+The NPU filters skip words today. Keep that filter for revisions A, A1, A2 and A3, because ECO 1 is approved for the
 B stepping only.
 
 Spare Cells and Revisions B1 and B2
@@ -541,26 +554,26 @@ high-water threshold, and small fixes near the groups, can be made from the spar
 Revision B1 is a rehearsal of such a change. It sets the high-water flag at more than 40 entries instead of 48,
 built from B0 by metal and vias only, and release 1.1 judged it like the other revisions. Do not take B1 for
 production. B2 is made from B0 in the same way, with the snapshot fix built from spares of the plain sites, and
-it keeps the compare groups free. B3 is B2's sources with ECO 5, laid out afresh without spare cells. The
-change to the threshold that your board skew budget calls for therefore cannot be made on B3 in metal and vias
-and needs a new layout. Until then the B stepping is B3 with the flag at 48.
+it keeps the compare groups free. B3 is B2's sources with ECO 5 and B4 is B3's with ECO 6, each laid out
+afresh without spare cells. The change to the threshold that your board skew budget calls for therefore cannot
+be made on B4 in metal and vias and needs a new layout. Until then the B stepping is B4 with the flag at 48.
 
 
 C Stepping
 ==========
 
-Revision C1, which is C0 with ECO 5, is the C stepping from release 1.4 on. C0 and C1 behave exactly as B2
-and B3 do at every port and register, so everything that section B Stepping says of B2 and B3 holds for C0 and
-C1, the skip-word drop of ECO 1 and the high-water flag at 48 entries included. C0 is built from its own sources
+Revision C2, which is C1 with ECO 6, is the C stepping from release 1.5 on, and C1, which is C0 with ECO 5, was
+that of release 1.4. C0, C1 and C2 behave exactly as B2, B3 and B4 do at every port and register, so
+everything that section B Stepping says of B2, B3 and B4 holds for C0, C1 and C2, the skip-word drop of ECO 1 and the high-water flag at 48 entries included. C0 is built from its own sources
 on new base layers, in revision A's die and with revision A's pins and pin order, so its abstract has the same
 size and pins as that of every other revision, and only its timing views differ in their delays. Its clock
 tree and power grid are new, and its register files stand where revision A has them. C1 is C0's sources with
-ECO 5, laid out afresh by C0's stages, so it has C0's register file places, clock gates and spare pool, and a
-clock tree and power grid of its own.
+ECO 5, and C2 is C1's sources with ECO 6, each laid out afresh by C0's stages, so each has C0's register file
+places, clock gates and spare pool, and a clock tree and power grid of its own.
 
-C0 and C1 carry ECO 1 as the B stepping's successor. The NPU team has approved the skip-word drop for the B
-stepping only, so the use of C1 needs the NPU team's acceptance of ECO 1 for the C stepping. Until that
-acceptance is given, keep your skip-word filter and take C1 only where the B stepping's behaviour is accepted.
+C0, C1 and C2 carry ECO 1 as the B stepping's successor. The NPU team has approved the skip-word drop for the B
+stepping only, so the use of C2 needs the NPU team's acceptance of ECO 1 for the C stepping. Until that
+acceptance is given, keep your skip-word filter and take C2 only where the B stepping's behaviour is accepted.
 
 C0 takes less power than B2 in the same workload, at TT, because it gates each register file's read and write
 clocks with their enables and holds the lane receivers' input and receive registers still in cycles without a
@@ -596,7 +609,7 @@ equal those of C0's recording run (run records Release 1.3 and Revision C0, the 
 C0 carries a spare pool planned as B0's, 816 cells in 60 groups with twelve compare groups, so that the change
 of the high-water threshold that your board skew budget calls for can be made on C0 in metal and vias alone.
 The assignment of that change finds its spares on C0 at every threshold from 1 to 63, within 2.7 um. It has
-not been run on C1.
+not been run on C1 or C2.
 
 
 Errata
@@ -632,23 +645,40 @@ Receiver, Deskew Buffer and Port Alignment). In the revisions without it the NPU
   read in order from that lane (an old output of its register file, which can be a word that the hunt had
   dropped), and the release ends on the lost lock with an alignment error.
 
+Every revision up to A2, B3 and C1 also carries a fault of the lane receivers' state position, reached by legal
+inputs. ECO 6 repairs it in A3, B4 and C2 (Scheat-ILX Specification, section Lane Receiver). In the revisions
+without it the NPU sees the following:
+
+* A lane configuration commit that changes ``mf_length``, applied by the core between a lane's sync word and
+  its scrambler state word while one or more cycles without ``lane_valid`` lie between them, makes the lane miss
+  the state word. The state word reaches its slot descrambled as a data word, every later word of that
+  metaframe reaches the slots descrambled with the wrong state, and LANEl_ERRORS[15:0] counts a CRC error at its
+  diagnostic word.
+
+In those revisions, change ``mf_length`` while the lanes are disabled, so that no lane is locked when the
+commit is applied.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 16 58
+   :widths: 10 12 14 12 52
 
    * - Revision
      - Snapshot fault
      - Receiver and aligner faults
-     - From release 1.4
+     - State position fault
+     - From release 1.5
    * - A
+     - present
      - present
      - present
      - Buildable as released, and the start database of A1. Not handed over.
    * - ECO 1
      - present
      - present
+     - present
      - Buildable as released, and the start database of ECO 2. Not handed over.
    * - ECO 2
+     - present
      - present
      - present
      - The start database of B0, built as in release 1.1 and checked against its recorded SHA-256. Not
@@ -656,9 +686,11 @@ Receiver, Deskew Buffer and Port Alignment). In the revisions without it the NPU
    * - B0
      - present
      - present
+     - present
      - The B stepping of release 1.1. Buildable as released from ECO 2, and the start database of B2. Not
        handed over.
    * - B1
+     - present
      - present
      - present
      - The metal-only rehearsal of release 1.1 at 40 entries. Buildable as released, and no longer handed
@@ -666,34 +698,58 @@ Receiver, Deskew Buffer and Port Alignment). In the revisions without it the NPU
    * - A1
      - fixed
      - present
+     - present
      - The base revision of releases 1.2 and 1.3, revision A with the snapshot fix as a functional ECO.
        Buildable as released. Not handed over.
    * - B2
      - fixed
+     - present
      - present
      - The B stepping of releases 1.2 and 1.3, B0 with the snapshot fix in metal and vias alone. Buildable as
        released. Not handed over.
    * - C0
      - fixed
      - present
+     - present
      - The C stepping of release 1.3. Buildable as released. Not handed over.
    * - A2
      - fixed
      - fixed
-     - The A stepping, A1's sources with ECO 5, laid out afresh
+     - present
+     - The A stepping of release 1.4, A1's sources with ECO 5, laid out afresh. Buildable as released. Not
+       handed over.
    * - B3
      - fixed
      - fixed
-     - The B stepping, B2's sources with ECO 5, laid out afresh without spare cells, with the high-water
-       threshold at 48
+     - present
+     - The B stepping of release 1.4, B2's sources with ECO 5, laid out afresh without spare cells. Buildable
+       as released. Not handed over.
    * - C1
      - fixed
      - fixed
-     - The C stepping, C0's sources with ECO 5, laid out afresh
+     - present
+     - The C stepping of release 1.4, C0's sources with ECO 5, laid out afresh. Buildable as released. Not
+       handed over.
+   * - A3
+     - fixed
+     - fixed
+     - fixed
+     - The A stepping, A2's sources with ECO 6, laid out afresh
+   * - B4
+     - fixed
+     - fixed
+     - fixed
+     - The B stepping, B3's sources with ECO 6, laid out afresh without spare cells, with the high-water
+       threshold at 48
+   * - C2
+     - fixed
+     - fixed
+     - fixed
+     - The C stepping, C1's sources with ECO 6, laid out afresh
 
-Take A2 for the A stepping, B3 for the B stepping and C1 for the C stepping. Each is laid out afresh in
+Take A3 for the A stepping, B4 for the B stepping and C2 for the C stepping. Each is laid out afresh in
 revision A's die, core, pins and pin order, so all three fit the same place on the NPU (Scheat-ILX
-Specification, section Receiver and Aligner Repair, Revisions A2, B3 and C1). In them, as in A1, B2 and C0, a
+Specification, section State Position Repair, Revisions A3, B4 and C2). In them, as in A1, B2 and C0, a
 core reset of three core edges or more leaves the snapshot register unchanged, one too short for the ring to see
 included, and no workaround is needed, as long as the reset rule of section Resets and Reload is kept. If your
 NPU still carries revision A, ECO 1, ECO 2, B0 or B1, apply the workaround of section Resets and Reload.
@@ -723,7 +779,7 @@ Open Items
   not compared with flat timing, and they carry nominal checks, which a top's ``-cell_delay`` derate does
   not reach.
 * The IR-drop share between the chip and the block is still to be agreed.
-* C0 and C1 carry ECO 1's skip-word drop, which the NPU team has approved for the B stepping only. Its use in
-  the C stepping needs the NPU team's acceptance (section C Stepping).
+* C0, C1 and C2 carry ECO 1's skip-word drop, which the NPU team has approved for the B stepping only. Its use
+  in the C stepping needs the NPU team's acceptance (section C Stepping).
 * Revision A, ECO 1, ECO 2, B0 and B1 carry the snapshot fault (section Errata). In those revisions, check
   reads of RO (core) registers as section Resets and Reload describes.

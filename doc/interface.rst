@@ -8,12 +8,13 @@ on ``ring_clk``, asynchronous to ``core_clk``. Inputs are sampled and outputs ch
 their clock.
 
 The interface is common to every revision, and a sentence that holds only for some of them names them. The B
-stepping (B0, B1, B2 and B3) carries ECO 1 and ECO 2, and the revision ECO 1 carries only the first, the drop of
-skip rows. Revision A1 is revision A with the snapshot fix, and B2 is B0 with it. C0 and C1, the C stepping,
-behave as B2 and B3 do. The repair revisions A2, B3 and C1 are A1's, B2's and C0's sources with ECO 5, and what
-this document says of A1, B2 and C0 holds for them too. The revisions without ECO 5 break three rules of this
-document, on the CRC check and on the release of a hunting port, which Scheat-ILX Integration Notes, section
-Errata, describes.
+stepping (B0, B1, B2, B3 and B4) carries ECO 1 and ECO 2, and the revision ECO 1 carries only the first, the
+drop of skip rows. Revision A1 is revision A with the snapshot fix, and B2 is B0 with it. C0, C1 and C2, the C
+stepping, behave as B2, B3 and B4 do. The repair revisions A2, B3 and C1 are A1's, B2's and C0's sources with
+ECO 5, A3, B4 and C2 are A2's, B3's and C1's with ECO 6, and what this document says of A1, B2 and C0 holds
+for them too. The revisions without ECO 5 break three rules of this document, on the CRC check and on the
+release of a hunting port, and those without ECO 6 one more, on the state word after a length commit, which
+Scheat-ILX Integration Notes, section Errata, describes.
 
 
 Ports

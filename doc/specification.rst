@@ -135,14 +135,16 @@ scrambler state word at position 1 and the diagnostic word at position ``mf_leng
 or skip words.
 
 A word is taken as the scrambler state word only at position 1, and only when it is a control word whose
-bits 63:58 are 6'b001010. While the lane is locked, position 1 comes from the metaframe position counter,
-even when the sync word before it was damaged, unless that damaged word drops the lock. While the lane is not
-locked, position 1 is the valid word right after a sync word. A word with the state type at any other
-position is descrambled like a data word, because a scrambled skip or diagnostic word can show the state
-type in its top bits.
+bits 63:58 are 6'b001010. While the lane is locked, position 1 is the valid word that follows the word at
+which the metaframe position counter reaches the boundary, even when the sync word there was damaged, unless
+that damaged word drops the lock. The receiver keeps whether the last valid word was at the boundary, so
+cycles without ``lane_valid`` between the sync word and the state word, and a new ``mf_length`` committed in
+them, do not move position 1. While the lane is not locked, position 1 is the valid word right after a sync
+word. A word with the state type at any other position is descrambled like a data word, because a scrambled
+skip or diagnostic word can show the state type in its top bits.
 
 The diagnostic word is the word at position ``mf_length`` − 1 of a locked lane, whatever its framing and type
-bits. The receiver marks it from the metaframe position counter, as it marks position 1 of a locked lane. A
+bits. The receiver marks it from the metaframe position counter. A
 word with the diagnostic type at any other position is an ordinary word, which the CRC covers like a data word.
 
 Lock is counted in valid words (cycles with the lane's ``lane_valid`` bit set). A hunting lane takes each
@@ -566,9 +568,9 @@ Snapshot Handshake
 
 The ring answers each read of an RO (core) register from its read copies (``status_copy`` in ``ring_node``),
 which the snapshot handshake refreshes all the time. A snapshot holds the counters and status of every lane and
-port, 696 bits in revisions A, A1 and A2 and 700 in the B and C steppings, whose bits 699:696 are the high-water flags.
-This section describes the revisions that carry the snapshot fix (ECO 4): A1, B2, C0 and the repair revisions
-A2, B3 and C1. What differs in the revisions without it is given at its end.
+port, 696 bits in revisions A, A1, A2 and A3 and 700 in the B and C steppings, whose bits 699:696 are the
+high-water flags. This section describes the revisions that carry the snapshot fix (ECO 4): A1, B2, C0 and the
+repair revisions A2, B3, C1, A3, B4 and C2. What differs in the revisions without it is given at its end.
 
 .. list-table::
    :header-rows: 1
@@ -1527,8 +1529,9 @@ Revision C0 is the C stepping. It does exactly what B2 does (ECO 1, ECO 2 at 48 
 built from one source tree, ``rtl_c0/``, on new base layers, to take less power. Revision A's die, core, pins
 and pin order stay, so the NPU's abstract of the block does not change, and the register files keep their
 places. ``rtl/`` and ``eco/`` stay as they are, so every released revision still builds. Release 1.3 offered
-C0 as the C stepping beside A1 and B2. From release 1.4 on the C stepping is C1, C0's sources with ECO 5
-(section Receiver and Aligner Repair, Revisions A2, B3 and C1).
+C0 as the C stepping beside A1 and B2. Release 1.4 offered C1, C0's sources with ECO 5 (section Receiver and
+Aligner Repair, Revisions A2, B3 and C1), and from release 1.5 on the C stepping is C2, C1's sources with ECO 6
+(section State Position Repair, Revisions A3, B4 and C2).
 
 Power Target
 ------------
@@ -1663,10 +1666,42 @@ The routed netlist of each is proved equivalent to its patched sources. Each sig
 limits of the revision before it and a frozen table against revision A's routed DEF that keeps its pins, pin
 order and outline.
 
-From release 1.4 on, A2, B3 and C1 are the revisions handed over, and the only ones that ``make signoff``
-judges and builds views for. A1, B2 and C0 stay buildable as released, and the release run rebuilds them and
-compares their routed DEFs with the SHA-256 of releases 1.2 and 1.3. They and every older revision keep the
-three faults as errata (Scheat-ILX Integration Notes, section Errata).
+Release 1.4 handed over A2, B3 and C1. A1, B2 and C0 stay buildable as released, and the release run rebuilds
+them and compares their routed DEFs with the SHA-256 of releases 1.2 and 1.3. They and every older revision
+keep the three faults as errata (Scheat-ILX Integration Notes, section Errata).
+
+State Position Repair, Revisions A3, B4 and C2
+==============================================
+
+ECO 6 repairs the state position of a locked lane across a length commit (section Lane Receiver). Every
+earlier revision finds position 1 after a cycle without ``lane_valid`` by comparing the position counter with
+the current ``mf_length`` − 1, so a commit applied between a sync word and its state word moves it. ECO 6
+gives each lane receiver one flop that keeps whether the last valid word was at the boundary, and takes
+position 1 after a gap from it. It is an RTL patch in ``eco/``, one for the A and B steppings on A2's and B3's
+sources (``eco/eco6_ab_rtl.patch``) and one for the C stepping on C1's (``eco/eco6_c_rtl.patch``), and it
+adds 12 flops. ``make build/a3/src/design.json``, ``make build/b4/src/design.json`` and ``make
+build/c2/src/design.json`` make the patched copies. Their testbench checks the repair in a second part of the
+``commits`` run, after a reset of both domains (``eco/eco6_bench.patch``). It commits ``mf_length`` 248 to
+lanes locked at 188 at each of nine core edges around the buffer-write edge of a sync word whose state word
+follows a cycle without ``lane_valid``, and checks the state row on the slots, the lanes' error counters and
+the lock at the new length. The testbench still has twelve runs.
+
+The revisions are laid out afresh, from synthesis to GDS, in revision A's die, core, pins and pin order, as
+the repair revisions of ECO 5 are:
+
+* A3 is A2's sources with ECO 6, laid out by revision A's stages (``make a3``).
+* B4 is B3's sources with ECO 6, laid out by revision A's stages (``make b4``). It has no spare pool, as B3 has
+  none.
+* C2 is C1's sources with ECO 6, laid out by C0's stages (``make c2``), with C0's register file clock gates and
+  spare pool.
+
+The routed netlist of each is proved equivalent to its patched sources, and each sign-off configuration has
+the limits of the revision before it and the frozen table against revision A's routed DEF.
+
+From release 1.5 on, A3, B4 and C2 are the revisions handed over, and the only ones that ``make signoff``
+judges and builds views for. A2, B3 and C1 stay buildable as released, and the release run rebuilds them and
+compares their routed DEFs with the SHA-256 of release 1.4. They and every older revision keep the state
+position fault as an erratum (Scheat-ILX Integration Notes, section Errata).
 
 
 What the Protocol Models Found

@@ -374,6 +374,36 @@ area.
      - 5 edges
      - 0
      - 9,378.3 of 22,209
+   * - A3 laid out afresh, whole sign-off with ``--record`` (Revisions A3, B4 and C2, the State Position
+       Repair)
+     - f798869
+     - SIGNOFF PASS, 29 checks passed, 121.066 mW
+     - +50.1 ps
+     - 0
+     - +3.8 ps
+     - 3 edges
+     - 0
+     - 9,501.4 of 22,209
+   * - B4 laid out afresh, whole sign-off with ``--record``, after a first run killed for memory (Revisions A3,
+       B4 and C2, the State Position Repair)
+     - f3c72ed
+     - SIGNOFF PASS, 29 checks passed, 120.578 mW
+     - +46.6 ps
+     - 0
+     - +5.5 ps
+     - 1 edge
+     - 0
+     - 9,536.1 of 22,209
+   * - C2 laid out afresh, whole sign-off with ``--record`` (Revisions A3, B4 and C2, the State Position
+       Repair)
+     - 27bf27f
+     - SIGNOFF PASS, 29 checks passed, 88.264 mW
+     - +32.5 ps
+     - 0
+     - +5.5 ps
+     - 21 edges
+     - 0
+     - 9,870.1 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
