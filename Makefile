@@ -331,10 +331,12 @@ release-databases:
 	$(call unless_dry_run,echo $$failed > $(BUILD)/databases.failed)
 
 # Build one revision of the release and its views
+# The views' rules name the layout's files, which only the revision's own make knows, so the views are made
+# in a second make once the layout is built.
 define release_build
 release-build-$(1):
 	@echo "release run: $(1) and its views"
-	@$(MAKE) --no-print-directory $(1) views-$(1) \
+	@{ $(MAKE) --no-print-directory $(1) && $(MAKE) --no-print-directory views-$(1); } \
 	  || { echo "release run: $(1) did not build"; $(call unless_dry_run,printf "%s " $(1) >> $(UNBUILT_FILE)); }
 endef
 
