@@ -747,7 +747,9 @@ commit is applied.
      - fixed
      - The C stepping, C1's sources with ECO 6, laid out afresh
 
-Take A3 for the A stepping, B4 for the B stepping and C2 for the C stepping. Each is laid out afresh in
+Take A3 for the A stepping and B4 for the B stepping. C2 is the C stepping, but its layout has a hold buffer
+between the two flops of two synchronizers (the core reset and the commit request), which the project's own
+check refuses, so C2 is not signed off until it is laid out again. Each is laid out afresh in
 revision A's die, core, pins and pin order, so all three fit the same place on the NPU (Scheat-ILX
 Specification, section State Position Repair, Revisions A3, B4 and C2). In them, as in A1, B2 and C0, a
 core reset of three core edges or more leaves the snapshot register unchanged, one too short for the ring to see

@@ -188,3 +188,12 @@ margin (4.9 ps) is the ECO revisions' and does not apply to a new layout, and si
 0.872 mW more than C1, of it 0.899 mW in the logic group. C2's routed layout has 1,565 more placed cells than
 C1's, while the change adds 12 flops and a mux a lane, so most of the difference comes from the layout run,
 and the power follows it.
+
+Release Run
+-----------
+
+The release run of release 1.5 (run record Release 1.5) gave SIGNOFF PASS with the release bars for A3, B4 and
+C2 and passed every own check of A3 and B4. C2 failed the synchronizer check, because hold repair in its layout
+run put a buffer between the two flops of the core reset synchronizer and of the commit request synchronizer.
+C1's layout, built by the same stages, passes that check, so the buffers come from this layout run and not from
+ECO 6. A new layout of C2 was not made in this session.

@@ -404,6 +404,16 @@ area.
      - 21 edges
      - 0
      - 9,870.1 of 22,209
+   * - Release run of release 1.5 from a clean checkout (Release 1.5)
+     - 8589ac6
+     - databases of releases 1.1 to 1.4 checked, A3, B4 and C2 with ``--release`` each SIGNOFF PASS; A3's and
+       B4's own checks passed, C2 failed the synchronizer check (1 of 15)
+     - +50.1, +46.6, +32.5 ps
+     - 0
+     - +3.8, +5.5, +5.5 ps
+     - 3, 1, 21 edges
+     - 0
+     - 9,501.4, 9,536.1 and 9,870.1 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
