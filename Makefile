@@ -148,7 +148,8 @@ revision_checks = $(OWN_CHECKS) check-views-$(1) $(if $(filter c0 c1 c2,$(1)),,m
   $(if $(filter eco2,$(1)),flag-proof) $(if $(filter eco3,$(1)),flag-proof-eco3) $(if $(filter b2,$(1)),flag-proof-b2) \
   $(if $(filter c0,$(1)),flag-proof-c0) $(if $(filter b3 c1 b4 c2,$(1)),flag-proof-$(1)) \
   $(if $(filter $(FIX_REVISIONS) $(REPAIR_REVISIONS) $(POSITION_REVISIONS) c0,$(1)),snapshot-proof) snapshot-reset \
-  $(if $(filter c0 c1 c2,$(1)),snapshot-proof-mechanisms snapshot-proof-no-clock-rule sync-pairs) $(if $(filter c0,$(1)),$(C0_PROOFS)) \
+  $(if $(filter c0 c1 c2,$(1)),snapshot-proof-mechanisms snapshot-proof-no-clock-rule) $(if $(filter c0 c1 $(POSITION_REVISIONS),$(1)),sync-pairs) \
+  $(if $(filter c0,$(1)),$(C0_PROOFS)) \
   $(if $(filter c1,$(1)),$(C1_PROOFS)) $(if $(filter c2,$(1)),$(C2_PROOFS))
 own_check_variables = SCAN_NETLIST=$(call revision_layout,$(1))/final.v SCAN_CHAINS=$(call revision_layout,$(1))/scan_chains.txt \
   XCHECK_NETLIST=$(call revision_layout,$(1))/final.v XCHECK_RTL="$(call revision_rtl,$(1))" \
