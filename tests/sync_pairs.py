@@ -86,14 +86,14 @@ def output_net(pins):
 
 
 def reset_source(net, cells, drivers, reset_flops, depth=0):
-    """Follow a net back through buffers and inverters to a reset synchronizer's output."""
+    """Follow a net back through buffers and inverters, clock inverters among them, to a reset synchronizer's output."""
     if net not in drivers or depth > 40:
         return None
     name, _ = drivers[net]
     kind = cells[name][0]
     if name in reset_flops:
         return name
-    if re.match(r"(BUF|INV|HB)", kind):
+    if re.match(r"(BUF|INV|HB|CKINV)", kind):
         return reset_source(cells[name][1].get("A"), cells, drivers, reset_flops, depth + 1)
     return None
 
