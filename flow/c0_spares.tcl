@@ -5,10 +5,12 @@ set read_layout_views 0
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
 source [file join [file dirname [info script]] hold_restore.tcl]
+source [file join [file dirname [info script]] sync_pairs.tcl]
 set start_dir $::env(START_DIR)
 read_db $start_dir/final.odb
 design_settings
 read_flow_constraints
+sync_pairs::keep
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -4,6 +4,7 @@ set stage_start [clock milliseconds]
 set read_layout_views 0
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
+source [file join [file dirname [info script]] sync_pairs.tcl]
 read_db $build_dir/3_place.odb
 design_settings
 read_sdc $::env(SDC_FUNC)
@@ -51,6 +52,9 @@ set_cts_config -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_
   -root_buf BUFx16f_ASAP7_75t_L
 clock_tree_synthesis -max_skew 40 -apply_ndr none
 
+# Clock each synchronizer's two flops from one leaf
+sync_pairs::share_leaf
+
 # Read the constraints again against the built tree
 # Port budgets count from the mean register latency once the tree exists.
 read_flow_constraints
@@ -64,9 +68,14 @@ report_worst_slack -min
 # Most hold buffers are set by the constraints: lane inputs arrive with no
 # hold budget and the register files want about 50 ps on their write pins.
 # Hold keeps a small margin here and is repaired again on the global routes.
+# The repairs leave the gate and the D net between each synchronizer's flops,
+# whose pair shares a leaf again if a repair moved a clock pin.
+sync_pairs::keep
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
+sync_pairs::share_leaf
 detailed_placement
+sync_pairs::report
 check_placement -verbose
 global_connect
 

@@ -414,6 +414,11 @@ proc hold::restore {start current label args} {
         continue
       }
 
+      # Leave the D of a synchronizer's second flop, whose net the layout keeps
+      if {[info exists ::sync_pairs::kept_nets] && [[$term getNet] getName] in $::sync_pairs::kept_nets} {
+        error [format "hold endpoint %s at %.3f ps is a synchronizer's second flop, where no cell may stand" $pin $slack]
+      }
+
       # Keep setup on the endpoint
       set setup_slack [get_property [timing_pin $pin] slack_max]
       if {$setup_slack < $setup_floor + 25} {

@@ -3,6 +3,7 @@
 set stage_start [clock milliseconds]
 set read_layout_views 0
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] sync_pairs.tcl]
 read_db $build_dir/3_3_clock_gates.odb
 design_settings
 read_sdc $::env(SDC_FUNC)
@@ -12,6 +13,9 @@ read_sdc $::env(SDC_FUNC)
 # their neighbourhoods. Clock gates and macros stay where they are.
 global_placement -incremental -timing_driven -routability_driven -density 0.60 \
   -pad_left 1 -pad_right 1
+
+# Put the two flops of each synchronizer side by side
+sync_pairs::place_together
 
 # Buffer the ports and repair slew, capacitance and fanout
 # Port buffers are LVT, as the plan keeps SLVT for paths that need it.

@@ -4,6 +4,7 @@ set stage_start [clock milliseconds]
 set read_layout_views 0
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_common.tcl]
+source [file join [file dirname [info script]] sync_pairs.tcl]
 read_db $build_dir/4_cts.odb
 design_settings
 read_flow_constraints
@@ -28,9 +29,12 @@ report_stage_figures global_route
 
 # Repair timing on the global routes
 # The routes of changed nets are updated at the end of the edit session.
+# The gate and the D net between each synchronizer's flops are left out.
 global_route -start_incremental
+sync_pairs::keep
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+sync_pairs::share_leaf
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repaired.rpt
 global_connect
@@ -47,6 +51,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 # A ring of wire on one net is no open and no rule violation, so it is
 # reported and let pass.
 write_db $build_dir/5_route.odb
+sync_pairs::report
 set violations [rule_violations $build_dir/5_2_route_drc.rpt]
 set faults [wiring_faults]
 dict unset faults Loop
