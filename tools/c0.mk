@@ -21,7 +21,7 @@ $(eval $(call content_stamp,$(C0_TAG)_synth,$(C0_RTL) $(SDC_FUNC) tools/synth.tc
 
 # Layout stages of revision A, each from C0's own script where it has one
 C0_ENV := BUILD_DIR=$(abspath $(C0_LAYOUT)) NETLIST=$(abspath $(C0_NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) \
-  SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(C0_THREADS)
+  SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(C0_THREADS) SYNC_PAIRS=$(SYNC_PAIRS)
 
 define c0_stage
 $(C0_LAYOUT)/$(1).done: $(STAMPS)/$(C0_TAG)_$(1).sha
@@ -34,7 +34,7 @@ endef
 
 $(eval $(call content_stamp,$(C0_TAG)_floorplan,$(C0_NETLIST) flow/setup.tcl tools/hooks.tcl $(call c0_script,floorplan) $(SDC_FUNC) $(SDC_SHIFT),))
 $(foreach stage,$(PNR_LATER),$(eval $(call content_stamp,$(C0_TAG)_$(stage),$(C0_LAYOUT)/$(call pnr_before,$(stage)).done \
-  $(PNR_SHARED) $(call c0_script,$(stage)) $(SDC_FUNC) $(SDC_SHIFT),)))
+  $(PNR_SHARED) $(call c0_script,$(stage)) $(SDC_FUNC) $(SDC_SHIFT),SYNC_PAIRS=$(SYNC_PAIRS))))
 $(foreach stage,$(PNR_STAGES),$(eval $(call c0_stage,$(stage))))
 
 # Placed views
@@ -49,7 +49,7 @@ $(C0_LAYOUT)/placed.v: $(C0_LAYOUT)/placed.def
 
 # Spare pool on the routed layout
 $(eval $(call content_stamp,$(C0_TAG)_spares,$(C0_LAYOUT)/finish.done $(C0_LAYOUT)/scan_chains.txt $(C0_LAYOUT)/compare_cuts.tcl \
-  $(PNR_SHARED) flow/c0_spares.tcl $(HOLD_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT),))
+  $(PNR_SHARED) flow/c0_spares.tcl $(HOLD_SCRIPTS) $(SDC_FUNC) $(SDC_SHIFT),SYNC_PAIRS=$(SYNC_PAIRS)))
 
 $(C0_PNR)/spares.done: $(STAMPS)/$(C0_TAG)_spares.sha
 	@echo "layout: spare pool of C0 on $(C0_LAYOUT)"
@@ -57,7 +57,7 @@ $(C0_PNR)/spares.done: $(STAMPS)/$(C0_TAG)_spares.sha
 	@touch $(C0_PNR)/.spares.start
 	BUILD_DIR=$(abspath $(C0_PNR)) START_DIR=$(abspath $(C0_LAYOUT)) COMPARE_CUTS=$(abspath $(C0_LAYOUT)/compare_cuts.tcl) \
 	  SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(C0_THREADS) \
-	  $(LAYOUT) -exit -no_init -threads $(C0_THREADS) -log $(C0_PNR)/spares.log flow/c0_spares.tcl
+	  SYNC_PAIRS=$(SYNC_PAIRS) $(LAYOUT) -exit -no_init -threads $(C0_THREADS) -log $(C0_PNR)/spares.log flow/c0_spares.tcl
 	@find $(C0_PNR) -maxdepth 1 -type f -newer $(C0_PNR)/.spares.start ! -name '*.log' ! -name '*.done' \
 	  | sort | xargs -r sha256sum > $@
 

@@ -40,12 +40,12 @@ PNR_DIR := $(BUILD)/pnr
 PNR_PLACE_STAGES := floorplan scan_swap taps power_grid global_place scan_stitch clock_gates place placed_timing
 PNR_ROUTE_STAGES := clock_tree route finish
 PNR_STAGES := $(PNR_PLACE_STAGES) $(PNR_ROUTE_STAGES)
-PNR_SHARED := flow/setup.tcl tools/hooks.tcl flow/stage_common.tcl flow/clock_report.tcl
+PNR_SHARED := flow/setup.tcl tools/hooks.tcl flow/stage_common.tcl flow/clock_report.tcl flow/sync_pairs.tcl
 PNR_LATER := $(wordlist 2,$(words $(PNR_STAGES)),$(PNR_STAGES))
 PNR_CHAIN := $(join $(PNR_STAGES),$(addprefix :,$(PNR_LATER)))
 pnr_before = $(patsubst %:$(1),%,$(filter %:$(1),$(PNR_CHAIN)))
 PNR_ENV := BUILD_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(NETLIST)) SDC_FUNC=$(abspath $(SDC_FUNC)) \
-  SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+  SDC_SHIFT=$(abspath $(SDC_SHIFT)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SYNC_PAIRS=$(SYNC_PAIRS)
 
 # Run one stage and record the hash of what it wrote, which the next stage's stamp reads
 define pnr_stage
