@@ -22,6 +22,12 @@ XBAR_STAGES ?=
 REPAIR_REVISIONS := a2 b3 c1
 POSITION_REVISIONS := a3 b4 c2
 
+# Layouts that keep each synchronizer's two flops side by side on one clock leaf, with the gate and net between
+# them left out of the repairs: SYNC_PAIRS=together for the stages. B4 and C2 are laid out so; the layouts of
+# every other revision keep the results of the stages before that rule, and are built with SYNC_PAIRS empty.
+SYNC_PAIR_REVISIONS := b4 c2
+SYNC_PAIRS =
+
 # Create build as a plain folder where it is missing, unless make only prints its commands
 # A checkout can hold build as a link to a cache whose target is gone, so that target is made first.
 $(if $(findstring n,$(firstword -$(MAKEFLAGS))),,$(shell if [ -L $(BUILD) ] && [ ! -e $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; fi; mkdir -p $(BUILD)))
@@ -55,7 +61,7 @@ FORCE:
 
 $(eval $(call content_stamp,synth,$(LAYOUT_RTL) $(SDC_FUNC) tools/synth.tcl,XBAR_STAGES=$(XBAR_STAGES)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/setup.tcl tools/hooks.tcl flow/floorplan.tcl $(SDC_FUNC) $(SDC_SHIFT),))
-$(foreach stage,$(PNR_LATER),$(eval $(call content_stamp,$(stage),$(PNR_DIR)/$(call pnr_before,$(stage)).done $(PNR_SHARED) flow/$(stage).tcl $(SDC_FUNC) $(SDC_SHIFT),)))
+$(foreach stage,$(PNR_LATER),$(eval $(call content_stamp,$(stage),$(PNR_DIR)/$(call pnr_before,$(stage)).done $(PNR_SHARED) flow/$(stage).tcl $(SDC_FUNC) $(SDC_SHIFT),SYNC_PAIRS=$(SYNC_PAIRS))))
 $(eval $(call content_stamp,gds,$(PNR_DIR)/$(lastword $(PNR_STAGES)).done flow/merge_gds.py,))
 
 # Stages
@@ -1777,14 +1783,15 @@ $(eval $(call errata_check,position-errata,$(POSITION_ERRATA_ON),eco/eco6_bench.
 # C0's stages. ECO 6 is laid out anew in the same way: A3 and B4 by revision A's stages, C2 by C0's. The ECO and
 # metal-only stages of the revisions before them stay as they are, and build those.
 REPAIR_LAYOUT := final equivalence-placed equivalence-final
+sync_pairs = SYNC_PAIRS=$(if $(filter $(1),$(SYNC_PAIR_REVISIONS)),together)
 
 define repair_layout
 $(1): $(BUILD)/$(1)/src/design.json
 	@echo "layout: $(1) afresh by revision A's stages"
-	@$$(MAKE) --no-print-directory BUILD=$(BUILD)/$(1) LAYOUT_RTL="$(call eco_rtl,$(1))" $(REPAIR_LAYOUT)
+	@$$(MAKE) --no-print-directory BUILD=$(BUILD)/$(1) LAYOUT_RTL="$(call eco_rtl,$(1))" $(call sync_pairs,$(1)) $(REPAIR_LAYOUT)
 
 $(1)-picture: $(BUILD)/$(1)/src/design.json
-	@$$(MAKE) --no-print-directory BUILD=$(BUILD)/$(1) LAYOUT_RTL="$(call eco_rtl,$(1))" picture
+	@$$(MAKE) --no-print-directory BUILD=$(BUILD)/$(1) LAYOUT_RTL="$(call eco_rtl,$(1))" $(call sync_pairs,$(1)) picture
 endef
 
 $(foreach revision,a2 b3 a3 b4,$(eval $(call repair_layout,$(revision))))
@@ -1792,11 +1799,11 @@ $(foreach revision,a2 b3 a3 b4,$(eval $(call repair_layout,$(revision))))
 define repair_layout_c
 $(1): $(BUILD)/$(1)/src/design.json
 	@echo "layout: $(1) afresh by C0's stages"
-	@$$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/$(1) C0_RTL="$(call eco_rtl,$(1))" $(BUILD)/$(1)/pnr/final.gds \
+	@$$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/$(1) C0_RTL="$(call eco_rtl,$(1))" $(call sync_pairs,$(1)) $(BUILD)/$(1)/pnr/final.gds \
 	  $(BUILD)/$(1)/eq/placed.pass $(BUILD)/$(1)/eq/final.pass c0-clock-check
 
 $(1)-picture: $(BUILD)/$(1)/src/design.json
-	@$$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/$(1) C0_RTL="$(call eco_rtl,$(1))" c0-picture
+	@$$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/$(1) C0_RTL="$(call eco_rtl,$(1))" $(call sync_pairs,$(1)) c0-picture
 endef
 
 $(foreach revision,c1 c2,$(eval $(call repair_layout_c,$(revision))))
