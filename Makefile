@@ -210,13 +210,15 @@ SIGNOFF_JOBS ?= 1
 dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 unless_dry_run = $(if $(dry_run),true,$(1))
 
-.PHONY: start-databases start-databases-damaged fix-databases fix-databases-damaged c0-database repair-databases \
+.PHONY: start-databases start-databases-damaged fix-databases fix-databases-damaged c0-database repair-databases position-databases \
   $(addprefix signoff-,$(SIGNOFF_REVISIONS) $(HANDED_REVISIONS) $(RELEASED_REVISIONS))
 
-# Routed databases of releases 1.1 to 1.4
+# Routed databases of releases 1.1 to 1.5
 # Revision A, ECO 1, ECO 2 and B0 must be the routed DEFs that release 1.1 built, A1 and B2 those of release
-# 1.2, C0 that of release 1.3 and A2, B3 and C1 those of release 1.4, so each hash is checked against its
-# release's record.
+# 1.2, C0 that of release 1.3, A2, B3 and C1 those of release 1.4, and A3, B4 and C2 those of release 1.5, so
+# each hash is checked against its release's record. make a3 still builds release 1.5's A3. B4 and C2 have
+# been laid out again with their synchronizer pairs together, so release 1.5's B4 and C2 are built in folders
+# of their own, b4-1.5 and c2-1.5.
 RELEASE_HASHES := signoff/release_1_1.sha256
 START_DEFS := $(PNR_DIR)/final.def $(BUILD)/eco1/pnr/final.def $(BUILD)/eco2/pnr/final.def $(BUILD)/b0/pnr/final.def
 FIX_HASHES := signoff/release_1_2.sha256
@@ -225,6 +227,8 @@ C0_HASHES := signoff/release_1_3.sha256
 C0_DEFS := $(BUILD)/c0/pnr/final.def
 REPAIR_HASHES := signoff/release_1_4.sha256
 REPAIR_DEFS := $(foreach revision,$(REPAIR_REVISIONS),$(BUILD)/$(revision)/pnr/final.def)
+POSITION_HASHES := signoff/release_1_5.sha256
+POSITION_DEFS := $(BUILD)/a3/pnr/final.def $(foreach revision,$(SYNC_PAIR_REVISIONS),$(BUILD)/$(revision)-1.5/pnr/final.def)
 
 # Compare each DEF with its line in a hash file
 # A DEF that is missing, or that has no line in the file, fails like one whose hash differs.
@@ -258,6 +262,20 @@ c0-database: $(C0_DEFS)
 
 repair-databases: $(REPAIR_REVISIONS)
 	$(call check_release_hashes,$(REPAIR_HASHES),$(REPAIR_DEFS),repair-databases,1.4)
+
+position-databases: a3 $(addsuffix -1.5,$(SYNC_PAIR_REVISIONS))
+	$(call check_release_hashes,$(POSITION_HASHES),$(POSITION_DEFS),position-databases,1.5)
+
+# Layouts of B4 and C2 as release 1.5 built them, with SYNC_PAIRS empty, each in a folder of its own
+b4-1.5: $(BUILD)/b4/src/design.json
+	@echo "layout: b4 of release 1.5 by revision A's stages"
+	@$(MAKE) --no-print-directory BUILD=$(BUILD)/b4-1.5 LAYOUT_RTL="$(call eco_rtl,b4)" SYNC_PAIRS= $(BUILD)/b4-1.5/pnr/final.def
+
+c2-1.5: $(BUILD)/c2/src/design.json
+	@echo "layout: c2 of release 1.5 by C0's stages"
+	@$(MAKE) --no-print-directory C0_BUILD=$(BUILD)/c2-1.5 C0_RTL="$(call eco_rtl,c2)" SYNC_PAIRS= $(BUILD)/c2-1.5/pnr/final.def
+
+.PHONY: position-databases b4-1.5 c2-1.5
 
 # Build the start databases with the thread count of release 1.1
 # Release 1.1 routed with 8 threads, and only the same count is known to give the same DEF bit for bit.
@@ -293,16 +311,17 @@ fix-databases-run:
 # Release run
 # Every patched source copy and revision A's routed DEF, which the frozen checks compare with, are made first,
 # in line, so that no two jobs below make the same file at once. Two jobs then run side by side. One builds and
-# checks the databases of releases 1.1 to 1.4, on the thread count that built them, and then runs the own
+# checks the databases of releases 1.1 to 1.5, on the thread count that built them, and then runs the own
 # checks of this release's revisions side by side, each in its own test folder. The other builds the
 # revisions and their views, which need none of those databases, and then runs their whole sign-off runs one
 # after the other, because the timing checks of two runs at once can take more memory than the machine has. A
 # failure in a revision's build leaves its sign-off and own checks unrun and counted as failed, because each
-# would start the failed stage again.
+# would start the failed stage again. The last database check, of release 1.5, takes A3 as the other job
+# built it in its first minutes.
 # Every check runs even when one before it fails, and each counts its failures into a file that the last
 # line adds up.
 UNBUILT_FILE := $(BUILD)/signoff-unbuilt.txt
-RELEASE_HASH_CHECKS := start-databases fix-databases c0-database repair-databases
+RELEASE_HASH_CHECKS := start-databases fix-databases c0-database repair-databases position-databases
 RELEASE_SOURCES := $(foreach revision,eco1 eco2 a1 b2 c0 $(REPAIR_REVISIONS) $(POSITION_REVISIONS),$(BUILD)/$(revision)/src/design.json)
 
 signoff:
@@ -313,11 +332,11 @@ signoff:
 	@$(MAKE) --no-print-directory $(RELEASE_SOURCES) || echo "release run: sources FAILED"
 	@echo "release run: revision A's routed DEF with $(START_THREADS) threads"
 	@$(MAKE) --no-print-directory $(FINAL_DEF) THREADS=$(START_THREADS) || echo "release run: revision A's layout FAILED"
-	@echo "release run: databases of releases 1.1 to 1.4 and the own checks, beside $(SIGNOFF_REVISIONS), their views and sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS))"
+	@echo "release run: databases of releases 1.1 to 1.5 and the own checks, beside $(SIGNOFF_REVISIONS), their views and sign-off$(if $(SIGNOFF_FLAGS), with $(SIGNOFF_FLAGS))"
 	@$(MAKE) --no-print-directory -j2 release-own-part release-signoff-part
 	@failed=0; \
 	count=$$(cat $(BUILD)/databases.failed 2>/dev/null || echo missing); \
-	echo "databases of releases 1.1 to 1.4: $$count failed"; \
+	echo "databases of releases 1.1 to 1.5: $$count failed"; \
 	case $$count in [0-9]*) failed=$$((failed + count));; *) failed=$$((failed + 1));; esac; \
 	for revision in $(SIGNOFF_REVISIONS); do \
 	  for part in signoff own; do \
