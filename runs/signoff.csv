@@ -105,19 +105,19 @@ scheat_ilx_b4,bench_cycles,7755
 scheat_ilx_b4,bench_lane_words_per_kcycle,750
 scheat_ilx_b4,bench_latency_cycles,8
 scheat_ilx_b4,bench_words_lost,0
-scheat_ilx_b4,cell_area_um2,9536.11
+scheat_ilx_b4,cell_area_um2,9639.57
 scheat_ilx_b4,core_area_um2,22208.7
 scheat_ilx_b4,die_area_um2,23958.8
 scheat_ilx_b4,excepted_endpoints,1652
 scheat_ilx_b4,exceptions,14
-scheat_ilx_b4,hold_slack_ns,0.00552
+scheat_ilx_b4,hold_slack_ns,0.005271
 scheat_ilx_b4,max_delays_ns,0.941176
 scheat_ilx_b4,period_ns,0.941176
-scheat_ilx_b4,power_mw,120.578
-scheat_ilx_b4,setup_slack_ns,0.046571
+scheat_ilx_b4,power_mw,121.014
+scheat_ilx_b4,setup_slack_ns,0.032426
 scheat_ilx_b4,synth_cells,45425
 scheat_ilx_b4,timed_endpoints,49838
-scheat_ilx_b4,wire_length_um,551310
+scheat_ilx_b4,wire_length_um,558743
 scheat_ilx_c0,bench_cycles,7755
 scheat_ilx_c0,bench_lane_words_per_kcycle,750
 scheat_ilx_c0,bench_latency_cycles,8
@@ -156,19 +156,19 @@ scheat_ilx_c2,bench_cycles,7755
 scheat_ilx_c2,bench_lane_words_per_kcycle,750
 scheat_ilx_c2,bench_latency_cycles,8
 scheat_ilx_c2,bench_words_lost,0
-scheat_ilx_c2,cell_area_um2,9870.11
+scheat_ilx_c2,cell_area_um2,9781.24
 scheat_ilx_c2,core_area_um2,22208.7
 scheat_ilx_c2,die_area_um2,23958.8
 scheat_ilx_c2,excepted_endpoints,1652
 scheat_ilx_c2,exceptions,14
-scheat_ilx_c2,hold_slack_ns,0.005484
+scheat_ilx_c2,hold_slack_ns,0.005225
 scheat_ilx_c2,max_delays_ns,0.941176
 scheat_ilx_c2,period_ns,0.941176
-scheat_ilx_c2,power_mw,88.2638
-scheat_ilx_c2,setup_slack_ns,0.032507
+scheat_ilx_c2,power_mw,87.7465
+scheat_ilx_c2,setup_slack_ns,0.039984
 scheat_ilx_c2,synth_cells,45487
 scheat_ilx_c2,timed_endpoints,50122
-scheat_ilx_c2,wire_length_um,567785
+scheat_ilx_c2,wire_length_um,567131
 scheat_ilx_eco1,bench_cycles,7755
 scheat_ilx_eco1,bench_lane_words_per_kcycle,750
 scheat_ilx_eco1,bench_latency_cycles,8
