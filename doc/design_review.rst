@@ -1045,3 +1045,34 @@ Repair, Revisions A3, B4 and C2).
      - bench commits, its second part after a reset of both domains, on A3, B4 and C2, which passes there
        and fails on the sources of A2, B3 and C1 at the buffer-write edge, the one point of its nine where the
        fault occurs
+
+Faults Found After Release 1.5
+==============================
+
+Row N5 is a fault of the layout of release 1.5's B4 and C2, and of release 1.4's A2 and B3, found after
+release 1.5 by running ``make sync-pairs`` on every routed netlist. It breaks the rule of row K12. Release 1.6
+lays out B4 and C2 again (Scheat-ILX Specification, section State Position Repair, Revisions A3, B4 and C2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N5
+     - The placement left a synchronizer's two flops apart, and the clock tree put them on different leaves.
+       The path from the first flop through the reset gate to the second flop's D then missed hold, and the
+       hold repair put buffers there: two ``BUFx2`` in release 1.5's B4 (``u_sync_commit_req``), one
+       ``BUFx4`` each before the second flops of ``u_core_reset`` and ``u_sync_commit_req`` in its C2, and one
+       ``BUFx2`` before that of ``u_core_reset`` in A2 and in B3. The check was among the own checks of the C
+       stepping alone, so it judged only C2 of these.
+     - serious
+     - B4 and C2 are laid out again with each pair side by side on one clock leaf, and with the reset gate and
+       the net into the second flop's D left out of every repair (``SYNC_PAIRS=together``). ``make
+       sync-pairs`` is among the own checks of A3, B4 and C2. None in A2, B3 and release 1.5's B4 and C2,
+       whose layouts stay as released and are not handed over.
+     - ``make sync-pairs`` on A3, B4 and C2 in the release run, which passes there and fails on release 1.5's
+       B4 and C2 and on A2 and B3; ``make sync-pairs-damaged``

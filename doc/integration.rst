@@ -10,7 +10,8 @@ does what B2 does on new base layers and takes less power (section C Stepping). 
 and C0's sources with ECO 5, the repair of three faults of the lane receivers and the port aligners. From
 release 1.5 on, the revisions handed over are A3, B4 and C2, which are A2's, B3's and C1's sources with ECO 6,
 the repair of the lane receivers' state position across a length commit (section Errata). A3 is the A
-stepping, B4 the B stepping and C2 the C stepping. The outline, the pins and the pin order are the same in every
+stepping, B4 the B stepping and C2 the C stepping. Release 1.6 lays out B4 and C2 again, from the same sources,
+with no cell between the two flops of any synchronizer, and those layouts are the B4 and C2 handed over. The outline, the pins and the pin order are the same in every
 revision. The clock tree and the power grid are revision A's in every revision up to A1 and B2, and every later
 revision has its own. Ports and registers are given in Scheat-ILX Interface.
 
@@ -658,6 +659,11 @@ without it the NPU sees the following:
 In those revisions, change ``mf_length`` while the lanes are disabled, so that no lane is locked when the
 commit is applied.
 
+The layouts of A2 and B3, and release 1.5's layouts of B4 and C2, have hold buffers between the two flops of
+one or two synchronizers (the core reset, the commit request), which shortens the time in which a metastable
+first flop settles. Their function is unchanged. The B4 and C2 of release 1.6 have no cell there, and neither
+have A3, C1, C0, A1, B2 and the revisions of release 1.1 (B1 was not checked).
+
 .. list-table::
    :header-rows: 1
    :widths: 10 12 14 12 52
@@ -666,7 +672,7 @@ commit is applied.
      - Snapshot fault
      - Receiver and aligner faults
      - State position fault
-     - From release 1.5
+     - From release 1.6
    * - A
      - present
      - present
@@ -716,14 +722,14 @@ commit is applied.
      - fixed
      - fixed
      - present
-     - The A stepping of release 1.4, A1's sources with ECO 5, laid out afresh. Buildable as released. Not
-       handed over.
+     - The A stepping of release 1.4, A1's sources with ECO 5, laid out afresh, with a hold buffer between
+       the flops of the core reset synchronizer. Buildable as released. Not handed over.
    * - B3
      - fixed
      - fixed
      - present
-     - The B stepping of release 1.4, B2's sources with ECO 5, laid out afresh without spare cells. Buildable
-       as released. Not handed over.
+     - The B stepping of release 1.4, B2's sources with ECO 5, laid out afresh without spare cells, with a
+       hold buffer between the flops of the core reset synchronizer. Buildable as released. Not handed over.
    * - C1
      - fixed
      - fixed
@@ -734,22 +740,32 @@ commit is applied.
      - fixed
      - fixed
      - fixed
-     - The A stepping, A2's sources with ECO 6, laid out afresh
+     - The A stepping, A2's sources with ECO 6, laid out afresh in release 1.5
+   * - B4 of release 1.5
+     - fixed
+     - fixed
+     - fixed
+     - Laid out with two hold buffers between the flops of the commit request synchronizer. Buildable as
+       released (``make b4-1.5``). Not handed over.
+   * - C2 of release 1.5
+     - fixed
+     - fixed
+     - fixed
+     - Laid out with a hold buffer between the flops of the core reset synchronizer and one between those of
+       the commit request synchronizer. Buildable as released (``make c2-1.5``). Not handed over.
    * - B4
      - fixed
      - fixed
      - fixed
-     - The B stepping, B3's sources with ECO 6, laid out afresh without spare cells, with the high-water
-       threshold at 48
+     - The B stepping, B3's sources with ECO 6, laid out in release 1.6 with its synchronizer pairs together
+       and without spare cells, with the high-water threshold at 48
    * - C2
      - fixed
      - fixed
      - fixed
-     - The C stepping, C1's sources with ECO 6, laid out afresh
+     - The C stepping, C1's sources with ECO 6, laid out in release 1.6 with its synchronizer pairs together
 
-Take A3 for the A stepping and B4 for the B stepping. C2 is the C stepping, but its layout has a hold buffer
-between the two flops of two synchronizers (the core reset and the commit request), which the project's own
-check refuses, so C2 is not signed off until it is laid out again. Each is laid out afresh in
+Take A3 for the A stepping, B4 for the B stepping and C2 for the C stepping. A3 is signed off by the release run of release 1.5. B4 and C2 are laid out again with no cell between the two flops of any synchronizer and pass sign-off in their recording runs; the release run that is to sign them off has not ended. Each is laid out afresh in
 revision A's die, core, pins and pin order, so all three fit the same place on the NPU (Scheat-ILX
 Specification, section State Position Repair, Revisions A3, B4 and C2). In them, as in A1, B2 and C0, a
 core reset of three core edges or more leaves the snapshot register unchanged, one too short for the ring to see

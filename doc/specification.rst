@@ -908,7 +908,14 @@ of the RTL by their synthesized names. The second flop's D must be the first flo
 one inverting cell on it, which the scan flops need because they have only ``QN``. Such a cell may take no
 other input than the domain's reset. A buffer or delay cell there fails, and ``make sync-pairs-damaged`` puts
 one before the second flop of ``u_sync_snap_req`` and must fail. The check sets no bound on the distance
-between the flops.
+between the flops. It is among the own checks of every revision that ``make signoff`` judges.
+
+The layout keeps each pair together where its stages run with ``SYNC_PAIRS=together``, which B4 and C2 do from
+release 1.6 on (``flow/sync_pairs.tcl``). The placement puts the first flop, the reset or inverting cell and
+the second flop side by side, the clock tree stage clocks the second flop from its first flop's leaf, and the
+repairs leave that cell and the net into the second flop's D as they are, so that the path between the flops
+meets hold on one leaf with no cell added. The first flop's output net, which also carries the scan chain to
+the next flop, stays open to repair. The layouts of the other revisions keep their releases' results.
 
 Revisions Without the Fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1702,6 +1709,13 @@ From release 1.5 on, A3, B4 and C2 are the revisions handed over, and the only o
 judges and builds views for. A2, B3 and C1 stay buildable as released, and the release run rebuilds them and
 compares their routed DEFs with the SHA-256 of release 1.4. They and every older revision keep the state
 position fault as an erratum (Scheat-ILX Integration Notes, section Errata).
+
+Release 1.5's layouts of B4 and C2 had hold buffers between the two flops of one and two synchronizers, which
+section Checks forbids, and so had A2's and B3's. Release 1.6 lays out B4 and C2
+again from the same sources with their synchronizer pairs together (``SYNC_PAIRS=together``), and these are
+the B4 and C2 handed over. A3 keeps release 1.5's layout, which passes the check. Release 1.5's B4 and C2 stay
+buildable as ``make b4-1.5`` and ``make c2-1.5``, and the release run compares their routed DEFs and A3's with
+the SHA-256 of release 1.5.
 
 
 What the Protocol Models Found

@@ -414,6 +414,26 @@ area.
      - 3, 1, 21 edges
      - 0
      - 9,501.4, 9,536.1 and 9,870.1 of 22,209
+   * - B4 laid out again with its synchronizer pairs together, whole sign-off with ``--record`` (Revisions B4
+       and C2 Laid Out Again, Synchronizer Pairs Together)
+     - 414cf0e
+     - SIGNOFF PASS, 29 checks passed, 121.014 mW; 11 of 11 synchronizer pairs pass
+     - +32.4 ps
+     - 0
+     - +5.3 ps
+     - 2 edges
+     - 0
+     - 9,639.6 of 22,209
+   * - C2 laid out again with its synchronizer pairs together, whole sign-off with ``--record`` (Revisions B4
+       and C2 Laid Out Again, Synchronizer Pairs Together)
+     - 414cf0e
+     - SIGNOFF PASS, 29 checks passed, 87.747 mW; 11 of 11 synchronizer pairs pass
+     - +40.0 ps
+     - 0
+     - +5.2 ps
+     - 2 edges
+     - 0
+     - 9,781.2 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.

@@ -2,7 +2,7 @@ Revisions B4 and C2 Laid Out Again, Synchronizer Pairs Together
 ================================================================
 
 No hold buffer or delay cell may stand between the two flops of a synchronizer (Scheat-ILX Design Review, row
-K12; Scheat-ILX Specification, section Checks of the snapshot handshake). ``make sync-pairs`` checks it on a
+K12; Scheat-ILX Specification, section Checks). ``make sync-pairs`` checks it on a
 routed netlist, but it was among the own checks of C0, C1 and C2 alone, and the release run of release 1.5
 found it failing on C2. Run by hand on the routed netlist of every revision in the development build, it
 failed on four:
