@@ -765,8 +765,9 @@ have A3, C1, C0, A1, B2 and the revisions of release 1.1 (B1 was not checked).
      - fixed
      - The C stepping, C1's sources with ECO 6, laid out in release 1.6 with its synchronizer pairs together
 
-Take A3 for the A stepping, B4 for the B stepping and C2 for the C stepping. A3 is signed off by the release run of release 1.5. B4 and C2 are laid out again with no cell between the two flops of any synchronizer and pass sign-off in their recording runs; the release run that is to sign them off has not ended. Each is laid out afresh in
-revision A's die, core, pins and pin order, so all three fit the same place on the NPU (Scheat-ILX
+Take A3 for the A stepping, B4 for the B stepping and C2 for the C stepping. All three are signed off by the
+release run of release 1.6, with every own check passed, the synchronizer check among them. Each is laid out
+afresh in revision A's die, core, pins and pin order, so all three fit the same place on the NPU (Scheat-ILX
 Specification, section State Position Repair, Revisions A3, B4 and C2). In them, as in A1, B2 and C0, a
 core reset of three core edges or more leaves the snapshot register unchanged, one too short for the ring to see
 included, and no workaround is needed, as long as the reset rule of section Resets and Reload is kept. If your

@@ -434,6 +434,16 @@ area.
      - 2 edges
      - 0
      - 9,781.2 of 22,209
+   * - Release run of release 1.6 from a clean checkout (Release 1.6)
+     - bdf84bc
+     - databases of releases 1.1 to 1.5 checked, A3, B4 and C2 with ``--release`` each SIGNOFF PASS, every own
+       check passed (9, 10 and 15)
+     - +50.1, +32.4, +40.0 ps
+     - 0
+     - +3.8, +5.3, +5.2 ps
+     - 3, 2, 2 edges
+     - 0
+     - 9,501.4, 9,639.6 and 9,781.2 of 22,209
 
 ``signoff.csv`` holds the figures of the whole runs that recorded each revision with ``--record``. A run with the
 release bars compares its figures with them and cannot write them.
